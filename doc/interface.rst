@@ -1,0 +1,240 @@
+.. ====================================================================
+.. interface.rst
+.. Ports, ring frames and registers of the block
+.. ====================================================================
+
+======================================
+Dimity-ASRC Interface Specification
+======================================
+
+1 Ports
+=======
+
+Dimity-ASRC is one flat block, ``dimity_asrc``. Every port is a single bit
+or a packed vector, listed in Table 1 with its clock, its edge of the die
+and its budget in functional mode. Budgets count from the mean clock arrival
+at the port registers.
+
+Table 1. Ports
+
+=================== ===== ===== ========= ======= =====================
+Port                Dir   Width Clock     Edge    Budget (func)
+=================== ===== ===== ========= ======= =====================
+clk_bb              in    1     --        west    137.5 MHz
+rst_bb_n            in    1     async     west    --
+clk_link            in    1     --        north   137.5 MHz +/-300 ppm
+rst_link_n          in    1     async     north   --
+link_valid          in    1     clk_link  north   input 2.9 ns
+link_marker         in    1     clk_link  north   input 2.9 ns
+link_lane0_data     in    16    clk_link  north   input 2.9 ns
+link_lane1_data     in    16    clk_link  north   input 2.9 ns
+dac_i_data          out   16    clk_bb    south   output 3.3 ns
+dac_i_valid         out   1     clk_bb    south   output 3.3 ns
+dac_q_data          out   16    clk_bb    south   output 3.3 ns
+dac_q_valid         out   1     clk_bb    south   output 3.3 ns
+clk_ring            in    1     --        east    25 MHz
+rst_ring_n          in    1     async     east    --
+ring_in_data        in    8     clk_ring  east    input 20 ns
+ring_in_valid       in    1     clk_ring  east    input 20 ns
+ring_out_data       out   8     clk_ring  east    output 20 ns
+ring_out_valid      out   1     clk_ring  east    output 20 ns
+scan_en             in    1     static    east    --
+test_mode           in    1     static    east    --
+scan_in             in    8     scan_clk  east    shift only
+scan_out            out   8     scan_clk  east    shift only
+=================== ===== ===== ========= ======= =====================
+
+Every input is registered at its pin and every output leaves from a register
+at its pin. In shift mode every data port has 40% of the 20 ns scan period
+outside the block, 8 ns, in each direction.
+
+1.1 Pin order
+-------------
+
+The DAC pins sit on the south edge in two groups, the I group at the west end
+and the Q group at the east end. Within each group the order from west to
+east is valid, then data bit 15 down to bit 0, on a 10 um pitch. Lane 0 pins
+sit on the north edge beside eb0 and lane 1 pins beside eb1, bit 0 westmost.
+link_valid, link_marker, clk_link and rst_link_n sit at the centre of the
+north edge. The ring, scan and test pins sit on the east edge, clk_bb and
+rst_bb_n at the middle of the west edge.
+
+1.2 Link input
+--------------
+
+A lane sample is taken at each rising clk_link edge where link_valid is 1.
+Lane 0 carries I and lane 1 carries Q, and both lanes are written together.
+link_marker is read only where link_valid is 1, and marks the sample written
+at that edge. Samples are 16-bit two's complement.
+
+1.3 DAC output
+--------------
+
+At each rising clk_bb edge the block presents one I and one Q sample. While
+a channel's valid is 0 its data is 0. The data is 16-bit two's complement.
+
+2 Register Ring
+===============
+
+The ring carries one transaction at a time: the host sends a request frame
+and waits for its response before the next frame enters the ring. A frame is
+five bytes on ring_in_data with ring_in_valid at 1 on five consecutive
+clk_ring edges. Table 2 gives the fields.
+
+Table 2. Frame format
+
+====== ========================= ===========================================
+Byte   Request                   Response
+====== ========================= ===========================================
+0      node address              node address of the responder (0x2A)
+1      bit 7 write, bits 6:0 = 0 bit 7 write, bit 6 = 1, bits 3:0 status
+2      register address          register address of the request
+3      write data bits 15:8      read data bits 15:8 (0 for a write)
+4      write data bits 7:0       read data bits 7:0 (0 for a write)
+====== ========================= ===========================================
+
+The node address of Dimity-ASRC is 0x2A. A frame with another address, or
+a response frame (byte 1 bit 6 set), is forwarded unchanged on ring_out,
+two clk_ring cycles later. A request to 0x2A is taken off the ring (nothing
+of it is forwarded) and is answered by exactly one response frame, whose
+five bytes leave on consecutive clk_ring edges. The response starts once
+the access is done, at the earliest three clk_ring cycles after the last
+request byte. A frame that ends after fewer than five bytes is dropped.
+
+Table 3 gives the status codes.
+
+Table 3. Response status
+
+====== =========== ==========================================================
+Code   Name        Meaning
+====== =========== ==========================================================
+0      OK          access done
+1      REFUSED     access not allowed now (Section 3.3); nothing changed
+2      RESET       clk_bb logic in reset; nothing done
+3      BAD_ADDRESS no register at this address; read data 0, nothing changed
+====== =========== ==========================================================
+
+2.1 Ordering and collisions
+---------------------------
+
+- A request to 0x2A that arrives while an earlier one is still unanswered is
+  not accepted. It is forwarded unchanged, so the host sees its own request
+  return, and it gets no response.
+- A frame that arrives while the node is sending a response is dropped. The
+  response is sent whole.
+- While the node sees clk_bb in reset, each request to 0x2A is answered at
+  once with status RESET and runs nothing.
+- A request that is outstanding when rst_bb_n falls gets exactly one
+  response. Its status is OK if clk_bb finished the access before its reset
+  was seen, and RESET otherwise. Which of the two is free, and an access
+  that completed is then cleared by the reset.
+- rst_ring_n drops any frame in progress and any outstanding request, with
+  no response.
+
+3 Registers
+===========
+
+Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
+by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
+BAD_ADDRESS. A write to a read-only register answers REFUSED.
+
+Table 4. Register map
+
+======= =============== ==== ========== =======================================
+Address Name            Type Reset      Fields
+======= =============== ==== ========== =======================================
+0x00    ID              RO   0xA5C0     block identifier
+0x01    CONTROL         RW   0x0000     0 run, 1 chan_i_en, 2 chan_q_en,
+                                        3 loop_open, 4 log_freeze,
+                                        7:5 decim (every decim+1 marker)
+0x02    STATUS          RO   --         0 locked, 1 tracking, 2 live_bank,
+                                        3 swap_busy, 4 bank_a_valid,
+                                        5 bank_b_valid, 6 reacquired (sticky),
+                                        7 link_active
+0x03    KP              RW   0x0000     proportional gain, unsigned
+0x04    KI              RW   0x0000     integral gain, unsigned
+0x05    FREQ_INIT_HI    RW   0x0000     frequency word bits 31:16
+0x06    FREQ_INIT_LO    RW   0x0000     frequency word bits 15:0
+0x07    FMIN_HI         RW   0xFFE0     integrator minimum bits 31:16
+0x08    FMIN_LO         RW   0x0000     integrator minimum bits 15:0
+0x09    FMAX_HI         RW   0x0020     integrator maximum bits 31:16
+0x0A    FMAX_LO         RW   0x0000     integrator maximum bits 15:0
+0x0B    LOCK_THRESH     RW   0x0100     lock window on abs(e), 1/256 sample
+0x0C    FREQ_NOW_HI     RO   --         frequency word in use bits 31:16;
+                                        a read holds bits 15:0
+0x0D    FREQ_NOW_LO     RO   --         bits 15:0 held by the last HI read
+0x0E    PHASE_ERR       RO   --         last phase error e, saturated to 16 bits
+0x0F    FILL            RO   --         8:0 coarse buffer distance in samples
+0x10    COEF_ADDR       RW   0x0000     7:0 phase, 10:8 tap, 12 bank (1 = B)
+0x11    COEF_DATA       RW   --         coefficient at COEF_ADDR
+0x12    BANK            RW   0x0000     write: 0 swap, 1 set A valid,
+                                        2 set B valid; read: 0 live bank,
+                                        1 A valid, 2 B valid, 3 swap_busy
+0x18    LOG_ADDR        RW   0x0000     7:0 log read pointer
+0x19    LOG_DATA_HI     RO   --         log word at LOG_ADDR bits 31:16;
+                                        a read holds bits 15:0
+0x1A    LOG_DATA_LO     RO   --         bits 15:0 held by the last HI read;
+                                        a read increments LOG_ADDR
+0x1B    LOG_WPTR        RO   0x0000     7:0 next log write index,
+                                        8 log has wrapped
+======= =============== ==== ========== =======================================
+
+Reading STATUS clears reacquired after it is returned. Writes to FREQ_INIT,
+FMIN and FMAX take effect at the next acquisition, and in open loop at once.
+decim must only be changed while run is 0 and takes effect within four
+clk_link cycles. Reserved bits read as 0 and ignore writes.
+
+3.1 Coefficient access
+----------------------
+
+COEF_DATA reads or writes the 16-bit two's complement coefficient of the tap
+and phase in COEF_ADDR, in the bank that bit 12 selects. After each accepted
+COEF_DATA access COEF_ADDR advances to the next tap, and after tap 5 to tap 0
+of the next phase (phase 255 wraps to 0, the bank bit is kept). A tap above 5
+answers REFUSED. A write clears the valid bit of its bank. A bank becomes
+valid only by a BANK write with its set-valid bit.
+
+3.2 Bank swap
+-------------
+
+A BANK write with bit 0 set asks for the standby bank to become live. The
+swap is made before it is broken and ends within 16 clk_bb cycles, after
+which swap_busy reads 0. No output sample uses a coefficient word that was
+not read for its own phase from the bank that was live when its phase
+address was issued.
+
+3.3 Refused accesses
+--------------------
+
+Table 5 gives the outcome wherever requests meet on one register or memory.
+
+Table 5. Conflicts and their outcomes
+
+=================================================== =========================
+Case                                                Outcome
+=================================================== =========================
+COEF_DATA to the live bank while run is 1           REFUSED, address kept
+COEF_DATA to either bank while swap_busy            REFUSED, address kept
+COEF_DATA with tap above 5                          REFUSED
+BANK swap while swap_busy                           REFUSED
+BANK swap to a bank that is not valid               REFUSED
+BANK set-valid of the live bank while run is 1      done (no effect on data)
+write to a read-only register                       REFUSED
+LOG_DATA_HI read in the cycle a log entry is        entry written first, read
+written                                             one cycle later, OK
+LOG_DATA_HI read while log_freeze is 0              OK, the word may be
+                                                    overwritten at any marker
+any request while clk_bb is in reset                RESET
+=================================================== =========================
+
+With run at 0 both banks may be loaded and read. The live bank after reset
+is A.
+
+3.4 Log
+-------
+
+Each used marker in tracking writes one 32-bit word to the log at LOG_WPTR,
+unless log_freeze is 1, and LOG_WPTR advances, wrapping from 255 to 0. Bits
+31:24 hold the sequence number of the used marker (used markers in tracking
+since rst_bb_n, modulo 256) and bits 23:0 the phase error e, sign-extended.
+With log_freeze at 1 no word is written and LOG_WPTR holds.

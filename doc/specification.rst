@@ -1,0 +1,443 @@
+.. ====================================================================
+.. specification.rst
+.. Function, clocking and floorplan of Dimity-ASRC
+.. ====================================================================
+
+=============================
+Dimity-ASRC Specification
+=============================
+
+1 Design
+========
+
+Dimity-ASRC is the JESD204B sample-rate tracker and polyphase resampler of
+a satellite DAC interface chip, in IHP SG13G2. It takes two lanes of 16-bit
+samples from the link layer on clk_link and delivers one I and one Q sample
+in every clk_bb cycle to the dual 16-bit DAC core. clk_link runs at
+137.5 MHz within 300 ppm of clk_bb and has no fixed phase to it.
+
+Each lane is written into an elastic buffer of 512 samples on clk_link and
+read on clk_bb by a 6-tap, 256-phase polyphase filter. A 32-bit numerically
+controlled oscillator (NCO) sets the read position. A phase detector
+measures the distance between the write position at each multiframe marker
+and the read position, and a proportional-plus-integral loop filter steers
+the NCO so that each buffer stays half full. Control and status ride the
+chip's register ring on clk_ring. Ports, frames and registers are given in
+the interface specification.
+
+The block is one flat level, ``dimity_asrc``, with seven SRAM macros. It is
+a 5:1 strip between the link layer to the north and the DAC core to the
+south.
+
+1.1 Units
+---------
+
+Table 1 lists the units with their clock and clk_bb region.
+
+Table 1. Units
+
+================== ================ ===========================================
+Instance           Clock, region    Function
+================== ================ ===========================================
+u_link_rx          clk_link         lane registers, write counter, marker
+                                    capture and decimation, coarse pointer
+u_eb0, u_eb1       clk_link, chan   2P 256x32 buffer, write side, read side
+u_phase_det        loop             held position, phase error
+u_loop_filter      loop             gains, integrator, clamps
+u_nco              loop             phase, index, carry, acquisition
+u_lock             loop             lock detection, 256x32 capture log
+u_coef             coef_a, coef_b   two banks of two 1P 256x48, readout
+u_chan_i, u_chan_q chan_i, chan_q   window, multipliers, adder tree
+u_ring             clk_ring         ring framing and request handshake
+u_regs             clk_bb, free     registers, gate enables, host access
+================== ================ ===========================================
+
+2 Clocks, Modes and Resets
+==========================
+
+2.1 Clocks
+----------
+
+The three functional clocks are asynchronous to each other. Table 2 gives
+the clocks that the constraints use.
+
+Table 2. Clocks
+
+========= ========================== ========== ================================
+Clock     Port                       Period     Notes
+========= ========================== ========== ================================
+clk_bb    clk_bb                     7.2727 ns  main clock, jitter-cleaner PLL
+clk_link  clk_link                   7.2705 ns  137.5 MHz + 300 ppm, from the PHY
+clk_ring  clk_ring                   40 ns      register ring
+scan_clk  clk_bb, clk_link, clk_ring 20 ns      shift mode only
+========= ========================== ========== ================================
+
+Every clock has 0.22 ns of setup and 0.05 ns of hold uncertainty in both
+modes, and timing uses 5% derates on cells and nets, early and late.
+
+2.2 Modes
+---------
+
+In func, scan_en and test_mode are 0. In shift, both are 1 and the chip's
+test controller drives one 50 MHz clock into all three clock ports. The
+block has no clock mux.
+
+2.3 Resets
+----------
+
+Each domain has its own active-low reset. Assertion is asynchronous and
+release passes a two-stage reset synchronizer of the same domain. The logic
+of a domain leaves reset at the second rising edge of its clock after the
+reset input rises, provided it rises at least 1 ns before the first. A
+transfer presented at the third edge or later is accepted, and one at the
+first or second edge is ignored.
+
+Table 3 gives what a reset of one domain alone does.
+
+Table 3. Reset of one domain
+
+=========== ===================================================================
+Reset       Effect
+=========== ===================================================================
+rst_bb_n    All clk_bb logic returns to its reset state: registers as in the
+            interface specification, run 0, both banks invalid, bank A live,
+            log empty, NCO cleared, outputs at valid 0 and data 0. The ring
+            node answers RESET while it sees clk_bb in reset, and answers an
+            outstanding request once. The link side keeps writing. The first
+            marker after release is discarded.
+rst_link_n  Writing stops and the write counter, marker decimation and coarse
+            pointer clear. clk_bb sees the link in reset, mutes both outputs
+            and returns to acquisition, which restarts its count of fresh
+            samples. Registers and coefficients are kept. The first marker
+            after release is discarded.
+rst_ring_n  The ring node drops any frame in progress and any outstanding
+            request without a response. The clk_bb end of the request
+            handshake clears. An access that clk_bb has already started
+            completes with stable data. Registers are kept.
+=========== ===================================================================
+
+A domain learns of another domain's reset only through a two-stage
+synchronizer of its own, whose output acts as a synchronous clear of that
+domain's end of the handshake. No flop of a running domain is cleared
+asynchronously by another domain's reset. The registers that hold data
+across a crossing (ring request address and data, response data, the held
+Gray position) have no reset, so their contents stay stable while the
+foreign end samples them. A request is recognized only as an edge of the
+synchronized toggle while the foreign domain is seen out of reset, and the
+edge history takes the synchronized toggle's value whenever the foreign
+domain is seen in reset, so a cleared toggle never looks like a new request.
+
+The minimum length of each reset pulse is 160 ns (four clk_ring periods,
+22 clk_bb periods), alone or together with the others. It covers the
+two-stage synchronizer of the slowest clock that must see the reset, with
+one cycle of sampling uncertainty and one of margin. With test_mode at 1 the
+synchronizers are bypassed by a kit mux, so the resets follow the ports. All
+three resets must be asserted after shift before functional use.
+
+3 Datapath
+==========
+
+3.1 Numbers
+-----------
+
+Samples and coefficients are 16-bit two's complement. A coefficient c
+stands for c / 32768. The NCO phase is a 32-bit unsigned fraction of a
+sample. The phase error e is an 18-bit two's complement number in units of
+1/256 sample.
+
+3.2 NCO
+-------
+
+The NCO holds a 9-bit read index I, a 32-bit phase P and a 32-bit signed
+step S. At each clk_bb edge while the read side runs::
+
+    sum   = P + S                (34-bit signed, P zero-extended)
+    P'    = sum mod 2^32
+    carry = floor(sum / 2^32)    (-1, 0 or +1)
+    I'    = (I + 1 + carry) mod 512
+
+So the window moves by 0, 1 or 2 samples in each cycle. S is F, the
+frequency word, in every cycle but one: in the cycle after a loop update S
+is F + C, where C is the proportional correction, for that cycle alone. The
+clamps of Section 4.3 keep abs(S) below 2^32, so one carry suffices. In open
+loop (CONTROL.loop_open) S is FREQ_INIT in every cycle.
+
+3.3 Filter
+----------
+
+The output for index I and phase P is, with p = P[31:24] and x[n] the n-th
+sample written to the lane's buffer::
+
+    acc = sum over k = 0..5 of x[(I + k) mod 512] * c[p][k]
+    y   = saturate16((acc + 2^14) >> 15)
+
+acc is exact (35 bits). The shift is arithmetic, so rounding is half up,
+and saturate16 limits y to -32768..32767. The I and Q channels use the same
+index, phase and coefficients.
+
+3.4 Latency
+-----------
+
+The DAC output at clk_bb edge t + 12 is the filter output for the I and P
+loaded into the NCO at edge t. A step loaded at edge E is added into P at
+edge E + 1. Both channels have the same latency, so I and Q samples that
+leave together belong to the same read position.
+
+3.5 Window and buffer reads
+---------------------------
+
+A buffer word holds two samples: x[2w] in bits 15:0 and x[2w+1] in bits
+31:16. The write side writes one half of a word per sample through the
+macro's bit mask, at address (W / 2) mod 256, where W is the write count.
+The read side reads at most one word per cycle, which supplies two samples,
+and refills its window ahead of the index so that the filter never waits.
+The index and carry reach each channel through transit registers on the
+free clk_bb (no logic, a full cycle), so the path across half the strip
+has a whole period.
+
+4 Loop
+======
+
+4.1 Markers
+-----------
+
+link_rx counts markers and uses every (decim + 1)-th. A marker that would be
+used but arrives within 15 clk_link cycles of the previous used marker is
+ignored and not counted, so used markers are at least 16 clk_link cycles
+apart. At a used marker the write position W_m (the buffer index of the
+sample written with the marker) is held in Gray code and a toggle flips.
+clk_bb detects the toggle's edge after a two-stage synchronizer and takes the
+held position, which cannot change for 16 clk_link cycles. The first used
+marker after any reset is discarded.
+
+A multiframe of K frames at two octets per frame spaces markers by K clk_link
+cycles. K from 9 to 15 therefore needs decim 1 (every second marker).
+
+4.2 Phase error
+---------------
+
+At the clk_bb cycle in which the held position is taken, with the NCO at
+index I and phase P::
+
+    d = (W_m - I) mod 512
+    e = (d - 256) * 256 - P[31:24]
+
+A positive e means that the writer is ahead and the read must speed up.
+The distance at lock is therefore 256 samples at the detector, and the
+true distance is a few samples less because of the crossing's latency.
+
+4.3 Loop filter
+---------------
+
+The loop filter follows the carrier loop of the parallel PSK demodulator
+thesis (Section 4.2.7 and its demodulator listing): the phase error gives a
+one-time phase correction through the proportional gain, and moves the
+frequency word through the integral gain between a minimum and a maximum.
+With KP and KI read as unsigned integers::
+
+    C  = clamp((e * KP) * 2^8, -(2^31 - 1), 2^31 - 1)
+    F' = clamp(F + e * KI, max(FMIN, -2^30), min(FMAX, 2^30))
+
+On entry to tracking F is FREQ_INIT. Each used marker in tracking with the
+loop closed updates F and applies C once.
+
+4.4 Marker-to-step latency
+--------------------------
+
+A marker at the port reaches the NCO step within 12 clk_bb cycles, counted
+from the clk_link edge that samples link_marker to the clk_bb edge that
+loads the new step. Table 4 gives the planned count.
+
+Table 4. Marker-to-step latency
+
+========================================================== ======
+Step                                                       Cycles
+========================================================== ======
+write position held in Gray code, toggle flips             1
+toggle synchronizer with the sampling uncertainty          3
+edge detection, held position taken                        1
+phase error                                                1
+KP and KI products                                         2
+integrator, clamps and phase correction                    1
+NCO step register                                          1
+Total (limit 12)                                           10
+========================================================== ======
+
+4.5 Acquisition and fill monitor
+--------------------------------
+
+link_rx also sends the write count divided by 16 as a 5-bit Gray pointer,
+which clk_bb synchronizes in every cycle. From it clk_bb keeps the coarse
+distance D = (16 * Wc - I) mod 512, which is never more than the true
+distance and lags it by at most 16 samples plus the crossing.
+
+The read side is in one of three states. In idle (run 0) the outputs are
+muted. In acquisition the outputs are muted and clk_bb counts steps of the
+coarse pointer since the event that started acquisition (run rising, a
+link reset seen, or a fill fault). Once 20 steps are counted (at least 280
+samples written after the event), the next used marker sets I = W_m - 256
+and P = 0, F to FREQ_INIT, and the state to tracking. The marker that
+acquires is not used by the loop. In tracking each channel refills its
+window and flushes its pipeline with valid at 0, then raises valid.
+
+A fill fault is D < 32 or D > 464 in tracking. It mutes both outputs, sets
+STATUS.reacquired and restarts acquisition, so reads never reach a word that
+is being written, and a buffer that stops filling (link_valid low or
+clk_link stopped) is caught before it runs empty.
+
+4.6 Lock monitor
+----------------
+
+STATUS.locked rises after 8 used markers in a row with abs(e) at most
+LOCK_THRESH, and falls on a larger error, on leaving tracking, or when no
+used marker arrives for 4096 clk_bb cycles. The log is described in the
+interface specification.
+
+5 Memories
+==========
+
+Table 5 lists the memories at six taps.
+
+Table 5. Memories
+
+============================= ================================= ======================
+Instance                      Macro                             Contents
+============================= ================================= ======================
+u_eb0, u_eb1 / u_ram          RM_IHPSG13_2P_256x32_c2_bm_bist   512 samples of a lane
+u_coef / u_coef_a0, u_coef_a1 RM_IHPSG13_1P_256x48_c2_bm_bist   bank A, taps 0-2, 3-5
+u_coef / u_coef_b0, u_coef_b1 RM_IHPSG13_1P_256x48_c2_bm_bist   bank B, taps 0-2, 3-5
+u_lock / u_capture            RM_IHPSG13_1P_256x32_c2_bm_bist   phase error log
+============================= ================================= ======================
+
+Each macro sits behind a wrapper that ties A_DLY and B_DLY to 1, holds the
+BIST inputs inactive, and holds the macro disabled while scan_en is 1. Tap k
+of phase p lies in bits 16(k mod 3) + 15 .. 16(k mod 3) of word p of the
+first macro of its bank for k < 3 and of the second for k >= 3. The host
+writes one coefficient at a time through the bit mask. The read access takes
+5.4 ns at the slow corner, so each macro output is captured by registers at
+its pins.
+
+The live bank is read in every cycle at the phase p of the NCO. The 96-bit
+word is selected by bank, carried by one transit register toward each
+channel, and registered in the channel before the multipliers.
+
+A swap opens the incoming bank's clock gate and starts it reading the same
+phase addresses. Three cycles later the bank select changes at the address
+stage and travels with the address down the pipeline, so the data select
+follows when the first word read under it arrives. The outgoing bank's gate
+closes after that. A host access to the standby bank or to the log opens
+its region's gate, and the macro access is issued one cycle after the
+enable. A log write and a host read in the same cycle are served in that
+order, the read one cycle later. rst_bb_n invalidates both banks and empties
+the log, because its asynchronous assertion can fall inside a macro's
+setup and hold window.
+
+The buffer's two ports have no collision logic. The fill monitor keeps the
+read at least 32 samples from the write.
+
+6 Clock Structure
+=================
+
+6.1 Regions and gates
+---------------------
+
+Each clk_bb region has its own clock gate (sg13g2_slgcp_1, behind the
+wrapper ``clock_gate``) at a tap of the trunk. Table 6 gives the regions.
+
+Table 6. clk_bb regions
+
+====== =========== ==================================================== ========================================
+Region Gate        Contents                                             Enable
+====== =========== ==================================================== ========================================
+chan_i u_cg_chan_i buffer read side, window, coefficient and filter      run and chan_i_en, with a drain of
+                   registers, DAC I outputs                              4 cycles after either falls
+chan_q u_cg_chan_q the same for Q                                       run and chan_q_en, with the same drain
+coef_a u_cg_coef_a coef_a0, coef_a1 and their capture registers         bank A live and run, swap pending, or
+                                                                        host access to bank A
+coef_b u_cg_coef_b coef_b0, coef_b1 and their capture registers         the same for bank B
+loop   u_cg_loop   phase detector, loop filter, NCO, lock monitor, log  run, or host access to the log
+====== =========== ==================================================== ========================================
+
+The register file, the synchronizers, the NCO transit registers and the
+gate-enable registers run on the free clock, at most 15% of the clk_bb
+flops. Each enable is registered next to its gate, because the gate's clock
+arrives about 1 ns before the leaves' clock. SCE of every gate is driven by
+scan_en, so all gates are open in shift.
+
+A channel that is disabled clears its outputs (valid 0, data 0) before its
+gate closes. A channel that is enabled loads its read address from the
+transported index, refills its window and flushes its pipeline with valid
+at 0, so I and Q stay aligned. Both enables sit in CONTROL, so they can
+change in the same cycle.
+
+6.2 Trunk and insertion delay
+-----------------------------
+
+clk_bb enters at the middle of the west edge. A buffered trunk runs along
+the middle of the cell band to the centre of the strip and splits there
+into equal west and east branches. The five regional gates sit at trunk
+taps, and the local trees are built below them. Taps nearer the centre than
+the channel taps are padded so that every gate's clock pin sees the same
+arrival.
+
+The insertion delay of clk_bb is 2.0 to 2.7 ns at every flop and macro
+clock pin, judged at the slow corner with the late derate against 2.7 ns
+and the early derate against 2.0 ns. Nominal arrivals must therefore lie
+between 2.11 and 2.57 ns. Flops are planned at 2.30 to 2.45 ns and macro
+clock pins at 2.15 to 2.25 ns, 0.2 ns before their registers, which helps
+the read and the macro input hold. The skew within each domain is at most
+0.6 ns, and registers on port paths stay within 300 ps of their mean
+(500 ps with macros).
+
+clk_link enters at the centre of the north edge and its tree reaches both
+buffers' write sides. clk_ring enters at the east edge and clocks only the
+ring node. Both trees are built to the same nominal 2.3 ns as clk_bb,
+because in shift the three trees carry one clock and their paths and port
+registers are timed against each other. clk_link's insertion delay is at
+most 2.7 ns.
+
+7 Floorplan
+===========
+
+The die is a 5:1 strip. Table 7 places the macros.
+
+Table 7. Macro placement
+
+====================== ================================================= ===========
+Macros                 Place                                             Orientation
+====================== ================================================= ===========
+eb0                    north-west corner, flush with the north edge      R0
+eb1                    north-east corner, flush with the north edge      R0
+capture                north edge, west of centre                        R0
+coef_a0 .. coef_b1     one row flush with the south edge, centred,       MX
+                       20 um apart
+====================== ================================================= ===========
+
+All macro pins face the cell band between the two rows. The macros block
+Metal1 to Metal4, so vertical routes pass only between them. The trunk runs
+in a channel along the middle of the band that crosses no macro. The I
+channel fills the west end of the band, the Q channel the east end, and the
+loop, the coefficient readout and the lock monitor the centre. The register
+file and ring node sit at the east end.
+
+8 Test
+======
+
+Every flop is a scan flop (sg13g2_sdfrbpq_1 or sg13g2_sdfrbp_1). Eight
+chains run from scan_in[k] to scan_out[k]: chains 0 to 5 on clk_bb, chain 6
+on clk_link and chain 7 on clk_ring. No chain crosses domains, so no lockup
+latch is needed. Chains are stitched by placement, and none ends on a
+synchronizer's first stage. scan_en is buffered as a tree. The SRAMs are
+held disabled in shift. Because the three clock trees are balanced, paths
+between domains need no exception in shift and are repaired for hold like
+any other path.
+
+9 Power
+=======
+
+Signals use Metal1 to Metal5. The grid uses Metal1 rails, horizontal Metal5
+straps and vertical TopMetal1 straps, which are the block's supply pins.
+Metal5 straps also cross the SRAMs' Metal4 supply pins. TopMetal2 belongs
+to the chip and is not drawn. The static drop is held to 3% on VDD and on
+VSS, measured from feed points where the chip's TopMetal2 straps cross the
+block's TopMetal1 pins, at the pitch given in the integration notes.
