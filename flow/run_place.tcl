@@ -1,0 +1,131 @@
+# ------------------------------------------------------------------
+# run_place.tcl
+# Placement stage, with the scan chains stitched
+# ------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+set out_dir  $::env(STAGE_DIR)
+set design   $::env(DESIGN)
+source $flow_dir/checks.tcl
+
+set_thread_count $::env(THREADS)
+
+# ==================================================================
+# Design
+# ==================================================================
+
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+}
+read_db $::env(FLOORPLAN_DB)
+read_constraints $::env(FUNC_SDC)
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment \
+    $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_ADJUSTMENT)
+
+# ==================================================================
+# Scan chains
+# ==================================================================
+
+# A first placement gives the flops the places that order the chains.
+# scan_en keeps its loads until the chains' own tree is built.
+set scan_enable [get_nets -of_objects [get_ports scan_en]]
+set_dont_touch $scan_enable
+global_placement -timing_driven -density $::env(PLACE_DENSITY)
+unset_dont_touch $scan_enable
+source $flow_dir/scan_stitch.tcl
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+buffer_ports
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_legal $out_dir/illegal.rpt
+
+global_connect
+
+# ==================================================================
+# Reports
+# ==================================================================
+
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -fields {fanout} -digits 3 > $out_dir/setup.rpt
+
+# The ten worst endpoints, one path each
+set rows {}
+foreach end [find_timing_paths -path_delay max -group_path_count 10 -sort_by_slack] {
+    lappend rows [list [get_property $end slack] \
+        [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+}
+set worst [open $out_dir/worst_paths.txt w]
+foreach row [lrange [lsort -real -index 0 $rows] 0 9] {
+    puts $worst [format "%8.3f  %s -> %s" {*}$row]
+}
+close $worst
+
+# Memory reads, macro clock to capture register
+report_checks -path_delay max -through [get_pins -quiet {*u_macro/*_DOUT*}] \
+    -group_path_count 10 -digits 3 > $out_dir/memory_read.rpt
+
+# Register to memory input, hold with ideal clocks
+report_checks -path_delay min -to [get_pins -quiet {*u_macro/*_DIN* *u_macro/*_ADDR* *u_macro/*_BM* *u_macro/*_MEN *u_macro/*_WEN *u_macro/*_REN}] \
+    -group_path_count 10 -digits 3 > $out_dir/memory_hold.rpt
+
+set block [ord::get_db_block]
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set core [$block getCoreArea]
+set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+
+set summary [open $out_dir/summary.txt w]
+puts $summary [format "%-16s %10d"   instances [llength [$block getInsts]]]
+puts $summary [format "%-16s %10.0f" cell_area_um2 $cell_area]
+puts $summary [format "%-16s %10.0f" macro_area_um2 $macro_area]
+puts $summary [format "%-16s %10.2f" utilization_pct [expr {100 * ($cell_area + $macro_area) / $core_area}]]
+puts $summary [format "%-16s %10.3f" setup_wns_ns [worst_slack -max]]
+puts $summary [format "%-16s %10.3f" setup_tns_ns [total_negative_slack -max]]
+close $summary
+
+# ==================================================================
+# Results
+# ==================================================================
+
+write_db      $out_dir/$design.odb
+write_def     $out_dir/$design.def
+write_verilog $out_dir/$design.v
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+check_supplies
+foreach net {VDD VSS} {
+    check_power_grid -net $net
+}
+check_macros
+check_constrained $::env(SHIFT_SDC)
+
+# The proof of equivalence leaves out the scan outputs, which the
+# RTL ties low
+foreach bterm [$block getBTerms] {
+    if {[string match {scan_out*} [$bterm getName]]} {
+        odb::dbBTerm_destroy $bterm
+    }
+}
+write_verilog $out_dir/${design}_equiv.v
