@@ -1,0 +1,143 @@
+# ------------------------------------------------------------------
+# checks.mk
+# Own sign-off measurements and scan and reset simulations
+# ------------------------------------------------------------------
+
+# Included by the Makefile after flow/config.mk and tools/flow.mk,
+# which give DESIGN, BUILD, the kit's views and the simulator recipe
+
+CHECKS_DIR ?= build/checks
+FINAL_DIR  ?= $(BUILD)/final
+
+FINAL_DEF     ?= $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS     ?= $(FINAL_DIR)/$(DESIGN).gds
+FINAL_SPEF    ?= $(FINAL_DIR)/$(DESIGN).spef
+FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+PLACE_DEF     ?= $(PLACE_DIR)/$(DESIGN).def
+
+# Layout checks are OpenROAD Tcl and read DEF, so any OpenROAD
+# build runs them
+LAYOUT_TCL ?= openroad -exit -no_splash
+PYTHON_EXE ?= python3
+
+SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
+SRAM_SOURCES = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_MODELS)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v)
+
+.PHONY: check-utilization check-utilization-fails check-clock-tree check-clock-tree-fails \
+        check-tm2 check-tm2-fails scan-shift scan-shift-fails xprop xprop-fails
+
+# Runs a check, keeps its log and prints its verdict lines
+# $(1) log file, $(2) command
+define checked
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1) 2>&1; status=$$?; grep -h "^PASS\|^FAIL" $(1); \
+	    if [ $$status -ne 0 ]; then echo "failed, see $(1)"; exit 1; fi
+endef
+
+# Runs a check that must fail, and shows that it did
+# $(1) log file, $(2) command, $(3) text that the log must hold
+define must_fail
+	@mkdir -p $(dir $(1))
+	@if $(2) > $(1) 2>&1; then echo "passed a bad input, see $(1)"; exit 1; fi
+	@grep -q "$(3)" $(1) || { echo "failed without '$(3)', see $(1)"; exit 1; }
+	@grep -h "FAIL" $(1) | head -5
+endef
+
+# ==================================================================
+# Utilization
+# ==================================================================
+
+check-utilization:
+	$(call checked,$(CHECKS_DIR)/utilization.log,CHECK_DB=$(PLACE_DEF) $(LAYOUT_TCL) checks/utilization.tcl)
+
+# The placed design with its macros taken out
+check-utilization-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	SOURCE_DB=$(PLACE_DEF) FAULT_DB=$(CHECKS_DIR)/faults/no_macros.def \
+	    $(LAYOUT_TCL) tests/cases/utilization_fault.tcl > $(CHECKS_DIR)/faults/no_macros.log 2>&1
+	$(call must_fail,$(CHECKS_DIR)/faults/utilization.log,CHECK_DB=$(CHECKS_DIR)/faults/no_macros.def \
+	    $(LAYOUT_TCL) checks/utilization.tcl,FAIL utilization)
+
+# ==================================================================
+# Clock trees
+# ==================================================================
+
+CLOCK_TABLE ?= $(CHECKS_DIR)/clock_regions.rst
+
+check-clock-tree:
+	$(call checked,$(CHECKS_DIR)/clock_tree_func.log,CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    CLOCK_TABLE=$(CLOCK_TABLE) $(LAYOUT_TCL) checks/clock_tree.tcl)
+	$(call checked,$(CHECKS_DIR)/clock_tree_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    $(LAYOUT_TCL) checks/clock_tree.tcl)
+	@echo "per-region table: $(CLOCK_TABLE)"
+
+# The placed design, whose clocks have no tree yet
+check-clock-tree-fails:
+	$(call must_fail,$(CHECKS_DIR)/faults/clock_tree.log,CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
+	    CLOCK_TABLE=$(CHECKS_DIR)/faults/clock_regions.rst $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb)
+
+# ==================================================================
+# TopMetal2 spacing
+# ==================================================================
+
+check-tm2:
+	$(call checked,$(CHECKS_DIR)/tm2_spacing.log,$(PYTHON_EXE) checks/tm2_spacing.py $(FINAL_GDS))
+
+# Two pairs that break TM2.bR must fail, and near misses must pass
+check-tm2-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	$(PYTHON_EXE) tests/cases/tm2_spacing_case.py bad $(CHECKS_DIR)/faults/tm2_bad.gds
+	$(PYTHON_EXE) tests/cases/tm2_spacing_case.py good $(CHECKS_DIR)/faults/tm2_good.gds
+	$(call must_fail,$(CHECKS_DIR)/faults/tm2_bad.log,$(PYTHON_EXE) checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_bad.gds,FAIL tm2_spacing: 2 wide-line pairs)
+	$(call checked,$(CHECKS_DIR)/faults/tm2_good.log,$(PYTHON_EXE) checks/tm2_spacing.py $(CHECKS_DIR)/faults/tm2_good.gds)
+	$(call must_fail,$(CHECKS_DIR)/faults/tm2_missing.log,$(PYTHON_EXE) checks/tm2_spacing.py $(CHECKS_DIR)/faults/missing.gds,FAIL tm2_spacing: no file)
+
+# ==================================================================
+# Scan shift
+# ==================================================================
+
+SCAN_DIR     = $(CHECKS_DIR)/scan_shift
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+
+scan-shift:
+	$(call checked,$(SCAN_DIR)/run.log,tests/scan_shift/shift.sh $(SCAN_NETLIST) $(SCAN_DIR)/run)
+
+# Chain 3 cut in the middle of a copy: the trace must find the break,
+# and the shift through the copy with the intact lengths must fail.
+# The netlist from before scan insertion must fail the trace.
+scan-shift-fails:
+	@mkdir -p $(SCAN_DIR)
+	tests/scan_shift/shift.sh --trace-only $(SCAN_NETLIST) $(SCAN_DIR)/intact > $(SCAN_DIR)/intact.log 2>&1
+	python3 tests/scan_shift/scan_chains.py $(SCAN_DIR)/intact/netlist.json --cut 3 \
+	    --netlist $(SCAN_NETLIST) --copy $(SCAN_DIR)/cut.v > $(SCAN_DIR)/cut.log 2>&1
+	@grep -h "cut at" $(SCAN_DIR)/cut.log
+	$(call must_fail,$(SCAN_DIR)/cut_trace.log,tests/scan_shift/shift.sh --trace-only $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut_trace,FAIL scan_chains: chain 3 is broken)
+	$(call must_fail,$(SCAN_DIR)/cut_shift.log,tests/scan_shift/shift.sh --lengths $(SCAN_DIR)/intact/chains.svh \
+	    $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut_shift,FAIL chain 3)
+	$(call must_fail,$(SCAN_DIR)/unstitched.log,tests/scan_shift/shift.sh --trace-only $(NETLIST) $(SCAN_DIR)/unstitched,FAIL scan_chains)
+
+# ==================================================================
+# Unknown outputs after reset
+# ==================================================================
+
+XPROP_DIR     = $(CHECKS_DIR)/xprop
+XPROP_NETLIST ?= $(NETLIST)
+
+$(XPROP_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	    $(SRAM_SOURCES) $(abspath $(XPROP_NETLIST)) $(abspath tests/xprop/tb_xprop.sv) > $@
+
+# simulate_four_state comes from tools/flow.mk: the command that runs
+# $(1) file list with $(2) top and $(3) plusargs
+xprop: $(XPROP_DIR)/files.f
+	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
+	$(call checked,$(XPROP_DIR)/xprop.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop))
+
+# The register ring left out of reset must show unknown outputs
+xprop-fails: $(XPROP_DIR)/files.f
+	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
+	$(call must_fail,$(XPROP_DIR)/no_ring_reset.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,+skip_reset=ring),FAIL xprop)

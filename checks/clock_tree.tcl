@@ -1,0 +1,420 @@
+# ------------------------------------------------------------------
+# clock_tree.tcl
+# Insertion delay, skew and regional gates of the clock trees
+# ------------------------------------------------------------------
+
+set failures 0
+
+proc verdict {passed item text} {
+    if {$passed} {
+        puts "PASS $item: $text"
+    } else {
+        puts "FAIL $item: $text"
+        incr ::failures
+    }
+}
+
+proc give_up {text} {
+    puts "FAIL clock_tree: $text"
+    exit 1
+}
+
+# The functional mode is checked by default, and the shift mode in a
+# session of its own with CLOCK_MODE=shift. One session can't take
+# both, because the timer crashes once the port delays that the first
+# SDC tied to a reference pin are removed with their clocks.
+set mode [expr {[info exists ::env(CLOCK_MODE)] ? $::env(CLOCK_MODE) : "func"}]
+if {$mode ni {func shift}} {
+    give_up "CLOCK_MODE is $mode, not func or shift"
+}
+if {$mode eq "func" && ![info exists ::env(CLOCK_TABLE)]} {
+    give_up "CLOCK_TABLE is not set"
+}
+
+foreach name {CHECK_DB TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS FUNC_SDC SHIFT_SDC PLATFORM_DIR} {
+    if {![info exists ::env($name)]} {
+        give_up "$name is not set"
+    }
+}
+
+# ==================================================================
+# Limits
+# ==================================================================
+
+# clk_bb arrivals are judged with the SDC's derates, the late one
+# against the upper bound and the early one against the lower bound
+set bb_earliest   2.0
+set bb_latest     2.7
+set link_latest   2.7
+set skew_limit    0.6
+set gated_share   0.85
+
+set regions {chan_i chan_q coef_a coef_b loop}
+
+# ==================================================================
+# Design
+# ==================================================================
+
+set db_file $::env(CHECK_DB)
+if {![file readable $db_file]} {
+    give_up "cannot read $db_file"
+}
+
+read_liberty $::env(SLOW_LIB)
+foreach lib $::env(MACRO_SLOW_LIBS) {
+    read_liberty $lib
+}
+if {[file extension $db_file] eq ".odb"} {
+    read_db $db_file
+} else {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    read_def $db_file
+}
+set block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
+puts "mode: $mode"
+
+# ==================================================================
+# Parasitics
+# ==================================================================
+
+set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
+if {$spef ne "" && [file readable $spef]} {
+    read_spef $spef
+    puts "parasitics: extracted, $spef"
+} else {
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+    puts "parasitics: estimated from placement, no extracted SPEF"
+}
+
+# ==================================================================
+# Tree tracing
+# ==================================================================
+
+proc lib_flag {lib_cell property} {
+    expr {$lib_cell ne "" && [get_property $lib_cell $property]}
+}
+
+proc pin_named {cell name} {
+    get_pins -quiet [get_full_name $cell]/$name
+}
+
+# A regional gate is the one clock gate whose name ends in
+# u_cg_REGION, then the cell u_icg, whatever the flattening divider
+proc regional_gate {region} {
+    set found {}
+    foreach cell [get_cells -quiet *u_cg_${region}?u_icg] {
+        if {[llength [pin_named $cell GCLK]]} {
+            lappend found $cell
+        }
+    }
+    return $found
+}
+
+# Every leaf pin below a clock port, through buffers, inverters and
+# clock gates, as a list of {pin kind region}. The region is that of
+# the last regional gate passed, or "free".
+proc clock_sinks {port gate_regions} {
+    set bterm [[ord::get_db_block] findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        give_up "port $port has no net"
+    }
+    set net [get_nets -quiet [[$bterm getNet] getName]]
+    if {![llength $net]} {
+        give_up "the timer finds no net for port $port"
+    }
+
+    set sinks {}
+    set seen {}
+    set pending [list [list $net free]]
+    while {[llength $pending]} {
+        set pending [lassign $pending item]
+        lassign $item net region
+        set name [get_full_name $net]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+
+        foreach pin [get_pins -quiet -of_objects $net] {
+            if {[get_property $pin direction] ne "input"} continue
+            set cell [get_cells -of_objects $pin]
+            set lib_cell [get_lib_cells -quiet -of_objects $cell]
+            set pin_name [get_property $pin lib_pin_name]
+
+            if {[lib_flag $lib_cell is_buffer] || [lib_flag $lib_cell is_inverter]} {
+                foreach output [get_pins -of_objects $cell] {
+                    if {[get_property $output direction] eq "output"} {
+                        lappend pending [list [get_nets -of_objects $output] $region]
+                    }
+                }
+            } elseif {[llength [pin_named $cell GCLK]] && $pin_name eq "CLK"} {
+                set below [get_full_name $cell]
+                if {[dict exists $gate_regions $below]} {
+                    set below [dict get $gate_regions $below]
+                } else {
+                    set below "gate $below"
+                }
+                lappend pending [list [get_nets -of_objects [pin_named $cell GCLK]] $below]
+            } elseif {[lib_flag $lib_cell is_memory] || [[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+                lappend sinks [list $pin macro $region]
+            } elseif {[get_property $pin is_register_clock]} {
+                lappend sinks [list $pin flop $region]
+            } else {
+                lappend sinks [list $pin stray $region]
+            }
+        }
+    }
+    return $sinks
+}
+
+# Rising arrival at each pin, as the timer has it now
+proc arrivals {sinks property} {
+    set values {}
+    foreach sink $sinks {
+        set pin [lindex $sink 0]
+        set value [get_property $pin $property]
+        if {![string is double -strict $value] || abs($value) > 1e6} {
+            give_up "no clock arrives at [get_full_name $pin] ($property '$value')"
+        }
+        lappend values $value
+    }
+    return $values
+}
+
+proc mean {values} {
+    expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc spread {values} {
+    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
+}
+
+# Indices of the sinks that match a region, a kind or both
+proc pick {sinks {region *} {kind *}} {
+    set indices {}
+    set index 0
+    foreach sink $sinks {
+        if {[string match $region [lindex $sink 2]] && [string match $kind [lindex $sink 1]]} {
+            lappend indices $index
+        }
+        incr index
+    }
+    return $indices
+}
+
+proc at {values indices} {
+    lmap index $indices {lindex $values $index}
+}
+
+proc worst_pin {sinks values indices extreme} {
+    set best [lindex $indices 0]
+    foreach index $indices {
+        set value [lindex $values $index]
+        if {($extreme eq "max" && $value > [lindex $values $best]) ||
+            ($extreme eq "min" && $value < [lindex $values $best])} {
+            set best $index
+        }
+    }
+    get_full_name [lindex [lindex $sinks $best] 0]
+}
+
+# ==================================================================
+# Regional gates
+# ==================================================================
+
+set gate_regions {}
+set gate_of {}
+foreach region $regions {
+    set found [regional_gate $region]
+    if {[llength $found] != 1} {
+        verdict 0 gates "[llength $found] clock gates match u_cg_$region"
+        continue
+    }
+    dict set gate_regions [get_full_name $found] $region
+    dict set gate_of $region $found
+}
+if {[dict size $gate_of] != [llength $regions]} {
+    give_up "regional gates missing"
+}
+
+# ==================================================================
+# Sinks
+# ==================================================================
+
+set clocks {clk_bb clk_link clk_ring}
+foreach clock $clocks {
+    set sinks($clock) [clock_sinks $clock $gate_regions]
+    set flops  [llength [pick $sinks($clock) * flop]]
+    set macros [llength [pick $sinks($clock) * macro]]
+    set stray  [pick $sinks($clock) * stray]
+    puts [format "sinks    %-9s %5d flops %2d macro pins" $clock $flops $macros]
+    if {$flops + $macros == 0} {
+        give_up "$clock reaches no flop or macro"
+    }
+    if {[llength $stray]} {
+        set names [lmap index [lrange $stray 0 2] {get_full_name [lindex $sinks($clock) $index 0]}]
+        verdict 0 "$clock loads" "[llength $stray] pins that clock no register, such as $names"
+    }
+}
+
+set bb_sinks $sinks(clk_bb)
+foreach region $regions {
+    if {![llength [pick $bb_sinks $region]]} {
+        give_up "the gate of $region clocks nothing"
+    }
+}
+
+# ==================================================================
+# Shift mode, nominal
+# ==================================================================
+
+# One scan clock on all three ports, so the three trees are timed
+# against each other
+if {$mode eq "shift"} {
+    unset_timing_derate
+
+    set scan_values {}
+    foreach clock $clocks {
+        set registers [pick $sinks($clock) * {[fm]*}]
+        set values [at [arrivals $sinks($clock) arrival_max_rise] $registers]
+        lappend scan_values {*}$values
+        puts [format "shift    %-9s min %.3f  max %.3f  mean %.3f ns" $clock \
+            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+    }
+    set skew [spread $scan_values]
+    verdict [expr {$skew <= $skew_limit}] "scan_clk skew" \
+        [format "%.3f ns nominal over the three trees, limit %.1f" $skew $skew_limit]
+    exit [expr {$failures > 0}]
+}
+
+# ==================================================================
+# Functional mode, derated
+# ==================================================================
+
+foreach clock $clocks {
+    set late($clock)  [arrivals $sinks($clock) arrival_max_rise]
+    set early($clock) [arrivals $sinks($clock) arrival_min_rise]
+}
+
+# clk_bb window at every flop and macro clock pin
+set all_bb [pick $bb_sinks * {[fm]*}]
+set latest   [tcl::mathfunc::max {*}[at $late(clk_bb) $all_bb]]
+set earliest [tcl::mathfunc::min {*}[at $early(clk_bb) $all_bb]]
+set over  [llength [lmap value [at $late(clk_bb) $all_bb] {expr {$value > $bb_latest ? 1 : [continue]}}]]
+set under [llength [lmap value [at $early(clk_bb) $all_bb] {expr {$value < $bb_earliest ? 1 : [continue]}}]]
+verdict [expr {$over == 0}] "clk_bb late" [format "latest %.3f ns at %s, limit %.1f, %d pins over" \
+    $latest [worst_pin $bb_sinks $late(clk_bb) $all_bb max] $bb_latest $over]
+verdict [expr {$under == 0}] "clk_bb early" [format "earliest %.3f ns at %s, limit %.1f, %d pins under" \
+    $earliest [worst_pin $bb_sinks $early(clk_bb) $all_bb min] $bb_earliest $under]
+
+set macro_pins [pick $bb_sinks * macro]
+if {[llength $macro_pins]} {
+    puts [format "         clk_bb macro clock pins %d, early %.3f to late %.3f ns" [llength $macro_pins] \
+        [tcl::mathfunc::min {*}[at $early(clk_bb) $macro_pins]] [tcl::mathfunc::max {*}[at $late(clk_bb) $macro_pins]]]
+}
+
+# clk_link upper bound
+set all_link [pick $sinks(clk_link) * {[fm]*}]
+set latest [tcl::mathfunc::max {*}[at $late(clk_link) $all_link]]
+verdict [expr {$latest <= $link_latest}] "clk_link late" [format "latest %.3f ns at %s, limit %.1f" \
+    $latest [worst_pin $sinks(clk_link) $late(clk_link) $all_link max] $link_latest]
+
+# Enable setup at each regional gate
+foreach region $regions {
+    set pin [pin_named [dict get $gate_of $region] GATE]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} {
+        verdict 0 "enable $region" "[get_full_name $pin] has no setup check"
+        set enable_slack($region) "none"
+        continue
+    }
+    set enable_slack($region) [format "%.3f" $slack]
+    verdict [expr {$slack >= 0}] "enable $region" [format "setup slack %.3f ns at %s" $slack [get_full_name $pin]]
+}
+
+# Share of clk_bb flops behind the regional gates
+set all_flops [llength [pick $bb_sinks * flop]]
+set gated 0
+foreach region $regions {
+    incr gated [llength [pick $bb_sinks $region flop]]
+}
+set share [expr {double($gated) / $all_flops}]
+verdict [expr {$share >= $gated_share}] "gated share" [format "%d of %d clk_bb flops (%.1f%%) behind the five gates, limit %.0f%%" \
+    $gated $all_flops [expr {100 * $share}] [expr {100 * $gated_share}]]
+
+# ==================================================================
+# Functional mode, nominal
+# ==================================================================
+
+unset_timing_derate
+foreach clock $clocks {
+    set nominal($clock) [arrivals $sinks($clock) arrival_max_rise]
+    set registers [pick $sinks($clock) * {[fm]*}]
+    set values [at $nominal($clock) $registers]
+    set skew [spread $values]
+    verdict [expr {$skew <= $skew_limit}] "$clock skew" [format "%.3f ns nominal, %.3f to %.3f ns, limit %.1f" \
+        $skew [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $skew_limit]
+}
+
+# ==================================================================
+# Region table
+# ==================================================================
+
+set rows {}
+foreach region [concat $regions free] {
+    set indices [pick $bb_sinks $region {[fm]*}]
+    if {![llength $indices]} continue
+    set values [at $nominal(clk_bb) $indices]
+    set gate [expr {$region eq "free" ? "none" : [get_full_name [dict get $gate_of $region]]}]
+    lappend rows [list $region $gate \
+        [llength [pick $bb_sinks $region flop]] [llength [pick $bb_sinks $region macro]] \
+        [format %.3f [tcl::mathfunc::min {*}[at $early(clk_bb) $indices]]] \
+        [format %.3f [tcl::mathfunc::max {*}[at $late(clk_bb) $indices]]] \
+        [format %.3f [mean $values]] \
+        [format %.3f [spread $values]] \
+        [expr {$region eq "free" ? "-" : $enable_slack($region)}]]
+}
+
+set header {Region Gate Flops Macros {Early min} {Late max} Mean Skew {Enable slack}}
+set widths [lmap title $header {string length $title}]
+foreach row $rows {
+    set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
+}
+set rule [join [lmap width $widths {string repeat = $width}] " "]
+proc table_line {widths cells} {
+    string trimright [join [lmap width $widths cell $cells {format "%-*s" $width $cell}] " "]
+}
+
+set table [open $::env(CLOCK_TABLE) w]
+puts $table "The table gives the clk_bb sinks of each region at the slow corner. Early"
+puts $table "min and late max carry the 5% derates and are held to 2.0 and 2.7 ns."
+puts $table "Mean and skew are nominal. Enable slack is the setup slack at the"
+puts $table "gate's GATE pin. All times are in ns."
+puts $table ""
+puts $table $rule
+puts $table [table_line $widths $header]
+puts $table $rule
+foreach row $rows {
+    puts $table [table_line $widths $row]
+}
+puts $table $rule
+close $table
+
+puts ""
+puts $rule
+puts [table_line $widths $header]
+puts $rule
+foreach row $rows {
+    puts [table_line $widths $row]
+}
+puts $rule
+puts ""
+
+
+exit [expr {$failures > 0}]
