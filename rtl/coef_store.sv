@@ -1,0 +1,263 @@
+// ====================================================================
+// coef_store.sv
+// Two coefficient banks, readout and host access
+// ====================================================================
+
+module coef_store (
+  input  logic        clk_bb,
+  input  logic        clk_coef_a,
+  input  logic        clk_coef_b,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [7:0]  phase,
+  input  logic        bank_sel,
+  input  logic        read_en_a,
+  input  logic        read_en_b,
+  output logic [95:0] coef_word,
+
+  input  logic        host_req,
+  input  logic        host_write,
+  input  logic        host_bank,
+  input  logic [7:0]  host_phase,
+  input  logic [2:0]  host_tap,
+  input  logic [15:0] host_wdata,
+  output logic        host_done,
+  output logic [15:0] host_rdata
+);
+
+  // bank_sel is taken at the address stage, and the data select follows
+  // it on the third edge, when the first word read under it has been
+  // captured. The outgoing bank needs its clock for two edges after a
+  // change of bank_sel and its read enable for none.
+  localparam int COEF_SEL_LATENCY = 3;
+
+  // ==================================================================
+  // Host request decode
+  // ==================================================================
+
+  logic       host_upper;
+  logic [2:0] host_slot;
+  logic       host_a;
+  logic       host_b;
+
+  // Taps 0-2 sit in the first macro of a bank, 3-5 in the second
+  assign host_upper = host_tap > 3'd2;
+
+  always_comb begin
+    case (host_tap)
+      3'd0, 3'd3: host_slot = 3'b001;
+      3'd1, 3'd4: host_slot = 3'b010;
+      default:    host_slot = 3'b100;
+    endcase
+  end
+
+  assign host_a = host_req & ~host_bank;
+  assign host_b = host_req & host_bank;
+
+  // ==================================================================
+  // Bank A
+  // ==================================================================
+
+  logic        a_men_lower;
+  logic        a_men_upper;
+  logic        a_wen;
+  logic [7:0]  a_addr;
+  logic [15:0] a_data;
+  logic [2:0]  a_slot;
+  logic [47:0] a_dout_lower;
+  logic [47:0] a_dout_upper;
+  logic [47:0] a_capture_lower;
+  logic [47:0] a_capture_upper;
+
+  always_ff @(posedge clk_coef_a or negedge rst_n) begin
+    if (!rst_n) begin
+      a_men_lower <= 1'b0;
+      a_men_upper <= 1'b0;
+      a_wen       <= 1'b0;
+    end else if (host_a) begin
+      a_men_lower <= ~host_upper;
+      a_men_upper <= host_upper;
+      a_wen       <= host_write;
+    end else begin
+      a_men_lower <= read_en_a;
+      a_men_upper <= read_en_a;
+      a_wen       <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_coef_a) begin
+    a_addr <= host_a ? host_phase : phase;
+    if (host_a) begin
+      a_data <= host_wdata;
+      a_slot <= host_slot;
+    end
+  end
+
+  sram_1p_256x48 u_coef_a0 (
+    .clk     (clk_coef_a),
+    .men     (a_men_lower),
+    .wen     (a_wen),
+    .ren     (~a_wen),
+    .addr    (a_addr),
+    .din     ({3{a_data}}),
+    .bm      ({{16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
+    .dout    (a_dout_lower),
+    .scan_en (scan_en)
+  );
+
+  sram_1p_256x48 u_coef_a1 (
+    .clk     (clk_coef_a),
+    .men     (a_men_upper),
+    .wen     (a_wen),
+    .ren     (~a_wen),
+    .addr    (a_addr),
+    .din     ({3{a_data}}),
+    .bm      ({{16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
+    .dout    (a_dout_upper),
+    .scan_en (scan_en)
+  );
+
+  // Capture at the macro pins
+  always_ff @(posedge clk_coef_a) begin
+    a_capture_lower <= a_dout_lower;
+    a_capture_upper <= a_dout_upper;
+  end
+
+  // ==================================================================
+  // Bank B
+  // ==================================================================
+
+  logic        b_men_lower;
+  logic        b_men_upper;
+  logic        b_wen;
+  logic [7:0]  b_addr;
+  logic [15:0] b_data;
+  logic [2:0]  b_slot;
+  logic [47:0] b_dout_lower;
+  logic [47:0] b_dout_upper;
+  logic [47:0] b_capture_lower;
+  logic [47:0] b_capture_upper;
+
+  always_ff @(posedge clk_coef_b or negedge rst_n) begin
+    if (!rst_n) begin
+      b_men_lower <= 1'b0;
+      b_men_upper <= 1'b0;
+      b_wen       <= 1'b0;
+    end else if (host_b) begin
+      b_men_lower <= ~host_upper;
+      b_men_upper <= host_upper;
+      b_wen       <= host_write;
+    end else begin
+      b_men_lower <= read_en_b;
+      b_men_upper <= read_en_b;
+      b_wen       <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_coef_b) begin
+    b_addr <= host_b ? host_phase : phase;
+    if (host_b) begin
+      b_data <= host_wdata;
+      b_slot <= host_slot;
+    end
+  end
+
+  sram_1p_256x48 u_coef_b0 (
+    .clk     (clk_coef_b),
+    .men     (b_men_lower),
+    .wen     (b_wen),
+    .ren     (~b_wen),
+    .addr    (b_addr),
+    .din     ({3{b_data}}),
+    .bm      ({{16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
+    .dout    (b_dout_lower),
+    .scan_en (scan_en)
+  );
+
+  sram_1p_256x48 u_coef_b1 (
+    .clk     (clk_coef_b),
+    .men     (b_men_upper),
+    .wen     (b_wen),
+    .ren     (~b_wen),
+    .addr    (b_addr),
+    .din     ({3{b_data}}),
+    .bm      ({{16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
+    .dout    (b_dout_upper),
+    .scan_en (scan_en)
+  );
+
+  always_ff @(posedge clk_coef_b) begin
+    b_capture_lower <= b_dout_lower;
+    b_capture_upper <= b_dout_upper;
+  end
+
+  // ==================================================================
+  // Bank select
+  // ==================================================================
+
+  // On the free clock, because the select must follow bank_sel whichever
+  // bank's gate is open.
+  logic [COEF_SEL_LATENCY-1:0] select_stage;
+
+  always_ff @(posedge clk_bb or negedge rst_n) begin
+    if (!rst_n) begin
+      select_stage <= '0;
+    end else begin
+      select_stage <= {select_stage[COEF_SEL_LATENCY-2:0], bank_sel};
+    end
+  end
+
+  assign coef_word = select_stage[COEF_SEL_LATENCY-1]
+                   ? {b_capture_upper, b_capture_lower}
+                   : {a_capture_upper, a_capture_lower};
+
+  // ==================================================================
+  // Host completion
+  // ==================================================================
+
+  // The request passes the address stage, the macro and the capture
+  // registers, so it is done three edges later. The done pulse runs on
+  // the free clock so that it always ends, whatever the gates do.
+  logic [2:0]  host_stage;
+  logic        host_read_bank;
+  logic        host_read_upper;
+  logic [2:0]  host_read_slot;
+  logic [47:0] host_read_word;
+
+  always_ff @(posedge clk_bb or negedge rst_n) begin
+    if (!rst_n) begin
+      host_stage <= 3'd0;
+    end else begin
+      host_stage <= {host_stage[1:0], host_req};
+    end
+  end
+
+  always_ff @(posedge clk_bb) begin
+    if (host_req) begin
+      host_read_bank  <= host_bank;
+      host_read_upper <= host_upper;
+      host_read_slot  <= host_slot;
+    end
+  end
+
+  always_comb begin
+    case ({host_read_bank, host_read_upper})
+      2'b00:   host_read_word = a_capture_lower;
+      2'b01:   host_read_word = a_capture_upper;
+      2'b10:   host_read_word = b_capture_lower;
+      default: host_read_word = b_capture_upper;
+    endcase
+  end
+
+  always_comb begin
+    case (host_read_slot)
+      3'b001:  host_rdata = host_read_word[15:0];
+      3'b010:  host_rdata = host_read_word[31:16];
+      default: host_rdata = host_read_word[47:32];
+    endcase
+  end
+
+  assign host_done = host_stage[2];
+
+endmodule
