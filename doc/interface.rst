@@ -94,8 +94,9 @@ Byte   Request                   Response
 ====== ========================= ===========================================
 
 The node address of Dimity-ASRC is 0x2A. A frame with another address, or
-a response frame (byte 1 bit 6 set), is forwarded unchanged on ring_out,
-two clk_ring cycles later. A request to 0x2A is taken off the ring (nothing
+a response frame (byte 1 bit 6 set), is forwarded unchanged on ring_out:
+a byte that the node samples at clk_ring edge k is driven on ring_out from
+edge k + 2. A request to 0x2A is taken off the ring (nothing
 of it is forwarded) and is answered by exactly one response frame, whose
 five bytes leave on consecutive clk_ring edges. The response starts once
 the access is done, at the earliest three clk_ring cycles after the last
@@ -189,9 +190,8 @@ clk_link cycles. Reserved bits read as 0 and ignore writes.
 
 COEF_DATA reads or writes the 16-bit two's complement coefficient of the tap
 and phase in COEF_ADDR, in the bank that bit 12 selects. After each accepted
-COEF_DATA access COEF_ADDR advances to the next tap, and after tap 5 to tap 0
-of the next phase (phase 255 wraps to 0, the bank bit is kept). A tap above 5
-answers REFUSED. A write clears the valid bit of its bank. A bank becomes
+COEF_DATA access COEF_ADDR advances to the next tap, and after tap 7 to tap 0
+of the next phase (phase 255 wraps to 0, the bank bit is kept). A write clears the valid bit of its bank. A bank becomes
 valid only by a BANK write with its set-valid bit.
 
 3.2 Bank swap
@@ -215,7 +215,6 @@ Case                                                Outcome
 =================================================== =========================
 COEF_DATA to the live bank while run is 1           REFUSED, address kept
 COEF_DATA to either bank while swap_busy            REFUSED, address kept
-COEF_DATA with tap above 5                          REFUSED
 BANK swap while swap_busy                           REFUSED
 BANK swap to a bank that is not valid               REFUSED
 BANK set-valid of the live bank while run is 1      done (no effect on data)

@@ -17,7 +17,7 @@ in every clk_bb cycle to the dual 16-bit DAC core. clk_link runs at
 137.5 MHz within 300 ppm of clk_bb and has no fixed phase to it.
 
 Each lane is written into an elastic buffer of 512 samples on clk_link and
-read on clk_bb by a 6-tap, 256-phase polyphase filter. A 32-bit numerically
+read on clk_bb by an 8-tap, 256-phase polyphase filter. A 32-bit numerically
 controlled oscillator (NCO) sets the read position. A phase detector
 measures the distance between the write position at each multiframe marker
 and the read position, and a proportional-plus-integral loop filter steers
@@ -46,7 +46,7 @@ u_phase_det        loop             held position, phase error
 u_loop_filter      loop             gains, integrator, clamps
 u_nco              loop             phase, index, carry, acquisition
 u_lock             loop             lock detection, 256x32 capture log
-u_coef             coef_a, coef_b   two banks of two 1P 256x48, readout
+u_coef             coef_a, coef_b   two banks of two 1P 256x64, readout
 u_chan_i, u_chan_q chan_i, chan_q   window, multipliers, adder tree
 u_ring             clk_ring         ring framing and request handshake
 u_regs             clk_bb, free     registers, gate enables, host access
@@ -168,7 +168,7 @@ loop (CONTROL.loop_open) S is FREQ_INIT in every cycle.
 The output for index I and phase P is, with p = P[31:24] and x[n] the n-th
 sample written to the lane's buffer::
 
-    acc = sum over k = 0..5 of x[(I + k) mod 512] * c[p][k]
+    acc = sum over k = 0..7 of x[(I + k) mod 512] * c[p][k]
     y   = saturate16((acc + 2^14) >> 15)
 
 acc is exact (35 bits). The shift is arithmetic, so rounding is half up,
@@ -296,7 +296,7 @@ interface specification.
 5 Memories
 ==========
 
-Table 5 lists the memories at six taps.
+Table 5 lists the memories at eight taps.
 
 Table 5. Memories
 
@@ -304,20 +304,20 @@ Table 5. Memories
 Instance                      Macro                             Contents
 ============================= ================================= ======================
 u_eb0, u_eb1 / u_ram          RM_IHPSG13_2P_256x32_c2_bm_bist   512 samples of a lane
-u_coef / u_coef_a0, u_coef_a1 RM_IHPSG13_1P_256x48_c2_bm_bist   bank A, taps 0-2, 3-5
-u_coef / u_coef_b0, u_coef_b1 RM_IHPSG13_1P_256x48_c2_bm_bist   bank B, taps 0-2, 3-5
+u_coef / u_coef_a0, u_coef_a1 RM_IHPSG13_1P_256x64_c2_bm_bist   bank A, taps 0-3, 4-7
+u_coef / u_coef_b0, u_coef_b1 RM_IHPSG13_1P_256x64_c2_bm_bist   bank B, taps 0-3, 4-7
 u_lock / u_capture            RM_IHPSG13_1P_256x32_c2_bm_bist   phase error log
 ============================= ================================= ======================
 
 Each macro sits behind a wrapper that ties A_DLY and B_DLY to 1, holds the
 BIST inputs inactive, and holds the macro disabled while scan_en is 1. Tap k
-of phase p lies in bits 16(k mod 3) + 15 .. 16(k mod 3) of word p of the
-first macro of its bank for k < 3 and of the second for k >= 3. The host
+of phase p lies in bits 16(k mod 4) + 15 .. 16(k mod 4) of word p of the
+first macro of its bank for k < 4 and of the second for k >= 4. The host
 writes one coefficient at a time through the bit mask. The read access takes
 5.4 ns at the slow corner, so each macro output is captured by registers at
 its pins.
 
-The live bank is read in every cycle at the phase p of the NCO. The 96-bit
+The live bank is read in every cycle at the phase p of the NCO. The 128-bit
 word is selected by bank, carried by one transit register toward each
 channel, and registered in the channel before the multipliers.
 
