@@ -5,7 +5,7 @@
     "rtl/reset_sync.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_2p_256x32.sv",
-    "rtl/sram_1p_256x48.sv",
+    "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/link_rx.sv",
     "rtl/elastic_buffer.sv",
@@ -48,7 +48,7 @@
   "model": "model/asrc_model.py",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x48_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",

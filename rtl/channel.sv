@@ -4,7 +4,7 @@
 // ====================================================================
 
 module channel #(
-  parameter int TAPS = 6
+  parameter int TAPS = 8
 ) (
   input  logic                clk_bb,
   input  logic                clk_chan,
@@ -26,8 +26,9 @@ module channel #(
 
   // The window holds the words of samples I to I + TAPS, so the top word
   // to fetch is WORDS - 1 above the word of I.
-  localparam int WORDS = TAPS / 2 + 1;
-  localparam int PAIRS = (TAPS + 1) / 2;
+  localparam int WORDS  = TAPS / 2 + 1;
+  localparam int GROUP  = 4;
+  localparam int GROUPS = (TAPS + GROUP - 1) / GROUP;
 
   localparam logic [1:0] CARRY_UP   = 2'b01;
   localparam logic [1:0] CARRY_NONE = 2'b00;
@@ -173,11 +174,20 @@ module channel #(
   logic               product_low_valid;
   logic               product_valid;
 
+  // The rounding constant of the output rides on the first product, the
+  // stage with the most slack. It cannot overflow, as the product of two
+  // 16-bit numbers is at most 2^30.
+  localparam logic signed [31:0] ROUND_HALF = 32'sd16384;
+
   always_ff @(posedge clk_chan) begin
     for (int k = 0; k < TAPS; k++) begin
       product_low[k]  <= $signed(tap_sample[k]) * $signed({1'b0, tap_coef[k][7:0]});
       product_high[k] <= $signed(tap_sample[k]) * $signed(tap_coef[k][15:8]);
-      product[k]      <= {product_high[k], 8'h00} + 32'(product_low[k]);
+      if (k == 0) begin
+        product[k] <= {product_high[k], 8'h00} + 32'(product_low[k]) + ROUND_HALF;
+      end else begin
+        product[k] <= {product_high[k], 8'h00} + 32'(product_low[k]);
+      end
     end
   end
 
@@ -185,29 +195,34 @@ module channel #(
   // Adder tree, rounding and saturation
   // ==================================================================
 
-  localparam logic signed [34:0] ROUND_HALF = 35'sd16384;
-
-  logic signed [32:0] pair_sum [PAIRS];
+  // Groups of four products, then the sum of the groups
+  logic signed [33:0] group_next [GROUPS];
+  logic signed [33:0] group_sum [GROUPS];
   logic signed [19:0] rounded;
-  logic               pair_valid;
+  logic               group_valid;
   logic               rounded_valid;
 
-  always_ff @(posedge clk_chan) begin
-    for (int j = 0; j < PAIRS; j++) begin
-      if (2 * j + 1 < TAPS) begin
-        pair_sum[j] <= 33'(product[2*j]) + 33'(product[2*j+1]);
-      end else begin
-        pair_sum[j] <= 33'(product[2*j]);
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_next[g] = '0;
+      for (int m = 0; m < GROUP; m++) begin
+        if (GROUP * g + m < TAPS) begin
+          group_next[g] = group_next[g] + 34'(product[GROUP*g+m]);
+        end
       end
     end
+  end
+
+  always_ff @(posedge clk_chan) begin
+    group_sum <= group_next;
   end
 
   logic signed [34:0] tree_sum;
 
   always_comb begin
-    tree_sum = ROUND_HALF;
-    for (int j = 0; j < PAIRS; j++) begin
-      tree_sum = tree_sum + 35'(pair_sum[j]);
+    tree_sum = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      tree_sum = tree_sum + 35'(group_sum[g]);
     end
   end
 
@@ -255,7 +270,7 @@ module channel #(
       tap_valid         <= 1'b0;
       product_low_valid <= 1'b0;
       product_valid     <= 1'b0;
-      pair_valid        <= 1'b0;
+      group_valid       <= 1'b0;
       rounded_valid     <= 1'b0;
       result_valid      <= 1'b0;
       dac_valid         <= 1'b0;
@@ -264,7 +279,7 @@ module channel #(
       tap_valid         <= 1'b0;
       product_low_valid <= 1'b0;
       product_valid     <= 1'b0;
-      pair_valid        <= 1'b0;
+      group_valid       <= 1'b0;
       rounded_valid     <= 1'b0;
       result_valid      <= 1'b0;
       dac_valid         <= 1'b0;
@@ -273,8 +288,8 @@ module channel #(
       tap_valid         <= window_live & window_full;
       product_low_valid <= tap_valid;
       product_valid     <= product_low_valid;
-      pair_valid        <= product_valid;
-      rounded_valid     <= pair_valid;
+      group_valid       <= product_valid;
+      rounded_valid     <= group_valid;
       result_valid      <= rounded_valid;
       dac_valid         <= result_valid;
       dac_data          <= result_valid ? result_data : 16'h0000;

@@ -3,52 +3,55 @@
 // Two coefficient banks, readout and host access
 // ====================================================================
 
-module coef_store (
-  input  logic        clk_bb,
-  input  logic        clk_coef_a,
-  input  logic        clk_coef_b,
-  input  logic        rst_n,
-  input  logic        scan_en,
+module coef_store #(
+  parameter int COEF_SEL_LATENCY
+) (
+  input  logic         clk_bb,
+  input  logic         clk_coef_a,
+  input  logic         clk_coef_b,
+  input  logic         rst_n,
+  input  logic         scan_en,
 
-  input  logic [7:0]  phase,
-  input  logic        bank_sel,
-  input  logic        read_en_a,
-  input  logic        read_en_b,
-  output logic [95:0] coef_word,
+  input  logic [7:0]   phase,
+  input  logic         bank_sel,
+  input  logic         read_en_a,
+  input  logic         read_en_b,
+  output logic [127:0] coef_word,
 
-  input  logic        host_req,
-  input  logic        host_write,
-  input  logic        host_bank,
-  input  logic [7:0]  host_phase,
-  input  logic [2:0]  host_tap,
-  input  logic [15:0] host_wdata,
-  output logic        host_done,
-  output logic [15:0] host_rdata
+  input  logic         host_req,
+  input  logic         host_write,
+  input  logic         host_bank,
+  input  logic [7:0]   host_phase,
+  input  logic [2:0]   host_tap,
+  input  logic [15:0]  host_wdata,
+  output logic         host_done,
+  output logic [15:0]  host_rdata
 );
 
   // bank_sel is taken at the address stage, and the data select follows
-  // it on the third edge, when the first word read under it has been
-  // captured. The outgoing bank needs its clock for two edges after a
-  // change of bank_sel and its read enable for none.
-  localparam int COEF_SEL_LATENCY = 3;
+  // it COEF_SEL_LATENCY edges later. That delay must equal the read path
+  // of address, macro and capture registers, three edges. The outgoing
+  // bank needs its clock for two edges after a change of bank_sel and its
+  // read enable for none.
 
   // ==================================================================
   // Host request decode
   // ==================================================================
 
   logic       host_upper;
-  logic [2:0] host_slot;
+  logic [3:0] host_slot;
   logic       host_a;
   logic       host_b;
 
-  // Taps 0-2 sit in the first macro of a bank, 3-5 in the second
-  assign host_upper = host_tap > 3'd2;
+  // Taps 0-3 sit in the first macro of a bank, 4-7 in the second
+  assign host_upper = host_tap[2];
 
   always_comb begin
-    case (host_tap)
-      3'd0, 3'd3: host_slot = 3'b001;
-      3'd1, 3'd4: host_slot = 3'b010;
-      default:    host_slot = 3'b100;
+    case (host_tap[1:0])
+      2'd0:    host_slot = 4'b0001;
+      2'd1:    host_slot = 4'b0010;
+      2'd2:    host_slot = 4'b0100;
+      default: host_slot = 4'b1000;
     endcase
   end
 
@@ -64,11 +67,11 @@ module coef_store (
   logic        a_wen;
   logic [7:0]  a_addr;
   logic [15:0] a_data;
-  logic [2:0]  a_slot;
-  logic [47:0] a_dout_lower;
-  logic [47:0] a_dout_upper;
-  logic [47:0] a_capture_lower;
-  logic [47:0] a_capture_upper;
+  logic [3:0]  a_slot;
+  logic [63:0] a_dout_lower;
+  logic [63:0] a_dout_upper;
+  logic [63:0] a_capture_lower;
+  logic [63:0] a_capture_upper;
 
   always_ff @(posedge clk_coef_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,26 +97,26 @@ module coef_store (
     end
   end
 
-  sram_1p_256x48 u_coef_a0 (
+  sram_1p_256x64 u_coef_a0 (
     .clk     (clk_coef_a),
     .men     (a_men_lower),
     .wen     (a_wen),
     .ren     (~a_wen),
     .addr    (a_addr),
-    .din     ({3{a_data}}),
-    .bm      ({{16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
+    .din     ({4{a_data}}),
+    .bm      ({{16{a_slot[3]}}, {16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
     .dout    (a_dout_lower),
     .scan_en (scan_en)
   );
 
-  sram_1p_256x48 u_coef_a1 (
+  sram_1p_256x64 u_coef_a1 (
     .clk     (clk_coef_a),
     .men     (a_men_upper),
     .wen     (a_wen),
     .ren     (~a_wen),
     .addr    (a_addr),
-    .din     ({3{a_data}}),
-    .bm      ({{16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
+    .din     ({4{a_data}}),
+    .bm      ({{16{a_slot[3]}}, {16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
     .dout    (a_dout_upper),
     .scan_en (scan_en)
   );
@@ -133,11 +136,11 @@ module coef_store (
   logic        b_wen;
   logic [7:0]  b_addr;
   logic [15:0] b_data;
-  logic [2:0]  b_slot;
-  logic [47:0] b_dout_lower;
-  logic [47:0] b_dout_upper;
-  logic [47:0] b_capture_lower;
-  logic [47:0] b_capture_upper;
+  logic [3:0]  b_slot;
+  logic [63:0] b_dout_lower;
+  logic [63:0] b_dout_upper;
+  logic [63:0] b_capture_lower;
+  logic [63:0] b_capture_upper;
 
   always_ff @(posedge clk_coef_b or negedge rst_n) begin
     if (!rst_n) begin
@@ -163,26 +166,26 @@ module coef_store (
     end
   end
 
-  sram_1p_256x48 u_coef_b0 (
+  sram_1p_256x64 u_coef_b0 (
     .clk     (clk_coef_b),
     .men     (b_men_lower),
     .wen     (b_wen),
     .ren     (~b_wen),
     .addr    (b_addr),
-    .din     ({3{b_data}}),
-    .bm      ({{16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
+    .din     ({4{b_data}}),
+    .bm      ({{16{b_slot[3]}}, {16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
     .dout    (b_dout_lower),
     .scan_en (scan_en)
   );
 
-  sram_1p_256x48 u_coef_b1 (
+  sram_1p_256x64 u_coef_b1 (
     .clk     (clk_coef_b),
     .men     (b_men_upper),
     .wen     (b_wen),
     .ren     (~b_wen),
     .addr    (b_addr),
-    .din     ({3{b_data}}),
-    .bm      ({{16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
+    .din     ({4{b_data}}),
+    .bm      ({{16{b_slot[3]}}, {16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
     .dout    (b_dout_upper),
     .scan_en (scan_en)
   );
@@ -222,8 +225,8 @@ module coef_store (
   logic [2:0]  host_stage;
   logic        host_read_bank;
   logic        host_read_upper;
-  logic [2:0]  host_read_slot;
-  logic [47:0] host_read_word;
+  logic [3:0]  host_read_slot;
+  logic [63:0] host_read_word;
 
   always_ff @(posedge clk_bb or negedge rst_n) begin
     if (!rst_n) begin
@@ -252,9 +255,10 @@ module coef_store (
 
   always_comb begin
     case (host_read_slot)
-      3'b001:  host_rdata = host_read_word[15:0];
-      3'b010:  host_rdata = host_read_word[31:16];
-      default: host_rdata = host_read_word[47:32];
+      4'b0001: host_rdata = host_read_word[15:0];
+      4'b0010: host_rdata = host_read_word[31:16];
+      4'b0100: host_rdata = host_read_word[47:32];
+      default: host_rdata = host_read_word[63:48];
     endcase
   end
 

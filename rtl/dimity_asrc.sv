@@ -4,7 +4,7 @@
 // ====================================================================
 
 module dimity_asrc #(
-  parameter int TAPS = 6
+  parameter int TAPS = 8
 ) (
   input  logic        clk_bb,
   input  logic        rst_bb_n,
@@ -34,7 +34,8 @@ module dimity_asrc #(
   output logic [7:0]  scan_out
 );
 
-  // Edges from a change of bank_sel to the coefficient data select
+  // Edges from a change of bank_sel to the coefficient data select, the
+  // read path of u_coef: address stage, macro and capture registers
   localparam int COEF_SEL_LATENCY = 3;
 
   // Chains are stitched after synthesis
@@ -156,6 +157,7 @@ module dimity_asrc #(
   );
 
   reg_file #(
+    .TAPS             (TAPS),
     .COEF_SEL_LATENCY (COEF_SEL_LATENCY)
   ) u_regs (
     .clk_bb           (clk_bb),
@@ -421,7 +423,9 @@ module dimity_asrc #(
   assign chan_i_on = run & chan_i_en;
   assign chan_q_on = run & chan_q_en;
 
-  coef_store u_coef (
+  coef_store #(
+    .COEF_SEL_LATENCY (COEF_SEL_LATENCY)
+  ) u_coef (
     .clk_bb     (clk_bb),
     .clk_coef_a (clk_coef_a),
     .clk_coef_b (clk_coef_b),

@@ -4,7 +4,8 @@
 // ====================================================================
 
 module reg_file #(
-  parameter int COEF_SEL_LATENCY = 4
+  parameter int TAPS = 8,
+  parameter int COEF_SEL_LATENCY
 ) (
   input  logic        clk_bb,
   input  logic        rst_n,
@@ -105,7 +106,7 @@ module reg_file #(
   localparam int SWAP_SELECT = 3;
   localparam int SWAP_END    = SWAP_SELECT + COEF_SEL_LATENCY + 1;
 
-  localparam int LAST_TAP   = 5;
+  localparam int LAST_TAP   = TAPS - 1;
   localparam int CHAN_DRAIN = 3;
 
   typedef enum logic [2:0] {
@@ -146,6 +147,7 @@ module reg_file #(
   logic [15:0] read_value;
   logic        addr_known;
   logic        addr_writable;
+  logic        tap_refused;
   logic        coef_refused;
   logic        coef_start;
   logic        log_start;
@@ -254,8 +256,14 @@ module reg_file #(
     endcase
   end
 
-  // Coefficient access rules
-  assign coef_refused = (coef_tap > 3'(LAST_TAP))
+  // Coefficient access rules, taps above TAPS - 1 refused
+  if (TAPS < 8) begin : g_tap_limit
+    assign tap_refused = coef_tap > 3'(LAST_TAP);
+  end else begin : g_tap_any
+    assign tap_refused = 1'b0;
+  end
+
+  assign coef_refused = tap_refused
                       | swap_busy
                       | (run & (coef_bank == bank_sel));
 

@@ -115,12 +115,14 @@ module ring_node (
     hold_data <= in_data;
   end
 
-  // Frame classification
+  // Frame classification. A request is unanswered until its response
+  // starts, so a response that is ready but not yet sent still forwards
+  // a new request.
   always_comb begin
-    if (sending | pending | hold_overlap) begin
+    if (sending | hold_overlap) begin
       first_action = FRAME_DROP;
     end else if ((hold_data == NODE_ADDRESS) & ~(in_valid & in_data[6])) begin
-      first_action = outstanding ? FRAME_FORWARD : FRAME_TAKE;
+      first_action = (outstanding | pending) ? FRAME_FORWARD : FRAME_TAKE;
     end else begin
       first_action = FRAME_FORWARD;
     end
@@ -174,7 +176,9 @@ module ring_node (
   assign answer_reset = (request_done & ~bb_running) | (outstanding & ~pending & ~bb_running);
   assign answer_ready = outstanding & ~pending & ack_edge;
   assign answer_now   = answer_reset | answer_ready;
-  assign send_start   = pending & ~sending & ~forwarding;
+  // The response waits while a byte sits in the pin register, because a
+  // frame that arrived before the response started is forwarded whole.
+  assign send_start   = pending & ~sending & ~forwarding & ~in_valid;
 
   always_ff @(posedge clk_ring or negedge rst_ring_n_sync) begin
     if (!rst_ring_n_sync) begin
