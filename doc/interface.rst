@@ -53,8 +53,10 @@ outside the block, 8 ns, in each direction.
 
 The DAC pins sit on the south edge in two groups, the I group at the west end
 and the Q group at the east end. Within each group the order from west to
-east is valid, then data bit 15 down to bit 0, on a 10 um pitch. Lane 0 pins
-sit on the north edge beside eb0 and lane 1 pins beside eb1, bit 0 westmost.
+east is valid, then data bit 15 down to bit 0, on a 2.88 um pitch, because
+the coefficient row leaves only about 66 um free at each end of the south
+edge. Lane 0 pins sit on the north edge beside eb0 and lane 1 pins beside
+eb1, bit 0 westmost, on a 10.08 um pitch, as are all other pins.
 link_valid, link_marker, clk_link and rst_link_n sit at the centre of the
 north edge. The ring, scan and test pins sit on the east edge, clk_bb and
 rst_bb_n at the middle of the west edge.

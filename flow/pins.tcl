@@ -64,12 +64,15 @@ place_row [bits link_lane1_data 0 15] north [expr {$eb1_left - $keepout - 16 * $
 
 set dac_i [concat dac_i_valid [bits dac_i_data 15 0]]
 set dac_q [concat dac_q_valid [bits dac_q_data 15 0]]
-set coef_left  [microns [[[lindex $coef 0] getBBox] xMin]]
-if {$core_left + 18 * $pitch > $coef_left - $keepout} {
+# The coefficient row leaves only the ends of the south edge free, so
+# the DAC pins take a denser pitch than the others
+set dac_pitch $::env(DAC_PIN_PITCH)
+set coef_left [microns [[[lindex $coef 0] getBBox] xMin]]
+if {$core_left + 18 * $dac_pitch > $coef_left - $keepout} {
     error "the DAC pins do not fit beside the coefficient row"
 }
-place_row $dac_i south [expr {$core_left + $pitch}] $pitch
-place_row $dac_q south [expr {$core_right - 17 * $pitch}] $pitch
+place_row $dac_i south [expr {$core_left + $dac_pitch}] $dac_pitch
+place_row $dac_q south [expr {$core_right - 17 * $dac_pitch}] $dac_pitch
 
 # ==================================================================
 # East: scan, test and ring, centred below eb1

@@ -103,7 +103,7 @@ proc pins_face {inst side} {
 set eb0     [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist *u_eb0.*]
 set eb1     [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist *u_eb1.*]
 set capture [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist *u_lock.u_capture.*]
-set coef    [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist *u_coef.*]
+set coef    [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_coef.*]
 
 if {[llength $eb0] != 1 || [llength $eb1] != 1 || [llength $capture] != 1 || [llength $coef] != 4} {
     fault macros "expected eb0, eb1, capture and four coefficient macros"
@@ -237,7 +237,10 @@ proc bits {name high low} {
 }
 
 # A group on its edge, in order along it where ordered, inside a span
-proc pin_group {group names edge low high {ordered 0}} {
+proc pin_group {group names edge low high {ordered 0} {pitch_um ""}} {
+    if {$pitch_um eq ""} {
+        set pitch_um $::env(PIN_PITCH)
+    }
     global pin_of
     set last ""
     foreach name $names {
@@ -251,8 +254,8 @@ proc pin_group {group names edge low high {ordered 0}} {
             fault pins "$group: $name is on the $side edge at ([um $x], [um $y])"
             return
         }
-        if {$ordered && $last ne "" && $along - $last != [ord::microns_to_dbu $::env(PIN_PITCH)]} {
-            fault pins "$group: $name is out of order or off the $::env(PIN_PITCH) um pitch"
+        if {$ordered && $last ne "" && $along - $last != [ord::microns_to_dbu $pitch_um]} {
+            fault pins "$group: $name is out of order or off the $pitch_um um pitch"
             return
         }
         set last $along
@@ -271,8 +274,8 @@ if {[llength $eb0] == 1 && [llength $eb1] == 1 && [llength $coef] == 4} {
         [expr {$centre_x - $reach / 5}] [expr {$centre_x + $reach / 5}]
     pin_group "lane 0" [bits link_lane0_data 0 15] north [$eb0_box xMax] [expr {[$eb0_box xMax] + $reach}] 1
     pin_group "lane 1" [bits link_lane1_data 0 15] north [expr {[$eb1_box xMin] - $reach}] [$eb1_box xMin] 1
-    pin_group "DAC I" [concat dac_i_valid [bits dac_i_data 15 0]] south [$core xMin] $coef_left 1
-    pin_group "DAC Q" [concat dac_q_valid [bits dac_q_data 15 0]] south $coef_right [$core xMax] 1
+    pin_group "DAC I" [concat dac_i_valid [bits dac_i_data 15 0]] south [$core xMin] $coef_left 1 $::env(DAC_PIN_PITCH)
+    pin_group "DAC Q" [concat dac_q_valid [bits dac_q_data 15 0]] south $coef_right [$core xMax] 1 $::env(DAC_PIN_PITCH)
     pin_group "ring, scan and test" [concat clk_ring rst_ring_n ring_in_valid ring_out_valid scan_en test_mode \
         [bits ring_in_data 7 0] [bits ring_out_data 7 0] [bits scan_in 7 0] [bits scan_out 7 0]] \
         east [$core yMin] [$eb1_box yMin]
