@@ -21,14 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_bb", "period_ns": 7.2727, "target_ns": 7.2727},
-    {"port": "clk_link", "period_ns": 7.2705, "target_ns": 7.2705},
-    {"port": "clk_ring", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk_bb",
+      "period_ns": 7.2727,
+      "target_ns": 7.2727
+    },
+    {
+      "port": "clk_link",
+      "period_ns": 7.2705,
+      "target_ns": 7.2705
+    },
+    {
+      "port": "clk_ring",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_bb_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_bb_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_link_n", "active": "low", "sync": false},
-    {"port": "rst_ring_n", "active": "low", "sync": false}
+    {
+      "port": "rst_link_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rst_ring_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "tb_dimity_asrc",
@@ -40,9 +64,24 @@
       "tb/tb_dimity_asrc.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=open_loop",
+      "+test=track_plus",
+      "+test=track_minus +seed=2",
+      "+test=latency",
+      "+test=bank_swap +seed=3",
+      "+test=ring",
+      "+test=resets +seed=4 +verilator+rand+reset+2",
+      "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
+      "+test=k9",
+      "+test=starve +seed=6",
+      "+test=log +seed=7",
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/asrc_model.py",
@@ -52,7 +91,18 @@
     "RM_IHPSG13_1P_256x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/dimity_asrc_func.sdc"]},
-  "goal": {"figure": "bench_outputs_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/dimity_asrc_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_outputs_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -102,7 +102,10 @@ edge k + 2. A request to 0x2A is taken off the ring (nothing
 of it is forwarded) and is answered by exactly one response frame, whose
 five bytes leave on consecutive clk_ring edges. The response starts once
 the access is done, at the earliest three clk_ring cycles after the last
-request byte. A frame that ends after fewer than five bytes is dropped.
+request byte. A request to 0x2A that ends after fewer than five bytes is
+dropped. A shorter fragment of another node's frame is forwarded as it
+came, because forwarding starts before the frame ends. A frame whose first
+byte is sampled at the edge on which a response starts is dropped.
 
 Table 3 gives the status codes.
 
@@ -182,7 +185,12 @@ Address Name            Type Reset      Fields
                                         8 log has wrapped
 ======= =============== ==== ========== =======================================
 
-Reading STATUS clears reacquired after it is returned. Writes to FREQ_INIT,
+Reading STATUS clears reacquired after it is returned. reacquired is set
+by a fill fault. link_active is 1 while clk_bb sees the link out of reset
+and the coarse pointer has stepped within the last 63 clk_bb cycles. The
+sampling uncertainty of the marker crossing moves e by 256 at each slip of
+the two clocks' phase, so LOCK_THRESH should be set above 0x100 (0x180 is
+used in verification). Writes to FREQ_INIT,
 FMIN and FMAX take effect at the next acquisition, and in open loop at once.
 decim must only be changed while run is 0 and takes effect within four
 clk_link cycles. Reserved bits read as 0 and ignore writes.

@@ -280,10 +280,17 @@ and P = 0, F to FREQ_INIT, and the state to tracking. The marker that
 acquires is not used by the loop. In tracking each channel refills its
 window and flushes its pipeline with valid at 0, then raises valid.
 
+The acquiring marker stands for I = W_m - 256 and P = 0 at the edge on
+which the held position is taken, so the first position loaded into the
+NCO is one step later. F follows FREQ_INIT outside tracking. The NCO holds
+in idle and runs during acquisition.
+
 A fill fault is D < 32 or D > 464 in tracking. It mutes both outputs, sets
 STATUS.reacquired and restarts acquisition, so reads never reach a word that
 is being written, and a buffer that stops filling (link_valid low or
-clk_link stopped) is caught before it runs empty.
+clk_link stopped) is caught before it runs empty. A fill fault, a link
+reset or run falling mutes both outputs within 8 clk_bb edges, and the
+samples still in the pipeline are dropped.
 
 4.6 Lock monitor
 ----------------
@@ -358,9 +365,10 @@ coef_b u_cg_coef_b coef_b0, coef_b1 and their capture registers         the same
 loop   u_cg_loop   phase detector, loop filter, NCO, lock monitor, log  run, or host access to the log
 ====== =========== ==================================================== ========================================
 
-The register file, the synchronizers, the NCO transit registers and the
-gate-enable registers run on the free clock, at most 15% of the clk_bb
-flops. Each enable is registered next to its gate, because the gate's clock
+The register file, the synchronizers, the NCO transit registers, the
+gate-enable registers, the coefficient store's bank-select and host-done
+stages, the coarse-pointer history and the marker edge history run on the
+free clock, at most 15% of the clk_bb flops. Each enable is registered next to its gate, because the gate's clock
 arrives about 1 ns before the leaves' clock. SCE of every gate is driven by
 scan_en, so all gates are open in shift.
 

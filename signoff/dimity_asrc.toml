@@ -91,3 +91,5 @@ reason = "scan flops and chains are stitched after the floorplan"
 [power]
 mode     = "func"
 workload = "test=workload"
+from_ns  = "window_start_ns"
+to_ns    = "window_end_ns"

@@ -1,0 +1,277 @@
+#!/usr/bin/env python3
+# ====================================================================
+# asrc_model.py
+# Bit-exact reference model of the resampler
+# ====================================================================
+
+import argparse
+import math
+
+TAPS = 8
+PHASES = 256
+DEPTH = 512
+
+MASK32 = (1 << 32) - 1
+CLAMP_C = (1 << 31) - 1
+CLAMP_F = 1 << 30
+
+# clk_link is nominally 137.5 MHz
+PERIOD_LINK_NS = 1000.0 / 137.5
+PERIOD_BB_NS = 7.2727
+
+# loop gains chosen with the closed-loop runs below
+LOOP_KP = 0x2345
+LOOP_KI = 0x0467
+
+
+# --------------------------------------------------------------------
+# Number formats
+# --------------------------------------------------------------------
+
+def to_signed(value, bits):
+    value &= (1 << bits) - 1
+    if value >> (bits - 1):
+        value -= 1 << bits
+    return value
+
+
+def clamp(value, low, high):
+    return max(low, min(high, value))
+
+
+def saturate16(value):
+    return clamp(value, -32768, 32767)
+
+
+# --------------------------------------------------------------------
+# NCO
+# --------------------------------------------------------------------
+
+def nco_step(index, phase, step):
+    """One clk_bb edge of the NCO. step is a signed 32-bit value."""
+    total = phase + step
+    carry = total >> 32
+    assert carry in (-1, 0, 1)
+    return (index + 1 + carry) % DEPTH, total & MASK32, carry
+
+
+def nco_sequence(index, phase, step, count):
+    """Read positions for count cycles from (index, phase) at a fixed step."""
+    positions = []
+    for _ in range(count):
+        positions.append((index, phase))
+        index, phase, _ = nco_step(index, phase, step)
+    return positions
+
+
+# --------------------------------------------------------------------
+# Polyphase filter
+# --------------------------------------------------------------------
+
+def filter_accumulate(buffer, index, phase_fraction, coefs):
+    """Exact 35-bit sum for the NCO phase (32-bit); buffer has 512 samples."""
+    row = coefs[phase_fraction >> 24]
+    return sum(buffer[(index + k) % DEPTH] * row[k] for k in range(TAPS))
+
+
+def filter_output(buffer, index, phase_fraction, coefs):
+    acc = filter_accumulate(buffer, index, phase_fraction, coefs)
+    return saturate16((acc + (1 << 14)) >> 15)
+
+
+# --------------------------------------------------------------------
+# Phase detector and loop filter
+# --------------------------------------------------------------------
+
+def phase_error(write_marker, index, phase_fraction):
+    distance = (write_marker - index) % DEPTH
+    return (distance - 256) * 256 - (phase_fraction >> 24)
+
+
+def loop_update(error, freq, kp, ki, fmin, fmax):
+    """Returns the proportional correction C and the new frequency word."""
+    correction = clamp(error * kp * 256, -CLAMP_C, CLAMP_C)
+    low = max(to_signed(fmin, 32), -CLAMP_F)
+    high = min(to_signed(fmax, 32), CLAMP_F)
+    return correction, clamp(freq + error * ki, low, high)
+
+
+def saturate_error16(error):
+    return clamp(error, -32768, 32767)
+
+
+# --------------------------------------------------------------------
+# Closed loop at sample level
+# --------------------------------------------------------------------
+
+class LoopRun:
+    """Writer and reader on their own clocks, markers, decimation and loop.
+
+    The crossing is a toggle one clk_link cycle after the marker, two
+    synchronizer edges, detection at the third clk_bb edge, and the new step
+    loaded five edges after detection.
+    """
+
+    IDLE, ACQUIRE, TRACK = range(3)
+
+    def __init__(self, ppm, kp=LOOP_KP, ki=LOOP_KI, freq_init=0,
+                 fmin=0xFFE00000, fmax=0x00200000, lock_thresh=0x100,
+                 spacing=32, decim=0, loop_open=False, period_bb=PERIOD_BB_NS,
+                 link_offset_ns=1.3):
+        self.period_bb = period_bb
+        self.period_link = PERIOD_LINK_NS / (1.0 + ppm * 1e-6)
+        self.link_offset = link_offset_ns
+        self.kp, self.ki = kp, ki
+        self.freq_init = to_signed(freq_init, 32)
+        self.fmin, self.fmax = fmin, fmax
+        self.lock_thresh = lock_thresh
+        self.spacing, self.decim = spacing, decim
+        self.loop_open = loop_open
+
+    def written(self, time_ns):
+        if time_ns < self.link_offset:
+            return 0
+        return int(math.floor((time_ns - self.link_offset) / self.period_link)) + 1
+
+    def used_markers(self, cycles):
+        """Sample index and step-load edge of every used marker."""
+        markers = []
+        last_used = None
+        counted = 0
+        first = True
+        sample = self.spacing - 1
+        end_ns = (cycles + 2) * self.period_bb
+        while self.link_offset + sample * self.period_link < end_ns:
+            candidate = counted % (self.decim + 1) == 0
+            if candidate and last_used is not None and sample - last_used <= 15:
+                sample += self.spacing
+                continue
+            counted += 1
+            if candidate:
+                last_used = sample
+                if first:
+                    first = False
+                else:
+                    toggle_ns = self.link_offset + (sample + 1) * self.period_link
+                    first_edge = int(math.floor(toggle_ns / self.period_bb)) + 1
+                    markers.append((sample, first_edge + 2))
+            sample += self.spacing
+        return markers
+
+    def run(self, cycles):
+        detect = {edge: sample for sample, edge in self.used_markers(cycles)}
+        pending = {}
+        state = self.ACQUIRE
+        steps_seen = 0
+        coarse_last = None
+        index = 0
+        phase = 0
+        freq = self.freq_init
+        step = freq
+        locked = False
+        run_length = 0
+        quiet = 0
+        trace = {"lock_cycle": None, "errors": [], "freq": [], "fill": [],
+                 "positions": [], "faults": 0, "acquired": None}
+        for edge in range(cycles):
+            now = edge * self.period_bb
+            coarse = (self.written(now - 2 * self.period_bb) // 16) * 16
+            fill = (coarse - index) % DEPTH
+
+            # coarse steps and fill monitor
+            if coarse_last is not None and coarse != coarse_last:
+                steps_seen += 1
+            coarse_last = coarse
+            if state == self.TRACK and (fill < 32 or fill > 464):
+                state = self.ACQUIRE
+                steps_seen = 0
+                locked = False
+                trace["faults"] += 1
+
+            # marker detection
+            quiet += 1
+            if edge in detect:
+                marker = detect[edge]
+                if state == self.ACQUIRE and steps_seen >= 20:
+                    index = (marker - 256) % DEPTH
+                    phase = 0
+                    freq = self.freq_init
+                    step = freq
+                    state = self.TRACK
+                    run_length = 0
+                    trace["acquired"] = edge
+                elif state == self.TRACK:
+                    error = phase_error(marker, index, phase)
+                    trace["errors"].append((edge, error))
+                    quiet = 0
+                    if abs(error) <= self.lock_thresh:
+                        run_length += 1
+                    else:
+                        run_length = 0
+                        locked = False
+                    if run_length >= 8 and not locked:
+                        locked = True
+                        if trace["lock_cycle"] is None:
+                            trace["lock_cycle"] = edge
+                    if not self.loop_open:
+                        pending[edge + 5] = loop_update(
+                            error, freq, self.kp, self.ki, self.fmin, self.fmax)
+            if quiet >= 4096:
+                locked = False
+
+            # NCO edge
+            trace["positions"].append((index, phase))
+            index, phase, _ = nco_step(index, phase, step)
+            if edge in pending:
+                correction, freq = pending.pop(edge)
+                step = freq + correction
+            else:
+                step = self.freq_init if self.loop_open else freq
+            trace["freq"].append(freq)
+            trace["fill"].append(fill)
+        trace["locked"] = locked
+        return trace
+
+
+def summarise(ppm, kp, ki, cycles, spacing=32, decim=0):
+    trace = LoopRun(ppm, kp, ki, spacing=spacing, decim=decim).run(cycles)
+    lock = trace["lock_cycle"]
+    late = [abs(e) for edge, e in trace["errors"] if lock is not None and edge > lock]
+    fill = trace["fill"][-1]
+    expected = round(ppm * 1e-6 * (1 << 32))
+    return {
+        "ppm": ppm, "kp": kp, "ki": ki, "spacing": spacing, "decim": decim,
+        "acquired": trace["acquired"], "lock": lock, "locked": trace["locked"],
+        "max_error_after_lock": max(late) if late else None,
+        "freq": trace["freq"][-1], "freq_expected": expected,
+        "fill": fill, "faults": trace["faults"],
+    }
+
+
+# --------------------------------------------------------------------
+# Gain choice
+# --------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="closed-loop runs of the model")
+    parser.add_argument("--cycles", type=int, default=8000)
+    parser.add_argument("--sweep", action="store_true", help="try other gains too")
+    args = parser.parse_args()
+
+    gains = [(LOOP_KP, LOOP_KI)]
+    if args.sweep:
+        gains += [(kp, ki) for kp in (0x0800, 0x2000, 0x4000, 0x8000)
+                  for ki in (0x0100, 0x0400, 0x1000)]
+    header = "ppm    KP     KI     K   decim acquired lock  max|e| F         F(ppm)    fill faults"
+    print(header)
+    for kp, ki in gains:
+        for ppm, spacing, decim in ((300, 32, 0), (-300, 32, 0), (300, 9, 1), (-300, 9, 1)):
+            s = summarise(ppm, kp, ki, args.cycles, spacing, decim)
+            print(f"{ppm:+5d} 0x{kp:04X} 0x{ki:04X} {spacing:3d} {decim:5d} "
+                  f"{str(s['acquired']):8s} {str(s['lock']):5s} "
+                  f"{str(s['max_error_after_lock']):6s} {s['freq']:9d} "
+                  f"{s['freq'] / (1 << 32) * 1e6:8.1f} {s['fill']:5d} {s['faults']:3d}")
+
+
+if __name__ == "__main__":
+    main()

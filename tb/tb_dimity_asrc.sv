@@ -1,0 +1,1682 @@
+// ====================================================================
+// tb_dimity_asrc.sv
+// Self-checking top-level testbench of the resampler
+// ====================================================================
+
+`timescale 1ns/1ps
+
+module tb_dimity_asrc;
+
+  import asrc_tb_pkg::*;
+
+  // ------------------------------------------------------------------
+  // Registers
+  // ------------------------------------------------------------------
+
+  localparam logic [7:0] ID           = 8'h00;
+  localparam logic [7:0] CONTROL      = 8'h01;
+  localparam logic [7:0] STATUS       = 8'h02;
+  localparam logic [7:0] KP           = 8'h03;
+  localparam logic [7:0] KI           = 8'h04;
+  localparam logic [7:0] FREQ_INIT_HI = 8'h05;
+  localparam logic [7:0] FREQ_INIT_LO = 8'h06;
+  localparam logic [7:0] FMIN_HI      = 8'h07;
+  localparam logic [7:0] FMIN_LO      = 8'h08;
+  localparam logic [7:0] FMAX_HI      = 8'h09;
+  localparam logic [7:0] FMAX_LO      = 8'h0A;
+  localparam logic [7:0] LOCK_THRESH  = 8'h0B;
+  localparam logic [7:0] FREQ_NOW_HI  = 8'h0C;
+  localparam logic [7:0] FREQ_NOW_LO  = 8'h0D;
+  localparam logic [7:0] PHASE_ERR    = 8'h0E;
+  localparam logic [7:0] FILL         = 8'h0F;
+  localparam logic [7:0] COEF_ADDR    = 8'h10;
+  localparam logic [7:0] COEF_DATA    = 8'h11;
+  localparam logic [7:0] BANK         = 8'h12;
+  localparam logic [7:0] LOG_ADDR     = 8'h18;
+  localparam logic [7:0] LOG_DATA_HI  = 8'h19;
+  localparam logic [7:0] LOG_DATA_LO  = 8'h1A;
+  localparam logic [7:0] LOG_WPTR     = 8'h1B;
+
+  localparam logic [15:0] RUN        = 16'h0001;
+  localparam logic [15:0] CHAN_I     = 16'h0002;
+  localparam logic [15:0] CHAN_Q     = 16'h0004;
+  localparam logic [15:0] LOOP_OPEN  = 16'h0008;
+  localparam logic [15:0] LOG_FREEZE = 16'h0010;
+
+  localparam int S_LOCKED      = 0;
+  localparam int S_TRACKING    = 1;
+  localparam int S_LIVE_BANK   = 2;
+  localparam int S_SWAP_BUSY   = 3;
+  localparam int S_A_VALID     = 4;
+  localparam int S_B_VALID     = 5;
+  localparam int S_REACQUIRED  = 6;
+  localparam int S_LINK_ACTIVE = 7;
+
+  localparam int OK          = 0;
+  localparam int REFUSED     = 1;
+  localparam int RESET       = 2;
+  localparam int BAD_ADDRESS = 3;
+
+  localparam real RESET_MIN_NS = 160.0;
+
+  // ------------------------------------------------------------------
+  // Run settings
+  // ------------------------------------------------------------------
+
+  string test_name;
+  int    seed = 1;
+  real   period_bb = 7.2727;
+  real   period_ring = 40.0;
+  real   period_link;
+  real   watchdog_us = 6000.0;
+
+  logic [15:0] loop_kp;
+  logic [15:0] loop_ki;
+
+  // ------------------------------------------------------------------
+  // Clocks
+  // ------------------------------------------------------------------
+
+  logic clk_bb = 1'b0;
+  logic clk_link = 1'b0;
+  logic clk_ring = 1'b0;
+
+  // next rising edges, for timing reset releases
+  real next_rise_bb = 0.0;
+  real next_rise_link = 0.0;
+  real next_rise_ring = 0.0;
+  bit  link_clock_on = 1'b1;
+  bit  clocks_started = 1'b0;
+
+  initial begin : clock_bb_gen
+    wait (clocks_started);
+    next_rise_bb = 3.1;
+    forever begin
+      #(next_rise_bb - $realtime);
+      clk_bb = 1'b1;
+      #(period_bb / 2.0);
+      clk_bb = 1'b0;
+      next_rise_bb = next_rise_bb + period_bb;
+    end
+  end
+
+  initial begin : clock_link_gen
+    wait (clocks_started);
+    next_rise_link = 1.7 + 0.37 * (seed % 11);
+    forever begin
+      if (!link_clock_on) begin
+        wait (link_clock_on);
+        next_rise_link = $realtime + period_link / 2.0;
+      end
+      #(next_rise_link - $realtime);
+      clk_link = 1'b1;
+      #(period_link / 2.0);
+      clk_link = 1'b0;
+      next_rise_link = next_rise_link + period_link;
+    end
+  end
+
+  initial begin : clock_ring_gen
+    wait (clocks_started);
+    next_rise_ring = 11.3;
+    forever begin
+      #(next_rise_ring - $realtime);
+      clk_ring = 1'b1;
+      #(period_ring / 2.0);
+      clk_ring = 1'b0;
+      next_rise_ring = next_rise_ring + period_ring;
+    end
+  end
+
+  always @(posedge clk_bb)
+    bb_edge++;
+
+  // ------------------------------------------------------------------
+  // Design
+  // ------------------------------------------------------------------
+
+  logic        rst_bb_n = 1'b0;
+  logic        rst_link_n = 1'b0;
+  logic        rst_ring_n = 1'b0;
+  logic        link_valid;
+  logic        link_marker;
+  logic [15:0] link_lane0_data;
+  logic [15:0] link_lane1_data;
+  logic [15:0] dac_i_data;
+  logic        dac_i_valid;
+  logic [15:0] dac_q_data;
+  logic        dac_q_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_valid;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_valid;
+  logic [7:0]  scan_out;
+
+  dimity_asrc dut (
+    .clk_bb          (clk_bb),
+    .rst_bb_n        (rst_bb_n),
+    .clk_link        (clk_link),
+    .rst_link_n      (rst_link_n),
+    .link_valid      (link_valid),
+    .link_marker     (link_marker),
+    .link_lane0_data (link_lane0_data),
+    .link_lane1_data (link_lane1_data),
+    .dac_i_data      (dac_i_data),
+    .dac_i_valid     (dac_i_valid),
+    .dac_q_data      (dac_q_data),
+    .dac_q_valid     (dac_q_valid),
+    .clk_ring        (clk_ring),
+    .rst_ring_n      (rst_ring_n),
+    .ring_in_data    (ring_in_data),
+    .ring_in_valid   (ring_in_valid),
+    .ring_out_data   (ring_out_data),
+    .ring_out_valid  (ring_out_valid),
+    .scan_en         (1'b0),
+    .test_mode       (1'b0),
+    .scan_in         (8'h00),
+    .scan_out        (scan_out)
+  );
+
+  // ------------------------------------------------------------------
+  // Bench units
+  // ------------------------------------------------------------------
+
+  ring_host ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_valid  (ring_in_valid),
+    .ring_in_data   (ring_in_data),
+    .ring_out_valid (ring_out_valid),
+    .ring_out_data  (ring_out_data)
+  );
+
+  link_source link (
+    .clk_link        (clk_link),
+    .rst_link_n      (rst_link_n),
+    .link_valid      (link_valid),
+    .link_marker     (link_marker),
+    .link_lane0_data (link_lane0_data),
+    .link_lane1_data (link_lane1_data)
+  );
+
+  dac_checker scoreboard (
+    .clk_bb      (clk_bb),
+    .rst_bb_n    (rst_bb_n),
+    .rst_link_n  (rst_link_n),
+    .dac_i_data  (dac_i_data),
+    .dac_i_valid (dac_i_valid),
+    .dac_q_data  (dac_q_data),
+    .dac_q_valid (dac_q_valid)
+  );
+
+  // ------------------------------------------------------------------
+  // Channel expectations
+  // ------------------------------------------------------------------
+
+  // outputs that must stay at valid 0, or at valid 1 without a break
+  bit i_must_idle = 1'b1;
+  bit q_must_idle = 1'b1;
+  bit must_stream = 1'b0;
+
+  always @(negedge clk_bb) begin
+    if (i_must_idle && dac_i_valid === 1'b1)
+      fail("dac_i_valid is 1 where the I channel must be idle");
+    if (q_must_idle && dac_q_valid === 1'b1)
+      fail("dac_q_valid is 1 where the Q channel must be idle");
+    if (must_stream && !(dac_i_valid === 1'b1 && dac_q_valid === 1'b1))
+      fail("DAC output stream broken");
+  end
+
+  // ------------------------------------------------------------------
+  // Waiting
+  // ------------------------------------------------------------------
+
+  task automatic wait_bb(input int cycles);
+    repeat (cycles) @(posedge clk_bb);
+  endtask
+
+  task automatic wait_ring(input int cycles);
+    repeat (cycles) @(posedge clk_ring);
+  endtask
+
+  task automatic wait_markers(input int count);
+    int target;
+    target = markers + count;
+    while (markers < target)
+      @(posedge clk_link);
+  endtask
+
+  // waits until both outputs are valid, up to a limit
+  task automatic wait_streaming(input int limit, input string what);
+    int waited;
+    waited = 0;
+    while (!(dac_i_valid === 1'b1 && dac_q_valid === 1'b1) && waited < limit) begin
+      @(negedge clk_bb);
+      waited++;
+    end
+    if (waited >= limit)
+      fail($sformatf("%s: outputs not valid within %0d cycles", what, limit));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets
+  // ------------------------------------------------------------------
+
+  // earliest release at or after a time, a quarter period after a rising
+  // edge, so that the input rises well before the first edge
+  function automatic real safe_release(input real earliest, input real next_rise, input real period);
+    real release_at;
+    release_at = next_rise + period / 4.0;
+    while (release_at < earliest)
+      release_at += period;
+    while (release_at - period >= earliest && release_at - period > $realtime)
+      release_at -= period;
+    return release_at;
+  endfunction
+
+  task automatic pulse_bb(input real hold_ns);
+    real release_at;
+    release_at = safe_release($realtime + hold_ns, next_rise_bb, period_bb);
+    #(release_at - hold_ns - $realtime);
+    rst_bb_n = 1'b0;
+    #(hold_ns);
+    rst_bb_n = 1'b1;
+  endtask
+
+  task automatic pulse_link(input real hold_ns);
+    real release_at;
+    release_at = safe_release($realtime + hold_ns, next_rise_link, period_link);
+    #(release_at - hold_ns - $realtime);
+    rst_link_n = 1'b0;
+    #(hold_ns);
+    rst_link_n = 1'b1;
+  endtask
+
+  task automatic pulse_ring(input real hold_ns);
+    real release_at;
+    release_at = safe_release($realtime + hold_ns, next_rise_ring, period_ring);
+    #(release_at - hold_ns - $realtime);
+    rst_ring_n = 1'b0;
+    #(hold_ns);
+    rst_ring_n = 1'b1;
+  endtask
+
+  // each pulse exactly hold_ns long, overlapping the others
+  task automatic pulse_resets(input bit bb, input bit link_reset, input bit ring_reset,
+                              input real hold_ns);
+    fork
+      if (bb) pulse_bb(hold_ns);
+      if (link_reset) pulse_link(hold_ns);
+      if (ring_reset) pulse_ring(hold_ns);
+    join
+  endtask
+
+  // a reset of clk_bb clears what the bench knows of the register state
+  task automatic after_bb_reset();
+    scoreboard.live_bank = 0;
+    scoreboard.swapping = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register access
+  // ------------------------------------------------------------------
+
+  task automatic write_freq(input logic [7:0] high_address, input logic [31:0] value);
+    ring.write(high_address, value[31:16]);
+    ring.write(high_address + 8'h01, value[15:0]);
+  endtask
+
+  task automatic read_freq_now(output logic [31:0] value);
+    logic [15:0] high;
+    logic [15:0] low;
+    ring.read(FREQ_NOW_HI, high);
+    ring.read(FREQ_NOW_LO, low);
+    value = {high, low};
+  endtask
+
+  task automatic read_status(output logic [15:0] status);
+    ring.read(STATUS, status);
+    if (status[15:8] != 0)
+      fail($sformatf("STATUS reserved bits 0x%04x", status));
+  endtask
+
+  // COEF_DATA writes of a whole set, then the set-valid bit
+  task automatic load_bank(input int bank, input int set);
+    bank_known[bank] = 0;
+    ring.write(COEF_ADDR, bank ? 16'h1000 : 16'h0000);
+    for (int i = 0; i < PHASES * TAPS; i++)
+      ring.write(COEF_DATA, coef_set[set][i]);
+    ring.read_expect(COEF_ADDR, bank ? 16'h1000 : 16'h0000, 16'hFFFF);
+    model_bank(bank, set);
+    ring.write(BANK, bank ? 16'h0004 : 16'h0002);
+  endtask
+
+  task automatic read_back_bank(input int bank);
+    logic [15:0] data;
+    int mismatches;
+    mismatches = 0;
+    ring.write(COEF_ADDR, bank ? 16'h1000 : 16'h0000);
+    for (int p = 0; p < PHASES; p++)
+      for (int k = 0; k < TAPS; k++) begin
+        ring.read(COEF_DATA, data);
+        if (data != bank_model[bank][p][k]) begin
+          mismatches++;
+          if (mismatches <= 4)
+            fail($sformatf("bank %s phase %0d tap %0d reads 0x%04x, written 0x%04x",
+                           bank ? "B" : "A", p, k, data, bank_model[bank][p][k]));
+        end
+      end
+    if (mismatches != 0)
+      fail($sformatf("bank %s read-back: %0d of %0d coefficients differ", bank ? "B" : "A",
+                     mismatches, PHASES * TAPS));
+  endtask
+
+  task automatic configure_loop(input logic [15:0] kp, input logic [15:0] ki,
+                                input logic [31:0] freq_init, input logic [15:0] threshold);
+    ring.write(KP, kp);
+    ring.write(KI, ki);
+    write_freq(FREQ_INIT_HI, freq_init);
+    ring.write(LOCK_THRESH, threshold);
+  endtask
+
+  // polls STATUS until locked; returns the clk_bb edge of the read
+  task automatic wait_locked(input int limit, input string what, output longint lock_edge);
+    logic [15:0] status;
+    longint start;
+    start = bb_edge;
+    lock_edge = -1;
+    while (bb_edge - start < limit) begin
+      read_status(status);
+      if (status[S_LOCKED]) begin
+        lock_edge = bb_edge;
+        if (!status[S_TRACKING])
+          fail($sformatf("%s: locked without tracking, STATUS 0x%04x", what, status));
+        return;
+      end
+    end
+    fail($sformatf("%s: no lock within %0d cycles, STATUS 0x%04x", what, limit, status));
+  endtask
+
+  task automatic check_fill(input int low, input int high, input string what);
+    logic [15:0] fill;
+    ring.read(FILL, fill);
+    if (fill[15:9] != 0 || fill[8:0] < low || fill[8:0] > high)
+      fail($sformatf("%s: FILL 0x%04x, expected %0d to %0d", what, fill, low, high));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Start of every run
+  // ------------------------------------------------------------------
+
+  task automatic start_run(input real ppm, input int spacing);
+    period_link = 1000.0 / 137.5 / (1.0 + ppm * 1e-6);
+    link.spacing = spacing;
+    link.running = 1;
+    clocks_started = 1;
+    wait_bb(4);
+
+    // all three resets at the minimum length, from whatever state the
+    // simulator started in
+    pulse_resets(1, 1, 1, RESET_MIN_NS);
+    wait_ring(4);
+    ring.frames.delete();
+    scoreboard.enabled = 1;
+    i_must_idle = 1;
+    q_must_idle = 1;
+  endtask
+
+  task automatic check_reset_values();
+    logic [15:0] status;
+    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
+    read_status(status);
+    if (status[6:0] != 0)
+      fail($sformatf("STATUS after reset 0x%04x", status));
+    ring.read_expect(KP, 16'h0000, 16'hFFFF);
+    ring.read_expect(KI, 16'h0000, 16'hFFFF);
+    ring.read_expect(FREQ_INIT_HI, 16'h0000, 16'hFFFF);
+    ring.read_expect(FREQ_INIT_LO, 16'h0000, 16'hFFFF);
+    ring.read_expect(FMIN_HI, 16'hFFE0, 16'hFFFF);
+    ring.read_expect(FMIN_LO, 16'h0000, 16'hFFFF);
+    ring.read_expect(FMAX_HI, 16'h0020, 16'hFFFF);
+    ring.read_expect(FMAX_LO, 16'h0000, 16'hFFFF);
+    ring.read_expect(LOCK_THRESH, 16'h0100, 16'hFFFF);
+    ring.read_expect(COEF_ADDR, 16'h0000, 16'hFFFF);
+    ring.read_expect(BANK, 16'h0000, 16'hFFFF);
+    ring.read_expect(LOG_ADDR, 16'h0000, 16'hFFFF);
+    ring.read_expect(LOG_WPTR, 16'h0000, 16'hFFFF);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Log
+  // ------------------------------------------------------------------
+
+  logic [31:0] log_words [256];
+
+  task automatic read_log(input int first, input int count);
+    logic [15:0] high;
+    logic [15:0] low;
+    ring.write(LOG_ADDR, 16'(first % 256));
+    for (int i = 0; i < count; i++) begin
+      ring.read(LOG_DATA_HI, high);
+      ring.read(LOG_DATA_LO, low);
+      log_words[(first + i) % 256] = {high, low};
+    end
+    ring.read_expect(LOG_ADDR, 16'((first + count) % 256), 16'hFFFF);
+  endtask
+
+  function automatic int log_error(input logic [31:0] word);
+    return int'($signed(word[23:0]));
+  endfunction
+
+  // entries first .. first + count - 1 were written one marker apart
+  function automatic void check_log_sequence(input int first, input int count, input string what);
+    logic [31:0] word;
+    int expected;
+    for (int i = 0; i < count; i++) begin
+      word = log_words[(first + i) % 256];
+      if (word[23:18] != {6{word[17]}})
+        fail($sformatf("%s: log entry %0d 0x%08x has no 18-bit error", what, (first + i) % 256, word));
+      if (i == 0)
+        expected = word[31:24];
+      else if (word[31:24] != expected[7:0])
+        fail($sformatf("%s: log entry %0d sequence %0d, expected %0d", what, (first + i) % 256,
+                       word[31:24], expected[7:0]));
+      expected++;
+    end
+  endfunction
+
+  // phase error of a marker for the NCO state behind an output edge
+  function automatic bit error_from_position(input int marker_slot, input longint nco_edge,
+                                             output int error);
+    longint position;
+    longint distance;
+    position = scoreboard.position_at[int'((nco_edge + 12) % scoreboard.RECORD)];
+    if (position < 0)
+      return 0;
+    distance = (marker_sample[marker_slot] - position / 256) % DEPTH;
+    if (distance < 0)
+      distance += DEPTH;
+    error = int'((distance - 256) * 256 - position % 256);
+    return 1;
+  endfunction
+
+  // Every logged error must be the distance from the marker's write
+  // position to the NCO at some edge shortly after the marker, and
+  // consecutive entries must come from consecutive used markers.
+  function automatic void check_log_errors(input int newest, input int count, input int stride,
+                                           input string what);
+    bit aligned;
+    bit entry_found;
+    int error;
+    int slot;
+    longint last_marker;
+    aligned = 0;
+    for (int newest_marker = markers - 1; newest_marker >= markers - 40 && !aligned; newest_marker--) begin
+      aligned = 1;
+      for (int j = 0; j < count && aligned; j++) begin
+        last_marker = newest_marker - j * stride;
+        if (last_marker < 0) begin
+          aligned = 0;
+          break;
+        end
+        slot = int'(last_marker % MARKERS);
+        entry_found = 0;
+        for (int delay = 1; delay <= 12 && !entry_found; delay++)
+          if (error_from_position(slot, marker_bb_edge[slot] + delay, error))
+            if (error == log_error(log_words[(newest - j + 256) % 256]))
+              entry_found = 1;
+        if (!entry_found)
+          aligned = 0;
+      end
+    end
+    if (!aligned)
+      fail($sformatf("%s: the last %0d logged phase errors match no run of markers and NCO positions",
+                     what, count));
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------
+
+  // ------------------------------------------------------------------
+  // Generated inputs
+  // ------------------------------------------------------------------
+
+  logic [15:0] golden_buffer [DEPTH];
+  logic [39:0] golden_cases [2048];
+
+  task automatic load_cases();
+    logic [15:0] words [PHASES * TAPS];
+    logic [15:0] gains [2];
+    string files [3];
+    files[SET_SINC] = "tests/cases/coef_sinc.hex";
+    files[SET_LOWPASS] = "tests/cases/coef_lowpass.hex";
+    files[SET_INTERP] = "tests/cases/coef_interp.hex";
+    for (int set = 0; set < 3; set++) begin
+      foreach (words[i])
+        words[i] = 16'hDEAD;
+      $readmemh(files[set], words);
+      foreach (words[i])
+        coef_set[set][i] = words[i];
+    end
+    foreach (golden_cases[i])
+      golden_cases[i] = {40{1'b1}};
+    $readmemh("tests/cases/golden_buffer.hex", golden_buffer);
+    $readmemh("tests/cases/golden_cases.hex", golden_cases);
+    gains[0] = 16'h0000;
+    gains[1] = 16'h0000;
+    $readmemh("tests/cases/loop_gains.hex", gains);
+    loop_kp = gains[0];
+    loop_ki = gains[1];
+    if (loop_kp == 0 || loop_ki == 0 || coef_set[SET_INTERP][PHASES * TAPS - 1] == 16'hDEAD)
+      fail("test inputs in tests/cases missing or short");
+  endtask
+
+  // The scoreboard's own filter against the model's outputs, on both lanes
+  task automatic check_golden();
+    int cases;
+    int set;
+    int index;
+    int phase;
+    int expected;
+    int got_i;
+    int got_q;
+    cases = 0;
+    for (int n = 0; n < 2 * DEPTH; n++) begin
+      history_i[n] = golden_buffer[n % DEPTH];
+      history_q[n] = golden_buffer[n % DEPTH];
+    end
+    foreach (golden_cases[c]) begin
+      if (golden_cases[c][39:36] == 4'hF)
+        break;
+      set = golden_cases[c][39:36];
+      index = golden_cases[c][32:24];
+      phase = golden_cases[c][23:16];
+      expected = int'($signed(golden_cases[c][15:0]));
+      model_bank(0, set);
+      got_i = filter_at(1'b0, index, phase, 0);
+      got_q = filter_at(1'b1, index, phase, 0);
+      if (got_i != expected || got_q != expected)
+        fail($sformatf("golden case %0d (set %0d index %0d phase %0d): bench gives %0d, model %0d",
+                       c, set, index, phase, got_i, expected));
+      cases++;
+    end
+    if (cases < 100)
+      fail($sformatf("only %0d golden cases", cases));
+    $display("golden cases: %0d compared", cases);
+    bank_known[0] = 0;
+    foreach (history_epoch[n])
+      history_epoch[n] = -1;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Common sequences
+  // ------------------------------------------------------------------
+
+  // closed loop from acquisition to lock with both channels
+  task automatic go_tracking(input logic [15:0] control, input string what);
+    longint lock_edge;
+    scoreboard.expect_acquire = 1;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    ring.write(CONTROL, control);
+    wait_streaming(3000, what);
+    wait_locked(6000, what, lock_edge);
+  endtask
+
+  // restores what rst_bb_n cleared and starts again
+  task automatic restart_after_bb_reset(input logic [15:0] control, input string what);
+    logic [15:0] status;
+    after_bb_reset();
+    read_status(status);
+    if (status[S_TRACKING] || status[S_LOCKED] || status[S_A_VALID] || status[S_B_VALID] ||
+        status[S_LIVE_BANK])
+      fail($sformatf("%s: STATUS 0x%04x after rst_bb_n", what, status));
+    ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
+    ring.read_expect(LOG_WPTR, 16'h0000, 16'hFFFF);
+
+    // the macros keep their words, only the valid bits were cleared
+    ring.write(BANK, 16'h0002);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(control, what);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Open loop, bit-exact from the acquisition
+  // ------------------------------------------------------------------
+
+  task automatic test_open_loop();
+    localparam logic [31:0] FREQ_UP   = 32'h00A3_D70B;
+    localparam logic [31:0] FREQ_DOWN = 32'hF000_0000;
+    logic [15:0] status;
+    logic [31:0] freq_now;
+    longint acquired;
+    longint start;
+
+    start_run(300.0, 32);
+    check_reset_values();
+    load_bank(0, SET_SINC);
+    read_status(status);
+    if (!status[S_A_VALID] || status[S_B_VALID] || status[S_LIVE_BANK])
+      fail($sformatf("STATUS 0x%04x after loading bank A", status));
+
+    // reader faster than the writer by about 2500 ppm
+    write_freq(FREQ_INIT_HI, FREQ_UP);
+    scoreboard.exact = 1;
+    scoreboard.freq = FREQ_UP;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    ring.write(CONTROL, RUN | CHAN_I | CHAN_Q | LOOP_OPEN);
+    wait_streaming(3000, "open loop");
+    wait_bb(2500);
+    read_status(status);
+    if (!status[S_TRACKING] || !status[S_LINK_ACTIVE])
+      fail($sformatf("open loop: STATUS 0x%04x", status));
+    read_freq_now(freq_now);
+    if (freq_now != FREQ_UP)
+      fail($sformatf("open loop: FREQ_NOW 0x%08x, FREQ_INIT 0x%08x", freq_now, FREQ_UP));
+    check_fill(32, 464, "open loop");
+
+    // run restart: muted in idle, then a new acquisition
+    ring.write(CONTROL, CHAN_I | CHAN_Q | LOOP_OPEN);
+    wait_bb(20);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    read_status(status);
+    if (status[S_TRACKING])
+      fail($sformatf("run 0: STATUS 0x%04x", status));
+    write_freq(FREQ_INIT_HI, FREQ_DOWN);
+    scoreboard.freq = FREQ_DOWN;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    acquired = scoreboard.acquisitions;
+    ring.write(CONTROL, RUN | CHAN_I | CHAN_Q | LOOP_OPEN);
+    wait_streaming(3000, "open loop restart");
+    wait_bb(2);
+    if (scoreboard.acquisitions != acquired + 1)
+      fail("open loop restart: no new acquisition");
+
+    // a sixteenth of a sample slower: the distance grows until the fill
+    // monitor trips above 464 and the read side acquires again
+    acquired = scoreboard.acquisitions;
+    start = bb_edge;
+    while (scoreboard.acquisitions == acquired && bb_edge - start < 6000)
+      wait_bb(50);
+    if (scoreboard.acquisitions == acquired)
+      fail("open loop: no reacquisition while the distance grew");
+    read_status(status);
+    if (!status[S_REACQUIRED])
+      fail($sformatf("open loop: reacquired not set after a fill fault, STATUS 0x%04x", status));
+    read_status(status);
+    if (status[S_REACQUIRED])
+      fail($sformatf("open loop: reacquired not cleared by the read, STATUS 0x%04x", status));
+    wait_streaming(3000, "open loop after fill fault");
+    wait_bb(300);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Tracking at +-300 ppm, loop filter and detector through the log
+  // ------------------------------------------------------------------
+
+  task automatic test_track(input real ppm, input bit toggle_channels);
+    logic [15:0] status;
+    logic [15:0] pointer;
+    logic [15:0] phase_error;
+    logic [31:0] freq_now;
+    longint      freq_model;
+    longint      low;
+    longint      high;
+    int          entries;
+    string       what;
+
+    what = ppm > 0 ? "+300 ppm" : "-300 ppm";
+    start_run(ppm, 32);
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(RUN | CHAN_I | CHAN_Q, what);
+    check_fill(200, 300, what);
+    must_stream = 1;
+    repeat (5) begin
+      wait_bb(400);
+      read_status(status);
+      if (!status[S_LOCKED] || !status[S_TRACKING] || !status[S_LINK_ACTIVE])
+        fail($sformatf("%s: STATUS 0x%04x while tracking", what, status));
+    end
+    check_fill(200, 300, what);
+    read_freq_now(freq_now);
+    if ((ppm > 0) != ($signed(freq_now) > 0))
+      fail($sformatf("%s: FREQ_NOW 0x%08x has the wrong sign", what, freq_now));
+
+    // quiet markers so that the loop holds still, then freeze the log
+    link.markers_on = 0;
+    wait_bb(200);
+    ring.write(CONTROL, RUN | CHAN_I | CHAN_Q | LOG_FREEZE);
+    ring.read(LOG_WPTR, pointer);
+    entries = pointer[7:0];
+    if (pointer[15:8] != 0 || entries < 20)
+      fail($sformatf("%s: LOG_WPTR 0x%04x", what, pointer));
+    ring.read(PHASE_ERR, phase_error);
+    read_freq_now(freq_now);
+    read_log(0, entries);
+    check_log_sequence(0, entries, what);
+    check_log_errors(entries - 1, 12, 1, what);
+    if (phase_error != 16'(saturate16(log_error(log_words[entries - 1]))))
+      fail($sformatf("%s: PHASE_ERR 0x%04x, last logged error %0d", what, phase_error,
+                     log_error(log_words[entries - 1])));
+
+    // the integrator from FREQ_INIT through every logged error
+    low = -(64'sd1 << 21);
+    high = 64'sd1 << 21;
+    freq_model = 0;
+    for (int i = 0; i < entries; i++) begin
+      freq_model += longint'(log_error(log_words[i])) * longint'(loop_ki);
+      if (freq_model < low)
+        freq_model = low;
+      if (freq_model > high)
+        freq_model = high;
+    end
+    if (freq_now != 32'(freq_model))
+      fail($sformatf("%s: FREQ_NOW 0x%08x, integrated from the log 0x%08x", what, freq_now,
+                     32'(freq_model)));
+    $display("%s: %0d markers logged, FREQ_NOW %0d (%0.1f ppm)", what, entries,
+             $signed(freq_now), real'($signed(freq_now)) / 4294.967296);
+
+    // no used marker for 4096 cycles drops the lock
+    read_status(status);
+    if (status[S_LOCKED])
+      fail($sformatf("%s: still locked without markers, STATUS 0x%04x", what, status));
+    ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
+    link.markers_on = 1;
+    wait_markers(12);
+    wait_bb(100);
+    read_status(status);
+    if (!status[S_LOCKED])
+      fail($sformatf("%s: no lock after markers returned, STATUS 0x%04x", what, status));
+    must_stream = 0;
+
+    if (toggle_channels)
+      test_channel_enables();
+  endtask
+
+  // channels off for random times and on again, alone and together
+  task automatic test_channel_enables();
+    int which;
+    logic [15:0] control;
+    for (int n = 0; n < 10; n++) begin
+      which = n < 3 ? n : random_range(0, 2);
+      control = RUN | (which == 0 ? CHAN_Q : which == 1 ? CHAN_I : 16'h0000);
+      ring.write(CONTROL, control);
+      wait_bb(4);
+      i_must_idle = which != 1;
+      q_must_idle = which != 0;
+      wait_bb(random_range(5, 700));
+      i_must_idle = 0;
+      q_must_idle = 0;
+      ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
+      wait_streaming(200, "channel enabled again");
+      wait_bb(random_range(20, 300));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Marker-to-step latency at the ports
+  // ------------------------------------------------------------------
+
+  // A ramp on lane 0 through the interpolating set gives 64 output steps
+  // per sample, so a proportional correction shows as one odd step.
+  task automatic test_latency();
+    longint first;
+    longint step_edge;
+    longint latency;
+    longint lowest;
+    longint highest;
+    int     steps;
+    int     marker;
+    int     used;
+    int     delta;
+    bit     linear;
+
+    // 300 ppm slides the markers across a whole clk_bb period in the window
+    start_run(300.0, 64);
+    link.ramp = 1;
+    load_bank(0, SET_INTERP);
+    configure_loop(16'h8000, 16'h0000, 32'h0106_24DD, 16'h0100);
+
+    // the integrator clamps would hold the frequency word at 488 ppm
+    write_freq(FMAX_HI, 32'h0200_0000);
+    write_freq(FMIN_HI, 32'hFE00_0000);
+    scoreboard.expect_acquire = 1;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
+    wait_streaming(3000, "latency");
+    wait_bb(100);
+    first = bb_edge;
+    must_stream = 1;
+    wait_bb(3500);
+    must_stream = 0;
+
+    steps = 0;
+    lowest = 1000;
+    highest = -1;
+    for (longint n = first + 1; n <= bb_edge; n++) begin
+      if (scoreboard.position_at[int'(n % scoreboard.RECORD)] < 0 ||
+          scoreboard.position_at[int'((n - 1) % scoreboard.RECORD)] < 0)
+        continue;
+
+      // both windows on one straight piece of the ramp
+      linear = 1;
+      for (longint a = scoreboard.position_at[int'((n - 1) % scoreboard.RECORD)] / 256;
+           a < scoreboard.position_at[int'(n % scoreboard.RECORD)] / 256 + TAPS - 1; a++)
+        if (16'(history_i[int'((a + 1) % HISTORY)] - history_i[int'(a % HISTORY)]) != 16'd64)
+          linear = 0;
+      if (!linear)
+        continue;
+      delta = scoreboard.output_i_at[int'(n % scoreboard.RECORD)] -
+              scoreboard.output_i_at[int'((n - 1) % scoreboard.RECORD)];
+      if (delta >= 63 && delta <= 66)
+        continue;
+
+      // the step was loaded 13 edges before the output that shows it
+      step_edge = n - 13;
+      marker = -1;
+      for (int m = markers - 1; m >= 0 && m >= markers - 200; m--)
+        if (marker_bb_edge[m % MARKERS] < step_edge) begin
+          marker = m;
+          break;
+        end
+      latency = marker < 0 ? 1000 : step_edge - marker_bb_edge[marker % MARKERS];
+      if (latency > 40)
+        fail($sformatf("output step of %0d at edge %0d follows no marker", delta, n));
+      else begin
+        steps++;
+        if (latency < lowest)
+          lowest = latency;
+        if (latency > highest)
+          highest = latency;
+      end
+    end
+
+    used = 0;
+    for (int m = 0; m < markers; m++)
+      if (marker_bb_edge[m % MARKERS] > first && marker_bb_edge[m % MARKERS] < bb_edge - 40)
+        used++;
+    $display("marker-to-step latency %0d to %0d clk_bb cycles over %0d steps, %0d markers",
+             lowest, highest, steps, used);
+    if (highest > 12)
+      fail($sformatf("marker-to-step latency %0d cycles, limit 12", highest));
+    if (steps < used - 2)
+      fail($sformatf("only %0d proportional steps seen for %0d markers", steps, used));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Bank load, read-back and swaps
+  // ------------------------------------------------------------------
+
+  task automatic test_bank_swap();
+    logic [15:0] data;
+    logic [15:0] status;
+    int from;
+    int standby;
+
+    // markers 16 samples apart put a proportional step in every swap window
+    start_run(300.0, 16);
+    load_bank(0, SET_SINC);
+    configure_loop(16'h4000, loop_ki, 32'h0, 16'h0180);
+    go_tracking(RUN | CHAN_I | CHAN_Q, "bank swap");
+    must_stream = 1;
+
+    // live bank and invalid bank are refused while running
+    ring.write(COEF_ADDR, 16'h0305);
+    ring.access_expect(1'b1, COEF_DATA, 16'h1234, REFUSED, data);
+    ring.access_expect(1'b0, COEF_DATA, 16'h0000, REFUSED, data);
+    ring.read_expect(COEF_ADDR, 16'h0305, 16'hFFFF);
+    ring.access_expect(1'b1, BANK, 16'h0001, REFUSED, data);
+
+    // standby bank loaded and read back while the filter runs on A
+    ring.write(COEF_ADDR, 16'h1000);
+    bank_known[1] = 0;
+    for (int i = 0; i < PHASES * TAPS; i++)
+      ring.write(COEF_DATA, coef_set[SET_LOWPASS][i]);
+    model_bank(1, SET_LOWPASS);
+    ring.read_expect(BANK, 16'h0002, 16'hFFFF);
+    read_back_bank(1);
+    ring.access_expect(1'b1, BANK, 16'h0001, REFUSED, data);
+    ring.write(BANK, 16'h0004);
+    ring.read_expect(BANK, 16'h0006, 16'hFFFF);
+    ring.write(BANK, 16'h0002);
+    ring.read_expect(BANK, 16'h0006, 16'hFFFF);
+
+    for (int n = 0; n < 12; n++) begin
+      wait_bb(random_range(0, 120));
+      from = scoreboard.live_bank;
+      scoreboard.swap_from = from;
+      scoreboard.switched = 0;
+      scoreboard.swapping = 1;
+      ring.write(BANK, 16'h0001);
+      ring.read(BANK, data);
+      if (data != (16'h0006 | 16'(1 - from)))
+        fail($sformatf("swap %0d: BANK reads 0x%04x", n, data));
+      wait_bb(16);
+      scoreboard.live_bank = 1 - from;
+      scoreboard.swapping = 0;
+      if (!scoreboard.switched)
+        fail($sformatf("swap %0d: no output from the incoming bank", n));
+      read_status(status);
+      if (status[S_LIVE_BANK] != 1 - from || status[S_SWAP_BUSY])
+        fail($sformatf("swap %0d: STATUS 0x%04x", n, status));
+    end
+
+    // a write to the standby bank clears its valid bit
+    standby = 1 - scoreboard.live_bank;
+    ring.write(COEF_ADDR, 16'(standby << 12) | 16'h0210);
+    ring.write(COEF_DATA, bank_model[standby][8'h10][2]);
+    ring.read_expect(BANK, standby ? 16'h0002 : 16'h0004, 16'h0006);
+    ring.access_expect(1'b1, BANK, 16'h0001, REFUSED, data);
+    wait_bb(200);
+    must_stream = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Register ring
+  // ------------------------------------------------------------------
+
+  task automatic expect_forward(input logic [7:0] bytes [$], input string what);
+    frame_t frame;
+    bit got;
+    longint first;
+    ring.send_bytes(bytes);
+    first = ring.sent_first;
+    ring.next_frame(frame, got, 30);
+    if (!got) begin
+      fail($sformatf("%s: not forwarded", what));
+      return;
+    end
+    // sampled at the edge after its cycle, driven again two edges later
+    if (frame.length != 5 || frame.first != first + 3)
+      fail($sformatf("%s: forwarded %0d bytes %0d cycles later", what, frame.length,
+                     frame.first - first));
+    for (int i = 0; i < 5; i++)
+      if (frame.bytes[i] != bytes[i])
+        fail($sformatf("%s: forwarded byte %0d is 0x%02x, sent 0x%02x", what, i, frame.bytes[i],
+                       bytes[i]));
+    ring.expect_quiet(20, what);
+  endtask
+
+  task automatic test_ring();
+    logic [7:0]  read_only [9];
+    logic [7:0]  unlisted [11];
+    logic [7:0]  bytes [$];
+    logic [15:0] data;
+    logic [15:0] value;
+    frame_t frame;
+    bit got;
+
+    start_run(300.0, 32);
+    check_reset_values();
+
+    // read-only registers refuse writes and keep their value
+    read_only = '{ID, STATUS, FREQ_NOW_HI, FREQ_NOW_LO, PHASE_ERR, FILL, LOG_DATA_HI,
+                  LOG_DATA_LO, LOG_WPTR};
+    foreach (read_only[i])
+      ring.access_expect(1'b1, read_only[i], 16'hFFFF, REFUSED, data);
+    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    ring.read_expect(LOG_WPTR, 16'h0000, 16'hFFFF);
+    ring.read_expect(FILL, 16'h0000, 16'hFE00);
+
+    // no register at these addresses
+    unlisted = '{8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h1C, 8'h1F, 8'h2A, 8'h7F, 8'h80, 8'hFF};
+    foreach (unlisted[i]) begin
+      ring.access_expect(1'b0, unlisted[i], 16'h0000, BAD_ADDRESS, data);
+      ring.access_expect(1'b1, unlisted[i], 16'hA5A5, BAD_ADDRESS, data);
+    end
+
+    // field widths and reserved bits
+    ring.write(CONTROL, 16'hFFFE);
+    ring.read_expect(CONTROL, 16'h00FE, 16'hFFFF);
+    ring.write(CONTROL, 16'h0000);
+    ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'hFFFF);
+    ring.read_expect(COEF_ADDR, 16'h17FF, 16'hFFFF);
+    ring.write(LOG_ADDR, 16'hFFFF);
+    ring.read_expect(LOG_ADDR, 16'h00FF, 16'hFFFF);
+    for (logic [7:0] address = KP; address <= LOCK_THRESH; address++) begin
+      value = 16'(random32());
+      ring.write(address, value);
+      ring.read_expect(address, value, 16'hFFFF);
+    end
+
+    // address steps tap by tap, phase 255 wraps to 0 and the bank is kept
+    ring.write(COEF_ADDR, 16'h17FF);
+    ring.write(COEF_DATA, 16'h8001);
+    ring.read_expect(COEF_ADDR, 16'h1000, 16'hFFFF);
+    ring.write(COEF_DATA, 16'h7FFE);
+    ring.read_expect(COEF_ADDR, 16'h1100, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'h0603);
+    ring.write(COEF_DATA, 16'h0BAD);
+    ring.write(COEF_DATA, 16'h0CAB);
+    ring.read_expect(COEF_ADDR, 16'h0004, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'h17FF);
+    ring.read_expect(COEF_DATA, 16'h8001, 16'hFFFF);
+    ring.read_expect(COEF_DATA, 16'h7FFE, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'h0603);
+    ring.read_expect(COEF_DATA, 16'h0BAD, 16'hFFFF);
+    ring.read_expect(COEF_DATA, 16'h0CAB, 16'hFFFF);
+    ring.read_expect(COEF_ADDR, 16'h0004, 16'hFFFF);
+
+    // bank valid bits and swaps with run at 0
+    ring.read_expect(BANK, 16'h0000, 16'hFFFF);
+    ring.access_expect(1'b1, BANK, 16'h0001, REFUSED, data);
+    ring.write(BANK, 16'h0006);
+    ring.read_expect(BANK, 16'h0006, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'h1000);
+    ring.write(COEF_DATA, 16'h8001);
+    ring.read_expect(BANK, 16'h0002, 16'hFFFF);
+    ring.write(BANK, 16'h0004);
+    ring.write(BANK, 16'h0001);
+    ring.read_expect(BANK, 16'h0007, 16'hFFFF);
+    ring.read_expect(STATUS, 16'h0034, 16'h007F);
+
+    // with run at 1 the live bank (B) is closed to the host, the standby open
+    ring.write(CONTROL, RUN);
+    ring.write(COEF_ADDR, 16'h1010);
+    ring.access_expect(1'b1, COEF_DATA, 16'h2222, REFUSED, data);
+    ring.access_expect(1'b0, COEF_DATA, 16'h0000, REFUSED, data);
+    ring.read_expect(COEF_ADDR, 16'h1010, 16'hFFFF);
+    ring.write(BANK, 16'h0004);
+    ring.read_expect(BANK, 16'h0007, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'h0603);
+    ring.write(COEF_DATA, 16'h0BAD);
+    ring.read_expect(BANK, 16'h0005, 16'hFFFF);
+    ring.write(COEF_ADDR, 16'h0603);
+    ring.read_expect(COEF_DATA, 16'h0BAD, 16'hFFFF);
+    ring.write(CONTROL, 16'h0000);
+
+    // other nodes' frames and responses pass unchanged
+    bytes = '{8'h11, 8'h80, 8'h01, 8'hBE, 8'hEF};
+    expect_forward(bytes, "frame for node 0x11");
+    bytes = '{8'h2A, 8'h40, 8'h00, 8'hA5, 8'hC0};
+    expect_forward(bytes, "response frame of node 0x2A");
+    bytes = '{8'h00, 8'hC1, 8'h03, 8'h00, 8'h00};
+    expect_forward(bytes, "response frame of node 0x00");
+
+    // a short frame is dropped
+    bytes = '{8'h2A, 8'h80, KP};
+    ring.send_bytes(bytes);
+    ring.expect_quiet(40, "three-byte request");
+    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+
+    // a second request while the first is unanswered comes back unchanged
+    bytes.delete();
+    ring.request_bytes(1'b0, ID, 16'h0000, bytes);
+    ring.request_bytes(1'b1, KP, 16'h4321, bytes);
+    ring.send_bytes(bytes);
+    ring.next_frame(frame, got, 60);
+    if (!got || frame.length != 5 || frame.bytes[0] != 8'h2A || frame.bytes[1] != 8'h80 ||
+        frame.bytes[2] != KP || frame.bytes[3] != 8'h43 || frame.bytes[4] != 8'h21 ||
+        frame.first != ring.sent_first + 8)
+      fail($sformatf("second request: not forwarded unchanged (got %0d, %0d bytes, 0x%02x 0x%02x, at %0d)",
+                     got, frame.length, frame.bytes[0], frame.bytes[1], frame.first - ring.sent_first));
+    ring.next_frame(frame, got, 100);
+    if (!got)
+      fail("first request: no response");
+    else begin
+      ring.sent_last = ring.sent_first + 4;
+      ring.check_response(frame, 1'b0, ID, "first request");
+      if (frame.bytes[1][3:0] != OK || {frame.bytes[3], frame.bytes[4]} != 16'hA5C0)
+        fail("first request: wrong response");
+    end
+    ring.expect_quiet(40, "second request");
+    ring.read_expect(KP, value, 16'h0000);
+
+    // a frame arriving while the response leaves is dropped
+    ring.send_request(1'b0, ID, 16'h0000);
+    while (ring.building.length == 0 && ring.frames.size() == 0)
+      @(posedge clk_ring);
+    bytes = '{8'h33, 8'h00, 8'h01, 8'h02, 8'h03};
+    ring.send_bytes(bytes);
+    ring.next_frame(frame, got, 20);
+    if (!got)
+      fail("response during a frame: none");
+    else if (!ring.is_response(frame) || frame.bytes[2] != ID)
+      fail("response during a frame: not the response");
+    ring.expect_quiet(40, "frame during a response");
+
+    // requests while clk_bb is in reset are answered at once with RESET
+    rst_bb_n = 1'b0;
+    wait_ring(8);
+    ring.access_expect(1'b1, KP, 16'h5555, RESET, data);
+    ring.access_expect(1'b0, ID, 16'h0000, RESET, data);
+    bytes = '{8'h12, 8'h00, 8'h05, 8'h06, 8'h07};
+    expect_forward(bytes, "frame for node 0x12 during rst_bb_n");
+    pulse_bb(1.0);
+    after_bb_reset();
+    wait_ring(4);
+    ring.read_expect(KP, 16'h0000, 16'hFFFF);
+    ring.read_expect(BANK, 16'h0000, 16'hFFFF);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Each reset alone and together, in traffic
+  // ------------------------------------------------------------------
+
+  task automatic test_resets();
+    frame_t      frame;
+    logic [15:0] data;
+    int          answer;
+    bit          answered;
+    logic [15:0] control;
+
+    control = RUN | CHAN_I | CHAN_Q;
+    start_run(300.0, 32);
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(control, "start");
+
+    // link reset alone: muted, new epoch, acquisition again, settings kept;
+    // the source drives samples in every cycle after the release and only
+    // those from the third edge on may be used
+    wait_bb(random_range(0, 300));
+    scoreboard.expect_acquire = 1;
+    pulse_link(RESET_MIN_NS);
+    wait_streaming(3000, "after rst_link_n");
+    ring.read_expect(KP, loop_kp, 16'hFFFF);
+    ring.read_expect(CONTROL, control, 16'hFFFF);
+    ring.read_expect(BANK, 16'h0002, 16'hFFFF);
+    wait_bb(600);
+
+    // ring reset alone in the middle of a request frame: dropped, and the
+    // DAC stream goes on
+    must_stream = 1;
+    fork
+      ring.send_request(1'b1, KP, 16'h1357);
+      begin
+        wait_ring(2);
+        pulse_ring(RESET_MIN_NS);
+      end
+    join
+    ring.expect_quiet(30, "request cut by rst_ring_n");
+
+    // A request presented from the first edge after release loses two
+    // bytes. Its register address is the node address, so that the three
+    // bytes left are a short request to this node, which is dropped.
+    pulse_ring(RESET_MIN_NS);
+    ring.send_request(1'b1, 8'h2A, 16'h2468, 1'b1);
+    ring.expect_quiet(40, "request from the first edge after rst_ring_n");
+
+    // from the third edge it is taken
+    pulse_ring(RESET_MIN_NS);
+    wait_ring(1);
+    ring.send_request(1'b1, KP, 16'h3579);
+    ring.next_frame(frame, answered, 100);
+    if (!answered)
+      fail("request from the third edge after rst_ring_n: no response");
+    else
+      ring.check_response(frame, 1'b1, KP, "request from the third edge");
+    ring.read_expect(KP, 16'h3579, 16'hFFFF);
+    ring.write(KP, loop_kp);
+    wait_bb(300);
+    must_stream = 0;
+
+    // clk_bb reset alone with a request ending at the release
+    fork
+      begin
+        #(1.5 * period_ring);
+        pulse_bb(RESET_MIN_NS);
+      end
+      ring.access(1'b1, KI, 16'h00AB, answer, data, answered);
+    join
+    if (!answered || (answer != OK && answer != RESET))
+      fail($sformatf("request at the rst_bb_n release: status %0d", answer));
+    ring.read_expect(KI, answer == OK ? 16'h00AB : 16'h0000, 16'hFFFF);
+    restart_after_bb_reset(control, "after rst_bb_n");
+    wait_bb(600);
+
+    // all three together
+    wait_bb(random_range(0, 300));
+    scoreboard.expect_acquire = 1;
+    pulse_resets(1, 1, 1, RESET_MIN_NS);
+    ring.frames.delete();
+    wait_ring(3);
+    restart_after_bb_reset(control, "after all resets");
+    wait_bb(600);
+
+    // link and clk_bb together, ring alone again with traffic
+    pulse_resets(1, 1, 0, RESET_MIN_NS);
+    restart_after_bb_reset(control, "after rst_bb_n and rst_link_n");
+    must_stream = 1;
+    pulse_ring(RESET_MIN_NS);
+    wait_ring(3);
+    ring.read_expect(KP, loop_kp, 16'hFFFF);
+    wait_bb(300);
+    must_stream = 0;
+  endtask
+
+  // ------------------------------------------------------------------
+  // Resets at every cycle of the crossings
+  // ------------------------------------------------------------------
+
+  // one request with a reset starting at an offset from its first byte;
+  // returns the responses seen, whole and cut
+  task automatic request_under_reset(input bit write, input logic [7:0] address,
+                                     input logic [15:0] data, input real offset,
+                                     input int which, output int whole, output int cut,
+                                     output int status);
+    frame_t frame;
+    whole = 0;
+    cut = 0;
+    status = -1;
+    fork
+      ring.send_request(write, address, data);
+      begin
+        #(offset);
+        if (which == 0)
+          pulse_bb(RESET_MIN_NS);
+        else
+          pulse_ring(RESET_MIN_NS);
+      end
+    join
+    wait_ring(60);
+    while (ring.frames.size() != 0) begin
+      frame = ring.frames.pop_front();
+      if (frame.length == 5) begin
+        whole++;
+        ring.check_response(frame, write, address, $sformatf("request with reset at %0.1f ns", offset));
+        status = frame.bytes[1][3:0];
+      end else
+        cut++;
+    end
+  endtask
+
+  task automatic test_reset_sweep();
+    logic [15:0] data;
+    logic [15:0] old_value;
+    logic [15:0] new_value;
+    logic [15:0] address;
+    int whole;
+    int cut;
+    int status;
+    int answered_ok;
+    int answered_reset;
+    int dropped;
+    logic [15:0] control;
+
+    start_run(300.0, 32);
+    control = RUN | CHAN_I | CHAN_Q;
+
+    // rst_bb_n at each clk_bb cycle from the request to well past the
+    // response: exactly one response, and nothing runs after the release
+    answered_ok = 0;
+    answered_reset = 0;
+    for (int step = 0; step < 80; step++) begin
+      request_under_reset(1'b1, KP, 16'h0101 + 16'(step), 120.0 + real'(step) * period_bb, 0,
+                          whole, cut, status);
+      if (whole != 1 || cut != 0)
+        fail($sformatf("rst_bb_n at step %0d: %0d whole and %0d cut responses", step, whole, cut));
+      if (status == OK)
+        answered_ok++;
+      else if (status == RESET)
+        answered_reset++;
+      else
+        fail($sformatf("rst_bb_n at step %0d: status %0d", step, status));
+      ring.read_expect(KP, 16'h0000, 16'hFFFF);
+    end
+    after_bb_reset();
+    $display("rst_bb_n across a request: %0d answered OK, %0d RESET", answered_ok, answered_reset);
+
+    // rst_ring_n at each clk_bb cycle of a coefficient write to bank B:
+    // no response or one, and the word is the old or the new one, whole
+    answered_ok = 0;
+    dropped = 0;
+    for (int step = 0; step < 80; step++) begin
+      address = 16'h1000 | 16'((step % TAPS) << 8) | 16'(step * 7 % PHASES);
+      old_value = 16'(random32());
+      new_value = ~old_value;
+      ring.write(COEF_ADDR, address);
+      ring.write(COEF_DATA, old_value);
+      ring.write(COEF_ADDR, address);
+      request_under_reset(1'b1, COEF_DATA, new_value, 120.0 + real'(step) * period_bb, 1,
+                          whole, cut, status);
+      wait_ring(3);
+      if (whole > 1 || whole + cut > 1)
+        fail($sformatf("rst_ring_n at step %0d: %0d whole and %0d cut responses", step, whole, cut));
+      if (whole == 1 && status != OK)
+        fail($sformatf("rst_ring_n at step %0d: status %0d", step, status));
+      ring.write(COEF_ADDR, address);
+      ring.read(COEF_DATA, data);
+      if (data != new_value && data != old_value)
+        fail($sformatf("rst_ring_n at step %0d: coefficient 0x%04x, written 0x%04x over 0x%04x",
+                       step, data, new_value, old_value));
+      if (whole == 1 && data != new_value)
+        fail($sformatf("rst_ring_n at step %0d: answered OK but the coefficient is old", step));
+      if (data == new_value)
+        answered_ok++;
+      else
+        dropped++;
+    end
+    $display("rst_ring_n across a coefficient write: %0d written, %0d dropped", answered_ok, dropped);
+
+    // traffic for the marker crossing
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(control, "sweep start");
+
+    // rst_link_n at each clk_bb cycle after a marker
+    for (int step = 0; step < 12; step++) begin
+      wait_markers(1);
+      scoreboard.expect_acquire = 1;
+      #(real'(step) * period_bb);
+      pulse_link(RESET_MIN_NS);
+      wait_streaming(3000, $sformatf("rst_link_n %0d cycles after a marker", step));
+      wait_bb(50);
+    end
+
+    // rst_bb_n at each clk_bb cycle after a marker
+    for (int step = 0; step < 12; step++) begin
+      wait_markers(1);
+      scoreboard.expect_acquire = 1;
+      #(real'(step) * period_bb);
+      pulse_bb(RESET_MIN_NS);
+      after_bb_reset();
+      ring.write(BANK, 16'h0002);
+      configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+      ring.write(CONTROL, control);
+      wait_streaming(3000, $sformatf("rst_bb_n %0d cycles after a marker", step));
+      wait_bb(50);
+    end
+
+    // all three at random times
+    for (int step = 0; step < 4; step++) begin
+      wait_bb(random_range(0, 200));
+      scoreboard.expect_acquire = 1;
+      pulse_resets(1, 1, 1, RESET_MIN_NS);
+      ring.frames.delete();
+      wait_ring(3);
+      restart_after_bb_reset(control, $sformatf("all resets %0d", step));
+    end
+    wait_bb(300);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Short multiframes and close markers
+  // ------------------------------------------------------------------
+
+  // used markers counted by the log pointer over a burst of markers
+  task automatic count_used(input int regular, input int extra_after, input int expected,
+                            input string what);
+    logic [15:0] pointer_before;
+    logic [15:0] pointer_after;
+    link.markers_on = 0;
+    wait_bb(100);
+    ring.read(LOG_WPTR, pointer_before);
+    link.extra_after = extra_after;
+    link.marker_budget = regular;
+    link.markers_on = 1;
+    while (link.marker_budget != 0)
+      @(posedge clk_link);
+    wait_bb(200);
+    link.markers_on = 0;
+    link.marker_budget = -1;
+    link.extra_after = 0;
+    ring.read(LOG_WPTR, pointer_after);
+    if (8'(pointer_after[7:0] - pointer_before[7:0]) != expected)
+      fail($sformatf("%s: %0d used markers logged, expected %0d", what,
+                     8'(pointer_after[7:0] - pointer_before[7:0]), expected));
+    link.markers_on = 1;
+  endtask
+
+  task automatic test_k9();
+    logic [15:0] status;
+    start_run(-300.0, 9);
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    ring.write(CONTROL, CHAN_I | CHAN_Q | 16'h0020);
+    go_tracking(RUN | CHAN_I | CHAN_Q | 16'h0020, "K = 9, decim 1");
+    check_fill(200, 300, "K = 9, decim 1");
+    must_stream = 1;
+    wait_bb(1500);
+    read_status(status);
+    if (!status[S_LOCKED])
+      fail($sformatf("K = 9, decim 1: STATUS 0x%04x", status));
+    count_used(40, 0, 20, "K = 9, decim 1");
+    must_stream = 0;
+
+    // decim 0 at 32: a marker 8 after a used one is ignored, one 16 after is used
+    ring.write(CONTROL, CHAN_I | CHAN_Q);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    link.spacing = 32;
+    wait_bb(50);
+    go_tracking(RUN | CHAN_I | CHAN_Q, "decim 0");
+    count_used(10, 8, 10, "markers 8 apart");
+    count_used(6, 16, 12, "markers 16 apart");
+    count_used(6, 15, 6, "markers 15 apart");
+    wait_markers(12);
+    read_status(status);
+    if (!status[S_LOCKED])
+      fail($sformatf("close markers: STATUS 0x%04x", status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Samples stopping and stalls
+  // ------------------------------------------------------------------
+
+  task automatic test_starve();
+    logic [15:0] status;
+    logic [15:0] control;
+    control = RUN | CHAN_I | CHAN_Q;
+    start_run(300.0, 32);
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(control, "starve start");
+    read_status(status);
+    if (status[S_REACQUIRED])
+      fail($sformatf("reacquired set before any fault, STATUS 0x%04x", status));
+
+    // valid low from just after a marker until the buffer would run dry
+    wait_markers(1);
+    wait_bb(3);
+    link.running = 0;
+    wait_bb(700);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    read_status(status);
+    if (!status[S_REACQUIRED] || status[S_LOCKED] || status[S_TRACKING])
+      fail($sformatf("samples stopped: STATUS 0x%04x", status));
+    scoreboard.expect_acquire = 1;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    link.running = 1;
+    wait_streaming(3000, "samples back");
+    read_status(status);
+    if (status[S_REACQUIRED])
+      fail($sformatf("reacquired not cleared by the read, STATUS 0x%04x", status));
+
+    // clk_link itself stops
+    wait_bb(500);
+    link_clock_on = 0;
+    wait_bb(700);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    read_status(status);
+    if (!status[S_REACQUIRED] || status[S_TRACKING])
+      fail($sformatf("clk_link stopped: STATUS 0x%04x", status));
+    scoreboard.expect_acquire = 1;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    link_clock_on = 1;
+    wait_streaming(3000, "clk_link back");
+
+    // rare single-cycle stalls are absorbed by the loop
+    link.stall_percent = 1;
+    link.stall_longest = 1;
+    wait_bb(300);
+    must_stream = 1;
+    wait_bb(3000);
+    must_stream = 0;
+    link.stall_percent = 0;
+    read_status(status);
+    if (status[S_REACQUIRED] || !status[S_TRACKING])
+      fail($sformatf("with stalls: STATUS 0x%04x", status));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Log freeze and read-out
+  // ------------------------------------------------------------------
+
+  task automatic test_log();
+    logic [15:0] data;
+    logic [15:0] pointer;
+    logic [15:0] first_high;
+    logic [31:0] frozen [256];
+    int          entries;
+    int          oldest;
+    logic [15:0] control;
+
+    // the loop runs without the channels, so no bank is needed
+    control = RUN;
+    start_run(300.0, 16);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    ring.write(CONTROL, control);
+    do begin
+      ring.read(LOG_WPTR, pointer);
+    end while (pointer[7:0] < 2 && bb_edge < 20000);
+
+    // host reads of entry 0 swept across the log writes of later entries
+    ring.write(LOG_ADDR, 16'h0000);
+    ring.read(LOG_DATA_HI, first_high);
+    for (int i = 0; i < 24; i++) begin
+      wait_markers(1);
+      #(real'(i) * 2.9);
+      ring.read(LOG_DATA_HI, data);
+      if (data != first_high)
+        fail($sformatf("log read %0d meeting a write: entry 0 reads 0x%04x, first read 0x%04x",
+                       i, data, first_high));
+    end
+
+    // frozen before the first wrap: every entry written once, in order
+    ring.write(CONTROL, control | LOG_FREEZE);
+    ring.read(LOG_WPTR, pointer);
+    entries = pointer[7:0];
+    if (pointer[8] || entries < 30)
+      fail($sformatf("first pass: LOG_WPTR 0x%04x", pointer));
+    read_log(0, entries);
+    check_log_sequence(0, entries, "first pass");
+    if (log_words[0][31:16] != first_high)
+      fail("first pass: entry 0 changed");
+    wait_bb(600);
+    ring.read_expect(LOG_WPTR, pointer, 16'hFFFF);
+
+    // whole log with run 1, frozen after it has wrapped
+    ring.write(CONTROL, control);
+    do begin
+      wait_bb(1000);
+      ring.read(LOG_WPTR, pointer);
+    end while (!pointer[8] && bb_edge < 60000);
+    wait_bb(256 * 18);
+    ring.write(CONTROL, control | LOG_FREEZE);
+    ring.read(LOG_WPTR, pointer);
+    if (!pointer[8])
+      fail($sformatf("log has not wrapped, LOG_WPTR 0x%04x", pointer));
+    oldest = pointer[7:0];
+    read_log(oldest, 256);
+    check_log_sequence(oldest, 256, "run 1");
+    foreach (frozen[i])
+      frozen[i] = log_words[i];
+    ring.read_expect(LOG_WPTR, pointer, 16'hFFFF);
+
+    // and again with run 0
+    ring.write(CONTROL, LOG_FREEZE);
+    wait_bb(100);
+    read_log(oldest, 256);
+    foreach (frozen[i])
+      if (log_words[i] != frozen[i])
+        fail($sformatf("run 0: log entry %0d 0x%08x, with run 1 0x%08x", i, log_words[i], frozen[i]));
+    ring.read_expect(LOG_WPTR, pointer, 16'hFFFF);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Sustained workload
+  // ------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [15:0] status;
+    longint per_kcycle;
+    real    window_start;
+    real    window_end;
+    start_run(300.0, 32);
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(RUN | CHAN_I | CHAN_Q, "workload");
+    must_stream = 1;
+    scoreboard.counting = 1;
+    window_start = $realtime;
+    wait_bb(5000);
+    window_end = $realtime;
+    scoreboard.counting = 0;
+    must_stream = 0;
+    read_status(status);
+    if (!status[S_LOCKED] || !status[S_TRACKING])
+      fail($sformatf("workload: STATUS 0x%04x at the end", status));
+    per_kcycle = scoreboard.counted_valid * 1000 / scoreboard.counted_cycles;
+    $display("FIGURE outputs_per_kcycle %0d", per_kcycle);
+    $display("FIGURE window_start_ns %0.0f", window_start);
+    $display("FIGURE window_end_ns %0.0f", window_end);
+    $display("FIGURE cycles %0d", bb_edge);
+  endtask
+
+  // ------------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------------
+
+  // about twice the longest run of its kind
+  initial begin : watchdog
+    wait (clocks_started);
+    if (test_name == "bank_swap")
+      watchdog_us = 10000.0;
+    #(watchdog_us * 1000.0);
+    fail($sformatf("watchdog at %0.0f us in test %s", watchdog_us, test_name));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "open_loop";
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("period_ns=%f", period_bb));
+    seed_random(seed);
+    period_link = 1000.0 / 137.5;
+
+    load_cases();
+    check_golden();
+    $display("test %s seed %0d clk_bb %0.4f ns", test_name, seed, period_bb);
+
+    case (test_name)
+      "open_loop":   test_open_loop();
+      "track_plus":  test_track(300.0, 0);
+      "track_minus": test_track(-300.0, 1);
+      "latency":     test_latency();
+      "bank_swap":   test_bank_swap();
+      "ring":        test_ring();
+      "resets":      test_resets();
+      "reset_sweep": test_reset_sweep();
+      "k9":          test_k9();
+      "starve":      test_starve();
+      "log":         test_log();
+      "workload":    test_workload();
+      default:       fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("checked %0d output cycles, %0d with both channels, %0d acquisitions, %0d ring responses",
+             scoreboard.compared, scoreboard.both_valid, scoreboard.acquisitions, ring.responses);
+    $display("simulated %0.1f us, %0d clk_bb cycles", $realtime / 1000.0, bb_edge);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL (%0d errors)", errors);
+    $finish;
+  end
+
+endmodule
