@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ====================================================================
+# ci.sh
+# Landing checks: bench, mutants, placement, proofs
+# ====================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: passed"
+    else
+        failed=$((failed + 1))
+        echo "=== $name: FAILED"
+    fi
+}
+
+# A sign-off run passes when its verdict is PASS, OPEN or PARTIAL
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/dimity_asrc.toml "$@" --out "$out" > "$out.log" 2>&1
+    local status=$?
+    tail -n 30 "$out.log"
+    [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
+}
+
+mkdir -p build/ci
+
+step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step placement make place
+step floorplan-check make check-floorplan
+step floorplan-check-fails make check-floorplan-fails
+step equivalence make equivalence
+step early make early
+
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
