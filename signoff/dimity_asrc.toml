@@ -3,7 +3,7 @@
 # Sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = "signoff/dimity_asrc.limits.toml"
+include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
@@ -93,3 +93,62 @@ mode     = "func"
 workload = "test=workload"
 from_ns  = "window_start_ns"
 to_ns    = "window_end_ns"
+
+# ==================================================================
+# Crossings
+# ==================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_link_rx.coarse_gray", "u_link_rx.marker_toggle", "u_ring.req_toggle", "u_ring.ack_toggle"]
+reason = "coarse write pointer in Gray code, one bit changes per step; marker and ring request and acknowledge toggles"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_bb_n"]
+to     = ["u_rst_bb.rst_meta", "u_rst_bb.rst_sync"]
+modes  = ["func"]
+reason = "outside reset pin into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_link_n"]
+to     = ["u_rst_link.rst_meta", "u_rst_link.rst_sync"]
+modes  = ["func"]
+reason = "outside reset pin into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_ring_n"]
+to     = ["u_rst_ring.rst_meta", "u_rst_ring.rst_sync"]
+modes  = ["func"]
+reason = "outside reset pin into its two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_rst_bb.rst_sync", "u_rst_link.rst_sync", "u_rst_ring.rst_sync"]
+modes  = ["func"]
+reason = "each domain's reset state seen by the others through their own two-stage synchronizers"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
+to     = ["u_ring.host_write", "u_ring.host_addr", "u_ring.host_wdata"]
+reason = "request held in clk_ring until acknowledged, taken on the synchronized request toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.resp_status", "u_ring.resp_rdata"]
+to     = ["u_ring.answer_status", "u_ring.answer_rdata"]
+reason = "response held in clk_bb, taken on the synchronized acknowledge toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_link_rx.marker_gray"]
+to     = ["u_nco.index", "u_phase_det.distance"]
+reason = "marker write position held for 16 clk_link cycles, taken on the synchronized marker toggle's edge"
+
+[[crossing]]
+scheme = "static"
+from   = ["u_regs.decim"]
+reason = "marker decimation is changed only while run is 0 and settles within four clk_link cycles"
