@@ -38,6 +38,32 @@ endef
 check_layout = CHECK_DB=$(1) laypnr -threads $(THREADS) -exit -no_splash tests/check_floorplan.tcl
 
 # ==================================================================
+# GDS and picture
+# ==================================================================
+
+PYTHON_EXE ?= python3
+
+# KLayout merges the DEF with the kit's layouts
+# $(1) DEF, $(2) GDS
+define merge_gds
+	$(call logged,$(2).log,$(PYTHON_EXE) flow/merge_gds.py $(1) $(2))
+endef
+
+# OpenROAD draws the layout without a display
+# $(1) script, $(2) DEF, $(3) picture
+define draw_layout
+	$(call logged,$(FINAL_DIR)/picture.log,LAYOUT_DEF=$(2) PICTURE=$(3) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1))
+endef
+
+# ==================================================================
+# Simulation
+# ==================================================================
+
+# Four-state run of a file list
+# $(1) file list, $(2) top, $(3) plusargs
+simulate_four_state = poppy sim -f $(1) --top $(2) --seed 1 $(3)
+
+# ==================================================================
 # Equivalence
 # ==================================================================
 
