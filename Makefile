@@ -1,6 +1,6 @@
 # ------------------------------------------------------------------
 # Makefile
-# Build of dimity_asrc from RTL through placement
+# Build of dimity_asrc from RTL to GDS and sign-off
 # ------------------------------------------------------------------
 
 include flow/config.mk
@@ -14,23 +14,38 @@ RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open
 SYNTH_DIR     = $(BUILD)/synth
 FLOORPLAN_DIR = $(BUILD)/floorplan
 PLACE_DIR     = $(BUILD)/place
+CTS_DIR       = $(BUILD)/cts
+GROUTE_DIR    = $(BUILD)/groute
+DROUTE_DIR    = $(BUILD)/droute
+FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equivalence
 STAMP_DIR     = $(BUILD)/stamps
 
 export NETLIST      = $(SYNTH_DIR)/$(DESIGN).v
 export FLOORPLAN_DB = $(FLOORPLAN_DIR)/$(DESIGN).odb
 export PLACE_DB     = $(PLACE_DIR)/$(DESIGN).odb
+export CTS_DB       = $(CTS_DIR)/$(DESIGN).odb
+export GROUTE_DB    = $(GROUTE_DIR)/$(DESIGN).odb
+export ROUTED_DB    = $(DROUTE_DIR)/$(DESIGN).odb
+FINAL_DB            = $(FINAL_DIR)/$(DESIGN).odb
+FINAL_GDS           = $(FINAL_DIR)/$(DESIGN).gds
 
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place equivalence early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts groute route final gds picture signoff record ci equivalence early check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
 synth:     $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 place:     $(PLACE_DB)
+cts:       $(CTS_DB)
+groute:    $(GROUTE_DB)
+route:     $(ROUTED_DB)
+final:     $(FINAL_DB)
+gds:       $(FINAL_GDS)
+picture:   doc/layout.png
 equivalence: $(EQUIV_DIR)/proved
 
 # ==================================================================
@@ -64,6 +79,45 @@ $(STAMP_DIR)/place.sum: $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) tools/flow.mk f
 
 $(PLACE_DB): $(STAMP_DIR)/place.sum
 	$(call lay_out,flow/run_place.tcl,$(PLACE_DIR))
+
+$(STAMP_DIR)/cts.sum: $(PLACE_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
+    $(addprefix flow/,run_cts.tcl checks.tcl reports.tcl clock_trunk.tcl clock_balance.tcl) FORCE
+	$(content_stamp)
+
+$(CTS_DB): $(STAMP_DIR)/cts.sum
+	$(call lay_out,flow/run_cts.tcl,$(CTS_DIR))
+
+$(STAMP_DIR)/groute.sum: $(CTS_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
+    $(addprefix flow/,run_groute.tcl checks.tcl reports.tcl corners.tcl clock_trim.tcl) FORCE
+	$(content_stamp)
+
+$(GROUTE_DB): $(STAMP_DIR)/groute.sum
+	$(call lay_out,flow/run_groute.tcl,$(GROUTE_DIR))
+
+$(STAMP_DIR)/droute.sum: $(GROUTE_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
+    $(addprefix flow/,run_droute.tcl checks.tcl corners.tcl) FORCE
+	$(content_stamp)
+
+$(ROUTED_DB): $(STAMP_DIR)/droute.sum
+	$(call lay_out,flow/run_droute.tcl,$(DROUTE_DIR))
+
+# Final database, DEF, netlist and parasitics
+$(STAMP_DIR)/final.sum: $(ROUTED_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
+    $(addprefix flow/,run_final.tcl checks.tcl reports.tcl corners.tcl) FORCE
+	$(content_stamp)
+
+$(FINAL_DB): $(STAMP_DIR)/final.sum
+	$(call lay_out,flow/run_final.tcl,$(FINAL_DIR))
+
+$(STAMP_DIR)/gds.sum: $(FINAL_DB) flow/merge_gds.py tools/flow.mk flow/config.mk FORCE
+	$(content_stamp)
+
+$(FINAL_GDS): $(STAMP_DIR)/gds.sum
+	$(call merge_gds,$(FINAL_DIR)/$(DESIGN).def,$@)
+
+# Layout picture of the README
+doc/layout.png: $(FINAL_DB) flow/picture.tcl
+	$(call draw_layout,flow/picture.tcl,$(FINAL_DIR)/$(DESIGN).def,$@)
 
 # The last netlist of the flow against the RTL
 $(STAMP_DIR)/equivalence.sum: $(PLACE_DB) $(RTL_FILES) tools/flow.mk FORCE
@@ -100,6 +154,32 @@ check-floorplan-fails: $(PLACE_DB)
 	    grep -q "^FAULT $$kind:" $(FAULTS_DIR)/check_floorplan.log \
 	        || { echo "check-floorplan missed the planted $$kind fault"; exit 1; }; done
 	@echo "check-floorplan-fails: every planted fault was found"
+
+# ==================================================================
+# Sign-off
+# ==================================================================
+
+include checks/checks.mk
+
+SIGNOFF_DIR ?= build/signoff_full
+OWN_CHECKS   = check-utilization check-clock-tree check-tm2 scan-shift xprop
+
+# The sign-off command on the final layout, then the block's own
+# checks; every part runs, and any failure fails the target
+signoff: $(FINAL_GDS) $(NETLIST)
+	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def signoff/power_sources.toml
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) -k $(OWN_CHECKS) || status=1; \
+	exit $$status
+
+# Sign-off with its figures written to runs/signoff.csv
+record:
+	$(MAKE) signoff SIGNOFF_ARGS=--record
+
+# Landing checks, as continuous integration runs them
+ci:
+	bash tests/ci.sh
 
 clean:
 	rm -rf $(BUILD)

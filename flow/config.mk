@@ -11,7 +11,7 @@ export THREADS = 8
 # ==================================================================
 
 # Standard cells from the flow's platform and memories from the kit.
-# The platform's own Liberty of the 256x48 memory limits A_DOUT to
+# The platform's own Liberty of the 1P 256x64 memory limits A_DOUT to
 # 6.4e-14 pF, a unit slip for 64 fF that no load meets, where the
 # kit's gives 0.064 pF; their LEF views are the same.
 export PLATFORM_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2
@@ -23,7 +23,7 @@ export SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
-         RM_IHPSG13_1P_256x48_c2_bm_bist \
+         RM_IHPSG13_1P_256x64_c2_bm_bist \
          RM_IHPSG13_1P_256x32_c2_bm_bist
 
 export MACRO_LEFS      = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
@@ -59,6 +59,8 @@ export CAPTURE_OFFSET   = 60
 export CLOCK_CHANNEL    = 40
 # 10 um, held to a whole number of Metal2 and Metal3 tracks
 export PIN_PITCH        = 10.08
+# DAC pins beside the coefficient row, six Metal2 tracks apart
+export DAC_PIN_PITCH    = 2.88
 
 # ==================================================================
 # Scan
@@ -77,9 +79,61 @@ export PLACE_DENSITY = 0.60
 export PLACE_SEED    = 1
 
 # ==================================================================
+# Clock tree
+# ==================================================================
+
+# clk_bb trunk of strong buffers about every 500 um, on Metal4 and
+# Metal5 like every clock net above the leaves
+export TRUNK_BUFFER    = sg13g2_buf_16
+export TRUNK_SPACING   = 500
+export TAP_BUFFER      = sg13g2_buf_8
+export MIN_CLOCK_LAYER = Metal4
+# Local trees below the taps, within the kit's fanout limit of 8
+export TREE_BUFFERS    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+export TREE_CLUSTER    = 8
+export TREE_SKEW       = 0.1
+# Padding at the taps and memories, and root delays of all three
+# clocks
+export PAD_BUFFER      = sg13g2_buf_2
+export ROOT_BUFFER     = sg13g2_buf_4
+# Nominal mean arrival at the registers at the slow corner, with the
+# memories' clock pins 0.2 ns ahead of them. Root delays come in steps
+# of about 0.12 ns and stop short of the aim, so it lies above the
+# middle of the 2.11 to 2.57 ns window.
+export CLOCK_TARGET    = 2.46
+export MACRO_LEAD      = 0.2
+export CLOCK_TOLERANCE = 0.03
+
+# ==================================================================
+# Timing repair
+# ==================================================================
+
+export SETUP_MARGIN = 0.05
+export HOLD_MARGIN  = 0.1
+
+# ==================================================================
 # Routing
 # ==================================================================
 
 export MIN_ROUTING_LAYER  = Metal2
 export MAX_ROUTING_LAYER  = Metal5
+# One share for the estimates of placement, and a share a layer held
+# back by the global router, which keeps the crowded Metal2 and
+# Metal3 light and speeds up the detailed router
 export ROUTING_ADJUSTMENT = 0.3
+export ROUTE_ADJUSTMENTS  = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export ROUTE_SEED         = 1
+
+export ANTENNA_DIODE  = sg13g2_antennanp
+export ANTENNA_MARGIN = 30
+# Fill cells only, since the kit's decap cells break its rule M1.b
+export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# ==================================================================
+# Final views
+# ==================================================================
+
+export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+export GDS_MAP   = $(PLATFORM_DIR)/sg13g2.map
+export CELL_GDS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
+export MACRO_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)

@@ -126,7 +126,7 @@ place_at $capture $capture_left [expr {$core_top - $capture_height}] R0 $site_wi
 
 # Coefficient banks in one row on the south edge, mirrored so that
 # their pins face north
-set coef [macros_of RM_IHPSG13_1P_256x48_c2_bm_bist *u_coef.*]
+set coef [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_coef.*]
 if {[llength $coef] != 4} {
     error "expected four coefficient macros under u_coef, found [llength $coef]"
 }

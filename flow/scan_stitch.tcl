@@ -282,9 +282,8 @@ while {[llength $loads] > 1} {
     set next {}
     set index 0
     foreach group [split_by_place $loads 8] {
-        set name "scan_en_tree_${level}_$index"
-        set net  [odb::dbNet_create $block $name]
-        set inst [odb::dbInst_create $block $tree_buffer $name]
+        set net  [odb::dbNet_create $block "scan_en_${level}_$index"]
+        set inst [odb::dbInst_create $block $tree_buffer "scan_en_buffer_${level}_$index"]
         set x [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / double([llength $group]))}]
         set y [expr {round([tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / double([llength $group]))}]
         foreach load $group {
