@@ -449,3 +449,31 @@ Metal5 straps also cross the SRAMs' Metal4 supply pins. TopMetal2 belongs
 to the chip and is not drawn. The static drop is held to 3% on VDD and on
 VSS, measured from feed points where the chip's TopMetal2 straps cross the
 block's TopMetal1 pins, at the pitch given in the integration notes.
+
+10 Sizes
+========
+
+The tap count was set from the first synthesis. Table 8 gives the
+figures that fixed it and the outline that follows at 52% utilization.
+
+Table 8. Sizes
+
+============================== ============== ==============
+Figure                         Six taps       Eight taps
+============================== ============== ==============
+Cells after synthesis          26,924         32,875
+Flops                          3,569          4,150
+Cell area with scan flops      --             537,189 um2
+Macro area                     525,421 um2    614,744 um2
+Core at 52%, 5:1               3,058 x 612 um 3,330 x 665 um
+Die                            3,071 x 627 um 3,343 x 680 um
+============================== ============== ==============
+
+Eight taps come nearest the planned 33,000 cells. The core is the cell
+area, with each flop at its scan twin's area, plus the macros, over 52%.
+The four 256x64 coefficient macros and their three gaps of 20 um take
+3,198 um of the core's width, so 66 um remain at each end of the south
+edge for the DAC pins, on the 2.88 um pitch that the interface gives.
+
+The RTL is frozen at commit 51e6725. A later RTL change needs a reason
+from a report, a review finding or a failing test.

@@ -17,6 +17,8 @@ Run   Commit    Stage        WNS (ns)  TNS (ns)  Hold (ns) Overflow DRC   Area (
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 R01   2c4da3f   placement    +0.578    0         --        --       --    --         six taps, 26,924 cells
 R02   9646bce   placement    +0.788    0         -0.591    --       --    569,293    eight taps, 32,882 cells
+R03   0c70925   sign-off     +0.977    0         +0.052    0        0     593,991    first GDS, 234 hold cells
+R04   4fcbd58   sign-off     +0.977    0         +0.052    0        0     593,991    crossings listed, IR 0.089%
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
