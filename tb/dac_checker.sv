@@ -48,6 +48,8 @@ module dac_checker (
   bit     counting       = 1'b0;
   longint counted_cycles = 0;
   longint counted_valid  = 0;
+  longint counted_i      = 0;
+  longint counted_q      = 0;
 
   // NCO position behind each output edge, -1 where none was found
   longint position_at [RECORD];
@@ -221,6 +223,10 @@ module dac_checker (
       counted_cycles++;
       if (vi && vq)
         counted_valid++;
+      if (vi)
+        counted_i++;
+      if (vq)
+        counted_q++;
     end
 
     // idle outputs

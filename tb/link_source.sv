@@ -33,6 +33,9 @@ module link_source (
   // an extra marker this many samples after each regular one, 0 for none
   int extra_after   = 0;
 
+  // one marker on the next valid sample, whatever the others do
+  bit marker_now    = 1'b0;
+
   // ------------------------------------------------------------------
   // State
   // ------------------------------------------------------------------
@@ -111,6 +114,10 @@ module link_source (
         end
       end
       to_marker--;
+      if (marker_now) begin
+        marker = 1;
+        marker_now = 0;
+      end
       lane0 = ramp ? 16'(64 * (driven % DEPTH) - 16384) : 16'(random32());
       lane1 = 16'(random32());
       driven++;

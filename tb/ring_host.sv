@@ -49,22 +49,30 @@ module ring_host (
   frame_t     building;
   int         responses = 0;
 
+  // ring_out counts once rst_ring_n has been asserted
+  bit         watching = 1'b0;
+
   initial building.length = 0;
 
+  always @(negedge rst_ring_n)
+    watching = 1'b1;
+
   always @(negedge clk_ring) begin
-    if (ring_out_valid === 1'b1) begin
-      if (building.length == 0)
-        building.first = cycle;
-      building.bytes[building.length] = ring_out_data;
-      building.length++;
-      if (building.length == 5) begin
-        frames.push_back(building);
-        building.length = 0;
-      end
-    end else begin
-      if (ring_out_valid !== 1'b0 && rst_ring_n === 1'b1)
+    if (watching) begin
+      if (rst_ring_n !== 1'b1 && ring_out_valid !== 1'b0)
+        fail($sformatf("ring_out_valid is %b during rst_ring_n", ring_out_valid));
+      else if (ring_out_valid !== 1'b0 && ring_out_valid !== 1'b1)
         fail($sformatf("ring_out_valid is %b", ring_out_valid));
-      if (building.length != 0) begin
+      if (rst_ring_n === 1'b1 && ring_out_valid === 1'b1) begin
+        if (building.length == 0)
+          building.first = cycle;
+        building.bytes[building.length] = ring_out_data;
+        building.length++;
+        if (building.length == 5) begin
+          frames.push_back(building);
+          building.length = 0;
+        end
+      end else if (building.length != 0) begin
         frames.push_back(building);
         building.length = 0;
       end
@@ -96,6 +104,7 @@ module ring_host (
 
   longint sent_first;
   longint sent_last;
+  longint sent_last_bb;   // clk_bb edge count at the edge that samples the last byte
 
   task automatic run_command();
     pending = 1'b1;
@@ -233,6 +242,13 @@ module ring_host (
       fail($sformatf("%s: response %0d cycles after the request", what, frame.first - sent_last));
   endfunction
 
+  // nothing left over on ring_out that no test took
+  function automatic void check_drained(input string what);
+    if (building.length != 0 || frames.size() != 0)
+      fail($sformatf("%s: %0d frames and %0d bytes on ring_out that no request asked for", what,
+                     frames.size(), building.length));
+  endfunction
+
   // no frame of any kind for the given number of cycles
   task automatic expect_quiet(input int cycles, input string what);
     repeat (cycles) @(posedge clk_ring);
@@ -281,6 +297,7 @@ module ring_host (
         sent_last = cycle;
       end
       @(posedge clk_ring);
+      sent_last_bb = bb_edge;
       @(negedge clk_ring);
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;

@@ -135,9 +135,11 @@ module tb_dimity_asrc;
   // Design
   // ------------------------------------------------------------------
 
-  logic        rst_bb_n = 1'b0;
-  logic        rst_link_n = 1'b0;
-  logic        rst_ring_n = 1'b0;
+  // The resets start released and fall at the first pulse, so that every
+  // asynchronous clear sees an edge, gated regions included.
+  logic        rst_bb_n = 1'b1;
+  logic        rst_link_n = 1'b1;
+  logic        rst_ring_n = 1'b1;
   logic        link_valid;
   logic        link_marker;
   logic [15:0] link_lane0_data;
@@ -217,14 +219,32 @@ module tb_dimity_asrc;
   bit i_must_idle = 1'b1;
   bit q_must_idle = 1'b1;
   bit must_stream = 1'b0;
+  bit i_must_stream = 1'b0;
+  bit q_must_stream = 1'b0;
 
-  always @(negedge clk_bb) begin
+  // channels switched by one write, so neither may be valid alone
+  bit paired = 1'b0;
+
+  // outputs count once rst_bb_n has been asserted
+  bit outputs_reset = 1'b0;
+
+  always @(negedge rst_bb_n)
+    outputs_reset = 1'b1;
+
+  always @(negedge clk_bb) if (outputs_reset) begin
     if (i_must_idle && dac_i_valid === 1'b1)
       fail("dac_i_valid is 1 where the I channel must be idle");
     if (q_must_idle && dac_q_valid === 1'b1)
       fail("dac_q_valid is 1 where the Q channel must be idle");
     if (must_stream && !(dac_i_valid === 1'b1 && dac_q_valid === 1'b1))
       fail("DAC output stream broken");
+    if (i_must_stream && dac_i_valid !== 1'b1)
+      fail("I output stream broken while the Q channel switches");
+    if (q_must_stream && dac_q_valid !== 1'b1)
+      fail("Q output stream broken while the I channel switches");
+    if (paired && dac_i_valid !== dac_q_valid)
+      fail($sformatf("dac_i_valid %b and dac_q_valid %b for channels switched together",
+                     dac_i_valid, dac_q_valid));
   end
 
   // ------------------------------------------------------------------
@@ -418,8 +438,7 @@ module tb_dimity_asrc;
     // all three resets at the minimum length, from whatever state the
     // simulator started in
     pulse_resets(1, 1, 1, RESET_MIN_NS);
-    wait_ring(4);
-    ring.frames.delete();
+    ring.expect_quiet(4, "after the first resets");
     scoreboard.enabled = 1;
     i_must_idle = 1;
     q_must_idle = 1;
@@ -427,6 +446,7 @@ module tb_dimity_asrc;
 
   task automatic check_reset_values();
     logic [15:0] status;
+    logic [31:0] freq_now;
     ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
     ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
     read_status(status);
@@ -441,6 +461,12 @@ module tb_dimity_asrc;
     ring.read_expect(FMAX_HI, 16'h0020, 16'hFFFF);
     ring.read_expect(FMAX_LO, 16'h0000, 16'hFFFF);
     ring.read_expect(LOCK_THRESH, 16'h0100, 16'hFFFF);
+
+    // no phase error yet, and F follows FREQ_INIT outside tracking
+    ring.read_expect(PHASE_ERR, 16'h0000, 16'hFFFF);
+    read_freq_now(freq_now);
+    if (freq_now != 0)
+      fail($sformatf("FREQ_NOW 0x%08x after reset", freq_now));
     ring.read_expect(COEF_ADDR, 16'h0000, 16'hFFFF);
     ring.read_expect(BANK, 16'h0000, 16'hFFFF);
     ring.read_expect(LOG_ADDR, 16'h0000, 16'hFFFF);
@@ -620,8 +646,10 @@ module tb_dimity_asrc;
     scoreboard.expect_acquire = 1;
     i_must_idle = 0;
     q_must_idle = 0;
+    paired = 1;
     ring.write(CONTROL, control);
     wait_streaming(3000, what);
+    paired = 0;
     wait_locked(6000, what, lock_edge);
   endtask
 
@@ -646,6 +674,37 @@ module tb_dimity_asrc;
   // Open loop, bit-exact from the acquisition
   // ------------------------------------------------------------------
 
+  // PHASE_ERR against the newest log entry, once the error has grown past
+  // 16 bits in open loop; the markers stop so that both hold still
+  task automatic check_phase_error_limit(input logic [31:0] freq, input logic [15:0] limit,
+                                         input string what);
+    logic [15:0] phase_error;
+    logic [15:0] pointer;
+    longint start;
+    int error;
+    write_freq(FREQ_INIT_HI, freq);
+    link.markers_on = 1;
+    start = bb_edge;
+    do
+      ring.read(PHASE_ERR, phase_error);
+    while (phase_error != limit && bb_edge - start < 9000);
+    if (phase_error != limit) begin
+      fail($sformatf("%s: PHASE_ERR never reached 0x%04x", what, limit));
+      return;
+    end
+    link.markers_on = 0;
+    wait_bb(50);
+    ring.read(PHASE_ERR, phase_error);
+    ring.read(LOG_WPTR, pointer);
+    read_log(int'(pointer[7:0]) + 255, 1);
+    error = log_error(log_words[(int'(pointer[7:0]) + 255) % 256]);
+    if ((limit == 16'h7FFF) ? error <= 32767 : error >= -32768)
+      fail($sformatf("%s: newest logged error %0d is inside 16 bits", what, error));
+    if (phase_error != 16'(saturate16(error)))
+      fail($sformatf("%s: PHASE_ERR 0x%04x, newest logged error %0d", what, phase_error, error));
+    link.markers_on = 1;
+  endtask
+
   task automatic test_open_loop();
     localparam logic [31:0] FREQ_UP   = 32'h00A3_D70B;
     localparam logic [31:0] FREQ_DOWN = 32'hF000_0000;
@@ -668,6 +727,9 @@ module tb_dimity_asrc;
     i_must_idle = 0;
     q_must_idle = 0;
     ring.write(CONTROL, RUN | CHAN_I | CHAN_Q | LOOP_OPEN);
+
+    // acquisition takes 20 pointer steps, so no marker has been used yet
+    ring.read_expect(PHASE_ERR, 16'h0000, 16'hFFFF);
     wait_streaming(3000, "open loop");
     wait_bb(2500);
     read_status(status);
@@ -713,6 +775,141 @@ module tb_dimity_asrc;
       fail($sformatf("open loop: reacquired not cleared by the read, STATUS 0x%04x", status));
     wait_streaming(3000, "open loop after fill fault");
     wait_bb(300);
+
+    // the phase error saturates both ways, and rst_bb_n clears it
+    ring.write(CONTROL, RUN | LOOP_OPEN);
+    wait_bb(8);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    check_phase_error_limit(FREQ_DOWN, 16'h7FFF, "reader slow");
+    pulse_bb(RESET_MIN_NS);
+    after_bb_reset();
+    wait_ring(4);
+    ring.read_expect(PHASE_ERR, 16'h0000, 16'hFFFF);
+    ring.write(CONTROL, RUN | LOOP_OPEN);
+    ring.read_expect(PHASE_ERR, 16'h0000, 16'hFFFF);
+    check_phase_error_limit(32'h1000_0000, 16'h8000, "reader fast");
+  endtask
+
+  // ------------------------------------------------------------------
+  // Lock timeout and integrator clamps
+  // ------------------------------------------------------------------
+
+  // A request posted just after a clk_ring edge has its last byte sampled
+  // six edges later.
+  localparam int REQUEST_EDGES = 6;
+
+  // posts a register read whose last byte is sampled near a clk_bb edge
+  // count, and returns the count at which it was
+  task automatic read_at_edge(input logic [7:0] address, input longint target,
+                              output logic [15:0] data, output longint sampled);
+    real lead;
+    lead = real'(REQUEST_EDGES) * period_ring / period_bb;
+    @(posedge clk_ring);
+    while (real'(bb_edge) + lead < real'(target) - 0.5 * period_ring / period_bb)
+      @(posedge clk_ring);
+    ring.read(address, data);
+    sampled = ring.sent_last_bb;
+  endtask
+
+  // Single markers swept across the request edge of a LOG_WPTR read give
+  // the smallest distance, in clk_bb edges from the marker's sampling edge,
+  // at which a register read sees what that marker did.
+  task automatic measure_marker_to_read(output int offset, input string what);
+    logic [15:0] pointer;
+    logic [7:0]  count;
+    longint      distance;
+    longint      lowest_seen;
+    longint      highest_unseen;
+    real         due;
+    link.markers_on = 0;
+    wait_bb(100);
+    ring.read(LOG_WPTR, pointer);
+    count = pointer[7:0];
+    lowest_seen = 1000;
+    highest_unseen = -1000;
+    for (int aim = -36; aim <= 4; aim++) begin
+      @(posedge clk_ring);
+      fork
+        ring.read(LOG_WPTR, pointer);
+        begin
+          due = $realtime + real'(REQUEST_EDGES) * period_ring - real'(aim + 1) * period_bb;
+          #(due - $realtime);
+          link.marker_now = 1;
+        end
+      join
+      distance = ring.sent_last_bb - marker_bb_edge[(markers - 1) % MARKERS];
+      if (pointer[7:0] == count + 8'd1) begin
+        if (distance < lowest_seen)
+          lowest_seen = distance;
+      end else if (pointer[7:0] == count) begin
+        if (distance > highest_unseen)
+          highest_unseen = distance;
+      end else
+        fail($sformatf("%s: LOG_WPTR 0x%04x after marker %0d of the sweep", what, pointer, aim));
+      count++;
+      wait_bb(20);
+    end
+    $display("%s: a read sees a marker from %0d clk_bb edges after it, not at %0d", what,
+             lowest_seen, highest_unseen);
+    if (lowest_seen < -34 || lowest_seen > 2 || highest_unseen > lowest_seen + 1)
+      fail($sformatf("%s: marker-to-read distance not found (seen from %0d, unseen at %0d)", what,
+                     lowest_seen, highest_unseen));
+    offset = int'(lowest_seen);
+    link.markers_on = 1;
+  endtask
+
+  // STATUS just before and just after the 4096-cycle silence
+  task automatic check_lock_timeout(input int offset, input string what);
+    logic [15:0] status;
+    longint last;
+    longint sampled [2];
+    for (int late = 0; late < 2; late++) begin
+      link.markers_on = 1;
+      wait_markers(12);
+      read_status(status);
+      if (!status[S_LOCKED])
+        fail($sformatf("%s: not locked before the silence, STATUS 0x%04x", what, status));
+      wait_markers(1);
+      link.markers_on = 0;
+      last = marker_bb_edge[(markers - 1) % MARKERS];
+      read_at_edge(STATUS, last + offset + (late ? 4096 + 7 : 4096 - 7), status, sampled[late]);
+      sampled[late] -= last + offset;
+      if (late ? sampled[late] < 4096 + 3 : sampled[late] > 4096 - 3)
+        fail($sformatf("%s: STATUS read placed at %0d cycles", what, sampled[late]));
+      else if (status[S_LOCKED] == late)
+        fail($sformatf("%s: %0s %0d cycles after the last used marker", what,
+                       late ? "still locked" : "lock lost", sampled[late]));
+    end
+    $display("%s: locked %0d cycles after the last used marker, unlocked %0d cycles after it",
+             what, sampled[0], sampled[1]);
+    link.markers_on = 1;
+  endtask
+
+  // A writer that the integrator cannot follow holds it at its limit: FMAX
+  // at +300 ppm, FMIN at -300 ppm. KP is 0, so the error only grows.
+  task automatic check_integrator_clamp(input real ppm, input string what);
+    logic [31:0] limit;
+    logic [31:0] freq_now;
+    limit = ppm > 0 ? 32'h0004_0000 : 32'hFFFC_0000;
+    ring.write(CONTROL, CHAN_I | CHAN_Q);
+    wait_bb(8);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    ring.write(KP, 16'h0000);
+    write_freq(ppm > 0 ? FMAX_HI : FMIN_HI, limit);
+    scoreboard.expect_acquire = 1;
+    i_must_idle = 0;
+    q_must_idle = 0;
+    ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
+    wait_streaming(3000, what);
+    wait_bb(8000);
+    for (int n = 0; n < 3; n++) begin
+      read_freq_now(freq_now);
+      if (freq_now != limit)
+        fail($sformatf("%s: FREQ_NOW 0x%08x, clamp 0x%08x", what, freq_now, limit));
+      wait_bb(300);
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -728,6 +925,7 @@ module tb_dimity_asrc;
     longint      low;
     longint      high;
     int          entries;
+    int          offset;
     string       what;
 
     what = ppm > 0 ? "+300 ppm" : "-300 ppm";
@@ -797,6 +995,10 @@ module tb_dimity_asrc;
 
     if (toggle_channels)
       test_channel_enables();
+
+    measure_marker_to_read(offset, what);
+    check_lock_timeout(offset, what);
+    check_integrator_clamp(ppm, what);
   endtask
 
   // channels off for random times and on again, alone and together
@@ -806,6 +1008,11 @@ module tb_dimity_asrc;
     for (int n = 0; n < 10; n++) begin
       which = n < 3 ? n : random_range(0, 2);
       control = RUN | (which == 0 ? CHAN_Q : which == 1 ? CHAN_I : 16'h0000);
+
+      // a channel left on streams on, two switched together stay together
+      i_must_stream = which == 1;
+      q_must_stream = which == 0;
+      paired = which == 2;
       ring.write(CONTROL, control);
       wait_bb(4);
       i_must_idle = which != 1;
@@ -815,6 +1022,9 @@ module tb_dimity_asrc;
       q_must_idle = 0;
       ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
       wait_streaming(200, "channel enabled again");
+      i_must_stream = 0;
+      q_must_stream = 0;
+      paired = 0;
       wait_bb(random_range(20, 300));
     end
   endtask
@@ -822,6 +1032,29 @@ module tb_dimity_asrc;
   // ------------------------------------------------------------------
   // Marker-to-step latency at the ports
   // ------------------------------------------------------------------
+
+  // With KI at 0 the integrator holds FREQ_INIT clamped to its limits,
+  // from the first used marker in tracking on; before it FREQ_NOW reads
+  // FREQ_INIT itself. The clamp must be seen in the reads.
+  task automatic check_outer_clamp(input logic [31:0] freq_init, input logic [31:0] clamp,
+                                   input string what);
+    logic [31:0] freq_now;
+    int clamped;
+    ring.write(CONTROL, 16'h0000);
+    write_freq(FREQ_INIT_HI, freq_init);
+    ring.write(CONTROL, RUN);
+    clamped = 0;
+    for (int n = 0; n < 40 && clamped < 3; n++) begin
+      read_freq_now(freq_now);
+      if (freq_now == clamp)
+        clamped++;
+      else if (freq_now != freq_init)
+        fail($sformatf("%s: FREQ_NOW 0x%08x, neither FREQ_INIT 0x%08x nor the clamp 0x%08x", what,
+                       freq_now, freq_init, clamp));
+    end
+    if (clamped == 0)
+      fail($sformatf("%s: FREQ_NOW never at the clamp 0x%08x", what, clamp));
+  endtask
 
   // A ramp on lane 0 through the interpolating set gives 64 output steps
   // per sample, so a proportional correction shows as one odd step.
@@ -836,6 +1069,7 @@ module tb_dimity_asrc;
     int     used;
     int     delta;
     bit     linear;
+    logic [31:0] freq_now;
 
     // 300 ppm slides the markers across a whole clk_bb period in the window
     start_run(300.0, 64);
@@ -908,6 +1142,20 @@ module tb_dimity_asrc;
       fail($sformatf("marker-to-step latency %0d cycles, limit 12", highest));
     if (steps < used - 2)
       fail($sformatf("only %0d proportional steps seen for %0d markers", steps, used));
+
+    // inside the limits F stays at FREQ_INIT; beyond them the integrator
+    // stops at +-2^30 even where FMAX and FMIN lie further out
+    read_freq_now(freq_now);
+    if (freq_now != 32'h0106_24DD)
+      fail($sformatf("latency: FREQ_NOW 0x%08x, FREQ_INIT 0x010624DD", freq_now));
+    ring.write(CONTROL, RUN);
+    wait_bb(8);
+    i_must_idle = 1;
+    q_must_idle = 1;
+    write_freq(FMAX_HI, 32'h7FFF_FFFF);
+    write_freq(FMIN_HI, 32'h8000_0000);
+    check_outer_clamp(32'h5000_0000, 32'h4000_0000, "above 2^30");
+    check_outer_clamp(32'hB000_0000, 32'hC000_0000, "below -2^30");
   endtask
 
   // ------------------------------------------------------------------
@@ -1237,8 +1485,7 @@ module tb_dimity_asrc;
     wait_bb(random_range(0, 300));
     scoreboard.expect_acquire = 1;
     pulse_resets(1, 1, 1, RESET_MIN_NS);
-    ring.frames.delete();
-    wait_ring(3);
+    ring.expect_quiet(3, "after all resets");
     restart_after_bb_reset(control, "after all resets");
     wait_bb(600);
 
@@ -1391,8 +1638,7 @@ module tb_dimity_asrc;
       wait_bb(random_range(0, 200));
       scoreboard.expect_acquire = 1;
       pulse_resets(1, 1, 1, RESET_MIN_NS);
-      ring.frames.delete();
-      wait_ring(3);
+      ring.expect_quiet(3, $sformatf("all resets %0d", step));
       restart_after_bb_reset(control, $sformatf("all resets %0d", step));
     end
     wait_bb(300);
@@ -1484,6 +1730,8 @@ module tb_dimity_asrc;
     read_status(status);
     if (!status[S_REACQUIRED] || status[S_LOCKED] || status[S_TRACKING])
       fail($sformatf("samples stopped: STATUS 0x%04x", status));
+    if (status[S_LINK_ACTIVE])
+      fail($sformatf("samples stopped: link_active with no pointer step, STATUS 0x%04x", status));
     scoreboard.expect_acquire = 1;
     i_must_idle = 0;
     q_must_idle = 0;
@@ -1492,6 +1740,8 @@ module tb_dimity_asrc;
     read_status(status);
     if (status[S_REACQUIRED])
       fail($sformatf("reacquired not cleared by the read, STATUS 0x%04x", status));
+    if (!status[S_LINK_ACTIVE])
+      fail($sformatf("samples back: STATUS 0x%04x without link_active", status));
 
     // clk_link itself stops
     wait_bb(500);
@@ -1502,6 +1752,8 @@ module tb_dimity_asrc;
     read_status(status);
     if (!status[S_REACQUIRED] || status[S_TRACKING])
       fail($sformatf("clk_link stopped: STATUS 0x%04x", status));
+    if (status[S_LINK_ACTIVE])
+      fail($sformatf("clk_link stopped: link_active with no pointer step, STATUS 0x%04x", status));
     scoreboard.expect_acquire = 1;
     i_must_idle = 0;
     q_must_idle = 0;
@@ -1519,6 +1771,29 @@ module tb_dimity_asrc;
     read_status(status);
     if (status[S_REACQUIRED] || !status[S_TRACKING])
       fail($sformatf("with stalls: STATUS 0x%04x", status));
+
+    // link held in reset for longer than a register read
+    scoreboard.expect_acquire = 1;
+    fork
+      pulse_link(3000.0);
+      begin
+        wait (rst_link_n === 1'b0);
+        wait_bb(10);
+        i_must_idle = 1;
+        q_must_idle = 1;
+        read_status(status);
+        if (rst_link_n !== 1'b0)
+          fail("rst_link_n held: the STATUS read outlasted the reset");
+        if (status[S_LINK_ACTIVE] || status[S_TRACKING] || status[S_LOCKED])
+          fail($sformatf("rst_link_n held: STATUS 0x%04x", status));
+      end
+    join
+    i_must_idle = 0;
+    q_must_idle = 0;
+    wait_streaming(3000, "rst_link_n released");
+    read_status(status);
+    if (!status[S_LINK_ACTIVE] || !status[S_TRACKING])
+      fail($sformatf("rst_link_n released: STATUS 0x%04x", status));
   endtask
 
   // ------------------------------------------------------------------
@@ -1619,6 +1894,10 @@ module tb_dimity_asrc;
     read_status(status);
     if (!status[S_LOCKED] || !status[S_TRACKING])
       fail($sformatf("workload: STATUS 0x%04x at the end", status));
+    if (scoreboard.counted_i != scoreboard.counted_valid ||
+        scoreboard.counted_q != scoreboard.counted_valid)
+      fail($sformatf("workload: %0d I and %0d Q outputs, %0d with both valid",
+                     scoreboard.counted_i, scoreboard.counted_q, scoreboard.counted_valid));
     per_kcycle = scoreboard.counted_valid * 1000 / scoreboard.counted_cycles;
     $display("FIGURE outputs_per_kcycle %0d", per_kcycle);
     $display("FIGURE window_start_ns %0.0f", window_start);
@@ -1669,6 +1948,7 @@ module tb_dimity_asrc;
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
+    ring.check_drained($sformatf("end of test %s", test_name));
     $display("checked %0d output cycles, %0d with both channels, %0d acquisitions, %0d ring responses",
              scoreboard.compared, scoreboard.both_valid, scoreboard.acquisitions, ring.responses);
     $display("simulated %0.1f us, %0d clk_bb cycles", $realtime / 1000.0, bb_edge);
