@@ -45,8 +45,8 @@ another run. Run records are in
 | Marker to NCO step | at most 12 cycles | 9 | bench test=latency |
 | Cells | about 33,000 (ceiling 66,000) | 32,875 after synthesis | sign-off size |
 | DRC, LVS, antennas | none | 0, pass, 0 | sign-off drc, lvs, antenna |
-| Coverage | 90% lines and branches | 99.1% lines, 98.9% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 19 of 20 (open) | sign-off mutants |
+| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches (bench of fda0463) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 19 of 20 (open, bench of fda0463) | sign-off mutants |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, from the routed database) is written by `make
@@ -66,9 +66,19 @@ chains, no unknown output after reset).
 Open:
 
 - Mutants: sign-off's mutant check caught 25 of 30 over all modules
-  against the 26 it needs (19 of 20 in control logic passes). The
-  survivors and the tests that answer them are listed in
+  against the 26 it needs (19 of 20 in control logic passes). Five
+  survivors remain: three lost resets of registers that every cycle of a
+  160 ns reset reloads, a channel gate held open while the channel is
+  off, and the clk_bb reset released two cycles early. None was seen to
+  change a port in trace comparisons, which is not a proof. They stand in
   [signoff/pending](signoff/pending).
+- STATUS.link_active reads 1 for up to 63 cycles after rst_bb_n even with
+  the link stopped, because the coarse pointer's synchronizers leave
+  reset at 0 and their first value looks like a step. The interface
+  specification says it should read 0. Found by reasoning from a bench
+  probe; no bench run checks it yet, and the frozen RTL is unchanged.
+- FILL reads 0 while run is 0; the interface specification does not say
+  what it reads then.
 - The swap select can move by one cycle without an output changing, so
   the bench does not see that fault (a mixed word at the switch is seen).
 - The fast-corner hold margin in shift mode is +0.052 ns, and coef_b's
