@@ -15,15 +15,15 @@ regional clock gates.
 
 ## Status
 
-**Not signed off.** The last whole sign-off run gave SIGNOFF FAIL on the
-items listed under Open below; every layout, timing, DRC and LVS check
-passed. The RTL is frozen at commit 51e6725.
+**Not signed off.** `make signoff` from a clean checkout of commit
+02b0087 (run R05) gave SIGNOFF OPEN: every check passed but mutants,
+which stands in signoff/pending (see Open below), and the block's own
+checks passed. The RTL is frozen at commit 51e6725.
 
 Table 1 gives the specification's targets against the measured figures.
-Figures come from the whole sign-off run R04 (flow of commit 0c70925, RTL
-of commit 51e6725, configuration of commit 4fcbd58) unless the table names
-another run. Run records are in
-[runs/](runs/runs.rst).
+Figures come from the whole sign-off run R05 (clean checkout of commit
+02b0087, RTL of commit 51e6725) unless the table names another run. Run
+records are in [runs/](runs/runs.rst).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -50,7 +50,7 @@ another run. Run records are in
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, from the routed database) is written by `make
-check-clock-tree` to `build/checks/clock_regions.rst`; the R03 copy is in
+check-clock-tree` to `build/checks/clock_regions.rst`; the copy from the routed database of R03, which R05 rebuilt unchanged, is in
 [runs/clock_regions.rst](runs/clock_regions.rst).
 
 ## Closed and open
@@ -90,7 +90,7 @@ Open:
 
 The static IR drop at the assumed chip TopMetal2 crossings (264 feed
 points a rail, see the integration notes) is 0.089% (1.07 mV) in the
-sign-off run R04.
+sign-off runs R04 and R05.
 
 ## Build and test
 
