@@ -4,15 +4,15 @@
 # ------------------------------------------------------------------
 
 # The specification freezes utilization at 52% with the RTL, counting
-# standard cells and macros over the core. The outline is sized to
-# that figure from the synthesized netlist with its scan flops, and
-# the rows round it by under 0.1 points. Placement then adds port
-# buffers, the scan_en tree and repair buffers, and the timing-driven
-# placer resizes or removes some synthesis buffers. Three points
-# either way cover those changes on a core of 1.87 mm2, where one
-# point is 18,700 um2, about 1,200 cells of average size. A larger move
-# means the outline no longer follows the netlist and must be
-# recomputed before the clock tree and hold repair add their share.
+# standard cells and macros over the core. The outline was sized to
+# that figure from the frozen netlist with its scan flops and is now
+# fixed, so the figure here is always read against that outline.
+# Placement then adds port buffers, the scan_en tree and repair
+# buffers, and the timing-driven placer resizes or removes some
+# synthesis buffers. Three points either way cover those changes on
+# a core of 2.215 mm2, where one point is 22,150 um2, about 1,400
+# cells of average size. A larger move means that the netlist no
+# longer matches the frozen outline.
 set target    52.0
 set tolerance 3.0
 

@@ -41,11 +41,14 @@ export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
 # Floorplan
 # ==================================================================
 
-# Cells, counted with the scan flops that replace their flops, plus
-# macros over the core
+# Outline frozen with the RTL: 6,937 sites of 0.48 um by 176 rows of
+# 3.78 um, 3,329.76 x 665.28 um of core. It held 52% of the frozen
+# netlist with its scan flops and macros.
+export CORE_SITES       = 6937
+export CORE_ROWS        = 176
+# The specification's utilization at RTL freeze, which the checks
+# hold the placed design to
 export CORE_UTILIZATION = 52
-# Core width over height
-export CORE_ASPECT      = 5
 # Whole sites across and whole rows up, which keeps the rows on the
 # 0.42 um Metal1 tracks
 export CORE_MARGIN_X    = 6.72

@@ -27,10 +27,12 @@ proc macros_of {master_name {name_pattern *}} {
 }
 
 # ==================================================================
-# Die from the synthesized area
+# Die, frozen with the RTL
 # ==================================================================
 
-# Flops count at the area of the scan twin that replaces them
+# The outline was sized at RTL freeze to 52% of the netlist with its
+# scan flops and stays fixed from then on, so that a later RTL fix
+# cannot move it. The synthesized area is still reported against it.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,14 +47,12 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set core_area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 
 set site        [[$db findMaster sg13g2_inv_1] getSite]
 set row_height  [microns [$site getHeight]]
 set site_width  [microns [$site getWidth]]
-set rows        [expr {round(sqrt($core_area / $::env(CORE_ASPECT)) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set core_width  [expr {round($core_area / $core_height / $site_width) * $site_width}]
+set core_width  [expr {$::env(CORE_SITES) * $site_width}]
+set core_height [expr {$::env(CORE_ROWS) * $row_height}]
 set margin_x    $::env(CORE_MARGIN_X)
 set margin_y    $::env(CORE_MARGIN_Y)
 
@@ -62,8 +62,10 @@ set core_box [lmap value [list $margin_x $margin_y [expr {$margin_x + $core_widt
 set die_box [lmap value [list 0 0 [expr {$core_width + 2 * $margin_x}] [expr {$core_height + 2 * $margin_y}]] {
     format %.3f $value
 }]
-puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um" \
-          $cell_area $macro_area $core_width $core_height [lindex $die_box 2] [lindex $die_box 3]]
+set core_area [expr {$core_width * $core_height}]
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um, synthesized utilization %.2f%%" \
+          $cell_area $macro_area $core_width $core_height [lindex $die_box 2] [lindex $die_box 3] \
+          [expr {($cell_area + $macro_area) * 100.0 / $core_area}]]
 
 initialize_floorplan -site [$site getName] -die_area $die_box -core_area $core_box
 

@@ -68,3 +68,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_outputs_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: 52% utilization of the frozen netlist,
+# 3,343.20 x 680.40 um
+[[goal]]
+figure = "die_area_um2"
+max    = 2274800
