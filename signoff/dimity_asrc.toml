@@ -7,10 +7,14 @@ include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml"]
 design  = "design.json"
 patience = 3
 
+# The flow's build folder; another layout is judged with -D flow=FOLDER
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/dimity_asrc.v"
-def   = "build/flow/final/dimity_asrc.def"
-gds   = "build/flow/final/dimity_asrc.gds"
+synth = "$flow/synth/dimity_asrc.v"
+def   = "$flow/final/dimity_asrc.def"
+gds   = "$flow/final/dimity_asrc.gds"
 
 # ==================================================================
 # Modes
