@@ -105,6 +105,7 @@ module ring_host (
   longint sent_first;
   longint sent_last;
   longint sent_last_bb;   // clk_bb edge count at the edge that samples the last byte
+  real    sent_last_time; // time of that edge
 
   task automatic run_command();
     pending = 1'b1;
@@ -298,6 +299,7 @@ module ring_host (
       end
       @(posedge clk_ring);
       sent_last_bb = bb_edge;
+      sent_last_time = $realtime;
       @(negedge clk_ring);
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;

@@ -86,12 +86,18 @@ module tb_dimity_asrc;
   real next_rise_link = 0.0;
   real next_rise_ring = 0.0;
   bit  link_clock_on = 1'b1;
+  bit  bb_clock_on = 1'b1;
+  bit  ring_clock_on = 1'b1;
   bit  clocks_started = 1'b0;
 
   initial begin : clock_bb_gen
     wait (clocks_started);
     next_rise_bb = 3.1;
     forever begin
+      if (!bb_clock_on) begin
+        wait (bb_clock_on);
+        next_rise_bb = $realtime + period_bb / 2.0;
+      end
       #(next_rise_bb - $realtime);
       clk_bb = 1'b1;
       #(period_bb / 2.0);
@@ -120,6 +126,10 @@ module tb_dimity_asrc;
     wait (clocks_started);
     next_rise_ring = 11.3;
     forever begin
+      if (!ring_clock_on) begin
+        wait (ring_clock_on);
+        next_rise_ring = $realtime + period_ring / 2.0;
+      end
       #(next_rise_ring - $realtime);
       clk_ring = 1'b1;
       #(period_ring / 2.0);
@@ -153,6 +163,7 @@ module tb_dimity_asrc;
   logic [7:0]  ring_out_data;
   logic        ring_out_valid;
   logic [7:0]  scan_out;
+  logic        test_mode = 1'b0;
 
   dimity_asrc dut (
     .clk_bb          (clk_bb),
@@ -174,7 +185,7 @@ module tb_dimity_asrc;
     .ring_out_data   (ring_out_data),
     .ring_out_valid  (ring_out_valid),
     .scan_en         (1'b0),
-    .test_mode       (1'b0),
+    .test_mode       (test_mode),
     .scan_in         (8'h00),
     .scan_out        (scan_out)
   );
@@ -1403,6 +1414,126 @@ module tb_dimity_asrc;
     wait_ring(4);
     ring.read_expect(KP, 16'h0000, 16'hFFFF);
     ring.read_expect(BANK, 16'h0000, 16'hFFFF);
+
+    check_bb_release_sweep();
+    check_test_mode_resets();
+  endtask
+
+  // ------------------------------------------------------------------
+  // Requests across the rst_bb_n release and resets in test mode
+  // ------------------------------------------------------------------
+
+  // A write whose last byte is sampled at a fixed clk_ring edge, with
+  // clk_bb leaving reset at each clk_bb edge from seven before it to two
+  // after it. The answer must follow the release, and a write answered
+  // RESET must leave the register at its reset value.
+  task automatic check_bb_release_sweep();
+    real         last_edge;
+    real         leave;
+    int          answer;
+    bit          answered;
+    int          allowed;
+    int          accepted;
+    int          refused;
+    logic [15:0] data;
+    logic [15:0] value;
+    accepted = 0;
+    refused = 0;
+    for (int step = -7; step <= 1; step++) begin
+      last_edge = ring_edge_after($realtime + 600.0);
+      leave = bb_edge_after(last_edge) + real'(step) * period_bb;
+      value = 16'h0C00 + 16'(step + 8);
+      access_across_bb_release(leave - 1.75 * period_bb, last_edge, 1'b1, KP, value, answer, data,
+                               answered);
+      after_bb_reset();
+      allowed = allowed_after_bb_release(leave, last_edge);
+      if (!answered)
+        fail($sformatf("write with clk_bb leaving reset %0.1f ns from its last byte: no response",
+                       leave - last_edge));
+      else if ((allowed == 0 && answer != RESET) || (allowed == 1 && answer != OK) ||
+               (answer != OK && answer != RESET))
+        fail($sformatf("write with clk_bb leaving reset %0.1f ns from its last byte: answered %0d",
+                       leave - last_edge, answer));
+      ring.read_expect(KP, answer == OK ? value : 16'h0000, 16'hFFFF);
+      if (answer == OK)
+        accepted++;
+      else
+        refused++;
+    end
+    $display("clk_bb leaving reset across a request: %0d accepted, %0d answered RESET", accepted,
+             refused);
+  endtask
+
+  // With test_mode at 1 each reset follows its port, so a domain is out of
+  // reset without an edge of its clock.
+  task automatic check_test_mode_resets();
+    logic [7:0]  bytes [$];
+    logic [15:0] data;
+    int          answer;
+    bit          answered;
+    frame_t      frame;
+    bit          got;
+    test_mode = 1'b1;
+    wait_ring(4);
+
+    // rst_bb_n while clk_bb stands: registers clear at once, and a request
+    // after the release is taken and answered once the clock runs
+    ring.write(KP, 16'h1234);
+    wait_bb(2);
+    bb_clock_on = 0;
+    #(4.0 * period_bb);
+    rst_bb_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_bb_n = 1'b1;
+    wait_ring(2);
+    fork
+      ring.access(1'b0, KP, 16'h0000, answer, data, answered);
+      begin
+        wait_ring(30);
+        bb_clock_on = 1;
+      end
+    join
+    after_bb_reset();
+    if (!answered || answer != OK)
+      fail($sformatf("test mode, rst_bb_n with clk_bb stopped: request after the release answered %0d",
+                     answered ? answer : -1));
+    else if (data != 16'h0000)
+      fail($sformatf("test mode, rst_bb_n with clk_bb stopped: KP 0x%04x after the reset", data));
+
+    // rst_ring_n while clk_ring stands after another node's last byte came
+    // in: ring_out clears at once, and the byte still held never leaves
+    bytes = '{8'h15, 8'h00, 8'h01, 8'h02, 8'h03};
+    @(posedge clk_ring);
+    #1.0;
+    fork
+      ring.send_bytes(bytes);
+      begin
+        repeat (REQUEST_EDGES + 1) @(posedge clk_ring);
+        ring_clock_on = 0;
+      end
+    join
+    #(period_ring);
+    if (ring_out_valid !== 1'b1 || ring_out_data !== bytes[3])
+      fail($sformatf("test mode: ring_out %b 0x%02x before rst_ring_n, byte 3 expected", ring_out_valid,
+                     ring_out_data));
+    rst_ring_n = 1'b0;
+    #1.0;
+    if (ring_out_valid !== 1'b0 || ring_out_data !== 8'h00)
+      fail($sformatf("test mode: ring_out %b 0x%02x after rst_ring_n with clk_ring stopped",
+                     ring_out_valid, ring_out_data));
+    #(RESET_MIN_NS);
+    rst_ring_n = 1'b1;
+    #(period_ring);
+    ring_clock_on = 1;
+    ring.next_frame(frame, got, 10);
+    if (!got || frame.length != 4)
+      fail($sformatf("test mode, rst_ring_n in a frame: %0d bytes forwarded, 4 expected",
+                     got ? frame.length : 0));
+    ring.expect_quiet(20, "test mode, rst_ring_n in a frame");
+
+    test_mode = 1'b0;
+    wait_ring(4);
+    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
   endtask
 
   // ------------------------------------------------------------------
@@ -1708,6 +1839,130 @@ module tb_dimity_asrc;
   // Samples stopping and stalls
   // ------------------------------------------------------------------
 
+  // ------------------------------------------------------------------
+  // Reset release timing
+  // ------------------------------------------------------------------
+
+  longint release_bb_edge;
+
+  // clk_bb leaves reset at its second rising edge after rst_bb_n rises
+  function automatic real bb_leave_time(input real release_at);
+    real edge_at;
+    edge_at = next_rise_bb;
+    while (edge_at <= release_at)
+      edge_at += period_bb;
+    while (edge_at - period_bb > release_at)
+      edge_at -= period_bb;
+    return edge_at + period_bb;
+  endfunction
+
+  // first clk_bb edge after a time
+  function automatic real bb_edge_after(input real time_at);
+    real edge_at;
+    edge_at = next_rise_bb;
+    while (edge_at <= time_at)
+      edge_at += period_bb;
+    while (edge_at - period_bb > time_at)
+      edge_at -= period_bb;
+    return edge_at;
+  endfunction
+
+  // first clk_ring edge after a time
+  function automatic real ring_edge_after(input real time_at);
+    real edge_at;
+    edge_at = next_rise_ring;
+    while (edge_at <= time_at)
+      edge_at += period_ring;
+    while (edge_at - period_ring > time_at)
+      edge_at -= period_ring;
+    return edge_at;
+  endfunction
+
+  // Outcome allowed for a request whose last byte is sampled at last_edge,
+  // with clk_bb leaving reset at leave: 0 RESET, 1 accepted, 2 either. The
+  // node sees the clk_bb reset through two clk_ring stages.
+  function automatic int allowed_after_bb_release(input real leave, input real last_edge);
+    if (leave > last_edge + 1.0)
+      return 0;
+    if (leave < last_edge - period_ring - 1.0)
+      return 1;
+    return 2;
+  endfunction
+
+  // rst_bb_n for the minimum length, rising at release_at, and one request
+  // whose last byte is sampled at the clk_ring edge at last_edge
+  task automatic access_across_bb_release(input real release_at, input real last_edge,
+                                          input bit write, input logic [7:0] address,
+                                          input logic [15:0] write_data, output int status,
+                                          output logic [15:0] data, output bit answered);
+    fork
+      begin
+        #(release_at - RESET_MIN_NS - $realtime);
+        rst_bb_n = 1'b0;
+        #(RESET_MIN_NS);
+        rst_bb_n = 1'b1;
+        release_bb_edge = bb_edge;
+      end
+      begin
+        #(last_edge - real'(REQUEST_EDGES) * period_ring + 1.0 - $realtime);
+        ring.access(write, address, write_data, status, data, answered);
+      end
+    join
+    if (ring.sent_last_time < last_edge - 1.0 || ring.sent_last_time > last_edge + 1.0)
+      fail($sformatf("request placed at %0.1f ns, aimed at %0.1f ns", ring.sent_last_time,
+                     last_edge));
+  endtask
+
+  // link_active must stay 0 after rst_bb_n with the link stopped. STATUS
+  // is read from the earliest access on, one reset per read, so that the
+  // reads cover the 63 cycles in which a pointer step would count.
+  task automatic check_link_quiet_after_bb_reset(input bit stop_clock, input string what);
+    logic [15:0] status;
+    int          answer;
+    bit          answered;
+    int          allowed;
+    real         release_at;
+    real         leave;
+    real         last_edge;
+    longint      offset;
+
+    // the pointer must stop away from 0, its value after reset
+    while (((written - epoch_start) % DEPTH) < 64 || ((written - epoch_start) % DEPTH) > 448)
+      @(posedge clk_link);
+    if (stop_clock)
+      link_clock_on = 0;
+    else
+      link.running = 0;
+    wait_bb(100);
+    read_status(status);
+    if (status[S_LINK_ACTIVE])
+      fail($sformatf("%s: link_active before rst_bb_n, STATUS 0x%04x", what, status));
+
+    for (int delay = 0; delay < 10; delay++) begin
+      release_at = safe_release($realtime + 400.0, next_rise_bb, period_bb);
+      leave = bb_leave_time(release_at);
+      last_edge = ring_edge_after(leave) + real'(delay) * period_ring;
+      access_across_bb_release(release_at, last_edge, 1'b0, STATUS, 16'h0000, answer, status,
+                               answered);
+      after_bb_reset();
+      i_must_idle = 1;
+      q_must_idle = 1;
+      allowed = allowed_after_bb_release(leave, last_edge);
+      offset = ring.sent_last_bb - (release_bb_edge + 2);
+      if (!answered)
+        fail($sformatf("%s: no response to the STATUS read %0d", what, delay));
+      else if ((allowed == 0 && answer != RESET) || (allowed == 1 && answer != OK) ||
+               (answer != OK && answer != RESET))
+        fail($sformatf("%s: STATUS read with its last byte %0d clk_bb edges after reset ends answered %0d",
+                       what, offset, answer));
+      else if (answer == OK && status[S_LINK_ACTIVE])
+        fail($sformatf("%s: link_active reads 1 after rst_bb_n, STATUS 0x%04x, read with its last byte %0d clk_bb edges after reset ends",
+                       what, status, offset));
+      else if (answer == OK && (status[S_TRACKING] || status[S_LOCKED]))
+        fail($sformatf("%s: STATUS 0x%04x after rst_bb_n", what, status));
+    end
+  endtask
+
   task automatic test_starve();
     logic [15:0] status;
     logic [15:0] control;
@@ -1794,6 +2049,13 @@ module tb_dimity_asrc;
     read_status(status);
     if (!status[S_LINK_ACTIVE] || !status[S_TRACKING])
       fail($sformatf("rst_link_n released: STATUS 0x%04x", status));
+
+    // rst_bb_n alone while the link is stopped but not in reset
+    check_link_quiet_after_bb_reset(1'b0, "samples stopped");
+    link.running = 1;
+    wait_bb(200);
+    check_link_quiet_after_bb_reset(1'b1, "clk_link stopped");
+    link_clock_on = 1;
   endtask
 
   // ------------------------------------------------------------------
