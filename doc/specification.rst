@@ -476,7 +476,11 @@ The four 256x64 coefficient macros and their three gaps of 20 um take
 edge for the DAC pins, on the 2.88 um pitch that the interface gives.
 
 The RTL is frozen at commit 51e6725. A later RTL change needs a reason
-from a report, a review finding or a failing test. The outline is frozen
+from a report, a review finding or a failing test. One change has been
+made since: STATUS.link_active counts coarse pointer steps only from the
+second cycle with the link seen out of reset, because the failing bench
+run test=starve showed it reading 1 after rst_bb_n with the link stopped.
+The outline is frozen
 with it at 6,937 sites by 176 rows, a core of 3,329.76 x 665.28 um and a
 die of 3,343.20 x 680.40 um (2,274,713 um2, against the specification's
 2,274,800 um2). The floorplan takes these numbers as given, so an RTL fix

@@ -87,16 +87,21 @@ module nco (
 
   // The link counts as active while the coarse pointer has stepped within
   // the last 63 cycles. This runs on the free clock, so that STATUS shows
-  // it with run at 0.
+  // it with run at 0. Steps count only from the second cycle with link_up,
+  // because coarse_seen holds its reset value until then, and the first
+  // synchronized pointer after rst_bb_n would otherwise look like a step.
   logic [5:0] link_quiet;
+  logic       link_up_seen;
 
   always_ff @(posedge clk_bb or negedge rst_n) begin
     if (!rst_n) begin
-      coarse_seen <= 5'd0;
-      link_quiet  <= QUIET_LIMIT;
+      coarse_seen  <= 5'd0;
+      link_up_seen <= 1'b0;
+      link_quiet   <= QUIET_LIMIT;
     end else begin
-      coarse_seen <= coarse_sync;
-      if (!link_up) begin
+      coarse_seen  <= coarse_sync;
+      link_up_seen <= link_up;
+      if (!link_up | !link_up_seen) begin
         link_quiet <= QUIET_LIMIT;
       end else if (coarse_step) begin
         link_quiet <= 6'd0;
