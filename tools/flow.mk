@@ -63,6 +63,11 @@ endef
 # $(1) file list, $(2) top, $(3) plusargs
 simulate_four_state = poppy sim -f $(1) --top $(2) --seed 1 $(3)
 
+# Four-state run of a routed netlist on four threads, which repeats
+# exactly for the same inputs
+# $(1) file list, $(2) top, $(3) plusargs
+simulate_netlist = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 $(3)
+
 # ==================================================================
 # Equivalence
 # ==================================================================
