@@ -88,7 +88,7 @@ $(CTS_DB): $(STAMP_DIR)/cts.sum
 	$(call lay_out,flow/run_cts.tcl,$(CTS_DIR))
 
 $(STAMP_DIR)/groute.sum: $(CTS_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
-    $(addprefix flow/,run_groute.tcl checks.tcl reports.tcl corners.tcl clock_trim.tcl) FORCE
+    $(addprefix flow/,run_groute.tcl checks.tcl reports.tcl corners.tcl clock_trim.tcl decap.tcl) FORCE
 	$(content_stamp)
 
 $(GROUTE_DB): $(STAMP_DIR)/groute.sum

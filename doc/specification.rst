@@ -450,6 +450,20 @@ to the chip and is not drawn. The static drop is held to 3% on VDD and on
 VSS, measured from feed points where the chip's TopMetal2 straps cross the
 block's TopMetal1 pins, at the pitch given in the integration notes.
 
+Decap cells (sg13g2_decap_8 and sg13g2_decap_4) are placed in every row gap
+of four sites or more after timing and antenna repair, before detailed
+routing, and fill cells take the narrower gaps. Their size follows from the
+charge that the standard cells draw in one clk_bb cycle, which the package
+is taken not to deliver within the cycle. On the workload the standard
+cells take 49.2 mW of the block's 80.5 mW at 1.2 V, and the SRAMs, which
+are decoupled by their own arrays, the rest. That is 298 pC a cycle at
+137.5 MHz, so a droop of 5% of the supply (60 mV) needs 4.97 nF between
+the rails. A net rises in 11% of the cycles on average, so the logic that
+is idle in a cycle holds 1.94 nF of its 2.19 nF of node capacitance, and
+the decap target is the remaining 3.0 nF. The cells give 35.5 fF and
+17.9 fF by the kit's transistor models at 1.2 V. The free rows hold about
+2.45 nF, less than the target, for an estimated droop of 68 mV (5.7%).
+
 10 Sizes
 ========
 

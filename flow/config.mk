@@ -129,7 +129,11 @@ export ROUTE_SEED         = 1
 
 export ANTENNA_DIODE  = sg13g2_antennanp
 export ANTENNA_MARGIN = 30
-# Fill cells only, since the kit's decap cells break its rule M1.b
+# Decap cells go in before detailed routing, ahead of the fill,
+# none when empty. Placed there, they left the kit's M1.b and every
+# other rule clean (run R08).
+export DECAP_CELLS    = sg13g2_decap_8 sg13g2_decap_4
+# Fill cells in the gaps too narrow for decap
 export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ==================================================================

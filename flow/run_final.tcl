@@ -27,7 +27,7 @@ read_constraints $::env(FUNC_SDC)
 # Written ahead of the extraction, which drops the router's patches
 write_db  $out_dir/$design.odb
 write_def $out_dir/$design.def
-write_verilog -remove_cells $::env(FILL_CELLS) $out_dir/$design.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)] $out_dir/$design.v
 
 # ==================================================================
 # Checks

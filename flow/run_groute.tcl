@@ -59,7 +59,8 @@ check_legal $out_dir/illegal_antenna.rpt
 set violations [check_antennas -report_file $out_dir/antenna.rpt]
 puts "Route: $violations antenna violations left on the global routes"
 
-# Fill cells only, since decap cells break the kit's M1.b
+# Decap, then fill in the gaps left
+source $flow_dir/decap.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_legal $out_dir/illegal.rpt
