@@ -7,47 +7,336 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-1 Placement
-===========
-
-Dimity-ASRC is a hard block for a strip between the link layer (north) and
-the DAC core (south). Its ports sit on the edges that the interface
-specification gives, so lane and marker wires run north, DAC wires south,
-clk_bb enters at the middle of the west edge and the ring and test pins at
-the east edge. The block uses Metal1 to Metal5 for signals and TopMetal1
-for its supply pins. TopMetal2 is free for the chip over the whole block.
-
-2 Clocks
-========
-
-clk_bb must arrive at the west pin from the same jitter-cleaned source as
-the DAC core's tree. The block's insertion delay from that pin to every
-flop and SRAM clock pin lies between 2.0 and 2.7 ns at the slow corner
-with derates, matching the DAC core's tree, so the DAC output budget of
-3.3 ns holds without any chip-level balancing. clk_link and clk_ring are
-built to the same nominal insertion as clk_bb. In scan shift the chip's
-test controller drives one 50 MHz clock into all three clock pins from
-points of equal delay.
-
-3 Power
+1 Block
 =======
 
-The block's supply pins are vertical TopMetal1 straps, VDD and VSS. The
-chip feeds them from horizontal TopMetal2 straps that cross the block. The
-block's static drop of 3% per rail is measured from the crossings of those
-straps with its TopMetal1 pins, and it is the block's own budget. The drop
-in the chip's TopMetal2 grid above the pins is the chip's.
+Dimity-ASRC is a hard block of 3,343.20 um by 680.40 um for the strip
+between the link layer (north) and the DAC core (south). It is one flat
+level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
+pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
+block. The figures below are those of the routed block of run R05, whose
+sign-off report is ``build/signoff_full/report.json``.
 
-The drop figures assume TopMetal2 straps at a pitch of 160 um, a VDD and a
-VSS strap in each pitch, with the first VDD strap 60 um and the first VSS
-strap 100 um above the block's south edge. A chip grid with a wider pitch
-must be checked again.
+2 Pins
+======
 
-4 Resets and test
-=================
+Every signal pin is a 0.2 um by 0.8 um shape at the die edge, on Metal2 at
+the north and south edges and on Metal3 at the west and east edges. Table 1
+lists the pins by edge, in order along the edge (west to east on the north
+and south edges, south to north on the west and east edges), with the
+centre of each pin or run of pins. It was made by ``flow/pin_table.py``
+from the final DEF. ``make handoff`` writes it again to ``pin_table.rst``
+in the hand-off folder, and ``make check-handoff`` fails when this
+document no longer holds it.
 
-Each reset pulse must be at least 160 ns long. After scan shift all three
-resets must be asserted before functional use. test_mode bypasses the
-reset synchronizers and must be 0 in functional mode. The eight scan
-chains run from scan_in[k] to scan_out[k]. Chains 0 to 5 are on clk_bb,
-chain 6 on clk_link and chain 7 on clk_ring.
+Table 1. Signal pins
+
+===== ========================== ====== ====== ==== ================== ==========
+Edge  Pins, in order             Dir    Layer  Axis Centre (um)        Pitch (um)
+===== ========================== ====== ====== ==== ================== ==========
+west  rst_bb_n                   input  Metal3 y    320.88
+west  clk_bb                     input  Metal3 y    330.96
+north link_lane0_data[0] to [15] input  Metal2 x    729.60 to 880.80   10.08
+north rst_link_n                 input  Metal2 x    1656.48
+north clk_link                   input  Metal2 x    1666.56
+north link_valid                 input  Metal2 x    1676.64
+north link_marker                input  Metal2 x    1686.72
+north link_lane1_data[0] to [15] input  Metal2 x    2462.40 to 2613.60 10.08
+east  scan_in[0] to [7]          input  Metal3 y    80.22 to 150.78    10.08
+east  scan_out[0] to [7]         output Metal3 y    160.86 to 231.42   10.08
+east  scan_en                    input  Metal3 y    241.50
+east  test_mode                  input  Metal3 y    251.58
+east  rst_ring_n                 input  Metal3 y    261.66
+east  clk_ring                   input  Metal3 y    271.74
+east  ring_in_valid              input  Metal3 y    281.82
+east  ring_in_data[0] to [7]     input  Metal3 y    291.90 to 362.46   10.08
+east  ring_out_valid             output Metal3 y    372.54
+east  ring_out_data[0] to [7]    output Metal3 y    382.62 to 453.18   10.08
+south dac_i_valid                output Metal2 x    9.60
+south dac_i_data[15] to [0]      output Metal2 x    12.48 to 55.68     2.88
+south dac_q_valid                output Metal2 x    3287.52
+south dac_q_data[15] to [0]      output Metal2 x    3290.40 to 3333.60 2.88
+===== ========================== ====== ====== ==== ================== ==========
+
+The DAC pins take a 2.88 um pitch, six Metal2 tracks, because the
+coefficient memories leave only the ends of the south edge free. Each DAC
+group runs from west to east as valid, then data bit 15 down to bit 0.
+Every input is registered at its pin and every output leaves
+from a register at its pin.
+
+3 Clocks
+========
+
+3.1 Entry points and insertion
+------------------------------
+
+Each clock enters at one pin of Table 1: clk_bb at the middle of the west
+edge, clk_link at the centre of the north edge and clk_ring on the east
+edge. Every port budget counts from a reference register of its clock, the
+register whose arrival lies nearest the mean of its tree. Table 2 gives the
+mean arrival at the registers, from the clock pin, and at the slow corner
+the earliest and latest arrival at any register or memory clock pin with
+the 5% derates.
+
+Table 2. Clock arrival at the registers (ns)
+
+======== ========================================= ===== ===== ===== ===========
+Clock    Reference register                        Slow  Typ   Fast  Slow, OCV
+======== ========================================= ===== ===== ===== ===========
+clk_bb   ``u_loop_filter.ki_high[9]$_DFF_P_/CLK``  2.423 1.599 1.047 2.080-2.611
+clk_link ``u_eb0.write_addr[2]$_DFFE_PP_/CLK``     2.433 1.550 1.038 2.126-2.577
+clk_ring ``u_ring.in_data[4]$_DFF_P_/CLK``         2.351 1.499 1.018 2.229-2.473
+======== ========================================= ===== ===== ===== ===========
+
+The registers at the clk_bb pins, DAC outputs among them, sit within 36 ps
+of their own mean (2.507 ns at slow, 1.599 ns at typical, 1.103 ns at
+fast), and those at the clk_link pins within 28 ps.
+
+3.2 DAC core tree
+-----------------
+
+The DAC output budget leaves 3.3 ns outside the block, counted from the
+clk_bb edge at the reference register. The DAC core's capture registers must therefore
+see clk_bb at the same insertion as the block's registers, measured from a
+common branch point at the block's clk_bb pin: 2.42 ns at slow and 1.05 ns
+at fast nominal, and inside the window of 2.0 to 2.7 ns at slow with OCV
+that the block itself keeps. A DAC tree that arrives earlier by some amount
+takes it from the 3.3 ns, and one that arrives later takes it from the hold
+margin of the DAC interface. The two clock pins must be fed from the same
+jitter-cleaned branch, so that no skew between chip branches enters this
+budget.
+
+The link budget of 2.9 ns counts the same way from the clk_link reference
+register, so the link layer's launch registers must see clk_link at the
+same insertion as the block's registers (2.43 ns at slow) from a common
+point of the PHY clock.
+
+3.3 Shift
+---------
+
+In scan shift the chip's test controller drives one 50 MHz clock into all
+three clock pins. The three trees are built to the same nominal insertion,
+so the pins must be fed from points of equal delay.
+
+4 Power
+=======
+
+The block's supply pins are vertical TopMetal1 straps across the whole
+height of the die. Table 3, made by the same script as Table 1, gives them.
+
+Table 3. Supply straps
+
+=== ========= ====== ========== ================ ==========
+Net Layer     Straps Width (um) Centre x (um)    Pitch (um)
+=== ========= ====== ========== ================ ==========
+VDD TopMetal1 66     2.20       44.52 to 3320.52 50.40
+VSS TopMetal1 66     2.20       19.32 to 3295.32 50.40
+=== ========= ====== ========== ================ ==========
+
+The chip feeds the straps from horizontal TopMetal2 straps that cross the
+block, through TopVia2 at every crossing of a strap with a pin of its own
+net. The block's static drop is budgeted at 3% per rail from those
+crossings, and the drop in the chip's grid above them is the chip's. The
+figures assume straps at a pitch of 160 um, a VDD and a VSS strap in each
+pitch, with the first VDD strap 60 um and the first VSS strap 100 um above
+the south edge. With these feeds the sign-off drop at 80.5 mW (typical
+corner, workload run) was 0.088% on VDD and 0.089% on VSS. A chip grid
+with a wider pitch or fewer crossings must be judged again.
+
+The block draws nothing on TopMetal2, so only the chip's own straps meet
+the kit's rule TM2.bR over it: where a TopMetal2 line is wider than 5 um
+and runs beside another for more than 50 um, the two must be at least
+5 um apart. This holds for power straps as well as signals.
+
+5 Resets
+========
+
+Each domain has its own active-low reset, asynchronous in assertion and
+released through a two-stage synchronizer of its own clock. No order is
+required between the three resets. Each pulse must last at least 160 ns,
+alone or together with the others, and a release must come at least 1 ns
+before a rising edge of its clock to be taken at that edge. The logic of a
+domain leaves reset at the second rising edge after the release, and a
+transfer is accepted from the third edge on. In functional mode a reset
+path is bounded to 7.2705 ns from the pin, and 20 ns in shift, with no
+hold check. After scan shift all three resets must be asserted before
+functional use.
+
+6 Test
+======
+
+In functional mode scan_en and test_mode must be 0. In shift both are 1,
+so every scan flop takes its scan input, all regional clock gates are
+open, the reset synchronizers are bypassed and the SRAMs are held
+disabled. Both pins are static within a mode and have no arc in the
+timing models. Table 4 gives the eight scan chains of the hand-off
+netlist, as the scan shift check traces them (4,150 scan flops).
+
+Table 4. Scan chains
+
+===== ================ ========== ======
+Chain Ports            Clock      Flops
+===== ================ ========== ======
+0     scan_in[0] to    clk_bb     656
+      scan_out[0]
+1     scan_in[1] to    clk_bb     656
+      scan_out[1]
+2     scan_in[2] to    clk_bb     657
+      scan_out[2]
+3     scan_in[3] to    clk_bb     656
+      scan_out[3]
+4     scan_in[4] to    clk_bb     656
+      scan_out[4]
+5     scan_in[5] to    clk_bb     657
+      scan_out[5]
+6     scan_in[6] to    clk_link   119
+      scan_out[6]
+7     scan_in[7] to    clk_ring   93
+      scan_out[7]
+===== ================ ========== ======
+
+No chain crosses a domain, so there is no lockup latch, and none inverts.
+The tester drives and samples every data pin on the scan clock, with 8 ns
+of the 20 ns period outside the block each way.
+
+7 Views
+=======
+
+``make handoff`` builds every view into one folder (``build/handoff``, or
+``HANDOFF_DIR``) from the flow's final database, rebuilding the final
+stage and the GDS first where their inputs changed. Table 5 lists the
+views.
+
+Table 5. Hand-off views
+
+============================== ================================================ ================
+File                           Contents                                         Corner, mode
+============================== ================================================ ================
+dimity_asrc.gds                merged layout that sign-off checks
+dimity_asrc.lef                abstract: die, pins, TopMetal1 supply pins,
+                               blockages on Metal1 to Metal5
+dimity_asrc_MODE_CORNER.lib    timing model, one session a corner               func, shift at
+                                                                                slow, typ, fast
+dimity_asrc.v                  scan-inserted netlist for simulation, without
+                               fill, decap and antenna cells
+dimity_asrc_pwr.v              netlist with supplies and every physical cell,
+                               for LVS
+dimity_asrc_CORNER.spef        parasitics                                       slow, typ, fast
+dimity_asrc_MODE.sdc           constraints, self-contained                      func, shift
+pin_table.rst                  Tables 1 and 3
+============================== ================================================ ================
+
+The abstract blocks Metal1 to Metal5 over the whole die and leaves
+TopMetal1 open between the supply pins, which are the only TopMetal1
+shapes of the block.
+
+The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
+(1.32 V, -40 C for the cells and -55 C for the memories). The cells'
+Liberty at all three is the flow platform's, which sign-off also times,
+and the memories' is the kit's.
+
+7.1 Timing models
+-----------------
+
+Each model is written in a session with only its own corner loaded, from
+the hand-off constraints without their driving cells. It holds the setup
+and hold checks of every input, the clock-to-output arcs of every output,
+the minimum and maximum clock tree path of each clock pin, the minimum
+period and pulse width, and the pin loads. The delay arcs are nominal,
+and the check arcs already hold the block's own 5% derates inside, so a
+chip run must apply 5% late and early derates to cell delays, as the
+block's constraints do, and none to checks. In shift the one scan clock is
+split into one clock a pin for the model, because the model would relate
+every arc of a clock to its first pin, with the worst check of all three
+trees. scan_en and test_mode carry no arcs, since the case analysis holds
+them.
+
+The reset pins carry a setup check against their clock with the
+insertion delay inside, which the block's bound of Section 5 does not
+have. Read through the model, a reset path has 2.2 to 2.4 ns more time at
+slow (about 1 ns at fast) than the block allows, so the chip must bound
+its reset nets up to the block's pins by its own maximum delay.
+
+7.2 Parasitics
+--------------
+
+The parasitics come from OpenROAD's extractor with the flow platform's
+rules (``rcx_patterns.rules``), the extraction that sign-off runs, on the
+final DEF. The platform gives one set of rules, so the typical file is
+that extraction as it stands, and the slow and fast files scale every
+ground and coupling capacitance by 1.12 and 0.88, with resistance nominal
+at all three. The slow and fast parasitics are therefore estimates, not
+separate extractions. The kit also ships minimum, nominal and maximum
+rules (``libs.tech/librelane/openrcx/ihp-sg13g2.*.magic.rules``), whose
+coupling and fringe values at minimum Metal2 spacing differ from the
+platform's by factors of about four. They were not used, because neither
+the flow nor sign-off times with them.
+
+7.3 Constraints
+---------------
+
+The hand-off constraints are those of sign-off with three changes: the
+clocks are propagated, the sign-off procedures that find the reference
+registers are not sourced, and each port budget names its reference
+register (Table 2) by ``-reference_pin``. The registers are chosen as the flow chooses them
+after the clock tree, with the slow and fast corners loaded together and
+the routed parasitics. Clocks, case analysis, port budgets, crossings and
+every exception keep their reasons as comments. The files time the block
+alone with the netlist and parasitics. At the chip, the port budgets
+stand for the chip's own paths and give way to them.
+
+8 Checks of the Views
+=====================
+
+``make check-handoff`` runs a short script on each view, and
+``make check-handoff-fails`` shows each of them failing on a planted
+fault. Table 6 gives the checks, their tolerances, the result on the R05
+views and the failing case.
+
+Table 6. Checks of the views
+
+========== ======================================== ================ ==========================================
+View       Check                                    Result (R05)     Failing case
+========== ======================================== ================ ==========================================
+LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
+           edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
+           interface specification), DAC order,                      on TopMetal2
+           VDD and VSS on TopMetal1 only,
+           blockages on Metal1 to Metal5, no
+           TopMetal2, size of the die
+Netlists   no physical cell for simulation, the     38,825 cells and the LVS netlist given
+           same cells and ports in both, every      83,748 physical  for simulation
+           cell supplied for LVS, every flop a
+           scan flop
+SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
+           corner, slow and fast at 1.12 and 0.88   missing, 73
+           of typical capacitance (0.5%)            unloaded
+SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
+           gives sign-off's slack of each kind at   ports up to      the source constraints, which read a
+           each mode and corner, 1 ps between       16 ps            file of the machine, and a copy without
+           registers and 20 ps on port paths; no                     its comments
+           file read, a reason at every exception
+Liberty    required time of every input and         up to 5.6 ps     model written from the constraints as
+           arrival of every output, model against                    before the clock tree
+           block, 10 ps, each mode and corner
+Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
+           them                                                      moved
+========== ======================================== ================ ==========================================
+
+Port paths in the constraints check may differ from sign-off because
+sign-off picks its reference register with one corner loaded, and the
+hand-off constraints hold the register that the flow picks with two. The
+reset pins are shown by the Liberty check and not judged (Section 7.1).
+
+9 Open Items
+============
+
+- The slow and fast parasitics are scaled from one extraction
+  (Section 7.2), so every slow and fast figure of the views is an estimate
+  in its wire part.
+- The models give the reset pins 2.2 to 2.4 ns more time at slow than the
+  block's own bound (Section 7.1).
+- Nine clock leaf buffers drive no load (for example
+  ``clkbuf_leaf_0_clk_link``), as the parasitics check shows. They cost
+  area and power, and their load on the trees is in the signed-off
+  timing.

@@ -1,0 +1,213 @@
+# ------------------------------------------------------------------
+# handoff.mk
+# Hand-off views of the signed-off block
+# ------------------------------------------------------------------
+
+# Included by the Makefile after flow/config.mk, tools/flow.mk and
+# checks/checks.mk, which give the stages' files, logged, checked and
+# must_fail
+
+include tools/handoff.mk
+
+HANDOFF_DIR     ?= build/handoff
+HANDOFF_THREADS ?= 4
+HANDOFF_MODES    = func shift
+HANDOFF_CORNERS  = slow typ fast
+
+HANDOFF = $(HANDOFF_DIR)/$(DESIGN)
+HANDOFF_LOGS = $(HANDOFF_DIR)/logs
+
+# Liberty of each corner. The memories' typical views are the kit's,
+# as at the other corners. The cells' typical view is the platform's,
+# of the same revision as its slow and fast views and the one that
+# sign-off times. The kit's own (sg13g2_stdcell/lib) is a later
+# revision, with which typical slack reads 15 to 34 ps lower.
+TYP_LIB        = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+MACRO_TYP_LIBS = $(foreach macro,$(MACROS),$(SRAM_DIR)/lib/$(macro)_typ_1p20V_25C.lib)
+LIBS_slow = $(SLOW_LIB) $(MACRO_SLOW_LIBS)
+LIBS_typ  = $(TYP_LIB) $(MACRO_TYP_LIBS)
+LIBS_fast = $(FAST_LIB) $(MACRO_FAST_LIBS)
+
+HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)_$(corner).spef)
+HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc)
+HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)_$(mode)_$(corner).lib))
+HANDOFF_VIEWS  = $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v \
+                 $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
+HANDOFF_PINS   = $(HANDOFF_DIR)/pin_table.rst
+
+HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(FINAL_DB)
+
+.PHONY: handoff check-handoff check-handoff-fails check-handoff-lef check-handoff-netlist \
+        check-handoff-spef check-handoff-sdc check-handoff-liberty check-handoff-notes
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_PINS)
+	@ls -l $(HANDOFF_VIEWS) | awk '{printf "%12d  %s\n", $$5, $$NF}'
+
+# ==================================================================
+# Views
+# ==================================================================
+
+$(HANDOFF).gds: $(FINAL_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v &: $(FINAL_DB) flow/handoff_views.tcl
+	$(call handoff_session,$(HANDOFF_ENV),flow/handoff_views.tcl,$(HANDOFF_LOGS)/views.log)
+
+# The router's own extraction has no corner scaling and reads about
+# 3% more capacitance than the one that sign-off runs, so the
+# parasitics come from OpenROAD's extractor, on the final DEF
+$(HANDOFF_SPEFS) &: $(FINAL_DB) flow/handoff_spef.tcl
+	@mkdir -p $(HANDOFF_LOGS)
+	$(call logged,$(HANDOFF_LOGS)/spef.log,$(HANDOFF_ENV) FINAL_DEF=$(FINAL_DEF) \
+	    openroad -threads $(HANDOFF_THREADS) -exit -no_splash flow/handoff_spef.tcl)
+
+$(HANDOFF)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) flow/handoff_sdc.tcl flow/corners.tcl
+	$(call handoff_session,$(HANDOFF_ENV) FINAL_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@,\
+	    flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
+
+# Pin and strap tables of the integration notes
+$(HANDOFF_PINS): $(FINAL_DB) flow/pin_table.py
+	@mkdir -p $(@D)
+	python3 flow/pin_table.py $(FINAL_DEF) $@
+
+# $(1) mode, $(2) corner
+define model_rule
+$(HANDOFF)_$(1)_$(2).lib: $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(FINAL_DB) flow/handoff_model.tcl
+	$$(call handoff_session,$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CORNER_LIBS="$$(LIBS_$(2))",\
+	    flow/handoff_model.tcl,$$(HANDOFF_LOGS)/model_$(1)_$(2).log)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+
+# ==================================================================
+# Checks of the views
+# ==================================================================
+
+HANDOFF_CHECKS ?= $(HANDOFF_DIR)/checks
+SIGNOFF_REPORT  = $(SIGNOFF_DIR)/report.json
+TIMING_TCL      = sta -no_splash -threads $(HANDOFF_THREADS) -exit
+SIGNOFF_TCL     = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
+CHECK_LEFS      = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
+
+# A verdict needs exit 0, a PASS line and no FAIL line
+# $(1) log file, $(2) command
+define handoff_checked
+	@mkdir -p $(dir $(1))
+	@$(2) > $(1) 2>&1; status=$$?; grep -h "^PASS\|^FAIL" $(1); \
+	    if [ $$status -ne 0 ] || grep -q "^FAIL" $(1) || ! grep -q "^PASS" $(1); then echo "failed, see $(1)"; exit 1; fi
+endef
+
+HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)-$(corner)))
+
+.PHONY: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case) check-handoff-liberty-$(case))
+
+check-handoff: check-handoff-lef check-handoff-netlist check-handoff-spef check-handoff-sdc check-handoff-liberty \
+               check-handoff-notes
+	@echo "check-handoff: every view passed"
+
+check-handoff-notes: $(FINAL_DB)
+	$(call handoff_checked,$(HANDOFF_CHECKS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_CHECKS)/pin_table.rst \
+	    --check doc/integration.rst)
+
+check-handoff-lef: $(HANDOFF).lef
+	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(FINAL_DEF) design.json doc/interface.rst)
+
+check-handoff-netlist: $(HANDOFF).v $(HANDOFF)_pwr.v
+	$(call handoff_checked,$(HANDOFF_CHECKS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF).v $(HANDOFF)_pwr.v \
+	    $(SC_LEF) design.json)
+
+# $(1) corner, $(2) parasitics file
+spef_check = CHECK_LIBS="$(LIBS_$(1))" CHECK_NETLIST=$(HANDOFF).v CHECK_SPEF=$(2) DESIGN=$(DESIGN) \
+             $(TIMING_TCL) tests/handoff/check_spef.tcl
+
+check-handoff-spef: $(foreach corner,$(HANDOFF_CORNERS),check-handoff-spef-$(corner)) $(HANDOFF_SPEFS)
+	$(call handoff_checked,$(HANDOFF_CHECKS)/spef_corners.log,python3 tests/handoff/spef_corners.py \
+	    $(HANDOFF)_typ.spef $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef)
+
+check-handoff-spef-%: $(HANDOFF)_%.spef $(HANDOFF).v
+	$(call handoff_checked,$(HANDOFF_CHECKS)/spef_$*.log,$(call spef_check,$*,$<))
+
+# Paths between registers must give sign-off's slack to 1 ps. Paths
+# from or to a port may differ by up to 20 ps, because sign-off picks
+# the reference register at one corner and the flow at slow and fast
+# together.
+# $(1) mode, $(2) corner, $(3) constraints file
+sdc_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(LIBS_$(2))" CHECK_LEFS="$(CHECK_LEFS)" \
+            CHECK_NETLIST=$(HANDOFF).v CHECK_SPEF=$(HANDOFF)_$(2).spef CHECK_SDC=$(3) DESIGN=$(DESIGN) \
+            SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_DEF=$(FINAL_DEF) CHECK_TOLERANCE=0.001 CHECK_PORT_TOLERANCE=0.020 \
+            $(SIGNOFF_TCL) tests/handoff/check_sdc.tcl
+
+check-handoff-sdc: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case))
+
+check-handoff-liberty: $(foreach case,$(HANDOFF_CASES),check-handoff-liberty-$(case))
+
+# Port timing of the block or of its model, in a session of its own
+# $(1) mode, $(2) corner, $(3) view, $(4) model file, $(5) table
+port_timing = PORT_VIEW=$(3) PORT_TABLE=$(5) CHECK_SDC=$(HANDOFF)_$(1).sdc CHECK_NETLIST=$(HANDOFF).v \
+              CHECK_LIBS="$(LIBS_$(2))" CHECK_SPEF=$(HANDOFF)_$(2).spef MODEL_LIB=$(4) DESIGN=$(DESIGN) \
+              $(TIMING_TCL) tests/handoff/port_timing.tcl
+
+# $(1) mode, $(2) corner
+define case_checks
+check-handoff-sdc-$(1)-$(2): $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(HANDOFF).v
+	$$(call handoff_checked,$$(HANDOFF_CHECKS)/sdc_$(1)_$(2).log,$$(call sdc_check,$(1),$(2),$(HANDOFF)_$(1).sdc))
+
+check-handoff-liberty-$(1)-$(2): $(HANDOFF)_$(1)_$(2).lib $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(HANDOFF).v
+	$$(call checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_block.log,\
+	    $$(call port_timing,$(1),$(2),block,,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/block.tsv))
+	$$(call checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_model.log,\
+	    $$(call port_timing,$(1),$(2),model,$(HANDOFF)_$(1)_$(2).lib,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/model.tsv))
+	$$(call handoff_checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2).log,python3 tests/handoff/compare_ports.py $(1)/$(2) \
+	    $(HANDOFF)_$(1).sdc $$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/block.tsv $$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/model.tsv)
+endef
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call case_checks,$(mode),$(corner)))))
+
+# ==================================================================
+# Checks seen to fail
+# ==================================================================
+
+HANDOFF_FAULTS ?= $(HANDOFF_DIR)/faults
+
+check-handoff-fails: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF_FAULTS)
+	@echo "abstract with a pin moved, a layer changed, a pin dropped and a TopMetal2 blockage"
+	python3 tests/handoff/plant_lef_faults.py $(HANDOFF).lef $(HANDOFF_FAULTS)/faulty.lef
+	$(call must_fail,$(HANDOFF_FAULTS)/lef.log,python3 tests/handoff/check_lef.py $(HANDOFF_FAULTS)/faulty.lef $(FINAL_DEF) \
+	    design.json doc/interface.rst,FAIL lef)
+	@for kind in sides layers pins supplies; do \
+	    grep -q "^FAIL lef $$kind:" $(HANDOFF_FAULTS)/lef.log || { echo "check_lef missed the planted $$kind fault"; exit 1; }; done
+	@echo "netlist for LVS given as the one for simulation"
+	$(call must_fail,$(HANDOFF_FAULTS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF)_pwr.v $(HANDOFF)_pwr.v \
+	    $(SC_LEF) design.json,FAIL netlist physical)
+	@echo "parasitics with 200 nets dropped, and slow and fast swapped"
+	awk '/^\*D_NET/ { count++; dropped = count <= 200 } !dropped { print } /^\*END/ { dropped = 0 }' \
+	    $(HANDOFF)_slow.spef > $(HANDOFF_FAULTS)/dropped_nets.spef
+	$(call must_fail,$(HANDOFF_FAULTS)/spef_dropped.log,\
+	    $(call spef_check,slow,$(HANDOFF_FAULTS)/dropped_nets.spef),FAIL spef dropped_nets.spef: [1-9])
+	$(call must_fail,$(HANDOFF_FAULTS)/spef_swapped.log,python3 tests/handoff/spef_corners.py \
+	    $(HANDOFF)_typ.spef $(HANDOFF)_fast.spef $(HANDOFF)_slow.spef,FAIL spef_corners slow)
+	@echo "constraints as before the clock tree, constraints that source a file, and exceptions without reasons"
+	sed -e '/^set_propagated_clock/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)_func.sdc \
+	    > $(HANDOFF_FAULTS)/ideal_clocks.sdc
+	$(call must_fail,$(HANDOFF_FAULTS)/sdc_ideal.log,\
+	    $(call sdc_check,func,slow,$(HANDOFF_FAULTS)/ideal_clocks.sdc),FAIL sdc func/slow/setup)
+	$(call must_fail,$(HANDOFF_FAULTS)/sdc_sourced.log,$(call sdc_check,func,slow,$(FUNC_SDC)),FAIL sdc: .* reads)
+	grep -v '^#' $(HANDOFF)_func.sdc > $(HANDOFF_FAULTS)/no_reasons.sdc
+	$(call must_fail,$(HANDOFF_FAULTS)/sdc_reasons.log,\
+	    $(call sdc_check,func,slow,$(HANDOFF_FAULTS)/no_reasons.sdc),FAIL sdc: .* without a reason)
+	@echo "fast model written from the constraints as before the clock tree"
+	$(call handoff_session,$(HANDOFF_ENV) CORNER_LIBS="$(LIBS_fast)" FAULTY_SPEF=$(HANDOFF)_fast.spef \
+	    FAULTY_SDC=$(HANDOFF_FAULTS)/ideal_clocks.sdc FAULTY_MODEL=$(HANDOFF_FAULTS)/ideal_clocks_fast.lib,\
+	    tests/handoff/faulty_model.tcl,$(HANDOFF_FAULTS)/ideal_clocks_model.log)
+	$(call checked,$(HANDOFF_FAULTS)/liberty_block.log,\
+	    $(call port_timing,func,fast,block,,$(HANDOFF_FAULTS)/liberty/block.tsv))
+	$(call checked,$(HANDOFF_FAULTS)/liberty_model.log,\
+	    $(call port_timing,func,fast,model,$(HANDOFF_FAULTS)/ideal_clocks_fast.lib,$(HANDOFF_FAULTS)/liberty/model.tsv))
+	$(call must_fail,$(HANDOFF_FAULTS)/liberty.log,python3 tests/handoff/compare_ports.py func/fast $(HANDOFF)_func.sdc \
+	    $(HANDOFF_FAULTS)/liberty/block.tsv $(HANDOFF_FAULTS)/liberty/model.tsv,FAIL liberty func/fast: dac_)
+	@echo "integration notes with a DAC pin moved"
+	sed 's/^south dac_i_valid                output Metal2 x    9.60/south dac_i_valid                output Metal2 x    9.12/' \
+	    doc/integration.rst > $(HANDOFF_FAULTS)/integration.rst
+	$(call must_fail,$(HANDOFF_FAULTS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_FAULTS)/pin_table.rst \
+	    --check $(HANDOFF_FAULTS)/integration.rst,FAIL pin_table)
+	@echo "check-handoff-fails: every planted fault was found"
