@@ -27,7 +27,8 @@ SRAM_SOURCES = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
                $(foreach macro,$(MACROS),$(SRAM_MODELS)/$(macro).v)
 
 .PHONY: check-utilization check-utilization-fails check-clock-tree check-clock-tree-fails \
-        check-tm2 check-tm2-fails scan-shift scan-shift-fails xprop xprop-fails
+        check-tm2 check-tm2-fails scan-shift scan-shift-fails xprop xprop-fails \
+        scan-function scan-function-fails
 
 # Runs a check, keeps its log and prints its verdict lines
 # $(1) log file, $(2) command
@@ -141,3 +142,40 @@ xprop: $(XPROP_DIR)/files.f
 xprop-fails: $(XPROP_DIR)/files.f
 	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
 	$(call must_fail,$(XPROP_DIR)/no_ring_reset.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,+skip_reset=ring),FAIL xprop)
+
+# ==================================================================
+# Functional run after scan shift
+# ==================================================================
+
+SCANFUNC_DIR     = $(CHECKS_DIR)/scan_function
+SCANFUNC_NETLIST ?= $(FINAL_NETLIST)
+SCANFUNC_SEED    ?= 1
+
+# Every chain loaded and unloaded, the three resets from that state,
+# then traffic set up through the ring and checked against the filter.
+# simulate_netlist comes from tools/flow.mk, with the arguments of
+# simulate_four_state.
+scan-function:
+	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
+	$(call checked,$(SCANFUNC_DIR)/prepare.log,tests/scan_function/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
+	$(call checked,$(SCANFUNC_DIR)/run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,+seed=$(SCANFUNC_SEED)))
+	@grep -q "^PASS scan function:" $(SCANFUNC_DIR)/run.log \
+	    || { echo "FAIL scan function: no verdict in $(SCANFUNC_DIR)/run.log"; exit 1; }
+
+# Each bad input must fail: chain 3 cut in a copy of the netlist, one
+# coefficient changed in the expected case, and rst_bb_n left out
+scan-function-fails:
+	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
+	$(call checked,$(SCANFUNC_DIR)/prepare.log,tests/scan_function/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
+	python3 tests/scan_shift/scan_chains.py $(SCANFUNC_DIR)/run/netlist.json --cut 3 \
+	    --netlist $(SCANFUNC_NETLIST) --copy $(SCANFUNC_DIR)/cut.v > $(SCANFUNC_DIR)/cut.log 2>&1
+	@grep -h "cut at" $(SCANFUNC_DIR)/cut.log
+	$(call checked,$(SCANFUNC_DIR)/cut_prepare.log,tests/scan_function/prepare.sh --chains $(SCANFUNC_DIR)/run \
+	    $(SCANFUNC_DIR)/cut.v $(SCANFUNC_DIR)/cut)
+	$(call must_fail,$(SCANFUNC_DIR)/cut_run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/cut/files.f,tb_scan_function,\
+	    +seed=$(SCANFUNC_SEED)),FAIL chain 3)
+	python3 tests/scan_function/wrong_case.py tests/cases/coef_sinc.hex $(SCANFUNC_DIR)/wrong_sinc.hex
+	$(call must_fail,$(SCANFUNC_DIR)/wrong_case.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,\
+	    +seed=$(SCANFUNC_SEED) +expect_coef=$(SCANFUNC_DIR)/wrong_sinc.hex),match no predicted position)
+	$(call must_fail,$(SCANFUNC_DIR)/no_bb_reset.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,\
+	    +seed=$(SCANFUNC_SEED) +skip_reset=bb),after the resets)
