@@ -31,7 +31,7 @@ which was reviewed the same way.
      - Bank swap at edge k: both gate enables change at k+1, so up to three samples use a stale word or one read for another phase.
      - serious
      - Make-before-break swap: the incoming gate opens and its macros read the same phases, the select moves three cycles later with the address and reaches the data select with the first word read under it, and the outgoing gate closes after. Host writes to either bank are refused while the swap runs.
-     - Bench test=bank_swap: 12 swaps with markers 16 clk_link cycles apart, so a phase step falls in every swap window, every output compared with the model. Moving the select by one cycle is not seen at the ports (listed in the README).
+     - Bench test=bank_swap: 12 swaps with markers 16 clk_link cycles apart, so a phase step falls in every swap window, every output compared with the model, the outgoing bank required before and the incoming bank from the output edge that the interface states (Section 3.2, edge 20 or 21 after the write's crossing). A switch one edge later than the simulated edge 20 lies inside that window and is not seen.
    * - DR-2
      - Host reads of a gated memory get no clock: a standby-bank read-back or a log read with run 0 returns stale data, and with run 1 the log is overwritten during a slow readout.
      - serious
@@ -41,7 +41,7 @@ which was reviewed the same way.
      - Independent resets break the toggle handshakes: a finished request runs again, a request sent during a reset is answered but never runs, a stale marker fires.
      - serious
      - Each reset reaches the other domains through a synchronizer and acts there as a synchronous clear, the edge history follows the synchronized toggle while the other side is in reset, the ring answers RESET while clk_bb is in reset, and the first marker after any reset is discarded.
-     - Bench test=resets (each reset alone in traffic and all together at 160 ns from a random start, accesses at the first and third edge after release) and test=reset_sweep (rst_bb_n at 80 steps across a request, link and bb resets at 12 offsets after a marker).
+     - Bench test=resets, test=reset_sweep, test=ring and test=starve, listed by reset in Table 2.
    * - DR-4
      - Disabling one channel stops its read position, so it returns hundreds of samples behind the other, and two enable writes start the channels 11 or more cycles apart.
      - serious
@@ -102,3 +102,63 @@ which was reviewed the same way.
      - moderate
      - The DAC groups take a 2.88 um pitch (six Metal2 tracks), 49 um a group, and the interface gives the pitch.
      - The floorplan check (pin groups, edge, order and pitch), run R02.
+
+2 Reset Coverage
+================
+
+The fix of DR-3 rests on the reset rules of the specification (Section 2.3)
+and the interface (Sections 1.4 and 2.2). Table 2 names, for each reset
+case that the requirements ask to be tested, the bench run that covers it.
+Every reset pulse is 160 ns long, the specified minimum, unless the case
+says otherwise.
+
+.. list-table:: Table 2. Reset cases
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Case
+     - rst_bb_n
+     - rst_link_n
+     - rst_ring_n
+   * - Alone in traffic
+     - test=resets (tracking, with a request ending at the release), test=reset_sweep (16 offsets after a marker, 80 steps across a request), test=starve (link stopped, STATUS.link_active)
+     - test=resets (tracking), test=reset_sweep (16 offsets after a marker)
+     - test=resets (inside a request frame with the DAC streaming), test=reset_sweep (80 steps across a coefficient write)
+   * - Access in the first cycle after the reset ends
+     - test=ring (clk_bb leaving reset at each clk_bb edge from seven before to two after a request's last byte, answered RESET or accepted as Section 2.2 states), test=starve (STATUS at the earliest access)
+     - test=resets (samples presented from the first edge after release, only those from the third written)
+     - test=resets (a request from the first edge is dropped, one from the third is taken)
+   * - Alone from a random start
+     - test=resets (after rst_ring_n and rst_link_n)
+     - test=resets (after rst_ring_n)
+     - test=resets (first of the three)
+   * - Together from a random start
+     - test=reset_sweep (all three at the start), test=resets (all three, and with rst_link_n, in traffic)
+     - as for rst_bb_n
+     - as for rst_bb_n
+   * - Each cycle of the ring handshake
+     - test=reset_sweep (80 clk_bb steps across a register write)
+     - no part in it
+     - test=reset_sweep (80 clk_bb steps across a coefficient write)
+   * - Each cycle of the marker transfer
+     - test=reset_sweep (16 clk_bb offsets after a marker)
+     - test=reset_sweep (16 clk_bb offsets after a marker)
+     - no part in it
+   * - Each cycle of a coarse pointer step
+     - test=reset_sweep (the same 16 offsets, one per cycle of a 16-sample step)
+     - test=reset_sweep (the same 16 offsets)
+     - no part in it
+   * - With its own clock stopped
+     - test=resets (DAC outputs cleared at once in traffic), test=ring (test_mode at 1, a request taken after the release)
+     - test=starve (clk_link stopped, writing resumes at the third edge)
+     - test=ring (test_mode at 1, ring_out cleared at once and the held byte dropped)
+
+The following is not covered. A random start exists only at time zero, so
+a reset later in a run always starts from a state that the design reached
+itself. The sweeps move in whole clk_bb cycles, and the simulator has no
+metastability, so the sampling uncertainty of each synchronizer is taken
+from the rules and not exercised. rst_bb_n is not swept across a
+coefficient or log access, only across a register write. No order of the
+three resets after a random start is specified. The bench applies rst_bb_n
+last, because a ring node still in its start state can hand clk_bb a
+request. rst_link_n is not run in test mode.

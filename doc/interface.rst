@@ -75,6 +75,24 @@ at that edge. Samples are 16-bit two's complement.
 At each rising clk_bb edge the block presents one I and one Q sample. While
 a channel's valid is 0 its data is 0. The data is 16-bit two's complement.
 
+1.4 Resets
+----------
+
+A reset acts as soon as it is asserted, whether its clock runs or not.
+rst_bb_n sets both DAC outputs to valid 0 and data 0 and every register of
+Table 4 to its reset value, and rst_ring_n sets ring_out_valid and
+ring_out_data to 0. No byte that the ring node holds when rst_ring_n is
+asserted leaves ring_out after it. A domain leaves reset at the second
+rising edge of its own clock after its reset rises (specification,
+Section 2.3), so a domain whose clock is stopped stays in reset until that
+clock has run for two edges.
+
+With test_mode at 1 and scan_en at 0 the block works as in func, except
+that the reset synchronizers are bypassed. Each domain then leaves reset
+when its reset port rises, without an edge of its clock, and Section 2.2
+applies with that time. A request accepted in this way while clk_bb is
+stopped is answered once clk_bb runs.
+
 2 Register Ring
 ===============
 
@@ -137,6 +155,20 @@ Code   Name        Meaning
 - rst_ring_n drops any frame in progress and any outstanding request, with
   no response.
 
+2.2 Access timing
+-----------------
+
+clk_bb leaves reset at its second rising edge after rst_bb_n rises, and the
+ring node sees this through a two-stage synchronizer on clk_ring. A request
+whose last byte is sampled at clk_ring edge k is answered RESET if clk_bb
+leaves reset after edge k, and is accepted if clk_bb leaves reset before
+edge k - 1. Between the two either outcome can occur.
+
+An accepted request whose last byte is sampled at clk_ring edge k is taken
+by the register file at the fifth clk_bb edge after clk_ring edge k + 2, or
+at the sixth where the request synchronizer takes the toggle one edge late.
+A register write takes effect at that edge, called A below.
+
 3 Registers
 ===========
 
@@ -188,6 +220,14 @@ Address Name            Type Reset      Fields
 Reading STATUS clears reacquired after it is returned. reacquired is set
 by a fill fault. link_active is 1 while clk_bb sees the link out of reset
 and the coarse pointer has stepped within the last 63 clk_bb cycles. The
+first pointer value synchronized after rst_bb_n is not a step, so
+link_active stays 0 after rst_bb_n while the link is stopped. FILL is
+registered in the loop region (specification, Section 6.1), whose clock
+runs while run is 1 and during a LOG_DATA_HI read, and is gated off in
+idle to save power. With run at 0 FILL therefore holds the distance taken
+at the last edge of that clock. It reads 0 after rst_bb_n, and otherwise
+the distance when run fell or at the last log read, which uses the index
+held since run fell. The
 sampling uncertainty of the marker crossing moves e by 256 at each slip of
 the two clocks' phase, so LOCK_THRESH should be set above 0x100 (0x180 is
 used in verification). Writes to FREQ_INIT,
@@ -212,6 +252,13 @@ swap is made before it is broken and ends within 16 clk_bb cycles, after
 which swap_busy reads 0. No output sample uses a coefficient word that was
 not read for its own phase from the bank that was live when its phase
 address was issued.
+
+The output at clk_bb edge A + 15, where A is the edge at which the BANK
+write is taken (Section 2.2), is the first filtered with the incoming
+bank. Every output before it uses the outgoing bank, and every output from
+it on the incoming bank. Counted from the first clk_bb edge after clk_ring
+edge k + 2 as edge 1, the first output of the incoming bank therefore
+leaves at edge 20 or 21.
 
 3.3 Refused accesses
 --------------------

@@ -101,6 +101,36 @@ def saturate_error16(error):
 
 
 # --------------------------------------------------------------------
+# Host access timing, bank swap and FILL
+# --------------------------------------------------------------------
+
+# A request whose last byte is sampled at clk_ring edge k takes effect at
+# the fifth clk_bb edge after clk_ring edge k + 2, or at the sixth when the
+# request synchronizer's first stage misses its first edge.
+ACCEPT_EDGES = (5, 6)
+
+# The select moves four edges after a swap is accepted at edge A, so the
+# first NCO position read under it is the one loaded at A + 3, and its
+# output, the first of the incoming bank, leaves 12 edges later. Every
+# earlier output uses the outgoing bank.
+SWAP_TO_OUTPUT = 15
+
+
+def swap_window():
+    """Output edges, counted from the first clk_bb edge after clk_ring edge
+    k + 2 as edge 1, from which the incoming bank may and must be used."""
+    return tuple(edges + SWAP_TO_OUTPUT for edges in ACCEPT_EDGES)
+
+
+def fill_reading(loop_edges):
+    """FILL as read by the host, from the distances (16 * Wc - I) mod 512
+    taken at each edge of the loop region's clock since rst_bb_n. That clock
+    runs while run is 1 and during a log read, so with run at 0 FILL holds
+    the distance of the last such edge, and reads 0 if there was none."""
+    return loop_edges[-1] % DEPTH if loop_edges else 0
+
+
+# --------------------------------------------------------------------
 # Closed loop at sample level
 # --------------------------------------------------------------------
 
@@ -237,7 +267,7 @@ def summarise(ppm, kp, ki, cycles, spacing=32, decim=0):
     trace = LoopRun(ppm, kp, ki, spacing=spacing, decim=decim).run(cycles)
     lock = trace["lock_cycle"]
     late = [abs(e) for edge, e in trace["errors"] if lock is not None and edge > lock]
-    fill = trace["fill"][-1]
+    fill = fill_reading(trace["fill"])
     expected = round(ppm * 1e-6 * (1 << 32))
     return {
         "ppm": ppm, "kp": kp, "ki": ki, "spacing": spacing, "decim": decim,

@@ -32,6 +32,11 @@ module dac_checker (
   int          live_bank      = 0;
   bit          swapping       = 1'b0;
   int          swap_from      = 0;
+
+  // During a swap, outputs before edge swap_low use the outgoing bank and
+  // outputs from swap_high on the incoming one; -1 while not yet known
+  longint      swap_low       = -1;
+  longint      swap_high      = -1;
   bit          expect_acquire = 1'b0;
 
   // ------------------------------------------------------------------
@@ -43,6 +48,10 @@ module dac_checker (
   longint anchors      = 0;
   longint acquisitions = 0;
   bit     switched     = 1'b0;
+
+  // last output of the outgoing bank alone, first of the incoming bank alone
+  longint last_outgoing = -1;
+  longint first_incoming = -1;
 
   // window for the throughput figure
   bit     counting       = 1'b0;
@@ -74,7 +83,15 @@ module dac_checker (
   int     failures_in_row = 0;
 
   function automatic bit bank_allowed(input int bank);
-    return bank_known[bank] && (bank == live_bank || swapping);
+    if (!bank_known[bank])
+      return 0;
+    if (!swapping)
+      return bank == live_bank;
+    if (swap_high < 0 || bb_edge < swap_low)
+      return bank == swap_from;
+    if (bb_edge >= swap_high)
+      return bank != swap_from;
+    return 1;
   endfunction
 
   function automatic bit usable(input longint position);
@@ -271,10 +288,15 @@ module dac_checker (
 
     // bank swap goes one way only
     if (swapping) begin
-      if (banks == (1 << (1 - swap_from)))
+      if (banks == (1 << (1 - swap_from))) begin
+        if (!switched)
+          first_incoming = edge_now;
         switched = 1;
-      else if (switched && banks == (1 << swap_from))
-        fail($sformatf("edge %0d: output uses the outgoing bank after the incoming one", edge_now));
+      end else if (banks == (1 << swap_from)) begin
+        last_outgoing = edge_now;
+        if (switched)
+          fail($sformatf("edge %0d: output uses the outgoing bank after the incoming one", edge_now));
+      end
     end
   endfunction
 

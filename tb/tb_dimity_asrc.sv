@@ -73,6 +73,11 @@ module tb_dimity_asrc;
   logic [15:0] loop_kp;
   logic [15:0] loop_ki;
 
+  // output edges, counted from the first clk_bb edge after clk_ring edge
+  // k + 2 of a swap write, from which the incoming bank may and must be used
+  int swap_may;
+  int swap_must;
+
   // ------------------------------------------------------------------
   // Clocks
   // ------------------------------------------------------------------
@@ -439,7 +444,7 @@ module tb_dimity_asrc;
   // Start of every run
   // ------------------------------------------------------------------
 
-  task automatic start_run(input real ppm, input int spacing);
+  task automatic start_run(input real ppm, input int spacing, input bit one_at_a_time = 1'b0);
     period_link = 1000.0 / 137.5 / (1.0 + ppm * 1e-6);
     link.spacing = spacing;
     link.running = 1;
@@ -447,8 +452,17 @@ module tb_dimity_asrc;
     wait_bb(4);
 
     // all three resets at the minimum length, from whatever state the
-    // simulator started in
-    pulse_resets(1, 1, 1, RESET_MIN_NS);
+    // simulator started in, together or one after the other. rst_bb_n
+    // comes last, because a ring node still in its start state can hand
+    // clk_bb a request.
+    if (one_at_a_time) begin
+      pulse_ring(RESET_MIN_NS);
+      wait_bb(random_range(1, 40));
+      pulse_link(RESET_MIN_NS);
+      wait_bb(random_range(1, 40));
+      pulse_bb(RESET_MIN_NS);
+    end else
+      pulse_resets(1, 1, 1, RESET_MIN_NS);
     ring.expect_quiet(4, "after the first resets");
     scoreboard.enabled = 1;
     i_must_idle = 1;
@@ -586,6 +600,7 @@ module tb_dimity_asrc;
   task automatic load_cases();
     logic [15:0] words [PHASES * TAPS];
     logic [15:0] gains [2];
+    logic [15:0] window [2];
     string files [3];
     files[SET_SINC] = "tests/cases/coef_sinc.hex";
     files[SET_LOWPASS] = "tests/cases/coef_lowpass.hex";
@@ -606,7 +621,13 @@ module tb_dimity_asrc;
     $readmemh("tests/cases/loop_gains.hex", gains);
     loop_kp = gains[0];
     loop_ki = gains[1];
-    if (loop_kp == 0 || loop_ki == 0 || coef_set[SET_INTERP][PHASES * TAPS - 1] == 16'hDEAD)
+    window[0] = 16'h0000;
+    window[1] = 16'h0000;
+    $readmemh("tests/cases/swap_window.hex", window);
+    swap_may = window[0];
+    swap_must = window[1];
+    if (loop_kp == 0 || loop_ki == 0 || coef_set[SET_INTERP][PHASES * TAPS - 1] == 16'hDEAD ||
+        swap_may == 0 || swap_must < swap_may)
       fail("test inputs in tests/cases missing or short");
   endtask
 
@@ -1178,6 +1199,7 @@ module tb_dimity_asrc;
     logic [15:0] status;
     int from;
     int standby;
+    longint crossed;
 
     // markers 16 samples apart put a proportional step in every swap window
     start_run(300.0, 16);
@@ -1212,8 +1234,26 @@ module tb_dimity_asrc;
       from = scoreboard.live_bank;
       scoreboard.swap_from = from;
       scoreboard.switched = 0;
+      scoreboard.swap_low = -1;
+      scoreboard.swap_high = -1;
+      scoreboard.last_outgoing = -1;
+      scoreboard.first_incoming = -1;
       scoreboard.swapping = 1;
-      ring.write(BANK, 16'h0001);
+      fork
+        ring.write(BANK, 16'h0001);
+        begin
+          @(ring.sent_last_time);
+          #(ring.sent_last_time + 2.0 * period_ring - $realtime);
+          @(posedge clk_bb);
+          #0.1;
+          crossed = bb_edge;
+          scoreboard.swap_low = crossed + swap_may - 1;
+          scoreboard.swap_high = crossed + swap_must - 1;
+        end
+      join
+      if (n == 0)
+        $display("swap: last outgoing output at edge %0d, first incoming at edge %0d after clk_ring edge k + 2",
+                 scoreboard.last_outgoing - crossed + 1, scoreboard.first_incoming - crossed + 1);
       ring.read(BANK, data);
       if (data != (16'h0006 | 16'(1 - from)))
         fail($sformatf("swap %0d: BANK reads 0x%04x", n, data));
@@ -1282,7 +1322,7 @@ module tb_dimity_asrc;
       ring.access_expect(1'b1, read_only[i], 16'hFFFF, REFUSED, data);
     ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
     ring.read_expect(LOG_WPTR, 16'h0000, 16'hFFFF);
-    ring.read_expect(FILL, 16'h0000, 16'hFE00);
+    ring.read_expect(FILL, 16'h0000, 16'hFFFF);
 
     // no register at these addresses
     unlisted = '{8'h13, 8'h14, 8'h15, 8'h16, 8'h17, 8'h1C, 8'h1F, 8'h2A, 8'h7F, 8'h80, 8'hFF};
@@ -1548,7 +1588,8 @@ module tb_dimity_asrc;
     logic [15:0] control;
 
     control = RUN | CHAN_I | CHAN_Q;
-    start_run(300.0, 32);
+    start_run(300.0, 32, 1'b1);
+    check_reset_values();
     load_bank(0, SET_SINC);
     configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
     go_tracking(control, "start");
@@ -1629,6 +1670,28 @@ module tb_dimity_asrc;
     ring.read_expect(KP, loop_kp, 16'hFFFF);
     wait_bb(300);
     must_stream = 0;
+
+    // rst_bb_n while clk_bb stands in traffic: the outputs clear at once,
+    // and clk_bb leaves reset at the second edge once it runs again
+    wait_bb(random_range(0, 100));
+    bb_clock_on = 0;
+    #(2.0 * period_bb);
+    if (dac_i_valid !== 1'b1 || dac_q_valid !== 1'b1)
+      fail("clk_bb stopped: outputs not streaming before rst_bb_n");
+    rst_bb_n = 1'b0;
+    #1.0;
+    if (dac_i_valid !== 1'b0 || dac_q_valid !== 1'b0 || dac_i_data !== 16'h0000 ||
+        dac_q_data !== 16'h0000)
+      fail($sformatf("rst_bb_n with clk_bb stopped: DAC outputs %b 0x%04x, %b 0x%04x", dac_i_valid,
+                     dac_i_data, dac_q_valid, dac_q_data));
+    i_must_idle = 1;
+    q_must_idle = 1;
+    #(RESET_MIN_NS - 1.0);
+    rst_bb_n = 1'b1;
+    #(3.0 * period_bb);
+    bb_clock_on = 1;
+    restart_after_bb_reset(control, "after rst_bb_n with clk_bb stopped");
+    wait_bb(300);
   endtask
 
   // ------------------------------------------------------------------
@@ -1740,8 +1803,9 @@ module tb_dimity_asrc;
     configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
     go_tracking(control, "sweep start");
 
-    // rst_link_n at each clk_bb cycle after a marker
-    for (int step = 0; step < 12; step++) begin
+    // rst_link_n at each clk_bb cycle after a marker, which also covers
+    // each cycle of the 16-sample coarse pointer step
+    for (int step = 0; step < 16; step++) begin
       wait_markers(1);
       scoreboard.expect_acquire = 1;
       #(real'(step) * period_bb);
@@ -1750,8 +1814,8 @@ module tb_dimity_asrc;
       wait_bb(50);
     end
 
-    // rst_bb_n at each clk_bb cycle after a marker
-    for (int step = 0; step < 12; step++) begin
+    // rst_bb_n at each clk_bb cycle after a marker and of a pointer step
+    for (int step = 0; step < 16; step++) begin
       wait_markers(1);
       scoreboard.expect_acquire = 1;
       #(real'(step) * period_bb);
@@ -2009,6 +2073,13 @@ module tb_dimity_asrc;
       fail($sformatf("clk_link stopped: STATUS 0x%04x", status));
     if (status[S_LINK_ACTIVE])
       fail($sformatf("clk_link stopped: link_active with no pointer step, STATUS 0x%04x", status));
+
+    // rst_link_n while clk_link stands: the write counter clears without an
+    // edge, and the third edge of the restarted clock writes the first sample
+    rst_link_n = 1'b0;
+    #(RESET_MIN_NS);
+    rst_link_n = 1'b1;
+    wait_bb(20);
     scoreboard.expect_acquire = 1;
     i_must_idle = 0;
     q_must_idle = 0;
@@ -2061,6 +2132,50 @@ module tb_dimity_asrc;
   // ------------------------------------------------------------------
   // Log freeze and read-out
   // ------------------------------------------------------------------
+
+  // coarse write pointer about when a request's access is done
+  task automatic access_with_pointer(input bit write, input logic [7:0] address,
+                                     input logic [15:0] value, output logic [15:0] data,
+                                     output int pointer);
+    fork
+      if (write)
+        ring.write(address, value);
+      else
+        ring.read(address, data);
+      begin
+        @(ring.sent_last_time);
+        #(ring.sent_last_time + 2.0 * period_ring + 8.0 * period_bb - $realtime);
+        pointer = int'(((written - epoch_start) / 16) % 32);
+      end
+    join
+  endtask
+
+  // With run at 0 the loop clock stops, so FILL holds the distance of its
+  // last edge. A LOG_DATA_HI read runs that clock again, and FILL moves by
+  // the pointer steps since, less the index step of the last running edge.
+  task automatic check_fill_run_0();
+    logic [15:0] data;
+    logic [15:0] fill_stopped;
+    logic [15:0] fill_read;
+    int          pointer_stopped;
+    int          pointer_read;
+    int          expected;
+    int          error;
+    access_with_pointer(1'b1, CONTROL, LOG_FREEZE, data, pointer_stopped);
+    ring.read(FILL, fill_stopped);
+    wait_bb(300);
+    ring.read_expect(FILL, fill_stopped, 16'hFFFF);
+    access_with_pointer(1'b0, LOG_DATA_HI, 16'h0000, data, pointer_read);
+    ring.read(FILL, fill_read);
+    expected = (int'(fill_stopped) + 16 * (pointer_read - pointer_stopped) - 1 + 2 * DEPTH) % DEPTH;
+    error = (int'(fill_read) - expected + DEPTH + DEPTH / 2) % DEPTH - DEPTH / 2;
+    $display("FILL with run 0: %0d held, %0d after a log read, %0d expected", fill_stopped,
+             fill_read, expected);
+    if (fill_read[15:9] != 0 || error < -20 || error > 20)
+      fail($sformatf("run 0: FILL %0d after a log read, held %0d, pointer moved %0d steps", fill_read,
+                     fill_stopped, pointer_read - pointer_stopped));
+    ring.read_expect(FILL, fill_read, 16'hFFFF);
+  endtask
 
   task automatic test_log();
     logic [15:0] data;
@@ -2123,9 +2238,9 @@ module tb_dimity_asrc;
       frozen[i] = log_words[i];
     ring.read_expect(LOG_WPTR, pointer, 16'hFFFF);
 
-    // and again with run 0
-    ring.write(CONTROL, LOG_FREEZE);
-    wait_bb(100);
+    // and again with run 0, after FILL has been seen to hold and to take
+    // the distance again at a log read
+    check_fill_run_0();
     read_log(oldest, 256);
     foreach (frozen[i])
       if (log_words[i] != frozen[i])
