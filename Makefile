@@ -160,9 +160,10 @@ check-floorplan-fails: $(PLACE_DB)
 # ==================================================================
 
 include checks/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_DIR ?= build/signoff_full
-OWN_CHECKS   = check-utilization check-clock-tree check-tm2 scan-shift xprop
+OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 scan-shift xprop scan-function
 
 # The sign-off command on the final layout, then the block's own
 # checks; every part runs, and any failure fails the target

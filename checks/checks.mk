@@ -81,6 +81,24 @@ check-clock-tree-fails:
 	    CLOCK_TABLE=$(CHECKS_DIR)/faults/clock_regions.rst $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb)
 
 # ==================================================================
+# Clock slew
+# ==================================================================
+
+.PHONY: check-clock-slew check-clock-slew-fails
+
+check-clock-slew:
+	$(call checked,$(CHECKS_DIR)/clock_slew_func.log,CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    $(LAYOUT_TCL) checks/clock_slew.tcl)
+	$(call checked,$(CHECKS_DIR)/clock_slew_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    $(LAYOUT_TCL) checks/clock_slew.tcl)
+
+# The placed design, whose clocks have no tree yet
+check-clock-slew-fails:
+	$(call must_fail,$(CHECKS_DIR)/faults/clock_slew.log,CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
+	    $(LAYOUT_TCL) checks/clock_slew.tcl,FAIL clock_slew func slow)
+	@grep -h "^FAIL clock_slew" $(CHECKS_DIR)/faults/clock_slew.log
+
+# ==================================================================
 # TopMetal2 spacing
 # ==================================================================
 

@@ -15,6 +15,9 @@ create_clock -name clk_ring -period 40.0   [get_ports clk_ring]
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
 
+# A third of the memories' clock-pin range at the slow corner
+set_max_transition -clock_path 0.20 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

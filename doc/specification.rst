@@ -499,3 +499,47 @@ with it at 6,937 sites by 176 rows, a core of 3,329.76 x 665.28 um and a
 die of 3,343.20 x 680.40 um (2,274,713 um2, against the specification's
 2,274,800 um2). The floorplan takes these numbers as given, so an RTL fix
 cannot move the outline, and utilization is read against it.
+
+11 Clock Transition
+===================
+
+The slew at every pin of the three clock trees is at most 0.20 ns, at the
+slow and the fast corner and in both modes. This holds at the clock ports
+and their first buffers, along the clk_bb trunk, at the regional gates and
+every tree buffer, and at every flop and macro clock pin. Both SDC files
+set the limit with set_max_transition -clock_path on every clock of their
+mode, and the block's own check measures it on the final layout with its
+extracted parasitics.
+
+Table 9 gives the clock pins that the trees drive, as the kit's Liberty
+characterizes them at the slow corner.
+
+Table 9. Clock pins at the slow corner
+
+========================================= ================ ===================
+Pin                                       Table range (ns) max_transition (ns)
+========================================= ================ ===================
+sg13g2_sdfrbpq_1, _2, sg13g2_sdfrbp_1 CLK 0.0186 to 2.5074 2.5074
+sg13g2_slgcp_1 CLK                        0.0186 to 2.5074 2.5074
+sg13g2_buf_2 to sg13g2_buf_16 A           0.0186 to 2.5074 2.5074
+SRAM A_CLK and B_CLK                      0.008 to 0.5952  0.5952
+========================================= ================ ===================
+
+The limit is derived in four steps.
+
+1. The standard cells are characterized up to 2.5074 ns at every corner,
+   far above any edge that a clock tree gives, so they set no bound.
+2. The SRAM clock pins are characterized only up to 0.5952 ns at the slow
+   corner, 0.476 ns at typical and 0.38 ns at fast. The hold time of their
+   inputs also grows with the clock slew, for A_DIN from 1.05 ns at the
+   sharpest edge to 1.22 ns at 0.5952 ns, and that hold is the largest
+   repair of the block. These pins bind.
+3. One SDC value holds at both corners of a mode. The slow corner binds,
+   because a tree has about twice the slew there that it has at the fast
+   corner. A third of the slow range, 0.20 ns, keeps the SRAM clock pins
+   in the lower third of their tables at both corners, and leaves room for
+   the difference between the flow's extraction and the sign-off
+   extraction and for cells that an ECO adds.
+4. Sign-off holds the clock pins to 150 ps at the typical corner. On these
+   trees the slew at the slow corner is about 1.5 times that at typical,
+   so a tree that meets 0.20 ns at slow also meets that bound.

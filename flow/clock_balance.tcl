@@ -173,7 +173,7 @@ proc hang_macro {iterm goal name} {
         if {$buffer eq ""} {
             set block [ord::get_db_block]
             set net [odb::dbNet_create $block ${name}_hang_net]
-            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TAP_BUFFER)] ${name}_hang_buffer]
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_BUFFER)] ${name}_hang_buffer]
             [$buffer findITerm X] connect $net
             $net setSigType CLOCK
             $iterm disconnect

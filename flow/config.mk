@@ -95,6 +95,12 @@ export MIN_CLOCK_LAYER = Metal4
 export TREE_BUFFERS    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export TREE_CLUSTER    = 8
 export TREE_SKEW       = 0.1
+# On one buf_8, a level of the coef_a tree across 1.4 mm of the
+# south row and a memory branch from near the top of the clk_link
+# tree each gave a 0.20 ns edge. Tree wires are cut at this length,
+# and memory branches take the strongest buffer.
+export TREE_SPACING    = 500
+export HANG_BUFFER     = sg13g2_buf_16
 # Padding at the taps and memories, and root delays of all three
 # clocks
 export PAD_BUFFER      = sg13g2_buf_2

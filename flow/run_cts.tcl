@@ -40,8 +40,19 @@ clock_tree_synthesis -clk_nets [concat $tree_nets clk_link clk_ring] \
     -buf_list $::env(TREE_BUFFERS) \
     -sink_clustering_size $::env(TREE_CLUSTER) \
     -max_skew $::env(TREE_SKEW) \
+    -distance_between_buffers $::env(TREE_SPACING) \
     -apply_ndr none
 report_cts -out_file $out_dir/cts.rpt
+
+# The kit's scan clock gate comes in one weak size (slgcp_1), and a
+# tree's first buffer placed 150 um off took its edge to 0.19 ns.
+# Each first buffer therefore sits against its gate.
+dict for {region gate} $gate_of {
+    lassign [centre_of $gate] x y
+    foreach iterm [input_pins [[$gate findITerm GCLK] getNet]] {
+        place_centred [$iterm getInst] $x $y
+    }
+}
 
 source $flow_dir/clock_balance.tcl
 detailed_placement
