@@ -426,7 +426,16 @@ Metal1 to Metal4, so vertical routes pass only between them. The trunk runs
 in a channel along the middle of the band that crosses no macro. The I
 channel fills the west end of the band, the Q channel the east end, and the
 loop, the coefficient readout and the lock monitor the centre. The register
-file and ring node sit at the east end.
+file and the ring node are left to the placer, which puts them in the
+centre beside the loop and the coefficient store that they control
+(x = 1,548 to 1,995 um). The ring ports have 20 ns budgets each way, so the
+1.3 mm from the east edge costs nothing, and the clk_ring tree is built to
+the same nominal insertion as the others regardless of its length. The
+cells fill 37% of the free area. The placer packs connected logic to its
+0.60 target density and leaves the ends of the band, which hold only the
+buffers' read and write sides and the port registers, sparse. A lower
+target (0.45) spread the ends but gave 10% more wire, more power and less
+slack, so it was not kept (run R07).
 
 8 Test
 ======

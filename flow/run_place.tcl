@@ -34,7 +34,7 @@ set_global_routing_layer_adjustment \
 # scan_en keeps its loads until the chains' own tree is built.
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
-global_placement -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 unset_dont_touch $scan_enable
 source $flow_dir/scan_stitch.tcl
 
@@ -43,7 +43,7 @@ source $flow_dir/scan_stitch.tcl
 # ==================================================================
 
 buffer_ports
-global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY)
+global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 estimate_parasitics -placement
 repair_design
 detailed_placement
