@@ -76,7 +76,7 @@ which was reviewed the same way.
      - After a restart or a reset of one domain the buffer distance is arbitrary and the clamped proportional path recovers one sample per marker. After shift every flop holds scan data.
      - minor
      - Explicit acquisition from a marker's write position minus 256 with the outputs muted, all three resets asserted after shift, and rst_bb_n invalidating both banks and the log.
-     - Bench test=open_loop (run restart) and test=resets (acquisition after each reset). The scan shift simulation covers shift only; a functional run after shift is not simulated.
+     - Bench test=open_loop (run restart) and test=resets (acquisition after each reset), and the block's check scan-function on the final netlist: random patterns shifted through all eight chains, the three resets from that state, then open- and closed-loop traffic checked against the model.
    * - R2-1
      - After a link reset, the first marker that acquires sets the read 256 samples behind a write pointer that has written only about 64, so some 192 stale samples leave with valid.
      - serious

@@ -152,15 +152,17 @@ and runs beside another for more than 50 um, the two must be at least
 ========
 
 Each domain has its own active-low reset, asynchronous in assertion and
-released through a two-stage synchronizer of its own clock. No order is
-required between the three resets. Each pulse must last at least 160 ns,
+released through a two-stage synchronizer of its own clock. At power-up
+and after scan shift the three resets must overlap, each asserted before
+any is released, because a domain that was never reset can hold an
+arbitrary request. No order is required within that overlap, and each
+reset can be asserted alone afterwards. Each pulse must last at least 160 ns,
 alone or together with the others, and a release must come at least 1 ns
 before a rising edge of its clock to be taken at that edge. The logic of a
 domain leaves reset at the second rising edge after the release, and a
 transfer is accepted from the third edge on. In functional mode a reset
 path is bounded to 7.2705 ns from the pin, and 20 ns in shift, with no
-hold check. After scan shift all three resets must be asserted before
-functional use.
+hold check.
 
 6 Test
 ======

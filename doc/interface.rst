@@ -87,6 +87,12 @@ rising edge of its own clock after its reset rises (specification,
 Section 2.3), so a domain whose clock is stopped stays in reset until that
 clock has run for two edges.
 
+After power-up, and after scan shift, the three resets must overlap: each
+is asserted before any is released. A domain that has not yet been reset
+holds an arbitrary state, and a ring node in such a state can hand the
+register file a request once clk_bb leaves reset. After that first
+overlap each reset can be asserted alone at any time.
+
 With test_mode at 1 and scan_en at 0 the block works as in func, except
 that the reset synchronizers are bypassed. Each domain then leaves reset
 when its reset port rises, without an edge of its clock, and Section 2.2

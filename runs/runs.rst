@@ -20,7 +20,13 @@ R02   9646bce   placement    +0.788    0         -0.591    --       --    569,29
 R03   0c70925   sign-off     +0.977    0         +0.052    0        0     593,991    first GDS, 234 hold cells
 R04   4fcbd58   sign-off     +0.977    0         +0.052    0        0     593,991    crossings listed, IR 0.089%
 R05   02b0087   sign-off     +0.977    0         +0.052    0        0     593,991    clean checkout, SIGNOFF OPEN
+R06   c264ca6   timing       +1.126    0         +0.016    0        0     568,693    clock slew 0.170 ns of 0.20
+R07   ce65d3a   detailed     +1.119    0         +0.051    1        0     571,661    density 0.45, not kept
+R08   9e67f59   drc, lvs     +0.982    0         +0.186    0        0     --         72,517 decap cells, clean
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
-area without the macros (614,744 um2).
+area without the macros (614,744 um2). WNS and hold of R06 are sign-off's
+(hold at the fast corner in shift mode). R07 gives the final stage's own
+figures, with hold at the fast corner. R08 gives the final stage's slow
+corner figures, and only its DRC, LVS and antenna were judged by sign-off.
