@@ -46,6 +46,16 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -skip_last_gasp
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+
+# Shift-mode hold. The func constraints cut hold between the three
+# clocks, which carry one clock in shift, so the first stages of the
+# synchronizers are repaired in the shift mode as well. Reading a mode
+# drops the one before, so func is read again afterwards.
+read_constraints $::env(SHIFT_SDC) -mode shift
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
+read_constraints $::env(FUNC_SDC) -mode func
+unset_case_analysis [get_ports {scan_en test_mode}]
+
 detailed_placement
 check_legal $out_dir/illegal_repair.rpt
 global_route -end_incremental
