@@ -7,6 +7,8 @@
 Dimity-ASRC Integration Notes
 ===============================
 
+Release 1.0
+
 1 Block
 =======
 

@@ -7,6 +7,8 @@
 Dimity-ASRC Interface Specification
 ======================================
 
+Release 1.0
+
 1 Ports
 =======
 

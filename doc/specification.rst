@@ -7,6 +7,8 @@
 Dimity-ASRC Specification
 =============================
 
+Release 1.0
+
 1 Design
 ========
 
