@@ -16,8 +16,9 @@ Dimity-ASRC is a hard block of 3,343.20 um by 680.40 um for the strip
 between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
-block. The figures below are those of the routed block of run R05, whose
-sign-off report is ``build/signoff_full/report.json``.
+block. The figures below are those of release 1.0, the routed block of
+run R10 (a clean checkout of commit dd32409), whose sign-off report is
+``build/signoff_full/report.json`` of that build.
 
 2 Pins
 ======
@@ -78,21 +79,22 @@ edge. Every port budget counts from a reference register of its clock, the
 register whose arrival lies nearest the mean of its tree. Table 2 gives the
 mean arrival at the registers, from the clock pin, and at the slow corner
 the earliest and latest arrival at any register or memory clock pin with
-the 5% derates.
+the 5% derates. The reference registers and their arrivals are those that
+the hand-off constraints name in their comments.
 
 Table 2. Clock arrival at the registers (ns)
 
-======== ========================================= ===== ===== ===== ===========
-Clock    Reference register                        Slow  Typ   Fast  Slow, OCV
-======== ========================================= ===== ===== ===== ===========
-clk_bb   ``u_loop_filter.ki_high[9]$_DFF_P_/CLK``  2.423 1.599 1.047 2.080-2.611
-clk_link ``u_eb0.write_addr[2]$_DFFE_PP_/CLK``     2.433 1.550 1.038 2.126-2.577
-clk_ring ``u_ring.in_data[4]$_DFF_P_/CLK``         2.351 1.499 1.018 2.229-2.473
-======== ========================================= ===== ===== ===== ===========
+======== ============================================ ===== ===== ===========
+Clock    Reference register                           Slow  Fast  Slow, OCV
+======== ============================================ ===== ===== ===========
+clk_bb   ``u_regs.drain_q[1]$_DFFE_PN0P_/CLK``        2.449 1.057 2.121-2.634
+clk_link ``u_link_rx.write_count[1]$_DFFE_PN0P_/CLK`` 2.471 1.050 2.200-2.612
+clk_ring ``u_ring.ring_out_data[2]$_DFF_PN0_/CLK``    2.408 1.020 2.285-2.530
+======== ============================================ ===== ===== ===========
 
-The registers at the clk_bb pins, DAC outputs among them, sit within 36 ps
-of their own mean (2.507 ns at slow, 1.599 ns at typical, 1.103 ns at
-fast), and those at the clk_link pins within 28 ps.
+The registers at the clk_bb pins, DAC outputs among them, sit within 57 ps
+of their own mean (2.529 ns at slow, 1.607 ns at typical, 1.103 ns at
+fast), and those at the clk_link pins within 20 ps.
 
 3.2 DAC core tree
 -----------------
@@ -100,7 +102,7 @@ fast), and those at the clk_link pins within 28 ps.
 The DAC output budget leaves 3.3 ns outside the block, counted from the
 clk_bb edge at the reference register. The DAC core's capture registers must therefore
 see clk_bb at the same insertion as the block's registers, measured from a
-common branch point at the block's clk_bb pin: 2.42 ns at slow and 1.05 ns
+common branch point at the block's clk_bb pin: 2.45 ns at slow and 1.06 ns
 at fast nominal, and inside the window of 2.0 to 2.7 ns at slow with OCV
 that the block itself keeps. A DAC tree that arrives earlier by some amount
 takes it from the 3.3 ns, and one that arrives later takes it from the hold
@@ -110,7 +112,7 @@ budget.
 
 The link budget of 2.9 ns counts the same way from the clk_link reference
 register, so the link layer's launch registers must see clk_link at the
-same insertion as the block's registers (2.43 ns at slow) from a common
+same insertion as the block's registers (2.47 ns at slow) from a common
 point of the PHY clock.
 
 3.3 Shift
@@ -228,6 +230,8 @@ dimity_asrc_pwr.v              netlist with supplies and every physical cell,
 dimity_asrc_CORNER.spef        parasitics                                       slow, typ, fast
 dimity_asrc_MODE.sdc           constraints, self-contained                      func, shift
 pin_table.rst                  Tables 1 and 3
+clock_regions.rst              per-region clk_bb table: insertion, skew and      slow, func
+                               enable slack at each regional gate
 ============================== ================================================ ================
 
 The abstract blocks Metal1 to Metal5 over the whole die and leaves
@@ -294,13 +298,13 @@ stand for the chip's own paths and give way to them.
 
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
-fault. Table 6 gives the checks, their tolerances, the result on the R05
-views and the failing case.
+fault. Table 6 gives the checks, their tolerances, the result on the views
+of run R10 and the failing case.
 
 Table 6. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R05)     Failing case
+View       Check                                    Result (R10)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -308,8 +312,8 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     38,825 cells and the LVS netlist given
-           same cells and ports in both, every      83,748 physical  for simulation
+Netlists   no physical cell for simulation, the     38,144 cells and the LVS netlist given
+           same cells and ports in both, every      89,735 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
@@ -317,10 +321,10 @@ SPEF       every loaded net annotated at each       0 loaded nets    200 nets dr
            of typical capacitance (0.5%)            unloaded
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
            gives sign-off's slack of each kind at   ports up to      the source constraints, which read a
-           each mode and corner, 1 ps between       16 ps            file of the machine, and a copy without
+           each mode and corner, 1 ps between       17 ps            file of the machine, and a copy without
            registers and 20 ps on port paths; no                     its comments
            file read, a reason at every exception
-Liberty    required time of every input and         up to 5.6 ps     model written from the constraints as
+Liberty    required time of every input and         up to 5.7 ps     model written from the constraints as
            arrival of every output, model against                    before the clock tree
            block, 10 ps, each mode and corner
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
@@ -344,3 +348,11 @@ reset pins are shown by the Liberty check and not judged (Section 7.1).
   ``clkbuf_leaf_0_clk_link``), as the parasitics check shows. They cost
   area and power, and their load on the trees is in the signed-off
   timing.
+- The layout holds no metal fill, and sign-off's DRC does not run the
+  kit's density rules. Fill and the density check are left to the chip.
+- The decap cells (2.47 nF) hold the droop of one clk_bb cycle's charge
+  to an estimated 68 mV (5.7%) by charge balance. No dynamic drop analysis
+  was run, and the chip's package and grid decoupling are assumed.
+- The worst hold margin is +0.054 ns at the fast corner, at an elastic
+  buffer's data input (u_eb1.u_ram A_DIN). A chip run that adds clock
+  uncertainty at the block's pins takes it from this margin.

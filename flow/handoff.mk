@@ -34,14 +34,15 @@ HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORN
 HANDOFF_VIEWS  = $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v \
                  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
 HANDOFF_PINS   = $(HANDOFF_DIR)/pin_table.rst
+HANDOFF_REGIONS = $(HANDOFF_DIR)/clock_regions.rst
 
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(FINAL_DB)
 
 .PHONY: handoff check-handoff check-handoff-fails check-handoff-lef check-handoff-netlist \
         check-handoff-spef check-handoff-sdc check-handoff-liberty check-handoff-notes
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_PINS)
-	@ls -l $(HANDOFF_VIEWS) | awk '{printf "%12d  %s\n", $$5, $$NF}'
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_PINS) $(HANDOFF_REGIONS)
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_REGIONS) | awk '{printf "%12d  %s\n", $$5, $$NF}'
 
 # ==================================================================
 # Views
@@ -65,6 +66,11 @@ $(HANDOFF_SPEFS) &: $(FINAL_DB) flow/handoff_spef.tcl
 $(HANDOFF)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) flow/handoff_sdc.tcl flow/corners.tcl
 	$(call handoff_session,$(HANDOFF_ENV) FINAL_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@,\
 	    flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
+
+# Per-region clk_bb table from the routed database
+$(HANDOFF_REGIONS): $(FINAL_DB) checks/clock_tree.tcl
+	$(call checked,$(HANDOFF_LOGS)/clock_regions.log,CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	    CLOCK_TABLE=$@ $(LAYOUT_TCL) checks/clock_tree.tcl)
 
 # Pin and strap tables of the integration notes
 $(HANDOFF_PINS): $(FINAL_DB) flow/pin_table.py
@@ -102,12 +108,19 @@ HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 .PHONY: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case) check-handoff-liberty-$(case))
 
 check-handoff: check-handoff-lef check-handoff-netlist check-handoff-spef check-handoff-sdc check-handoff-liberty \
-               check-handoff-notes
+               check-handoff-notes check-handoff-regions
 	@echo "check-handoff: every view passed"
 
 check-handoff-notes: $(FINAL_DB)
 	$(call handoff_checked,$(HANDOFF_CHECKS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_CHECKS)/pin_table.rst \
 	    --check doc/integration.rst)
+
+# The committed copy must end with the table of this database
+regions_check = python3 -c 'import sys; built = open(sys.argv[1]).read(); same = open(sys.argv[2]).read().endswith(built); \
+    print("PASS regions: the table matches" if same else "FAIL regions: " + sys.argv[2] + " differs"); sys.exit(not same)' $(1) $(2)
+
+check-handoff-regions: $(HANDOFF_REGIONS)
+	$(call handoff_checked,$(HANDOFF_CHECKS)/regions.log,$(call regions_check,$<,runs/clock_regions.rst))
 
 check-handoff-lef: $(HANDOFF).lef
 	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(FINAL_DEF) design.json doc/interface.rst)
@@ -210,4 +223,8 @@ check-handoff-fails: $(HANDOFF_VIEWS)
 	    doc/integration.rst > $(HANDOFF_FAULTS)/integration.rst
 	$(call must_fail,$(HANDOFF_FAULTS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_FAULTS)/pin_table.rst \
 	    --check $(HANDOFF_FAULTS)/integration.rst,FAIL pin_table)
+	@echo "per-region table with one enable slack changed"
+	sed 's/^loop   u_cg_loop.u_icg   592   1 \(.*\) [0-9.]*$$/loop   u_cg_loop.u_icg   592   1 \1 9.999/' \
+	    runs/clock_regions.rst > $(HANDOFF_FAULTS)/regions.rst
+	$(call must_fail,$(HANDOFF_FAULTS)/regions.log,$(call regions_check,$(HANDOFF_REGIONS),$(HANDOFF_FAULTS)/regions.rst),FAIL regions)
 	@echo "check-handoff-fails: every planted fault was found"

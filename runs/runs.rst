@@ -23,6 +23,8 @@ R05   02b0087   sign-off     +0.977    0         +0.052    0        0     593,99
 R06   c264ca6   timing       +1.126    0         +0.016    0        0     568,693    clock slew 0.170 ns of 0.20
 R07   ce65d3a   detailed     +1.119    0         +0.051    1        0     571,661    density 0.45, not kept
 R08   9e67f59   drc, lvs     +0.982    0         +0.186    0        0     --         72,517 decap cells, clean
+R09   ce65d3a   sign-off     +1.126    0         +0.016    0        0     586,737    SIGNOFF PASS, recorded
+R10   dd32409   sign-off     +1.126    0         +0.054    0        0     587,060    release 1.0, clean checkout
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

@@ -13,84 +13,126 @@ regional clock gates.
 
 ![Layout](doc/layout.png)
 
-## Status
+## Release 1.0
 
-**Not signed off.** `make signoff` from a clean checkout of commit
-02b0087 (run R05) gave SIGNOFF OPEN: every check passed but mutants,
-which stands in signoff/pending (see Open below), and the block's own
-checks passed. The RTL is frozen at commit 51e6725.
+**Signed off.** `make signoff` from a clean checkout of commit dd32409
+(run R10) gave SIGNOFF PASS with every one of the block's own checks
+passing, and `make handoff` and `make check-handoff` then built and
+checked every hand-off view. signoff/pending is empty. The commits after
+dd32409 change only documents, the run records and the hand-off target,
+which now also writes the per-region table. The RTL was frozen at commit 51e6725 and has
+changed once since, for a failing bench run (see Closed below).
 
-Table 1 gives the specification's targets against the measured figures.
-Figures come from the whole sign-off run R05 (clean checkout of commit
-02b0087, RTL of commit 51e6725) unless the table names another run. Run
-records are in [runs/](runs/runs.rst).
+Table 1 gives the specification's targets against the figures of run R10
+(clean checkout of commit dd32409). Run records are in
+[runs/](runs/runs.rst); excerpts of the R10 report are in
+[runs/r10_release.rst](runs/r10_release.rst).
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured (R10) | Source |
 |---|---|---|---|
-| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +0.977 ns worst (func) | sign-off slack |
-| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.052 ns worst (shift, fast) | sign-off slack |
+| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.126 ns worst (func) | sign-off slack |
+| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.054 ns worst (func, fast); shift +0.083 ns | sign-off slack |
 | Modes | func and shift | both timed at slow, typical, fast | sign-off slack |
-| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.080 to 2.610 ns | checks/clock_tree.tcl |
-| clk_link insertion | at most 2.7 ns | 2.577 ns | checks/clock_tree.tcl |
-| Skew within each domain | at most 0.6 ns | clk_bb 0.296, clk_link 0.217, clk_ring 0.009 ns | checks/clock_tree.tcl |
-| clk_bb flops behind regional gates | at least 85% | 90.7% (3,572 of 3,938) | checks/clock_tree.tcl |
-| Gate enable setup | not negative | +4.729 ns worst (coef_b) | checks/clock_tree.tcl |
+| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.121 to 2.634 ns | checks/clock_tree.tcl |
+| clk_link insertion | at most 2.7 ns | 2.611 ns | checks/clock_tree.tcl |
+| Skew within each domain | at most 0.6 ns | clk_bb 0.276, clk_link 0.172, clk_ring 0.004 ns | checks/clock_tree.tcl |
+| clk_bb flops behind regional gates | at least 85% | 90.7% (3,572 of 3,939) | checks/clock_tree.tcl |
+| Gate enable setup | not negative | +4.916 ns worst (coef_a) | checks/clock_tree.tcl |
+| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.174 ns slow, 0.075 ns fast, both modes | checks/clock_slew.tcl |
 | Lane and marker inputs | 2.9 ns | met | sign-off sdc, slack |
 | DAC outputs | 3.3 ns | met | sign-off sdc, slack |
 | Ring ports | 20 ns each way | met | sign-off sdc, slack |
-| Port registers near mean arrival | 300 ps (500 with macros) | 0.122 ns | sign-off clocks |
-| Utilization at RTL freeze | 52% | 52.0% floorplan, 53.5% placed, 54.6% final | run R02, R03 |
-| Static IR drop per rail | 3% | 0.089% (1.07 mV) at 264 feed points a rail | sign-off ir |
+| Port registers near mean arrival | 300 ps (500 with macros) | 0.057 ns | sign-off clocks |
+| Utilization at RTL freeze | 52% | 51.96% floorplan, 53.42% placed | floorplan, checks/utilization.tcl |
+| Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | sign-off goals |
+| Static IR drop per rail | 3% | VDD 0.085% (1.02 mV), VSS 0.068% (0.81 mV) | sign-off ir |
 | Throughput | 1000 outputs per kcycle | 1000 | bench test=workload |
 | Marker to NCO step | at most 12 cycles | 9 | bench test=latency |
-| Cells | about 33,000 (ceiling 66,000) | 32,875 after synthesis | sign-off size |
-| DRC, LVS, antennas | none | 0, pass, 0 | sign-off drc, lvs, antenna |
-| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches (bench of fda0463) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 25 of 30, 19 of 20 (open, bench of fda0463) | sign-off mutants |
+| Cells | about 33,000 | 32,811 after synthesis | synthesis, sign-off size |
+| DRC, LVS, antennas | none | 0 of 862 rules, pass, 0 | sign-off drc, lvs, antenna |
+| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants |
+| Power on the workload | (figure only) | 78.04 mW at typical | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
-regional gate, from the routed database) is written by `make
-check-clock-tree` to `build/checks/clock_regions.rst`; the copy from the routed database of R03, which R05 rebuilt unchanged, is in
-[runs/clock_regions.rst](runs/clock_regions.rst).
+regional gate, with the gated share) is a hand-off item. `make handoff`
+writes it from the routed database, and the copy from run R10 is
+[runs/clock_regions.rst](runs/clock_regions.rst), which `make
+check-handoff` compares with the rebuilt one.
 
 ## Closed and open
 
-Closed: full-size RTL at eight taps, the testbench's twelve runs, coverage,
-equivalence and the RTL check, crossings, structure, the floorplan and
-scan targets, the clock trunk and regional gates, every timing, clock and
-electrical check in both modes, routing, antennas, DRC with the extra
-rules, LVS, and the block's own checks (insertion, skew, gating, enable
-slack, utilization, TopMetal2 spacing, scan shift through all eight
-chains, no unknown output after reset).
+Closed in this release:
 
-Open:
+- STATUS.link_active read 1 for up to 63 cycles after rst_bb_n with the
+  link stopped. The bench run test=starve showed it (commit 75121c8), and
+  the RTL fix of commit b39d7a9 counts pointer steps only from the second
+  cycle with the link seen out of reset.
+- Mutants: 27 of 30 over all modules, with tests for the clk_bb reset
+  released two cycles early (a clk_bb-resolution sweep of the reset
+  release across a write) and for the ring node's held byte (rst_ring_n
+  with clk_ring stopped).
+- FILL with run at 0 and the first output of the incoming bank after a
+  swap are stated in the interface specification, predicted by the model
+  and checked by the bench edge by edge.
+- The outline is fixed at the numbers of the RTL freeze.
+- Clock transition: a 0.20 ns limit on every clock-tree pin, set in both
+  SDCs and measured at both corners and modes (run R06).
+- Decap cells: 72,979 cells (2.47 nF) placed before detailed routing,
+  with DRC and LVS clean (run R08).
+- A functional run after scan: random patterns through all eight chains,
+  the three resets from that state and traffic checked against the model,
+  on the final netlist (check scan-function).
+- Shift-mode hold is repaired in the flow (+0.016 ns in R09, +0.083 ns in
+  R10).
+- The placement spread was read and a lower density tried; it was not
+  kept because wire, power and slack got worse (run R07).
 
-- Mutants: sign-off's mutant check caught 25 of 30 over all modules
-  against the 26 it needs (19 of 20 in control logic passes). Five
-  survivors remain: three lost resets of registers that every cycle of a
-  160 ns reset reloads, a channel gate held open while the channel is
-  off, and the clk_bb reset released two cycles early. None was seen to
-  change a port in trace comparisons, which is not a proof. They stand in
-  [signoff/pending](signoff/pending).
-- STATUS.link_active reads 1 for up to 63 cycles after rst_bb_n even with
-  the link stopped, because the coarse pointer's synchronizers leave
-  reset at 0 and their first value looks like a step. The interface
-  specification says it should read 0. Found by reasoning from a bench
-  probe; no bench run checks it yet, and the frozen RTL is unchanged.
-- FILL reads 0 while run is 0; the interface specification does not say
-  what it reads then.
-- The swap select can move by one cycle without an output changing, so
-  the bench does not see that fault (a mixed word at the switch is seen).
-- The fast-corner hold margin in shift mode is +0.052 ns, and coef_b's
-  SRAM clock pin arrives 0.080 ns above the 2.0 ns floor.
-- The scan shift simulation covers shift only; a functional run after
-  shift and resets is not simulated.
+Open and known weak:
+
+- Three mutants survive, which the bar allows: 0 (u_coef.b_men_upper not
+  reset), 9 (u_nco.u_sync_coarse3 not reset) and 31 (chan_q gate held
+  open while Q is off). After reset the bank B gate is closed and a stale
+  enable can start only a read that the next edge overwrites. After the
+  link_active fix a pointer step counts only once the synchronizer holds
+  its right value. The chan_q gate changes only power, and the bench may
+  not look inside the block. These are judged from every run passing,
+  not proved.
+- A swap switch one edge later than the simulated one lies inside the
+  window that the interface specification allows and is not seen.
+- The bench's random start exists only at time zero, its sweeps move in
+  whole clk_bb cycles without metastability, rst_bb_n is not swept across
+  a coefficient or log access, and rst_link_n is not run in test mode
+  (review table, Section 2).
+- The slow and fast hand-off parasitics are the typical extraction
+  scaled by 1.12 and 0.88, so their wire figures are estimates, and the
+  timing models give the reset pins 2.2 to 2.4 ns more time at slow than
+  the block's own bound (integration notes, Sections 7 and 9).
+- The functional run after scan leaves the SRAM contents unknown in four
+  states, checks only the scan-in path and has no capture cycle.
+- The decap droop of 68 mV (5.7%) is a charge-balance estimate; no
+  dynamic drop analysis was run.
+- Nine clock leaf buffers drive no load.
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 
-The static IR drop at the assumed chip TopMetal2 crossings (264 feed
-points a rail, see the integration notes) is 0.089% (1.07 mV) in the
-sign-off runs R04 and R05.
+## Hand-off
+
+`make handoff` builds every view into `build/handoff/` from the final
+database, and `make check-handoff` checks each of them (`make
+check-handoff-fails` shows each check failing on a planted fault). The
+views are listed in the [integration notes](doc/integration.rst),
+Section 7:
+
+| View | Files |
+|---|---|
+| GDS, merged with cells and memories | dimity_asrc.gds |
+| LEF abstract | dimity_asrc.lef |
+| Timing models, func and shift at slow, typical, fast | dimity_asrc_MODE_CORNER.lib |
+| Scan-inserted netlist, and the powered one for LVS | dimity_asrc.v, dimity_asrc_pwr.v |
+| Parasitics at slow, typical, fast | dimity_asrc_CORNER.spef |
+| Constraints for func and shift | dimity_asrc_MODE.sdc |
+| Per-region clock table, pin table | clock_regions.rst, pin_table.rst |
 
 ## Build and test
 
@@ -102,13 +144,18 @@ It runs sign-off's lock, design, bench, coverage and mutant checks, the
 flow through placement, the floorplan check and its planted faults, the
 equivalence proof of the placed netlist against the RTL, and sign-off's
 early checks on the placed DEF. `make signoff` rebuilds everything from
-the RTL to the GDS and runs the whole sign-off and the block's own
-checks; `make record` does the same and writes runs/signoff.csv.
+the RTL to the GDS and runs the whole sign-off and the block's own checks
+(utilization, clock trees, clock slew, TopMetal2 spacing, scan shift, no
+unknown output after reset, functional run after scan); `make record`
+does the same and writes runs/signoff.csv. `make handoff` and `make
+check-handoff` follow a sign-off run, whose report the constraints check
+reads.
 
 Required tools: the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
-[tools/README.rst](tools/README.rst), with OpenROAD, KLayout, Verilator,
-Python 3 and the IHP SG13G2 kit. Build results go to `build/`.
+[tools/README.rst](tools/README.rst), with OpenROAD, OpenSTA, KLayout,
+Verilator, Yosys, Python 3 and the IHP SG13G2 kit. Build results go to
+`build/`.
 
 ## Contents
 
@@ -118,9 +165,9 @@ Python 3 and the IHP SG13G2 kit. Build results go to `build/`.
 | tb/ | self-checking testbench |
 | model/ | bit-exact reference model and the generator of tests/cases/ |
 | constraints/ | SDC for func and shift |
-| flow/ | floorplan, pins, power grid, scan, clock trunk, routing and GDS scripts |
-| checks/, tests/ | the block's own measurements, scan shift and four-state runs, CI script |
+| flow/ | floorplan, pins, power grid, scan, clock trunk, decap, routing, GDS and hand-off scripts |
+| checks/, tests/ | the block's own measurements, scan and four-state runs, checks of the views, CI script |
 | signoff/ | sign-off configuration, the specification's limits, pending rows |
 | doc/ | specification, interface, integration notes, design review |
-| runs/ | runs table and records |
+| runs/ | runs table, records and the per-region table |
 | tools/ | tool recipes, synthesis script, versions |
