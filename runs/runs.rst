@@ -25,6 +25,7 @@ R07   ce65d3a   detailed     +1.119    0         +0.051    1        0     571,66
 R08   9e67f59   drc, lvs     +0.982    0         +0.186    0        0     --         72,517 decap cells, clean
 R09   ce65d3a   sign-off     +1.126    0         +0.016    0        0     586,737    SIGNOFF PASS, recorded
 R10   dd32409   sign-off     +1.126    0         +0.054    0        0     587,060    release 1.0, clean checkout
+R11   0f26e41   sign-off     +1.126    0         +0.054    0        0     587,060    release bars, equal to R10
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

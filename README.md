@@ -15,20 +15,22 @@ regional clock gates.
 
 ## Release 1.0
 
-**Signed off.** `make signoff` from a clean checkout of commit dd32409
-(run R10) gave SIGNOFF PASS with every one of the block's own checks
-passing, and `make handoff` and `make check-handoff` then built and
-checked every hand-off view. signoff/pending is empty. The commits after
-dd32409 change only documents, the run records and the hand-off target,
-which now also writes the per-region table. The RTL was frozen at commit 51e6725 and has
-changed once since, for a failing bench run (see Closed below).
+**Signed off.** Release 1.0 is commit 0f26e41. `make signoff` from a
+clean checkout of it, with sign-off's release bars (run R11), gave SIGNOFF
+PASS with every one of the block's own checks passing, and `make handoff`
+and `make check-handoff` then built and checked every hand-off view.
+signoff/pending is empty. Its design equals that of commit dd32409, whose
+clean-checkout run R10 gave the same figures and also ran the kit's extra
+DRC rules, which the release bars leave out at this size. The RTL was
+frozen at commit 51e6725 and has changed once since, for a failing bench
+run (see Closed below).
 
-Table 1 gives the specification's targets against the figures of run R10
-(clean checkout of commit dd32409). Run records are in
-[runs/](runs/runs.rst); excerpts of the R10 report are in
-[runs/r10_release.rst](runs/r10_release.rst).
+Table 1 gives the specification's targets against the figures of runs R10
+and R11, which are equal. Run records are in [runs/](runs/runs.rst), and
+excerpts of the reports are in [runs/r10_release.rst](runs/r10_release.rst)
+and [runs/r11_release_bars.rst](runs/r11_release_bars.rst).
 
-| Target | Limit | Measured (R10) | Source |
+| Target | Limit | Measured (R10, R11) | Source |
 |---|---|---|---|
 | clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.126 ns worst (func) | sign-off slack |
 | Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.054 ns worst (func, fast); shift +0.083 ns | sign-off slack |
