@@ -133,13 +133,17 @@ says otherwise.
      - test=resets (after rst_ring_n)
      - test=resets (first of the three)
    * - Together from a random start
-     - test=reset_sweep (all three at the start), test=resets (all three, and with rst_link_n, in traffic)
+     - test=reset_sweep (all three overlapping at the start, rst_bb_n released first and the others held longer, rst_ring_n last, then every register at its reset value), test=resets (all three, and with rst_link_n, in traffic)
      - as for rst_bb_n
      - as for rst_bb_n
    * - Each cycle of the ring handshake
      - test=reset_sweep (80 clk_bb steps across a register write)
      - no part in it
      - test=reset_sweep (80 clk_bb steps across a coefficient write)
+   * - Each cycle of a memory access
+     - test=reset_sweep (80 clk_bb steps each across a coefficient write and a coefficient read of the standby bank), test=log (80 steps each across a LOG_DATA_HI and a LOG_DATA_LO read), each answered once, the word old or new and new where answered OK, the next tap unchanged, then the cleared registers and the kept word read
+     - no part in it
+     - test=reset_sweep (the coefficient write above, the word old or new)
    * - Each cycle of the marker transfer
      - test=reset_sweep (16 clk_bb offsets after a marker)
      - test=reset_sweep (16 clk_bb offsets after a marker)
@@ -150,15 +154,24 @@ says otherwise.
      - no part in it
    * - With its own clock stopped
      - test=resets (DAC outputs cleared at once in traffic), test=ring (test_mode at 1, a request taken after the release)
-     - test=starve (clk_link stopped, writing resumes at the third edge)
+     - test=starve (clk_link stopped in traffic), test=ring (clk_link stopped, the write counter cleared at once and, seen through FILL, the third edge after the release writing first, or the first edge with test_mode at 1)
      - test=ring (test_mode at 1, ring_out cleared at once and the held byte dropped)
+
+The sweep of rst_bb_n across a coefficient write showed that a write
+answered RESET can still have written its word (14 of 49 such answers in
+test=reset_sweep), because clk_bb can finish the write before the ring
+node sees the reset. The interface states this (Section 2.1), and what
+a read returns after rst_bb_n, which clears no memory (Section 1.4). After power-up the three
+resets must overlap (interface, Section 1.4). test=reset_sweep releases
+rst_bb_n first within that rule. test=resets applies them one after
+another, outside it but safely, because rst_bb_n comes last and the ring
+node has left its start state by then.
 
 The following is not covered. A random start exists only at time zero, so
 a reset later in a run always starts from a state that the design reached
-itself. The sweeps move in whole clk_bb cycles, and the simulator has no
-metastability, so the sampling uncertainty of each synchronizer is taken
-from the rules and not exercised. rst_bb_n is not swept across a
-coefficient or log access, only across a register write. No order of the
-three resets after a random start is specified. The bench applies rst_bb_n
-last, because a ring node still in its start state can hand clk_bb a
-request. rst_link_n is not run in test mode.
+itself. The RTL has no scan chains through which the bench could load
+one, and only the check scan-function on the final netlist starts the
+resets from shifted state. The sweeps move in whole clk_bb cycles, and the
+simulator has no metastability, so the sampling uncertainty of each
+synchronizer, and a reset that falls inside a memory's setup window, are
+taken from the rules and not exercised.

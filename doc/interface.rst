@@ -89,6 +89,12 @@ rising edge of its own clock after its reset rises (specification,
 Section 2.3), so a domain whose clock is stopped stays in reset until that
 clock has run for two edges.
 
+rst_bb_n clears no memory. After it both banks are invalid and LOG_WPTR
+reads 0, but a COEF_DATA read returns the coefficient last written at
+COEF_ADDR, and a LOG_DATA_HI read returns the word last written at
+LOG_ADDR before the reset. LOG_DATA_LO reads 0 until the next LOG_DATA_HI
+read.
+
 After power-up, and after scan shift, the three resets must overlap: each
 is asserted before any is released. A domain that has not yet been reset
 holds an arbitrary state, and a ring node in such a state can hand the
@@ -99,7 +105,8 @@ With test_mode at 1 and scan_en at 0 the block works as in func, except
 that the reset synchronizers are bypassed. Each domain then leaves reset
 when its reset port rises, without an edge of its clock, and Section 2.2
 applies with that time. A request accepted in this way while clk_bb is
-stopped is answered once clk_bb runs.
+stopped is answered once clk_bb runs. On the link side the sample at the
+first clk_link edge after rst_link_n rises is written.
 
 2 Register Ring
 ===============
@@ -142,7 +149,7 @@ Code   Name        Meaning
 ====== =========== ==========================================================
 0      OK          access done
 1      REFUSED     access not allowed now (Section 3.3); nothing changed
-2      RESET       clk_bb logic in reset; nothing done
+2      RESET       clk_bb logic in reset; nothing done (but see Section 2.1)
 3      BAD_ADDRESS no register at this address; read data 0, nothing changed
 ====== =========== ==========================================================
 
@@ -160,6 +167,10 @@ Code   Name        Meaning
   response. Its status is OK if clk_bb finished the access before its reset
   was seen, and RESET otherwise. Which of the two is free, and an access
   that completed is then cleared by the reset.
+- The memories keep their words through rst_bb_n (Section 1.4), so a
+  COEF_DATA write answered RESET may still have written its coefficient.
+  The word then holds the old or the new value, never a mix, and always
+  the new one where the write is answered OK.
 - rst_ring_n drops any frame in progress and any outstanding request, with
   no response.
 

@@ -444,7 +444,8 @@ module tb_dimity_asrc;
   // Start of every run
   // ------------------------------------------------------------------
 
-  task automatic start_run(input real ppm, input int spacing, input bit one_at_a_time = 1'b0);
+  task automatic start_run(input real ppm, input int spacing, input bit one_at_a_time = 1'b0,
+                           input bit bb_first = 1'b0);
     period_link = 1000.0 / 137.5 / (1.0 + ppm * 1e-6);
     link.spacing = spacing;
     link.running = 1;
@@ -454,14 +455,21 @@ module tb_dimity_asrc;
     // all three resets at the minimum length, from whatever state the
     // simulator started in, together or one after the other. rst_bb_n
     // comes last, because a ring node still in its start state can hand
-    // clk_bb a request.
+    // clk_bb a request. Overlapping, they may be released in any order, so
+    // one run releases rst_bb_n first, with the ring node still in reset.
     if (one_at_a_time) begin
       pulse_ring(RESET_MIN_NS);
       wait_bb(random_range(1, 40));
       pulse_link(RESET_MIN_NS);
       wait_bb(random_range(1, 40));
       pulse_bb(RESET_MIN_NS);
-    end else
+    end else if (bb_first)
+      fork
+        pulse_bb(RESET_MIN_NS);
+        pulse_link(RESET_MIN_NS + real'(random_range(4, 40)) * period_bb);
+        pulse_ring(RESET_MIN_NS + real'(random_range(50, 90)) * period_bb);
+      join
+    else
       pulse_resets(1, 1, 1, RESET_MIN_NS);
     ring.expect_quiet(4, "after the first resets");
     scoreboard.enabled = 1;
@@ -1504,6 +1512,75 @@ module tb_dimity_asrc;
              refused);
   endtask
 
+  // FILL with run at 0, taken again by a LOG_DATA_HI read
+  task automatic read_fill_now(output int fill);
+    logic [15:0] data;
+    ring.read(LOG_DATA_HI, data);
+    ring.read(FILL, data);
+    if (data[15:9] != 0)
+      fail($sformatf("FILL 0x%04x", data));
+    fill = int'(data[8:0]);
+  endtask
+
+  // rst_link_n while clk_link stands, seen through FILL with the read
+  // index held: the write counter clears at once, and of 16 samples from
+  // the first edge after the release, the first two are written only in
+  // test mode. Two more then complete the coarse pointer step outside it.
+  task automatic check_link_reset_stopped(input bit bypassed);
+    int    fill_before;
+    int    fill_reset;
+    int    fill_after;
+    int    steps;
+    string what;
+    what = bypassed ? "test mode, rst_link_n with clk_link stopped" :
+                      "rst_link_n with clk_link stopped";
+
+    // stop in the middle of a 16-sample step, so that the pointer, which
+    // lags the samples by two edges, is settled
+    while (((written - epoch_start) % 16) < 6 || ((written - epoch_start) % 16) > 10 ||
+           ((written - epoch_start) % DEPTH) < 32)
+      @(posedge clk_link);
+    #1.0;
+    link_clock_on = 0;
+    steps = int'(((written - epoch_start) % DEPTH) / 16);
+    wait_bb(10);
+    read_fill_now(fill_before);
+
+    // no edge comes during the reset, so the source's count is cleared here
+    rst_link_n = 1'b0;
+    link.edges_since_release = bypassed ? 2 : 0;
+    #(RESET_MIN_NS);
+    rst_link_n = 1'b1;
+    wait_bb(10);
+    read_fill_now(fill_reset);
+    if ((fill_before - fill_reset + DEPTH) % DEPTH != 16 * steps)
+      fail($sformatf("%s: FILL %0d before, %0d after, %0d pointer steps cleared", what,
+                     fill_before, fill_reset, steps));
+
+    link_clock_on = 1;
+    repeat (16) @(posedge clk_link);
+    link.running = 0;
+    wait_bb(20);
+    read_fill_now(fill_after);
+    if (written - epoch_start != (bypassed ? 16 : 14))
+      fail($sformatf("%s: %0d samples recorded", what, written - epoch_start));
+    if ((fill_after - fill_reset + DEPTH) % DEPTH != (bypassed ? 16 : 0))
+      fail($sformatf("%s: FILL %0d after 16 samples from the first edge, %0d before", what,
+                     fill_after, fill_reset));
+    if (!bypassed) begin
+      link.running = 1;
+      @(negedge clk_link);
+      repeat (2) @(posedge clk_link);
+      link.running = 0;
+      wait_bb(20);
+      read_fill_now(fill_after);
+      if ((fill_after - fill_reset + DEPTH) % DEPTH != 16)
+        fail($sformatf("%s: FILL %0d after 18 samples from the first edge, %0d before", what,
+                       fill_after, fill_reset));
+    end
+    link.running = 1;
+  endtask
+
   // With test_mode at 1 each reset follows its port, so a domain is out of
   // reset without an edge of its clock.
   task automatic check_test_mode_resets();
@@ -1571,9 +1648,12 @@ module tb_dimity_asrc;
                      got ? frame.length : 0));
     ring.expect_quiet(20, "test mode, rst_ring_n in a frame");
 
+    check_link_reset_stopped(1'b1);
+
     test_mode = 1'b0;
     wait_ring(4);
     ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    check_link_reset_stopped(1'b0);
   endtask
 
   // ------------------------------------------------------------------
@@ -1703,11 +1783,12 @@ module tb_dimity_asrc;
   task automatic request_under_reset(input bit write, input logic [7:0] address,
                                      input logic [15:0] data, input real offset,
                                      input int which, output int whole, output int cut,
-                                     output int status);
+                                     output int status, output logic [15:0] read_data);
     frame_t frame;
     whole = 0;
     cut = 0;
     status = -1;
+    read_data = 16'h0000;
     fork
       ring.send_request(write, address, data);
       begin
@@ -1725,9 +1806,90 @@ module tb_dimity_asrc;
         whole++;
         ring.check_response(frame, write, address, $sformatf("request with reset at %0.1f ns", offset));
         status = frame.bytes[1][3:0];
+        read_data = {frame.bytes[3], frame.bytes[4]};
       end else
         cut++;
     end
+  endtask
+
+  localparam int SWEEP_STEPS = 80;
+
+  // words of bank B left by the write sweep, for the read sweep
+  logic [15:0] coef_kept [SWEEP_STEPS];
+
+  // rst_bb_n at each clk_bb cycle from a COEF_DATA write or read of bank B,
+  // the standby bank while A is live, to well past its response. The
+  // memories keep their words through the reset, so the word reads old or
+  // new afterwards, and the tap after it never changes.
+  task automatic sweep_bb_reset_coef(input bit write);
+    logic [15:0] address;
+    logic [15:0] old_value;
+    logic [15:0] neighbour;
+    logic [15:0] data;
+    logic [15:0] read_data;
+    int          whole;
+    int          cut;
+    int          status;
+    int          answered_ok;
+    int          answered_reset;
+    int          written_anyway;
+    string       what;
+    answered_ok = 0;
+    answered_reset = 0;
+    written_anyway = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      what = $sformatf("rst_bb_n at step %0d of a coefficient %s", step, write ? "write" : "read");
+      address = 16'h1000 | 16'((step % TAPS) << 8) | 16'(step * 11 % PHASES);
+      ring.write(CONTROL, RUN);
+      ring.write(COEF_ADDR, address);
+      if (write) begin
+        ring.read(COEF_DATA, old_value);
+        ring.read(COEF_DATA, neighbour);
+        ring.write(COEF_ADDR, address);
+      end else
+        old_value = coef_kept[step];
+      request_under_reset(write, COEF_DATA, ~old_value, 120.0 + real'(step) * period_bb, 0,
+                          whole, cut, status, read_data);
+      after_bb_reset();
+      if (whole != 1 || cut != 0)
+        fail($sformatf("%s: %0d whole and %0d cut responses", what, whole, cut));
+      if (status == OK)
+        answered_ok++;
+      else if (status == RESET)
+        answered_reset++;
+      else
+        fail($sformatf("%s: status %0d", what, status));
+      if (!write && status == OK && read_data != old_value)
+        fail($sformatf("%s: answered 0x%04x, the word is 0x%04x", what, read_data, old_value));
+
+      // first access: both banks invalid, A live, address cleared
+      if (write)
+        ring.read_expect(BANK, 16'h0000, 16'hFFFF);
+      ring.read_expect(COEF_ADDR, 16'h0000, 16'hFFFF);
+
+      // the word kept, whole
+      ring.write(COEF_ADDR, address);
+      ring.read(COEF_DATA, data);
+      if (write) begin
+        if (data != old_value && data != ~old_value)
+          fail($sformatf("%s: coefficient 0x%04x, written 0x%04x over 0x%04x", what, data,
+                         ~old_value, old_value));
+        else if (status == OK && data != ~old_value)
+          fail($sformatf("%s: answered OK but the coefficient is old", what));
+        if (status == RESET && data == ~old_value)
+          written_anyway++;
+        ring.read_expect(COEF_DATA, neighbour, 16'hFFFF);
+        coef_kept[step] = data;
+      end else if (data != old_value)
+        fail($sformatf("%s: coefficient 0x%04x after the reset, 0x%04x before", what, data,
+                       old_value));
+    end
+    if (write)
+      $display("rst_bb_n across a coefficient write: %0d answered OK, %0d RESET, %0d of them written",
+               answered_ok, answered_reset, written_anyway);
+    else
+      $display("rst_bb_n across a coefficient read: %0d answered OK, %0d RESET", answered_ok,
+               answered_reset);
   endtask
 
   task automatic test_reset_sweep();
@@ -1743,7 +1905,8 @@ module tb_dimity_asrc;
     int dropped;
     logic [15:0] control;
 
-    start_run(300.0, 32);
+    start_run(300.0, 32, 1'b0, 1'b1);
+    check_reset_values();
     control = RUN | CHAN_I | CHAN_Q;
 
     // rst_bb_n at each clk_bb cycle from the request to well past the
@@ -1752,7 +1915,7 @@ module tb_dimity_asrc;
     answered_reset = 0;
     for (int step = 0; step < 80; step++) begin
       request_under_reset(1'b1, KP, 16'h0101 + 16'(step), 120.0 + real'(step) * period_bb, 0,
-                          whole, cut, status);
+                          whole, cut, status, data);
       if (whole != 1 || cut != 0)
         fail($sformatf("rst_bb_n at step %0d: %0d whole and %0d cut responses", step, whole, cut));
       if (status == OK)
@@ -1778,7 +1941,7 @@ module tb_dimity_asrc;
       ring.write(COEF_DATA, old_value);
       ring.write(COEF_ADDR, address);
       request_under_reset(1'b1, COEF_DATA, new_value, 120.0 + real'(step) * period_bb, 1,
-                          whole, cut, status);
+                          whole, cut, status, data);
       wait_ring(3);
       if (whole > 1 || whole + cut > 1)
         fail($sformatf("rst_ring_n at step %0d: %0d whole and %0d cut responses", step, whole, cut));
@@ -1797,6 +1960,10 @@ module tb_dimity_asrc;
         dropped++;
     end
     $display("rst_ring_n across a coefficient write: %0d written, %0d dropped", answered_ok, dropped);
+
+    // rst_bb_n across coefficient accesses of the standby bank
+    sweep_bb_reset_coef(1'b1);
+    sweep_bb_reset_coef(1'b0);
 
     // traffic for the marker crossing
     load_bank(0, SET_SINC);
@@ -2075,8 +2242,11 @@ module tb_dimity_asrc;
       fail($sformatf("clk_link stopped: link_active with no pointer step, STATUS 0x%04x", status));
 
     // rst_link_n while clk_link stands: the write counter clears without an
-    // edge, and the third edge of the restarted clock writes the first sample
+    // edge, and the third edge of the restarted clock writes the first
+    // sample. No edge comes during the reset, so the source's count of
+    // edges since the release is cleared here.
     rst_link_n = 1'b0;
+    link.edges_since_release = 0;
     #(RESET_MIN_NS);
     rst_link_n = 1'b1;
     wait_bb(20);
@@ -2177,6 +2347,66 @@ module tb_dimity_asrc;
     ring.read_expect(FILL, fill_read, 16'hFFFF);
   endtask
 
+  // frozen log contents, for the reset sweep
+  logic [31:0] log_kept [256];
+
+  // rst_bb_n at each clk_bb cycle from a LOG_DATA_HI or LOG_DATA_LO read
+  // to well past its response, with run at 0. The log memory keeps its
+  // words through the reset while LOG_WPTR, LOG_ADDR and the held half
+  // clear, so a read afterwards returns the word written before it.
+  task automatic sweep_bb_reset_log(input bit low_half);
+    int          entry;
+    int          whole;
+    int          cut;
+    int          status;
+    int          answered_ok;
+    int          answered_reset;
+    logic [15:0] expected;
+    logic [15:0] read_data;
+    string       what;
+    answered_ok = 0;
+    answered_reset = 0;
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      what = $sformatf("rst_bb_n at step %0d of a %s read", step,
+                       low_half ? "LOG_DATA_LO" : "LOG_DATA_HI");
+      entry = (step * 37 + 5) % 256;
+      expected = low_half ? log_kept[entry][15:0] : log_kept[entry][31:16];
+      ring.write(LOG_ADDR, 16'(entry));
+      if (low_half)
+        ring.read_expect(LOG_DATA_HI, log_kept[entry][31:16], 16'hFFFF);
+      request_under_reset(1'b0, low_half ? LOG_DATA_LO : LOG_DATA_HI, 16'h0000,
+                          120.0 + real'(step) * period_bb, 0, whole, cut, status, read_data);
+      after_bb_reset();
+      if (whole != 1 || cut != 0)
+        fail($sformatf("%s: %0d whole and %0d cut responses", what, whole, cut));
+      if (status == OK)
+        answered_ok++;
+      else if (status == RESET)
+        answered_reset++;
+      else
+        fail($sformatf("%s: status %0d", what, status));
+      if (status == OK && read_data != expected)
+        fail($sformatf("%s: answered 0x%04x, entry %0d holds 0x%08x", what, read_data, entry,
+                       log_kept[entry]));
+
+      // first access: the log is empty, but entry 0 is still there
+      if (low_half) begin
+        ring.read_expect(LOG_DATA_LO, 16'h0000, 16'hFFFF);
+        ring.read_expect(LOG_ADDR, 16'h0001, 16'hFFFF);
+      end else begin
+        ring.read_expect(LOG_DATA_HI, log_kept[0][31:16], 16'hFFFF);
+        ring.read_expect(LOG_WPTR, 16'h0000, 16'hFFFF);
+      end
+
+      // the word kept, whole
+      ring.write(LOG_ADDR, 16'(entry));
+      ring.read_expect(LOG_DATA_HI, log_kept[entry][31:16], 16'hFFFF);
+      ring.read_expect(LOG_DATA_LO, log_kept[entry][15:0], 16'hFFFF);
+    end
+    $display("rst_bb_n across a %s read: %0d answered OK, %0d RESET",
+             low_half ? "LOG_DATA_LO" : "LOG_DATA_HI", answered_ok, answered_reset);
+  endtask
+
   task automatic test_log();
     logic [15:0] data;
     logic [15:0] pointer;
@@ -2246,6 +2476,12 @@ module tb_dimity_asrc;
       if (log_words[i] != frozen[i])
         fail($sformatf("run 0: log entry %0d 0x%08x, with run 1 0x%08x", i, log_words[i], frozen[i]));
     ring.read_expect(LOG_WPTR, pointer, 16'hFFFF);
+
+    // rst_bb_n across log reads
+    foreach (frozen[i])
+      log_kept[i] = frozen[i];
+    sweep_bb_reset_log(1'b0);
+    sweep_bb_reset_log(1'b1);
   endtask
 
   // ------------------------------------------------------------------
