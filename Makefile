@@ -17,6 +17,7 @@ PLACE_DIR     = $(BUILD)/place
 CTS_DIR       = $(BUILD)/cts
 GROUTE_DIR    = $(BUILD)/groute
 DROUTE_DIR    = $(BUILD)/droute
+ECO_DIR       = $(BUILD)/eco
 FINAL_DIR     = $(BUILD)/final
 EQUIV_DIR     = $(BUILD)/equivalence
 STAMP_DIR     = $(BUILD)/stamps
@@ -27,13 +28,14 @@ export PLACE_DB     = $(PLACE_DIR)/$(DESIGN).odb
 export CTS_DB       = $(CTS_DIR)/$(DESIGN).odb
 export GROUTE_DB    = $(GROUTE_DIR)/$(DESIGN).odb
 export ROUTED_DB    = $(DROUTE_DIR)/$(DESIGN).odb
+ECO_DB              = $(ECO_DIR)/$(DESIGN).odb
 FINAL_DB            = $(FINAL_DIR)/$(DESIGN).odb
 FINAL_GDS           = $(FINAL_DIR)/$(DESIGN).gds
 
 include tools/flow.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan place cts groute route final gds picture signoff record ci equivalence early check-floorplan check-floorplan-fails clean FORCE
+.PHONY: all synth floorplan place cts groute route eco final gds picture signoff record ci equivalence early check-floorplan check-floorplan-fails clean FORCE
 
 all: place
 
@@ -43,6 +45,7 @@ place:     $(PLACE_DB)
 cts:       $(CTS_DB)
 groute:    $(GROUTE_DB)
 route:     $(ROUTED_DB)
+eco:       $(ECO_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
 picture:   doc/layout.png
@@ -101,11 +104,24 @@ $(STAMP_DIR)/droute.sum: $(GROUTE_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
 $(ROUTED_DB): $(STAMP_DIR)/droute.sum
 	$(call lay_out,flow/run_droute.tcl,$(DROUTE_DIR))
 
-# Final database, DEF, netlist and parasitics
-$(STAMP_DIR)/final.sum: $(ROUTED_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
+# Timing ECO on the routed database, which passes it on unchanged
+# when nothing misses. The margins enter its stamp however they are
+# given, the environment included.
+$(STAMP_DIR)/eco.sum: $(ROUTED_DB) $(FUNC_SDC) $(SHIFT_SDC) tools/flow.mk flow/config.mk \
+    $(addprefix flow/,run_eco.tcl checks.tcl reports.tcl corners.tcl decap.tcl) FORCE
+$(STAMP_DIR)/eco.sum: private TOOL_VERSIONS += ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+$(STAMP_DIR)/eco.sum:
+	$(content_stamp)
+
+$(ECO_DB): $(STAMP_DIR)/eco.sum
+	$(call lay_out,flow/run_eco.tcl,$(ECO_DIR))
+
+# Final database, DEF, netlist and parasitics, from the ECO's database
+$(STAMP_DIR)/final.sum: $(ECO_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
     $(addprefix flow/,run_final.tcl checks.tcl reports.tcl corners.tcl) FORCE
 	$(content_stamp)
 
+$(FINAL_DB): private ROUTED_DB = $(ECO_DB)
 $(FINAL_DB): $(STAMP_DIR)/final.sum
 	$(call lay_out,flow/run_final.tcl,$(FINAL_DIR))
 

@@ -143,6 +143,17 @@ export DECAP_CELLS    = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # ==================================================================
+# Timing ECO
+# ==================================================================
+
+# Slack that the ECO stage holds the routed block to. The clock
+# uncertainty and derates of the constraints are the guard band, so
+# only a real miss starts a round. Either can also come from the
+# environment, to try a round without rerunning the stages before it.
+export ECO_SETUP_MARGIN ?= 0
+export ECO_HOLD_MARGIN  ?= 0
+
+# ==================================================================
 # Final views
 # ==================================================================
 

@@ -1,0 +1,311 @@
+# ------------------------------------------------------------------
+# run_eco.tcl
+# Timing ECO on the routed database
+# ------------------------------------------------------------------
+
+set flow_dir [file dirname [info script]]
+set out_dir  $::env(STAGE_DIR)
+set design   $::env(DESIGN)
+source $flow_dir/checks.tcl
+source $flow_dir/reports.tcl
+
+set_thread_count $::env(THREADS)
+
+# ==================================================================
+# Design
+# ==================================================================
+
+source $flow_dir/corners.tcl
+read_db $::env(ROUTED_DB)
+set ::clock_tree_built 1
+read_constraints $::env(FUNC_SDC) -mode func
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Shift mode beside func, in scenes of its own, so that neither mode
+# drops the other
+set_mode shift
+define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
+define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
+set_mode func
+set scenes {func {slow fast} shift {shift_slow shift_fast}}
+
+# Written ahead of the extraction, which drops the router's patches.
+# It stands as the stage's result unless a round follows.
+write_db $out_dir/$design.odb
+
+# ==================================================================
+# Timing
+# ==================================================================
+
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_spef $spef
+}
+
+# Endpoints of one check under a slack, from the end-format report
+proc endpoints_under {side scene slack} {
+    with_output_to_variable report {
+        report_checks -path_delay $side -scene $scene -slack_max $slack \
+            -group_path_count 1000000 -endpoint_path_count 1 -format end -digits 4
+    }
+    set endpoints {}
+    foreach line [split $report \n] {
+        if {![regexp {\((MET|VIOLATED)\)\s*$} $line]} continue
+        if {![regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?-?[0-9.]+\s+-?[0-9.]+\s+(-?[0-9.]+)\s+\((?:MET|VIOLATED)\)\s*$} \
+                $line -> pin slack_here]} {
+            error "unread line of the endpoint report: $line"
+        }
+        dict set endpoints $pin $slack_here
+    }
+    return $endpoints
+}
+
+# Worst slacks, endpoints short of the margins and limit violations,
+# by mode
+proc time_modes {} {
+    set result {}
+    dict for {mode pair} $::scenes {
+        lassign $pair slow fast
+        set_mode $mode
+        foreach {check side scene margin} [list \
+                setup max $slow $::env(ECO_SETUP_MARGIN) \
+                hold  min $fast $::env(ECO_HOLD_MARGIN)] {
+            dict set result $mode $check worst [worst_slack -$side -scene $scene]
+            dict set result $mode $check short [endpoints_under $side $scene $margin]
+        }
+        dict set result $mode limits [expr {[sta::max_slew_violation_count]
+            + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+    }
+    set_mode func
+    return $result
+}
+
+# Endpoints and limits that miss in all modes
+proc count_short {timing} {
+    set count 0
+    dict for {mode checks} $timing {
+        foreach check {setup hold} {
+            incr count [dict size [dict get $checks $check short]]
+        }
+        incr count [dict get $checks limits]
+    }
+    return $count
+}
+
+proc slack_line {timing} {
+    set parts {}
+    dict for {mode checks} $timing {
+        foreach check {setup hold} {
+            lappend parts [format "%s %s %+.3f ns (%d short)" $mode $check \
+                [dict get $checks $check worst] [dict size [dict get $checks $check short]]]
+        }
+        lappend parts [format "%s limits %d" $mode [dict get $checks limits]]
+    }
+    join $parts ", "
+}
+
+# Stage figures, then the timing of each mode
+proc write_eco_summary {file figures timing} {
+    set summary [open $file w]
+    foreach {name value} $figures {
+        puts $summary [format "%-22s %10d" $name $value]
+    }
+    dict for {mode checks} $timing {
+        foreach check {setup hold} {
+            puts $summary [format "%-22s %10.3f" ${check}_wns_${mode}_ns [dict get $checks $check worst]]
+            puts $summary [format "%-22s %10d" ${check}_short_${mode} [dict size [dict get $checks $check short]]]
+        }
+        puts $summary [format "%-22s %10d" limit_violations_${mode} [dict get $checks limits]]
+    }
+    close $summary
+}
+
+extract_and_read $out_dir/routed.spef
+
+# The shift port delays follow the mean clock arrival when they are
+# read, so the shift constraints come after the parasitics
+read_constraints $::env(SHIFT_SDC) -mode shift
+
+set before [time_modes]
+write_eco_summary $out_dir/summary_before.txt {} $before
+
+if {[count_short $before] == 0} {
+    write_eco_summary $out_dir/summary.txt {eco_rounds 0} $before
+    puts "ECO: nothing to fix, routed database kept as it was; [slack_line $before]"
+    exit
+}
+puts "ECO: one round for [slack_line $before]"
+
+# ==================================================================
+# Repair
+# ==================================================================
+
+set block [ord::get_db_block]
+
+proc is_spacer {inst} {
+    expr {[[$inst getMaster] getType] eq "CORE_SPACER"}
+}
+proc net_pins {net} {
+    lsort [lmap iterm [$net getITerms] {
+        string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+    }]
+}
+
+# Cells and the pins of each net before the round
+set masters_before {}
+foreach inst [$block getInsts] {
+    if {[is_spacer $inst]} continue
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+set pins_before {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set pins_before [$net getName] [net_pins $net]
+}
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+    -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
+foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+# Decap and fill cells take every gap of the rows, so they come out
+# ahead of the repair, which else finds no room for its cells. They go
+# back into the gaps once the new cells are placed.
+set spacers 0
+foreach inst [$block getInsts] {
+    incr spacers [is_spacer $inst]
+}
+remove_fillers
+
+# Each mode repairs only what still misses once the mode before it
+# is repaired
+dict for {mode pair} $scenes {
+    lassign $pair slow fast
+    set_mode $mode
+    if {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]
+        + [sta::max_fanout_violation_count]} {
+        repair_design
+    }
+    if {[dict size [endpoints_under max $slow $::env(ECO_SETUP_MARGIN)]]} {
+        repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp
+    }
+    if {[dict size [endpoints_under min $fast $::env(ECO_HOLD_MARGIN)]]} {
+        repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+    }
+}
+set_mode func
+
+# New, resized and removed cells
+set changed {}
+set added 0
+set resized 0
+set kept 0
+foreach inst [$block getInsts] {
+    if {[is_spacer $inst]} continue
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+        dict set changed $name $inst
+        incr added
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+        dict set changed $name $inst
+        incr resized
+    } else {
+        incr kept
+    }
+}
+set removed [expr {[dict size $masters_before] - $resized - $kept}]
+puts "ECO: $added cells added, $resized resized, $removed removed"
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $changed [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_legal $out_dir/illegal_repair.rpt
+
+# Wires of every net whose pins changed or moved
+set touched {}
+dict for {name inst} $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[dict exists $pins_before $name] && [dict get $pins_before $name] ne [net_pins $net]} {
+        dict set touched $name $net
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# Decap, then fill in the gaps left. They go in ahead of the router,
+# as in the flow, so that it routes around the decap cells' Metal1.
+source $flow_dir/decap.tcl
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_legal $out_dir/illegal.rpt
+set spacers_now 0
+foreach inst [$block getInsts] {
+    incr spacers_now [is_spacer $inst]
+}
+puts "ECO: $spacers_now decap and fill cells, $spacers before the round"
+
+# ==================================================================
+# Detailed routing
+# ==================================================================
+
+detailed_route -output_drc $out_dir/drc.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+    -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -or_seed $::env(ROUTE_SEED)
+
+set violations 0
+if {[file exists $out_dir/drc.rpt]} {
+    set report [open $out_dir/drc.rpt]
+    set violations [regexp -all -line {^\s*violation type} [read $report]]
+    close $report
+}
+puts "ECO: $violations violations left by the router"
+
+# ==================================================================
+# Results
+# ==================================================================
+
+write_db $out_dir/$design.odb
+
+extract_and_read $out_dir/eco.spef
+set after [time_modes]
+set antennas [check_antennas -report_file $out_dir/antenna.rpt]
+write_eco_summary $out_dir/summary.txt [list \
+    eco_rounds 1 endpoints_short [count_short $before] \
+    cells_added $added cells_resized $resized cells_removed $removed \
+    spacers_before $spacers spacers_after $spacers_now nets_rerouted [dict size $touched] \
+    router_violations $violations antenna_violations $antennas] $after
+write_paths $out_dir
+
+puts "ECO: after the round [slack_line $after]"
+if {$violations || $antennas} {
+    error "the round left $violations routing and $antennas antenna violations, see $out_dir/drc.rpt"
+}
+if {[count_short $after]} {
+    error "[count_short $after] endpoints or limits still miss after the round"
+}
