@@ -18,10 +18,17 @@ set_thread_count $::env(THREADS)
 source $flow_dir/corners.tcl
 read_db $::env(CTS_DB)
 set ::clock_tree_built 1
-read_constraints $::env(FUNC_SDC)
+read_constraints $::env(FUNC_SDC) -mode func
 unset_case_analysis [get_ports {scan_en test_mode}]
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Shift mode beside func, in scenes of its own, so that neither mode
+# drops the other
+set_mode shift
+define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
+define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
+set_mode func
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {
@@ -49,12 +56,11 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
 
 # Shift-mode hold. The func constraints cut hold between the three
 # clocks, which carry one clock in shift, so the first stages of the
-# synchronizers are repaired in the shift mode as well. Reading a mode
-# drops the one before, so func is read again afterwards.
+# synchronizers are repaired in the shift mode as well.
+set_mode shift
 read_constraints $::env(SHIFT_SDC) -mode shift
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 2
-read_constraints $::env(FUNC_SDC) -mode func
-unset_case_analysis [get_ports {scan_en test_mode}]
+set_mode func
 
 detailed_placement
 check_legal $out_dir/illegal_repair.rpt
