@@ -17,7 +17,7 @@ between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block. The figures below are those of release 1.0, the routed block of
-run R10 (a clean checkout of commit dd32409), whose sign-off report is
+run R12 (a clean checkout of the release), whose sign-off report is
 ``build/signoff_full/report.json`` of that build.
 
 2 Pins
@@ -87,13 +87,13 @@ Table 2. Clock arrival at the registers (ns)
 ======== ============================================ ===== ===== ===========
 Clock    Reference register                           Slow  Fast  Slow, OCV
 ======== ============================================ ===== ===== ===========
-clk_bb   ``u_regs.drain_q[1]$_DFFE_PN0P_/CLK``        2.449 1.057 2.121-2.634
-clk_link ``u_link_rx.write_count[1]$_DFFE_PN0P_/CLK`` 2.471 1.050 2.200-2.612
-clk_ring ``u_ring.ring_out_data[2]$_DFF_PN0_/CLK``    2.408 1.020 2.285-2.530
+clk_bb   ``u_coef.a_capture_upper[40]$_DFF_P_/CLK``   2.456 1.059 2.124-2.639
+clk_link ``u_link_rx.write_count[0]$_DFFE_PN0P_/CLK`` 2.471 1.051 2.200-2.613
+clk_ring ``u_ring.frame_action[0]$_DFFE_PN0P_/CLK``   2.410 1.021 2.287-2.531
 ======== ============================================ ===== ===== ===========
 
-The registers at the clk_bb pins, DAC outputs among them, sit within 57 ps
-of their own mean (2.529 ns at slow, 1.607 ns at typical, 1.103 ns at
+The registers at the clk_bb pins, DAC outputs among them, sit within 55 ps
+of their own mean (2.539 ns at slow, 1.613 ns at typical, 1.106 ns at
 fast), and those at the clk_link pins within 20 ps.
 
 3.2 DAC core tree
@@ -102,7 +102,7 @@ fast), and those at the clk_link pins within 20 ps.
 The DAC output budget leaves 3.3 ns outside the block, counted from the
 clk_bb edge at the reference register. The DAC core's capture registers must therefore
 see clk_bb at the same insertion as the block's registers, measured from a
-common branch point at the block's clk_bb pin: 2.45 ns at slow and 1.06 ns
+common branch point at the block's clk_bb pin: 2.46 ns at slow and 1.06 ns
 at fast nominal, and inside the window of 2.0 to 2.7 ns at slow with OCV
 that the block itself keeps. A DAC tree that arrives earlier by some amount
 takes it from the 3.3 ns, and one that arrives later takes it from the hold
@@ -299,12 +299,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 6 gives the checks, their tolerances, the result on the views
-of run R10 and the failing case.
+of run R12 and the failing case.
 
 Table 6. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R10)     Failing case
+View       Check                                    Result (R12)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -353,6 +353,6 @@ reset pins are shown by the Liberty check and not judged (Section 7.1).
 - The decap cells (2.47 nF) hold the droop of one clk_bb cycle's charge
   to an estimated 68 mV (5.7%) by charge balance. No dynamic drop analysis
   was run, and the chip's package and grid decoupling are assumed.
-- The worst hold margin is +0.054 ns at the fast corner, at an elastic
+- The worst hold margin is +0.058 ns at the fast corner, at an elastic
   buffer's data input (u_eb1.u_ram A_DIN). A chip run that adds clock
   uncertainty at the block's pins takes it from this margin.
