@@ -17,7 +17,7 @@ between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block. The figures below are those of release 1.0, the routed block of
-run R12 (a clean checkout of the release), whose sign-off report is
+run R13 (a clean checkout of the release), whose sign-off report is
 ``build/signoff_full/report.json`` of that build.
 
 2 Pins
@@ -299,12 +299,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 6 gives the checks, their tolerances, the result on the views
-of run R12 and the failing case.
+of run R13 and the failing case.
 
 Table 6. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R12)     Failing case
+View       Check                                    Result (R13)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
