@@ -120,22 +120,32 @@ check-tm2-fails:
 
 SCAN_DIR     = $(CHECKS_DIR)/scan_shift
 SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_SEED    ?= 1
 
+# simulate_netlist comes from tools/flow.mk, with the arguments of
+# simulate_four_state
 scan-shift:
-	$(call checked,$(SCAN_DIR)/run.log,tests/scan_shift/shift.sh $(SCAN_NETLIST) $(SCAN_DIR)/run)
+	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
+	$(call checked,$(SCAN_DIR)/prepare.log,tests/scan_shift/shift.sh $(SCAN_NETLIST) $(SCAN_DIR)/run)
+	$(call checked,$(SCAN_DIR)/run.log,$(call simulate_netlist,$(SCAN_DIR)/run/files.f,tb_scan_shift,+seed=$(SCAN_SEED)))
+	@grep -q "^PASS scan shift:" $(SCAN_DIR)/run.log \
+	    || { echo "FAIL scan shift: no verdict in $(SCAN_DIR)/run.log"; exit 1; }
 
 # Chain 3 cut in the middle of a copy: the trace must find the break,
 # and the shift through the copy with the intact lengths must fail.
 # The netlist from before scan insertion must fail the trace.
 scan-shift-fails:
+	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
 	@mkdir -p $(SCAN_DIR)
 	tests/scan_shift/shift.sh --trace-only $(SCAN_NETLIST) $(SCAN_DIR)/intact > $(SCAN_DIR)/intact.log 2>&1
 	python3 tests/scan_shift/scan_chains.py $(SCAN_DIR)/intact/netlist.json --cut 3 \
 	    --netlist $(SCAN_NETLIST) --copy $(SCAN_DIR)/cut.v > $(SCAN_DIR)/cut.log 2>&1
 	@grep -h "cut at" $(SCAN_DIR)/cut.log
 	$(call must_fail,$(SCAN_DIR)/cut_trace.log,tests/scan_shift/shift.sh --trace-only $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut_trace,FAIL scan_chains: chain 3 is broken)
-	$(call must_fail,$(SCAN_DIR)/cut_shift.log,tests/scan_shift/shift.sh --lengths $(SCAN_DIR)/intact/chains.svh \
-	    $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut_shift,FAIL chain 3)
+	$(call checked,$(SCAN_DIR)/cut_prepare.log,tests/scan_shift/shift.sh --lengths $(SCAN_DIR)/intact/chains.svh \
+	    $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut_shift)
+	$(call must_fail,$(SCAN_DIR)/cut_shift.log,$(call simulate_netlist,$(SCAN_DIR)/cut_shift/files.f,tb_scan_shift,\
+	    +seed=$(SCAN_SEED)),FAIL chain 3)
 	$(call must_fail,$(SCAN_DIR)/unstitched.log,tests/scan_shift/shift.sh --trace-only $(NETLIST) $(SCAN_DIR)/unstitched,FAIL scan_chains)
 
 # ==================================================================

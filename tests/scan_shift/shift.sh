@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ------------------------------------------------------------------
 # shift.sh
-# Scan shift simulation of a netlist in Verilator
+# Chains, cell models and file list for scan shift
 # ------------------------------------------------------------------
 set -euo pipefail
 trap 'echo "FAIL scan shift: line $LINENO of shift.sh stopped with status $?"' ERR
@@ -22,7 +22,6 @@ if [[ $# -ne 2 ]]; then
 fi
 netlist="$1"
 folder="$2"
-seed="${SCAN_SEED:-1}"
 if [[ ! -r "$netlist" ]]; then
     echo "FAIL scan shift: cannot read $netlist"
     exit 1
@@ -55,28 +54,31 @@ fi
 
 # Cell models from the Liberty, whose flops get 100 ps from clock to
 # output so that no flop behind a deeper clock branch takes its
-# neighbour's new value in the same time step
+# neighbour's new value in the same time step. The Liberty reader
+# writes no time unit, so one is put first.
 yosys -q -p "read_liberty -ignore_miss_func $SLOW_LIB; write_verilog -noattr $folder/cells_raw.v"
-sed -E 's/^  assign (Q|Q_N) = (IQ|IQN);/  assign #0.1 \1 = \2;/' "$folder/cells_raw.v" > "$folder/cells.v"
+{
+    echo '`timescale 1ns / 1ps'
+    sed -E 's/^  assign (Q|Q_N) = (IQ|IQN);/  assign #0.1 \1 = \2;/' "$folder/cells_raw.v"
+} > "$folder/cells.v"
 if ! grep -q "assign #0.1 Q = IQ;" "$folder/cells.v"; then
     echo "FAIL scan shift: no flop model took the output delay"
     exit 1
 fi
 
+# File list for the simulator, which the make target runs
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
-memories=("$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v" "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v")
-for lib in $MACRO_SLOW_LIBS; do
-    memories+=("$sram/$(basename "$lib" | sed -E 's/_(slow|fast|typ)_.*//').v")
-done
-
-# Build and run
-if ! verilator --binary --timing -j 8 -Wno-fatal -Wno-lint -Wno-style -Wno-MULTIDRIVEN \
-        --timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL \
-        --top-module tb_scan_shift -Mdir "$folder/obj" -I"$folder" \
-        "$folder/cells.v" "$here/clock_gate_cells.sv" "${memories[@]}" "$netlist" \
-        "$here/tb_scan_shift.sv" > "$folder/build.log" 2>&1; then
-    grep "%Error" "$folder/build.log" | head -5
-    echo "FAIL scan shift: the netlist does not build, see $folder/build.log"
-    exit 1
-fi
-"$folder/obj/Vtb_scan_shift" +verilator+rand+reset+2 +verilator+seed+"$seed" +seed="$seed"
+{
+    echo "+define+FUNCTIONAL"
+    echo "+incdir+$(realpath "$folder")"
+    echo "$(realpath "$folder/cells.v")"
+    echo "$here/clock_gate_cells.sv"
+    echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"
+    echo "$sram/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"
+    for lib in $MACRO_SLOW_LIBS; do
+        echo "$sram/$(basename "$lib" | sed -E 's/_(slow|fast|typ)_.*//').v"
+    done
+    echo "$(realpath "$netlist")"
+    echo "$here/tb_scan_shift.sv"
+} > "$folder/files.f"
+echo "PASS scan shift inputs: $(grep -c . "$folder/files.f") lines in $folder/files.f"
