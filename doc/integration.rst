@@ -17,7 +17,7 @@ between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block. The figures below are those of release 1.0, the routed block of
-run R13 (a clean checkout of the release), whose sign-off report is
+run R13 (a clean checkout of commit a12e1e8), whose sign-off report is
 ``build/signoff_full/report.json`` of that build.
 
 2 Pins
@@ -312,8 +312,8 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     38,144 cells and the LVS netlist given
-           same cells and ports in both, every      89,735 physical  for simulation
+Netlists   no physical cell for simulation, the     38,148 cells and the LVS netlist given
+           same cells and ports in both, every      89,740 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
@@ -321,10 +321,10 @@ SPEF       every loaded net annotated at each       0 loaded nets    200 nets dr
            of typical capacitance (0.5%)            unloaded
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
            gives sign-off's slack of each kind at   ports up to      the source constraints, which read a
-           each mode and corner, 1 ps between       17 ps            file of the machine, and a copy without
+           each mode and corner, 1 ps between       13 ps            file of the machine, and a copy without
            registers and 20 ps on port paths; no                     its comments
            file read, a reason at every exception
-Liberty    required time of every input and         up to 5.7 ps     model written from the constraints as
+Liberty    required time of every input and         up to 5.8 ps     model written from the constraints as
            arrival of every output, model against                    before the clock tree
            block, 10 ps, each mode and corner
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin

@@ -26,6 +26,8 @@ R08   9e67f59   drc, lvs     +0.982    0         +0.186    0        0     --    
 R09   ce65d3a   sign-off     +1.126    0         +0.016    0        0     586,737    SIGNOFF PASS, recorded
 R10   dd32409   sign-off     +1.126    0         +0.054    0        0     587,060    release 1.0, clean checkout
 R11   0f26e41   sign-off     +1.126    0         +0.054    0        0     587,060    release bars, equal to R10
+R12   f4b102c   eco trial    +1.126    0         +0.132    0        0     591,264    ECO at 0.12 ns hold margin
+R13   a12e1e8   sign-off     +1.120    0         +0.058    0        0     587,067    release 1.0, clean checkout
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

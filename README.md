@@ -15,36 +15,35 @@ regional clock gates.
 
 ## Release 1.0
 
-**Signed off.** Release 1.0 is commit 0f26e41. `make signoff` from a
-clean checkout of it, with sign-off's release bars (run R11), gave SIGNOFF
-PASS with every one of the block's own checks passing, and `make handoff`
-and `make check-handoff` then built and checked every hand-off view.
-signoff/pending is empty. Its design equals that of commit dd32409, whose
-clean-checkout run R10 gave the same figures and also ran the kit's extra
-DRC rules, which the release bars leave out at this size. The RTL was
-frozen at commit 51e6725 and has changed once since, for a failing bench
-run (see Closed below).
+**Signed off.** Release 1.0 is commit a12e1e8. `make signoff` from a
+clean checkout of it (run R13) gave SIGNOFF PASS with every one of the
+block's own checks passing, and `make handoff` and `make check-handoff`
+then built and checked every hand-off view. signoff/pending is empty.
+Later commits change only documents and run records. The RTL was frozen
+at commit 51e6725 and has changed once since, for a failing bench run
+(see Closed below). Earlier clean-checkout runs R10 and R11 (the latter
+with sign-off's release bars, which leave out the kit's extra DRC rules
+at this size) also gave SIGNOFF PASS.
 
-Table 1 gives the specification's targets against the figures of runs R10
-and R11, which are equal. Run records are in [runs/](runs/runs.rst), and
-excerpts of the reports are in [runs/r10_release.rst](runs/r10_release.rst)
-and [runs/r11_release_bars.rst](runs/r11_release_bars.rst).
+Table 1 gives the specification's targets against the figures of run R13.
+Run records are in [runs/](runs/runs.rst), and excerpts of the release
+run's report are in [runs/r13_release.rst](runs/r13_release.rst).
 
-| Target | Limit | Measured (R10, R11) | Source |
+| Target | Limit | Measured (R13) | Source |
 |---|---|---|---|
-| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.126 ns worst (func) | sign-off slack |
-| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.054 ns worst (func, fast); shift +0.083 ns | sign-off slack |
+| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.120 ns worst (func) | sign-off slack |
+| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.058 ns worst (func, fast); shift +0.079 ns | sign-off slack |
 | Modes | func and shift | both timed at slow, typical, fast | sign-off slack |
-| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.121 to 2.634 ns | checks/clock_tree.tcl |
-| clk_link insertion | at most 2.7 ns | 2.611 ns | checks/clock_tree.tcl |
-| Skew within each domain | at most 0.6 ns | clk_bb 0.276, clk_link 0.172, clk_ring 0.004 ns | checks/clock_tree.tcl |
+| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.124 to 2.639 ns | checks/clock_tree.tcl |
+| clk_link insertion | at most 2.7 ns | 2.613 ns | checks/clock_tree.tcl |
+| Skew within each domain | at most 0.6 ns | clk_bb 0.278, clk_link 0.173, clk_ring 0.004 ns | checks/clock_tree.tcl |
 | clk_bb flops behind regional gates | at least 85% | 90.7% (3,572 of 3,939) | checks/clock_tree.tcl |
-| Gate enable setup | not negative | +4.916 ns worst (coef_a) | checks/clock_tree.tcl |
+| Gate enable setup | not negative | +4.921 ns worst (coef_a) | checks/clock_tree.tcl |
 | Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.174 ns slow, 0.075 ns fast, both modes | checks/clock_slew.tcl |
 | Lane and marker inputs | 2.9 ns | met | sign-off sdc, slack |
 | DAC outputs | 3.3 ns | met | sign-off sdc, slack |
 | Ring ports | 20 ns each way | met | sign-off sdc, slack |
-| Port registers near mean arrival | 300 ps (500 with macros) | 0.057 ns | sign-off clocks |
+| Port registers near mean arrival | 300 ps (500 with macros) | 0.055 ns | sign-off clocks |
 | Utilization at RTL freeze | 52% | 51.96% floorplan, 53.42% placed | floorplan, checks/utilization.tcl |
 | Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | sign-off goals |
 | Static IR drop per rail | 3% | VDD 0.085% (1.02 mV), VSS 0.068% (0.81 mV) | sign-off ir |
@@ -53,12 +52,12 @@ and [runs/r11_release_bars.rst](runs/r11_release_bars.rst).
 | Cells | about 33,000 | 32,811 after synthesis | synthesis, sign-off size |
 | DRC, LVS, antennas | none | 0 of 862 rules, pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants |
 | Power on the workload | (figure only) | 78.04 mW at typical | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, with the gated share) is a hand-off item. `make handoff`
-writes it from the routed database, and the copy from run R10 is
+writes it from the routed database, and the copy from run R13 is
 [runs/clock_regions.rst](runs/clock_regions.rst), which `make
 check-handoff` compares with the rebuilt one.
 
@@ -80,13 +79,25 @@ Closed in this release:
 - The outline is fixed at the numbers of the RTL freeze.
 - Clock transition: a 0.20 ns limit on every clock-tree pin, set in both
   SDCs and measured at both corners and modes (run R06).
-- Decap cells: 72,979 cells (2.47 nF) placed before detailed routing,
+- Decap cells: 72,981 cells (2.47 nF) placed before detailed routing,
   with DRC and LVS clean (run R08).
 - A functional run after scan: random patterns through all eight chains,
   the three resets from that state and traffic checked against the model,
   on the final netlist (check scan-function).
-- Shift-mode hold is repaired in the flow (+0.016 ns in R09, +0.083 ns in
-  R10).
+- Shift-mode hold is repaired in the flow (+0.016 ns in R09, +0.079 ns in
+  R13), with func and shift timed side by side in global routing.
+- A timing ECO stage between detailed routing and the final stage. It
+  passes the routed database on unchanged when nothing misses, as on this
+  block. In a trial at a 0.12 ns hold margin it repaired 65 endpoints and
+  the layout passed sign-off's slack, routing, DRC, LVS and antenna
+  checks (run R12).
+- Reset cases of the requirements: each reset alone in traffic, the first
+  access after each reset, the resets at 160 ns alone and together from a
+  random start, in each cycle of the ring handshake, the marker transfer,
+  a pointer step and a coefficient or log access, and each reset with its
+  clock stopped. The review table names the run for each.
+- The scan shift and the functional run after scan both run on the
+  four-state simulator.
 - The placement spread was read and a lower density tried; it was not
   kept because wire, power and slack got worse (run R07).
 
@@ -102,16 +113,21 @@ Open and known weak:
   not proved.
 - A swap switch one edge later than the simulated one lies inside the
   window that the interface specification allows and is not seen.
-- The bench's random start exists only at time zero, its sweeps move in
-  whole clk_bb cycles without metastability, rst_bb_n is not swept across
-  a coefficient or log access, and rst_link_n is not run in test mode
-  (review table, Section 2).
+- The bench's random start exists only at time zero, and its sweeps move
+  in whole clk_bb cycles without metastability (review table, Section 2).
 - The slow and fast hand-off parasitics are the typical extraction
   scaled by 1.12 and 0.88, so their wire figures are estimates, and the
   timing models give the reset pins 2.2 to 2.4 ns more time at slow than
   the block's own bound (integration notes, Sections 7 and 9).
 - The functional run after scan leaves the SRAM contents unknown in four
   states, checks only the scan-in path and has no capture cycle.
+- A coefficient write answered RESET can still have written its word (14
+  of 49 steps of the sweep). The interface states it, and rst_bb_n
+  invalidates both banks, but the host cannot tell which.
+- The ECO stage's hold repair also pads endpoints that already meet the
+  margin (572 cells for 65 endpoints in R12).
+- No metal fill is drawn and sign-off's DRC leaves the density rules out,
+  so both are left to the chip.
 - The decap droop of 68 mV (5.7%) is a charge-balance estimate; no
   dynamic drop analysis was run.
 - Nine clock leaf buffers drive no load.
