@@ -84,6 +84,9 @@ Decap cells                  72,979             72,981
 DRC, LVS, antennas           0, pass, 0         0, pass, 0
 ============================ ================== ==================
 
-Not run here: the -fails twins of the own checks and of the view checks,
-each run once when written, and the kit's density rules, which sign-off's
-DRC leaves out.
+Afterwards, on the same build, every -fails twin was run: those of
+utilization, the clock trees, clock slew, TopMetal2 spacing, scan shift,
+the four-state reset check, the functional run after scan, the floorplan
+check and the views. Each failed on its bad inputs as it should, so each
+target passed. Not run: the kit's density rules, which sign-off's DRC
+leaves out.
