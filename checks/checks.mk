@@ -75,10 +75,15 @@ check-clock-tree:
 	    $(LAYOUT_TCL) checks/clock_tree.tcl)
 	@echo "per-region table: $(CLOCK_TABLE)"
 
-# The placed design, whose clocks have no tree yet
+# The placed design, whose clocks have no tree yet, and the final one
+# with a clock buffer that drives nothing
 check-clock-tree-fails:
 	$(call must_fail,$(CHECKS_DIR)/faults/clock_tree.log,CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
 	    CLOCK_TABLE=$(CHECKS_DIR)/faults/clock_regions.rst $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb)
+	SOURCE_DB=$(FINAL_DEF) FAULT_DB=$(CHECKS_DIR)/faults/idle_buffer.def \
+	    $(LAYOUT_TCL) tests/cases/idle_clock_buffer.tcl > $(CHECKS_DIR)/faults/idle_buffer_plant.log 2>&1
+	$(call must_fail,$(CHECKS_DIR)/faults/idle_buffer.log,CLOCK_MODE=shift CHECK_DB=$(CHECKS_DIR)/faults/idle_buffer.def \
+	    $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb buffers: .* 1 without a load)
 
 # ==================================================================
 # Clock slew

@@ -118,6 +118,19 @@ proc regional_gate {region} {
     return $found
 }
 
+# An input pin or a port on the net
+proc has_load {net} {
+    if {![llength $net]} {
+        return 0
+    }
+    foreach pin [get_pins -quiet -of_objects $net] {
+        if {[get_property $pin direction] eq "input"} {
+            return 1
+        }
+    }
+    expr {[llength [get_ports -quiet -of_objects $net]] > 0}
+}
+
 # Every leaf pin below a clock port, through buffers, inverters and
 # clock gates, as a list of {pin kind region}. The region is that of
 # the last regional gate passed, or "free".
@@ -133,6 +146,8 @@ proc clock_sinks {port gate_regions} {
 
     set sinks {}
     set seen {}
+    set ::tree_buffers($port) 0
+    set ::idle_buffers($port) {}
     set pending [list [list $net free]]
     while {[llength $pending]} {
         set pending [lassign $pending item]
@@ -148,10 +163,15 @@ proc clock_sinks {port gate_regions} {
             set pin_name [get_property $pin lib_pin_name]
 
             if {[lib_flag $lib_cell is_buffer] || [lib_flag $lib_cell is_inverter]} {
+                incr ::tree_buffers($port)
                 foreach output [get_pins -of_objects $cell] {
-                    if {[get_property $output direction] eq "output"} {
-                        lappend pending [list [get_nets -of_objects $output] $region]
+                    if {[get_property $output direction] ne "output"} continue
+                    set output_net [get_nets -quiet -of_objects $output]
+                    if {![has_load $output_net]} {
+                        lappend ::idle_buffers($port) [get_full_name $cell]
+                        continue
                     }
+                    lappend pending [list $output_net $region]
                 }
             } elseif {[llength [pin_named $cell GCLK]] && $pin_name eq "CLK"} {
                 set below [get_full_name $cell]
@@ -261,6 +281,9 @@ foreach clock $clocks {
         set names [lmap index [lrange $stray 0 2] {get_full_name [lindex $sinks($clock) $index 0]}]
         verdict 0 "$clock loads" "[llength $stray] pins that clock no register, such as $names"
     }
+    set idle $::idle_buffers($clock)
+    verdict [expr {![llength $idle]}] "$clock buffers" [format "%d buffers and inverters, %d without a load%s" \
+        $::tree_buffers($clock) [llength $idle] [expr {[llength $idle] ? ", such as [lrange $idle 0 2]" : ""}]]
 }
 
 set bb_sinks $sinks(clk_bb)

@@ -150,15 +150,49 @@ proc balance_taps {} {
 # Memory clocks
 # ==================================================================
 
-# A memory clock pin is hung on its tree one level higher at a time,
-# never above its gate, until it leads the region's registers by the
-# planned margin, and is then padded up to the margin. It takes a
-# strong buffer of its own beside the driver of that level, so the
-# registers' branch keeps its load.
+# The leaf buffer below a tree's root net that lies nearest a pin
+proc nearest_leaf {root iterm} {
+    lassign [$iterm getAvgXY] found x y
+    set best ""
+    set best_distance 0
+    set pending [list $root]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set leaf 0
+        foreach load [input_pins $net] {
+            set inst [$load getInst]
+            set output [$inst findITerm X]
+            if {[$inst findITerm A] ne "NULL" && $output ne "NULL" && [$output getNet] ne "NULL"} {
+                lappend pending [$output getNet]
+            } else {
+                set leaf 1
+            }
+        }
+        set driver [$net getFirstOutput]
+        if {!$leaf || $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} continue
+        lassign [$driver getAvgXY] found driver_x driver_y
+        set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best [$driver getInst]
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "no leaf buffer below [$root getName]"
+    }
+    return $best
+}
+
+# A memory clock pin joins its tree one level above the leaf buffer
+# nearest to it, and is hung one level higher at a time, never above
+# its gate, until it leads the region's registers by the planned
+# margin, and is then padded up to the margin. It takes a strong
+# buffer of its own beside the driver of each level, so no register
+# leaf takes its load.
 proc hang_macro {iterm goal name} {
-    global pad_master tolerance
+    global pad_master tolerance held_net
     set chain {}
-    set net [$iterm getNet]
+    set net [[[nearest_leaf [dict get $held_net $iterm] $iterm] findITerm X] getNet]
     while {$net ne "NULL"} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
@@ -169,14 +203,13 @@ proc hang_macro {iterm goal name} {
     }
     set buffer ""
     foreach driver [lrange $chain 1 end] {
-        if {[arrival $iterm] <= $goal + $tolerance} break
+        if {$buffer ne "" && [arrival $iterm] <= $goal + $tolerance} break
         if {$buffer eq ""} {
             set block [ord::get_db_block]
             set net [odb::dbNet_create $block ${name}_hang_net]
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HANG_BUFFER)] ${name}_hang_buffer]
             [$buffer findITerm X] connect $net
             $net setSigType CLOCK
-            $iterm disconnect
             $iterm connect $net
         }
         [$buffer findITerm A] disconnect
@@ -184,6 +217,9 @@ proc hang_macro {iterm goal name} {
         lassign [centre_of [$driver getInst]] x y
         place_centred $buffer $x $y
         estimate_parasitics -placement
+    }
+    if {$buffer eq ""} {
+        error "no level above the leaf for [[$iterm getInst] getName]"
     }
     settle
     set hung [arrival $iterm]

@@ -34,6 +34,21 @@ foreach clock {clk_link clk_ring} {
     dict set port_sinks $clock [input_pins [[$block findBTerm $clock] getNet]]
 }
 
+# The memories' clock pins wait outside the tree builder, which would
+# give each its own leaf. clock_balance.tcl hangs every memory higher
+# in its tree for its lead, and such a leaf would then drive nothing.
+set held_net {}
+foreach name [concat $tree_nets clk_link clk_ring] {
+    set net [$block findNet $name]
+    foreach iterm [input_pins $net] {
+        if {[[[$iterm getInst] getMaster] isBlock]} {
+            dict set held_net $iterm $net
+            $iterm disconnect
+        }
+    }
+}
+puts "Clock: [dict size $held_net] memory clock pins held out of the tree builder"
+
 # The trunk is built by hand, so only the nets below the taps and the
 # two other clocks' port nets get trees
 clock_tree_synthesis -clk_nets [concat $tree_nets clk_link clk_ring] \
