@@ -259,11 +259,33 @@ every arc of a clock to its first pin, with the worst check of all three
 trees. scan_en and test_mode carry no arcs, since the case analysis holds
 them.
 
-The reset pins carry a setup check against their clock with the
-insertion delay inside, which the block's bound of Section 5 does not
-have. Read through the model, a reset path has 2.2 to 2.4 ns more time at
-slow (about 1 ns at fast) than the block allows, so the chip must bound
-its reset nets up to the block's pins by its own maximum delay.
+The reset pins are bounded as in Section 5, by a maximum delay from the
+pin that ignores clock latency, and have no hold check. The router writes
+their check arcs with the clock insertion delay inside, which would give
+a reset path 2.3 to 2.4 ns more time at slow (1.0 ns at fast) than the
+bound allows. Each model session therefore times the block's reset paths
+under the bound and sets every reset arc to the value that leaves exactly
+that slack, for each clock pin and edge that the model relates. Every row
+of such an arc takes the value of an ideal clock edge, because the bound
+does not depend on the clock, and no reset pin keeps a hold or removal
+arc. A chip that times a reset pin through the model with the bound of
+Section 5, the clock edge ideal at the block's clock pin as for every
+check of the model, reads the block's own slack less the delay of its own
+reset net. Table 6 gives that slack in the hand-off of release 1.0's
+layout with this model script. The models give it to within 2 ps.
+
+Table 6. Reset slack under the bound of Section 5 (ns)
+
+========== ===== ====== ====== ====== ======
+Pin        Mode  Bound  Slow   Typ    Fast
+========== ===== ====== ====== ====== ======
+rst_bb_n   func  7.2705 5.823  6.357  6.638
+rst_link_n func  7.2705 6.692  6.918  7.037
+rst_ring_n func  7.2705 6.058  6.527  6.776
+rst_bb_n   shift 20.0   14.176 16.371 17.631
+rst_link_n shift 20.0   16.525 17.880 18.638
+rst_ring_n shift 20.0   17.979 18.768 19.186
+========== ===== ====== ====== ====== ======
 
 7.2 Parasitics
 --------------
@@ -298,10 +320,10 @@ stand for the chip's own paths and give way to them.
 
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
-fault. Table 6 gives the checks, their tolerances, the result on the views
+fault. Table 7 gives the checks, their tolerances, the result on the views
 of run R13 and the failing case.
 
-Table 6. Checks of the views
+Table 7. Checks of the views
 
 ========== ======================================== ================ ==========================================
 View       Check                                    Result (R13)     Failing case
@@ -324,9 +346,11 @@ SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints
            each mode and corner, 1 ps between       13 ps            file of the machine, and a copy without
            registers and 20 ps on port paths; no                     its comments
            file read, a reason at every exception
-Liberty    required time of every input and         up to 5.8 ps     model written from the constraints as
-           arrival of every output, model against                    before the clock tree
-           block, 10 ps, each mode and corner
+Liberty    required time of every input, arrival    up to 5.8 ps,    model written from the constraints as
+           of every output and slack of every       reset pins up to before the clock tree, the reset arcs as
+           reset pin under its bound, model         1.8 ps           the router writes them, and a hold arc
+           against block, 10 ps, each mode and                       on rst_link_n
+           corner, with no hold arc on a reset pin
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
            them                                                      moved
 ========== ======================================== ================ ==========================================
@@ -334,7 +358,12 @@ Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of t
 Port paths in the constraints check may differ from sign-off because
 sign-off picks its reference register with one corner loaded, and the
 hand-off constraints hold the register that the flow picks with two. The
-reset pins are shown by the Liberty check and not judged (Section 7.1).
+Liberty check judges each reset pin by its slack under the bound of
+Section 5, and a hold or removal arc on a reset pin fails it even where
+the constraints leave that arc untimed. Its result is that of the
+hand-off of release 1.0's layout with the model script that sets the
+reset arcs (Section 7.1). The models of run R13 itself fail it, by 0.97
+to 2.37 ns at the reset pins.
 
 9 Open Items
 ============
@@ -342,8 +371,6 @@ reset pins are shown by the Liberty check and not judged (Section 7.1).
 - The slow and fast parasitics are scaled from one extraction
   (Section 7.2), so every slow and fast figure of the views is an estimate
   in its wire part.
-- The models give the reset pins 2.2 to 2.4 ns more time at slow than the
-  block's own bound (Section 7.1).
 - Nine clock leaf buffers drive no load (for example
   ``clkbuf_leaf_0_clk_link``), as the parasitics check shows. They cost
   area and power, and their load on the trees is in the signed-off

@@ -79,7 +79,7 @@ $(HANDOFF_PINS): $(FINAL_DB) flow/pin_table.py
 
 # $(1) mode, $(2) corner
 define model_rule
-$(HANDOFF)_$(1)_$(2).lib: $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(FINAL_DB) flow/handoff_model.tcl
+$(HANDOFF)_$(1)_$(2).lib: $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(FINAL_DB) flow/handoff_model.tcl flow/reset_arcs.py
 	$$(call handoff_session,$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CORNER_LIBS="$$(LIBS_$(2))",\
 	    flow/handoff_model.tcl,$$(HANDOFF_LOGS)/model_$(1)_$(2).log)
 endef
@@ -218,6 +218,28 @@ check-handoff-fails: $(HANDOFF_VIEWS)
 	    $(call port_timing,func,fast,model,$(HANDOFF_FAULTS)/ideal_clocks_fast.lib,$(HANDOFF_FAULTS)/liberty/model.tsv))
 	$(call must_fail,$(HANDOFF_FAULTS)/liberty.log,python3 tests/handoff/compare_ports.py func/fast $(HANDOFF)_func.sdc \
 	    $(HANDOFF_FAULTS)/liberty/block.tsv $(HANDOFF_FAULTS)/liberty/model.tsv,FAIL liberty func/fast: dac_)
+	@echo "slow model with the reset arcs as written, clock insertion delay inside"
+	grep -v '^set_driving_cell' $(HANDOFF)_func.sdc > $(HANDOFF_FAULTS)/no_drivers.sdc
+	$(call handoff_session,$(HANDOFF_ENV) CORNER_LIBS="$(LIBS_slow)" FAULTY_SPEF=$(HANDOFF)_slow.spef \
+	    FAULTY_SDC=$(HANDOFF_FAULTS)/no_drivers.sdc FAULTY_MODEL=$(HANDOFF_FAULTS)/reset_latency_slow.lib,\
+	    tests/handoff/faulty_model.tcl,$(HANDOFF_FAULTS)/reset_latency_model.log)
+	$(call checked,$(HANDOFF_FAULTS)/resets_block.log,\
+	    $(call port_timing,func,slow,block,,$(HANDOFF_FAULTS)/resets/block.tsv))
+	$(call checked,$(HANDOFF_FAULTS)/resets_model.log,\
+	    $(call port_timing,func,slow,model,$(HANDOFF_FAULTS)/reset_latency_slow.lib,$(HANDOFF_FAULTS)/resets/model.tsv))
+	$(call must_fail,$(HANDOFF_FAULTS)/resets.log,python3 tests/handoff/compare_ports.py func/slow $(HANDOFF)_func.sdc \
+	    $(HANDOFF_FAULTS)/resets/block.tsv $(HANDOFF_FAULTS)/resets/model.tsv,FAIL liberty func/slow: rst_)
+	@for pin in rst_bb_n rst_link_n rst_ring_n; do \
+	    grep -q "^FAIL liberty func/slow: $$pin max: slack" $(HANDOFF_FAULTS)/resets.log || \
+	        { echo "compare_ports missed the reset arc of $$pin"; exit 1; }; done
+	@if grep "^FAIL liberty func/slow: [^ ]* m[ai][xn]:" $(HANDOFF_FAULTS)/resets.log | grep -v ": rst_"; then \
+	    echo "compare_ports failed other ports than the resets"; exit 1; fi
+	@echo "slow model with a hold arc on rst_link_n"
+	python3 tests/handoff/plant_reset_hold.py $(HANDOFF)_func_slow.lib rst_link_n $(HANDOFF_FAULTS)/reset_hold_slow.lib
+	$(call checked,$(HANDOFF_FAULTS)/reset_hold_model.log,\
+	    $(call port_timing,func,slow,model,$(HANDOFF_FAULTS)/reset_hold_slow.lib,$(HANDOFF_FAULTS)/reset_hold/model.tsv))
+	$(call must_fail,$(HANDOFF_FAULTS)/reset_hold.log,python3 tests/handoff/compare_ports.py func/slow $(HANDOFF)_func.sdc \
+	    $(HANDOFF_FAULTS)/resets/block.tsv $(HANDOFF_FAULTS)/reset_hold/model.tsv,FAIL liberty func/slow: rst_link_n untimed_hold)
 	@echo "integration notes with a DAC pin moved"
 	sed 's/^south dac_i_valid                output Metal2 x    9.60/south dac_i_valid                output Metal2 x    9.12/' \
 	    doc/integration.rst > $(HANDOFF_FAULTS)/integration.rst

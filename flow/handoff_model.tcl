@@ -3,10 +3,11 @@
 # Timing model of one mode at one corner
 # ------------------------------------------------------------------
 
-set out_dir $::env(HANDOFF_DIR)
-set design  $::env(DESIGN)
-set mode    $::env(HANDOFF_MODE)
-set corner  $::env(HANDOFF_CORNER)
+set flow_dir [file dirname [info script]]
+set out_dir  $::env(HANDOFF_DIR)
+set design   $::env(DESIGN)
+set mode     $::env(HANDOFF_MODE)
+set corner   $::env(HANDOFF_CORNER)
 
 set_thread_count $::env(HANDOFF_THREADS)
 
@@ -49,8 +50,49 @@ close $file
 read_sdc $model_sdc
 
 # ==================================================================
+# Reset paths
+# ==================================================================
+
+# The block bounds each reset path by a maximum delay that ignores
+# clock latency, but the model's check arcs hold the insertion delay
+# inside. The reset arcs are therefore rewritten from the block's own
+# slack under that bound, and lose any hold arc, as the block has none.
+set bounds {}
+set pattern {^set_max_delay -ignore_clock_latency ([\d.]+) -from \[get_ports \{([^\}]*)\}\]$}
+foreach {line bound names} [regexp -all -inline -line $pattern $text] {
+    foreach name $names {
+        dict set bounds $name $bound
+    }
+}
+if {![dict size $bounds]} {
+    error "the $mode constraints bound no reset port"
+}
+
+# Worst slack for each edge at the pin and each clock, as the model
+# holds one arc a clock pin and edge
+set resets $out_dir/model/${design}_${mode}_${corner}_resets.tsv
+set file [open $resets w]
+dict for {name bound} $bounds {
+    foreach clock [all_clocks] {
+        set clock_port [get_full_name [$clock sources]]
+        foreach edge {rise fall} {
+            set ends [sta::find_timing_paths -${edge}_from [get_ports $name] -to $clock -path_delay max \
+                -group_path_count 1 -endpoint_path_count 1]
+            if {![llength $ends]} continue
+            set slack [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+            set constraint [expr {$bound - $slack * 1e9}]
+            puts $file [format "%s\t%s\t%s\t%.5f" $name $clock_port $edge $constraint]
+            puts [format "reset %-10s %-4s %-8s slack %.4f ns under %s ns" $name $edge $clock_port \
+                [expr {$slack * 1e9}] $bound]
+        }
+    }
+}
+close $file
+
+# ==================================================================
 # Model
 # ==================================================================
 
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design \
-    $out_dir/${design}_${mode}_$corner.lib
+set written $out_dir/model/${design}_${mode}_${corner}_written.lib
+write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $written
+puts [exec python3 $flow_dir/reset_arcs.py $written $resets $out_dir/${design}_${mode}_$corner.lib {*}[dict keys $bounds]]

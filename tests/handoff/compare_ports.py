@@ -41,24 +41,27 @@ label = sys.argv[1]
 block = load(sys.argv[3])
 model = load(sys.argv[4])
 
-# The block bounds its reset paths by a maximum delay that ignores the
-# clock's latency. The model can only hold a setup check against the
-# clock pin, with the insertion delay inside, so these ports are shown
-# and not judged.
+# The reset ports are bounded by a maximum delay from the pin, so their
+# figure is the slack under that bound. The block has no hold check on
+# them, so a hold arc in the model fails as an untimed one.
 try:
     constraints = open(sys.argv[2]).read()
 except OSError:
     give_up(f"cannot read {sys.argv[2]}")
-bounded = set()
-for names in re.findall(r"^set_max_delay -ignore_clock_latency [\d.]+ -from \[get_ports \{([^}]*)\}\]",
-                        constraints, re.M):
-    bounded.update(names.split())
-for key in sorted(key for key in set(block) & set(model) if key[0] in bounded):
-    print(f"liberty {label}: {key[0]} {key[1]} not judged, required {model[key][1]:.4f} ns in the model, "
-          f"{block[key][1]:.4f} ns in the block")
-    del block[key], model[key]
+bounds = {}
+for bound, names in re.findall(r"^set_max_delay -ignore_clock_latency ([\d.]+) -from \[get_ports \{([^}]*)\}\]",
+                               constraints, re.M):
+    bounds.update((name, float(bound)) for name in names.split())
+if not bounds:
+    give_up(f"no reset bound in {sys.argv[2]}")
 
 failures = []
+for name in sorted(bounds):
+    if (name, "max") not in block:
+        failures.append(f"{name} max: no reset path timed in the block")
+    elif (name, "max") in model:
+        print(f"liberty {label}: {name} max slack {model[(name, 'max')][1]:.4f} ns in the model, "
+              f"{block[(name, 'max')][1]:.4f} ns in the block, under {bounds[name]} ns")
 for key in sorted(set(block) - set(model)):
     failures.append(f"{key[0]} {key[1]}: timed in the block, no arc in the model")
 for key in sorted(set(model) - set(block)):
@@ -72,7 +75,7 @@ for key in sorted(set(block) & set(model)):
     if abs(gap) > abs(worst):
         worst, worst_key = gap, key
     if abs(gap) > TOLERANCE_NS:
-        kind = "required" if direction == "input" else "arrival"
+        kind = "slack" if key[0] in bounds else "required" if direction == "input" else "arrival"
         failures.append(f"{key[0]} {key[1]}: {kind} {model[key][1]:.4f} ns in the model, "
                         f"{block_time:.4f} ns in the block")
 

@@ -134,6 +134,19 @@ foreach port [get_ports *] {
         if {$worst ne ""} {
             lassign $worst slack time
             puts $table [format "%s\t%s\t%s\t%.5f\t%.5f" $name $direction $side [expr {$slack * 1e9}] [expr {$time * 1e9}]]
+        } elseif {$view eq "model" && $side eq "min" && $direction eq "input"} {
+            # A hold or removal arc that these constraints leave untimed,
+            # as on an unclocked reset pin, still binds a chip that drives
+            # the pin from a register, so it is listed
+            set roles {}
+            foreach pin [get_pins u_block/*] {
+                if {[get_full_name $pin] eq "u_block/$name"} {
+                    set roles [lmap edge [get_timing_edges -to $pin] { $edge role }]
+                }
+            }
+            if {"hold" in $roles || "removal" in $roles} {
+                puts $table [format "%s\t%s\tuntimed_hold\t0\t0" $name $direction]
+            }
         }
     }
 }
