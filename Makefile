@@ -77,7 +77,7 @@ $(FLOORPLAN_DB): $(STAMP_DIR)/floorplan.sum
 	$(call lay_out,flow/run_floorplan.tcl,$(FLOORPLAN_DIR))
 
 $(STAMP_DIR)/place.sum: $(FLOORPLAN_DB) $(FUNC_SDC) $(SHIFT_SDC) tools/flow.mk flow/config.mk \
-    $(addprefix flow/,run_place.tcl checks.tcl scan_stitch.tcl) FORCE
+    $(addprefix flow/,run_place.tcl checks.tcl spares.tcl scan_stitch.tcl) FORCE
 	$(content_stamp)
 
 $(PLACE_DB): $(STAMP_DIR)/place.sum
@@ -179,7 +179,7 @@ include checks/checks.mk
 include flow/handoff.mk
 
 SIGNOFF_DIR ?= build/signoff_full
-OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 scan-shift xprop scan-function
+OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function
 
 # The sign-off command on the final layout, then the block's own
 # checks; every part runs, and any failure fails the target

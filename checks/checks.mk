@@ -104,6 +104,43 @@ check-clock-slew-fails:
 	@grep -h "^FAIL clock_slew" $(CHECKS_DIR)/faults/clock_slew.log
 
 # ==================================================================
+# Spare cells
+# ==================================================================
+
+.PHONY: check-spares check-spares-fails
+
+SPARE_TABLE ?= $(CHECKS_DIR)/spare_groups.rst
+SPARE_FAULTS = missing loaded-gate untied-d loaded-q far
+
+check-spares:
+	$(call checked,$(CHECKS_DIR)/spares.log,CHECK_DB=$(FINAL_DEF) SPARE_TABLE=$(SPARE_TABLE) \
+	    $(LAYOUT_TCL) checks/spares.tcl)
+	@echo "spare group table: $(SPARE_TABLE)"
+
+# One copy of the final layout for each planted fault: a gate
+# removed, a gate's output loaded, a flop's D off its tie, a load on a
+# flop's Q, and the groups of the west end moved away
+check-spares-fails:
+	@mkdir -p $(CHECKS_DIR)/faults
+	@for kind in $(SPARE_FAULTS); do \
+	    SOURCE_DB=$(FINAL_DEF) FAULT_DB=$(CHECKS_DIR)/faults/spares_$$kind.def SPARE_FAULT=$$kind \
+	        $(LAYOUT_TCL) tests/cases/plant_spare_faults.tcl > $(CHECKS_DIR)/faults/spares_$$kind.plant.log 2>&1 \
+	        || { echo "could not plant $$kind, see $(CHECKS_DIR)/faults/spares_$$kind.plant.log"; exit 1; }; \
+	done
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_missing.log,CHECK_DB=$(CHECKS_DIR)/faults/spares_missing.def \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_missing.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare groups: .* misses)
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_loaded-gate.log,CHECK_DB=$(CHECKS_DIR)/faults/spares_loaded-gate.def \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_loaded-gate.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare gates)
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_untied-d.log,CHECK_DB=$(CHECKS_DIR)/faults/spares_untied-d.def \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_untied-d.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare flops D)
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_loaded-q.log,CHECK_DB=$(CHECKS_DIR)/faults/spares_loaded-q.def \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_loaded-q.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare flops Q)
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_far.log,CHECK_DB=$(CHECKS_DIR)/faults/spares_far.def \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_far.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare reach)
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_no_file.log,CHECK_DB=$(CHECKS_DIR)/faults/missing.def \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_no_file.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spares: cannot read)
+
+# ==================================================================
 # TopMetal2 spacing
 # ==================================================================
 

@@ -176,28 +176,29 @@ so every scan flop takes its scan input, all regional clock gates are
 open, the reset synchronizers are bypassed and the SRAMs are held
 disabled. Both pins are static within a mode and have no arc in the
 timing models. Table 4 gives the eight scan chains of the hand-off
-netlist, as the scan shift check traces them (4,150 scan flops).
+netlist, as the scan shift check traces them (4,215 scan flops, 64 of
+them spare flops).
 
 Table 4. Scan chains
 
 ===== ================ ========== ======
 Chain Ports            Clock      Flops
 ===== ================ ========== ======
-0     scan_in[0] to    clk_bb     656
+0     scan_in[0] to    clk_bb     666
       scan_out[0]
-1     scan_in[1] to    clk_bb     656
+1     scan_in[1] to    clk_bb     667
       scan_out[1]
-2     scan_in[2] to    clk_bb     657
+2     scan_in[2] to    clk_bb     666
       scan_out[2]
-3     scan_in[3] to    clk_bb     656
+3     scan_in[3] to    clk_bb     667
       scan_out[3]
-4     scan_in[4] to    clk_bb     656
+4     scan_in[4] to    clk_bb     666
       scan_out[4]
-5     scan_in[5] to    clk_bb     657
+5     scan_in[5] to    clk_bb     667
       scan_out[5]
-6     scan_in[6] to    clk_link   119
+6     scan_in[6] to    clk_link   121
       scan_out[6]
-7     scan_in[7] to    clk_ring   93
+7     scan_in[7] to    clk_ring   95
       scan_out[7]
 ===== ================ ========== ======
 
@@ -365,8 +366,67 @@ hand-off of release 1.0's layout with the model script that sets the
 reset arcs (Section 7.1). The models of run R13 itself fail it, by 0.97
 to 2.37 ns at the reset pins.
 
-9 Open Items
-============
+9 Spare Cells
+=============
+
+The base layers hold 32 groups of spare cells for metal-only fixes, as
+Section 12 of the specification describes them. Each group has ten gates
+(sg13g2_inv_1, inv_4, buf_1, buf_4, nand2_1, nor2_1, xor2_1, mux2_1,
+a21oi_1 and o21ai_1), two sg13g2_sdfrbpq_1 flops and three sg13g2_tielo
+cells that hold the inputs low, and all its cells are named
+spare_gNN_KIND. The gate outputs are open. The flops are clocked and
+reset like the registers around them and sit on the scan chains, so each
+clk_bb chain holds about ten more flops than in release 1.0, and chains 6
+and 7 two more each.
+
+Table 8 gives the groups as ``make check-spares`` writes them from the
+final layout of release 1.1. Region is the clock region of the 16
+registers nearest to a group (free stands for the ungated clk_bb
+registers). Flop clock gives the clocks of the group's two flops: the
+output of a regional gate, the ungated clk_bb (free), clk_link or
+clk_ring.
+
+Table 8. Spare groups
+
+========= ====== ====== ======== ============================== =========================
+Group     X (um) Y (um) Region   Flop clock                     Mix
+========= ====== ====== ======== ============================== =========================
+spare_g01 34.6   71.8   coef_a   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g02 145.4  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g03 145.4  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g04 422.9  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g05 422.9  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g06 700.3  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g07 700.3  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g08 835.7  601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g09 977.8  223.0  chan_i   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g10 977.8  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g11 1068.5 601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g12 1255.2 223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g13 1255.2 438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g14 1532.6 223.0  free     clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g15 1532.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g16 1746.7 601.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g17 1810.6 223.0  free     clk_ring                       10 gates, 2 flops, 3 ties
+spare_g18 1810.6 438.5  free     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g19 1997.3 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g20 2088.0 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g21 2088.0 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g22 2247.8 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g23 2365.4 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g24 2365.4 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g25 2498.4 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g26 2642.9 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g27 2642.9 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g28 2920.3 223.0  chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g29 2920.3 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g30 3197.8 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g31 3197.8 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g32 3308.6 71.8   coef_b   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+========= ====== ====== ======== ============================== =========================
+
+10 Open Items
+=============
 
 - The slow and fast parasitics are scaled from one extraction
   (Section 7.2), so every slow and fast figure of the views is an estimate

@@ -554,3 +554,143 @@ The limit is derived in four steps.
 4. Sign-off holds the clock pins to 150 ps at the typical corner. On these
    trees the slew at the slow corner is about 1.5 times that at typical,
    so a tree that meets 0.20 ns at slow also meets that bound.
+
+12 Spare Cells
+==============
+
+The base layers hold 32 groups of spare cells, so that a later fix can be
+made in metal alone. Every group contains the cells of Table 10. The
+groups are placed after the first global placement, before the scan chains
+are stitched and the clock trees built, and are fixed there. No later
+stage moves, sizes or removes them.
+
+Table 10. Cells of a spare group
+
+================ ===== ==============================================
+Cell             Count Use
+================ ===== ==============================================
+sg13g2_inv_1     1     inversion near its loads
+sg13g2_inv_4     1     inversion that drives a long route
+sg13g2_buf_1     1     delay or a split load
+sg13g2_buf_4     1     drive of a long route or many loads
+sg13g2_nand2_1   1     two-input logic
+sg13g2_nor2_1    1     two-input logic
+sg13g2_xor2_1    1     comparison or conditional inversion
+sg13g2_mux2_1    1     selection, or a load enable with a flop
+sg13g2_a21oi_1   1     an added term in an enable
+sg13g2_o21ai_1   1     an added term in an enable
+sg13g2_sdfrbpq_1 2     register with reset and scan input
+sg13g2_tielo     3     holds the inputs low, at most eight each
+================ ===== ==============================================
+
+Every cell of the mix is in the platform's LEF and Liberty, and none is
+dont-use in the Liberty or in the layout steps. Synthesis leaves out the
+scan flop only because the floorplan swaps it in for every register. Each
+cell of a group is named spare_gNN_KIND, where NN numbers the groups from
+west to east (south first at the same x) and KIND gives the function and
+drive (spare_g07_nand2, spare_g07_inv4, spare_g07_flop0, spare_g07_tie2).
+The tie cells drive the nets spare_gNN_low0 to spare_gNN_low2. A
+metal-only change and its frozen layout table name the cells by this
+prefix.
+
+12.1 Count
+----------
+
+A metal-only fix of this block is expected to take a few gates and at
+most two flops, such as an inverted enable, an added term in a gate enable
+or a register stage on a late status bit. A group holds one such fix, and
+its neighbours hold a few more. The count then follows from the reach of
+Section 12.2. The 32 groups of 15 cells are 480 cells, 1.5% of the 32,818
+cells of the synthesized netlist and 1.2% of the cells of the layout. At
+252 um2 a group they take 8,070 um2, 0.36 points of utilization.
+
+12.2 Placement and reach
+------------------------
+
+Groups stand in four strips of free rows: the band between the
+coefficient row and the clock channel, the band between the channel and
+the north macros, the north edge between the north macros, and the south
+edge at both ends of the coefficient row. Free rows are the core less each
+macro with its 10 um halo and less the 40 um channel of the clk_bb trunk,
+which keeps the groups out of the halos and out of the trunk's way. Each
+free span of a strip is cut into equal columns no wider than 300 um, and a
+group is centred in each column at the middle height of its strip.
+Table 11 gives the strips of the frozen floorplan.
+
+Table 11. Strips of spare groups
+
+========== ============= ======================================= =======
+Strip      Middle y (um) Free spans in x (um)                    Groups
+========== ============= ======================================= =======
+band south 223.7         6.7 to 3,336.5                          12
+band north 438.5         6.7 to 3,336.5                          12
+north edge 599.4         719.6 to 1,184.7 and 1,621.4 to 2,623.7 2 and 4
+south edge 72.0          6.7 to 62.5 and 3,280.4 to 3,336.5      1 and 1
+========== ============= ======================================= =======
+
+Every register (every flop that is not a spare) has a whole group within
+200 um, from the centre of the register to the centre of the group's
+bounding box. In the band a register lies at most 107 um above or below
+the middle of a strip, at the centre of the channel, and at most half a
+column (139 um) along it, which gives 175 um. The remaining 25 um cover
+the packing of a group on its rows. A route of 200 um adds about 35 fF and
+7 ps by the flow's wire estimate, well within the 0.3 pF that a _1 cell
+may drive.
+
+A group is packed on the two rows that meet nearest its place, the flops
+on the lower row and the gates and ties on the upper one, on legal sites
+and fixed. Gates and ties are also dont_touch, which keeps the repairs
+from sizing, cloning or rewiring them. The flops are not, because the tree
+builder stops at a dont_touch sink.
+
+12.3 Connections
+----------------
+
+The gate inputs and the D of each spare flop are tied low, and the gate
+outputs are left open. Each tie cell drives at most eight inputs, the
+kit's Liberty fanout limit. The two flops of a group are connected like
+the other scan flops.
+
+- CLK of the first flop takes the clock of most of the 16 registers
+  nearest the group. Ungated clk_bb registers do not vote, so a group
+  takes the output of a regional gate (GCLK of its sg13g2_slgcp_1),
+  clk_link or clk_ring. A clock that wins no group takes the group
+  nearest the centre of its registers, from a clock that keeps another.
+- CLK of the second flop is the same in a clk_link or clk_ring group. In
+  a clk_bb group it is the ungated clk_bb, because the transit,
+  gate-enable, synchronizer and register-file flops run on it, and a fix
+  among them must keep clocking while a regional gate is closed.
+- RESET_B takes the reset net that most of the 16 nearest registers on
+  the flop's clock use, which is never a port or a tie cell.
+- SCE is on scan_en, and SCD joins a chain. A chain may end on a spare
+  flop, which is no synchronizer stage.
+
+The spare flops therefore shift with their chains and count in the chain
+lengths, the gated share, the insertion window, the skew and the clock
+transition of Sections 6, 8 and 11.
+
+12.4 Metal-only changes
+-----------------------
+
+A change uses a gate by moving its inputs from the tie net to the live
+nets and routing its output to its loads. The inputs of a gate that is not
+used stay tied. A change uses a spare flop by moving only its D from the
+tie to the live net and by adding loads to its Q beside the scan input
+that Q already drives, so the chain stays as it is. The flop's clock,
+reset and scan enable come with the clock tree and the scan_en tree, and
+are not to be added or rerouted in metal. A clock leaf already drives up to
+the kit's eight sinks, and a tap one level up arrives about one buffer
+early, near the 2.0 ns floor of the insertion window. Such a change is
+judged by a sign-off configuration of its own, with a frozen table that
+keeps the base layers, pins and outline.
+
+12.5 Check
+----------
+
+``make check-spares`` reads the final DEF of a release, before any change
+uses a spare. It fails on a missing group or cell of Table 10, a spare
+gate output with a load, a spare flop whose D is not on a tie cell or
+whose Q reaches more than one scan input or scan output (through chain
+buffers), and a register farther than 200 um from a whole group. It writes
+the table of the groups that the integration notes carry. A spare input
+left undriven is found by sign-off's structure check.

@@ -81,6 +81,17 @@ export SCAN_CHAINS = clk_bb 6 clk_link 1 clk_ring 1
 export PLACE_DENSITY = 0.60
 export PLACE_SEED    = 1
 
+# Spare groups for metal-only changes, on a lattice of the free rows
+# with columns at most SPARE_PITCH apart, which must give SPARE_GROUPS
+# groups and keep every register within SPARE_REACH of one (um)
+export SPARE_GATES  = sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 sg13g2_nand2_1 \
+                      sg13g2_nor2_1 sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1
+export SPARE_FLOPS  = sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
+export SPARE_TIE    = sg13g2_tielo
+export SPARE_PITCH  = 300
+export SPARE_REACH  = 200
+export SPARE_GROUPS = 32
+
 # ==================================================================
 # Clock tree
 # ==================================================================

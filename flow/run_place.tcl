@@ -36,6 +36,10 @@ set scan_enable [get_nets -of_objects [get_ports scan_en]]
 set_dont_touch $scan_enable
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
 unset_dont_touch $scan_enable
+
+# Spare groups go in before the chains and the trees, whose flops
+# they join
+source $flow_dir/spares.tcl
 source $flow_dir/scan_stitch.tcl
 
 # ==================================================================

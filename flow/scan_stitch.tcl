@@ -94,6 +94,9 @@ proc sources_of {net} {
 set follower {}
 set first_stage {}
 foreach inst $flops {
+    # Spare flops hold a tied D for a later metal-only change and
+    # are chained as ordinary flops
+    if {[string match spare_* [$inst getName]]} continue
     set clock   [dict get $clock_of [plain $inst]]
     set sources [sources_of [[$inst findITerm D] getNet]]
     set clears  [sources_of [[$inst findITerm RESET_B] getNet]]
@@ -223,7 +226,11 @@ set open_outputs 0
 foreach {clock members} $chains {
     set previous [[$block findBTerm "scan_in\[$chain\]"] getNet]
     foreach inst $members {
-        [$inst findITerm SCD] connect $previous
+        set scan_pin [$inst findITerm SCD]
+        if {[$scan_pin getNet] ne "NULL"} {
+            $scan_pin disconnect
+        }
+        $scan_pin connect $previous
         set output [$inst findITerm Q]
         if {[$output getNet] eq "NULL"} {
             $output connect [odb::dbNet_create $block "scan_q_[incr open_outputs]"]

@@ -416,8 +416,12 @@ foreach inst [$block getInsts] {
 }
 
 # A first stage takes D from a flop of another clock within a few
-# gates, a constant, or the port that also clears it
+# gates, a constant, or the port that also clears it. Spare flops hold
+# a tied D but are ordinary chain members.
 proc first_stage {inst} {
+    if {[string match spare_* [$inst getName]]} {
+        return 0
+    }
     set clock [dict get $::scan_flops [$inst getName]]
     set sources [sources_of [[$inst findITerm D] getNet]]
     set clears  [sources_of [[$inst findITerm RESET_B] getNet]]
