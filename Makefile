@@ -132,8 +132,9 @@ $(FINAL_GDS): $(STAMP_DIR)/gds.sum
 	$(call merge_gds,$(FINAL_DIR)/$(DESIGN).def,$@)
 
 # Layout picture of the README
-doc/layout.png: $(FINAL_DB) flow/picture.tcl
-	$(call draw_layout,flow/picture.tcl,$(FINAL_DIR)/$(DESIGN).def,$@)
+doc/layout.png: $(FINAL_GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).def \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@
 
 # The last netlist of the flow against the RTL
 $(STAMP_DIR)/equivalence.sum: $(PLACE_DB) $(RTL_FILES) tools/flow.mk FORCE
