@@ -49,12 +49,6 @@ define merge_gds
 	$(call logged,$(2).log,$(PYTHON_EXE) flow/merge_gds.py $(1) $(2))
 endef
 
-# OpenROAD draws the layout without a display
-# $(1) script, $(2) DEF, $(3) picture
-define draw_layout
-	$(call logged,$(FINAL_DIR)/picture.log,LAYOUT_DEF=$(2) PICTURE=$(3) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit $(1))
-endef
-
 # ==================================================================
 # Simulation
 # ==================================================================
