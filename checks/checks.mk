@@ -110,16 +110,18 @@ check-clock-slew-fails:
 .PHONY: check-spares check-spares-fails
 
 SPARE_TABLE ?= $(CHECKS_DIR)/spare_groups.rst
+SPARES_USED ?=
 SPARE_FAULTS = missing loaded-gate untied-d loaded-q far
 
 check-spares:
 	$(call checked,$(CHECKS_DIR)/spares.log,CHECK_DB=$(FINAL_DEF) SPARE_TABLE=$(SPARE_TABLE) \
-	    $(LAYOUT_TCL) checks/spares.tcl)
+	    SPARES_USED="$(SPARES_USED)" $(LAYOUT_TCL) checks/spares.tcl)
 	@echo "spare group table: $(SPARE_TABLE)"
 
 # One copy of the final layout for each planted fault: a gate
 # removed, a gate's output loaded, a flop's D off its tie, a load on a
-# flop's Q, and the groups of the west end moved away
+# flop's Q, and the groups of the west end moved away. The release
+# itself then stands for a change that lists a spare it does not use.
 check-spares-fails:
 	@mkdir -p $(CHECKS_DIR)/faults
 	@for kind in $(SPARE_FAULTS); do \
@@ -137,6 +139,8 @@ check-spares-fails:
 	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_loaded-q.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare flops Q)
 	$(call must_fail,$(CHECKS_DIR)/faults/spares_far.log,CHECK_DB=$(CHECKS_DIR)/faults/spares_far.def \
 	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_far.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spare reach)
+	$(call must_fail,$(CHECKS_DIR)/faults/spares_unused.log,CHECK_DB=$(FINAL_DEF) SPARES_USED="spare_g01_nand2" \
+	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_unused.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spares used: .* still unused)
 	$(call must_fail,$(CHECKS_DIR)/faults/spares_no_file.log,CHECK_DB=$(CHECKS_DIR)/faults/missing.def \
 	    SPARE_TABLE=$(CHECKS_DIR)/faults/spares_no_file.rst $(LAYOUT_TCL) checks/spares.tcl,FAIL spares: cannot read)
 

@@ -38,6 +38,11 @@ set mix {
     sg13g2_xor2_1 sg13g2_mux2_1 sg13g2_a21oi_1 sg13g2_o21ai_1 sg13g2_sdfrbpq_1 sg13g2_sdfrbpq_1
 }
 
+# Spares that a metal-only change uses, as its script lists them. A
+# release uses none.
+set used [expr {[info exists ::env(SPARES_USED)] ? $::env(SPARES_USED) : ""}]
+set found_used {}
+
 # Cells that a scan chain may pass between two flops
 set chain_buffer {^sg13g2_(buf_[0-9]+|dlygate4sd[0-9]_1)$}
 set tie_cell     {^sg13g2_tie(lo|hi)$}
@@ -208,19 +213,26 @@ dict for {group members} $groups {
         }
         if {[regexp $tie_cell [[$inst getMaster] getName]]} continue
         incr gates
+        set driving 0
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
             set net [$iterm getNet]
             set loads [concat [lmap load [input_pins $net] {pin_name $load}] [lmap port [$net getBTerms] {$port getName}]]
             if {[llength $loads]} {
-                lappend loaded "[pin_name $iterm] drives [lindex $loads 0]"
+                set driving 1
+                if {[$inst getName] ni $used} {
+                    lappend loaded "[pin_name $iterm] drives [lindex $loads 0]"
+                }
             }
+        }
+        if {[$inst getName] in $used} {
+            dict set found_used [$inst getName] $driving
         }
     }
 }
 verdict [expr {![llength $loaded]}] "spare gates" [expr {[llength $loaded]
     ? "gate outputs with a load: [llength $loaded], such as [join [lrange $loaded 0 2] {; }]"
-    : "no output of the $gates gates drives a load"}]
+    : "no output of the [expr {$gates - ([llength $used] - [llength [lsearch -all -inline -glob $used *_flop*]])}] unused gates drives a load"}]
 
 # The single load that a spare flop's Q may reach, through chain
 # buffers: the scan input of the next flop or a scan output
@@ -260,12 +272,17 @@ foreach inst $flops {
     set name [$inst getName]
     set net [[$inst findITerm D] getNet]
     set driver [expr {$net eq "NULL" ? "NULL" : [$net getFirstOutput]}]
-    if {$driver eq "NULL" || ![regexp $tie_cell [[[$driver getInst] getMaster] getName]]} {
+    set tied [expr {$driver ne "NULL" && [regexp $tie_cell [[[$driver getInst] getMaster] getName]]}]
+    if {$name in $used} {
+        dict set found_used $name [expr {!$tied}]
+    } elseif {!$tied} {
         lappend untied "$name/D is on [expr {$net eq "NULL" ? "no net" : [$net getName]}]"
     }
+
+    # A used flop's Q may take loads beside its scan input
     set net [[$inst findITerm Q] getNet]
     set fault [expr {$net eq "NULL" ? "has no net" : [chain_fault $net]}]
-    if {$fault ne ""} {
+    if {$fault ne "" && $name ni $used} {
         lappend overloaded "$name/Q $fault"
     }
     set net [[$inst findITerm CLK] getNet]
@@ -282,10 +299,25 @@ foreach inst $flops {
 }
 verdict [expr {![llength $untied]}] "spare flops D" [expr {[llength $untied]
     ? "flops with D off a tie cell: [llength $untied], such as [join [lrange $untied 0 2] {; }]"
-    : "D of all [llength $flops] flops on tie cells"}]
+    : "D of all [expr {[llength $flops] - [llength [lsearch -all -inline -glob $used *_flop*]]}] unused flops on tie cells"}]
 verdict [expr {![llength $overloaded]}] "spare flops Q" [expr {[llength $overloaded]
     ? "flops whose Q drives more than the chain: [llength $overloaded], such as [join [lrange $overloaded 0 2] {; }]"
     : "Q of all [llength $flops] flops drives only the next scan input or a scan output"}]
+# Every spare that a change lists must be a spare gate that drives a
+# load or a spare flop whose D left its tie
+if {[llength $used]} {
+    set unused {}
+    foreach name $used {
+        if {![dict exists $found_used $name]} {
+            lappend unused "$name is no spare gate or flop"
+        } elseif {![dict get $found_used $name]} {
+            lappend unused "$name is still unused"
+        }
+    }
+    verdict [expr {![llength $unused]}] "spares used" [expr {[llength $unused]
+        ? "[llength $unused] of [llength $used] listed spares not in use, such as [join [lrange $unused 0 2] {; }]"
+        : "all [llength $used] listed spares in use, [join $used {, }]"}]
+}
 verdict [expr {![llength $unclocked]}] "spare flops clock" [expr {[llength $unclocked]
     ? "flops that reach no clock port: [llength $unclocked], such as [lrange $unclocked 0 2]"
     : "every flop on clk_bb, clk_link or clk_ring"}]

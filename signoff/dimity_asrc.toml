@@ -3,7 +3,7 @@
 # Sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml"]
 design  = "design.json"
 patience = 3
 
@@ -15,144 +15,3 @@ flow = "build/flow"
 synth = "$flow/synth/dimity_asrc.v"
 def   = "$flow/final/dimity_asrc.def"
 gds   = "$flow/final/dimity_asrc.gds"
-
-# ==================================================================
-# Modes
-# ==================================================================
-
-[[mode]]
-name = "func"
-sdc  = ["constraints/dimity_asrc_func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc  = ["constraints/dimity_asrc_shift.sdc"]
-
-# ==================================================================
-# Ports
-# ==================================================================
-
-# Shift mode: 40% of the 20 ns scan period outside the block
-[[timing.port]]
-name      = ["link_*", "ring_in_*", "scan_in*"]
-modes     = ["shift"]
-input_ns  = [0.0, 8.0]
-
-[[timing.port]]
-name      = ["dac_*", "ring_out_*", "scan_out*"]
-modes     = ["shift"]
-output_ns = [0.0, 8.0]
-
-# Functional mode: the scan ports are idle, but each port needs a
-# budget; they take the link inputs' share
-[[timing.port]]
-name      = ["scan_in*"]
-modes     = ["func"]
-input_ns  = [0.0, 2.9]
-
-[[timing.port]]
-name      = ["scan_out*"]
-modes     = ["func"]
-output_ns = [0.0, 2.9]
-
-# Drivers and loads of every port, both modes
-[[timing.port]]
-name     = ["*"]
-driver   = "sg13g2_buf_4"
-load_ff  = 10
-
-# ==================================================================
-# Macros
-# ==================================================================
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-
-# The kit's views: the flow platform's copy of this Liberty limits
-# A_DOUT to 6.4e-14 pF, a unit slip for 0.064 pF
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-lef  = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_1P_256x64_c2_bm_bist.lef"
-lib  = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib" }
-
-[[macro]]
-name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
-
-# ==================================================================
-# Scan
-# ==================================================================
-
-[[inserted]]
-hold   = { scan_en = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are stitched after the floorplan"
-
-# ==================================================================
-# Power
-# ==================================================================
-
-[power]
-mode     = "func"
-workload = "test=workload"
-from_ns  = "window_start_ns"
-to_ns    = "window_end_ns"
-
-# ==================================================================
-# Crossings
-# ==================================================================
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_link_rx.coarse_gray", "u_link_rx.marker_toggle", "u_ring.req_toggle", "u_ring.ack_toggle"]
-reason = "coarse write pointer in Gray code, one bit changes per step; marker and ring request and acknowledge toggles"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_bb_n"]
-to     = ["u_rst_bb.rst_meta", "u_rst_bb.rst_sync"]
-modes  = ["func"]
-reason = "outside reset pin into its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_link_n"]
-to     = ["u_rst_link.rst_meta", "u_rst_link.rst_sync"]
-modes  = ["func"]
-reason = "outside reset pin into its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["rst_ring_n"]
-to     = ["u_rst_ring.rst_meta", "u_rst_ring.rst_sync"]
-modes  = ["func"]
-reason = "outside reset pin into its two-stage reset synchronizer"
-
-[[crossing]]
-scheme = "reset"
-from   = ["u_rst_bb.rst_sync", "u_rst_link.rst_sync", "u_rst_ring.rst_sync"]
-modes  = ["func"]
-reason = "each domain's reset state seen by the others through their own two-stage synchronizers"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.req_write", "u_ring.req_addr", "u_ring.req_wdata"]
-to     = ["u_ring.host_write", "u_ring.host_addr", "u_ring.host_wdata"]
-reason = "request held in clk_ring until acknowledged, taken on the synchronized request toggle's edge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_ring.resp_status", "u_ring.resp_rdata"]
-to     = ["u_ring.answer_status", "u_ring.answer_rdata"]
-reason = "response held in clk_bb, taken on the synchronized acknowledge toggle's edge"
-
-[[crossing]]
-scheme = "qualified"
-from   = ["u_link_rx.marker_gray"]
-to     = ["u_nco.index", "u_phase_det.distance"]
-reason = "marker write position held for 16 clk_link cycles, taken on the synchronized marker toggle's edge"
-
-[[crossing]]
-scheme = "static"
-from   = ["u_regs.decim"]
-reason = "marker decimation is changed only while run is 0 and settles within four clk_link cycles"
