@@ -178,6 +178,7 @@ check-floorplan-fails: $(PLACE_DB)
 
 include checks/checks.mk
 include flow/handoff.mk
+include eco/spare_trial.mk
 
 SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function
