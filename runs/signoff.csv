@@ -3,16 +3,16 @@ dimity_asrc,bench_cycles,231904
 dimity_asrc,bench_outputs_per_kcycle,1000
 dimity_asrc,bench_window_end_ns,1.68589e+06
 dimity_asrc,bench_window_start_ns,1.64953e+06
-dimity_asrc,cell_area_um2,586737
+dimity_asrc,cell_area_um2,597914
 dimity_asrc,core_area_um2,2.21522e+06
 dimity_asrc,die_area_um2,2.27471e+06
-dimity_asrc,excepted_endpoints,1704
+dimity_asrc,excepted_endpoints,1780
 dimity_asrc,exceptions,16
-dimity_asrc,hold_slack_ns,0.015794
+dimity_asrc,hold_slack_ns,0.066659
 dimity_asrc,max_delays_ns,34.5432
 dimity_asrc,period_ns,7.2727
-dimity_asrc,power_mw,78.0333
-dimity_asrc,setup_slack_ns,1.12627
+dimity_asrc,power_mw,78.5109
+dimity_asrc,setup_slack_ns,0.914625
 dimity_asrc,synth_cells,32811
-dimity_asrc,timed_endpoints,18978
-dimity_asrc,wire_length_um,2.15186e+06
+dimity_asrc,timed_endpoints,19182
+dimity_asrc,wire_length_um,2.2029e+06
