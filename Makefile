@@ -184,13 +184,16 @@ SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function
 
 # The sign-off command on the final layout, then the block's own
-# checks; every part runs, and any failure fails the target
+# checks; every part runs, and any failure fails the target. The
+# sub-make has a line of its own, because make -n runs every line that
+# names it.
 signoff: $(FINAL_GDS) $(NETLIST)
 	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def signoff/power_sources.toml
-	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) -k $(OWN_CHECKS) || status=1; \
-	exit $$status
+	@rm -f $(SIGNOFF_DIR).failed
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(SIGNOFF_DIR).failed
+	$(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
+	@if [ -e $(SIGNOFF_DIR).failed ]; then echo "sign-off or an own check failed"; exit 1; fi
 
 # Sign-off with its figures written to runs/signoff.csv
 record:

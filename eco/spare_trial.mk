@@ -49,10 +49,10 @@ $(SPARE_FINAL_GDS): $(SPARE_FINAL_DB) flow/merge_gds.py
 # the trial's DEF and parasitics; every part runs, and any failure
 # fails the target
 signoff-spare-trial: $(SPARE_FINAL_GDS)
-	@status=0; \
+	@rm -f $(SPARE_SIGNOFF_DIR).failed
 	signoff run signoff/$(DESIGN)_spare_trial.toml --out $(SPARE_SIGNOFF_DIR) \
-	    -D base=$(BUILD) -D trial=$(SPARE_TRIAL_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	    -D base=$(BUILD) -D trial=$(SPARE_TRIAL_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || touch $(SPARE_SIGNOFF_DIR).failed
 	$(MAKE) -k check-clock-tree check-clock-slew check-spares CHECKS_DIR=$(SPARE_TRIAL_DIR)/checks \
 	    FINAL_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def FINAL_SPEF=$(SPARE_FINAL_DIR)/$(DESIGN).spef \
-	    SPARES_USED="$$(cat $(SPARE_EDIT_DIR)/used_spares.txt)" || status=1; \
-	exit $$status
+	    SPARES_USED="$$(cat $(SPARE_EDIT_DIR)/used_spares.txt)" || touch $(SPARE_SIGNOFF_DIR).failed
+	@if [ -e $(SPARE_SIGNOFF_DIR).failed ]; then echo "the trial's sign-off or a layout check failed"; exit 1; fi
