@@ -15,8 +15,10 @@ pin counts, clock and power plans, and the design's own hazards. Table 1
 gives each fault that was shown with a failing case, its severity, the fix
 now in the specification, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``). Rows R2 come from
-a second reading of the plan, and row R3 from the change to eight taps,
-which was reviewed the same way.
+a second reading of the plan, row R3 from the change to eight taps, and
+rows RR from the plan of release 1.1 (spare cells, clock trees without
+idle buffers, exact reset arcs), which were reviewed the same way against
+the released block.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -102,6 +104,26 @@ which was reviewed the same way.
      - moderate
      - The DAC groups take a 2.88 um pitch (six Metal2 tracks), 49 um a group, and the interface gives the pitch.
      - The floorplan check (pin groups, edge, order and pitch), run R02.
+   * - RR-1
+     - A spare scan flop with its clock, scan enable and scan input tied and on no chain fails the placement stage's unclocked-register check, the floorplan check's chain count and the scan shift and scan function checks.
+     - serious
+     - Spare flops are created after the first global placement and before scan stitching and the tree build, take their region's clock and their domain's reset, and join a tree and a chain with D tied.
+     - The block's check-spares on the final layout, and the floorplan, scan shift and scan function checks of the release run.
+   * - RR-2
+     - A metal-only change cannot give a new flop a clock: leaves are clustered to the fanout limit of 8, and a tap one level up arrives about one buffer early, near the 2.0 ns floor.
+     - serious
+     - As RR-1: the spare flops are in the trees from the start, and a change only rewires D and Q.
+     - checks/clock_tree.tcl (window, skew, gated share) and checks/clock_slew.tcl on the release run, with the spares counted.
+   * - RR-3
+     - A frozen-layout check that keeps base layers compares only cells and places, so an open, a DRC or antenna marker or an overloaded leaf at a spare passes it, and a flop inserted into a live net fails equivalence for an unrelated reason.
+     - serious
+     - The trial edit changes no function (an inverter pair in a live net, a spare flop's D moved to a live net) and is judged by a whole sign-off run of its own configuration with the specification's limits and a frozen table keeping base layers, pins and outline.
+     - The spare trial, run R14.
+   * - RR-4
+     - A clean-checkout release run compares with the recorded figures of release 1.0, and spares of 1 to 2% of the cells move the area by about the record's 2% tolerance.
+     - minor
+     - The release build is recorded and its figures committed before the clean-checkout release run.
+     - The release run's record check.
 
 2 Reset Coverage
 ================
