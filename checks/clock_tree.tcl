@@ -323,6 +323,9 @@ if {$mode eq "shift"} {
 foreach clock $clocks {
     set late($clock)  [arrivals $sinks($clock) arrival_max_rise]
     set early($clock) [arrivals $sinks($clock) arrival_min_rise]
+    set pins [pick $sinks($clock) * {[fm]*}]
+    puts [format "window   %-9s early %.3f to late %.3f ns, derated" $clock \
+        [tcl::mathfunc::min {*}[at $early($clock) $pins]] [tcl::mathfunc::max {*}[at $late($clock) $pins]]]
 }
 
 # clk_bb window at every flop and macro clock pin

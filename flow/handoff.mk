@@ -246,7 +246,7 @@ check-handoff-fails: $(HANDOFF_VIEWS)
 	$(call must_fail,$(HANDOFF_FAULTS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_FAULTS)/pin_table.rst \
 	    --check $(HANDOFF_FAULTS)/integration.rst,FAIL pin_table)
 	@echo "per-region table with one enable slack changed"
-	sed 's/^loop   u_cg_loop.u_icg   592   1 \(.*\) [0-9.]*$$/loop   u_cg_loop.u_icg   592   1 \1 9.999/' \
+	sed 's/^\(loop   u_cg_loop.u_icg .*\) [0-9.]*$$/\1 9.999/' \
 	    runs/clock_regions.rst > $(HANDOFF_FAULTS)/regions.rst
 	$(call must_fail,$(HANDOFF_FAULTS)/regions.log,$(call regions_check,$(HANDOFF_REGIONS),$(HANDOFF_FAULTS)/regions.rst),FAIL regions)
 	@echo "check-handoff-fails: every planted fault was found"
