@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 1.0
+Release 1.1
 
 1 Block
 =======
@@ -16,9 +16,13 @@ Dimity-ASRC is a hard block of 3,343.20 um by 680.40 um for the strip
 between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
-block. The figures below are those of release 1.0, the routed block of
-run R13 (a clean checkout of commit a12e1e8), whose sign-off report is
-``build/signoff_full/report.json`` of that build.
+block. The figures below are those of release 1.1, the routed block of
+run R16 (a clean checkout of commit 368032a), whose sign-off report is
+``build/signoff_full/report.json`` of that build. Release 1.1 differs
+from release 1.0 (commit a12e1e8, run R13) by the spare cells of
+Section 9, clock trees with no idle buffer and the reset arcs of the
+timing models (Section 7.1). Pins, outline, supply straps and function
+are unchanged.
 
 2 Pins
 ======
@@ -84,17 +88,17 @@ the hand-off constraints name in their comments.
 
 Table 2. Clock arrival at the registers (ns)
 
-======== ============================================ ===== ===== ===========
-Clock    Reference register                           Slow  Fast  Slow, OCV
-======== ============================================ ===== ===== ===========
-clk_bb   ``u_coef.a_capture_upper[40]$_DFF_P_/CLK``   2.456 1.059 2.124-2.639
-clk_link ``u_link_rx.write_count[0]$_DFFE_PN0P_/CLK`` 2.471 1.051 2.200-2.613
-clk_ring ``u_ring.frame_action[0]$_DFFE_PN0P_/CLK``   2.410 1.021 2.287-2.531
-======== ============================================ ===== ===== ===========
+======== ================================================= ===== ===== ===========
+Clock    Reference register                                Slow  Fast  Slow, OCV
+======== ================================================= ===== ===== ===========
+clk_bb   ``u_chan_i.group_sum[1][23]$_DFF_P_/CLK``         2.368 1.024 2.036-2.550
+clk_link ``u_link_rx.coarse_gray[0]$_DFF_PN0_/CLK``        2.422 1.037 2.135-2.584
+clk_ring ``u_ring.u_sync_ack.sync_stage[2]$_DFF_PN0_/CLK`` 2.484 1.055 2.357-2.612
+======== ================================================= ===== ===== ===========
 
-The registers at the clk_bb pins, DAC outputs among them, sit within 55 ps
-of their own mean (2.539 ns at slow, 1.613 ns at typical, 1.106 ns at
-fast), and those at the clk_link pins within 20 ps.
+The registers at the clk_bb pins, DAC outputs among them, sit within 73 ps
+of their own mean (2.471 ns at slow, 1.579 ns at typical, 1.088 ns at
+fast), and those at the clk_link pins within 27 ps.
 
 3.2 DAC core tree
 -----------------
@@ -102,7 +106,7 @@ fast), and those at the clk_link pins within 20 ps.
 The DAC output budget leaves 3.3 ns outside the block, counted from the
 clk_bb edge at the reference register. The DAC core's capture registers must therefore
 see clk_bb at the same insertion as the block's registers, measured from a
-common branch point at the block's clk_bb pin: 2.46 ns at slow and 1.06 ns
+common branch point at the block's clk_bb pin: 2.37 ns at slow and 1.02 ns
 at fast nominal, and inside the window of 2.0 to 2.7 ns at slow with OCV
 that the block itself keeps. A DAC tree that arrives earlier by some amount
 takes it from the 3.3 ns, and one that arrives later takes it from the hold
@@ -112,7 +116,7 @@ budget.
 
 The link budget of 2.9 ns counts the same way from the clk_link reference
 register, so the link layer's launch registers must see clk_link at the
-same insertion as the block's registers (2.47 ns at slow) from a common
+same insertion as the block's registers (2.42 ns at slow) from a common
 point of the PHY clock.
 
 3.3 Shift
@@ -143,8 +147,8 @@ net. The block's static drop is budgeted at 3% per rail from those
 crossings, and the drop in the chip's grid above them is the chip's. The
 figures assume straps at a pitch of 160 um, a VDD and a VSS strap in each
 pitch, with the first VDD strap 60 um and the first VSS strap 100 um above
-the south edge. With these feeds the sign-off drop at 80.5 mW (typical
-corner, workload run) was 0.088% on VDD and 0.089% on VSS. A chip grid
+the south edge. With these feeds the sign-off drop at 78.5 mW (typical
+corner, workload run) was 0.092% on VDD and 0.062% on VSS. A chip grid
 with a wider pitch or fewer crossings must be judged again.
 
 The block draws nothing on TopMetal2, so only the chip's own straps meet
@@ -272,20 +276,20 @@ does not depend on the clock, and no reset pin keeps a hold or removal
 arc. A chip that times a reset pin through the model with the bound of
 Section 5, the clock edge ideal at the block's clock pin as for every
 check of the model, reads the block's own slack less the delay of its own
-reset net. Table 6 gives that slack in the hand-off of release 1.0's
-layout with this model script. The models give it to within 2 ps.
+reset net. Table 6 gives that slack in the hand-off of release 1.1 (run
+R16). The models give it to within 2.3 ps.
 
 Table 6. Reset slack under the bound of Section 5 (ns)
 
 ========== ===== ====== ====== ====== ======
 Pin        Mode  Bound  Slow   Typ    Fast
 ========== ===== ====== ====== ====== ======
-rst_bb_n   func  7.2705 5.823  6.357  6.638
-rst_link_n func  7.2705 6.692  6.918  7.037
-rst_ring_n func  7.2705 6.058  6.527  6.776
-rst_bb_n   shift 20.0   14.176 16.371 17.631
-rst_link_n shift 20.0   16.525 17.880 18.638
-rst_ring_n shift 20.0   17.979 18.768 19.186
+rst_bb_n   func  7.2705 5.838  6.367  6.646
+rst_link_n func  7.2705 6.932  7.065  7.134
+rst_ring_n func  7.2705 5.874  6.404  6.683
+rst_bb_n   shift 20.0   14.103 16.375 17.624
+rst_link_n shift 20.0   16.991 18.151 18.804
+rst_ring_n shift 20.0   17.835 18.636 19.099
 ========== ===== ====== ====== ====== ======
 
 7.2 Parasitics
@@ -322,12 +326,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 7 gives the checks, their tolerances, the result on the views
-of run R13 and the failing case.
+of run R16 and the failing case.
 
 Table 7. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R13)     Failing case
+View       Check                                    Result (R16)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -335,21 +339,21 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     38,148 cells and the LVS netlist given
-           same cells and ports in both, every      89,740 physical  for simulation
+Netlists   no physical cell for simulation, the     39,219 cells and the LVS netlist given
+           same cells and ports in both, every      89,273 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
-           corner, slow and fast at 1.12 and 0.88   missing, 73
-           of typical capacitance (0.5%)            unloaded
+           corner, slow and fast at 1.12 and 0.88   missing
+           of typical capacitance (0.5%)
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
            gives sign-off's slack of each kind at   ports up to      the source constraints, which read a
-           each mode and corner, 1 ps between       13 ps            file of the machine, and a copy without
+           each mode and corner, 1 ps between       12 ps            file of the machine, and a copy without
            registers and 20 ps on port paths; no                     its comments
            file read, a reason at every exception
-Liberty    required time of every input, arrival    up to 5.8 ps,    model written from the constraints as
+Liberty    required time of every input, arrival    up to 7.4 ps,    model written from the constraints as
            of every output and slack of every       reset pins up to before the clock tree, the reset arcs as
-           reset pin under its bound, model         1.8 ps           the router writes them, and a hold arc
+           reset pin under its bound, model         2.3 ps           the router writes them, and a hold arc
            against block, 10 ps, each mode and                       on rst_link_n
            corner, with no hold arc on a reset pin
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
@@ -361,10 +365,9 @@ sign-off picks its reference register with one corner loaded, and the
 hand-off constraints hold the register that the flow picks with two. The
 Liberty check judges each reset pin by its slack under the bound of
 Section 5, and a hold or removal arc on a reset pin fails it even where
-the constraints leave that arc untimed. Its result is that of the
-hand-off of release 1.0's layout with the model script that sets the
-reset arcs (Section 7.1). The models of run R13 itself fail it, by 0.97
-to 2.37 ns at the reset pins.
+the constraints leave that arc untimed. The models of release 1.0 (run
+R13), written before the reset arcs were set, fail it by 0.97 to 2.37 ns
+at the reset pins.
 
 9 Spare Cells
 =============
@@ -431,15 +434,19 @@ spare_g32 3308.6 71.8   coef_b   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flop
 - The slow and fast parasitics are scaled from one extraction
   (Section 7.2), so every slow and fast figure of the views is an estimate
   in its wire part.
-- Nine clock leaf buffers drive no load (for example
-  ``clkbuf_leaf_0_clk_link``), as the parasitics check shows. They cost
-  area and power, and their load on the trees is in the signed-off
-  timing.
 - The layout holds no metal fill, and sign-off's DRC does not run the
   kit's density rules. Fill and the density check are left to the chip.
-- The decap cells (2.47 nF) hold the droop of one clk_bb cycle's charge
-  to an estimated 68 mV (5.7%) by charge balance. No dynamic drop analysis
-  was run, and the chip's package and grid decoupling are assumed.
-- The worst hold margin is +0.058 ns at the fast corner, at an elastic
-  buffer's data input (u_eb1.u_ram A_DIN). A chip run that adds clock
-  uncertainty at the block's pins takes it from this margin.
+- The decap cells (72,191 cells, 2.44 nF) hold the droop of one clk_bb
+  cycle's charge to an estimated 68 mV (5.7%) by charge balance. No
+  dynamic drop analysis was run, and the chip's package and grid
+  decoupling are assumed.
+- The worst hold margin is +0.067 ns at the fast corner, on a scan
+  input (u_chan_q.coef_transit[106] SCD) in both modes. A chip run that
+  adds clock uncertainty at the block's pins takes it from this margin.
+- The earliest clk_bb pin, the capture memory's clock, lies 36 ps above
+  the 2.0 ns floor of the insertion window at slow with OCV. A chip that
+  adds early clock uncertainty at the clk_bb pin takes it from this
+  margin.
+- A metal-only change can use only the spares of Section 9. Its spare
+  flops come with their clock and reset, and a change that needs a flop
+  on a clock that no nearby group offers needs the base layers again.

@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 1.0
+Release 1.1 (ports, registers and behaviour as in release 1.0)
 
 1 Ports
 =======

@@ -7,7 +7,7 @@
 Dimity-ASRC Specification
 =============================
 
-Release 1.0
+Release 1.1
 
 1 Design
 ========
@@ -399,6 +399,14 @@ the read and the macro input hold. The skew within each domain is at most
 0.6 ns, and registers on port paths stay within 300 ps of their mean
 (500 ps with macros).
 
+The trees below the taps are built without the memories' clock pins.
+Each memory clock pin then joins its tree through a buffer of its own,
+placed one level above the register leaf nearest to the pin, and moves up
+one level at a time until it leads its registers by the planned 0.2 ns.
+A memory given a leaf of its own by the tree builder would leave that leaf
+without a load once it moved up, so no tree buffer or inverter of the
+block drives nothing.
+
 clk_link enters at the centre of the north edge and its tree reaches both
 buffers' write sides. clk_ring enters at the east edge and clocks only the
 ring node. Both trees are built to the same nominal 2.3 ns as clk_bb,
@@ -600,7 +608,7 @@ A metal-only fix of this block is expected to take a few gates and at
 most two flops, such as an inverted enable, an added term in a gate enable
 or a register stage on a late status bit. A group holds one such fix, and
 its neighbours hold a few more. The count then follows from the reach of
-Section 12.2. The 32 groups of 15 cells are 480 cells, 1.5% of the 32,818
+Section 12.2. The 32 groups of 15 cells are 480 cells, 1.5% of the 32,811
 cells of the synthesized netlist and 1.2% of the cells of the layout. At
 252 um2 a group they take 8,070 um2, 0.36 points of utilization.
 
@@ -687,10 +695,37 @@ keeps the base layers, pins and outline.
 12.5 Check
 ----------
 
-``make check-spares`` reads the final DEF of a release, before any change
-uses a spare. It fails on a missing group or cell of Table 10, a spare
-gate output with a load, a spare flop whose D is not on a tie cell or
-whose Q reaches more than one scan input or scan output (through chain
-buffers), and a register farther than 200 um from a whole group. It writes
-the table of the groups that the integration notes carry. A spare input
-left undriven is found by sign-off's structure check.
+``make check-spares`` reads the final DEF. It fails on a missing group or
+cell of Table 10, a spare gate output with a load, a spare flop whose D
+is not on a tie cell or whose Q reaches more than one scan input or scan
+output (through chain buffers), and a register farther than 200 um from a
+whole group. A metal-only change lists the spares that it uses in
+``SPARES_USED``. The check then requires each listed gate to drive a load
+and each listed flop's D to have left its tie, and holds every other spare
+to the rules above. A release lists none. The check writes the table of
+the groups that the integration notes carry. A spare input left undriven
+is found by sign-off's structure check.
+
+13 Releases
+===========
+
+Table 12 lists the releases of the block. Each is a commit from which a
+clean checkout rebuilds the layout and passes sign-off.
+
+Table 12. Releases
+
+======= ======== ===== ==================================================
+Release Commit   Run   Changes
+======= ======== ===== ==================================================
+1.0     a12e1e8  R13   first signed-off layout
+1.1     368032a  R16   spare groups in the base layers (Section 12),
+                       memory clock pins hung after the tree build
+                       (Section 6.2), reset arcs of the timing models set
+                       to the block's own bound; RTL, pins and outline as
+                       in release 1.0
+======= ======== ===== ==================================================
+
+A later fix that changes only metal starts from eco/spare_trial.tcl,
+which made the trial change of run R14 on release 1.1's layout, and is
+judged by a sign-off configuration of its own with a frozen table, as the
+trial was.

@@ -13,79 +13,106 @@ regional clock gates.
 
 ![Layout](doc/layout.png)
 
-## Release 1.0
+## Release 1.1
 
-**Signed off.** Release 1.0 is commit a12e1e8. `make signoff` from a
-clean checkout of it (run R13) gave SIGNOFF PASS with every one of the
-block's own checks passing, and `make handoff` and `make check-handoff`
-then built and checked every hand-off view. signoff/pending is empty.
-Later commits change only documents and run records. The RTL was frozen
-at commit 51e6725 and has changed once since, for a failing bench run
-(see Closed below). Earlier clean-checkout runs R10 and R11 (the latter
-with sign-off's release bars, which leave out the kit's extra DRC rules
-at this size) also gave SIGNOFF PASS.
+**Signed off.** Release 1.1 is commit 368032a. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it (run R16) gave SIGNOFF
+PASS with sign-off's release bars and every one of the block's own checks
+passing, and `make handoff` and `make check-handoff` then built and
+checked every hand-off view. signoff/pending is empty. Later commits
+change only documents and run records. The RTL is that of release 1.0.
 
-Table 1 gives the specification's targets against the figures of run R13.
-Run records are in [runs/](runs/runs.rst), and excerpts of the release
-run's report are in [runs/r13_release.rst](runs/r13_release.rst).
+Release 1.1 is a full-layer revision of release 1.0 (commit a12e1e8,
+run R13), which a checkout of that commit still rebuilds bit for bit.
+It changes the following:
 
-| Target | Limit | Measured (R13) | Source |
+- 32 groups of spare cells (480 cells, 1.2% of the layout) lie in the
+  base layers, so that the next change can be made in metal alone. Every
+  register has a whole group within 200 um (specification, Section 12).
+  `make check-spares`, part of `make signoff`, checks them, and a trial
+  change in metal alone on a scratch copy passed a sign-off run of its
+  own that held the base layers, pins, outline and clock tree (run R14).
+- The memory clock pins join their trees after the tree build, so no
+  clock buffer is left without a load (nine were in release 1.0), and
+  the clock check fails on any such buffer.
+- The timing models give each reset pin the block's own bound, with no
+  clock insertion delay and no hold arc, and the Liberty check of the
+  hand-off judges the reset pins.
+- The layout picture marks the spare groups.
+
+Table 1 gives the specification's targets against the figures of run
+R16. Run records are in [runs/](runs/runs.rst), and excerpts of the
+release run's report are in [runs/r16_release.rst](runs/r16_release.rst).
+
+| Target | Limit | Measured (R16) | Source |
 |---|---|---|---|
-| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.120 ns worst (func) | sign-off slack |
-| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.058 ns worst (func, fast); shift +0.079 ns | sign-off slack |
+| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +0.915 ns worst (func) | sign-off slack |
+| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.067 ns worst (func and shift, fast) | sign-off slack |
 | Modes | func and shift | both timed at slow, typical, fast | sign-off slack |
-| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.124 to 2.639 ns | checks/clock_tree.tcl |
-| clk_link insertion | at most 2.7 ns | 2.613 ns | checks/clock_tree.tcl |
-| Skew within each domain | at most 0.6 ns | clk_bb 0.278, clk_link 0.173, clk_ring 0.004 ns | checks/clock_tree.tcl |
-| clk_bb flops behind regional gates | at least 85% | 90.7% (3,572 of 3,939) | checks/clock_tree.tcl |
-| Gate enable setup | not negative | +4.921 ns worst (coef_a) | checks/clock_tree.tcl |
-| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.174 ns slow, 0.075 ns fast, both modes | checks/clock_slew.tcl |
+| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.036 to 2.550 ns | checks/clock_tree.tcl |
+| clk_link insertion | at most 2.7 ns | 2.584 ns | checks/clock_tree.tcl |
+| Skew within each domain | at most 0.6 ns | clk_bb 0.286, clk_link 0.214, clk_ring 0.007 ns | checks/clock_tree.tcl |
+| clk_bb flops behind regional gates | at least 85% | 90.1% (3,602 of 3,999) | checks/clock_tree.tcl |
+| Gate enable setup | not negative | +4.892 ns worst (coef_a) | checks/clock_tree.tcl |
+| Clock tree buffers without a load | none | 0 of 800 | checks/clock_tree.tcl |
+| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.162 ns slow, 0.095 ns fast, both modes | checks/clock_slew.tcl |
 | Lane and marker inputs | 2.9 ns | met | sign-off sdc, slack |
 | DAC outputs | 3.3 ns | met | sign-off sdc, slack |
 | Ring ports | 20 ns each way | met | sign-off sdc, slack |
-| Port registers near mean arrival | 300 ps (500 with macros) | 0.055 ns | sign-off clocks |
-| Utilization at RTL freeze | 52% | 51.96% floorplan, 53.42% placed | floorplan, checks/utilization.tcl |
+| Port registers near mean arrival | 300 ps (500 with macros) | 0.073 ns | sign-off clocks |
+| Utilization at RTL freeze | 52% | 51.96% floorplan, 53.79% placed | floorplan, checks/utilization.tcl |
 | Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | sign-off goals |
-| Static IR drop per rail | 3% | VDD 0.085% (1.02 mV), VSS 0.068% (0.81 mV) | sign-off ir |
+| Static IR drop per rail | 3% | VDD 0.092% (1.10 mV), VSS 0.062% (0.75 mV) | sign-off ir |
+| Spare groups | every register within 200 um of one (specification, Section 12) | 32 groups, worst 175.1 um | checks/spares.tcl |
 | Throughput | 1000 outputs per kcycle | 1000 | bench test=workload |
 | Marker to NCO step | at most 12 cycles | 9 | bench test=latency |
 | Cells | about 33,000 | 32,811 after synthesis | synthesis, sign-off size |
-| DRC, LVS, antennas | none | 0 of 862 rules, pass, 0 | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 on the same layout in R15), pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants |
-| Power on the workload | (figure only) | 78.04 mW at typical | sign-off power |
+| Power on the workload | (figure only) | 78.51 mW at typical | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, with the gated share) is a hand-off item. `make handoff`
-writes it from the routed database, and the copy from run R13 is
+writes it from the routed database, and the copy from run R16 is
 [runs/clock_regions.rst](runs/clock_regions.rst), which `make
 check-handoff` compares with the rebuilt one.
 
 ## Closed and open
 
-Closed in this release:
+Closed in release 1.1:
+
+- Spare cells for metal-only changes, with their check, their table in
+  the integration notes and a trial change judged by sign-off (R14).
+- Clock trees without idle buffers: the tree builder gave each memory a
+  leaf of its own, which the memory's lead then emptied. The memory pins
+  are now held out of the tree builder.
+- Reset arcs of the timing models equal to the block's own bound within
+  2 ps at every mode and corner, with no hold arc.
+- `make -n signoff` no longer starts a sign-off run.
+
+Closed in release 1.0:
 
 - STATUS.link_active read 1 for up to 63 cycles after rst_bb_n with the
   link stopped. The bench run test=starve showed it (commit 75121c8), and
   the RTL fix of commit b39d7a9 counts pointer steps only from the second
   cycle with the link seen out of reset.
-- Mutants: 27 of 30 over all modules, with tests for the clk_bb reset
-  released two cycles early (a clk_bb-resolution sweep of the reset
-  release across a write) and for the ring node's held byte (rst_ring_n
-  with clk_ring stopped).
+- Mutants: tests for the clk_bb reset released two cycles early (a
+  clk_bb-resolution sweep of the reset release across a write) and for
+  the ring node's held byte (rst_ring_n with clk_ring stopped).
 - FILL with run at 0 and the first output of the incoming bank after a
   swap are stated in the interface specification, predicted by the model
   and checked by the bench edge by edge.
 - The outline is fixed at the numbers of the RTL freeze.
 - Clock transition: a 0.20 ns limit on every clock-tree pin, set in both
   SDCs and measured at both corners and modes (run R06).
-- Decap cells: 72,981 cells (2.47 nF) placed before detailed routing,
-  with DRC and LVS clean (run R08).
+- Decap cells: about 73,000 cells (2.47 nF) placed before detailed
+  routing, with DRC and LVS clean (run R08).
 - A functional run after scan: random patterns through all eight chains,
   the three resets from that state and traffic checked against the model,
   on the final netlist (check scan-function).
-- Shift-mode hold is repaired in the flow (+0.016 ns in R09, +0.079 ns in
-  R13), with func and shift timed side by side in global routing.
+- Shift-mode hold is repaired in the flow, with func and shift timed side
+  by side in global routing.
 - A timing ECO stage between detailed routing and the final stage. It
   passes the routed database on unchanged when nothing misses, as on this
   block. In a trial at a 0.12 ns hold margin it repaired 65 endpoints and
@@ -96,8 +123,6 @@ Closed in this release:
   random start, in each cycle of the ring handshake, the marker transfer,
   a pointer step and a coefficient or log access, and each reset with its
   clock stopped. The review table names the run for each.
-- The scan shift and the functional run after scan both run on the
-  four-state simulator.
 - The placement spread was read and a lower density tried; it was not
   kept because wire, power and slack got worse (run R07).
 
@@ -110,15 +135,15 @@ Open and known weak:
   link_active fix a pointer step counts only once the synchronizer holds
   its right value. The chan_q gate changes only power, and the bench may
   not look inside the block. These are judged from every run passing,
-  not proved.
+  not proved. Control mutant 94 survived in R15, where R13's and R16's
+  prover found it equivalent (run R15).
 - A swap switch one edge later than the simulated one lies inside the
   window that the interface specification allows and is not seen.
 - The bench's random start exists only at time zero, and its sweeps move
   in whole clk_bb cycles without metastability (review table, Section 2).
 - The slow and fast hand-off parasitics are the typical extraction
-  scaled by 1.12 and 0.88, so their wire figures are estimates, and the
-  timing models give the reset pins 2.2 to 2.4 ns more time at slow than
-  the block's own bound (integration notes, Sections 7 and 9).
+  scaled by 1.12 and 0.88, so their wire figures are estimates
+  (integration notes, Section 7.2).
 - The functional run after scan leaves the SRAM contents unknown in four
   states, checks only the scan-in path and has no capture cycle.
 - A coefficient write answered RESET can still have written its word (14
@@ -130,7 +155,12 @@ Open and known weak:
   so both are left to the chip.
 - The decap droop of 68 mV (5.7%) is a charge-balance estimate; no
   dynamic drop analysis was run.
-- Nine clock leaf buffers drive no load.
+- The earliest clk_bb pin (the capture memory's clock) leads the 2.0 ns
+  floor of the insertion window by only 36 ps, because the root delay is
+  added in whole buffers (run R15).
+- The spare trial's edit is not observed by any test: the moved flop's Q
+  still feeds only its chain, and the scan shift, scan function and
+  four-state checks were not run on the trial layout (run R14).
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 
@@ -163,11 +193,15 @@ flow through placement, the floorplan check and its planted faults, the
 equivalence proof of the placed netlist against the RTL, and sign-off's
 early checks on the placed DEF. `make signoff` rebuilds everything from
 the RTL to the GDS and runs the whole sign-off and the block's own checks
-(utilization, clock trees, clock slew, TopMetal2 spacing, scan shift, no
-unknown output after reset, functional run after scan); `make record`
-does the same and writes runs/signoff.csv. `make handoff` and `make
-check-handoff` follow a sign-off run, whose report the constraints check
-reads.
+(utilization, clock trees, clock slew, TopMetal2 spacing, spare cells,
+scan shift, no unknown output after reset, functional run after scan);
+`make record` does the same and writes runs/signoff.csv. `make handoff`
+and `make check-handoff` follow a sign-off run, whose report the
+constraints check reads. `make spare-trial` makes the metal-only trial
+change on a scratch copy of the final layout, and `make
+signoff-spare-trial` judges it with its own sign-off configuration; the
+script eco/spare_trial.tcl is the starting point of the next metal-only
+change.
 
 Required tools: the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -188,4 +222,5 @@ Verilator, Yosys, Python 3 and the IHP SG13G2 kit. Build results go to
 | signoff/ | sign-off configuration, the specification's limits, pending rows |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | runs table, records and the per-region table |
+| eco/ | metal-only trial change on the spare cells |
 | tools/ | tool recipes, synthesis script, versions |
