@@ -20,7 +20,9 @@ SIGNOFF_ARGS=--release` from a clean checkout of it (run R16) gave SIGNOFF
 PASS with sign-off's release bars and every one of the block's own checks
 passing, and `make handoff` and `make check-handoff` then built and
 checked every hand-off view. signoff/pending is empty. Later commits
-change only documents and run records. The RTL is that of release 1.0.
+change documents and run records, the pattern of one planted fault of
+the view checks and a report line of the clock check, and none of them
+changes a layout input. The RTL is that of release 1.0.
 
 Release 1.1 is a full-layer revision of release 1.0 (commit a12e1e8,
 run R13), which a checkout of that commit still rebuilds bit for bit.
