@@ -63,6 +63,18 @@ The own checks passed, among them the new ones::
     PASS spare groups: 32 whole groups of 32 stated, 480 spare cells, 1.22% of the 39212 cells of the layout
     PASS spare reach: 4151 registers, 0 farther than 200 um from a whole group, worst 175.1 um
 
+The new item of the clock check was first run on release 1.0's final
+layout (run R13's), where it failed on the nine idle leaf buffers::
+
+    FAIL clk_bb buffers: 686 buffers and inverters, 7 without a load, such as clkbuf_leaf_4__00441_ clkbuf_leaf_14__00441_ clkbuf_leaf_3__00443_
+    FAIL clk_link buffers: 55 buffers and inverters, 2 without a load, such as clkbuf_leaf_4_clk_link clkbuf_leaf_9_clk_link
+    PASS clk_ring buffers: 32 buffers and inverters, 0 without a load
+
+Each of the nine had driven one memory clock pin, which the memory's
+lead had moved one level up its tree after the tree builder gave it a
+leaf of its own. With the memory pins held out of the tree builder, a
+build from release 1.0's placement had none, and neither has this one.
+
 The earliest clk_bb pin, the capture memory's clock, leads the window's
 floor by 36 ps. The root delay of clk_bb is added in whole buffers of
 about 0.124 ns and never past the aim, and the mean of the clk_bb

@@ -115,6 +115,9 @@ Decap cells                  72,981             72,191
 DRC, LVS, antennas           0, pass, 0         0, pass, 0
 ============================ ================== ==================
 
+Release 1.0 still rebuilds: a fresh clone of commit a12e1e8 ran the
+flow from the RTL in 55 s, and its final DEF equals R13's byte for byte.
+
 Afterwards, on the same build, every -fails twin was run: those of
 utilization, the clock trees (the new idle-buffer case among them),
 clock slew, TopMetal2 spacing, the spares, scan shift, the four-state
