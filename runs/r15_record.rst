@@ -12,7 +12,8 @@ clock pins on their trees after the tree build, and rewrites the reset
 arcs of the timing models. The spares and their share of the trees move
 the cell area and the wire length by more than the record's 2% tolerance
 against release 1.0, so ``make record`` ran on the project's own build
-of commit e6a7bb7 (8 threads) before the release run, and
+(8 threads) before the release run. The build's layout inputs were those
+of commit e1eee79, which 368032a keeps unchanged, and
 runs/signoff.csv was committed from it (commit cdb1190). The flow took
 under a minute, and sign-off with the block's own checks 31.5 minutes.
 

@@ -29,7 +29,7 @@ R11   0f26e41   sign-off     +1.126    0         +0.054    0        0     587,06
 R12   f4b102c   eco trial    +1.126    0         +0.132    0        0     591,264    ECO at 0.12 ns hold margin
 R13   a12e1e8   sign-off     +1.120    0         +0.058    0        0     587,067    release 1.0, clean checkout
 R14   e1eee79   sign-off     +0.915    0         +0.067    0        0     597,914    metal-only spare trial, PASS
-R15   e6a7bb7   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.1 build, recorded
+R15   e1eee79   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.1 build, recorded
 R16   368032a   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.1, clean checkout
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
