@@ -10,8 +10,8 @@ R15 Release 1.1 Build, Recorded
 Release 1.1 adds 32 spare groups to the base layers, hangs the memory
 clock pins on their trees after the tree build, and rewrites the reset
 arcs of the timing models. The spares and their share of the trees move
-the cell area and the wire length by more than the record's 2% tolerance
-against release 1.0, so ``make record`` ran on the project's own build
+the wire length by 2.4% and the cell area by 1.9% against release 1.0's
+record, whose tolerance is 2%, so ``make record`` ran on the project's own build
 (8 threads) before the release run. The build's layout inputs were those
 of commit e1eee79, which 368032a keeps unchanged, and
 runs/signoff.csv was committed from it (commit cdb1190). The flow took
