@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 1.1 (ports, registers and behaviour as in release 1.0)
+Release 1.2 (ports as in release 1.0; STATUS bits 0 and 8 changed, Section 3)
 
 1 Ports
 =======
@@ -173,6 +173,10 @@ Code   Name        Meaning
   the new one where the write is answered OK.
 - rst_ring_n drops any frame in progress and any outstanding request, with
   no response.
+- A STATUS read whose response rst_ring_n drops may already have been
+  taken by the register file. It has then cleared reacquired and lock_lost,
+  and the host's retry reads 0 for both unless a new event has set them
+  again. The record of those events is lost.
 
 2.2 Access timing
 -----------------
@@ -193,7 +197,9 @@ A register write takes effect at that edge, called A below.
 
 Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
 by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
-BAD_ADDRESS. A write to a read-only register answers REFUSED.
+BAD_ADDRESS. A write to a read-only register answers REFUSED. Fields marked
+(1.2) are new or changed in release 1.2, and every other field is as in
+release 1.0.
 
 Table 4. Register map
 
@@ -204,10 +210,12 @@ Address Name            Type Reset      Fields
 0x01    CONTROL         RW   0x0000     0 run, 1 chan_i_en, 2 chan_q_en,
                                         3 loop_open, 4 log_freeze,
                                         7:5 decim (every decim+1 marker)
-0x02    STATUS          RO   --         0 locked, 1 tracking, 2 live_bank,
+0x02    STATUS          RO   --         0 locked while tracking (1.2),
+                                        1 tracking, 2 live_bank,
                                         3 swap_busy, 4 bank_a_valid,
                                         5 bank_b_valid, 6 reacquired (sticky),
-                                        7 link_active
+                                        7 link_active,
+                                        8 lock_lost (sticky, 1.2)
 0x03    KP              RW   0x0000     proportional gain, unsigned
 0x04    KI              RW   0x0000     integral gain, unsigned
 0x05    FREQ_INIT_HI    RW   0x0000     frequency word bits 31:16
@@ -237,7 +245,28 @@ Address Name            Type Reset      Fields
 ======= =============== ==== ========== =======================================
 
 Reading STATUS clears reacquired after it is returned. reacquired is set
-by a fill fault. link_active is 1 while clk_bb sees the link out of reset
+by a fill fault.
+
+STATUS.locked (bit 0) is the lock monitor's locked bit (specification,
+Section 4.6) while the NCO is tracking (bit 1), and 0 otherwise. The
+monitor's bit is registered in the loop region, whose clock stops one edge
+after run falls. It is still set then, so in releases 1.0 and 1.1 bit 0
+read 1 with bit 1 at 0 for the whole stop, and fell only at the next edge
+of the loop clock (a restart, or a LOG_DATA_HI read with run at 0).
+
+lock_lost (bit 8) records that bit 0 has fallen since the last STATUS read
+returned it. Where bit 0 falls at clk_bb edge E, for any reason (an error
+above LOCK_THRESH, 4096 cycles without a used marker, or leaving tracking,
+run falling included), lock_lost is set at edge E + 1. A STATUS read taken
+at edge A (Section 2.2) returns the bits as they were before A, and clears
+lock_lost at A unless it is set at A. A read taken at edge E + 1 therefore
+returns the bit as it was (0 after an earlier read) and leaves it set, and
+the next read returns 1. lock_lost reads 0 after rst_bb_n, and bit 8 was
+reserved and read 0 in releases 1.0 and 1.1. rst_link_n and rst_ring_n do not clear it, though
+a link reset that stops the markers sets it through the silence limit. A
+loss and the relock that follows can both fall between two reads, since
+the monitor relocks after 8 used markers (about 1 us), so a host that
+polls STATUS learns of every loss only from this bit. link_active is 1 while clk_bb sees the link out of reset
 and the coarse pointer has stepped within the last 63 clk_bb cycles. The
 first pointer value synchronized after rst_bb_n is not a step, so
 link_active stays 0 after rst_bb_n while the link is stopped. FILL is
@@ -299,6 +328,8 @@ LOG_DATA_HI read in the cycle a log entry is        entry written first, read
 written                                             one cycle later, OK
 LOG_DATA_HI read while log_freeze is 0              OK, the word may be
                                                     overwritten at any marker
+STATUS read at the edge that sets reacquired or     returns the bit as it
+lock_lost                                           was, the bit stays set
 any request while clk_bb is in reset                RESET
 =================================================== =========================
 
