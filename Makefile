@@ -131,10 +131,6 @@ $(STAMP_DIR)/gds.sum: $(FINAL_DB) flow/merge_gds.py tools/flow.mk flow/config.mk
 $(FINAL_GDS): $(STAMP_DIR)/gds.sum
 	$(call merge_gds,$(FINAL_DIR)/$(DESIGN).def,$@)
 
-# Layout picture of the README
-doc/layout.png: $(FINAL_GDS) flow/picture.py
-	$(PYTHON_EXE) flow/picture.py $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).def \
-	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@
 
 # The last netlist of the flow against the RTL
 $(STAMP_DIR)/equivalence.sum: $(PLACE_DB) $(RTL_FILES) tools/flow.mk FORCE
@@ -177,22 +173,24 @@ check-floorplan-fails: $(PLACE_DB)
 # ==================================================================
 
 include checks/checks.mk
-include flow/handoff.mk
 include eco/spare_trial.mk
+include eco/lock_lost.mk
+include flow/handoff.mk
 
 SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function
 
-# The sign-off command on the final layout, then the block's own
-# checks; every part runs, and any failure fails the target. The
-# sub-make has a line of its own, because make -n runs every line that
-# names it.
+# The sign-off command on release 1.1's final layout and the block's
+# own checks, then the same for release 1.2's change on that layout;
+# every part runs, and any failure fails the target. Each sub-make has
+# a line of its own, because make -n runs every line that names it.
 signoff: $(FINAL_GDS) $(NETLIST)
 	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def signoff/power_sources.toml
 	@rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
+	$(MAKE) signoff-eco1 || touch $(SIGNOFF_DIR).failed
 	@if [ -e $(SIGNOFF_DIR).failed ]; then echo "sign-off or an own check failed"; exit 1; fi
 
 # Sign-off with its figures written to runs/signoff.csv

@@ -148,8 +148,12 @@ check-spares-fails:
 # TopMetal2 spacing
 # ==================================================================
 
+# A change's layout is named by CHECK_GDS, since FINAL_GDS is also the
+# target of the flow's GDS step
+CHECK_GDS ?= $(FINAL_GDS)
+
 check-tm2:
-	$(call checked,$(CHECKS_DIR)/tm2_spacing.log,$(PYTHON_EXE) checks/tm2_spacing.py $(FINAL_GDS))
+	$(call checked,$(CHECKS_DIR)/tm2_spacing.log,$(PYTHON_EXE) checks/tm2_spacing.py $(CHECK_GDS))
 
 # Two pairs that break TM2.bR must fail, and near misses must pass
 check-tm2-fails:
@@ -224,6 +228,7 @@ xprop-fails: $(XPROP_DIR)/files.f
 SCANFUNC_DIR     = $(CHECKS_DIR)/scan_function
 SCANFUNC_NETLIST ?= $(FINAL_NETLIST)
 SCANFUNC_SEED    ?= 1
+SCANFUNC_SOURCE  ?= tests/scan_function
 
 # Every chain loaded and unloaded, the three resets from that state,
 # then traffic set up through the ring and checked against the filter.
@@ -231,7 +236,7 @@ SCANFUNC_SEED    ?= 1
 # simulate_four_state.
 scan-function:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
-	$(call checked,$(SCANFUNC_DIR)/prepare.log,tests/scan_function/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
+	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
 	$(call checked,$(SCANFUNC_DIR)/run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,+seed=$(SCANFUNC_SEED)))
 	@grep -q "^PASS scan function:" $(SCANFUNC_DIR)/run.log \
 	    || { echo "FAIL scan function: no verdict in $(SCANFUNC_DIR)/run.log"; exit 1; }
@@ -240,11 +245,11 @@ scan-function:
 # coefficient changed in the expected case, and rst_bb_n left out
 scan-function-fails:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
-	$(call checked,$(SCANFUNC_DIR)/prepare.log,tests/scan_function/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
+	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
 	python3 tests/scan_shift/scan_chains.py $(SCANFUNC_DIR)/run/netlist.json --cut 3 \
 	    --netlist $(SCANFUNC_NETLIST) --copy $(SCANFUNC_DIR)/cut.v > $(SCANFUNC_DIR)/cut.log 2>&1
 	@grep -h "cut at" $(SCANFUNC_DIR)/cut.log
-	$(call checked,$(SCANFUNC_DIR)/cut_prepare.log,tests/scan_function/prepare.sh --chains $(SCANFUNC_DIR)/run \
+	$(call checked,$(SCANFUNC_DIR)/cut_prepare.log,$(SCANFUNC_SOURCE)/prepare.sh --chains $(SCANFUNC_DIR)/run \
 	    $(SCANFUNC_DIR)/cut.v $(SCANFUNC_DIR)/cut)
 	$(call must_fail,$(SCANFUNC_DIR)/cut_run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/cut/files.f,tb_scan_function,\
 	    +seed=$(SCANFUNC_SEED)),FAIL chain 3)

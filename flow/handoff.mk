@@ -3,9 +3,9 @@
 # Hand-off views of the signed-off block
 # ------------------------------------------------------------------
 
-# Included by the Makefile after flow/config.mk, tools/flow.mk and
-# checks/checks.mk, which give the stages' files, logged, checked and
-# must_fail
+# Included by the Makefile after flow/config.mk, tools/flow.mk,
+# checks/checks.mk and eco/lock_lost.mk, which give the stages' files,
+# the change's final folder, logged, checked and must_fail
 
 include tools/handoff.mk
 
@@ -13,6 +13,16 @@ HANDOFF_DIR     ?= build/handoff
 HANDOFF_THREADS ?= 4
 HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = slow typ fast
+
+# Views of the latest release: release 1.2's change on release 1.1's
+# layout. HANDOFF_FROM and HANDOFF_SIGNOFF name another final folder
+# and its sign-off run.
+HANDOFF_FROM    ?= $(ECO1_FINAL_DIR)
+HANDOFF_SIGNOFF ?= $(ECO1_SIGNOFF_DIR)
+HANDOFF_DB       = $(HANDOFF_FROM)/$(DESIGN).odb
+HANDOFF_DEF      = $(HANDOFF_FROM)/$(DESIGN).def
+HANDOFF_GDS      = $(HANDOFF_FROM)/$(DESIGN).gds
+HANDOFF_PARASITICS = $(HANDOFF_FROM)/$(DESIGN).spef
 
 HANDOFF = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -36,9 +46,9 @@ HANDOFF_VIEWS  = $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v \
 HANDOFF_PINS   = $(HANDOFF_DIR)/pin_table.rst
 HANDOFF_REGIONS = $(HANDOFF_DIR)/clock_regions.rst
 
-HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(FINAL_DB)
+HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(HANDOFF_DB)
 
-.PHONY: handoff check-handoff check-handoff-fails check-handoff-lef check-handoff-netlist \
+.PHONY: handoff check-handoff check-handoff-fails check-handoff-lef check-handoff-netlist check-handoff-release \
         check-handoff-spef check-handoff-sdc check-handoff-liberty check-handoff-notes
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_PINS) $(HANDOFF_REGIONS)
@@ -48,38 +58,38 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_PINS) $(HANDOFF_REGIONS)
 # Views
 # ==================================================================
 
-$(HANDOFF).gds: $(FINAL_GDS)
+$(HANDOFF).gds: $(HANDOFF_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v &: $(FINAL_DB) flow/handoff_views.tcl
+$(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v &: $(HANDOFF_DB) flow/handoff_views.tcl
 	$(call handoff_session,$(HANDOFF_ENV),flow/handoff_views.tcl,$(HANDOFF_LOGS)/views.log)
 
 # The router's own extraction has no corner scaling and reads about
 # 3% more capacitance than the one that sign-off runs, so the
 # parasitics come from OpenROAD's extractor, on the final DEF
-$(HANDOFF_SPEFS) &: $(FINAL_DB) flow/handoff_spef.tcl
+$(HANDOFF_SPEFS) &: $(HANDOFF_DB) flow/handoff_spef.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	$(call logged,$(HANDOFF_LOGS)/spef.log,$(HANDOFF_ENV) FINAL_DEF=$(FINAL_DEF) \
+	$(call logged,$(HANDOFF_LOGS)/spef.log,$(HANDOFF_ENV) FINAL_DEF=$(HANDOFF_DEF) \
 	    openroad -threads $(HANDOFF_THREADS) -exit -no_splash flow/handoff_spef.tcl)
 
-$(HANDOFF)_%.sdc: constraints/$(DESIGN)_%.sdc $(FINAL_DB) flow/handoff_sdc.tcl flow/corners.tcl
-	$(call handoff_session,$(HANDOFF_ENV) FINAL_SPEF=$(FINAL_SPEF) HANDOFF_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@,\
+$(HANDOFF)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl flow/corners.tcl
+	$(call handoff_session,$(HANDOFF_ENV) FINAL_SPEF=$(HANDOFF_PARASITICS) HANDOFF_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@,\
 	    flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
 
 # Per-region clk_bb table from the routed database
-$(HANDOFF_REGIONS): $(FINAL_DB) checks/clock_tree.tcl
-	$(call checked,$(HANDOFF_LOGS)/clock_regions.log,CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+$(HANDOFF_REGIONS): $(HANDOFF_DB) checks/clock_tree.tcl
+	$(call checked,$(HANDOFF_LOGS)/clock_regions.log,CLOCK_MODE=func CHECK_DB=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_PARASITICS) \
 	    CLOCK_TABLE=$@ $(LAYOUT_TCL) checks/clock_tree.tcl)
 
 # Pin and strap tables of the integration notes
-$(HANDOFF_PINS): $(FINAL_DB) flow/pin_table.py
+$(HANDOFF_PINS): $(HANDOFF_DB) flow/pin_table.py
 	@mkdir -p $(@D)
-	python3 flow/pin_table.py $(FINAL_DEF) $@
+	python3 flow/pin_table.py $(HANDOFF_DEF) $@
 
 # $(1) mode, $(2) corner
 define model_rule
-$(HANDOFF)_$(1)_$(2).lib: $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(FINAL_DB) flow/handoff_model.tcl flow/reset_arcs.py
+$(HANDOFF)_$(1)_$(2).lib: $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(HANDOFF_DB) flow/handoff_model.tcl flow/reset_arcs.py
 	$$(call handoff_session,$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CORNER_LIBS="$$(LIBS_$(2))",\
 	    flow/handoff_model.tcl,$$(HANDOFF_LOGS)/model_$(1)_$(2).log)
 endef
@@ -90,7 +100,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 # ==================================================================
 
 HANDOFF_CHECKS ?= $(HANDOFF_DIR)/checks
-SIGNOFF_REPORT  = $(SIGNOFF_DIR)/report.json
+SIGNOFF_REPORT  = $(HANDOFF_SIGNOFF)/report.json
 TIMING_TCL      = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 SIGNOFF_TCL     = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 CHECK_LEFS      = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -108,11 +118,23 @@ HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNE
 .PHONY: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case) check-handoff-liberty-$(case))
 
 check-handoff: check-handoff-lef check-handoff-netlist check-handoff-spef check-handoff-sdc check-handoff-liberty \
-               check-handoff-notes check-handoff-regions
+               check-handoff-notes check-handoff-regions check-handoff-release
 	@echo "check-handoff: every view passed"
 
-check-handoff-notes: $(FINAL_DB)
-	$(call handoff_checked,$(HANDOFF_CHECKS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_CHECKS)/pin_table.rst \
+# Abstract of release 1.1's own final layout, whose pins and size the
+# change must keep
+HANDOFF_EARLIER = $(HANDOFF_DIR)/release11
+
+$(HANDOFF_EARLIER)/$(DESIGN).lef: $(FINAL_DB) flow/handoff_views.tcl
+	$(call handoff_session,DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_EARLIER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
+	    FINAL_DB=$(FINAL_DB),flow/handoff_views.tcl,$(HANDOFF_LOGS)/views_release11.log)
+
+check-handoff-release: $(HANDOFF).lef $(HANDOFF_EARLIER)/$(DESIGN).lef
+	$(call handoff_checked,$(HANDOFF_CHECKS)/lef_release.log,python3 tests/handoff/compare_lef_pins.py \
+	    $(HANDOFF).lef $(HANDOFF_EARLIER)/$(DESIGN).lef)
+
+check-handoff-notes: $(HANDOFF_DB)
+	$(call handoff_checked,$(HANDOFF_CHECKS)/notes.log,python3 flow/pin_table.py $(HANDOFF_DEF) $(HANDOFF_CHECKS)/pin_table.rst \
 	    --check doc/integration.rst)
 
 # The committed copy must end with the table of this database
@@ -123,7 +145,7 @@ check-handoff-regions: $(HANDOFF_REGIONS)
 	$(call handoff_checked,$(HANDOFF_CHECKS)/regions.log,$(call regions_check,$<,runs/clock_regions.rst))
 
 check-handoff-lef: $(HANDOFF).lef
-	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(FINAL_DEF) design.json doc/interface.rst)
+	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(HANDOFF_DEF) design.json doc/interface.rst)
 
 check-handoff-netlist: $(HANDOFF).v $(HANDOFF)_pwr.v
 	$(call handoff_checked,$(HANDOFF_CHECKS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF).v $(HANDOFF)_pwr.v \
@@ -147,7 +169,7 @@ check-handoff-spef-%: $(HANDOFF)_%.spef $(HANDOFF).v
 # $(1) mode, $(2) corner, $(3) constraints file
 sdc_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(LIBS_$(2))" CHECK_LEFS="$(CHECK_LEFS)" \
             CHECK_NETLIST=$(HANDOFF).v CHECK_SPEF=$(HANDOFF)_$(2).spef CHECK_SDC=$(3) DESIGN=$(DESIGN) \
-            SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_DEF=$(FINAL_DEF) CHECK_TOLERANCE=0.001 CHECK_PORT_TOLERANCE=0.020 \
+            SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_DEF=$(HANDOFF_DEF) CHECK_TOLERANCE=0.001 CHECK_PORT_TOLERANCE=0.020 \
             $(SIGNOFF_TCL) tests/handoff/check_sdc.tcl
 
 check-handoff-sdc: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case))
@@ -181,14 +203,16 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 HANDOFF_FAULTS ?= $(HANDOFF_DIR)/faults
 
-check-handoff-fails: $(HANDOFF_VIEWS)
+check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)/$(DESIGN).lef
 	@mkdir -p $(HANDOFF_FAULTS)
 	@echo "abstract with a pin moved, a layer changed, a pin dropped and a TopMetal2 blockage"
 	python3 tests/handoff/plant_lef_faults.py $(HANDOFF).lef $(HANDOFF_FAULTS)/faulty.lef
-	$(call must_fail,$(HANDOFF_FAULTS)/lef.log,python3 tests/handoff/check_lef.py $(HANDOFF_FAULTS)/faulty.lef $(FINAL_DEF) \
+	$(call must_fail,$(HANDOFF_FAULTS)/lef.log,python3 tests/handoff/check_lef.py $(HANDOFF_FAULTS)/faulty.lef $(HANDOFF_DEF) \
 	    design.json doc/interface.rst,FAIL lef)
 	@for kind in sides layers pins supplies; do \
 	    grep -q "^FAIL lef $$kind:" $(HANDOFF_FAULTS)/lef.log || { echo "check_lef missed the planted $$kind fault"; exit 1; }; done
+	$(call must_fail,$(HANDOFF_FAULTS)/lef_release.log,python3 tests/handoff/compare_lef_pins.py $(HANDOFF_FAULTS)/faulty.lef \
+	    $(HANDOFF_EARLIER)/$(DESIGN).lef,FAIL lef pins)
 	@echo "netlist for LVS given as the one for simulation"
 	$(call must_fail,$(HANDOFF_FAULTS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF)_pwr.v $(HANDOFF)_pwr.v \
 	    $(SC_LEF) design.json,FAIL netlist physical)
@@ -243,7 +267,7 @@ check-handoff-fails: $(HANDOFF_VIEWS)
 	@echo "integration notes with a DAC pin moved"
 	sed 's/^south dac_i_valid                output Metal2 x    9.60/south dac_i_valid                output Metal2 x    9.12/' \
 	    doc/integration.rst > $(HANDOFF_FAULTS)/integration.rst
-	$(call must_fail,$(HANDOFF_FAULTS)/notes.log,python3 flow/pin_table.py $(FINAL_DEF) $(HANDOFF_FAULTS)/pin_table.rst \
+	$(call must_fail,$(HANDOFF_FAULTS)/notes.log,python3 flow/pin_table.py $(HANDOFF_DEF) $(HANDOFF_FAULTS)/pin_table.rst \
 	    --check $(HANDOFF_FAULTS)/integration.rst,FAIL pin_table)
 	@echo "per-region table with one enable slack changed"
 	sed 's/^\(loop   u_cg_loop.u_icg .*\) [0-9.]*$$/\1 9.999/' \

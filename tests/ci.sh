@@ -24,9 +24,10 @@ step() {
 
 # A sign-off run passes when its verdict is PASS, OPEN or PARTIAL
 signoff_step() {
-    local out=$1
-    shift
-    signoff run signoff/dimity_asrc.toml "$@" --out "$out" > "$out.log" 2>&1
+    local config=$1
+    local out=$2
+    shift 2
+    signoff run "$config" "$@" --out "$out" > "$out.log" 2>&1
     local status=$?
     tail -n 30 "$out.log"
     [ $status -eq 0 ] && tail -n 1 "$out.log" | grep -q "^SIGNOFF \(PASS\|OPEN\|PARTIAL\)"
@@ -34,7 +35,9 @@ signoff_step() {
 
 mkdir -p build/ci
 
-step function signoff_step build/ci/function --only lock,design,bench,coverage,mutants
+step function signoff_step signoff/dimity_asrc.toml build/ci/function --only lock,design,bench,coverage,mutants
+step eco1-source make eco1-source
+step eco1-function signoff_step signoff/dimity_asrc_eco1.toml build/ci/eco1_function --only lock,design,bench
 step placement make place
 step floorplan-check make check-floorplan
 step floorplan-check-fails make check-floorplan-fails
