@@ -16,9 +16,10 @@ gives each fault that was shown with a failing case, its severity, the fix
 now in the specification, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``). Rows R2 come from
 a second reading of the plan, row R3 from the change to eight taps, and
-rows RR from the plan of release 1.1 (spare cells, clock trees without
-idle buffers, exact reset arcs), which were reviewed the same way against
-the released block.
+rows RR-1 to RR-4 from the plan of release 1.1 (spare cells, clock trees
+without idle buffers, exact reset arcs) and rows RR-5 to RR-8 from the
+plan of release 1.2 (the lock-loss flag by a metal-only change), which
+were reviewed the same way against the released block.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -124,6 +125,26 @@ the released block.
      - minor
      - The release build is recorded and its figures committed before the clean-checkout release run.
      - The release run's record check.
+   * - RR-5
+     - The scan function run drives the open loop far from the link rate with LOCK_THRESH at its reset value, so the lock rises and falls in its run, and its later STATUS read fails on bit 8, which it holds reserved.
+     - serious
+     - eco/lock_lost.patch covers every test that reads STATUS (bench, model, scan function run), and every own check of the change's layout runs the patched copy.
+     - Run R17 (release 1.1's scan function bench failing on the change's layout with 0x0192), and the scan function check of the change in runs R18 and R19.
+   * - RR-6
+     - Run falls at edge A. The loop gate's enable is registered, so the loop clock passes edge A+1, where tracking falls, and stops. locked clears only at a later loop edge, so STATUS reads locked 1 with tracking 0 through the stop, and a flag set on a fall of locked would set at the restart or at a log read with run 0, with no lock acquired.
+     - serious
+     - STATUS bit 0 reads locked AND tracking, and lock_lost sets on a fall of that bit.
+     - Bench test=stale_lock (stop, restart, a log read with run 0, a stop and restart before a read), which failed on release 1.1 in run R17, on the patched RTL and on the change's netlists.
+   * - RR-7
+     - A STATUS read is taken and clears lock_lost, then rst_ring_n drops its response, so the retry reads 0.
+     - minor
+     - Stated in the interface (Section 2.1) as for reacquired.
+     - Bench test=lock_lost: rst_ring_n swept across a clearing STATUS read, with 14 of 32 steps taken and dropped, whose retries read 0.
+   * - RR-8
+     - runs/signoff.csv holds no row for the change's configuration, so its first whole run fails the record check.
+     - minor
+     - The change's figures are recorded (run R18) before the clean-checkout release run.
+     - The release run's record check (run R19).
 
 2 Reset Coverage
 ================

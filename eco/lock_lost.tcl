@@ -535,19 +535,27 @@ foreach inst [dict values $cells] {
 # Timing before routing
 # ==================================================================
 
-# New endpoints on placement estimates, setup and hold at the worse
-# of the slow and fast corners
+# New endpoints: setup at the slow corner and hold at the fast one
 set endpoints [list [[dict get $cells reported_last] findITerm D] [[dict get $cells lock_lost] findITerm D] \
                     [$read_bit0 findITerm D] [$read_bit8 findITerm D]]
+
+proc scene_slack {iterm delay scene} {
+    set pin [sta::db_to_sta_pin $iterm]
+    with_output_to_variable text {report_checks -path_delay $delay -scene $scene -to $pin -digits 3}
+    if {![regexp {(-?[0-9.]+)\s+slack} $text -> slack]} {
+        error "no $delay path at the $scene corner to [pin_name $iterm]"
+    }
+    return $slack
+}
+
 proc endpoint_table {file title} {
     global endpoints
     set table [open $file a]
     puts $table $title
-    puts $table [format "%-40s %10s %10s" endpoint setup_ns hold_ns]
+    puts $table [format "%-40s %14s %14s" endpoint setup_slow_ns hold_fast_ns]
     foreach iterm $endpoints {
-        set pin [sta::db_to_sta_pin $iterm]
-        puts $table [format "%-40s %10.3f %10.3f" [pin_name $iterm] \
-            [get_property $pin slack_max] [get_property $pin slack_min]]
+        puts $table [format "%-40s %14.3f %14.3f" [pin_name $iterm] \
+            [scene_slack $iterm max slow] [scene_slack $iterm min fast]]
     }
     puts $table ""
     close $table
@@ -556,6 +564,14 @@ proc endpoint_table {file title} {
 estimate_parasitics -placement
 file delete $out_dir/endpoints.txt
 endpoint_table $out_dir/endpoints.txt "Before routing, placement estimates"
+
+# A short hold path could take only a spare buffer or a longer route,
+# which this script does not add, so it stops there
+foreach iterm $endpoints {
+    if {[scene_slack $iterm min fast] < 0.0} {
+        error "hold at [pin_name $iterm] misses at the fast corner: a spare buffer is needed in its path"
+    }
+}
 foreach iterm $endpoints {
     report_checks -path_delay max -scene slow -to [sta::db_to_sta_pin $iterm] -digits 3 >> $out_dir/paths_placed.rpt
     report_checks -path_delay min -scene fast -to [sta::db_to_sta_pin $iterm] -digits 3 >> $out_dir/paths_placed.rpt

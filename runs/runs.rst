@@ -31,6 +31,8 @@ R13   a12e1e8   sign-off     +1.120    0         +0.058    0        0     587,06
 R14   e1eee79   sign-off     +0.915    0         +0.067    0        0     597,914    metal-only spare trial, PASS
 R15   e1eee79   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.1 build, recorded
 R16   368032a   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.1, clean checkout
+R17   e9555ae   bench        --        --        --        --       --    --         lock-loss tests fail on 1.1
+R18   e9555ae   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 change, recorded
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
