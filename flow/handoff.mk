@@ -126,6 +126,7 @@ check-handoff: check-handoff-lef check-handoff-netlist check-handoff-spef check-
 HANDOFF_EARLIER = $(HANDOFF_DIR)/release11
 
 $(HANDOFF_EARLIER)/$(DESIGN).lef: $(FINAL_DB) flow/handoff_views.tcl
+	@mkdir -p $(HANDOFF_EARLIER)
 	$(call handoff_session,DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_EARLIER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
 	    FINAL_DB=$(FINAL_DB),flow/handoff_views.tcl,$(HANDOFF_LOGS)/views_release11.log)
 
