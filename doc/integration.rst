@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 1.1
+Release 1.2
 
 1 Block
 =======
@@ -16,13 +16,16 @@ Dimity-ASRC is a hard block of 3,343.20 um by 680.40 um for the strip
 between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
-block. The figures below are those of release 1.1, the routed block of
-run R16 (a clean checkout of commit 368032a), whose sign-off report is
-``build/signoff_full/report.json`` of that build. Release 1.1 differs
-from release 1.0 (commit a12e1e8, run R13) by the spare cells of
-Section 9, clock trees with no idle buffer and the reset arcs of the
-timing models (Section 7.1). Pins, outline, supply straps and function
-are unchanged.
+block. The figures below are those of release 1.2, the routed block of
+run R19 (a clean checkout of commit 842fa21), whose sign-off report is
+``build/signoff_eco1/report.json`` of that build. Release 1.2 is a
+metal-only change of release 1.1 (commit 368032a, run R16): STATUS.locked
+reads the lock only while tracking, and STATUS bit 8 is the new sticky
+lock_lost (interface specification, Section 3). It uses nine spare cells
+of Section 9, and every cell, the base layers, pins, outline, supply
+straps and clock trees are those of release 1.1. Release 1.1 differs from
+release 1.0 (commit a12e1e8, run R13) by the spare cells, clock trees with
+no idle buffer and the reset arcs of the timing models (Section 7.1).
 
 2 Pins
 ======
@@ -214,9 +217,9 @@ of the 20 ns period outside the block each way.
 =======
 
 ``make handoff`` builds every view into one folder (``build/handoff``, or
-``HANDOFF_DIR``) from the flow's final database, rebuilding the final
-stage and the GDS first where their inputs changed. Table 5 lists the
-views.
+``HANDOFF_DIR``) from the final database of release 1.2's change,
+rebuilding release 1.1's layout, the change and the GDS first where their
+inputs changed. Table 5 lists the views.
 
 Table 5. Hand-off views
 
@@ -276,8 +279,8 @@ does not depend on the clock, and no reset pin keeps a hold or removal
 arc. A chip that times a reset pin through the model with the bound of
 Section 5, the clock edge ideal at the block's clock pin as for every
 check of the model, reads the block's own slack less the delay of its own
-reset net. Table 6 gives that slack in the hand-off of release 1.1 (run
-R16). The models give it to within 2.3 ps.
+reset net. Table 6 gives that slack in the hand-off of release 1.2 (run
+R19), which equals release 1.1's. The models give it to within 2.3 ps.
 
 Table 6. Reset slack under the bound of Section 5 (ns)
 
@@ -326,12 +329,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 7 gives the checks, their tolerances, the result on the views
-of run R16 and the failing case.
+of run R19 and the failing case.
 
 Table 7. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R16)     Failing case
+View       Check                                    Result (R19)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -358,6 +361,9 @@ Liberty    required time of every input, arrival    up to 7.4 ps,    model writt
            corner, with no hold arc on a reset pin
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
            them                                                      moved
+LEF pins   size and every pin's shapes equal to     112 pins equal   the faulty abstract of the LEF row
+           the abstract of release 1.1's own final
+           layout
 ========== ======================================== ================ ==========================================
 
 Port paths in the constraints check may differ from sign-off because
@@ -383,7 +389,8 @@ clk_bb chain holds about ten more flops than in release 1.0, and chains 6
 and 7 two more each.
 
 Table 8 gives the groups as ``make check-spares`` writes them from the
-final layout of release 1.1. Region is the clock region of the 16
+final layout of release 1.1 (release 1.2 keeps every cell). Region is
+the clock region of the 16
 registers nearest to a group (free stands for the ungated clk_bb
 registers). Flop clock gives the clocks of the group's two flops: the
 output of a regional gate, the ungated clk_bb (free), clk_link or
@@ -428,6 +435,28 @@ spare_g31 3197.8 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flop
 spare_g32 3308.6 71.8   coef_b   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 ========= ====== ====== ======== ============================== =========================
 
+Release 1.2 uses nine cells of spare_g14 and spare_g15 (specification,
+Table 13). Table 9 gives the spares left near each clock region, counted
+by the Region column of Table 8. A flop that a region's fix needs comes
+from a group of that region, and a flop on the ungated clk_bb from the
+second flop of any other clk_bb group.
+
+Table 9. Spares left after release 1.2
+
+======== ============== ======================================================
+Region   Whole groups   Partly used groups and their free cells
+======== ============== ======================================================
+chan_i   12 (g02-g13)   --
+chan_q   12 (g20-g31)   --
+coef_a   1 (g01)        --
+coef_b   1 (g32)        --
+loop     1 (g16)        g15: inv_4, buf_1, buf_4, nor2, xor2, a21oi, flop0
+                        on the loop gate, 3 ties
+free     2 (g17, g18)   g14: inv_1, buf_1, buf_4, nor2, xor2, a21oi, o21ai,
+                        flop0 on the chan_q gate, 3 ties
+clk_link 1 (g19)        --
+======== ============== ======================================================
+
 10 Open Items
 =============
 
@@ -450,3 +479,9 @@ spare_g32 3308.6 71.8   coef_b   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flop
 - A metal-only change can use only the spares of Section 9. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
+- STATUS.lock_lost keeps a loss only until a STATUS read returns it. A
+  ring reset that drops that read's response loses the record, as for
+  reacquired (interface specification, Section 2.1).
+- The spare check counts a group as whole while its cells stand, so
+  spare_g14 and spare_g15 still count towards the 200 um reach although
+  release 1.2 uses nine of their cells. Table 9 gives what is left.

@@ -7,7 +7,7 @@
 Dimity-ASRC Specification
 =============================
 
-Release 1.1
+Release 1.2
 
 1 Design
 ========
@@ -297,10 +297,15 @@ samples still in the pipeline are dropped.
 4.6 Lock monitor
 ----------------
 
-STATUS.locked rises after 8 used markers in a row with abs(e) at most
-LOCK_THRESH, and falls on a larger error, on leaving tracking, or when no
-used marker arrives for 4096 clk_bb cycles. The log is described in the
-interface specification.
+The monitor's locked bit rises after 8 used markers in a row with abs(e) at
+most LOCK_THRESH, and falls on a larger error, on leaving tracking, or when
+no used marker arrives for 4096 clk_bb cycles. It is registered in the loop
+region, whose clock stops one edge after run falls, so the bit can stay set
+through a stop. STATUS.locked therefore reads the bit only while the NCO is
+tracking. Because a loss and its relock can both fall between two ring
+accesses, STATUS.lock_lost keeps a record of each fall of STATUS.locked
+until a STATUS read returns it (release 1.2, Section 14). The log and both
+bits are described in the interface specification.
 
 5 Memories
 ==========
@@ -702,9 +707,10 @@ output (through chain buffers), and a register farther than 200 um from a
 whole group. A metal-only change lists the spares that it uses in
 ``SPARES_USED``. The check then requires each listed gate to drive a load
 and each listed flop's D to have left its tie, and holds every other spare
-to the rules above. A release lists none. The check writes the table of
-the groups that the integration notes carry. A spare input left undriven
-is found by sign-off's structure check.
+to the rules above. Release 1.1 lists none, and release 1.2 lists the
+nine cells of Table 13. The check writes the table of the groups that the
+integration notes carry. A spare input left undriven is found by
+sign-off's structure check.
 
 13 Releases
 ===========
@@ -723,9 +729,105 @@ Release Commit   Run   Changes
                        (Section 6.2), reset arcs of the timing models set
                        to the block's own bound; RTL, pins and outline as
                        in release 1.0
+1.2     842fa21  R19   STATUS.locked while tracking and the sticky
+                       STATUS.lock_lost (Section 14), by a metal-only
+                       change on release 1.1's layout
 ======= ======== ===== ==================================================
 
-A later fix that changes only metal starts from eco/spare_trial.tcl,
-which made the trial change of run R14 on release 1.1's layout, and is
-judged by a sign-off configuration of its own with a frozen table, as the
-trial was.
+Release 1.1's RTL, flow and scripts are frozen. ``make final`` on any later
+commit rebuilds release 1.1's final DEF byte for byte, and release 1.0 is
+rebuilt from its own commit. Release 1.2 is the change of Section 14 made
+on that database, and every later metal-only fix starts from its script
+in the same way.
+
+14 Release 1.2 Change
+=====================
+
+Release 1.2 adds the lock-loss record of Section 4.6 and corrects
+STATUS.locked during a stop. It is made in metal alone on release 1.1's
+final database, with the spare cells of Section 12. No cell is added,
+removed, resized or moved, and the base layers, pins, outline, ports and
+clock trees are those of release 1.1.
+
+14.1 Logic
+----------
+
+The RTL form is two registers in the register file on the ungated clk_bb,
+with the register file's reset, and three terms:
+
+- locked_reported is locked AND tracking, read as STATUS bit 0.
+- locked_reported_last is locked_reported one edge later.
+- lock_lost is set where locked_reported_last is 1 and locked_reported is
+  0, and cleared by a STATUS read strobe, the set winning.
+
+Table 13 gives the spare cells that carry this logic. The STATUS read
+strobe is the complement of the net that already holds reacquired (the
+term ``reacquired AND NOT strobe`` of its next state). During a STATUS
+read the read data registers of bits 0 and 8 take the new bits through a
+mux, and at every other time their old D, so the read decode itself is
+left as it is. The change finds each net by query on the netlist of the
+base layout: the locked and request registers by their kept names, and
+tracking and the strobe by evaluating the Liberty functions of the cells
+in their cones against the RTL's function.
+
+Table 13. Spare cells of release 1.2
+
+================== ================ ==========================================
+Cell               Kind             Function
+================== ================ ==========================================
+spare_g14_nand2    sg13g2_nand2_1   NOT (locked AND tracking)
+spare_g14_inv4     sg13g2_inv_4     locked_reported, three loads
+spare_g14_flop1    sg13g2_sdfrbpq_1 locked_reported_last, ungated clk_bb
+spare_g14_mux2     sg13g2_mux2_1    D of read data bit 0
+spare_g15_inv      sg13g2_inv_1     NOT locked_reported_last
+spare_g15_nand2    sg13g2_nand2_1   NOT (lock_lost AND NOT strobe)
+spare_g15_o21ai    sg13g2_o21ai_1   next state of lock_lost
+spare_g15_flop1    sg13g2_sdfrbpq_1 lock_lost, ungated clk_bb
+spare_g15_mux2     sg13g2_mux2_1    D of read data bit 8
+================== ================ ==========================================
+
+The two groups are the pair of clk_bb groups, among those whose second
+flop shares the register file's clock and reset, with the least wire to
+the pins that the change joins. spare_g14 lies in the south band and
+spare_g15 in the north band at the same x, 1,533 um from the west edge.
+The spare flops keep their clock, reset, scan enable and place in their
+chains.
+
+14.2 Route and timing
+---------------------
+
+The 20 nets whose pins changed, the ties that lost loads among them, are
+routed again on Metal2 to Metal5 with the flow's layer adjustments and
+seed, without diode insertion. The router moved no other wire. Table 14
+gives the new endpoints' slack on the routed and extracted change, setup
+at the slow corner and hold at the fast one.
+
+Table 14. New endpoints (run R18)
+
+====================================== ========= ========
+Endpoint                               Setup ns  Hold ns
+====================================== ========= ========
+spare_g14_flop1/D                      4.316     0.273
+spare_g15_flop1/D                      3.423     0.271
+read data bit 0, D                     2.151     0.372
+read data bit 8, D                     1.643     0.320
+====================================== ========= ========
+
+No hold path is short, so no spare buffer or added route length was
+needed.
+
+14.3 Build and sign-off
+-----------------------
+
+``eco/lock_lost.patch`` holds the change to the RTL and to every test that
+reads STATUS. Make copies the sources to ``build/eco1/src``, applies the
+patch, and synthesizes the copy with the frozen synthesis script. That
+netlist is the reference of the change's equivalence check. The change
+script ``eco/lock_lost.tcl`` reads release 1.1's final database, and the
+flow's final stage writes its views. The sign-off configuration
+``signoff/dimity_asrc_eco1.toml`` includes the specification's limits,
+freezes the base layers, pins, outline, ports, pin order and clock trees of
+release 1.1's final DEF, and adds goals of 0 cells added, removed, resized
+and moved. Its bench, coverage and mutants run the patched bench on the
+patched copy and its netlists.
+

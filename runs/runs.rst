@@ -33,6 +33,7 @@ R15   e1eee79   sign-off     +0.915    0         +0.067    0        0     597,91
 R16   368032a   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.1, clean checkout
 R17   e9555ae   bench        --        --        --        --       --    --         lock-loss tests fail on 1.1
 R18   e9555ae   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 change, recorded
+R19   842fa21   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2, clean checkout
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

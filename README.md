@@ -13,40 +13,43 @@ regional clock gates.
 
 ![Layout](doc/layout.png)
 
-## Release 1.1
+## Release 1.2
 
-**Signed off.** Release 1.1 is commit 368032a. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of it (run R16) gave SIGNOFF
-PASS with sign-off's release bars and every one of the block's own checks
-passing, and `make handoff` and `make check-handoff` then built and
-checked every hand-off view. signoff/pending is empty. Later commits
-change documents and run records, the pattern of one planted fault of
-the view checks and a report line of the clock check, and none of them
-changes a layout input. The RTL is that of release 1.0.
+**Signed off.** Release 1.2 is commit 842fa21. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it (run R19) gave SIGNOFF
+PASS for release 1.1's configuration and for the change's own
+configuration, with every one of the block's own checks passing on both
+layouts, and `make handoff` and `make check-handoff` then built and
+checked every hand-off view from the change's database. signoff/pending
+is empty. Later commits change documents and run records only.
 
-Release 1.1 is a full-layer revision of release 1.0 (commit a12e1e8,
-run R13), which a checkout of that commit still rebuilds bit for bit.
-It changes the following:
+Release 1.2 is the block's first functional change, made in metal alone
+on release 1.1's final database (specification, Section 14):
 
-- 32 groups of spare cells (480 cells, 1.2% of the layout) lie in the
-  base layers, so that the next change can be made in metal alone. Every
-  register has a whole group within 200 um (specification, Section 12).
-  `make check-spares`, part of `make signoff`, checks them, and a trial
-  change in metal alone on a scratch copy passed a sign-off run of its
-  own that held the base layers, pins, outline and clock tree (run R14).
-- The memory clock pins join their trees after the tree build, so no
-  clock buffer is left without a load (nine were in release 1.0), and
-  the clock check fails on any such buffer.
-- The timing models give each reset pin the block's own bound, with no
-  clock insertion delay and no hold arc, and the Liberty check of the
-  hand-off judges the reset pins.
-- The layout picture marks the spare groups.
+- STATUS bit 0 reads locked only while the NCO is tracking. The lock
+  monitor's bit stays set through a stop, because the loop clock stops
+  one edge after run falls, so release 1.1 read locked 1 with tracking 0
+  for the whole stop (run R17).
+- STATUS bit 8 is the sticky lock_lost. It is set at the clk_bb edge
+  after bit 0 falls and cleared after a STATUS read returns it, so a loss
+  and relock between two reads of the host is no longer missed (run R17).
+- The change uses nine spare cells of spare_g14 and spare_g15 and
+  reroutes 20 nets. No cell is added, removed, resized or moved, and the
+  base layers, pins, outline, ports, pin order and clock trees are those
+  of release 1.1, which sign-off's frozen check confirms. The layout
+  picture marks the nine cells in magenta.
+- Release 1.1's RTL, flow and scripts stay as they were: `make final`
+  still rebuilds its final DEF byte for byte, and release 1.0 rebuilds
+  from commit a12e1e8. The RTL and test change is `eco/lock_lost.patch`,
+  applied by make to a copy in `build/eco1/src`, and the change is the
+  script `eco/lock_lost.tcl` on release 1.1's database.
 
 Table 1 gives the specification's targets against the figures of run
-R16. Run records are in [runs/](runs/runs.rst), and excerpts of the
-release run's report are in [runs/r16_release.rst](runs/r16_release.rst).
+R19 on the change's layout. Run records are in [runs/](runs/runs.rst),
+and excerpts of the release run's report are in
+[runs/r19_release.rst](runs/r19_release.rst).
 
-| Target | Limit | Measured (R16) | Source |
+| Target | Limit | Measured (R19) | Source |
 |---|---|---|---|
 | clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +0.915 ns worst (func) | sign-off slack |
 | Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.067 ns worst (func and shift, fast) | sign-off slack |
@@ -65,22 +68,36 @@ release run's report are in [runs/r16_release.rst](runs/r16_release.rst).
 | Utilization at RTL freeze | 52% | 51.96% floorplan, 53.79% placed | floorplan, checks/utilization.tcl |
 | Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | sign-off goals |
 | Static IR drop per rail | 3% | VDD 0.092% (1.10 mV), VSS 0.062% (0.75 mV) | sign-off ir |
-| Spare groups | every register within 200 um of one (specification, Section 12) | 32 groups, worst 175.1 um | checks/spares.tcl |
+| Spare groups | every register within 200 um of one (specification, Section 12) | 32 groups, worst 175.1 um, 9 spares used | checks/spares.tcl |
+| Metal-only change | no cell added, removed, resized or moved; base layers, pins, outline, clock trees kept | 0, 0, 0, 0; frozen check passes | sign-off frozen, goals |
 | Throughput | 1000 outputs per kcycle | 1000 | bench test=workload |
 | Marker to NCO step | at most 12 cycles | 9 | bench test=latency |
-| Cells | about 33,000 | 32,811 after synthesis | synthesis, sign-off size |
-| DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 on the same layout in R15), pass, 0 | sign-off drc, lvs, antenna |
-| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants |
+| Cells | about 33,000 | 32,898 after synthesis of the patched RTL (32,811 in release 1.1) | synthesis, sign-off size |
+| DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 on the same layout in R18), pass, 0 | sign-off drc, lvs, antenna |
+| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches (patched copy) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (patched copy) | sign-off mutants |
 | Power on the workload | (figure only) | 78.51 mW at typical | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, with the gated share) is a hand-off item. `make handoff`
-writes it from the routed database, and the copy from run R16 is
+writes it from the change's routed database, and the copy from run R19 is
 [runs/clock_regions.rst](runs/clock_regions.rst), which `make
 check-handoff` compares with the rebuilt one.
 
 ## Closed and open
+
+Closed in release 1.2:
+
+- STATUS.locked read 1 with tracking 0 through a stop, and a lock loss
+  between two host reads left no trace. Both were shown by bench runs on
+  release 1.1's RTL (R17) and are fixed by the metal-only change, with
+  every test that reads STATUS patched (design review RR-5 to RR-8).
+- The change's own sign-off configuration, with the specification's
+  limits, a frozen table and goals of no cell changed, was recorded
+  before the release run (R18).
+- `make signoff` runs both configurations and every own check on both
+  layouts, and `make handoff` builds the views from the change's database
+  with an abstract pin check against release 1.1's.
 
 Closed in release 1.1:
 
@@ -137,8 +154,9 @@ Open and known weak:
   link_active fix a pointer step counts only once the synchronizer holds
   its right value. The chan_q gate changes only power, and the bench may
   not look inside the block. These are judged from every run passing,
-  not proved. Control mutant 94 survived in R15, where R13's and R16's
-  prover found it equivalent (run R15).
+  not proved. Control mutant 94 (the log-done condition of the host
+  status) survived in R15, R17 and R19, where the prover of R13, R16 and
+  R18 found it equivalent, on the same RTL and bench (run R15).
 - A swap switch one edge later than the simulated one lies inside the
   window that the interface specification allows and is not seen.
 - The bench's random start exists only at time zero, and its sweeps move
@@ -160,6 +178,16 @@ Open and known weak:
 - The earliest clk_bb pin (the capture memory's clock) leads the 2.0 ns
   floor of the insertion window by only 36 ps, because the root delay is
   added in whole buffers (run R15).
+- The spare reach check counts spare_g14 and spare_g15 as whole groups
+  although nine of their cells are used by release 1.2. The spares left
+  near each region are listed in the integration notes, Table 9.
+- The bench cannot sweep a stop edge by edge across a STATUS read, because
+  a read follows the CONTROL write's response by tens of edges. The
+  marker-driven loss and the ring reset are swept edge by edge. Bit 8 is
+  not checked at the reads that poll for lock (run R17).
+- No mutant of sign-off's draws falls in the new logic. 22 hand-made
+  mutants of it were all caught by the bench (run R17), but they are not
+  part of a sign-off run.
 - The spare trial's edit is not observed by any test: the moved flop's Q
   still feeds only its chain, and the scan shift, scan function and
   four-state checks were not run on the trial layout (run R14).
@@ -169,7 +197,8 @@ Open and known weak:
 ## Hand-off
 
 `make handoff` builds every view into `build/handoff/` from the final
-database, and `make check-handoff` checks each of them (`make
+database of release 1.2's change, and `make check-handoff` checks each of
+them, including the abstract's pins against release 1.1's (`make
 check-handoff-fails` shows each check failing on a planted fault). The
 views are listed in the [integration notes](doc/integration.rst),
 Section 7:
@@ -191,19 +220,20 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the
-flow through placement, the floorplan check and its planted faults, the
-equivalence proof of the placed netlist against the RTL, and sign-off's
-early checks on the placed DEF. `make signoff` rebuilds everything from
-the RTL to the GDS and runs the whole sign-off and the block's own checks
-(utilization, clock trees, clock slew, TopMetal2 spacing, spare cells,
-scan shift, no unknown output after reset, functional run after scan);
-`make record` does the same and writes runs/signoff.csv. `make handoff`
-and `make check-handoff` follow a sign-off run, whose report the
-constraints check reads. `make spare-trial` makes the metal-only trial
-change on a scratch copy of the final layout, and `make
-signoff-spare-trial` judges it with its own sign-off configuration; the
-script eco/spare_trial.tcl is the starting point of the next metal-only
-change.
+same lock, design and bench checks of the change's configuration on the
+patched copy, the flow through placement, the floorplan check and its
+planted faults, the equivalence proof of the placed netlist against the
+RTL, and sign-off's early checks on the placed DEF. `make signoff`
+rebuilds release 1.1's layout from the RTL to the GDS and runs the whole
+sign-off and the block's own checks (utilization, clock trees, clock
+slew, TopMetal2 spacing, spare cells, scan shift, no unknown output after
+reset, functional run after scan), then builds release 1.2's change and
+runs its own sign-off configuration and the same checks on it (`make
+signoff-eco1` alone). `make record` and `make record-eco1` write the
+figures to runs/signoff.csv. `make handoff` and `make check-handoff`
+follow a sign-off run, whose report the constraints check reads. `make
+eco1` builds the change alone, and `make spare-trial` the earlier trial
+change of run R14.
 
 Required tools: the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -224,5 +254,5 @@ Verilator, Yosys, Python 3 and the IHP SG13G2 kit. Build results go to
 | signoff/ | sign-off configuration, the specification's limits, pending rows |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | runs table, records and the per-region table |
-| eco/ | metal-only trial change on the spare cells |
+| eco/ | release 1.2's patch and change script, and the metal-only trial of release 1.1 |
 | tools/ | tool recipes, synthesis script, versions |
