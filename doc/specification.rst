@@ -734,7 +734,7 @@ Release Commit   Run   Changes
                        change on release 1.1's layout
 ======= ======== ===== ==================================================
 
-Release 1.1's RTL, flow and scripts are frozen. ``make final`` on any later
+Release 1.1's RTL and layout flow are frozen. ``make final`` on any later
 commit rebuilds release 1.1's final DEF byte for byte, and release 1.0 is
 rebuilt from its own commit. Release 1.2 is the change of Section 14 made
 on that database, and every later metal-only fix starts from its script

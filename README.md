@@ -38,9 +38,10 @@ on release 1.1's final database (specification, Section 14):
   base layers, pins, outline, ports, pin order and clock trees are those
   of release 1.1, which sign-off's frozen check confirms. The layout
   picture marks the nine cells in magenta.
-- Release 1.1's RTL, flow and scripts stay as they were: `make final`
-  still rebuilds its final DEF byte for byte, and release 1.0 rebuilds
-  from commit a12e1e8. The RTL and test change is `eco/lock_lost.patch`,
+- Release 1.1's RTL and layout flow stay as they were, and only the
+  checks, hand-off and picture scripts learned to read the change's
+  files: `make final` still rebuilds release 1.1's final DEF byte for
+  byte (R19), and release 1.0 rebuilds from commit a12e1e8. The RTL and test change is `eco/lock_lost.patch`,
   applied by make to a copy in `build/eco1/src`, and the change is the
   script `eco/lock_lost.tcl` on release 1.1's database.
 
