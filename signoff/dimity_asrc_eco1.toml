@@ -51,3 +51,30 @@ max    = 0
 [[goal]]
 figure = "cells_moved"
 max    = 0
+
+# ==================================================================
+# Faults of the new logic
+# ==================================================================
+
+# Sign-off's mutant draws put no mutant into the change, so each of
+# these damages the patched copy's register file, and the bench must
+# fail on it
+[[fault]]
+name  = "status_bit0_stale"
+build = "sed -i 's/tracking, locked_reported};/tracking, locked};/' build/eco1/src/rtl/reg_file.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lock_lost_set_on_rise"
+build = "sed -i 's/if (locked_reported_last & ~locked_reported) begin/if (locked_reported_last ^ locked_reported) begin/' build/eco1/src/rtl/reg_file.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lock_lost_clear_wins"
+build = "sed -i 's/if (locked_reported_last & ~locked_reported) begin/if (locked_reported_last \\& ~locked_reported \\& ~(is_read \\& (host_addr == ADDR_STATUS))) begin/' build/eco1/src/rtl/reg_file.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lock_lost_reset_high"
+build = "sed -i 's/lock_lost            <= 1.b0;/lock_lost            <= 1\\x27b1;/' build/eco1/src/rtl/reg_file.sv"
+fails = "bench"
