@@ -144,7 +144,7 @@ were reviewed the same way against the released block.
      - runs/signoff.csv holds no row for the change's configuration, so its first whole run fails the record check.
      - minor
      - The change's figures are recorded (run R18) before the clean-checkout release run.
-     - The release run's record check (run R19).
+     - The release runs' record checks (runs R19 and R20).
 
 2 Reset Coverage
 ================

@@ -17,7 +17,7 @@ between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block. The figures below are those of release 1.2, the routed block of
-run R19 (a clean checkout of commit 842fa21), whose sign-off report is
+run R20 (a clean checkout of commit 68977ab), whose sign-off report is
 ``build/signoff_eco1/report.json`` of that build. Release 1.2 is a
 metal-only change of release 1.1 (commit 368032a, run R16): STATUS.locked
 reads the lock only while tracking, and STATUS bit 8 is the new sticky
@@ -280,7 +280,7 @@ arc. A chip that times a reset pin through the model with the bound of
 Section 5, the clock edge ideal at the block's clock pin as for every
 check of the model, reads the block's own slack less the delay of its own
 reset net. Table 6 gives that slack in the hand-off of release 1.2 (run
-R19), which equals release 1.1's. The models give it to within 2.3 ps.
+R20), which equals release 1.1's. The models give it to within 2.3 ps.
 
 Table 6. Reset slack under the bound of Section 5 (ns)
 
@@ -329,12 +329,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 7 gives the checks, their tolerances, the result on the views
-of run R19 and the failing case.
+of run R20 and the failing case.
 
 Table 7. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R19)     Failing case
+View       Check                                    Result (R20)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage

@@ -729,7 +729,7 @@ Release Commit   Run   Changes
                        (Section 6.2), reset arcs of the timing models set
                        to the block's own bound; RTL, pins and outline as
                        in release 1.0
-1.2     842fa21  R19   STATUS.locked while tracking and the sticky
+1.2     68977ab  R20   STATUS.locked while tracking and the sticky
                        STATUS.lock_lost (Section 14), by a metal-only
                        change on release 1.1's layout
 ======= ======== ===== ==================================================
@@ -829,5 +829,8 @@ flow's final stage writes its views. The sign-off configuration
 freezes the base layers, pins, outline, ports, pin order and clock trees of
 release 1.1's final DEF, and adds goals of 0 cells added, removed, resized
 and moved. Its bench, coverage and mutants run the patched bench on the
-patched copy and its netlists.
+patched copy and its netlists. Four planted faults of the new logic (bit
+0 without tracking, a set on a rise of bit 0, a clear that wins over a
+set, and a reset value of 1) are made in a copy of the patched register
+file, and the bench must fail on each.
 

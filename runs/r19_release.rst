@@ -163,3 +163,6 @@ equals R13's byte for byte.
 
 Not run: the kit's density rules, which sign-off's DRC leaves out, and
 the kit's extra DRC rules, which R18 ran on this layout.
+
+Commit 68977ab then added four planted faults of the new logic to the
+change's configuration, and run R20 repeated this run with them.

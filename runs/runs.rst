@@ -34,6 +34,7 @@ R16   368032a   sign-off     +0.915    0         +0.067    0        0     597,91
 R17   e9555ae   bench        --        --        --        --       --    --         lock-loss tests fail on 1.1
 R18   e9555ae   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 change, recorded
 R19   842fa21   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2, clean checkout
+R20   68977ab   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 with faults, clean
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

@@ -15,13 +15,15 @@ regional clock gates.
 
 ## Release 1.2
 
-**Signed off.** Release 1.2 is commit 842fa21. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of it (run R19) gave SIGNOFF
+**Signed off.** Release 1.2 is commit 68977ab. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it (run R20) gave SIGNOFF
 PASS for release 1.1's configuration and for the change's own
 configuration, with every one of the block's own checks passing on both
 layouts, and `make handoff` and `make check-handoff` then built and
 checked every hand-off view from the change's database. signoff/pending
-is empty. Later commits change documents and run records only.
+is empty. Later commits change documents and run records only. Run R19,
+of commit 842fa21, passed the same way before four planted faults of the
+new logic joined the change's configuration.
 
 Release 1.2 is the block's first functional change, made in metal alone
 on release 1.1's final database (specification, Section 14):
@@ -41,16 +43,22 @@ on release 1.1's final database (specification, Section 14):
 - Release 1.1's RTL and layout flow stay as they were, and only the
   checks, hand-off and picture scripts learned to read the change's
   files: `make final` still rebuilds release 1.1's final DEF byte for
-  byte (R19), and release 1.0 rebuilds from commit a12e1e8. The RTL and test change is `eco/lock_lost.patch`,
-  applied by make to a copy in `build/eco1/src`, and the change is the
-  script `eco/lock_lost.tcl` on release 1.1's database.
+  byte (R20), and release 1.0 rebuilds from commit a12e1e8. The RTL and
+  test change is `eco/lock_lost.patch`, applied by make to a copy in
+  `build/eco1/src`, and the change is the script `eco/lock_lost.tcl` on
+  release 1.1's database.
+- Sign-off's mutant draws put no mutant into the new logic, so the
+  change's configuration plants four faults of it (bit 0 without
+  tracking, a set on a rise, a clear that wins over a set, a reset value
+  of 1), and the bench must catch each. It caught all four in R20.
 
 Table 1 gives the specification's targets against the figures of run
-R19 on the change's layout. Run records are in [runs/](runs/runs.rst),
+R20 on the change's layout. Run records are in [runs/](runs/runs.rst),
 and excerpts of the release run's report are in
-[runs/r19_release.rst](runs/r19_release.rst).
+[runs/r19_release.rst](runs/r19_release.rst) and
+[runs/r20_release.rst](runs/r20_release.rst).
 
-| Target | Limit | Measured (R19) | Source |
+| Target | Limit | Measured (R20) | Source |
 |---|---|---|---|
 | clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +0.915 ns worst (func) | sign-off slack |
 | Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.067 ns worst (func and shift, fast) | sign-off slack |
@@ -76,12 +84,12 @@ and excerpts of the release run's report are in
 | Cells | about 33,000 | 32,898 after synthesis of the patched RTL (32,811 in release 1.1) | synthesis, sign-off size |
 | DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 on the same layout in R18), pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.5% lines, 99.5% branches (patched copy) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 (patched copy) | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (patched copy) | sign-off mutants |
 | Power on the workload | (figure only) | 78.51 mW at typical | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, with the gated share) is a hand-off item. `make handoff`
-writes it from the change's routed database, and the copy from run R19 is
+writes it from the change's routed database, and the copy from run R20 is
 [runs/clock_regions.rst](runs/clock_regions.rst), which `make
 check-handoff` compares with the rebuilt one.
 
@@ -156,8 +164,8 @@ Open and known weak:
   its right value. The chan_q gate changes only power, and the bench may
   not look inside the block. These are judged from every run passing,
   not proved. Control mutant 94 (the log-done condition of the host
-  status) survived in R15, R17 and R19, where the prover of R13, R16 and
-  R18 found it equivalent, on the same RTL and bench (run R15).
+  status) survived in R15, R17 and R19, where the prover of R13, R16,
+  R18 and R20 found it equivalent, on the same RTL and bench (run R15).
 - A swap switch one edge later than the simulated one lies inside the
   window that the interface specification allows and is not seen.
 - The bench's random start exists only at time zero, and its sweeps move
@@ -187,7 +195,8 @@ Open and known weak:
   marker-driven loss and the ring reset are swept edge by edge. Bit 8 is
   not checked at the reads that poll for lock (run R17).
 - No mutant of sign-off's draws falls in the new logic. 22 hand-made
-  mutants of it were all caught by the bench (run R17), but they are not
+  mutants of it were all caught by the bench (run R17), and four of them
+  are planted faults of the change's configuration; the other 18 are not
   part of a sign-off run.
 - The spare trial's edit is not observed by any test: the moved flop's Q
   still feeds only its chain, and the scan shift, scan function and
