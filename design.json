@@ -74,7 +74,7 @@
       "+test=track_minus +seed=2",
       "+test=latency",
       "+test=bank_swap +seed=3",
-      "+test=ring",
+      "+test=ring,stale_lock,missed_loss,lock_lost",
       "+test=resets +seed=4 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
       "+test=k9",

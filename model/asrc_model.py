@@ -188,8 +188,26 @@ class LoopRun:
             sample += self.spacing
         return markers
 
-    def run(self, cycles):
+    def run(self, cycles, stops=(), log_reads=(), short=None):
+        """Edge by edge from the start, with run at 1 except in stops.
+
+        stops holds (fall, rise) pairs of clk_bb edges at which a CONTROL
+        write clears and sets run (rise None for no restart). The loop
+        region's clock passes edge n while run was 1 after edge n - 2, so
+        it still passes the edge after run falls, at which tracking ends.
+        log_reads holds edges of LOG_DATA_HI reads, which run that clock
+        for the few edges of the access. short maps the number of a used
+        marker in tracking (from 0) to the samples that the buffer is short
+        at that marker alone, as after a stall that the link makes up.
+        """
         detect = {edge: sample for sample, edge in self.used_markers(cycles)}
+        short = short or {}
+        run_low = [(fall, cycles if rise is None else rise) for fall, rise in stops]
+        log_window = {edge + k for edge in log_reads for k in range(2, 6)}
+
+        def run_after(edge):
+            return not any(fall <= edge < rise for fall, rise in run_low)
+
         pending = {}
         state = self.ACQUIRE
         steps_seen = 0
@@ -201,26 +219,36 @@ class LoopRun:
         locked = False
         run_length = 0
         quiet = 0
+        used_count = 0
         trace = {"lock_cycle": None, "errors": [], "freq": [], "fill": [],
-                 "positions": [], "faults": 0, "acquired": None}
+                 "positions": [], "faults": 0, "acquired": None, "reported": []}
         for edge in range(cycles):
             now = edge * self.period_bb
             coarse = (self.written(now - 2 * self.period_bb) // 16) * 16
-            fill = (coarse - index) % DEPTH
-
-            # coarse steps and fill monitor
-            if coarse_last is not None and coarse != coarse_last:
-                steps_seen += 1
+            stepped = coarse_last is not None and coarse != coarse_last
             coarse_last = coarse
-            if state == self.TRACK and (fill < 32 or fill > 464):
+            if not (run_after(edge - 2) or edge in log_window):
+                trace["reported"].append(locked and state == self.TRACK)
+                continue
+            fill = (coarse - index) % DEPTH
+            tracking_before = state == self.TRACK
+
+            # read state and fill monitor
+            if stepped:
+                steps_seen += 1
+            if not run_after(edge - 1):
+                state = self.IDLE
+            elif state == self.IDLE:
                 state = self.ACQUIRE
                 steps_seen = 0
-                locked = False
+            elif state == self.TRACK and (fill < 32 or fill > 464):
+                state = self.ACQUIRE
+                steps_seen = 0
                 trace["faults"] += 1
 
             # marker detection
-            quiet += 1
-            if edge in detect:
+            error = None
+            if edge in detect and state != self.IDLE:
                 marker = detect[edge]
                 if state == self.ACQUIRE and steps_seen >= 20:
                     index = (marker - 256) % DEPTH
@@ -228,30 +256,41 @@ class LoopRun:
                     freq = self.freq_init
                     step = freq
                     state = self.TRACK
-                    run_length = 0
                     trace["acquired"] = edge
                 elif state == self.TRACK:
-                    error = phase_error(marker, index, phase)
+                    error = phase_error(marker, index, phase) - 256 * short.get(used_count, 0)
+                    used_count += 1
                     trace["errors"].append((edge, error))
-                    quiet = 0
-                    if abs(error) <= self.lock_thresh:
-                        run_length += 1
-                    else:
-                        run_length = 0
-                        locked = False
-                    if run_length >= 8 and not locked:
-                        locked = True
-                        if trace["lock_cycle"] is None:
-                            trace["lock_cycle"] = edge
                     if not self.loop_open:
                         pending[edge + 5] = loop_update(
                             error, freq, self.kp, self.ki, self.fmin, self.fmax)
-            if quiet >= 4096:
+
+            # lock monitor, which sees tracking as it was before the edge
+            if not tracking_before:
                 locked = False
+                run_length = 0
+                quiet = 0
+            elif error is not None:
+                quiet = 0
+                if abs(error) <= self.lock_thresh:
+                    run_length += 1
+                else:
+                    run_length = 0
+                    locked = False
+                if run_length >= 8 and not locked:
+                    locked = True
+                    if trace["lock_cycle"] is None:
+                        trace["lock_cycle"] = edge
+            else:
+                quiet += 1
+                if quiet >= 4096:
+                    locked = False
+                    run_length = 0
 
             # NCO edge
             trace["positions"].append((index, phase))
-            index, phase, _ = nco_step(index, phase, step)
+            if state != self.IDLE:
+                index, phase, _ = nco_step(index, phase, step)
             if edge in pending:
                 correction, freq = pending.pop(edge)
                 step = freq + correction
@@ -259,8 +298,29 @@ class LoopRun:
                 step = self.freq_init if self.loop_open else freq
             trace["freq"].append(freq)
             trace["fill"].append(fill)
+            trace["reported"].append(locked and state == self.TRACK)
         trace["locked"] = locked
         return trace
+
+
+def status_reads(reported, reads):
+    """STATUS bits 0 and 8 returned by reads registered at the given clk_bb
+    edges. Bit 0 is locked while tracking, reported[n] being its value after
+    edge n. lock_lost is set at the edge after that bit falls and cleared
+    by a read that returned it; a set wins, so a read in the cycle of the
+    set returns 0 and the next read returns 1. All start at 0 (rst_bb_n)."""
+    results = []
+    read_edges = set(reads)
+    lost = False
+    for edge in range(len(reported)):
+        before = edge >= 1 and reported[edge - 1]
+        if edge in read_edges:
+            results.append((edge, int(before), int(lost)))
+        if edge >= 2 and reported[edge - 2] and not before:
+            lost = True
+        elif edge in read_edges:
+            lost = False
+    return results
 
 
 def summarise(ppm, kp, ki, cycles, spacing=32, decim=0):
@@ -279,6 +339,43 @@ def summarise(ppm, kp, ki, cycles, spacing=32, decim=0):
 
 
 # --------------------------------------------------------------------
+# STATUS lock bits
+# --------------------------------------------------------------------
+
+def status_cases():
+    """Bits 0 and 8 in the cases that the testbench covers."""
+    cases = []
+
+    # run falls at edge A while locked, a log read and a restart follow
+    loop = LoopRun(300, lock_thresh=0x180, spacing=16)
+    lock = loop.run(4000)["lock_cycle"]
+    fall = lock + 500
+    reads = [fall + k for k in range(5)] + [fall + 100, fall + 300, fall + 401, fall + 402]
+    trace = loop.run(fall + 1000, stops=[(fall, fall + 400)], log_reads=[fall + 200])
+    cases.append(("run falls at edge A", fall, status_reads(trace["reported"], reads)))
+
+    # one marker 3 samples short, read before and 9 used markers after it
+    loop = LoopRun(300, lock_thresh=0x180)
+    trace = loop.run(6000)
+    errors = trace["errors"]
+    number = next(n for n, (edge, _) in enumerate(errors) if edge > trace["lock_cycle"] + 100)
+    step_edge = errors[number][0]
+    trace = loop.run(6000, short={number: 3})
+    after = trace["errors"][number + 9][0] + 20
+    reads = [step_edge - 10, after, after + 1, after + 2]
+    cases.append(("one marker short by 3 samples", step_edge,
+                  status_reads(trace["reported"], reads)))
+
+    # open loop about 2200 ppm off, LOCK_THRESH at reset, read after 2500 cycles
+    loop = LoopRun(300, freq_init=0x00A3D70B, loop_open=True)
+    trace = loop.run(4000)
+    read = trace["acquired"] + 2600
+    cases.append(("open loop 2500 ppm fast", trace["acquired"],
+                  status_reads(trace["reported"], [read, read + 1])))
+    return cases
+
+
+# --------------------------------------------------------------------
 # Gain choice
 # --------------------------------------------------------------------
 
@@ -286,7 +383,16 @@ def main():
     parser = argparse.ArgumentParser(description="closed-loop runs of the model")
     parser.add_argument("--cycles", type=int, default=8000)
     parser.add_argument("--sweep", action="store_true", help="try other gains too")
+    parser.add_argument("--status", action="store_true",
+                        help="STATUS locked and lock_lost in the testbench's cases")
     args = parser.parse_args()
+
+    if args.status:
+        for name, origin, results in status_cases():
+            print(f"{name}, edge {origin}")
+            for edge, locked, lost in results:
+                print(f"  read at {edge - origin:+5d}: locked {locked} lock_lost {lost}")
+        return
 
     gains = [(LOOP_KP, LOOP_KI)]
     if args.sweep:

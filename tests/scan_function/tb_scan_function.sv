@@ -33,6 +33,8 @@ module tb_scan_function;
   localparam logic [7:0] COEF_DATA    = 8'h11;
   localparam logic [7:0] BANK         = 8'h12;
   localparam logic [7:0] LOG_ADDR     = 8'h18;
+  localparam logic [7:0] LOG_DATA_HI  = 8'h19;
+  localparam logic [7:0] LOG_DATA_LO  = 8'h1A;
   localparam logic [7:0] LOG_WPTR     = 8'h1B;
 
   localparam logic [15:0] RUN       = 16'h0001;
@@ -43,6 +45,7 @@ module tb_scan_function;
   localparam int S_LOCKED      = 0;
   localparam int S_TRACKING    = 1;
   localparam int S_LINK_ACTIVE = 7;
+  localparam int S_LOCK_LOST   = 8;
 
   // Reader about 2500 ppm fast in open loop
   localparam logic [31:0] FREQ_OPEN = 32'h00A3_D70B;
@@ -514,8 +517,46 @@ module tb_scan_function;
 
   task automatic read_status(output logic [15:0] status);
     ring.read(STATUS, status);
-    if (status[15:8] != 0)
+    if (status[15:9] != 0)
       fail($sformatf("STATUS reserved bits 0x%04x", status));
+    if (status[S_LOCKED] && !status[S_TRACKING])
+      fail($sformatf("STATUS 0x%04x reads locked without tracking", status));
+  endtask
+
+  // Lock state behind the log, by the lock monitor's rule: locked after
+  // 8 errors in a row within LOCK_THRESH, unlocked by a larger one. The
+  // log holds the used markers since rst_bb_n, and must not have wrapped.
+  task automatic lock_from_log(input logic [15:0] threshold, output bit locked, output bit fell,
+                               output int entries);
+    logic [15:0] pointer;
+    logic [15:0] high;
+    logic [15:0] low;
+    int          error;
+    int          in_row;
+    ring.read(LOG_WPTR, pointer);
+    if (pointer[8])
+      fail($sformatf("LOG_WPTR 0x%04x: the log has wrapped", pointer));
+    entries = pointer[7:0];
+    locked = 0;
+    fell = 0;
+    in_row = 0;
+    ring.write(LOG_ADDR, 16'h0000);
+    for (int i = 0; i < entries; i++) begin
+      ring.read(LOG_DATA_HI, high);
+      ring.read(LOG_DATA_LO, low);
+      error = int'($signed({high[7:0], low}));
+      if (error < 0)
+        error = -error;
+      if (error > int'(threshold)) begin
+        fell |= locked;
+        locked = 0;
+        in_row = 0;
+      end else begin
+        in_row++;
+        if (in_row >= 8)
+          locked = 1;
+      end
+    end
   endtask
 
   // register values of the reset state, read through the ring
@@ -525,7 +566,7 @@ module tb_scan_function;
     ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
     ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
     read_status(status);
-    if (status[6:0] != 0)
+    if (status[S_LOCK_LOST] || status[6:0] != 0)
       fail($sformatf("STATUS 0x%04x after the resets", status));
     ring.read_expect(KP, 16'h0000, 16'hFFFF);
     ring.read_expect(KI, 16'h0000, 16'hFFFF);
@@ -600,11 +641,16 @@ module tb_scan_function;
   // ================================================================
 
   // Open loop at a fixed frequency word: every output is predicted from
-  // the acquiring marker, bit for bit
+  // the acquiring marker, bit for bit. The phase error drifts by about 18
+  // a marker from 0, so the lock at the reset LOCK_THRESH comes and goes,
+  // and the log tells what STATUS must show.
   task automatic run_open_loop();
     logic [15:0] status;
     logic [31:0] freq_now;
     longint compared;
+    bit     locked;
+    bit     fell;
+    int     entries;
     compared = scoreboard.compared;
     write_freq(FREQ_INIT_HI, FREQ_OPEN);
     scoreboard.exact = 1;
@@ -617,9 +663,20 @@ module tb_scan_function;
     must_stream = 1;
     wait_bb(open_cycles);
     must_stream = 0;
+
+    // markers held back, so that the log holds every error behind STATUS
+    link.markers_on = 0;
+    wait_bb(100);
     read_status(status);
     if (!status[S_TRACKING] || !status[S_LINK_ACTIVE])
       fail($sformatf("open loop: STATUS 0x%04x", status));
+    lock_from_log(16'h0100, locked, fell, entries);
+    if (status[S_LOCKED] != locked || status[S_LOCK_LOST] != fell)
+      fail($sformatf("open loop: STATUS 0x%04x, from %0d logged errors locked %0d and lock_lost %0d",
+                     status, entries, locked, fell));
+    $display("open loop: %0d logged errors give locked %0d and lock_lost %0d, STATUS 0x%04x",
+             entries, locked, fell, status);
+    link.markers_on = 1;
     read_freq_now(freq_now);
     if (freq_now != FREQ_OPEN)
       fail($sformatf("open loop: FREQ_NOW 0x%08x, FREQ_INIT 0x%08x", freq_now, FREQ_OPEN));
@@ -652,7 +709,7 @@ module tb_scan_function;
     wait_bb(stream_cycles);
     read_status(status);
     must_stream = 0;
-    if (!status[S_LOCKED] || !status[S_TRACKING] || !status[S_LINK_ACTIVE])
+    if (!status[S_LOCKED] || !status[S_TRACKING] || !status[S_LINK_ACTIVE] || status[S_LOCK_LOST])
       fail($sformatf("closed loop: STATUS 0x%04x after the stream", status));
     check_fill(200, 300, "closed loop");
     $display("closed loop: %0d outputs checked in a stream of %0d cycles",
