@@ -131,6 +131,11 @@ $(STAMP_DIR)/gds.sum: $(FINAL_DB) flow/merge_gds.py tools/flow.mk flow/config.mk
 $(FINAL_GDS): $(STAMP_DIR)/gds.sum
 	$(call merge_gds,$(FINAL_DIR)/$(DESIGN).def,$@)
 
+# Layout picture of the README, with the spare groups marked
+doc/layout.png: $(FINAL_GDS) flow/picture.py
+	$(PYTHON_EXE) flow/picture.py $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).def \
+	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@
+
 
 # The last netlist of the flow against the RTL
 $(STAMP_DIR)/equivalence.sum: $(PLACE_DB) $(RTL_FILES) tools/flow.mk FORCE
@@ -139,6 +144,55 @@ $(STAMP_DIR)/equivalence.sum: $(PLACE_DB) $(RTL_FILES) tools/flow.mk FORCE
 $(EQUIV_DIR)/proved: $(STAMP_DIR)/equivalence.sum
 	$(prove_equivalence)
 	touch $@
+
+# ==================================================================
+# Equivalence with release 1.2
+# ==================================================================
+
+include tools/release_equivalence.mk
+
+# Release 1.2's RTL is its commit's rtl/ with the rtl/ hunk of the
+# lock-loss patch, both read from the history
+RELEASE12_COMMIT = 68977ab
+RELEASE12_PATCH  = eco/lock_lost.patch
+RELEASE_DIR      = $(BUILD)/release_equivalence
+RELEASE12_SRC    = $(RELEASE_DIR)/release12
+
+# Planted difference: lock_lost set on any change of the reported bit
+PLANTED_SRC      = $(RELEASE_DIR)/planted
+PLANTED_EDIT     = s/if (locked_reported_last & ~locked_reported)/if (locked_reported_last ^ locked_reported)/
+PLANTED_REGISTER = u_regs.lock_lost
+
+.PHONY: release12-synth equivalence-release equivalence-release-fails
+
+release12-synth:
+	@git cat-file -e $(RELEASE12_COMMIT)^{commit} 2>/dev/null || { echo "release 1.2's commit" \
+	    "$(RELEASE12_COMMIT) is not in this clone's history, as in a shallow clone: run git fetch --unshallow"; exit 1; }
+	rm -rf $(RELEASE12_SRC)
+	mkdir -p $(RELEASE12_SRC)
+	git archive $(RELEASE12_COMMIT) rtl | tar -x -C $(RELEASE12_SRC)
+	git show $(RELEASE12_COMMIT):$(RELEASE12_PATCH) | awk '/^diff /{rtl = $$3 ~ /^a\/rtl\//} rtl' > $(RELEASE_DIR)/rtl.patch
+	@grep -q '^+++ b/rtl/' $(RELEASE_DIR)/rtl.patch || { echo "$(RELEASE12_PATCH) has no rtl/ hunk"; exit 1; }
+	patch -p1 -s --batch --no-backup-if-mismatch -d $(RELEASE12_SRC) < $(RELEASE_DIR)/rtl.patch
+	$(call synthesize_words,$(RELEASE_DIR)/release12_synth,$(addprefix $(RELEASE12_SRC)/,$(RTL_FILES)))
+
+# The patched copy against its own netlist, then the RTL against it
+equivalence-release: release12-synth
+	$(call synthesize_words,$(RELEASE_DIR)/rtl_synth,$(RTL_FILES))
+	$(call prove_paired,$(RELEASE_DIR)/release12_proof,$(RELEASE_DIR)/release12_synth,$(RELEASE_DIR)/release12_synth)
+	$(call prove_paired,$(RELEASE_DIR)/rtl_proof,$(RELEASE_DIR)/rtl_synth,$(RELEASE_DIR)/release12_synth)
+	@echo "equivalence-release: the RTL equals release 1.2's patched copy"
+
+# The same proof on a copy of the RTL with the planted difference
+equivalence-release-fails: release12-synth
+	rm -rf $(PLANTED_SRC)
+	mkdir -p $(PLANTED_SRC)
+	cp -r rtl $(PLANTED_SRC)/
+	sed -i '$(PLANTED_EDIT)' $(PLANTED_SRC)/rtl/reg_file.sv
+	@if cmp -s rtl/reg_file.sv $(PLANTED_SRC)/rtl/reg_file.sv; then echo "the planted edit matched nothing"; exit 1; fi
+	$(call synthesize_words,$(RELEASE_DIR)/planted_synth,$(addprefix $(PLANTED_SRC)/,$(RTL_FILES)))
+	$(call refute_paired,$(RELEASE_DIR)/planted_proof,$(RELEASE_DIR)/planted_synth,$(RELEASE_DIR)/release12_synth,$(PLANTED_REGISTER))
+	@echo "equivalence-release-fails: the planted difference was found"
 
 # ==================================================================
 # Checks
@@ -174,23 +228,23 @@ check-floorplan-fails: $(PLACE_DB)
 
 include checks/checks.mk
 include eco/spare_trial.mk
-include eco/lock_lost.mk
 include flow/handoff.mk
+include flow/trial.mk
 
 SIGNOFF_DIR ?= build/signoff_full
-OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function
+OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function \
+               equivalence-release
 
-# The sign-off command on release 1.1's final layout and the block's
-# own checks, then the same for release 1.2's change on that layout;
-# every part runs, and any failure fails the target. Each sub-make has
-# a line of its own, because make -n runs every line that names it.
+# The sign-off command on the final layout, then the block's own
+# checks; every part runs, and any failure fails the target. The
+# sub-make has a line of its own, because make -n runs every line
+# that names it.
 signoff: $(FINAL_GDS) $(NETLIST)
 	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def signoff/power_sources.toml
 	@rm -f $(SIGNOFF_DIR).failed
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
 	    || touch $(SIGNOFF_DIR).failed
 	$(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
-	$(MAKE) signoff-eco1 || touch $(SIGNOFF_DIR).failed
 	@if [ -e $(SIGNOFF_DIR).failed ]; then echo "sign-off or an own check failed"; exit 1; fi
 
 # Sign-off with its figures written to runs/signoff.csv

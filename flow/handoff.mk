@@ -3,9 +3,9 @@
 # Hand-off views of the signed-off block
 # ------------------------------------------------------------------
 
-# Included by the Makefile after flow/config.mk, tools/flow.mk,
-# checks/checks.mk and eco/lock_lost.mk, which give the stages' files,
-# the change's final folder, logged, checked and must_fail
+# Included by the Makefile after flow/config.mk, tools/flow.mk and
+# checks/checks.mk, which give the stages' files, logged, checked and
+# must_fail
 
 include tools/handoff.mk
 
@@ -14,11 +14,10 @@ HANDOFF_THREADS ?= 4
 HANDOFF_MODES    = func shift
 HANDOFF_CORNERS  = slow typ fast
 
-# Views of the latest release: release 1.2's change on release 1.1's
-# layout. HANDOFF_FROM and HANDOFF_SIGNOFF name another final folder
-# and its sign-off run.
-HANDOFF_FROM    ?= $(ECO1_FINAL_DIR)
-HANDOFF_SIGNOFF ?= $(ECO1_SIGNOFF_DIR)
+# Views of the flow's final layout. HANDOFF_FROM and HANDOFF_SIGNOFF
+# name another final folder and its sign-off run.
+HANDOFF_FROM    ?= $(FINAL_DIR)
+HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 HANDOFF_DB       = $(HANDOFF_FROM)/$(DESIGN).odb
 HANDOFF_DEF      = $(HANDOFF_FROM)/$(DESIGN).def
 HANDOFF_GDS      = $(HANDOFF_FROM)/$(DESIGN).gds
@@ -121,18 +120,13 @@ check-handoff: check-handoff-lef check-handoff-netlist check-handoff-spef check-
                check-handoff-notes check-handoff-regions check-handoff-release
 	@echo "check-handoff: every view passed"
 
-# Abstract of release 1.1's own final layout, whose pins and size the
-# change must keep
-HANDOFF_EARLIER = $(HANDOFF_DIR)/release11
+# Pins and size of release 1.2's abstract (run R20), which every
+# later release keeps
+HANDOFF_EARLIER = tests/cases/release12_lef_pins.txt
 
-$(HANDOFF_EARLIER)/$(DESIGN).lef: $(FINAL_DB) flow/handoff_views.tcl
-	@mkdir -p $(HANDOFF_EARLIER)
-	$(call handoff_session,DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_EARLIER) HANDOFF_THREADS=$(HANDOFF_THREADS) \
-	    FINAL_DB=$(FINAL_DB),flow/handoff_views.tcl,$(HANDOFF_LOGS)/views_release11.log)
-
-check-handoff-release: $(HANDOFF).lef $(HANDOFF_EARLIER)/$(DESIGN).lef
+check-handoff-release: $(HANDOFF).lef $(HANDOFF_EARLIER)
 	$(call handoff_checked,$(HANDOFF_CHECKS)/lef_release.log,python3 tests/handoff/compare_lef_pins.py \
-	    $(HANDOFF).lef $(HANDOFF_EARLIER)/$(DESIGN).lef)
+	    $(HANDOFF).lef $(HANDOFF_EARLIER))
 
 check-handoff-notes: $(HANDOFF_DB)
 	$(call handoff_checked,$(HANDOFF_CHECKS)/notes.log,python3 flow/pin_table.py $(HANDOFF_DEF) $(HANDOFF_CHECKS)/pin_table.rst \
@@ -204,7 +198,7 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(cal
 
 HANDOFF_FAULTS ?= $(HANDOFF_DIR)/faults
 
-check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)/$(DESIGN).lef
+check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	@mkdir -p $(HANDOFF_FAULTS)
 	@echo "abstract with a pin moved, a layer changed, a pin dropped and a TopMetal2 blockage"
 	python3 tests/handoff/plant_lef_faults.py $(HANDOFF).lef $(HANDOFF_FAULTS)/faulty.lef
@@ -213,7 +207,7 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)/$(DESIGN).lef
 	@for kind in sides layers pins supplies; do \
 	    grep -q "^FAIL lef $$kind:" $(HANDOFF_FAULTS)/lef.log || { echo "check_lef missed the planted $$kind fault"; exit 1; }; done
 	$(call must_fail,$(HANDOFF_FAULTS)/lef_release.log,python3 tests/handoff/compare_lef_pins.py $(HANDOFF_FAULTS)/faulty.lef \
-	    $(HANDOFF_EARLIER)/$(DESIGN).lef,FAIL lef pins)
+	    $(HANDOFF_EARLIER),FAIL lef pins)
 	@echo "netlist for LVS given as the one for simulation"
 	$(call must_fail,$(HANDOFF_FAULTS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF)_pwr.v $(HANDOFF)_pwr.v \
 	    $(SC_LEF) design.json,FAIL netlist physical)

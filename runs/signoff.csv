@@ -16,23 +16,6 @@ dimity_asrc,setup_slack_ns,0.914625
 dimity_asrc,synth_cells,32811
 dimity_asrc,timed_endpoints,19182
 dimity_asrc,wire_length_um,2.2029e+06
-dimity_asrc_eco1,bench_cycles,231904
-dimity_asrc_eco1,bench_outputs_per_kcycle,1000
-dimity_asrc_eco1,bench_window_end_ns,1.68589e+06
-dimity_asrc_eco1,bench_window_start_ns,1.64953e+06
-dimity_asrc_eco1,cell_area_um2,597914
-dimity_asrc_eco1,core_area_um2,2.21522e+06
-dimity_asrc_eco1,die_area_um2,2.27471e+06
-dimity_asrc_eco1,excepted_endpoints,1780
-dimity_asrc_eco1,exceptions,16
-dimity_asrc_eco1,hold_slack_ns,0.066717
-dimity_asrc_eco1,max_delays_ns,34.5432
-dimity_asrc_eco1,period_ns,7.2727
-dimity_asrc_eco1,power_mw,78.512
-dimity_asrc_eco1,setup_slack_ns,0.91458
-dimity_asrc_eco1,synth_cells,32898
-dimity_asrc_eco1,timed_endpoints,19186
-dimity_asrc_eco1,wire_length_um,2.20455e+06
 dimity_asrc_spare_trial,bench_cycles,231904
 dimity_asrc_spare_trial,bench_outputs_per_kcycle,1000
 dimity_asrc_spare_trial,bench_window_end_ns,1.68589e+06

@@ -36,8 +36,6 @@ signoff_step() {
 mkdir -p build/ci
 
 step function signoff_step signoff/dimity_asrc.toml build/ci/function --only lock,design,bench,coverage,mutants
-step eco1-source make eco1-source
-step eco1-function signoff_step signoff/dimity_asrc_eco1.toml build/ci/eco1_function --only lock,design,bench
 step placement make place
 step floorplan-check make check-floorplan
 step floorplan-check-fails make check-floorplan-fails
