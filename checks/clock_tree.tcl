@@ -45,6 +45,8 @@ foreach name {CHECK_DB TECH_LEF SC_LEF MACRO_LEFS SLOW_LIB MACRO_SLOW_LIBS FUNC_
 # against the upper bound and the early one against the lower bound
 set bb_earliest   2.0
 set bb_latest     2.7
+# Release 1.3 centres the window, with this much at both edges
+set bb_margin     0.05
 set link_latest   2.7
 set skew_limit    0.6
 set gated_share   0.85
@@ -338,6 +340,11 @@ verdict [expr {$over == 0}] "clk_bb late" [format "latest %.3f ns at %s, limit %
     $latest [worst_pin $bb_sinks $late(clk_bb) $all_bb max] $bb_latest $over]
 verdict [expr {$under == 0}] "clk_bb early" [format "earliest %.3f ns at %s, limit %.1f, %d pins under" \
     $earliest [worst_pin $bb_sinks $early(clk_bb) $all_bb min] $bb_earliest $under]
+set early_margin [expr {$earliest - $bb_earliest}]
+set late_margin  [expr {$bb_latest - $latest}]
+verdict [expr {min($early_margin, $late_margin) >= $bb_margin}] "clk_bb margins" \
+    [format "%.3f ns above %.1f and %.3f ns below %.1f, at least %.3f at both" \
+    $early_margin $bb_earliest $late_margin $bb_latest $bb_margin]
 
 set macro_pins [pick $bb_sinks * macro]
 if {[llength $macro_pins]} {
@@ -422,6 +429,9 @@ puts $table "The table gives the clk_bb sinks of each region at the slow corner.
 puts $table "min and late max carry the 5% derates and are held to 2.0 and 2.7 ns."
 puts $table "Mean and skew are nominal. Enable slack is the setup slack at the"
 puts $table "gate's GATE pin. All times are in ns."
+puts $table ""
+puts $table [format "The earliest clk_bb pin lies %.3f ns above 2.0 ns and the latest %.3f ns" $early_margin $late_margin]
+puts $table "below 2.7 ns."
 puts $table ""
 puts $table $rule
 puts $table [table_line $widths $header]

@@ -53,3 +53,98 @@ for {set round 0} {$round < 3} {incr round} {
     global_route -end_incremental
     estimate_parasitics -global_routing
 }
+
+# ==================================================================
+# clk_bb root trim
+# ==================================================================
+
+# The clock tree stage adds root delay in whole buffers of about
+# 0.12 ns and stops short of its aim. Here, on the global routes, the
+# clk_bb window is measured as the clock tree check judges it (slow
+# corner, derates on, every flop and memory clock pin) and the root
+# takes the delay that leaves equal margins at both edges: whole
+# buffers first, then the size of the root's last buffer, which drives
+# the trunk's first one and so gives steps of a few tens of ps.
+proc bb_window {} {
+    set early {}
+    set late {}
+    foreach iterms [dict values [clock_sinks clk_bb]] {
+        foreach iterm $iterms {
+            lassign [corner_arrival $iterm slow] low high
+            lappend early $low
+            lappend late $high
+        }
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+proc nominal_at {name} {
+    nominal_arrival [sta::sta_to_db_pin [get_pins $name]]
+}
+
+set block       [ord::get_db_block]
+set trunk_entry [[$block findInst clk_bb_trunk_buffer_0] findITerm A]
+set last_root   [[[$trunk_entry getNet] getFirstOutput] getInst]
+if {![string match clk_bb_root_buffer* [$last_root getName]]} {
+    error "the clk_bb trunk is driven by [$last_root getName], not by a root buffer"
+}
+set before_root [[[[$last_root findITerm A] getNet] getFirstOutput] getInst]
+set trunk_pin   clk_bb_trunk_buffer_0/X
+set root_port   [$block findBTerm clk_bb]
+if {![string match clk_bb_root_buffer* [$before_root getName]]} {
+    error "the clk_bb root has one buffer, too few to measure a step"
+}
+
+lassign $::env(CLOCK_WINDOW) window_low window_high
+lassign [bb_window] early late
+set shift [expr {($window_low + $window_high - $early - $late) / 2}]
+puts [format "Clock: clk_bb window %.3f to %.3f ns, margins %.3f and %.3f, shift %.3f" \
+    $early $late [expr {$early - $window_low}] [expr {$window_high - $late}] $shift]
+
+# Nominal delays of one more root buffer and of each size of the
+# last one
+set whole [expr {[nominal_at [$last_root getName]/A] - [nominal_at [$before_root getName]/A]}]
+set base  [nominal_at $trunk_pin]
+set root_master [[$last_root getMaster] getName]
+set sizes [dict create $root_master 0.0]
+foreach master $::env(ROOT_TRIM_BUFFERS) {
+    if {$master eq $root_master} continue
+    replace_cell $last_root $master
+    estimate_parasitics -global_routing
+    dict set sizes $master [expr {[nominal_at $trunk_pin] - $base}]
+}
+replace_cell $last_root $root_master
+
+set best_miss 1e9
+for {set count 0} {$count <= 3} {incr count} {
+    dict for {master delta} $sizes {
+        set miss [expr {abs($count * $whole + $delta - $shift)}]
+        if {$miss < $best_miss} {
+            set best_miss $miss
+            set best [list $count $master]
+        }
+    }
+}
+lassign $best count master
+puts [format "Clock: root trim of %d buffers of %.3f ns and a last %s (%+.3f ns), for %.3f ns" \
+    $count $whole $master [dict get $sizes $master] $shift]
+
+# New root buffers go in at the port, as in the clock tree stage
+set pin_box [[lindex [$root_port getBPins] 0] getBBox]
+set core    [$block getCoreArea]
+set root_x  [ord::dbu_to_microns [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]]
+set root_y  [ord::dbu_to_microns [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+
+global_route -start_incremental
+replace_cell $last_root $master
+for {set index 0} {$index < $count} {incr index} {
+    insert_buffer -buffer_cell $::env(ROOT_BUFFER) -net [get_nets [[$root_port getNet] getName]] \
+        -location [list $root_x $root_y] -buffer_name clk_bb_root_trim_buffer -net_name clk_bb_root_trim_net
+}
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+lassign [bb_window] early late
+puts [format "Clock: clk_bb window %.3f to %.3f ns after the trim, margins %.3f and %.3f" \
+    $early $late [expr {$early - $window_low}] [expr {$window_high - $late}]]

@@ -123,6 +123,11 @@ export ROOT_BUFFER     = sg13g2_buf_4
 export CLOCK_TARGET    = 2.46
 export MACRO_LEAD      = 0.2
 export CLOCK_TOLERANCE = 0.03
+# On the global routes the clk_bb root is trimmed to centre its
+# derated arrivals in the insertion window, with whole root buffers
+# and the size of the last one
+export CLOCK_WINDOW      = 2.0 2.7
+export ROOT_TRIM_BUFFERS = sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1
 
 # ==================================================================
 # Timing repair
