@@ -35,6 +35,8 @@ R17   e9555ae   bench        --        --        --        --       --    --    
 R18   e9555ae   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 change, recorded
 R19   842fa21   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2, clean checkout
 R20   68977ab   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 with faults, clean
+R21   eb46792   equivalence  --        --        --        --       --    --         RTL equals 1.2's copy
+R23   eb46792   clock tree   +0.421    0         +0.091    --       --    597,545    6.4 ns trial, no path misses
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
