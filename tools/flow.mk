@@ -62,6 +62,14 @@ simulate_four_state = poppy sim -f $(1) --top $(2) --seed 1 $(3)
 # $(1) file list, $(2) top, $(3) plusargs
 simulate_netlist = poppy sim -f $(1) --top $(2) --seed 1 --threads 4 --build-threads 4 $(3)
 
+# Two-state bench in Verilator's manner, as sign-off runs it, on one seed.
+# Without plusargs it builds $(3)/bench on four threads, and with them it
+# runs that build once.
+# $(1) file list, $(2) top, $(3) build folder, $(4) plusargs
+simulate_bench = $(if $(4),$(3)/bench +verilator+seed+1 $(4),poppy verilate --binary --timing \
+    --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
+    --top-module $(2) -Mdir $(3) -o bench -j 4 -f $(1))
+
 # ==================================================================
 # Equivalence
 # ==================================================================
