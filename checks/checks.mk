@@ -205,6 +205,12 @@ scan-shift-fails:
 XPROP_DIR     = $(CHECKS_DIR)/xprop
 XPROP_NETLIST ?= $(NETLIST)
 
+# clk_bb period of the four-state and scan function runs, by default
+# design.json's; each run derives clk_link from it
+DESIGN_PERIOD_NS = $(shell python3 -c 'import json; \
+    print(*[clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk_bb"])')
+CHECK_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
+
 $(XPROP_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
@@ -214,12 +220,16 @@ $(XPROP_DIR)/files.f: FORCE
 # $(1) file list with $(2) top and $(3) plusargs
 xprop: $(XPROP_DIR)/files.f
 	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
-	$(call checked,$(XPROP_DIR)/xprop.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(call checked,$(XPROP_DIR)/xprop.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,\
+	    +period_ns=$(CHECK_PERIOD_NS)))
 
 # The register ring left out of reset must show unknown outputs
 xprop-fails: $(XPROP_DIR)/files.f
 	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
-	$(call must_fail,$(XPROP_DIR)/no_ring_reset.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,+skip_reset=ring),FAIL xprop)
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(call must_fail,$(XPROP_DIR)/no_ring_reset.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,\
+	    +skip_reset=ring +period_ns=$(CHECK_PERIOD_NS)),FAIL xprop)
 
 # ==================================================================
 # Functional run after scan shift
@@ -229,6 +239,7 @@ SCANFUNC_DIR     = $(CHECKS_DIR)/scan_function
 SCANFUNC_NETLIST ?= $(FINAL_NETLIST)
 SCANFUNC_SEED    ?= 1
 SCANFUNC_SOURCE  ?= tests/scan_function
+SCANFUNC_ARGS     = +seed=$(SCANFUNC_SEED) +period_ns=$(CHECK_PERIOD_NS)
 
 # Every chain loaded and unloaded, the three resets from that state,
 # then traffic set up through the ring and checked against the filter.
@@ -237,7 +248,8 @@ SCANFUNC_SOURCE  ?= tests/scan_function
 scan-function:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
 	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
-	$(call checked,$(SCANFUNC_DIR)/run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,+seed=$(SCANFUNC_SEED)))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(call checked,$(SCANFUNC_DIR)/run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,$(SCANFUNC_ARGS)))
 	@grep -q "^PASS scan function:" $(SCANFUNC_DIR)/run.log \
 	    || { echo "FAIL scan function: no verdict in $(SCANFUNC_DIR)/run.log"; exit 1; }
 
@@ -245,6 +257,7 @@ scan-function:
 # coefficient changed in the expected case, and rst_bb_n left out
 scan-function-fails:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
 	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
 	python3 tests/scan_shift/scan_chains.py $(SCANFUNC_DIR)/run/netlist.json --cut 3 \
 	    --netlist $(SCANFUNC_NETLIST) --copy $(SCANFUNC_DIR)/cut.v > $(SCANFUNC_DIR)/cut.log 2>&1
@@ -252,9 +265,56 @@ scan-function-fails:
 	$(call checked,$(SCANFUNC_DIR)/cut_prepare.log,$(SCANFUNC_SOURCE)/prepare.sh --chains $(SCANFUNC_DIR)/run \
 	    $(SCANFUNC_DIR)/cut.v $(SCANFUNC_DIR)/cut)
 	$(call must_fail,$(SCANFUNC_DIR)/cut_run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/cut/files.f,tb_scan_function,\
-	    +seed=$(SCANFUNC_SEED)),FAIL chain 3)
+	    $(SCANFUNC_ARGS)),FAIL chain 3)
 	python3 tests/scan_function/wrong_case.py tests/cases/coef_sinc.hex $(SCANFUNC_DIR)/wrong_sinc.hex
 	$(call must_fail,$(SCANFUNC_DIR)/wrong_case.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,\
-	    +seed=$(SCANFUNC_SEED) +expect_coef=$(SCANFUNC_DIR)/wrong_sinc.hex),match no predicted position)
+	    $(SCANFUNC_ARGS) +expect_coef=$(SCANFUNC_DIR)/wrong_sinc.hex),match no predicted position)
 	$(call must_fail,$(SCANFUNC_DIR)/no_bb_reset.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,\
-	    +seed=$(SCANFUNC_SEED) +skip_reset=bb),after the resets)
+	    $(SCANFUNC_ARGS) +skip_reset=bb),after the resets)
+
+# ==================================================================
+# Bench at a chosen clock
+# ==================================================================
+
+.PHONY: bench-at
+
+BENCH_DIR        = $(CHECKS_DIR)/bench
+BENCH_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
+BENCH_TOP        = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
+BENCH_FILES      = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+
+$(BENCH_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	    $(SRAM_SOURCES) $(abspath $(RTL_FILES) $(BENCH_FILES)) > $@
+
+# Every plusargs line of design.json's bench is a run of its own at
+# BENCH_PERIOD_NS, two at a time from one build. run_NN.log keeps each
+# run's output, run_NN.status its exit status and wall time. A run
+# passes as in sign-off: exit 0, BENCH PASS as the last line of its own,
+# and no error.
+bench-at: $(BENCH_DIR)/files.f
+	$(if $(value simulate_bench),,$(error simulate_bench is not defined))
+	$(if $(BENCH_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(call checked,$(BENCH_DIR)/build.log,$(call simulate_bench,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/obj))
+	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
+	    > $(BENCH_DIR)/runs.txt
+	@rm -f $(BENCH_DIR)/run_*
+	@number=0; while read -r plusargs; do \
+	    number=$$((number + 1)); run=$(BENCH_DIR)/run_$$(printf %02d $$number); \
+	    { start=$$(date +%s.%N); \
+	      timeout 300 $(call simulate_bench,,,$(BENCH_DIR)/obj,$$plusargs +period_ns=$(BENCH_PERIOD_NS)) \
+	          < /dev/null > $$run.log 2>&1; \
+	      echo "$$? $$(echo "$$(date +%s.%N) - $$start" | bc)" > $$run.status; } & \
+	    if [ $$((number % 2)) -eq 0 ]; then wait; fi; \
+	done < $(BENCH_DIR)/runs.txt; wait
+	@failed=0; number=0; while read -r plusargs; do \
+	    number=$$((number + 1)); run=$(BENCH_DIR)/run_$$(printf %02d $$number); \
+	    read -r status seconds < $$run.status; \
+	    last=$$(grep -v '^- \|^$$' $$run.log | tail -n 1); \
+	    if [ "$$status" = 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL\|^ERROR\|%Error' $$run.log; \
+	    then verdict=PASS; else verdict=FAIL; failed=$$((failed + 1)); fi; \
+	    printf '%s %6.1f s  %-52s %s\n' $$verdict $$seconds "$$plusargs" $$run.log; \
+	done < $(BENCH_DIR)/runs.txt; \
+	echo "bench at clk_bb $(BENCH_PERIOD_NS) ns: $$((number - failed)) of $$number runs passed"; \
+	[ $$failed -eq 0 ]

@@ -15,9 +15,9 @@ MASK32 = (1 << 32) - 1
 CLAMP_C = (1 << 31) - 1
 CLAMP_F = 1 << 30
 
-# clk_link is nominally 137.5 MHz
-PERIOD_LINK_NS = 1000.0 / 137.5
-PERIOD_BB_NS = 7.2727
+# clk_bb period when the caller gives none; clk_link's nominal period
+# is clk_bb's unless given
+PERIOD_NS = 7.2727
 
 # loop gains chosen with the closed-loop runs below
 LOOP_KP = 0x2345
@@ -146,10 +146,11 @@ class LoopRun:
 
     def __init__(self, ppm, kp=LOOP_KP, ki=LOOP_KI, freq_init=0,
                  fmin=0xFFE00000, fmax=0x00200000, lock_thresh=0x100,
-                 spacing=32, decim=0, loop_open=False, period_bb=PERIOD_BB_NS,
-                 link_offset_ns=1.3):
+                 spacing=32, decim=0, loop_open=False, period_bb=PERIOD_NS,
+                 period_link=None, link_offset_ns=1.3):
         self.period_bb = period_bb
-        self.period_link = PERIOD_LINK_NS / (1.0 + ppm * 1e-6)
+        nominal = period_bb if period_link is None else period_link
+        self.period_link = nominal / (1.0 + ppm * 1e-6)
         self.link_offset = link_offset_ns
         self.kp, self.ki = kp, ki
         self.freq_init = to_signed(freq_init, 32)
@@ -323,8 +324,9 @@ def status_reads(reported, reads):
     return results
 
 
-def summarise(ppm, kp, ki, cycles, spacing=32, decim=0):
-    trace = LoopRun(ppm, kp, ki, spacing=spacing, decim=decim).run(cycles)
+def summarise(ppm, kp, ki, cycles, spacing=32, decim=0, period_bb=PERIOD_NS, period_link=None):
+    trace = LoopRun(ppm, kp, ki, spacing=spacing, decim=decim, period_bb=period_bb,
+                    period_link=period_link).run(cycles)
     lock = trace["lock_cycle"]
     late = [abs(e) for edge, e in trace["errors"] if lock is not None and edge > lock]
     fill = fill_reading(trace["fill"])
@@ -342,12 +344,13 @@ def summarise(ppm, kp, ki, cycles, spacing=32, decim=0):
 # STATUS lock bits
 # --------------------------------------------------------------------
 
-def status_cases():
+def status_cases(period_bb=PERIOD_NS, period_link=None):
     """Bits 0 and 8 in the cases that the testbench covers."""
     cases = []
+    periods = {"period_bb": period_bb, "period_link": period_link}
 
     # run falls at edge A while locked, a log read and a restart follow
-    loop = LoopRun(300, lock_thresh=0x180, spacing=16)
+    loop = LoopRun(300, lock_thresh=0x180, spacing=16, **periods)
     lock = loop.run(4000)["lock_cycle"]
     fall = lock + 500
     reads = [fall + k for k in range(5)] + [fall + 100, fall + 300, fall + 401, fall + 402]
@@ -355,7 +358,7 @@ def status_cases():
     cases.append(("run falls at edge A", fall, status_reads(trace["reported"], reads)))
 
     # one marker 3 samples short, read before and 9 used markers after it
-    loop = LoopRun(300, lock_thresh=0x180)
+    loop = LoopRun(300, lock_thresh=0x180, **periods)
     trace = loop.run(6000)
     errors = trace["errors"]
     number = next(n for n, (edge, _) in enumerate(errors) if edge > trace["lock_cycle"] + 100)
@@ -367,7 +370,7 @@ def status_cases():
                   status_reads(trace["reported"], reads)))
 
     # open loop about 2200 ppm off, LOCK_THRESH at reset, read after 2500 cycles
-    loop = LoopRun(300, freq_init=0x00A3D70B, loop_open=True)
+    loop = LoopRun(300, freq_init=0x00A3D70B, loop_open=True, **periods)
     trace = loop.run(4000)
     read = trace["acquired"] + 2600
     cases.append(("open loop 2500 ppm fast", trace["acquired"],
@@ -385,10 +388,16 @@ def main():
     parser.add_argument("--sweep", action="store_true", help="try other gains too")
     parser.add_argument("--status", action="store_true",
                         help="STATUS locked and lock_lost in the testbench's cases")
+    parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="clk_bb period")
+    parser.add_argument("--link-period-ns", type=float, default=None,
+                        help="nominal clk_link period, offset by each run's ppm; default clk_bb's")
     args = parser.parse_args()
+    periods = {"period_bb": args.period_ns, "period_link": args.link_period_ns}
+    link = args.period_ns if args.link_period_ns is None else args.link_period_ns
+    print(f"clk_bb {args.period_ns:.4f} ns, clk_link {link:.4f} ns nominal")
 
     if args.status:
-        for name, origin, results in status_cases():
+        for name, origin, results in status_cases(**periods):
             print(f"{name}, edge {origin}")
             for edge, locked, lost in results:
                 print(f"  read at {edge - origin:+5d}: locked {locked} lock_lost {lost}")
@@ -402,7 +411,7 @@ def main():
     print(header)
     for kp, ki in gains:
         for ppm, spacing, decim in ((300, 32, 0), (-300, 32, 0), (300, 9, 1), (-300, 9, 1)):
-            s = summarise(ppm, kp, ki, args.cycles, spacing, decim)
+            s = summarise(ppm, kp, ki, args.cycles, spacing, decim, **periods)
             print(f"{ppm:+5d} 0x{kp:04X} 0x{ki:04X} {spacing:3d} {decim:5d} "
                   f"{str(s['acquired']):8s} {str(s['lock']):5s} "
                   f"{str(s['max_error_after_lock']):6s} {s['freq']:9d} "

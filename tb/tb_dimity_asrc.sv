@@ -69,7 +69,6 @@ module tb_dimity_asrc;
   real   period_bb = 7.2727;
   real   period_ring = 40.0;
   real   period_link;
-  real   watchdog_us = 6000.0;
 
   logic [15:0] loop_kp;
   logic [15:0] loop_ki;
@@ -464,7 +463,8 @@ module tb_dimity_asrc;
 
   task automatic start_run(input real ppm, input int spacing, input bit one_at_a_time = 1'b0,
                            input bit bb_first = 1'b0);
-    period_link = 1000.0 / 137.5 / (1.0 + ppm * 1e-6);
+    period_link = period_bb / (1.0 + ppm * 1e-6);
+    $display("clk_link %0.4f ns, %0.0f ppm from clk_bb", period_link, ppm);
     link.spacing = spacing;
     link.running = 1;
     clocks_started = 1;
@@ -904,6 +904,13 @@ module tb_dimity_asrc;
   // six edges later.
   localparam int REQUEST_EDGES = 6;
 
+  // clk_bb edges in two clk_ring cycles, about the time that a request
+  // takes to reach clk_bb after its last byte; the marker sweeps across a
+  // read are placed around it
+  function automatic int ring_crossing();
+    return int'(2.0 * period_ring / period_bb);
+  endfunction
+
   // posts a register read whose last byte is sampled near a clk_bb edge
   // count, and returns the count at which it was
   task automatic read_at_edge(input logic [7:0] address, input longint target,
@@ -933,7 +940,7 @@ module tb_dimity_asrc;
     count = pointer[7:0];
     lowest_seen = 1000;
     highest_unseen = -1000;
-    for (int aim = -36; aim <= 4; aim++) begin
+    for (int aim = -ring_crossing() - 25; aim <= 15 - ring_crossing(); aim++) begin
       @(posedge clk_ring);
       fork
         ring.read(LOG_WPTR, pointer);
@@ -957,7 +964,8 @@ module tb_dimity_asrc;
     end
     $display("%s: a read sees a marker from %0d clk_bb edges after it, not at %0d", what,
              lowest_seen, highest_unseen);
-    if (lowest_seen < -34 || lowest_seen > 2 || highest_unseen > lowest_seen + 1)
+    if (lowest_seen < -ring_crossing() - 23 || lowest_seen > 13 - ring_crossing() ||
+        highest_unseen > lowest_seen + 1)
       fail($sformatf("%s: marker-to-read distance not found (seen from %0d, unseen at %0d)", what,
                      lowest_seen, highest_unseen));
     offset = int'(lowest_seen);
@@ -1031,6 +1039,7 @@ module tb_dimity_asrc;
     longint      freq_model;
     longint      low;
     longint      high;
+    longint      start;
     int          entries;
     int          offset;
     string       what;
@@ -1050,7 +1059,14 @@ module tb_dimity_asrc;
       check_lock_lost(status, 1'b0, $sformatf("%s, tracking", what));
     end
     check_fill(200, 300, what);
-    read_freq_now(freq_now);
+
+    // The acquisition starts the error at 0, and the integrator first moves
+    // once the writer has drifted by a whole sample against the reader,
+    // which takes up to 1 / ppm cycles from the acquisition.
+    start = bb_edge;
+    do
+      read_freq_now(freq_now);
+    while (freq_now == 0 && real'(bb_edge - start) < 1.0e6 / (ppm > 0.0 ? ppm : -ppm));
     if ((ppm > 0) != ($signed(freq_now) > 0))
       fail($sformatf("%s: FREQ_NOW 0x%08x has the wrong sign", what, freq_now));
 
@@ -1543,9 +1559,9 @@ module tb_dimity_asrc;
   // ------------------------------------------------------------------
 
   // A write whose last byte is sampled at a fixed clk_ring edge, with
-  // clk_bb leaving reset at each clk_bb edge from seven before it to two
-  // after it. The answer must follow the release, and a write answered
-  // RESET must leave the register at its reset value.
+  // clk_bb leaving reset at each clk_bb edge from a clk_ring cycle and one
+  // edge before it to two after it. The answer must follow the release,
+  // and a write answered RESET must leave the register at its reset value.
   task automatic check_bb_release_sweep();
     real         last_edge;
     real         leave;
@@ -1558,7 +1574,7 @@ module tb_dimity_asrc;
     logic [15:0] value;
     accepted = 0;
     refused = 0;
-    for (int step = -7; step <= 1; step++) begin
+    for (int step = -int'($ceil(period_ring / period_bb)) - 1; step <= 1; step++) begin
       last_edge = ring_edge_after($realtime + 600.0);
       leave = bb_edge_after(last_edge) + real'(step) * period_bb;
       value = 16'h0C00 + 16'(step + 8);
@@ -1883,10 +1899,19 @@ module tb_dimity_asrc;
     end
   endtask
 
-  localparam int SWEEP_STEPS = 80;
+  // A sweep starts at the third byte of the request and steps by one
+  // clk_bb cycle to 17.5 clk_ring cycles after the first byte, well past
+  // the response.
+  function automatic int sweep_steps();
+    return int'($ceil(14.5 * period_ring / period_bb));
+  endfunction
+
+  function automatic real sweep_offset(input int step);
+    return 3.0 * period_ring + real'(step) * period_bb;
+  endfunction
 
   // words of bank B left by the write sweep, for the read sweep
-  logic [15:0] coef_kept [SWEEP_STEPS];
+  logic [15:0] coef_kept [];
 
   // rst_bb_n at each clk_bb cycle from a COEF_DATA write or read of bank B,
   // the standby bank while A is live, to well past its response. The
@@ -1908,7 +1933,9 @@ module tb_dimity_asrc;
     answered_ok = 0;
     answered_reset = 0;
     written_anyway = 0;
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
+    if (write)
+      coef_kept = new[sweep_steps()];
+    for (int step = 0; step < sweep_steps(); step++) begin
       what = $sformatf("rst_bb_n at step %0d of a coefficient %s", step, write ? "write" : "read");
       address = 16'h1000 | 16'((step % TAPS) << 8) | 16'(step * 11 % PHASES);
       ring.write(CONTROL, RUN);
@@ -1919,7 +1946,7 @@ module tb_dimity_asrc;
         ring.write(COEF_ADDR, address);
       end else
         old_value = coef_kept[step];
-      request_under_reset(write, COEF_DATA, ~old_value, 120.0 + real'(step) * period_bb, 0,
+      request_under_reset(write, COEF_DATA, ~old_value, sweep_offset(step), 0,
                           whole, cut, status, read_data);
       after_bb_reset();
       if (whole != 1 || cut != 0)
@@ -1984,8 +2011,8 @@ module tb_dimity_asrc;
     // response: exactly one response, and nothing runs after the release
     answered_ok = 0;
     answered_reset = 0;
-    for (int step = 0; step < 80; step++) begin
-      request_under_reset(1'b1, KP, 16'h0101 + 16'(step), 120.0 + real'(step) * period_bb, 0,
+    for (int step = 0; step < sweep_steps(); step++) begin
+      request_under_reset(1'b1, KP, 16'h0101 + 16'(step), sweep_offset(step), 0,
                           whole, cut, status, data);
       if (whole != 1 || cut != 0)
         fail($sformatf("rst_bb_n at step %0d: %0d whole and %0d cut responses", step, whole, cut));
@@ -2004,14 +2031,14 @@ module tb_dimity_asrc;
     // no response or one, and the word is the old or the new one, whole
     answered_ok = 0;
     dropped = 0;
-    for (int step = 0; step < 80; step++) begin
+    for (int step = 0; step < sweep_steps(); step++) begin
       address = 16'h1000 | 16'((step % TAPS) << 8) | 16'(step * 7 % PHASES);
       old_value = 16'(random32());
       new_value = ~old_value;
       ring.write(COEF_ADDR, address);
       ring.write(COEF_DATA, old_value);
       ring.write(COEF_ADDR, address);
-      request_under_reset(1'b1, COEF_DATA, new_value, 120.0 + real'(step) * period_bb, 1,
+      request_under_reset(1'b1, COEF_DATA, new_value, sweep_offset(step), 1,
                           whole, cut, status, data);
       wait_ring(3);
       if (whole > 1 || whole + cut > 1)
@@ -2219,12 +2246,16 @@ module tb_dimity_asrc;
 
   // link_active must stay 0 after rst_bb_n with the link stopped. STATUS
   // is read from the earliest access on, one reset per read, so that the
-  // reads cover the 63 cycles in which a pointer step would count.
+  // reads cover the 63 cycles in which a pointer step would count. A read
+  // takes effect two clk_ring cycles and five clk_bb edges after its last
+  // byte, and the reads, one clk_ring cycle apart, are counted to reach the
+  // 63rd cycle after the release.
   task automatic check_link_quiet_after_bb_reset(input bit stop_clock, input string what);
     logic [15:0] status;
     int          answer;
     bit          answered;
     int          allowed;
+    int          reads;
     real         release_at;
     real         leave;
     real         last_edge;
@@ -2242,8 +2273,10 @@ module tb_dimity_asrc;
     if (status[S_LINK_ACTIVE])
       fail($sformatf("%s: link_active before rst_bb_n, STATUS 0x%04x", what, status));
 
-    for (int delay = 0; delay < 10; delay++) begin
-      release_at = safe_release($realtime + 400.0, next_rise_bb, period_bb);
+    reads = int'($ceil(real'(63 - 5) * period_bb / period_ring)) - 1;
+    for (int delay = 0; delay < reads; delay++) begin
+      release_at = safe_release($realtime + RESET_MIN_NS + real'(REQUEST_EDGES) * period_ring,
+                                next_rise_bb, period_bb);
       leave = bb_leave_time(release_at);
       last_edge = ring_edge_after(leave) + real'(delay) * period_ring;
       access_across_bb_release(release_at, last_edge, 1'b0, STATUS, 16'h0000, answer, status,
@@ -2446,7 +2479,7 @@ module tb_dimity_asrc;
     string       what;
     answered_ok = 0;
     answered_reset = 0;
-    for (int step = 0; step < SWEEP_STEPS; step++) begin
+    for (int step = 0; step < sweep_steps(); step++) begin
       what = $sformatf("rst_bb_n at step %0d of a %s read", step,
                        low_half ? "LOG_DATA_LO" : "LOG_DATA_HI");
       entry = (step * 37 + 5) % 256;
@@ -2455,7 +2488,7 @@ module tb_dimity_asrc;
       if (low_half)
         ring.read_expect(LOG_DATA_HI, log_kept[entry][31:16], 16'hFFFF);
       request_under_reset(1'b0, low_half ? LOG_DATA_LO : LOG_DATA_HI, 16'h0000,
-                          120.0 + real'(step) * period_bb, 0, whole, cut, status, read_data);
+                          sweep_offset(step), 0, whole, cut, status, read_data);
       after_bb_reset();
       if (whole != 1 || cut != 0)
         fail($sformatf("%s: %0d whole and %0d cut responses", what, whole, cut));
@@ -2494,6 +2527,7 @@ module tb_dimity_asrc;
     logic [31:0] frozen [256];
     int          entries;
     int          oldest;
+    longint      start;
     logic [15:0] control;
 
     // the loop runs without the channels, so no bank is needed
@@ -2501,16 +2535,17 @@ module tb_dimity_asrc;
     start_run(300.0, 16);
     configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
     ring.write(CONTROL, control);
+    start = bb_edge;
     do begin
       ring.read(LOG_WPTR, pointer);
-    end while (pointer[7:0] < 2 && bb_edge < 20000);
+    end while (pointer[7:0] < 2 && bb_edge - start < 20000);
 
     // host reads of entry 0 swept across the log writes of later entries
     ring.write(LOG_ADDR, 16'h0000);
     ring.read(LOG_DATA_HI, first_high);
     for (int i = 0; i < 24; i++) begin
       wait_markers(1);
-      #(real'(i) * 2.9);
+      #(real'(i) * 0.4 * period_bb);
       ring.read(LOG_DATA_HI, data);
       if (data != first_high)
         fail($sformatf("log read %0d meeting a write: entry 0 reads 0x%04x, first read 0x%04x",
@@ -2532,10 +2567,11 @@ module tb_dimity_asrc;
 
     // whole log with run 1, frozen after it has wrapped
     ring.write(CONTROL, control);
+    start = bb_edge;
     do begin
       wait_bb(1000);
       ring.read(LOG_WPTR, pointer);
-    end while (!pointer[8] && bb_edge < 60000);
+    end while (!pointer[8] && bb_edge - start < 60000);
     wait_bb(256 * 18);
     ring.write(CONTROL, control | LOG_FREEZE);
     ring.read(LOG_WPTR, pointer);
@@ -2721,88 +2757,140 @@ module tb_dimity_asrc;
     link.markers_on = 1;
   endtask
 
+  // what a STATUS read after a loss returned
+  localparam int LOSS_SKIPPED  = 0;
+  localparam int LOSS_LOCKED   = 1;
+  localparam int LOSS_SET      = 2;
+  localparam int LOSS_RETURNED = 3;
+
+  // one marker aimed at aim + 1 clk_bb edges before the sampling edge of a
+  // STATUS read, and what the read returned
+  task automatic loss_read(input real aim, input string what, output longint distance,
+                           output int kind);
+    logic [15:0] status;
+    logic [15:0] swept;
+    logic [15:0] next;
+    logic [15:0] error;
+    real         due;
+    relock($sformatf("%s, aim %0.1f", what, aim));
+    read_status(status);
+    check_lock_bits(status, 1'b1, 1'b0, $sformatf("%s, before marker %0.1f", what, aim));
+    wait_markers(1);
+    link.markers_on = 0;
+    ring.write(LOCK_THRESH, 16'h0000);
+    @(posedge clk_ring);
+    fork
+      ring.read(STATUS, swept);
+      begin
+        due = $realtime + real'(REQUEST_EDGES) * period_ring - (aim + 1.0) * period_bb;
+        #(due - $realtime);
+        link.marker_now = 1;
+      end
+    join
+    distance = ring.sent_last_bb - marker_bb_edge[(markers - 1) % MARKERS];
+    read_status(next);
+
+    // an error of exactly 0 is inside LOCK_THRESH 0
+    if (next[S_LOCKED]) begin
+      ring.read(PHASE_ERR, error);
+      if (error != 0)
+        fail($sformatf("%s: locked after an error of %0d with LOCK_THRESH 0", what,
+                       $signed(error)));
+      kind = LOSS_SKIPPED;
+      return;
+    end
+
+    if (swept[15:9] != 0 || (swept[S_LOCKED] && !swept[S_TRACKING]))
+      fail($sformatf("%s: swept read 0x%04x", what, swept));
+    if (swept[S_LOCKED]) begin
+      if (swept[S_LOCK_LOST] || !next[S_LOCK_LOST])
+        fail($sformatf("%s: read %0d edges after the marker 0x%04x, next 0x%04x", what,
+                       distance, swept, next));
+      kind = LOSS_LOCKED;
+    end else if (!swept[S_LOCK_LOST]) begin
+      if (!next[S_LOCK_LOST])
+        fail($sformatf("%s: the read in the cycle of the set cleared lock_lost (%0d edges, 0x%04x, next 0x%04x)",
+                       what, distance, swept, next));
+      kind = LOSS_SET;
+    end else begin
+      if (next[S_LOCK_LOST])
+        fail($sformatf("%s: lock_lost not cleared by the read that returned it (%0d edges, 0x%04x, next 0x%04x)",
+                       what, distance, swept, next));
+      kind = LOSS_RETURNED;
+    end
+  endtask
+
+  // distances of the sweep by what the read returned
+  longint loss_locked_last;
+  longint loss_set_first;
+  longint loss_set_last;
+  longint loss_returned_first;
+  int     loss_skipped;
+  bit     loss_seen [longint];
+
+  function automatic void tally_loss(input longint distance, input int kind);
+    if (kind == LOSS_SKIPPED) begin
+      loss_skipped++;
+      return;
+    end
+    loss_seen[distance] = 1;
+    if (kind == LOSS_LOCKED && distance > loss_locked_last)
+      loss_locked_last = distance;
+    if (kind == LOSS_SET && distance < loss_set_first)
+      loss_set_first = distance;
+    if (kind == LOSS_SET && distance > loss_set_last)
+      loss_set_last = distance;
+    if (kind == LOSS_RETURNED && distance < loss_returned_first)
+      loss_returned_first = distance;
+  endfunction
+
   // A loss from one marker, with LOCK_THRESH at 0, swept across a STATUS
   // read edge by edge. Counted from the marker's sampling edge, reads
   // before the fall see locked and leave the loss to the next read. The
   // first read without locked is taken in the cycle in which lock_lost is
   // set, so it returns 0 and keeps the bit, and later reads return the
   // bit and clear it.
+  //
+  // The clk_ring edge meets clk_bb at another phase in every pass, so a
+  // marker can land one edge either side of its aim. A distance between
+  // the last locked read and the first returned one that no pass hit is
+  // aimed at again, half a cycle early and late in turn.
   task automatic sweep_loss_read(input string what);
-    logic [15:0] status;
-    logic [15:0] swept;
-    logic [15:0] next;
-    logic [15:0] error;
-    longint      distance;
-    real         due;
-    longint      before_last;
-    longint      same_first;
-    longint      same_last;
-    longint      after_first;
-    int          skipped;
-    before_last = -1000;
-    same_first = 1000;
-    same_last = -1000;
-    after_first = 1000;
-    skipped = 0;
-    for (int aim = -16; aim <= -2; aim++) begin
-      relock($sformatf("%s, aim %0d", what, aim));
-      read_status(status);
-      check_lock_bits(status, 1'b1, 1'b0, $sformatf("%s, before marker %0d", what, aim));
-      wait_markers(1);
-      link.markers_on = 0;
-      ring.write(LOCK_THRESH, 16'h0000);
-      @(posedge clk_ring);
-      fork
-        ring.read(STATUS, swept);
-        begin
-          due = $realtime + real'(REQUEST_EDGES) * period_ring - real'(aim + 1) * period_bb;
-          #(due - $realtime);
-          link.marker_now = 1;
-        end
-      join
-      distance = ring.sent_last_bb - marker_bb_edge[(markers - 1) % MARKERS];
-      read_status(next);
-
-      // an error of exactly 0 is inside LOCK_THRESH 0
-      if (next[S_LOCKED]) begin
-        ring.read(PHASE_ERR, error);
-        if (error != 0)
-          fail($sformatf("%s: locked after an error of %0d with LOCK_THRESH 0", what,
-                         $signed(error)));
-        skipped++;
-        continue;
-      end
-
-      if (swept[15:9] != 0 || (swept[S_LOCKED] && !swept[S_TRACKING]))
-        fail($sformatf("%s: swept read 0x%04x", what, swept));
-      if (swept[S_LOCKED]) begin
-        if (swept[S_LOCK_LOST] || !next[S_LOCK_LOST])
-          fail($sformatf("%s: read %0d edges after the marker 0x%04x, next 0x%04x", what,
-                         distance, swept, next));
-        if (distance > before_last)
-          before_last = distance;
-      end else if (!swept[S_LOCK_LOST]) begin
-        if (!next[S_LOCK_LOST])
-          fail($sformatf("%s: the read in the cycle of the set cleared lock_lost (%0d edges, 0x%04x, next 0x%04x)",
-                         what, distance, swept, next));
-        if (distance < same_first)
-          same_first = distance;
-        if (distance > same_last)
-          same_last = distance;
-      end else begin
-        if (next[S_LOCK_LOST])
-          fail($sformatf("%s: lock_lost not cleared by the read that returned it (%0d edges, 0x%04x, next 0x%04x)",
-                         what, distance, swept, next));
-        if (distance < after_first)
-          after_first = distance;
-      end
+    longint distance;
+    longint missing;
+    int     kind;
+    int     retried;
+    loss_locked_last = -1000;
+    loss_set_first = 1000;
+    loss_set_last = -1000;
+    loss_returned_first = 1000;
+    loss_skipped = 0;
+    loss_seen.delete();
+    for (int aim = -ring_crossing() - 5; aim <= 9 - ring_crossing(); aim++) begin
+      loss_read(real'(aim), what, distance, kind);
+      tally_loss(distance, kind);
     end
-    $display("%s: locked seen up to %0d clk_bb edges after the marker, lock_lost 0 with locked 0 at %0d, returned from %0d, %0d markers within LOCK_THRESH 0",
-             what, before_last, same_first, after_first, skipped);
-    if (same_first != same_last || before_last >= same_first || after_first <= same_last ||
-        before_last < -100 || after_first > 100)
+
+    retried = 0;
+    for (int again = 0; again < 8 && loss_locked_last > -1000 && loss_returned_first < 1000;
+         again++) begin
+      missing = 1000;
+      for (longint d = loss_returned_first - 1; d > loss_locked_last; d--)
+        if (!loss_seen.exists(d))
+          missing = d;
+      if (missing == 1000)
+        break;
+      loss_read(real'(missing - 1) + (again % 2 == 0 ? -0.5 : 0.5), what, distance, kind);
+      tally_loss(distance, kind);
+      retried++;
+    end
+
+    $display("%s: locked seen up to %0d clk_bb edges after the marker, lock_lost 0 with locked 0 at %0d, returned from %0d, %0d markers within LOCK_THRESH 0, %0d aimed again",
+             what, loss_locked_last, loss_set_first, loss_returned_first, loss_skipped, retried);
+    if (loss_set_first != loss_set_last || loss_locked_last >= loss_set_first ||
+        loss_returned_first <= loss_set_last || loss_locked_last < -100 || loss_returned_first > 100)
       fail($sformatf("%s: no single cycle between the fall and lock_lost (locked to %0d, set cycle %0d to %0d, lock_lost from %0d)",
-                     what, before_last, same_first, same_last, after_first));
+                     what, loss_locked_last, loss_set_first, loss_set_last, loss_returned_first));
     relock($sformatf("%s, end", what));
   endtask
 
@@ -2875,6 +2963,8 @@ module tb_dimity_asrc;
   // rst_ring_n across a STATUS read after a loss. A read that clk_bb took
   // has cleared lock_lost whether or not its response got out, so the
   // retry reads 0 after it and 1 after a request that was dropped before.
+  // The reset moves by five eighths of a clk_ring cycle a step, so that it
+  // meets the ring clock at eight phases.
   task automatic sweep_ring_reset_status();
     logic [15:0] data;
     logic [15:0] retry;
@@ -2892,8 +2982,8 @@ module tb_dimity_asrc;
       what = $sformatf("rst_ring_n at step %0d of a STATUS read", step);
       relock(what);
       lose_lock(what);
-      request_under_reset(1'b0, STATUS, 16'h0000, 120.0 + real'(step) * 25.0, 1, whole, cut,
-                          answer, data);
+      request_under_reset(1'b0, STATUS, 16'h0000, (3.0 + 0.625 * real'(step)) * period_ring, 1,
+                          whole, cut, answer, data);
       wait_ring(3);
       read_status(retry);
       if (whole > 1 || whole + cut > 1)
@@ -2961,13 +3051,20 @@ module tb_dimity_asrc;
   // Run
   // ------------------------------------------------------------------
 
-  // about twice the longest run of its kind
+  // A run is mostly ring accesses, whose length is set by clk_ring, and
+  // waits counted in clk_bb cycles, so the limit is the longer of a count
+  // of each. Each limit is 1.4 to 2 times the longest run of its kind.
   initial begin : watchdog
+    real limit_ns;
     wait (clocks_started);
     if (test_name == "bank_swap")
-      watchdog_us = 10000.0;
-    #(watchdog_us * 1000.0);
-    fail($sformatf("watchdog at %0.0f us in test %s", watchdog_us, test_name));
+      limit_ns = 1375000.0 * period_bb > 250000.0 * period_ring ?
+                 1375000.0 * period_bb : 250000.0 * period_ring;
+    else
+      limit_ns = 825000.0 * period_bb > 150000.0 * period_ring ?
+                 825000.0 * period_bb : 150000.0 * period_ring;
+    #(limit_ns);
+    fail($sformatf("watchdog at %0.0f us in test %s", limit_ns / 1000.0, test_name));
     $display("BENCH FAIL");
     $finish;
   end
@@ -3000,7 +3097,7 @@ module tb_dimity_asrc;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", period_bb));
     seed_random(seed);
-    period_link = 1000.0 / 137.5;
+    period_link = period_bb;
 
     load_cases();
     check_golden();

@@ -51,7 +51,6 @@ module tb_scan_function;
   localparam logic [31:0] FREQ_OPEN = 32'h00A3_D70B;
 
   localparam real SCAN_PERIOD  = 20.0;
-  localparam real PERIOD_BB    = 7.2727;
   localparam real PERIOD_RING  = 40.0;
   localparam real LINK_PPM     = 300.0;
   localparam real RESET_MIN_NS = 160.0;
@@ -70,6 +69,7 @@ module tb_scan_function;
   localparam int SHIFT_CYCLES = longest_chain() + COMPARED;
 
   int  seed = 1;
+  real period_bb = 7.2727;
   real period_link;
   int  open_cycles = 2500;
   int  stream_cycles = 3000;
@@ -104,9 +104,9 @@ module tb_scan_function;
     forever begin
       #(next_rise_bb - $realtime);
       bb_clock = 1'b1;
-      #(PERIOD_BB / 2.0);
+      #(period_bb / 2.0);
       bb_clock = 1'b0;
-      next_rise_bb += PERIOD_BB;
+      next_rise_bb += period_bb;
     end
   end
 
@@ -452,7 +452,7 @@ module tb_scan_function;
 
   task automatic pulse_bb(input real hold_ns);
     real release_at;
-    release_at = safe_release($realtime + hold_ns, next_rise_bb, PERIOD_BB);
+    release_at = safe_release($realtime + hold_ns, next_rise_bb, period_bb);
     #(release_at - hold_ns - $realtime);
     rst_bb_n = 1'b0;
     #(hold_ns);
@@ -720,9 +720,15 @@ module tb_scan_function;
   // Run
   // ================================================================
 
+  // The run is mostly ring accesses, so the limit is the longer of a count
+  // of clk_bb and of clk_ring cycles, each about twice the run.
   initial begin : watchdog
-    #(4_000_000.0);
-    fail("watchdog at 4 ms");
+    real limit_ns;
+    wait (functional);
+    limit_ns = 550000.0 * period_bb > 100000.0 * PERIOD_RING ? 550000.0 * period_bb :
+                                                               100000.0 * PERIOD_RING;
+    #(limit_ns);
+    fail($sformatf("watchdog at %0.0f us", limit_ns / 1000.0));
     $display("FAIL scan function: watchdog, %0d errors", errors);
     $fatal(1, "scan function: watchdog");
   end
@@ -738,11 +744,14 @@ module tb_scan_function;
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("open_cycles=%d", open_cycles));
     void'($value$plusargs("stream_cycles=%d", stream_cycles));
+    void'($value$plusargs("period_ns=%f", period_bb));
     seed_random(seed);
-    period_link = 1000.0 / 137.5 / (1.0 + LINK_PPM * 1e-6);
+    period_link = period_bb / (1.0 + LINK_PPM * 1e-6);
     load_cases();
     check_golden();
     $display("seed %0d, coefficients %s, expected %s", seed, coef_file, expected_file);
+    $display("clk_bb %0.4f ns, clk_link %0.4f ns, clk_ring %0.1f ns, shift %0.1f ns", period_bb,
+             period_link, PERIOD_RING, SCAN_PERIOD);
 
     // scan load
     make_patterns();
@@ -779,8 +788,8 @@ module tb_scan_function;
       $display("FAIL scan function: %0d errors", errors);
       $fatal(1, "scan function failed");
     end
-    $display("PASS scan function: %0d chains loaded, resets from the scan state, %0d outputs checked",
-             CHAINS, scoreboard.compared);
+    $display("PASS scan function: %0d chains loaded, resets from the scan state, %0d outputs checked at clk_bb %0.4f ns",
+             CHAINS, scoreboard.compared, period_bb);
     $finish;
   end
 

@@ -7,11 +7,17 @@
 
 module tb_xprop;
 
-  localparam realtime PERIOD_BB   = 7.2727;
-  localparam realtime PERIOD_LINK = 7.2705;
   localparam realtime PERIOD_RING = 40.0;
   localparam realtime RESET_TIME  = 160.0;
-  localparam realtime RUN_TIME    = 2000.0;
+  localparam real     LINK_PPM    = 300.0;
+
+  // The run ends once both counts have passed after the resets
+  localparam int RUN_BB_CYCLES   = 275;
+  localparam int RUN_RING_CYCLES = 50;
+
+  // clk_bb from +period_ns, clk_link at its fastest against it
+  real period_bb = 7.2727;
+  real period_link;
 
   // ================================================================
   // Design
@@ -71,9 +77,17 @@ module tb_xprop;
   // Clocks
   // ================================================================
 
-  always #(PERIOD_BB / 2)   clk_bb   = ~clk_bb;
-  always #(PERIOD_LINK / 2) clk_link = ~clk_link;
-  always #(PERIOD_RING / 2) clk_ring = ~clk_ring;
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_bb));
+    period_link = period_bb / (1.0 + LINK_PPM * 1e-6);
+    $display("clk_bb %0.4f ns, clk_link %0.4f ns, clk_ring %0.1f ns", period_bb, period_link,
+             PERIOD_RING);
+    fork
+      forever #(period_bb / 2.0) clk_bb = ~clk_bb;
+      forever #(period_link / 2.0) clk_link = ~clk_link;
+      forever #(PERIOD_RING / 2.0) clk_ring = ~clk_ring;
+    join
+  end
 
   // ================================================================
   // Resets
@@ -165,14 +179,19 @@ module tb_xprop;
   end
 
   initial begin
-    #(RESET_TIME + RUN_TIME);
+    #(RESET_TIME);
+    fork
+      repeat (RUN_BB_CYCLES) @(posedge clk_bb);
+      repeat (RUN_RING_CYCLES) @(posedge clk_ring);
+    join
     if (samples == 0) begin
       $fatal(1, "no output was sampled");
     end
     if (unknowns != 0) begin
       $fatal(1, "FAIL xprop: %0d of %0d output samples unknown after reset", unknowns, samples);
     end
-    $display("PASS xprop: %0d output samples, none unknown after reset", samples);
+    $display("PASS xprop: %0d output samples at clk_bb %0.4f ns, none unknown after reset", samples,
+             period_bb);
     $finish;
   end
 
