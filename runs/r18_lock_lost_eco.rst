@@ -33,7 +33,7 @@ as net ``_01128_`` in the fanin of reacquired, proved over all 1,024
 values of host_req, host_write and host_addr. The pair of clk_bb groups
 with the least wire to the pins that the change joins was spare_g14 and
 spare_g15, at x = 1,532.6 um in the south and north bands. Nine spares
-were used (specification, Table 13). The script's own lines::
+were used (release 1.2's specification, Table 13). The script's own lines::
 
     ECO: locked u_lock.locked, tracking _02444_ (true), STATUS strobe complement _01128_
     ECO: 30 groups on the register file's clock and reset; spare_g14 and spare_g15 with about 1451 um of wire

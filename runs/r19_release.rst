@@ -54,7 +54,7 @@ Shift mode::
     hold/shift/fast_1p32V_m40C  : 0.066722 ns, u_lock.read_stage[2]$_DFF_PN0_/Q to u_chan_q.coef_transit[106]$_DFF_P_/SCD
 
 None of them passes through the change. The new endpoints keep the
-slack of run R18 (Table 14 of the specification): setup 1.643 ns or
+slack of run R18 (Table 14 of release 1.2's specification): setup 1.643 ns or
 more at slow and hold 0.271 ns or more at fast.
 
 Change

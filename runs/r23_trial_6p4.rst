@@ -28,15 +28,12 @@ on 8 threads, and the final stages 8 s more::
     make trial-6p4
     make trial-6p4-final
 
-The trial's figures are from its last build at commit d4b43b6, and the
-137.5 MHz build is of commit eb46792. The two commits have the same RTL,
-constraints and stage scripts. The trial ran the uncommitted clock trim
-and settings of the working copy (flow/clock_trim.tcl 7b5cd9d6,
-flow/config.mk 120c4c8c), and a first build of it at eb46792 gave the
-same figures. The 137.5 MHz databases were copied from build/flow, whose
-rebuild after the last change of those two files gave the copied clock
-tree database byte for byte (sha256 7efcdeaf). Its global-route and
-final databases come from that rebuild.
+The trial's figures come from the flow of commit e9bc8aa (the RTL of
+eb46792, whose constraints and stage scripts it keeps), with
+flow/clock_trim.tcl at sha256 7b5cd9d6 and flow/config.mk at 120c4c8c as
+committed there. The 137.5 MHz databases were copied from the
+flow's build of the same files, whose clock tree database has sha256
+7efcdeaf.
 
 Settings
 ========

@@ -36,7 +36,10 @@ R18   e9555ae   sign-off     +0.915    0         +0.067    0        0     597,91
 R19   842fa21   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2, clean checkout
 R20   68977ab   sign-off     +0.915    0         +0.067    0        0     597,914    release 1.2 with faults, clean
 R21   eb46792   equivalence  --        --        --        --       --    --         RTL equals 1.2's copy
-R23   eb46792   clock tree   +0.421    0         +0.091    --       --    597,545    6.4 ns trial, no path misses
+R22   af9dcaf   bench        --        --        --        --       --    --         12 of 12 at 6.4 ns
+R23   e9bc8aa   clock tree   +0.421    0         +0.091    --       --    597,545    6.4 ns trial, no path misses
+R24   e9bc8aa   final        +1.323    0         +0.079    0        0     600,962    window margins 93 and 92 ps
+R25   af9dcaf   sign-off     +1.321    0         +0.057    0        0     600,962    release 1.3 build, recorded
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

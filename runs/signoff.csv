@@ -3,19 +3,19 @@ dimity_asrc,bench_cycles,231904
 dimity_asrc,bench_outputs_per_kcycle,1000
 dimity_asrc,bench_window_end_ns,1.68589e+06
 dimity_asrc,bench_window_start_ns,1.64953e+06
-dimity_asrc,cell_area_um2,597914
+dimity_asrc,cell_area_um2,600962
 dimity_asrc,core_area_um2,2.21522e+06
 dimity_asrc,die_area_um2,2.27471e+06
-dimity_asrc,excepted_endpoints,1780
+dimity_asrc,excepted_endpoints,1772
 dimity_asrc,exceptions,16
-dimity_asrc,hold_slack_ns,0.066659
+dimity_asrc,hold_slack_ns,0.057081
 dimity_asrc,max_delays_ns,34.5432
 dimity_asrc,period_ns,7.2727
-dimity_asrc,power_mw,78.5109
-dimity_asrc,setup_slack_ns,0.914625
-dimity_asrc,synth_cells,32811
+dimity_asrc,power_mw,77.8552
+dimity_asrc,setup_slack_ns,1.32134
+dimity_asrc,synth_cells,32898
 dimity_asrc,timed_endpoints,19182
-dimity_asrc,wire_length_um,2.2029e+06
+dimity_asrc,wire_length_um,2.17822e+06
 dimity_asrc_spare_trial,bench_cycles,231904
 dimity_asrc_spare_trial,bench_outputs_per_kcycle,1000
 dimity_asrc_spare_trial,bench_window_end_ns,1.68589e+06
