@@ -17,9 +17,11 @@ now in the specification, and the bench run or flow run that covers it.
 Bench runs are named by their plusargs (``test=NAME``). Rows R2 come from
 a second reading of the plan, row R3 from the change to eight taps, and
 rows RR-1 to RR-4 from the plan of release 1.1 (spare cells, clock trees
-without idle buffers, exact reset arcs) and rows RR-5 to RR-8 from the
-plan of release 1.2 (the lock-loss flag by a metal-only change), which
-were reviewed the same way against the released block.
+without idle buffers, exact reset arcs), rows RR-5 to RR-8 from the
+plan of release 1.2 (the lock-loss flag by a metal-only change) and rows
+RR-9 to RR-13 from the plan of release 1.3 and of a faster grade (the
+flag in the RTL, a bench for any clock, a 6.4 ns trial), which were
+reviewed the same way against the released block.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -145,6 +147,31 @@ were reviewed the same way against the released block.
      - minor
      - The change's figures are recorded (run R18) before the clean-checkout release run.
      - The release runs' record checks (runs R19 and R20).
+   * - RR-9
+     - The clock tree check derates the whole insertion delay, so a 0.1 ns margin at both edges leaves a nominal band of 0.265 ns, while release 1.1's tree spans 0.286 ns (2.143 ns at the capture memory to 2.429 ns), and a fixed 0.2 ns memory lead would leave the memories' registers 65 ps.
+     - serious
+     - The margin is 50 ps at both edges (2.158 to 2.524 ns nominal). The clk_bb root is trimmed on the global routes to centre the window, and the memory lead is sized from the read at 6.4 ns, the hold cells and the window (specification, Section 6.2).
+     - The clock tree check's margins on the release 1.3 layout (runs R24 and R25), and its failure on release 1.2's layout (run R24).
+   * - RR-10
+     - The new tests ran only through the patch's hunk of design.json, and the four planted faults edited the change's copy, which leaves main, so a register file reporting locked alone in bit 0, or letting a STATUS read win over a set, would pass a later sign-off.
+     - serious
+     - The whole patch is written in place, design.json included, and the four faults are edits of rtl/reg_file.sv in the block's configuration.
+     - The faults check of the sign-off runs (run R25), and the proof against release 1.2 (run R21).
+   * - RR-11
+     - Uncertainty and derates are absolute, so an in-clock path loses exactly 0.873 ns at 6.4 ns; the marker synchronizer to NCO index path keeps about +0.04 ns rather than missing, and moving every path within 0.9 ns would take in the SRAM reads, which pipelining cannot move.
+     - minor
+     - The binding list comes from a flow trial at 6.4 ns, and only paths that miss there are changed.
+     - The 6.4 ns trial (run R23): no path misses, the worst is the elastic buffer read at +0.42 ns after the tree.
+   * - RR-12
+     - Window and coefficients must reach the multipliers together, so a two-cycle coefficient read moves the output by one edge, which the checker's 12 edges and the latency test hold fixed once the bench is frozen.
+     - minor
+     - The fallback is dropped. Read remedies are in the layout, and an RTL change that moves a cycle seen at the ports is made in release 1.3.
+     - The 6.4 ns trial (run R23), which needs no such change.
+   * - RR-13
+     - The four-state and scan function runs fix 7.2727 ns, the four-state run's length is an absolute 2,000 ns, and the scan function run takes no +period_ns, so a faster grade would record scan runs that never ran at its clock.
+     - minor
+     - Both runs take clk_bb's period, derive clk_link from it, size their runs in cycles and print the period used.
+     - Both runs and the whole bench at 7.2727 ns and at 6.4 ns (run R22).
 
 2 Reset Coverage
 ================

@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 1.2
+Release 1.3
 
 1 Block
 =======
@@ -16,16 +16,18 @@ Dimity-ASRC is a hard block of 3,343.20 um by 680.40 um for the strip
 between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
-block. The figures below are those of release 1.2, the routed block of
-run R20 (a clean checkout of commit 68977ab), whose sign-off report is
-``build/signoff_eco1/report.json`` of that build. Release 1.2 is a
-metal-only change of release 1.1 (commit 368032a, run R16): STATUS.locked
-reads the lock only while tracking, and STATUS bit 8 is the new sticky
-lock_lost (interface specification, Section 3). It uses nine spare cells
-of Section 9, and every cell, the base layers, pins, outline, supply
-straps and clock trees are those of release 1.1. Release 1.1 differs from
-release 1.0 (commit a12e1e8, run R13) by the spare cells, clock trees with
-no idle buffer and the reset arcs of the timing models (Section 7.1).
+block. The figures below are those of release 1.3, the routed block of
+run R25 (the project's build of commit af9dcaf, recorded), whose sign-off
+report is ``build/signoff_full/report.json`` of that build. Release 1.3 has new
+base layers built from an RTL that carries release 1.2's change:
+STATUS.locked reads the lock only while tracking, and STATUS bit 8 is the
+sticky lock_lost (interface specification, Section 3). Its outline, pins,
+pin order, supply straps, trunk and spare groups are those of releases
+1.1 and 1.2, and its abstract's pins equal release 1.2's. Release 1.2
+(commit 68977ab, run R20) was a metal-only change of release 1.1 (commit
+368032a, run R16), which differs from release 1.0 (commit a12e1e8, run
+R13) by the spare cells, clock trees with no idle buffer and the reset
+arcs of the timing models (Section 7.1).
 
 2 Pins
 ======
@@ -94,14 +96,14 @@ Table 2. Clock arrival at the registers (ns)
 ======== ================================================= ===== ===== ===========
 Clock    Reference register                                Slow  Fast  Slow, OCV
 ======== ================================================= ===== ===== ===========
-clk_bb   ``u_chan_i.group_sum[1][23]$_DFF_P_/CLK``         2.368 1.024 2.036-2.550
-clk_link ``u_link_rx.coarse_gray[0]$_DFF_PN0_/CLK``        2.422 1.037 2.135-2.584
-clk_ring ``u_ring.u_sync_ack.sync_stage[2]$_DFF_PN0_/CLK`` 2.484 1.055 2.357-2.612
+clk_bb   ``u_chan_q.product_low[5][11]$_DFF_P_/CLK``       2.423 1.045 2.093-2.608
+clk_link ``u_link_rx.holdoff[2]$_DFFE_PN0P_/CLK``          2.418 1.023 2.116-2.551
+clk_ring ``u_ring.answer_rdata[7]$_DFFE_PP_/CLK``          2.443 1.047 2.287-2.569
 ======== ================================================= ===== ===== ===========
 
-The registers at the clk_bb pins, DAC outputs among them, sit within 73 ps
-of their own mean (2.471 ns at slow, 1.579 ns at typical, 1.088 ns at
-fast), and those at the clk_link pins within 27 ps.
+The registers at the clk_bb pins, DAC outputs among them, sit within 78 ps
+of their own mean (2.509 ns at slow, 1.600 ns at typical, 1.094 ns at
+fast), and those at the clk_link pins within 35 ps.
 
 3.2 DAC core tree
 -----------------
@@ -109,7 +111,7 @@ fast), and those at the clk_link pins within 27 ps.
 The DAC output budget leaves 3.3 ns outside the block, counted from the
 clk_bb edge at the reference register. The DAC core's capture registers must therefore
 see clk_bb at the same insertion as the block's registers, measured from a
-common branch point at the block's clk_bb pin: 2.37 ns at slow and 1.02 ns
+common branch point at the block's clk_bb pin: 2.42 ns at slow and 1.05 ns
 at fast nominal, and inside the window of 2.0 to 2.7 ns at slow with OCV
 that the block itself keeps. A DAC tree that arrives earlier by some amount
 takes it from the 3.3 ns, and one that arrives later takes it from the hold
@@ -150,8 +152,8 @@ net. The block's static drop is budgeted at 3% per rail from those
 crossings, and the drop in the chip's grid above them is the chip's. The
 figures assume straps at a pitch of 160 um, a VDD and a VSS strap in each
 pitch, with the first VDD strap 60 um and the first VSS strap 100 um above
-the south edge. With these feeds the sign-off drop at 78.5 mW (typical
-corner, workload run) was 0.092% on VDD and 0.062% on VSS. A chip grid
+the south edge. With these feeds the sign-off drop at 77.9 mW (typical
+corner, workload run) was 0.064% on VDD and 0.059% on VSS. A chip grid
 with a wider pitch or fewer crossings must be judged again.
 
 The block draws nothing on TopMetal2, so only the chip's own straps meet
@@ -183,7 +185,7 @@ so every scan flop takes its scan input, all regional clock gates are
 open, the reset synchronizers are bypassed and the SRAMs are held
 disabled. Both pins are static within a mode and have no arc in the
 timing models. Table 4 gives the eight scan chains of the hand-off
-netlist, as the scan shift check traces them (4,215 scan flops, 64 of
+netlist, as the scan shift check traces them (4,217 scan flops, 64 of
 them spare flops).
 
 Table 4. Scan chains
@@ -197,13 +199,13 @@ Chain Ports            Clock      Flops
       scan_out[1]
 2     scan_in[2] to    clk_bb     666
       scan_out[2]
-3     scan_in[3] to    clk_bb     667
+3     scan_in[3] to    clk_bb     668
       scan_out[3]
-4     scan_in[4] to    clk_bb     666
+4     scan_in[4] to    clk_bb     665
       scan_out[4]
 5     scan_in[5] to    clk_bb     667
       scan_out[5]
-6     scan_in[6] to    clk_link   121
+6     scan_in[6] to    clk_link   123
       scan_out[6]
 7     scan_in[7] to    clk_ring   95
       scan_out[7]
@@ -217,9 +219,8 @@ of the 20 ns period outside the block each way.
 =======
 
 ``make handoff`` builds every view into one folder (``build/handoff``, or
-``HANDOFF_DIR``) from the final database of release 1.2's change,
-rebuilding release 1.1's layout, the change and the GDS first where their
-inputs changed. Table 5 lists the views.
+``HANDOFF_DIR``) from the flow's final database, rebuilding the layout
+and the GDS first where their inputs changed. Table 5 lists the views.
 
 Table 5. Hand-off views
 
@@ -279,20 +280,23 @@ does not depend on the clock, and no reset pin keeps a hold or removal
 arc. A chip that times a reset pin through the model with the bound of
 Section 5, the clock edge ideal at the block's clock pin as for every
 check of the model, reads the block's own slack less the delay of its own
-reset net. Table 6 gives that slack in the hand-off of release 1.2 (run
-R20), which equals release 1.1's. The models give it to within 2.3 ps.
+reset net. Table 6 gives that slack in the hand-off of release 1.3 (run
+R25). The models give it to within 2.0 ps. The new layout takes rst_link_n
+1.7 ns longer at slow than release 1.2 did, to its synchronizers in the
+other two domains, and every reset keeps over 5 ns of slack under its
+bound.
 
 Table 6. Reset slack under the bound of Section 5 (ns)
 
 ========== ===== ====== ====== ====== ======
 Pin        Mode  Bound  Slow   Typ    Fast
 ========== ===== ====== ====== ====== ======
-rst_bb_n   func  7.2705 5.838  6.367  6.646
-rst_link_n func  7.2705 6.932  7.065  7.134
-rst_ring_n func  7.2705 5.874  6.404  6.683
-rst_bb_n   shift 20.0   14.103 16.375 17.624
-rst_link_n shift 20.0   16.991 18.151 18.804
-rst_ring_n shift 20.0   17.835 18.636 19.099
+rst_bb_n   func  7.2705 6.340  6.684  6.866
+rst_link_n func  7.2705 5.263  6.041  6.464
+rst_ring_n func  7.2705 6.795  6.980  7.077
+rst_bb_n   shift 20.0   14.846 16.836 17.937
+rst_link_n shift 20.0   15.970 17.528 18.391
+rst_ring_n shift 20.0   17.488 18.465 19.001
 ========== ===== ====== ====== ====== ======
 
 7.2 Parasitics
@@ -329,12 +333,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 7 gives the checks, their tolerances, the result on the views
-of run R20 and the failing case.
+of run R25 and the failing case.
 
 Table 7. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R20)     Failing case
+View       Check                                    Result (R25)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -342,8 +346,8 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     39,219 cells and the LVS netlist given
-           same cells and ports in both, every      89,273 physical  for simulation
+Netlists   no physical cell for simulation, the     38,874 cells and the LVS netlist given
+           same cells and ports in both, every      88,426 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
@@ -351,19 +355,19 @@ SPEF       every loaded net annotated at each       0 loaded nets    200 nets dr
            of typical capacitance (0.5%)
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
            gives sign-off's slack of each kind at   ports up to      the source constraints, which read a
-           each mode and corner, 1 ps between       12 ps            file of the machine, and a copy without
+           each mode and corner, 1 ps between       7.8 ps           file of the machine, and a copy without
            registers and 20 ps on port paths; no                     its comments
            file read, a reason at every exception
-Liberty    required time of every input, arrival    up to 7.4 ps,    model written from the constraints as
+Liberty    required time of every input, arrival    up to 6.4 ps,    model written from the constraints as
            of every output and slack of every       reset pins up to before the clock tree, the reset arcs as
-           reset pin under its bound, model         2.3 ps           the router writes them, and a hold arc
+           reset pin under its bound, model         2.0 ps           the router writes them, and a hold arc
            against block, 10 ps, each mode and                       on rst_link_n
            corner, with no hold arc on a reset pin
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
            them                                                      moved
 LEF pins   size and every pin's shapes equal to     112 pins equal   the faulty abstract of the LEF row
-           the abstract of release 1.1's own final
-           layout
+           release 1.2's abstract, as listed in
+           tests/cases/release12_lef_pins.txt
 ========== ======================================== ================ ==========================================
 
 Port paths in the constraints check may differ from sign-off because
@@ -389,7 +393,7 @@ clk_bb chain holds about ten more flops than in release 1.0, and chains 6
 and 7 two more each.
 
 Table 8 gives the groups as ``make check-spares`` writes them from the
-final layout of release 1.1 (release 1.2 keeps every cell). Region is
+final layout of release 1.3. Region is
 the clock region of the 16
 registers nearest to a group (free stands for the ungated clk_bb
 registers). Flop clock gives the clocks of the group's two flops: the
@@ -401,23 +405,23 @@ Table 8. Spare groups
 ========= ====== ====== ======== ============================== =========================
 Group     X (um) Y (um) Region   Flop clock                     Mix
 ========= ====== ====== ======== ============================== =========================
-spare_g01 34.6   71.8   coef_a   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g02 145.4  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g01 34.6   71.8   coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g02 145.4  223.0  coef_a   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g03 145.4  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g04 422.9  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g05 422.9  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g06 700.3  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g07 700.3  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g08 835.7  601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g09 977.8  223.0  chan_i   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g08 835.7  601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g09 977.8  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g10 977.8  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g11 1068.5 601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g12 1255.2 223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g13 1255.2 438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g14 1532.6 223.0  free     clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g15 1532.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g15 1532.6 438.5  free     clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g16 1746.7 601.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
-spare_g17 1810.6 223.0  free     clk_ring                       10 gates, 2 flops, 3 ties
+spare_g17 1810.6 223.0  clk_ring clk_ring                       10 gates, 2 flops, 3 ties
 spare_g18 1810.6 438.5  free     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
 spare_g19 1997.3 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
 spare_g20 2088.0 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
@@ -430,32 +434,14 @@ spare_g26 2642.9 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flop
 spare_g27 2642.9 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g28 2920.3 223.0  chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g29 2920.3 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g30 3197.8 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g30 3197.8 223.0  chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g31 3197.8 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g32 3308.6 71.8   coef_b   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g32 3308.6 71.8   coef_b   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 ========= ====== ====== ======== ============================== =========================
 
-Release 1.2 uses nine cells of spare_g14 and spare_g15 (specification,
-Table 13). Table 9 gives the spares left near each clock region, counted
-by the Region column of Table 8. A flop that a region's fix needs comes
-from a group of that region, and a flop on the ungated clk_bb from the
-second flop of any other clk_bb group.
-
-Table 9. Spares left after release 1.2
-
-======== ============== ======================================================
-Region   Whole groups   Partly used groups and their free cells
-======== ============== ======================================================
-chan_i   12 (g02-g13)   --
-chan_q   12 (g20-g31)   --
-coef_a   1 (g01)        --
-coef_b   1 (g32)        --
-loop     1 (g16)        g15: inv_4, buf_1, buf_4, nor2, xor2, a21oi, flop0
-                        on the loop gate, 3 ties
-free     2 (g17, g18)   g14: inv_1, buf_1, buf_4, nor2, xor2, a21oi, o21ai,
-                        flop0 on the chan_q gate, 3 ties
-clk_link 1 (g19)        --
-======== ============== ======================================================
+Release 1.3 uses none of them, so every group is whole. Release 1.2 used
+nine cells of spare_g14 and spare_g15 of release 1.1's layout, whose
+base layers release 1.3 replaces.
 
 10 Open Items
 =============
@@ -465,23 +451,22 @@ clk_link 1 (g19)        --
   in its wire part.
 - The layout holds no metal fill, and sign-off's DRC does not run the
   kit's density rules. Fill and the density check are left to the chip.
-- The decap cells (72,191 cells, 2.44 nF) hold the droop of one clk_bb
+- The decap cells (71,871 cells, 2.43 nF) hold the droop of one clk_bb
   cycle's charge to an estimated 68 mV (5.7%) by charge balance. No
   dynamic drop analysis was run, and the chip's package and grid
   decoupling are assumed.
-- The worst hold margin is +0.067 ns at the fast corner, on a scan
-  input (u_chan_q.coef_transit[106] SCD) in both modes. A chip run that
-  adds clock uncertainty at the block's pins takes it from this margin.
-- The earliest clk_bb pin, the capture memory's clock, lies 36 ps above
-  the 2.0 ns floor of the insertion window at slow with OCV. A chip that
-  adds early clock uncertainty at the clk_bb pin takes it from this
-  margin.
+- The worst hold margin is +0.057 ns at the fast corner in func mode,
+  into the write data of an elastic buffer (u_eb1.u_ram.u_macro
+  A_DIN[31]), and +0.094 ns in shift mode on a spare flop's scan input.
+  A chip run that adds clock uncertainty at the block's pins takes it
+  from this margin.
+- The earliest clk_bb pin, the capture memory's clock, lies 93 ps above
+  the 2.0 ns floor of the insertion window at slow with OCV, and the
+  latest 92 ps below 2.7 ns. A chip that adds clock uncertainty at the
+  clk_bb pin takes it from these margins.
 - A metal-only change can use only the spares of Section 9. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
 - STATUS.lock_lost keeps a loss only until a STATUS read returns it. A
   ring reset that drops that read's response loses the record, as for
   reacquired (interface specification, Section 2.1).
-- The spare check counts a group as whole while its cells stand, so
-  spare_g14 and spare_g15 still count towards the 200 um reach although
-  release 1.2 uses nine of their cells. Table 9 gives what is left.

@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 1.2 (ports as in release 1.0; STATUS bits 0 and 8 changed, Section 3)
+Release 1.3 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports
 =======
@@ -199,7 +199,7 @@ Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
 by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
 BAD_ADDRESS. A write to a read-only register answers REFUSED. Fields marked
 (1.2) are new or changed in release 1.2, and every other field is as in
-release 1.0.
+release 1.0. Release 1.3 changes no field.
 
 Table 4. Register map
 

@@ -7,7 +7,7 @@
 Dimity-ASRC Specification
 =============================
 
-Release 1.2
+Release 1.3
 
 1 Design
 ========
@@ -304,7 +304,7 @@ region, whose clock stops one edge after run falls, so the bit can stay set
 through a stop. STATUS.locked therefore reads the bit only while the NCO is
 tracking. Because a loss and its relock can both fall between two ring
 accesses, STATUS.lock_lost keeps a record of each fall of STATUS.locked
-until a STATUS read returns it (release 1.2, Section 14). The log and both
+until a STATUS read returns it (Section 14). The log and both
 bits are described in the interface specification.
 
 5 Memories
@@ -397,12 +397,48 @@ arrival.
 
 The insertion delay of clk_bb is 2.0 to 2.7 ns at every flop and macro
 clock pin, judged at the slow corner with the late derate against 2.7 ns
-and the early derate against 2.0 ns. Nominal arrivals must therefore lie
-between 2.11 and 2.57 ns. Flops are planned at 2.30 to 2.45 ns and macro
-clock pins at 2.15 to 2.25 ns, 0.2 ns before their registers, which helps
-the read and the macro input hold. The skew within each domain is at most
-0.6 ns, and registers on port paths stay within 300 ps of their mean
-(500 ps with macros).
+and the early derate against 2.0 ns. From release 1.3 every pin keeps a
+margin of at least 50 ps to both edges, so that a later grade or an ECO
+can move the tree a little without leaving the window. With the derates
+applied to the whole insertion delay, a margin m bounds the nominal
+arrivals to (2.0 + m) / 0.95 through (2.7 - m) / 1.05, which is 2.158 to
+2.524 ns for 50 ps. The skew within each domain is at most 0.6 ns, and
+registers on port paths stay within 300 ps of their mean (500 ps with
+macros).
+
+The memories' clock pins lead their capture registers by 0.2 ns nominal.
+The lead helps both the read, whose access of 5.2 to 5.6 ns at the slow
+corner is the longest path of the block, and the hold of the macro
+inputs (about 1.05 ns at the slow corner), and it widens the span that
+must fit inside the window. It is sized from the read at 6.4 ns, the
+period of a faster grade, and from the hold repair and the window. At
+6.4 ns the buffer read keeps +0.44 ns with the 0.2 ns lead (run R23), so
+the read alone needs no lead. Table 7 gives the three leads that were
+built on the same RTL (run R24). A lead of 0.15 ns costs about 0.1 ns of
+read slack and the most hold cells, and one of 0.23 ns takes the latest
+pin to within 27 ps of 2.7 ns on the extracted layout, so 0.2 ns is kept.
+
+Table 7. Memory lead (run R24)
+
+========== ================= ============== ================== ==========
+Lead (ns)  Buffer read, 6.4  Hold cells     Margins (ps)       Window
+========== ================= ============== ================== ==========
+0.15       +0.345 ns         247            155 and 115        met
+0.20       +0.450 ns         219            93 and 92          met
+0.23       +0.472 ns         237            118 and 27         missed
+========== ================= ============== ================== ==========
+
+The read figures at 6.4 ns are the slack at 7.2727 ns less 0.873 ns,
+which is exact for a path inside one clock because the uncertainty and
+derates are absolute.
+
+The clock tree stage adds root delay in whole buffers of about 0.12 ns
+and stops short of its aim. On the global routes the clk_bb arrivals are
+measured as the clock tree check judges them, and the root is trimmed to
+leave equal margins at both edges: whole root buffers first, then the
+size of the root's last buffer, which drives the trunk's first one and
+so moves every arrival by -34 to +50 ps. The extracted layout lands
+within about 40 ps of that estimate.
 
 The trees below the taps are built without the memories' clock pins.
 Each memory clock pin then joins its tree through a buffer of its own,
@@ -422,9 +458,9 @@ most 2.7 ns.
 7 Floorplan
 ===========
 
-The die is a 5:1 strip. Table 7 places the macros.
+The die is a 5:1 strip. Table 8 places the macros.
 
-Table 7. Macro placement
+Table 8. Macro placement
 
 ====================== ================================================= ===========
 Macros                 Place                                             Orientation
@@ -491,10 +527,10 @@ the decap target is the remaining 3.0 nF. The cells give 35.5 fF and
 10 Sizes
 ========
 
-The tap count was set from the first synthesis. Table 8 gives the
+The tap count was set from the first synthesis. Table 9 gives the
 figures that fixed it and the outline that follows at 52% utilization.
 
-Table 8. Sizes
+Table 9. Sizes
 
 ============================== ============== ==============
 Figure                         Six taps       Eight taps
@@ -518,7 +554,8 @@ from a report, a review finding or a failing test. One change has been
 made since: STATUS.link_active counts coarse pointer steps only from the
 second cycle with the link seen out of reset, because the failing bench
 run test=starve showed it reading 1 after rst_bb_n with the link stopped.
-The outline is frozen
+Release 1.3 adds the lock-loss record of Section 14, which release 1.2 had
+made in metal. The outline is frozen
 with it at 6,937 sites by 176 rows, a core of 3,329.76 x 665.28 um and a
 die of 3,343.20 x 680.40 um (2,274,713 um2, against the specification's
 2,274,800 um2). The floorplan takes these numbers as given, so an RTL fix
@@ -535,10 +572,10 @@ set the limit with set_max_transition -clock_path on every clock of their
 mode, and the block's own check measures it on the final layout with its
 extracted parasitics.
 
-Table 9 gives the clock pins that the trees drive, as the kit's Liberty
+Table 10 gives the clock pins that the trees drive, as the kit's Liberty
 characterizes them at the slow corner.
 
-Table 9. Clock pins at the slow corner
+Table 10. Clock pins at the slow corner
 
 ========================================= ================ ===================
 Pin                                       Table range (ns) max_transition (ns)
@@ -572,12 +609,12 @@ The limit is derived in four steps.
 ==============
 
 The base layers hold 32 groups of spare cells, so that a later fix can be
-made in metal alone. Every group contains the cells of Table 10. The
+made in metal alone. Every group contains the cells of Table 11. The
 groups are placed after the first global placement, before the scan chains
 are stitched and the clock trees built, and are fixed there. No later
 stage moves, sizes or removes them.
 
-Table 10. Cells of a spare group
+Table 11. Cells of a spare group
 
 ================ ===== ==============================================
 Cell             Count Use
@@ -613,7 +650,7 @@ A metal-only fix of this block is expected to take a few gates and at
 most two flops, such as an inverted enable, an added term in a gate enable
 or a register stage on a late status bit. A group holds one such fix, and
 its neighbours hold a few more. The count then follows from the reach of
-Section 12.2. The 32 groups of 15 cells are 480 cells, 1.5% of the 32,811
+Section 12.2. The 32 groups of 15 cells are 480 cells, 1.5% of the 32,898
 cells of the synthesized netlist and 1.2% of the cells of the layout. At
 252 um2 a group they take 8,070 um2, 0.36 points of utilization.
 
@@ -628,9 +665,9 @@ macro with its 10 um halo and less the 40 um channel of the clk_bb trunk,
 which keeps the groups out of the halos and out of the trunk's way. Each
 free span of a strip is cut into equal columns no wider than 300 um, and a
 group is centred in each column at the middle height of its strip.
-Table 11 gives the strips of the frozen floorplan.
+Table 12 gives the strips of the frozen floorplan.
 
-Table 11. Strips of spare groups
+Table 12. Strips of spare groups
 
 ========== ============= ======================================= =======
 Strip      Middle y (um) Free spans in x (um)                    Groups
@@ -701,24 +738,24 @@ keeps the base layers, pins and outline.
 ----------
 
 ``make check-spares`` reads the final DEF. It fails on a missing group or
-cell of Table 10, a spare gate output with a load, a spare flop whose D
+cell of Table 11, a spare gate output with a load, a spare flop whose D
 is not on a tie cell or whose Q reaches more than one scan input or scan
 output (through chain buffers), and a register farther than 200 um from a
 whole group. A metal-only change lists the spares that it uses in
 ``SPARES_USED``. The check then requires each listed gate to drive a load
 and each listed flop's D to have left its tie, and holds every other spare
-to the rules above. Release 1.1 lists none, and release 1.2 lists the
-nine cells of Table 13. The check writes the table of the groups that the
-integration notes carry. A spare input left undriven is found by
+to the rules above. Releases 1.1 and 1.3 list none, and release 1.2
+listed the nine cells of its change (Section 13). The check writes the
+table of the groups that the integration notes carry. A spare input left undriven is found by
 sign-off's structure check.
 
 13 Releases
 ===========
 
-Table 12 lists the releases of the block. Each is a commit from which a
+Table 13 lists the releases of the block. Each is a commit from which a
 clean checkout rebuilds the layout and passes sign-off.
 
-Table 12. Releases
+Table 13. Releases
 
 ======= ======== ===== ==================================================
 Release Commit   Run   Changes
@@ -731,106 +768,85 @@ Release Commit   Run   Changes
                        in release 1.0
 1.2     68977ab  R20   STATUS.locked while tracking and the sticky
                        STATUS.lock_lost (Section 14), by a metal-only
-                       change on release 1.1's layout
+                       change on nine spare cells of release 1.1's layout
+1.3     --       R25   release 1.2's function in the RTL and new base
+                       layers, the clk_bb window centred with 50 ps at
+                       both edges (Section 6.2), a bench that runs at any
+                       clock (Section 15); pins and outline as before
 ======= ======== ===== ==================================================
 
-Release 1.1's RTL and layout flow are frozen. ``make final`` on any later
-commit rebuilds release 1.1's final DEF byte for byte, and release 1.0 is
-rebuilt from its own commit. Release 1.2 is the change of Section 14 made
-on that database, and every later metal-only fix starts from its script
-in the same way.
+Each release is rebuilt from its own commit: ``make signoff`` there builds
+its layout from the RTL and runs its sign-off. Release 1.2's layout is
+release 1.1's with the change script of that commit (``make eco1`` at
+68977ab). Release 1.3 starts new base layers, so every spare group is free
+again for the next metal-only fix.
 
-14 Release 1.2 Change
-=====================
+14 Lock-Loss Record
+===================
 
-Release 1.2 adds the lock-loss record of Section 4.6 and corrects
-STATUS.locked during a stop. It is made in metal alone on release 1.1's
-final database, with the spare cells of Section 12. No cell is added,
-removed, resized or moved, and the base layers, pins, outline, ports and
-clock trees are those of release 1.1.
-
-14.1 Logic
-----------
-
-The RTL form is two registers in the register file on the ungated clk_bb,
-with the register file's reset, and three terms:
+The lock monitor's bit and the NCO's tracking bit come from clk_bb and its
+gated loop clock, so the record needs no crossing. It is two registers in
+the register file on the ungated clk_bb, with the register file's reset,
+and three terms:
 
 - locked_reported is locked AND tracking, read as STATUS bit 0.
 - locked_reported_last is locked_reported one edge later.
 - lock_lost is set where locked_reported_last is 1 and locked_reported is
-  0, and cleared by a STATUS read strobe, the set winning.
+  0, and cleared by a STATUS read strobe, the set winning. It reads as
+  STATUS bit 8.
 
-Table 13 gives the spare cells that carry this logic. The STATUS read
-strobe is the complement of the net that already holds reacquired (the
-term ``reacquired AND NOT strobe`` of its next state). During a STATUS
-read the read data registers of bits 0 and 8 take the new bits through a
-mux, and at every other time their old D, so the read decode itself is
-left as it is. The change finds each net by query on the netlist of the
-base layout: the locked and request registers by their kept names, and
-tracking and the strobe by evaluating the Liberty functions of the cells
-in their cones against the RTL's function.
+The interface specification gives the read edges at which each bit is
+seen. Sign-off's mutant draws put no mutant into this logic, so the
+block's sign-off configuration plants four faults of it in a copy of
+``rtl/reg_file.sv`` (bit 0 without tracking, a set on a rise of bit 0, a
+clear that wins over a set, and a reset value of 1), and the bench must
+fail on each.
 
-Table 13. Spare cells of release 1.2
+Release 1.2 made this change in metal on release 1.1's layout, with nine
+cells of the spare groups spare_g14 and spare_g15 and 20 rerouted nets.
+Release 1.3 writes it into the RTL. ``make equivalence-release`` proves the
+RTL equal to release 1.2's patched copy, taken from the history of commit
+68977ab, with every register's next state and every output compared, and
+``make equivalence-release-fails`` shows the proof failing on a planted
+difference (run R21).
 
-================== ================ ==========================================
-Cell               Kind             Function
-================== ================ ==========================================
-spare_g14_nand2    sg13g2_nand2_1   NOT (locked AND tracking)
-spare_g14_inv4     sg13g2_inv_4     locked_reported, three loads
-spare_g14_flop1    sg13g2_sdfrbpq_1 locked_reported_last, ungated clk_bb
-spare_g14_mux2     sg13g2_mux2_1    D of read data bit 0
-spare_g15_inv      sg13g2_inv_1     NOT locked_reported_last
-spare_g15_nand2    sg13g2_nand2_1   NOT (lock_lost AND NOT strobe)
-spare_g15_o21ai    sg13g2_o21ai_1   next state of lock_lost
-spare_g15_flop1    sg13g2_sdfrbpq_1 lock_lost, ungated clk_bb
-spare_g15_mux2     sg13g2_mux2_1    D of read data bit 8
-================== ================ ==========================================
+15 Other Clocks
+===============
 
-The two groups are the pair of clk_bb groups, among those whose second
-flop shares the register file's clock and reset, with the least wire to
-the pins that the change joins. spare_g14 lies in the south band and
-spare_g15 in the north band at the same x, 1,533 um from the west edge.
-The spare flops keep their clock, reset, scan enable and place in their
-chains.
+The bench, the model and the cases are written in cycles and ppm. The
+bench takes clk_bb's period from +period_ns, runs clk_link at that period
+offset by each test's ppm and clk_ring at 40 ns, and derives every time
+that follows from a period from the period that it runs at. The four-state
+run and the scan function run take the period the same way and size their
+runs in cycles. The whole bench and both runs pass at 7.2727 ns and at
+6.4 ns (run R22).
 
-14.2 Route and timing
----------------------
+A faster grade at 156.25 MHz (6.4 ns, with clk_link at 6.3981 ns) keeps
+every other target in absolute units. The flow run at 6.4 ns from
+synthesis to the final views, with the uncertainty, derates, port budgets
+and outline unchanged, misses no path (run R23). Table 14 gives the worst
+setup slack by class on the flow's own extraction.
 
-The 20 nets whose pins changed, the ties that lost loads among them, are
-routed again on Metal2 to Metal5 with the flow's layer adjustments and
-seed, without diode insertion. The router moved no other wire. Table 14
-gives the new endpoints' slack on the routed and extracted change, setup
-at the slow corner and hold at the fast one.
+Table 14. Worst setup slack at 6.4 ns and at 7.2727 ns (run R23)
 
-Table 14. New endpoints (run R18)
+============================== ========== ==========
+Class                          6.4 ns     7.2727 ns
+============================== ========== ==========
+SRAM read, elastic buffer      +0.440     +1.323
+SRAM read, coefficients        +0.546     +1.368
+SRAM read, capture             +0.552     +1.474
+Phase detector                 +0.674     +1.498
+Loop filter                    +0.613     +1.403
+NCO loop                       +0.779     +1.751
+Multiplier stage               +0.533     +1.357
+Adder tree                     +0.538     +1.423
+Transit                        +1.829     +2.593
+Gate enables                   +3.981     +4.821
+============================== ========== ==========
 
-====================================== ========= ========
-Endpoint                               Setup ns  Hold ns
-====================================== ========= ========
-spare_g14_flop1/D                      4.316     0.273
-spare_g15_flop1/D                      3.423     0.271
-read data bit 0, D                     2.151     0.372
-read data bit 8, D                     1.643     0.320
-====================================== ========= ========
-
-No hold path is short, so no spare buffer or added route length was
-needed.
-
-14.3 Build and sign-off
------------------------
-
-``eco/lock_lost.patch`` holds the change to the RTL and to every test that
-reads STATUS. Make copies the sources to ``build/eco1/src``, applies the
-patch, and synthesizes the copy with the frozen synthesis script. That
-netlist is the reference of the change's equivalence check. The change
-script ``eco/lock_lost.tcl`` reads release 1.1's final database, and the
-flow's final stage writes its views. The sign-off configuration
-``signoff/dimity_asrc_eco1.toml`` includes the specification's limits,
-freezes the base layers, pins, outline, ports, pin order and clock trees of
-release 1.1's final DEF, and adds goals of 0 cells added, removed, resized
-and moved. Its bench, coverage and mutants run the patched bench on the
-patched copy and its netlists. Four planted faults of the new logic (bit
-0 without tracking, a set on a rise of bit 0, a clear that wins over a
-set, and a reset value of 1) are made in a copy of the patched register
-file, and the bench must fail on each.
-
+The elastic buffer's read binds. Its data time is the memory's own
+access, so only the layout can help it, and the memory lead is bounded by
+the window of Section 6.2. No path comes within 0.42 ns of its limit, so
+the faster grade needs no added stage, and no cycle seen at the ports (the
+12 clk_bb edges from an NCO step to the DAC outputs, the marker-to-step
+latency) moves.

@@ -13,100 +13,109 @@ regional clock gates.
 
 ![Layout](doc/layout.png)
 
-## Release 1.2
+## Release 1.3
 
-**Signed off.** Release 1.2 is commit 68977ab. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of it (run R20) gave SIGNOFF
-PASS for release 1.1's configuration and for the change's own
-configuration, with every one of the block's own checks passing on both
-layouts, and `make handoff` and `make check-handoff` then built and
-checked every hand-off view from the change's database. signoff/pending
-is empty. Later commits change documents and run records only. Run R19,
-of commit 842fa21, passed the same way before four planted faults of the
-new logic joined the change's configuration.
+**Recorded, release run to follow.** Release 1.3's build gave SIGNOFF
+PASS with every one of the block's own checks and its figures were
+recorded (run R25), and `make handoff` and `make check-handoff` built and
+checked every hand-off view from its database. signoff/pending is empty.
+The clean-checkout release run with the release bars is run R27. Until
+its record lands, release 1.2 (commit 68977ab, run R20) is the signed-off
+release.
 
-Release 1.2 is the block's first functional change, made in metal alone
-on release 1.1's final database (specification, Section 14):
+Release 1.3 carries release 1.2's function in the RTL and in new base
+layers, at the block's targets of 137.5 MHz:
 
-- STATUS bit 0 reads locked only while the NCO is tracking. The lock
-  monitor's bit stays set through a stop, because the loop clock stops
-  one edge after run falls, so release 1.1 read locked 1 with tracking 0
-  for the whole stop (run R17).
-- STATUS bit 8 is the sticky lock_lost. It is set at the clk_bb edge
-  after bit 0 falls and cleared after a STATUS read returns it, so a loss
-  and relock between two reads of the host is no longer missed (run R17).
-- The change uses nine spare cells of spare_g14 and spare_g15 and
-  reroutes 20 nets. No cell is added, removed, resized or moved, and the
-  base layers, pins, outline, ports, pin order and clock trees are those
-  of release 1.1, which sign-off's frozen check confirms. The layout
-  picture marks the nine cells in magenta.
-- Release 1.1's RTL and layout flow stay as they were, and only the
-  checks, hand-off and picture scripts learned to read the change's
-  files: `make final` still rebuilds release 1.1's final DEF byte for
-  byte (R20), and release 1.0 rebuilds from commit a12e1e8. The RTL and
-  test change is `eco/lock_lost.patch`, applied by make to a copy in
-  `build/eco1/src`, and the change is the script `eco/lock_lost.tcl` on
-  release 1.1's database.
-- Sign-off's mutant draws put no mutant into the new logic, so the
-  change's configuration plants four faults of it (bit 0 without
-  tracking, a set on a rise, a clear that wins over a set, a reset value
-  of 1), and the bench must catch each. It caught all four in R20.
+- STATUS bit 0 reads locked only while the NCO is tracking, and bit 8 is
+  the sticky lock_lost (specification, Section 14). Release 1.2 made
+  this change in metal on spare cells, and release 1.3 writes it into
+  rtl/, tb/, model/ and the scan function run. The equivalence tool
+  proves the RTL equal to release 1.2's patched copy, register by
+  register, and fails on a planted difference (run R21). Four planted
+  faults of the logic are part of the block's sign-off configuration,
+  and the bench catches each.
+- The bench, the model, the four-state run and the scan function run
+  follow the clock they run at: clk_link's nominal period is clk_bb's,
+  offset by each test's ppm, and every period-derived time scales. All of
+  them pass at 7.2727 ns and at 6.4 ns, where the bench of release 1.2
+  failed 11 of its 12 runs (run R22).
+- A flow trial at 6.4 ns, the period of a planned 156.25 MHz grade,
+  misses no path, so no cycle seen at the ports has to move before the
+  bench is frozen for that grade (run R23, specification, Section 15).
+- The layout is rebuilt from the new RTL with the floorplan, outline,
+  pins, pin order, grid, trunk, regions and spare groups of release 1.1.
+  The clk_bb root is now trimmed on the global routes to centre the
+  insertion window, and every clk_bb flop and memory clock pin lies at
+  least 50 ps inside both edges (run R24). All 32 spare groups are free,
+  and the metal-only spare trial passes its own sign-off on them (run
+  R26).
+- Release 1.2's configuration, patch and change script left main. Each
+  earlier release rebuilds from its own commit: release 1.0 from
+  a12e1e8, release 1.1 from 368032a, and release 1.2 from 68977ab, where
+  `make signoff` rebuilds release 1.1's layout and its metal change.
 
 Table 1 gives the specification's targets against the figures of run
-R20 on the change's layout. Run records are in [runs/](runs/runs.rst),
-and excerpts of the release run's report are in
-[runs/r19_release.rst](runs/r19_release.rst) and
-[runs/r20_release.rst](runs/r20_release.rst).
+R25, beside those of release 1.2 (run R20). Run records are in
+[runs/](runs/runs.rst), and excerpts of the recorded run's report are in
+[runs/r25_record.rst](runs/r25_record.rst).
 
-| Target | Limit | Measured (R20) | Source |
-|---|---|---|---|
-| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +0.915 ns worst (func) | sign-off slack |
-| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.067 ns worst (func and shift, fast) | sign-off slack |
-| Modes | func and shift | both timed at slow, typical, fast | sign-off slack |
-| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.036 to 2.550 ns | checks/clock_tree.tcl |
-| clk_link insertion | at most 2.7 ns | 2.584 ns | checks/clock_tree.tcl |
-| Skew within each domain | at most 0.6 ns | clk_bb 0.286, clk_link 0.214, clk_ring 0.007 ns | checks/clock_tree.tcl |
-| clk_bb flops behind regional gates | at least 85% | 90.1% (3,602 of 3,999) | checks/clock_tree.tcl |
-| Gate enable setup | not negative | +4.892 ns worst (coef_a) | checks/clock_tree.tcl |
-| Clock tree buffers without a load | none | 0 of 800 | checks/clock_tree.tcl |
-| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.162 ns slow, 0.095 ns fast, both modes | checks/clock_slew.tcl |
-| Lane and marker inputs | 2.9 ns | met | sign-off sdc, slack |
-| DAC outputs | 3.3 ns | met | sign-off sdc, slack |
-| Ring ports | 20 ns each way | met | sign-off sdc, slack |
-| Port registers near mean arrival | 300 ps (500 with macros) | 0.073 ns | sign-off clocks |
-| Utilization at RTL freeze | 52% | 51.96% floorplan, 53.79% placed | floorplan, checks/utilization.tcl |
-| Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | sign-off goals |
-| Static IR drop per rail | 3% | VDD 0.092% (1.10 mV), VSS 0.062% (0.75 mV) | sign-off ir |
-| Spare groups | every register within 200 um of one (specification, Section 12) | 32 groups, worst 175.1 um, 9 spares used | checks/spares.tcl |
-| Metal-only change | no cell added, removed, resized or moved; base layers, pins, outline, clock trees kept | 0, 0, 0, 0; frozen check passes | sign-off frozen, goals |
-| Throughput | 1000 outputs per kcycle | 1000 | bench test=workload |
-| Marker to NCO step | at most 12 cycles | 9 | bench test=latency |
-| Cells | about 33,000 | 32,898 after synthesis of the patched RTL (32,811 in release 1.1) | synthesis, sign-off size |
-| DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 on the same layout in R18), pass, 0 | sign-off drc, lvs, antenna |
-| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches (patched copy) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (patched copy) | sign-off mutants |
-| Power on the workload | (figure only) | 78.51 mW at typical | sign-off power |
+| Target | Limit | Release 1.3 (R25) | Release 1.2 (R20) | Source |
+|---|---|---|---|---|
+| clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.321 ns (func) | +0.915 ns | sign-off slack |
+| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.057 ns (func, fast) | +0.067 ns | sign-off slack |
+| Modes | func and shift | both timed at slow, typical, fast | the same | sign-off slack |
+| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.093 to 2.608 ns | 2.036 to 2.550 ns | checks/clock_tree.tcl |
+| Margin to both edges of that window (release 1.3) | at least 50 ps | 93 and 92 ps | 36 and 150 ps | checks/clock_tree.tcl |
+| clk_link insertion | at most 2.7 ns | 2.551 ns | 2.584 ns | checks/clock_tree.tcl |
+| Skew within each domain | at most 0.6 ns | clk_bb 0.280, clk_link 0.202, clk_ring 0.039 ns | 0.286, 0.214, 0.007 ns | checks/clock_tree.tcl |
+| clk_bb flops behind regional gates | at least 85% | 90.0% (3,601 of 3,999) | 90.1% | checks/clock_tree.tcl |
+| Gate enable setup | not negative | +4.822 ns worst (chan_q) | +4.892 ns | checks/clock_tree.tcl |
+| Clock tree buffers without a load | none | 0 of 796 | 0 of 800 | checks/clock_tree.tcl |
+| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.164 ns slow, 0.116 ns fast, both modes | 0.162, 0.095 ns | checks/clock_slew.tcl |
+| Lane and marker inputs | 2.9 ns | met | met | sign-off sdc, slack |
+| DAC outputs | 3.3 ns | met | met | sign-off sdc, slack |
+| Ring ports | 20 ns each way | met | met | sign-off sdc, slack |
+| Port registers near mean arrival | 300 ps (500 with macros) | 0.078 ns | 0.073 ns | sign-off clocks |
+| Utilization at RTL freeze | 52% | 52.05% floorplan, 53.87% placed | 51.96%, 53.79% | floorplan, checks/utilization.tcl |
+| Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | the same | sign-off goals |
+| Static IR drop per rail | 3% | VDD 0.064% (0.76 mV), VSS 0.059% (0.71 mV) | 0.092%, 0.062% | sign-off ir |
+| Spare groups | every register within 200 um of one (specification, Section 12) | 32 whole groups, worst 173.2 um, none used | 9 spares used | checks/spares.tcl |
+| Throughput | 1000 outputs per kcycle | 1000 | 1000 | bench test=workload |
+| Marker to NCO step | at most 12 cycles | 9 | 9 | bench test=latency |
+| Cells | about 33,000 | 32,898 after synthesis | 32,898 (patched copy) | synthesis, sign-off size |
+| DRC, LVS, antennas | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, antenna |
+| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | 99.5%, 99.5% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
+| Power on the workload | (figure only) | 77.86 mW at typical | 78.51 mW | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, with the gated share) is a hand-off item. `make handoff`
-writes it from the change's routed database, and the copy from run R20 is
+writes it from the routed database, and the copy from run R25's build is
 [runs/clock_regions.rst](runs/clock_regions.rst), which `make
-check-handoff` compares with the rebuilt one.
+check-handoff` compares with the rebuilt one. The release record sets it
+beside release 1.2's.
 
 ## Closed and open
+
+Closed in release 1.3:
+
+- The lock-loss record is part of the RTL, the bench and the model, and
+  the RTL is proved equal to release 1.2's patched copy (run R21). Its
+  four planted faults are in the block's sign-off configuration (design
+  review RR-10).
+- The bench runs at any clock (RR-13, run R22), and the 6.4 ns trial
+  names the binding paths of a faster grade (RR-11, RR-12, run R23).
+- The earliest clk_bb pin, 36 ps above the window's floor in releases
+  1.1 and 1.2, now lies 93 ps above it, and the latest 92 ps below the
+  ceiling (RR-9, run R24).
+- `make signoff` runs one configuration again, and the hand-off views
+  keep release 1.2's abstract pins and pin table.
 
 Closed in release 1.2:
 
 - STATUS.locked read 1 with tracking 0 through a stop, and a lock loss
   between two host reads left no trace. Both were shown by bench runs on
-  release 1.1's RTL (R17) and are fixed by the metal-only change, with
-  every test that reads STATUS patched (design review RR-5 to RR-8).
-- The change's own sign-off configuration, with the specification's
-  limits, a frozen table and goals of no cell changed, was recorded
-  before the release run (R18).
-- `make signoff` runs both configurations and every own check on both
-  layouts, and `make handoff` builds the views from the change's database
-  with an abstract pin check against release 1.1's.
+  release 1.1's RTL (R17) and fixed by a metal-only change.
 
 Closed in release 1.1:
 
@@ -184,32 +193,37 @@ Open and known weak:
   so both are left to the chip.
 - The decap droop of 68 mV (5.7%) is a charge-balance estimate; no
   dynamic drop analysis was run.
-- The earliest clk_bb pin (the capture memory's clock) leads the 2.0 ns
-  floor of the insertion window by only 36 ps, because the root delay is
-  added in whole buffers (run R15).
-- The spare reach check counts spare_g14 and spare_g15 as whole groups
-  although nine of their cells are used by release 1.2. The spares left
-  near each region are listed in the integration notes, Table 9.
 - The bench cannot sweep a stop edge by edge across a STATUS read, because
   a read follows the CONTROL write's response by tens of edges. The
   marker-driven loss and the ring reset are swept edge by edge. Bit 8 is
   not checked at the reads that poll for lock (run R17).
-- No mutant of sign-off's draws falls in the new logic. 22 hand-made
-  mutants of it were all caught by the bench (run R17), and four of them
-  are planted faults of the change's configuration; the other 18 are not
-  part of a sign-off run.
+- No mutant of sign-off's draws falls in the lock-loss logic. 22
+  hand-made mutants of it were all caught by the bench (run R17), and
+  four of them are planted faults of the block's configuration; the other
+  18 are not part of a sign-off run.
+- The clk_bb root is trimmed on the global routes, and the extracted
+  layout moved by -30 to +42 ps from that estimate in the builds of run
+  R24, which the 50 ps margin has to absorb.
+- The proof against release 1.2 pairs registers by name, and both copies
+  are read by the same synthesis program, so a misreading common to both
+  would not show (run R21).
+- The 6.4 ns trial is judged by the flow's own reports and extraction,
+  not by sign-off, and its crossings kept their 137.5 MHz bounds. The
+  gate-level runs at 6.4 ns used the 137.5 MHz netlists without delays
+  (runs R22 and R23).
 - The spare trial's edit is not observed by any test: the moved flop's Q
   still feeds only its chain, and the scan shift, scan function and
-  four-state checks were not run on the trial layout (run R14).
+  four-state checks were not run on the trial layout (runs R14 and R26).
 - Flat timing across a hierarchy does not apply: the block is one flat
   level.
 
 ## Hand-off
 
-`make handoff` builds every view into `build/handoff/` from the final
-database of release 1.2's change, and `make check-handoff` checks each of
-them, including the abstract's pins against release 1.1's (`make
-check-handoff-fails` shows each check failing on a planted fault). The
+`make handoff` builds every view into `build/handoff/` from the flow's
+final database, and `make check-handoff` checks each of them, including
+the abstract's pins against release 1.2's and the pin table against the
+integration notes (`make check-handoff-fails` shows each check failing on
+a planted fault). The
 views are listed in the [integration notes](doc/integration.rst),
 Section 7:
 
@@ -230,20 +244,23 @@ The test command, which continuous integration runs, is
     make ci
 
 It runs sign-off's lock, design, bench, coverage and mutant checks, the
-same lock, design and bench checks of the change's configuration on the
-patched copy, the flow through placement, the floorplan check and its
-planted faults, the equivalence proof of the placed netlist against the
-RTL, and sign-off's early checks on the placed DEF. `make signoff`
-rebuilds release 1.1's layout from the RTL to the GDS and runs the whole
-sign-off and the block's own checks (utilization, clock trees, clock
-slew, TopMetal2 spacing, spare cells, scan shift, no unknown output after
-reset, functional run after scan), then builds release 1.2's change and
-runs its own sign-off configuration and the same checks on it (`make
-signoff-eco1` alone). `make record` and `make record-eco1` write the
-figures to runs/signoff.csv. `make handoff` and `make check-handoff`
-follow a sign-off run, whose report the constraints check reads. `make
-eco1` builds the change alone, and `make spare-trial` the earlier trial
-change of run R14.
+flow through placement, the floorplan check and its planted faults, the
+equivalence proof of the placed netlist against the RTL, and sign-off's
+early checks on the placed DEF. `make signoff` rebuilds the layout from
+the RTL to the GDS and runs the whole sign-off and the block's own checks
+(utilization, clock trees with the window margins, clock slew, TopMetal2
+spacing, spare cells, scan shift, no unknown output after reset,
+functional run after scan, and the proof against release 1.2, `make
+equivalence-release`). `make record` writes the figures to
+runs/signoff.csv. `make handoff` and `make check-handoff` follow a
+sign-off run, whose report the constraints check reads.
+
+Other targets: `make bench-at BENCH_PERIOD_NS=6.4` runs every bench run
+at another clock, and `make xprop scan-function CHECK_PERIOD_NS=6.4` the
+four-state and scan function runs; `make trial-6p4` runs the flow at
+6.4 ns with the path report by class; `make spare-trial` and `make
+signoff-spare-trial` build and judge the metal-only trial change of runs
+R14 and R26.
 
 Required tools: the `signoff` command, which is the project's sign-off,
 and the synthesis, layout, simulation and equivalence tools named in
@@ -264,5 +281,5 @@ Verilator, Yosys, Python 3 and the IHP SG13G2 kit. Build results go to
 | signoff/ | sign-off configuration, the specification's limits, pending rows |
 | doc/ | specification, interface, integration notes, design review |
 | runs/ | runs table, records and the per-region table |
-| eco/ | release 1.2's patch and change script, and the metal-only trial of release 1.1 |
+| eco/ | the metal-only spare trial |
 | tools/ | tool recipes, synthesis script, versions |
