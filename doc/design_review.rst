@@ -151,12 +151,12 @@ reviewed the same way against the released block.
      - The clock tree check derates the whole insertion delay, so a 0.1 ns margin at both edges leaves a nominal band of 0.265 ns, while release 1.1's tree spans 0.286 ns (2.143 ns at the capture memory to 2.429 ns), and a fixed 0.2 ns memory lead would leave the memories' registers 65 ps.
      - serious
      - The margin is 50 ps at both edges (2.158 to 2.524 ns nominal). The clk_bb root is trimmed on the global routes to centre the window, and the memory lead is sized from the read at 6.4 ns, the hold cells and the window (specification, Section 6.2).
-     - The clock tree check's margins on the release 1.3 layout (runs R24 and R25), and its failure on release 1.2's layout (run R24).
+     - The clock tree check's margins on the release 1.3 layout (runs R24, R25 and R27), and its failure on release 1.2's layout (run R24).
    * - RR-10
      - The new tests ran only through the patch's hunk of design.json, and the four planted faults edited the change's copy, which leaves main, so a register file reporting locked alone in bit 0, or letting a STATUS read win over a set, would pass a later sign-off.
      - serious
      - The whole patch is written in place, design.json included, and the four faults are edits of rtl/reg_file.sv in the block's configuration.
-     - The faults check of the sign-off runs (run R25), and the proof against release 1.2 (run R21).
+     - The faults check of the sign-off runs (runs R25 and R27), and the proof against release 1.2 (run R21).
    * - RR-11
      - Uncertainty and derates are absolute, so an in-clock path loses exactly 0.873 ns at 6.4 ns; the marker synchronizer to NCO index path keeps about +0.04 ns rather than missing, and moving every path within 0.9 ns would take in the SRAM reads, which pipelining cannot move.
      - minor

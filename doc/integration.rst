@@ -17,8 +17,8 @@ between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block. The figures below are those of release 1.3, the routed block of
-run R25 (the project's build of commit af9dcaf, recorded), whose sign-off
-report is ``build/signoff_full/report.json`` of that build. Release 1.3 has new
+run R27 (a clean checkout of commit d5484eb), whose sign-off report is
+``build/signoff_full/report.json`` of that build. Release 1.3 has new
 base layers built from an RTL that carries release 1.2's change:
 STATUS.locked reads the lock only while tracking, and STATUS bit 8 is the
 sticky lock_lost (interface specification, Section 3). Its outline, pins,
@@ -281,7 +281,7 @@ arc. A chip that times a reset pin through the model with the bound of
 Section 5, the clock edge ideal at the block's clock pin as for every
 check of the model, reads the block's own slack less the delay of its own
 reset net. Table 6 gives that slack in the hand-off of release 1.3 (run
-R25). The models give it to within 2.0 ps. The new layout takes rst_link_n
+R27). The models give it to within 2.0 ps. The new layout takes rst_link_n
 1.7 ns longer at slow than release 1.2 did, to its synchronizers in the
 other two domains, and every reset keeps over 5 ns of slack under its
 bound.
@@ -333,12 +333,12 @@ stand for the chip's own paths and give way to them.
 ``make check-handoff`` runs a short script on each view, and
 ``make check-handoff-fails`` shows each of them failing on a planted
 fault. Table 7 gives the checks, their tolerances, the result on the views
-of run R25 and the failing case.
+of run R27 and the failing case.
 
 Table 7. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R25)     Failing case
+View       Check                                    Result (R27)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage

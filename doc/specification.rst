@@ -769,7 +769,7 @@ Release Commit   Run   Changes
 1.2     68977ab  R20   STATUS.locked while tracking and the sticky
                        STATUS.lock_lost (Section 14), by a metal-only
                        change on nine spare cells of release 1.1's layout
-1.3     --       R25   release 1.2's function in the RTL and new base
+1.3     d5484eb  R27   release 1.2's function in the RTL and new base
                        layers, the clk_bb window centred with 50 ps at
                        both edges (Section 6.2), a bench that runs at any
                        clock (Section 15); pins and outline as before

@@ -41,6 +41,7 @@ R23   e9bc8aa   clock tree   +0.421    0         +0.091    --       --    597,54
 R24   e9bc8aa   final        +1.323    0         +0.079    0        0     600,962    window margins 93 and 92 ps
 R25   af9dcaf   sign-off     +1.321    0         +0.057    0        0     600,962    release 1.3 build, recorded
 R26   af9dcaf   sign-off     +1.321    0         +0.057    0        0     600,962    spare trial, frozen, recorded
+R27   d5484eb   sign-off     +1.321    0         +0.057    0        0     600,962    release 1.3, clean checkout
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

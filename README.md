@@ -15,13 +15,13 @@ regional clock gates.
 
 ## Release 1.3
 
-**Recorded, release run to follow.** Release 1.3's build gave SIGNOFF
-PASS with every one of the block's own checks and its figures were
-recorded (run R25), and `make handoff` and `make check-handoff` built and
-checked every hand-off view from its database. signoff/pending is empty.
-The clean-checkout release run with the release bars is run R27. Until
-its record lands, release 1.2 (commit 68977ab, run R20) is the signed-off
-release.
+**Signed off.** Release 1.3 is commit d5484eb. `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of it (run R27) gave
+SIGNOFF PASS with every one of the block's own checks, and `make handoff`
+and `make check-handoff` then built and checked every hand-off view from
+its database. signoff/pending is empty. Later commits change documents
+and run records only. The recorded build of run R25 gave the same final
+DEF byte for byte.
 
 Release 1.3 carries release 1.2's function in the RTL and in new base
 layers, at the block's targets of 137.5 MHz:
@@ -55,11 +55,13 @@ layers, at the block's targets of 137.5 MHz:
   `make signoff` rebuilds release 1.1's layout and its metal change.
 
 Table 1 gives the specification's targets against the figures of run
-R25, beside those of release 1.2 (run R20). Run records are in
-[runs/](runs/runs.rst), and excerpts of the recorded run's report are in
-[runs/r25_record.rst](runs/r25_record.rst).
+R27, beside those of release 1.2 (run R20). Run records are in
+[runs/](runs/runs.rst), and excerpts of the release run's report are in
+[runs/r27_release.rst](runs/r27_release.rst), with the worst paths of
+each mode, the window margins, the proof against release 1.2, the runs at
+6.4 ns and the trial's path classes.
 
-| Target | Limit | Release 1.3 (R25) | Release 1.2 (R20) | Source |
+| Target | Limit | Release 1.3 (R27) | Release 1.2 (R20) | Source |
 |---|---|---|---|---|
 | clk_bb, clk_link setup, slow, OCV | 137.5 MHz, 0.22 ns uncertainty | +1.321 ns (func) | +0.915 ns | sign-off slack |
 | Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.057 ns (func, fast) | +0.067 ns | sign-off slack |
@@ -83,14 +85,14 @@ R25, beside those of release 1.2 (run R20). Run records are in
 | Throughput | 1000 outputs per kcycle | 1000 | 1000 | bench test=workload |
 | Marker to NCO step | at most 12 cycles | 9 | 9 | bench test=latency |
 | Cells | about 33,000 | 32,898 after synthesis | 32,898 (patched copy) | synthesis, sign-off size |
-| DRC, LVS, antennas | none | 0, pass, 0 | 0, pass, 0 | sign-off drc, lvs, antenna |
+| DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 in R25), pass, 0 | 0, pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | 99.5%, 99.5% | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
 | Power on the workload | (figure only) | 77.86 mW at typical | 78.51 mW | sign-off power |
 
 The per-region clock table (insertion delay, skew and enable slack at each
 regional gate, with the gated share) is a hand-off item. `make handoff`
-writes it from the routed database, and the copy from run R25's build is
+writes it from the routed database, and the copy from run R27 is
 [runs/clock_regions.rst](runs/clock_regions.rst), which `make
 check-handoff` compares with the rebuilt one. The release record sets it
 beside release 1.2's.
