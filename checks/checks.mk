@@ -305,7 +305,7 @@ bench-at: $(BENCH_DIR)/files.f
 	    { start=$$(date +%s.%N); \
 	      timeout 300 $(call simulate_bench,,,$(BENCH_DIR)/obj,$$plusargs +period_ns=$(BENCH_PERIOD_NS)) \
 	          < /dev/null > $$run.log 2>&1; \
-	      echo "$$? $$(echo "$$(date +%s.%N) - $$start" | bc)" > $$run.status; } & \
+	      echo "$$? $$(awk -v end=$$(date +%s.%N) -v start=$$start 'BEGIN { print end - start }')" > $$run.status; } & \
 	    if [ $$((number % 2)) -eq 0 ]; then wait; fi; \
 	done < $(BENCH_DIR)/runs.txt; wait
 	@failed=0; number=0; while read -r plusargs; do \
