@@ -20,8 +20,9 @@ SIGNOFF_ARGS=--release` from a clean checkout of it (run R27) gave
 SIGNOFF PASS with every one of the block's own checks, and `make handoff`
 and `make check-handoff` then built and checked every hand-off view from
 its database. signoff/pending is empty. Later commits change documents
-and run records only. The recorded build of run R25 gave the same final
-DEF byte for byte.
+and run records, and the timer of the bench-at target, which no sign-off
+step runs. The recorded build of run R25 gave the same final DEF byte for
+byte.
 
 Release 1.3 carries release 1.2's function in the RTL and in new base
 layers, at the block's targets of 137.5 MHz:
