@@ -7,7 +7,8 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 1.3 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
+Release 1.3, commit d5484eb (ports as in release 1.0, STATUS bits 0 and 8 as
+in release 1.2)
 
 1 Ports
 =======

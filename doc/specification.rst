@@ -7,7 +7,7 @@
 Dimity-ASRC Specification
 =============================
 
-Release 1.3
+Release 1.3, commit d5484eb (Section 13)
 
 1 Design
 ========
@@ -780,6 +780,12 @@ its layout from the RTL and runs its sign-off. Release 1.2's layout is
 release 1.1's with the change script of that commit (``make eco1`` at
 68977ab). Release 1.3 starts new base layers, so every spare group is free
 again for the next metal-only fix.
+
+Open at release 1.3, and known to the chip: the slow and fast parasitics
+of the hand-off are scaled from one extraction, no metal fill is drawn,
+the decap droop is an estimate, and the faster grade of Section 15 is
+judged by the flow's own reports and not yet by sign-off. The integration
+notes (Section 10) give each with its figure.
 
 14 Lock-Loss Record
 ===================
