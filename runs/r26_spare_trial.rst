@@ -73,6 +73,14 @@ passed with the three spares listed as used::
     PASS spares used: all 3 listed spares in use, spare_g10_inv, spare_g10_inv4, spare_g10_flop0
     PASS spare flops D: D of all 63 unused flops on tie cells
 
-Not run on the trial layout: the scan shift, scan function and
-four-state checks, and no test observes the edit, since the moved flop's
-Q still feeds only its chain (as in R14).
+The scan shift and scan function checks then ran on the trial's final
+netlist and passed, the chain through spare_g10_flop0 included::
+
+    PASS chain 3: 668 flops, 256 bits out of scan_out[3] after exactly 668 cycles
+    PASS scan shift: 8 chains, 924 cycles at 50 MHz
+    PASS scan function: 8 chains loaded, resets from the scan state, 23058 outputs checked at clk_bb 7.2727 ns
+
+Not run on the trial layout: the four-state check, which reads the
+synthesized netlist. No test observes the edit itself, since the
+inverter pair keeps the function and the moved flop's Q still feeds
+only its chain (as in R14).
