@@ -4,13 +4,31 @@
 # ------------------------------------------------------------------
 
 # ==================================================================
+# Speed grades
+# ==================================================================
+
+# One layout is sold at two clock rates. GRADE (137.5 or 156.25, in
+# MHz) chooses the periods, and every bound below is derived from
+# them. clk_link is 300 ppm fast, the fastest that the PHY recovers.
+set grade_periods {
+    137.5  {clk_bb 7.2727 clk_link 7.2705 clk_ring 40.0}
+    156.25 {clk_bb 6.4    clk_link 6.398  clk_ring 40.0}
+}
+if {![info exists ::env(GRADE)] || ![dict exists $grade_periods $::env(GRADE)]} {
+    error "GRADE must be one of [dict keys $grade_periods]"
+}
+set periods     [dict get $grade_periods $::env(GRADE)]
+set bb_period   [dict get $periods clk_bb]
+set link_period [dict get $periods clk_link]
+set ring_period [dict get $periods clk_ring]
+
+# ==================================================================
 # Clocks
 # ==================================================================
 
-create_clock -name clk_bb   -period 7.2727 [get_ports clk_bb]
-# 137.5 MHz plus 300 ppm, the fastest that the PHY recovers
-create_clock -name clk_link -period 7.2705 [get_ports clk_link]
-create_clock -name clk_ring -period 40.0   [get_ports clk_ring]
+create_clock -name clk_bb   -period $bb_period   [get_ports clk_bb]
+create_clock -name clk_link -period $link_period [get_ports clk_link]
+create_clock -name clk_ring -period $ring_period [get_ports clk_ring]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -83,7 +101,8 @@ set_output_delay {*}$ring_edge -min 0.0  $ring_outputs
 # Each reset port is asynchronous to all three clocks and reaches
 # only two-stage synchronizers, so its path is bounded to one period
 # of the fastest capturing clock and removal is left to them
-set_max_delay -ignore_clock_latency 7.2705 -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]
+set reset_bound [expr {min($bb_period, $link_period, $ring_period)}]
+set_max_delay -ignore_clock_latency $reset_bound -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]
 
 # ==================================================================
@@ -92,8 +111,8 @@ set_false_path -hold -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]
 
 # Chain k runs from scan_in[k] to scan_out[k]: six chains on clk_bb,
 # then one on clk_link and one on clk_ring. In this mode the chains'
-# SCD pins take nothing, and each port keeps 40% of its chain's clock
-# period outside, as in shift mode.
+# SCD pins take nothing. The clk_bb and clk_link ports take the link
+# inputs' budget, and the clk_ring ports 40% of that clock's period.
 set bb_scan_in    [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
 set bb_scan_out   [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
 set_input_delay  {*}$bb_edge -max 2.9 $bb_scan_in
@@ -121,11 +140,13 @@ set_output_delay {*}$ring_edge -min 0.0  [get_ports {scan_out[7]}]
 # that is held until acknowledged. Each is bounded to the shorter
 # period of its two clocks, so at most one change is in flight, and
 # its hold check is dropped because the capture is asynchronous.
-set_max_delay -ignore_clock_latency 7.2705 -from [get_clocks clk_link] -to [get_clocks clk_bb]
-set_false_path -hold                       -from [get_clocks clk_link] -to [get_clocks clk_bb]
-set_max_delay -ignore_clock_latency 7.2705 -from [get_clocks clk_bb]   -to [get_clocks clk_link]
-set_false_path -hold                       -from [get_clocks clk_bb]   -to [get_clocks clk_link]
-set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks clk_ring] -to [get_clocks clk_bb]
-set_false_path -hold                       -from [get_clocks clk_ring] -to [get_clocks clk_bb]
-set_max_delay -ignore_clock_latency 7.2727 -from [get_clocks clk_bb]   -to [get_clocks clk_ring]
-set_false_path -hold                       -from [get_clocks clk_bb]   -to [get_clocks clk_ring]
+set link_bound [expr {min($link_period, $bb_period)}]
+set ring_bound [expr {min($ring_period, $bb_period)}]
+set_max_delay -ignore_clock_latency $link_bound -from [get_clocks clk_link] -to [get_clocks clk_bb]
+set_false_path -hold                            -from [get_clocks clk_link] -to [get_clocks clk_bb]
+set_max_delay -ignore_clock_latency $link_bound -from [get_clocks clk_bb]   -to [get_clocks clk_link]
+set_false_path -hold                            -from [get_clocks clk_bb]   -to [get_clocks clk_link]
+set_max_delay -ignore_clock_latency $ring_bound -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+set_false_path -hold                            -from [get_clocks clk_ring] -to [get_clocks clk_bb]
+set_max_delay -ignore_clock_latency $ring_bound -from [get_clocks clk_bb]   -to [get_clocks clk_ring]
+set_false_path -hold                            -from [get_clocks clk_bb]   -to [get_clocks clk_ring]

@@ -8,7 +8,8 @@
 # ==================================================================
 
 # The test controller drives one 50 MHz clock into all three ports
-create_clock -name scan_clk -period 20.0 [get_ports {clk_bb clk_link clk_ring}]
+set scan_period 20.0
+create_clock -name scan_clk -period $scan_period [get_ports {clk_bb clk_link clk_ring}]
 
 set_clock_uncertainty -setup 0.22 [all_clocks]
 set_clock_uncertainty -hold  0.05 [all_clocks]
@@ -68,5 +69,5 @@ set_output_delay {*}$scan_edge -min 0.0 $scan_outputs
 # high they bypass their synchronizers and reach every flop directly,
 # so they are bounded as asynchronous inputs to one scan period, and
 # removal is not checked at the port.
-set_max_delay -ignore_clock_latency 20.0 -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]
+set_max_delay -ignore_clock_latency $scan_period -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]
 set_false_path -hold -from [get_ports {rst_bb_n rst_link_n rst_ring_n}]

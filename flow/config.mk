@@ -37,6 +37,18 @@ export MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m
 export FUNC_SDC  = constraints/$(DESIGN)_func.sdc
 export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
 
+# One layout serves both speed grades (clk_bb in MHz). It is built
+# for the faster one, and the slower one is timed beside it in the
+# stage reports. Each grade has its sign-off configuration and design
+# description.
+export GRADE            = 156.25
+export BESIDE_GRADE     = 137.5
+GRADE_CONFIGS           = dimity_asrc dimity_asrc_156m
+GRADE_dimity_asrc       = 137.5
+GRADE_dimity_asrc_156m  = 156.25
+DESIGN_dimity_asrc      = design.json
+DESIGN_dimity_asrc_156m = design_156m.json
+
 # ==================================================================
 # Floorplan
 # ==================================================================
@@ -106,6 +118,10 @@ export MIN_CLOCK_LAYER = Metal4
 export TREE_BUFFERS    = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
 export TREE_CLUSTER    = 8
 export TREE_SKEW       = 0.1
+# Tree buffers with a slower edge than this at the placement estimates
+# are upsized. The routed edge of the loop region's first buffer came
+# out 16% slower than its estimate (0.181 to 0.21 ns).
+export CLOCK_SLEW_SIZING = 0.16
 # On one buf_8, a level of the coef_a tree across 1.4 mm of the
 # south row and a memory branch from near the top of the clk_link
 # tree each gave a 0.20 ns edge. Tree wires are cut at this length,

@@ -7,9 +7,12 @@
 # Modes
 # ==================================================================
 
+# One functional source for both speed grades, whose periods the
+# configuration's grade chooses
 [[mode]]
 name = "func"
 sdc  = ["constraints/dimity_asrc_func.sdc"]
+vars = { GRADE = "$grade" }
 
 [[mode]]
 name = "shift"
@@ -143,3 +146,30 @@ reason = "marker write position held for 16 clk_link cycles, taken on the synchr
 scheme = "static"
 from   = ["u_regs.decim"]
 reason = "marker decimation is changed only while run is 0 and settles within four clk_link cycles"
+
+# ==================================================================
+# Faults of the lock-loss logic
+# ==================================================================
+
+# Sign-off's mutant draws put no mutant into the lock-loss bits of
+# STATUS, so each of these damages the register file, and the bench
+# must fail on it
+[[fault]]
+name  = "status_bit0_stale"
+build = "sed -i 's/tracking, locked_reported};/tracking, locked};/' rtl/reg_file.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lock_lost_set_on_rise"
+build = "sed -i 's/if (locked_reported_last & ~locked_reported) begin/if (locked_reported_last ^ locked_reported) begin/' rtl/reg_file.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lock_lost_clear_wins"
+build = "sed -i 's/if (locked_reported_last & ~locked_reported) begin/if (locked_reported_last \\& ~locked_reported \\& ~(is_read \\& (host_addr == ADDR_STATUS))) begin/' rtl/reg_file.sv"
+fails = "bench"
+
+[[fault]]
+name  = "lock_lost_reset_high"
+build = "sed -i 's/lock_lost            <= 1.b0;/lock_lost            <= 1\\x27b1;/' rtl/reg_file.sv"
+fails = "bench"

@@ -3,8 +3,8 @@
 # Sign-off configuration of the metal-only spare trial
 # ------------------------------------------------------------------
 
-# The block's configuration sets its own files and can't be included,
-# so its sections from the modes on are repeated below unchanged
+# The grade's configuration sets its own files and can't be included,
+# so the trial takes the shared settings and names its own files
 include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml"]
 design  = "design.json"
 patience = 3
@@ -15,6 +15,7 @@ patience = 3
 [vars]
 base  = "build/flow"
 trial = "build/spare_trial"
+grade = "137.5"
 
 # The edit adds no cell and changes no function, so the base's
 # synthesized netlist stays the reference

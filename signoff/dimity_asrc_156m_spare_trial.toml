@@ -1,0 +1,34 @@
+# ------------------------------------------------------------------
+# dimity_asrc_156m_spare_trial.toml
+# Spare trial configuration of the 156.25 MHz grade
+# ------------------------------------------------------------------
+
+# The grade's configuration sets its own files and can't be included,
+# so the trial takes the shared settings and names its own files
+include = ["signoff/dimity_asrc_156m.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml"]
+design  = "design_156m.json"
+patience = 3
+
+# The base is a final layout of the flow, and the trial is the edit
+# made on it. Other folders are given with -D base=FOLDER and
+# -D trial=FOLDER.
+[vars]
+base  = "build/flow"
+trial = "build/spare_trial"
+grade = "156.25"
+
+# The edit adds no cell and changes no function, so the base's
+# synthesized netlist stays the reference
+[files]
+synth = "$base/synth/dimity_asrc.v"
+def   = "$trial/final/dimity_asrc.def"
+gds   = "$trial/final/dimity_asrc.gds"
+
+# ==================================================================
+# Frozen layout
+# ==================================================================
+
+[frozen]
+start  = "$base/final/dimity_asrc.def"
+keep   = ["base_layers", "pins", "outline", "ports", "pin_order", "clock_tree"]
+reason = """A metal-only change must leave every cell, fill and decap cell where the base has it, so that only the metal and via masks are made again. The chip places the block by its outline, pin shapes and ports, and the DAC pins keep the order written for the core below. The spare flops were in their clock trees from the start, and the edit moves only the D of one spare flop and the pins of one inverter pair, so the clock tree is held too."""
