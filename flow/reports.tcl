@@ -126,3 +126,36 @@ proc write_paths {dir} {
         }
     }
 }
+
+# ==================================================================
+# Grade timed beside
+# ==================================================================
+
+# The slower grade's functional constraints as a mode of their own,
+# with slow and fast scenes, once the tree is built. The new scenes
+# take parasitics only from a SPEF read after them.
+proc read_beside_grade {spef} {
+    set libraries {slow {SLOW_LIB MACRO_SLOW_LIBS} fast {FAST_LIB MACRO_FAST_LIBS}}
+    set_mode beside
+    dict for {corner names} $libraries {
+        lassign $names cells macros
+        define_scene beside_$corner -mode beside -liberty [list $::env($cells) {*}$::env($macros)]
+    }
+    set grade $::env(GRADE)
+    set ::env(GRADE) $::env(BESIDE_GRADE)
+    read_constraints $::env(FUNC_SDC) -mode beside
+    set ::env(GRADE) $grade
+    set_mode func
+    read_spef $spef
+}
+
+# Worst slacks of that grade, added to a stage summary
+proc write_beside_summary {file} {
+    set summary [open $file a]
+    foreach corner {slow fast} {
+        puts $summary [format "%-22s %10.3f" beside_setup_wns_${corner}_ns [worst_slack -max -scene beside_$corner]]
+        puts $summary [format "%-22s %10.3f" beside_hold_wns_${corner}_ns [worst_slack -min -scene beside_$corner]]
+    }
+    close $summary
+    report_checks -path_delay max -scene beside_slow -group_path_count 10 -digits 3 > [file dirname $file]/setup_beside.rpt
+}

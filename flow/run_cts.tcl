@@ -69,6 +69,25 @@ dict for {region gate} $gate_of {
     }
 }
 
+# A tree buffer that drives buffers far apart can exceed the clock
+# transition limit once routed, although the builder's estimate met
+# it. Each buffer above the sizing bound takes the next size up.
+estimate_parasitics -placement
+set sizes $::env(TREE_BUFFERS)
+set resized 0
+foreach inst [$block getInsts] {
+    set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+    if {$size < 0 || ![string match clkbuf_* [$inst getName]]} continue
+    set pin [sta::db_to_sta_pin [$inst findITerm X]]
+    while {[get_property $pin slew_max] > $::env(CLOCK_SLEW_SIZING) && $size < [llength $sizes] - 1} {
+        incr size
+        replace_cell [sta::db_to_sta_inst $inst] [lindex $sizes $size]
+        estimate_parasitics -placement
+        incr resized
+    }
+}
+puts "Clock: $resized tree buffer sizes raised for the transition limit"
+
 source $flow_dir/clock_balance.tcl
 detailed_placement
 check_legal $out_dir/illegal_tree.rpt

@@ -68,3 +68,7 @@ puts $summary [format "%-18s %10d" antenna_violations $antennas]
 close $summary
 write_paths $out_dir
 write_clock_report $out_dir/clocks.txt
+
+# The slower grade on the same parasitics
+read_beside_grade $out_dir/$design.spef
+write_beside_summary $out_dir/summary.txt
