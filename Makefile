@@ -198,9 +198,11 @@ equivalence-release-fails: release12-synth
 # Checks
 # ==================================================================
 
-# Sign-off's early checks of the constraints on the placed design
+# Sign-off's early checks of the constraints on the placed design, at
+# both grades
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS)
+	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/early/$(DESIGN)
+	signoff run signoff/$(DESIGN)_156m.toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/early/$(DESIGN)_156m
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
@@ -223,28 +225,101 @@ check-floorplan-fails: $(PLACE_DB)
 	@echo "check-floorplan-fails: every planted fault was found"
 
 # ==================================================================
+# Speed grades
+# ==================================================================
+
+# The grade's design description is design.json with the functional
+# clocks of the grade's limits, written by signoff/grade_design.py
+GRADE_DESIGN = $(DESIGN_$(DESIGN)_156m)
+GRADE_LIMITS = signoff/$(DESIGN)_156m.limits.toml
+GRADE_CHECKS = build/checks/grades
+GRADE_DB    ?= $(PLACE_DIR)/$(DESIGN).def
+
+.PHONY: grade-design check-grade-design check-grade-design-fails check-grade-sdc check-grade-sdc-fails
+
+grade-design:
+	python3 signoff/grade_design.py design.json $(GRADE_LIMITS) $(GRADE_DESIGN)
+
+# $(1) design description to start from, $(2) description written
+grade_design_from = python3 signoff/grade_design.py $(1) $(GRADE_LIMITS) $(2) && cmp -s $(2) $(GRADE_DESIGN)
+
+check-grade-design:
+	@mkdir -p $(GRADE_CHECKS)
+	@if $(call grade_design_from,design.json,$(GRADE_CHECKS)/design.json); \
+	then echo "PASS grade design: $(GRADE_DESIGN) is design.json with the clocks of $(GRADE_LIMITS)"; \
+	else echo "FAIL grade design: $(GRADE_DESIGN) is not design.json with the grade's clocks; run make grade-design"; exit 1; fi
+
+# A design.json with one more bench run must no longer match
+check-grade-design-fails:
+	@mkdir -p $(GRADE_CHECKS)/faults
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    design["bench"]["plusargs"].append("+test=open_loop +seed=9"); \
+	    json.dump(design, open(sys.argv[1], "w"), indent=2)' $(GRADE_CHECKS)/faults/design.json
+	@if $(call grade_design_from,$(GRADE_CHECKS)/faults/design.json,$(GRADE_CHECKS)/faults/written.json); \
+	then echo "check-grade-design passed a design.json that differs"; exit 1; \
+	else echo "FAIL grade design: found the planted bench run"; fi
+
+# The functional constraints of both grades, as the timer writes them
+# $(1) constraints source, $(2) folder of the written files
+define grade_constraints
+	@mkdir -p $(2)
+	$(foreach config,$(GRADE_CONFIGS),$(call logged,$(2)/$(config).log,GRADE=$(GRADE_$(config)) CHECK_DB=$(GRADE_DB) \
+	    GRADE_SOURCE=$(1) GRADE_WRITTEN=$(2)/$(config).sdc $(LAYOUT_TCL) checks/grade_sdc.tcl)
+	)
+endef
+
+compare_grades = python3 checks/compare_grades.py $(foreach config,$(GRADE_CONFIGS),$(1)/$(config).sdc signoff/$(config).limits.toml)
+
+check-grade-sdc:
+	$(call grade_constraints,$(FUNC_SDC),$(GRADE_CHECKS)/sdc)
+	$(call checked,$(GRADE_CHECKS)/sdc/compare.log,$(call compare_grades,$(GRADE_CHECKS)/sdc))
+
+# Two copies of the source must fail: one with a load that only the
+# faster grade sets, and one with a crossing bound left at the slower
+# grade's clk_link period
+check-grade-sdc-fails:
+	@mkdir -p $(GRADE_CHECKS)/faults
+	{ cat $(FUNC_SDC); echo 'if {$$::env(GRADE) eq "156.25"} { set_load 0.012 [get_ports dac_i_valid] }'; } \
+	    > $(GRADE_CHECKS)/faults/extra_load.sdc
+	$(call grade_constraints,$(GRADE_CHECKS)/faults/extra_load.sdc,$(GRADE_CHECKS)/faults/extra_load)
+	$(call must_fail,$(GRADE_CHECKS)/faults/extra_load.log,$(call compare_grades,$(GRADE_CHECKS)/faults/extra_load),extra difference: .set_load)
+	sed 's/^set link_bound .*/set link_bound 7.2705/' $(FUNC_SDC) > $(GRADE_CHECKS)/faults/literal_bound.sdc
+	@if cmp -s $(FUNC_SDC) $(GRADE_CHECKS)/faults/literal_bound.sdc; then echo "the planted bound matched nothing"; exit 1; fi
+	$(call grade_constraints,$(GRADE_CHECKS)/faults/literal_bound.sdc,$(GRADE_CHECKS)/faults/literal_bound)
+	$(call must_fail,$(GRADE_CHECKS)/faults/literal_bound.log,$(call compare_grades,$(GRADE_CHECKS)/faults/literal_bound),not derived)
+
+# ==================================================================
 # Sign-off
 # ==================================================================
 
 include checks/checks.mk
 include eco/spare_trial.mk
 include flow/handoff.mk
-include flow/trial.mk
+include flow/classes.mk
 
 SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function \
                equivalence-release
+GRADE_OWN_CHECKS = check-grade-design check-grade-sdc
 
-# The sign-off command on the final layout, then the block's own
-# checks; every part runs, and any failure fails the target. The
-# sub-make has a line of its own, because make -n runs every line
-# that names it.
+# $(1) configuration: the sign-off command on the final layout, then
+# the block's own checks at that grade. Each sub-make has a line of
+# its own, because make -n runs every line that names it.
+define signoff_grade
+	signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
+	    || touch $(SIGNOFF_DIR).failed
+	CHECK_CONFIG=$(1) $(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
+
+endef
+
+# Both grades' configurations on the one final layout, then the
+# comparison of their constraints; every part runs, and any failure
+# fails the target
 signoff: $(FINAL_GDS) $(NETLIST)
 	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def signoff/power_sources.toml
 	@rm -f $(SIGNOFF_DIR).failed
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_DIR) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
-	    || touch $(SIGNOFF_DIR).failed
-	$(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
+	$(foreach config,$(GRADE_CONFIGS),$(call signoff_grade,$(config)))
+	$(MAKE) -k $(GRADE_OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
 	@if [ -e $(SIGNOFF_DIR).failed ]; then echo "sign-off or an own check failed"; exit 1; fi
 
 # Sign-off with its figures written to runs/signoff.csv

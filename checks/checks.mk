@@ -6,7 +6,17 @@
 # Included by the Makefile after flow/config.mk and tools/flow.mk,
 # which give DESIGN, BUILD, the kit's views and the simulator recipe
 
-CHECKS_DIR ?= build/checks
+# Speed grade of the checks, named by its sign-off configuration. Its
+# design description gives the clk_bb period of the simulations, and
+# its grade the periods of the functional constraints.
+CHECK_CONFIG ?= dimity_asrc
+CHECK_GRADE   = $(GRADE_$(CHECK_CONFIG))
+CHECK_DESIGN  = $(DESIGN_$(CHECK_CONFIG))
+ifeq ($(CHECK_GRADE),)
+$(error CHECK_CONFIG $(CHECK_CONFIG) is none of $(GRADE_CONFIGS))
+endif
+
+CHECKS_DIR ?= build/checks/$(CHECK_CONFIG)
 FINAL_DIR  ?= $(BUILD)/final
 
 FINAL_DEF     ?= $(FINAL_DIR)/$(DESIGN).def
@@ -69,7 +79,7 @@ check-utilization-fails:
 CLOCK_TABLE ?= $(CHECKS_DIR)/clock_regions.rst
 
 check-clock-tree:
-	$(call checked,$(CHECKS_DIR)/clock_tree_func.log,CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	$(call checked,$(CHECKS_DIR)/clock_tree_func.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    CLOCK_TABLE=$(CLOCK_TABLE) $(LAYOUT_TCL) checks/clock_tree.tcl)
 	$(call checked,$(CHECKS_DIR)/clock_tree_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    $(LAYOUT_TCL) checks/clock_tree.tcl)
@@ -78,7 +88,7 @@ check-clock-tree:
 # The placed design, whose clocks have no tree yet, and the final one
 # with a clock buffer that drives nothing
 check-clock-tree-fails:
-	$(call must_fail,$(CHECKS_DIR)/faults/clock_tree.log,CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
+	$(call must_fail,$(CHECKS_DIR)/faults/clock_tree.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
 	    CLOCK_TABLE=$(CHECKS_DIR)/faults/clock_regions.rst $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb)
 	SOURCE_DB=$(FINAL_DEF) FAULT_DB=$(CHECKS_DIR)/faults/idle_buffer.def \
 	    $(LAYOUT_TCL) tests/cases/idle_clock_buffer.tcl > $(CHECKS_DIR)/faults/idle_buffer_plant.log 2>&1
@@ -92,14 +102,14 @@ check-clock-tree-fails:
 .PHONY: check-clock-slew check-clock-slew-fails
 
 check-clock-slew:
-	$(call checked,$(CHECKS_DIR)/clock_slew_func.log,CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	$(call checked,$(CHECKS_DIR)/clock_slew_func.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    $(LAYOUT_TCL) checks/clock_slew.tcl)
 	$(call checked,$(CHECKS_DIR)/clock_slew_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
 	    $(LAYOUT_TCL) checks/clock_slew.tcl)
 
 # The placed design, whose clocks have no tree yet
 check-clock-slew-fails:
-	$(call must_fail,$(CHECKS_DIR)/faults/clock_slew.log,CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
+	$(call must_fail,$(CHECKS_DIR)/faults/clock_slew.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
 	    $(LAYOUT_TCL) checks/clock_slew.tcl,FAIL clock_slew func slow)
 	@grep -h "^FAIL clock_slew" $(CHECKS_DIR)/faults/clock_slew.log
 
@@ -206,9 +216,9 @@ XPROP_DIR     = $(CHECKS_DIR)/xprop
 XPROP_NETLIST ?= $(NETLIST)
 
 # clk_bb period of the four-state and scan function runs, by default
-# design.json's; each run derives clk_link from it
+# the grade's design description's; each run derives clk_link from it
 DESIGN_PERIOD_NS = $(shell python3 -c 'import json; \
-    print(*[clock["period_ns"] for clock in json.load(open("design.json"))["clocks"] if clock["port"] == "clk_bb"])')
+    print(*[clock["period_ns"] for clock in json.load(open("$(CHECK_DESIGN)"))["clocks"] if clock["port"] == "clk_bb"])')
 CHECK_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
 
 $(XPROP_DIR)/files.f: FORCE
@@ -220,14 +230,14 @@ $(XPROP_DIR)/files.f: FORCE
 # $(1) file list with $(2) top and $(3) plusargs
 xprop: $(XPROP_DIR)/files.f
 	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
-	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call checked,$(XPROP_DIR)/xprop.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,\
 	    +period_ns=$(CHECK_PERIOD_NS)))
 
 # The register ring left out of reset must show unknown outputs
 xprop-fails: $(XPROP_DIR)/files.f
 	$(if $(value simulate_four_state),,$(error simulate_four_state is not defined))
-	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call must_fail,$(XPROP_DIR)/no_ring_reset.log,$(call simulate_four_state,$(XPROP_DIR)/files.f,tb_xprop,\
 	    +skip_reset=ring +period_ns=$(CHECK_PERIOD_NS)),FAIL xprop)
 
@@ -248,7 +258,7 @@ SCANFUNC_ARGS     = +seed=$(SCANFUNC_SEED) +period_ns=$(CHECK_PERIOD_NS)
 scan-function:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
 	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
-	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call checked,$(SCANFUNC_DIR)/run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,$(SCANFUNC_ARGS)))
 	@grep -q "^PASS scan function:" $(SCANFUNC_DIR)/run.log \
 	    || { echo "FAIL scan function: no verdict in $(SCANFUNC_DIR)/run.log"; exit 1; }
@@ -257,7 +267,7 @@ scan-function:
 # coefficient changed in the expected case, and rst_bb_n left out
 scan-function-fails:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
-	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
 	python3 tests/scan_shift/scan_chains.py $(SCANFUNC_DIR)/run/netlist.json --cut 3 \
 	    --netlist $(SCANFUNC_NETLIST) --copy $(SCANFUNC_DIR)/cut.v > $(SCANFUNC_DIR)/cut.log 2>&1
@@ -295,7 +305,7 @@ $(BENCH_DIR)/files.f: FORCE
 # and no error.
 bench-at: $(BENCH_DIR)/files.f
 	$(if $(value simulate_bench),,$(error simulate_bench is not defined))
-	$(if $(BENCH_PERIOD_NS),,$(error no clk_bb period in design.json))
+	$(if $(BENCH_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call checked,$(BENCH_DIR)/build.log,$(call simulate_bench,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/obj))
 	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
 	    > $(BENCH_DIR)/runs.txt

@@ -81,6 +81,10 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc [expr {$mode eq "func" ? $::env(FUNC_SDC) : $::env(SHIFT_SDC)}]
 puts "mode: $mode"
+set bb_period [get_property [get_clocks [expr {$mode eq "func" ? "clk_bb" : "scan_clk"}]] period]
+if {$mode eq "func"} {
+    puts [format "grade: %s MHz, clk_bb period %.4f ns" $::env(GRADE) $bb_period]
+}
 
 # ==================================================================
 # Parasitics
@@ -428,7 +432,7 @@ set table [open $::env(CLOCK_TABLE) w]
 puts $table "The table gives the clk_bb sinks of each region at the slow corner. Early"
 puts $table "min and late max carry the 5% derates and are held to 2.0 and 2.7 ns."
 puts $table "Mean and skew are nominal. Enable slack is the setup slack at the"
-puts $table "gate's GATE pin. All times are in ns."
+puts $table [format "gate's GATE pin with clk_bb at %s MHz (%.4g ns). All times are in ns." $::env(GRADE) $bb_period]
 puts $table ""
 puts $table [format "The earliest clk_bb pin lies %.3f ns above 2.0 ns and the latest %.3f ns" $early_margin $late_margin]
 puts $table "below 2.7 ns."

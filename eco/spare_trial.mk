@@ -45,14 +45,21 @@ $(SPARE_FINAL_GDS): $(SPARE_FINAL_DB) flow/merge_gds.py
 # Sign-off
 # ==================================================================
 
-# The trial's own configuration, then the block's layout checks on
-# the trial's DEF and parasitics; every part runs, and any failure
-# fails the target
-signoff-spare-trial: $(SPARE_FINAL_GDS)
-	@rm -f $(SPARE_SIGNOFF_DIR).failed
-	signoff run signoff/$(DESIGN)_spare_trial.toml --out $(SPARE_SIGNOFF_DIR) \
+# The trial's configuration at each grade, then the block's layout
+# checks on the trial's DEF and parasitics at that grade; every part
+# runs, and any failure fails the target. Each sub-make has a line of
+# its own, because make -n runs every line that names it.
+# $(1) the grade's configuration
+define signoff_spare_grade
+	signoff run signoff/$(1)_spare_trial.toml --out $(SPARE_SIGNOFF_DIR)/$(1) \
 	    -D base=$(BUILD) -D trial=$(SPARE_TRIAL_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || touch $(SPARE_SIGNOFF_DIR).failed
-	$(MAKE) -k check-clock-tree check-clock-slew check-spares CHECKS_DIR=$(SPARE_TRIAL_DIR)/checks \
+	CHECK_CONFIG=$(1) $(MAKE) -k check-clock-tree check-clock-slew check-spares CHECKS_DIR=$(SPARE_TRIAL_DIR)/checks/$(1) \
 	    FINAL_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def FINAL_SPEF=$(SPARE_FINAL_DIR)/$(DESIGN).spef \
 	    SPARES_USED="$$(cat $(SPARE_EDIT_DIR)/used_spares.txt)" || touch $(SPARE_SIGNOFF_DIR).failed
+
+endef
+
+signoff-spare-trial: $(SPARE_FINAL_GDS)
+	@rm -f $(SPARE_SIGNOFF_DIR).failed
+	$(foreach config,$(GRADE_CONFIGS),$(call signoff_spare_grade,$(config)))
 	@if [ -e $(SPARE_SIGNOFF_DIR).failed ]; then echo "the trial's sign-off or a layout check failed"; exit 1; fi

@@ -25,9 +25,14 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Estimates by placement or global routes, or an extracted SPEF
+# Estimates by placement or global routes, an extracted SPEF, or one
+# extracted SPEF for each corner
 set parasitics [expr {[info exists ::env(CLASS_PARASITICS)] ? $::env(CLASS_PARASITICS) : "placement"}]
-if {[info exists ::env(CLASS_SPEF)]} {
+if {[info exists ::env(CLASS_SPEF_SLOW)] && [info exists ::env(CLASS_SPEF_FAST)]} {
+    read_spef -corner slow $::env(CLASS_SPEF_SLOW)
+    read_spef -corner fast $::env(CLASS_SPEF_FAST)
+    set parasitics "extracted at each corner, $::env(CLASS_SPEF_SLOW) and $::env(CLASS_SPEF_FAST)"
+} elseif {[info exists ::env(CLASS_SPEF)]} {
     read_spef $::env(CLASS_SPEF)
     set parasitics "extracted, $::env(CLASS_SPEF)"
 } else {
@@ -270,7 +275,7 @@ proc slack_of {entry} {
 
 set report [open $out_dir/path_classes.txt w]
 puts $report "Database      $::env(CLASS_DB)"
-puts $report "Constraints   $::env(FUNC_SDC)"
+puts $report "Constraints   $::env(FUNC_SDC), grade $::env(GRADE) MHz"
 foreach clock [all_clocks] {
     puts $report [format "%-13s %.4f ns" "[get_name $clock] period" [expr {[get_property $clock period]}]]
 }

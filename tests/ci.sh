@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ====================================================================
 # ci.sh
-# Landing checks: bench, mutants, placement, proofs
+# Landing checks: benches, mutants, placement, proofs
 # ====================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -36,7 +36,12 @@ signoff_step() {
 mkdir -p build/ci
 
 step function signoff_step signoff/dimity_asrc.toml build/ci/function --only lock,design,bench,coverage,mutants
+step grade-function signoff_step signoff/dimity_asrc_156m.toml build/ci/grade_function --only lock,design,bench
+step grade-design make check-grade-design
+step grade-design-fails make check-grade-design-fails
 step placement make place
+step grade-constraints make check-grade-sdc
+step grade-constraints-fails make check-grade-sdc-fails
 step floorplan-check make check-floorplan
 step floorplan-check-fails make check-floorplan-fails
 step equivalence make equivalence
