@@ -55,11 +55,12 @@ equivalence: $(EQUIV_DIR)/proved
 # Stages
 # ==================================================================
 
-# A stage runs again when the content of its inputs, the tools or the
-# command-line settings change, not their dates
+# A stage runs again when the content of its inputs, the tools, the
+# command-line settings or the grade that it is built for change, not
+# their dates
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(MAKEOVERRIDES)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(MAKEOVERRIDES) GRADE=$(GRADE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 

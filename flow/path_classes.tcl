@@ -15,7 +15,16 @@ set_thread_count $::env(THREADS)
 # ==================================================================
 
 source $flow_dir/corners.tcl
-read_db $::env(CLASS_DB)
+if {[file extension $::env(CLASS_DB)] eq ".def"} {
+    read_lef $::env(TECH_LEF)
+    read_lef $::env(SC_LEF)
+    foreach lef $::env(MACRO_LEFS) {
+        read_lef $lef
+    }
+    read_def $::env(CLASS_DB)
+} else {
+    read_db $::env(CLASS_DB)
+}
 
 # Clocks are propagated once the tree stands, as in the stages after it
 set ::clock_tree_built [expr {[llength [get_cells -quiet clkbuf_*]] > 0}]
