@@ -38,12 +38,21 @@ LIBS_typ  = $(TYP_LIB) $(MACRO_TYP_LIBS)
 LIBS_fast = $(FAST_LIB) $(MACRO_FAST_LIBS)
 
 HANDOFF_SPEFS  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)_$(corner).spef)
-HANDOFF_SDCS   = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)_$(mode).sdc)
-HANDOFF_MODELS = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)_$(mode)_$(corner).lib))
-HANDOFF_VIEWS  = $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v \
-                 $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
-HANDOFF_PINS   = $(HANDOFF_DIR)/pin_table.rst
-HANDOFF_REGIONS = $(HANDOFF_DIR)/clock_regions.rst
+# Constraints, timing models and the region table come once for each
+# speed grade, named by its sign-off configuration. The layout views
+# and parasitics serve both.
+HANDOFF_GRADES  = $(GRADE_CONFIGS)
+HANDOFF_SDCS    = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(grade)_$(mode).sdc))
+HANDOFF_MODELS  = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                      $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(grade)_$(mode)_$(corner).lib)))
+HANDOFF_VIEWS   = $(HANDOFF).gds $(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v \
+                  $(HANDOFF_SPEFS) $(HANDOFF_SDCS) $(HANDOFF_MODELS)
+HANDOFF_PINS    = $(HANDOFF_DIR)/pin_table.rst
+HANDOFF_REGIONS = $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(grade)_clock_regions.rst)
+
+# Committed region tables of the grades
+REGIONS_dimity_asrc      = runs/clock_regions.rst
+REGIONS_dimity_asrc_156m = runs/clock_regions_156m.rst
 
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(HANDOFF_DB)
 
@@ -72,34 +81,45 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_DB) flow/handoff_spef.tcl
 	$(call logged,$(HANDOFF_LOGS)/spef.log,$(HANDOFF_ENV) FINAL_DEF=$(HANDOFF_DEF) \
 	    openroad -threads $(HANDOFF_THREADS) -exit -no_splash flow/handoff_spef.tcl)
 
-$(HANDOFF)_%.sdc: constraints/$(DESIGN)_%.sdc $(HANDOFF_DB) flow/handoff_sdc.tcl flow/corners.tcl
-	$(call handoff_session,$(HANDOFF_ENV) FINAL_SPEF=$(HANDOFF_PARASITICS) HANDOFF_MODE=$* MODE_SDC=$< HANDOFF_SDC=$@,\
-	    flow/handoff_sdc.tcl,$(HANDOFF_LOGS)/sdc_$*.log)
+# $(1) grade, $(2) mode
+define sdc_rule
+$(HANDOFF_DIR)/$(1)_$(2).sdc: constraints/$(DESIGN)_$(2).sdc $(HANDOFF_DB) flow/handoff_sdc.tcl flow/corners.tcl
+	$$(call handoff_session,$$(HANDOFF_ENV) GRADE=$$(GRADE_$(1)) FINAL_SPEF=$$(HANDOFF_PARASITICS) HANDOFF_MODE=$(2) \
+	    MODE_SDC=$$< HANDOFF_SDC=$$@,flow/handoff_sdc.tcl,$$(HANDOFF_LOGS)/sdc_$(1)_$(2).log)
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(grade),$(mode)))))
 
-# Per-region clk_bb table from the routed database
-$(HANDOFF_REGIONS): $(HANDOFF_DB) checks/clock_tree.tcl
-	$(call checked,$(HANDOFF_LOGS)/clock_regions.log,CLOCK_MODE=func CHECK_DB=$(HANDOFF_DEF) CHECK_SPEF=$(HANDOFF_PARASITICS) \
-	    CLOCK_TABLE=$@ $(LAYOUT_TCL) checks/clock_tree.tcl)
+# Per-region clk_bb table from the routed database, at each grade
+# $(1) grade
+define regions_rule
+$(HANDOFF_DIR)/$(1)_clock_regions.rst: $(HANDOFF_DB) checks/clock_tree.tcl $(FUNC_SDC)
+	$$(call checked,$$(HANDOFF_LOGS)/$(1)_clock_regions.log,GRADE=$$(GRADE_$(1)) CLOCK_MODE=func CHECK_DB=$$(HANDOFF_DEF) \
+	    CHECK_SPEF=$$(HANDOFF_PARASITICS) CLOCK_TABLE=$$@ $$(LAYOUT_TCL) checks/clock_tree.tcl)
+endef
+$(foreach grade,$(HANDOFF_GRADES),$(eval $(call regions_rule,$(grade))))
 
 # Pin and strap tables of the integration notes
 $(HANDOFF_PINS): $(HANDOFF_DB) flow/pin_table.py
 	@mkdir -p $(@D)
 	python3 flow/pin_table.py $(HANDOFF_DEF) $@
 
-# $(1) mode, $(2) corner
+# One session a corner, since with several corners loaded the fast
+# model takes the slow corner's delays
+# $(1) grade, $(2) mode, $(3) corner
 define model_rule
-$(HANDOFF)_$(1)_$(2).lib: $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(HANDOFF_DB) flow/handoff_model.tcl flow/reset_arcs.py
-	$$(call handoff_session,$$(HANDOFF_ENV) HANDOFF_MODE=$(1) HANDOFF_CORNER=$(2) CORNER_LIBS="$$(LIBS_$(2))",\
-	    flow/handoff_model.tcl,$$(HANDOFF_LOGS)/model_$(1)_$(2).log)
+$(HANDOFF_DIR)/$(1)_$(2)_$(3).lib: $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF)_$(3).spef $(HANDOFF_DB) flow/handoff_model.tcl \
+    flow/reset_arcs.py
+	$$(call handoff_session,$$(HANDOFF_ENV) HANDOFF_NAME=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) CORNER_LIBS="$$(LIBS_$(3))",\
+	    flow/handoff_model.tcl,$$(HANDOFF_LOGS)/model_$(1)_$(2)_$(3).log)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call model_rule,$(mode),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call model_rule,$(grade),$(mode),$(corner))))))
 
 # ==================================================================
 # Checks of the views
 # ==================================================================
 
 HANDOFF_CHECKS ?= $(HANDOFF_DIR)/checks
-SIGNOFF_REPORT  = $(HANDOFF_SIGNOFF)/report.json
 TIMING_TCL      = sta -no_splash -threads $(HANDOFF_THREADS) -exit
 SIGNOFF_TCL     = openroad -no_splash -threads $(HANDOFF_THREADS) -exit
 CHECK_LEFS      = $(TECH_LEF) $(SC_LEF) $(MACRO_LEFS)
@@ -112,7 +132,8 @@ define handoff_checked
 	    if [ $$status -ne 0 ] || grep -q "^FAIL" $(1) || ! grep -q "^PASS" $(1); then echo "failed, see $(1)"; exit 1; fi
 endef
 
-HANDOFF_CASES = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)-$(corner)))
+HANDOFF_CASES = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),\
+                    $(foreach corner,$(HANDOFF_CORNERS),$(grade)-$(mode)-$(corner))))
 
 .PHONY: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case) check-handoff-liberty-$(case))
 
@@ -136,8 +157,15 @@ check-handoff-notes: $(HANDOFF_DB)
 regions_check = python3 -c 'import sys; built = open(sys.argv[1]).read(); same = open(sys.argv[2]).read().endswith(built); \
     print("PASS regions: the table matches" if same else "FAIL regions: " + sys.argv[2] + " differs"); sys.exit(not same)' $(1) $(2)
 
+# $(1) grade
+define regions_grade_check
+	$(call handoff_checked,$(HANDOFF_CHECKS)/$(1)_regions.log,\
+	    $(call regions_check,$(HANDOFF_DIR)/$(1)_clock_regions.rst,$(REGIONS_$(1))))
+
+endef
+
 check-handoff-regions: $(HANDOFF_REGIONS)
-	$(call handoff_checked,$(HANDOFF_CHECKS)/regions.log,$(call regions_check,$<,runs/clock_regions.rst))
+	$(foreach grade,$(HANDOFF_GRADES),$(call regions_grade_check,$(grade)))
 
 check-handoff-lef: $(HANDOFF).lef
 	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(HANDOFF_DEF) design.json doc/interface.rst)
@@ -161,36 +189,41 @@ check-handoff-spef-%: $(HANDOFF)_%.spef $(HANDOFF).v
 # from or to a port may differ by up to 20 ps, because sign-off picks
 # the reference register at one corner and the flow at slow and fast
 # together.
-# $(1) mode, $(2) corner, $(3) constraints file
-sdc_check = CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_LIBS="$(LIBS_$(2))" CHECK_LEFS="$(CHECK_LEFS)" \
-            CHECK_NETLIST=$(HANDOFF).v CHECK_SPEF=$(HANDOFF)_$(2).spef CHECK_SDC=$(3) DESIGN=$(DESIGN) \
-            SIGNOFF_REPORT=$(SIGNOFF_REPORT) SIGNOFF_DEF=$(HANDOFF_DEF) CHECK_TOLERANCE=0.001 CHECK_PORT_TOLERANCE=0.020 \
-            $(SIGNOFF_TCL) tests/handoff/check_sdc.tcl
+# Each grade is compared with its own sign-off run.
+# $(1) grade, $(2) mode, $(3) corner, $(4) constraints file
+sdc_check = CHECK_MODE=$(2) CHECK_CORNER=$(3) CHECK_LIBS="$(LIBS_$(3))" CHECK_LEFS="$(CHECK_LEFS)" \
+            CHECK_NETLIST=$(HANDOFF).v CHECK_SPEF=$(HANDOFF)_$(3).spef CHECK_SDC=$(4) DESIGN=$(DESIGN) \
+            SIGNOFF_REPORT=$(HANDOFF_SIGNOFF)/$(1)/report.json SIGNOFF_DEF=$(HANDOFF_DEF) CHECK_TOLERANCE=0.001 \
+            CHECK_PORT_TOLERANCE=0.020 $(SIGNOFF_TCL) tests/handoff/check_sdc.tcl
 
 check-handoff-sdc: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case))
 
 check-handoff-liberty: $(foreach case,$(HANDOFF_CASES),check-handoff-liberty-$(case))
 
 # Port timing of the block or of its model, in a session of its own
-# $(1) mode, $(2) corner, $(3) view, $(4) model file, $(5) table
-port_timing = PORT_VIEW=$(3) PORT_TABLE=$(5) CHECK_SDC=$(HANDOFF)_$(1).sdc CHECK_NETLIST=$(HANDOFF).v \
-              CHECK_LIBS="$(LIBS_$(2))" CHECK_SPEF=$(HANDOFF)_$(2).spef MODEL_LIB=$(4) DESIGN=$(DESIGN) \
+# $(1) grade, $(2) mode, $(3) corner, $(4) view, $(5) model file, $(6) table
+port_timing = PORT_VIEW=$(4) PORT_TABLE=$(6) CHECK_SDC=$(HANDOFF_DIR)/$(1)_$(2).sdc CHECK_NETLIST=$(HANDOFF).v \
+              CHECK_LIBS="$(LIBS_$(3))" CHECK_SPEF=$(HANDOFF)_$(3).spef MODEL_LIB=$(5) DESIGN=$(DESIGN) \
               $(TIMING_TCL) tests/handoff/port_timing.tcl
 
-# $(1) mode, $(2) corner
+# $(1) grade, $(2) mode, $(3) corner
 define case_checks
-check-handoff-sdc-$(1)-$(2): $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(HANDOFF).v
-	$$(call handoff_checked,$$(HANDOFF_CHECKS)/sdc_$(1)_$(2).log,$$(call sdc_check,$(1),$(2),$(HANDOFF)_$(1).sdc))
+check-handoff-sdc-$(1)-$(2)-$(3): $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF)_$(3).spef $(HANDOFF).v
+	$$(call handoff_checked,$$(HANDOFF_CHECKS)/sdc_$(1)_$(2)_$(3).log,\
+	    $$(call sdc_check,$(1),$(2),$(3),$(HANDOFF_DIR)/$(1)_$(2).sdc))
 
-check-handoff-liberty-$(1)-$(2): $(HANDOFF)_$(1)_$(2).lib $(HANDOFF)_$(1).sdc $(HANDOFF)_$(2).spef $(HANDOFF).v
-	$$(call checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_block.log,\
-	    $$(call port_timing,$(1),$(2),block,,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/block.tsv))
-	$$(call checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_model.log,\
-	    $$(call port_timing,$(1),$(2),model,$(HANDOFF)_$(1)_$(2).lib,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/model.tsv))
-	$$(call handoff_checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2).log,python3 tests/handoff/compare_ports.py $(1)/$(2) \
-	    $(HANDOFF)_$(1).sdc $$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/block.tsv $$(HANDOFF_CHECKS)/liberty/$(1)_$(2)/model.tsv)
+check-handoff-liberty-$(1)-$(2)-$(3): $(HANDOFF_DIR)/$(1)_$(2)_$(3).lib $(HANDOFF_DIR)/$(1)_$(2).sdc $(HANDOFF)_$(3).spef \
+    $(HANDOFF).v
+	$$(call checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3)_block.log,\
+	    $$(call port_timing,$(1),$(2),$(3),block,,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3)/block.tsv))
+	$$(call checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3)_model.log,\
+	    $$(call port_timing,$(1),$(2),$(3),model,$(HANDOFF_DIR)/$(1)_$(2)_$(3).lib,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3)/model.tsv))
+	$$(call handoff_checked,$$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3).log,python3 tests/handoff/compare_ports.py $(2)/$(3) \
+	    $(HANDOFF_DIR)/$(1)_$(2).sdc $$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3)/block.tsv \
+	    $$(HANDOFF_CHECKS)/liberty/$(1)_$(2)_$(3)/model.tsv)
 endef
-$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call case_checks,$(mode),$(corner)))))
+$(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+    $(eval $(call case_checks,$(grade),$(mode),$(corner))))))
 
 # ==================================================================
 # Checks seen to fail
@@ -222,19 +255,19 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	sed -e '/^set_propagated_clock/d' -e 's/ -reference_pin \[get_pins {[^}]*}\]//' $(HANDOFF)_func.sdc \
 	    > $(HANDOFF_FAULTS)/ideal_clocks.sdc
 	$(call must_fail,$(HANDOFF_FAULTS)/sdc_ideal.log,\
-	    $(call sdc_check,func,slow,$(HANDOFF_FAULTS)/ideal_clocks.sdc),FAIL sdc func/slow/setup)
-	$(call must_fail,$(HANDOFF_FAULTS)/sdc_sourced.log,$(call sdc_check,func,slow,$(FUNC_SDC)),FAIL sdc: .* reads)
+	    $(call sdc_check,$(DESIGN),func,slow,$(HANDOFF_FAULTS)/ideal_clocks.sdc),FAIL sdc func/slow/setup)
+	$(call must_fail,$(HANDOFF_FAULTS)/sdc_sourced.log,$(call sdc_check,$(DESIGN),func,slow,$(FUNC_SDC)),FAIL sdc: .* reads)
 	grep -v '^#' $(HANDOFF)_func.sdc > $(HANDOFF_FAULTS)/no_reasons.sdc
 	$(call must_fail,$(HANDOFF_FAULTS)/sdc_reasons.log,\
-	    $(call sdc_check,func,slow,$(HANDOFF_FAULTS)/no_reasons.sdc),FAIL sdc: .* without a reason)
+	    $(call sdc_check,$(DESIGN),func,slow,$(HANDOFF_FAULTS)/no_reasons.sdc),FAIL sdc: .* without a reason)
 	@echo "fast model written from the constraints as before the clock tree"
 	$(call handoff_session,$(HANDOFF_ENV) CORNER_LIBS="$(LIBS_fast)" FAULTY_SPEF=$(HANDOFF)_fast.spef \
 	    FAULTY_SDC=$(HANDOFF_FAULTS)/ideal_clocks.sdc FAULTY_MODEL=$(HANDOFF_FAULTS)/ideal_clocks_fast.lib,\
 	    tests/handoff/faulty_model.tcl,$(HANDOFF_FAULTS)/ideal_clocks_model.log)
 	$(call checked,$(HANDOFF_FAULTS)/liberty_block.log,\
-	    $(call port_timing,func,fast,block,,$(HANDOFF_FAULTS)/liberty/block.tsv))
+	    $(call port_timing,$(DESIGN),func,fast,block,,$(HANDOFF_FAULTS)/liberty/block.tsv))
 	$(call checked,$(HANDOFF_FAULTS)/liberty_model.log,\
-	    $(call port_timing,func,fast,model,$(HANDOFF_FAULTS)/ideal_clocks_fast.lib,$(HANDOFF_FAULTS)/liberty/model.tsv))
+	    $(call port_timing,$(DESIGN),func,fast,model,$(HANDOFF_FAULTS)/ideal_clocks_fast.lib,$(HANDOFF_FAULTS)/liberty/model.tsv))
 	$(call must_fail,$(HANDOFF_FAULTS)/liberty.log,python3 tests/handoff/compare_ports.py func/fast $(HANDOFF)_func.sdc \
 	    $(HANDOFF_FAULTS)/liberty/block.tsv $(HANDOFF_FAULTS)/liberty/model.tsv,FAIL liberty func/fast: dac_)
 	@echo "slow model with the reset arcs as written, clock insertion delay inside"
@@ -243,9 +276,9 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	    FAULTY_SDC=$(HANDOFF_FAULTS)/no_drivers.sdc FAULTY_MODEL=$(HANDOFF_FAULTS)/reset_latency_slow.lib,\
 	    tests/handoff/faulty_model.tcl,$(HANDOFF_FAULTS)/reset_latency_model.log)
 	$(call checked,$(HANDOFF_FAULTS)/resets_block.log,\
-	    $(call port_timing,func,slow,block,,$(HANDOFF_FAULTS)/resets/block.tsv))
+	    $(call port_timing,$(DESIGN),func,slow,block,,$(HANDOFF_FAULTS)/resets/block.tsv))
 	$(call checked,$(HANDOFF_FAULTS)/resets_model.log,\
-	    $(call port_timing,func,slow,model,$(HANDOFF_FAULTS)/reset_latency_slow.lib,$(HANDOFF_FAULTS)/resets/model.tsv))
+	    $(call port_timing,$(DESIGN),func,slow,model,$(HANDOFF_FAULTS)/reset_latency_slow.lib,$(HANDOFF_FAULTS)/resets/model.tsv))
 	$(call must_fail,$(HANDOFF_FAULTS)/resets.log,python3 tests/handoff/compare_ports.py func/slow $(HANDOFF)_func.sdc \
 	    $(HANDOFF_FAULTS)/resets/block.tsv $(HANDOFF_FAULTS)/resets/model.tsv,FAIL liberty func/slow: rst_)
 	@for pin in rst_bb_n rst_link_n rst_ring_n; do \
@@ -256,7 +289,7 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	@echo "slow model with a hold arc on rst_link_n"
 	python3 tests/handoff/plant_reset_hold.py $(HANDOFF)_func_slow.lib rst_link_n $(HANDOFF_FAULTS)/reset_hold_slow.lib
 	$(call checked,$(HANDOFF_FAULTS)/reset_hold_model.log,\
-	    $(call port_timing,func,slow,model,$(HANDOFF_FAULTS)/reset_hold_slow.lib,$(HANDOFF_FAULTS)/reset_hold/model.tsv))
+	    $(call port_timing,$(DESIGN),func,slow,model,$(HANDOFF_FAULTS)/reset_hold_slow.lib,$(HANDOFF_FAULTS)/reset_hold/model.tsv))
 	$(call must_fail,$(HANDOFF_FAULTS)/reset_hold.log,python3 tests/handoff/compare_ports.py func/slow $(HANDOFF)_func.sdc \
 	    $(HANDOFF_FAULTS)/resets/block.tsv $(HANDOFF_FAULTS)/reset_hold/model.tsv,FAIL liberty func/slow: rst_link_n untimed_hold)
 	@echo "integration notes with a DAC pin moved"
@@ -267,5 +300,11 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	@echo "per-region table with one enable slack changed"
 	sed 's/^\(loop   u_cg_loop.u_icg .*\) [0-9.]*$$/\1 9.999/' \
 	    runs/clock_regions.rst > $(HANDOFF_FAULTS)/regions.rst
-	$(call must_fail,$(HANDOFF_FAULTS)/regions.log,$(call regions_check,$(HANDOFF_REGIONS),$(HANDOFF_FAULTS)/regions.rst),FAIL regions)
+	$(call must_fail,$(HANDOFF_FAULTS)/regions.log,$(call regions_check,$(HANDOFF_DIR)/$(DESIGN)_clock_regions.rst,\
+	    $(HANDOFF_FAULTS)/regions.rst),FAIL regions)
+	@echo "the faster grade's constraints against the block's sign-off, and its region table against the block's"
+	$(call must_fail,$(HANDOFF_FAULTS)/sdc_grade.log,\
+	    $(call sdc_check,$(DESIGN),func,slow,$(HANDOFF_DIR)/$(DESIGN)_156m_func.sdc),FAIL sdc func/slow/setup)
+	$(call must_fail,$(HANDOFF_FAULTS)/regions_grade.log,$(call regions_check,$(HANDOFF_DIR)/$(DESIGN)_156m_clock_regions.rst,\
+	    $(REGIONS_$(DESIGN))),FAIL regions)
 	@echo "check-handoff-fails: every planted fault was found"

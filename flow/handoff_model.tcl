@@ -28,10 +28,11 @@ read_spef $out_dir/${design}_$corner.spef
 # at several ports is split into one clock a port, of the same
 # waveform, because the model relates every arc of one clock to its
 # first port, with the worst check of all the trees.
-set file [open $out_dir/${design}_$mode.sdc]
+set view     $::env(HANDOFF_NAME)
+set file [open $out_dir/${view}_$mode.sdc]
 set text [read $file]
 close $file
-set model_sdc $out_dir/model/${design}_${mode}_$corner.sdc
+set model_sdc $out_dir/model/${view}_${mode}_$corner.sdc
 file mkdir [file dirname $model_sdc]
 set file [open $model_sdc w]
 foreach line [split $text \n] {
@@ -59,9 +60,9 @@ read_sdc $model_sdc
 # slack under that bound, and lose any hold arc, as the block has none.
 set bounds {}
 set pattern {^set_max_delay -ignore_clock_latency ([\d.]+) -from \[get_ports \{([^\}]*)\}\]$}
-foreach {line bound names} [regexp -all -inline -line $pattern $text] {
-    foreach name $names {
-        dict set bounds $name $bound
+foreach {line bound ports} [regexp -all -inline -line $pattern $text] {
+    foreach port $ports {
+        dict set bounds $port $bound
     }
 }
 if {![dict size $bounds]} {
@@ -70,7 +71,7 @@ if {![dict size $bounds]} {
 
 # Worst slack for each edge at the pin and each clock, as the model
 # holds one arc a clock pin and edge
-set resets $out_dir/model/${design}_${mode}_${corner}_resets.tsv
+set resets $out_dir/model/${view}_${mode}_${corner}_resets.tsv
 set file [open $resets w]
 dict for {name bound} $bounds {
     foreach clock [all_clocks] {
@@ -93,6 +94,6 @@ close $file
 # Model
 # ==================================================================
 
-set written $out_dir/model/${design}_${mode}_${corner}_written.lib
-write_timing_model -library_name ${design}_${mode}_$corner -cell_name $design $written
-puts [exec python3 $flow_dir/reset_arcs.py $written $resets $out_dir/${design}_${mode}_$corner.lib {*}[dict keys $bounds]]
+set written $out_dir/model/${view}_${mode}_${corner}_written.lib
+write_timing_model -library_name ${view}_${mode}_$corner -cell_name $design $written
+puts [exec python3 $flow_dir/reset_arcs.py $written $resets $out_dir/${view}_${mode}_$corner.lib {*}[dict keys $bounds]]

@@ -53,12 +53,48 @@ foreach call $clocks {
 # Written constraints
 # ==================================================================
 
+set grade $::env(GRADE)
 set banner [format "# %s\n# %s\n" [file tail $output] \
-    [dict get {func "Functional mode constraints of the routed block" \
-               shift "Scan shift constraints of the routed block"} $mode]]
+    [dict get [list func "Functional constraints of the $grade MHz grade" \
+                    shift "Scan shift constraints of the $grade MHz grade"] $mode]]
 set rule "# [string repeat - 66]\n"
 if {![regsub {^#[^\n]*\n#[^\n]*\n#[^\n]*\n#[^\n]*\n} $text $rule$banner$rule text]} {
     error "$source does not begin with its banner"
+}
+
+# The grade's periods take the place of the table of both grades, and
+# every period and bound is written as a number, so that any timer
+# reads the file alone
+if {$mode eq "func"} {
+    set section "# [string repeat = 66]\n# Speed grade\n# [string repeat = 66]\n\n"
+    append section [format "# The %s MHz grade: clk_bb %s ns, clk_link %s ns (300 ppm fast, the\n" \
+        $grade $::bb_period $::link_period]
+    append section [format "# fastest that the PHY recovers) and clk_ring %s ns. Every bound below\n" $::ring_period]
+    append section "# is derived from these periods.\n"
+    if {![regsub {# =+\n# Speed grades\n# =+\n.*?\nset ring_period [^\n]*\n} $text $section text]} {
+        error "$source has no section of speed grades"
+    }
+}
+set values {}
+foreach name {bb_period link_period ring_period scan_period reset_bound link_bound ring_bound} {
+    if {[info exists ::$name]} {
+        dict set values $name [set ::$name]
+    }
+}
+set lines {}
+foreach line [split $text \n] {
+    if {[regexp {^set (\w+) } $line -> name] && [dict exists $values $name]} continue
+    lappend lines $line
+}
+set text [join $lines \n]
+dict for {name value} $values {
+    set text [string map [list "\$$name" $value] $text]
+}
+if {[regexp {\$(\w+_period|\w+_bound)} $text found]} {
+    error "$source still names $found after the periods and bounds were written as numbers"
+}
+if {[string first GRADE $text] >= 0} {
+    error "$source still names GRADE outside its section of speed grades"
 }
 
 # The clocks are propagated, since the tree is built

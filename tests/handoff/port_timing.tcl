@@ -111,7 +111,7 @@ foreach port [get_ports *] {
     if {$name in $clock_ports} continue
     foreach side {max min} {
         if {$direction eq "input"} {
-            set ends [sta::find_timing_paths -from $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
+            set ends [sta::find_timing_paths -from $port -path_delay $side -group_path_count 100 -endpoint_path_count 1]
         } else {
             set ends [sta::find_timing_paths -to $port -path_delay $side -group_path_count 1 -endpoint_path_count 1]
         }
@@ -121,6 +121,13 @@ foreach port [get_ports *] {
         # least slack
         set worst ""
         foreach end $ends {
+            # A bound that ends on a pin without a check, where the case
+            # analysis cuts the arc on (the reset bypass mux's test input
+            # in func), times no path of the chip, and no model holds it
+            if {[$end is_path_delay] && [$end target_clk] eq "NULL"
+                && ![[[$end vertex] pin] is_top_level_port]} {
+                continue
+            }
             set slack [$end slack]
             if {$worst eq "" || $slack < [lindex $worst 0]} {
                 if {$direction eq "input"} {
