@@ -18,10 +18,12 @@ Bench runs are named by their plusargs (``test=NAME``). Rows R2 come from
 a second reading of the plan, row R3 from the change to eight taps, and
 rows RR-1 to RR-4 from the plan of release 1.1 (spare cells, clock trees
 without idle buffers, exact reset arcs), rows RR-5 to RR-8 from the
-plan of release 1.2 (the lock-loss flag by a metal-only change) and rows
+plan of release 1.2 (the lock-loss flag by a metal-only change), rows
 RR-9 to RR-13 from the plan of release 1.3 and of a faster grade (the
-flag in the RTL, a bench for any clock, a 6.4 ns trial), which were
-reviewed the same way against the released block.
+flag in the RTL, a bench for any clock, a 6.4 ns trial), and rows RR-14
+to RR-18 from the plan of release 2.0 (a 156.25 MHz grade signed off on
+the same layout), which were reviewed the same way against the released
+block.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -172,6 +174,31 @@ reviewed the same way against the released block.
      - minor
      - Both runs take clk_bb's period, derive clk_link from it, size their runs in cycles and print the period used.
      - Both runs and the whole bench at 7.2727 ns and at 6.4 ns (run R22).
+   * - RR-14
+     - The spare trial's configuration holds the block's limits alone, so a rerouted spare net is judged at 7.2727 ns, where the worst path keeps +1.32 ns, while the faster grade keeps about +0.44 ns; a metal change could pass the trial and break the 156.25 MHz grade.
+     - serious
+     - The trial, and every later metal-only change, is judged by two configurations, one per grade, each with its limits, design description, frozen table and recorded row.
+     - The spare trial's two sign-off runs on the release 2.0 layout (run R29).
+   * - RR-15
+     - Before the bench was locked, sign-off ran only its lock, design and bench checks at 6.4 ns, not the gate-level runs, coverage or mutants, whose bar leaves a margin of one mutant.
+     - serious
+     - The grade's configuration runs every check of the bench on the new layout. Mutant 16 (the chan_q gate's enable stuck at 1) survives at 6.4 ns, because the one test that toggles both channels in tracking meets it on the harmless parity of the NCO's word advance at that period; it is listed as a weakness of the grade.
+     - The grade's sign-off runs (runs R28 and R30), and the trace of mutant 16 (run R28).
+   * - RR-16
+     - The locked pending row ``*`` lets the project list any item of either configuration, so the block's grade could end open on the new layout while the plan says it stays signed off.
+     - serious
+     - A grade is released only by a run with the release bars, so no pending row stands for a released grade.
+     - The clean-checkout release run of both configurations (run R30).
+   * - RR-17
+     - Sign-off reads periods, uncertainty, derates and port budgets but not the values of set_max_delay, so a crossing or reset bound left at 137.5 MHz in a shared source would bound the faster grade's crossings at the slower period, and the hand-off reset arcs would follow it.
+     - moderate
+     - One source for both grades, in which the grade chooses the periods and every crossing and reset bound is derived from its two clocks' periods. ``make check-grade-sdc`` compares the two grades' constraints as the timer reads them, and fails on any other difference or on a bound that is not derived.
+     - ``make check-grade-sdc`` and ``make check-grade-sdc-fails`` (runs R28 and R30), and the grade's timing models.
+   * - RR-18
+     - 6.4 / 6.3981 is 1.000297, so 6.3981 ns is 297 ppm and not 300 ppm.
+     - minor
+     - The grade's limits, design description and constraints use 6.398 ns.
+     - The grade's limits and ``make check-grade-design``.
 
 2 Reset Coverage
 ================

@@ -8,7 +8,9 @@ Runs
 ====
 
 Table 1 lists every run that decided something, at the slow corner in
-func mode. Records of each are beside this file.
+func mode. Records of each are beside this file. From run R28 the WNS is
+that of the 156.25 MHz grade, and the 137.5 MHz grade's is in the run's
+record.
 
 Table 1. Runs
 
@@ -42,6 +44,7 @@ R24   e9bc8aa   final        +1.323    0         +0.079    0        0     600,96
 R25   af9dcaf   sign-off     +1.321    0         +0.057    0        0     600,962    release 1.3 build, recorded
 R26   af9dcaf   sign-off     +1.321    0         +0.057    0        0     600,962    spare trial, frozen, recorded
 R27   d5484eb   sign-off     +1.321    0         +0.057    0        0     600,962    release 1.3, clean checkout
+R28   46aff72   sign-off     +0.465    0         +0.075    0        0     605,179    2.0 build at 6.4 ns, recorded
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
