@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 1.3
+Release 2.0
 
 1 Block
 =======
@@ -16,18 +16,31 @@ Dimity-ASRC is a hard block of 3,343.20 um by 680.40 um for the strip
 between the link layer (north) and the DAC core (south). It is one flat
 level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
-block. The figures below are those of release 1.3, the routed block of
-run R27 (a clean checkout of commit d5484eb), whose sign-off report is
-``build/signoff_full/report.json`` of that build. Release 1.3 has new
-base layers built from an RTL that carries release 1.2's change:
-STATUS.locked reads the lock only while tracking, and STATUS bit 8 is the
-sticky lock_lost (interface specification, Section 3). Its outline, pins,
-pin order, supply straps, trunk and spare groups are those of releases
-1.1 and 1.2, and its abstract's pins equal release 1.2's. Release 1.2
-(commit 68977ab, run R20) was a metal-only change of release 1.1 (commit
-368032a, run R16), which differs from release 1.0 (commit a12e1e8, run
-R13) by the spare cells, clock trees with no idle buffer and the reset
-arcs of the timing models (Section 7.1).
+block.
+
+One layout is sold in two speed grades: the block's grade with clk_bb at
+137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are signed
+off on the same final database, each against its own limits, and
+Section 7 gives what differs between them at the chip. The figures below
+are those of run R28, the recorded build of release 2.0, whose sign-off
+reports are ``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz)
+and ``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz).
+
+Release 2.0 has new base layers, built with the faster grade's
+constraints (clk_bb at 6.4 ns) from synthesis to the ECO stage, with the
+block's grade timed beside them in the ECO and final stages. The RTL
+and the register map are those of release 1.3, and so are the outline,
+pins, pin order, floorplan, supply grid, trunk, clock regions and spare
+groups, so the abstract's pins still equal release 1.2's. Synthesis gives
+33,443 cells against release 1.3's 32,898, the layout holds 39,665 placed
+cells against 38,871, and the utilization that sign-off reports is 55.07%
+against 54.88%. Release 1.3 (commit d5484eb, run R27) put release 1.2's
+change into the RTL: STATUS.locked reads the lock only while tracking, and
+STATUS bit 8 is the sticky lock_lost (interface specification, Section 3).
+Release 1.2 (commit 68977ab, run R20) was a metal-only change of release
+1.1 (commit 368032a, run R16), which differs from release 1.0 (commit
+a12e1e8, run R13) by the spare cells, clock trees with no idle buffer and
+the reset arcs of the timing models (Section 8.1).
 
 2 Pins
 ======
@@ -89,21 +102,22 @@ register whose arrival lies nearest the mean of its tree. Table 2 gives the
 mean arrival at the registers, from the clock pin, and at the slow corner
 the earliest and latest arrival at any register or memory clock pin with
 the 5% derates. The reference registers and their arrivals are those that
-the hand-off constraints name in their comments.
+the hand-off constraints name in their comments, and they are the same at
+both speed grades, because the clock trees do not depend on the period.
 
 Table 2. Clock arrival at the registers (ns)
 
 ======== ================================================= ===== ===== ===========
 Clock    Reference register                                Slow  Fast  Slow, OCV
 ======== ================================================= ===== ===== ===========
-clk_bb   ``u_chan_q.product_low[5][11]$_DFF_P_/CLK``       2.423 1.045 2.093-2.608
-clk_link ``u_link_rx.holdoff[2]$_DFFE_PN0P_/CLK``          2.418 1.023 2.116-2.551
-clk_ring ``u_ring.answer_rdata[7]$_DFFE_PP_/CLK``          2.443 1.047 2.287-2.569
+clk_bb   ``u_regs.gate_en_coef_a$_DFF_PN0_/CLK``           2.424 1.050 2.073-2.621
+clk_link ``u_link_rx.coarse_gray[4]$_DFF_PN0_/CLK``        2.479 1.058 2.132-2.618
+clk_ring ``u_ring.req_addr[5]$_DFFE_PP_/CLK``              2.392 1.016 2.268-2.516
 ======== ================================================= ===== ===== ===========
 
 The registers at the clk_bb pins, DAC outputs among them, sit within 78 ps
-of their own mean (2.509 ns at slow, 1.600 ns at typical, 1.094 ns at
-fast), and those at the clk_link pins within 35 ps.
+of their own mean (2.509 ns at slow, 1.601 ns at typical, 1.103 ns at
+fast), and those at the clk_link pins within 19 ps.
 
 3.2 DAC core tree
 -----------------
@@ -121,7 +135,7 @@ budget.
 
 The link budget of 2.9 ns counts the same way from the clk_link reference
 register, so the link layer's launch registers must see clk_link at the
-same insertion as the block's registers (2.42 ns at slow) from a common
+same insertion as the block's registers (2.48 ns at slow) from a common
 point of the PHY clock.
 
 3.3 Shift
@@ -152,8 +166,9 @@ net. The block's static drop is budgeted at 3% per rail from those
 crossings, and the drop in the chip's grid above them is the chip's. The
 figures assume straps at a pitch of 160 um, a VDD and a VSS strap in each
 pitch, with the first VDD strap 60 um and the first VSS strap 100 um above
-the south edge. With these feeds the sign-off drop at 77.9 mW (typical
-corner, workload run) was 0.064% on VDD and 0.059% on VSS. A chip grid
+the south edge. With these feeds the sign-off drop (typical corner,
+workload run) was 0.082% on VDD and 0.075% on VSS at 78.0 mW and
+137.5 MHz, and 0.093% and 0.086% at 92.2 mW and 156.25 MHz. A chip grid
 with a wider pitch or fewer crossings must be judged again.
 
 The block draws nothing on TopMetal2, so only the chip's own straps meet
@@ -169,13 +184,15 @@ released through a two-stage synchronizer of its own clock. At power-up
 and after scan shift the three resets must overlap, each asserted before
 any is released, because a domain that was never reset can hold an
 arbitrary request. No order is required within that overlap, and each
-reset can be asserted alone afterwards. Each pulse must last at least 160 ns,
-alone or together with the others, and a release must come at least 1 ns
-before a rising edge of its clock to be taken at that edge. The logic of a
-domain leaves reset at the second rising edge after the release, and a
-transfer is accepted from the third edge on. In functional mode a reset
-path is bounded to 7.2705 ns from the pin, and 20 ns in shift, with no
-hold check.
+reset can be asserted alone afterwards. Each pulse must last at least 160 ns
+(22 clk_bb periods at 137.5 MHz and 25 at 156.25 MHz), alone or together
+with the others, and a release must come at least 1 ns before a rising
+edge of its clock to be taken at that edge. The logic of a domain leaves
+reset at the second rising edge after the release, and a transfer is
+accepted from the third edge on. In functional mode a reset path is
+bounded from the pin to the shortest period of the three clocks, which is
+clk_link's (7.2705 ns at 137.5 MHz and 6.398 ns at 156.25 MHz), and in
+shift to the 20 ns scan period, with no hold check.
 
 6 Test
 ======
@@ -199,9 +216,9 @@ Chain Ports            Clock      Flops
       scan_out[1]
 2     scan_in[2] to    clk_bb     666
       scan_out[2]
-3     scan_in[3] to    clk_bb     668
+3     scan_in[3] to    clk_bb     667
       scan_out[3]
-4     scan_in[4] to    clk_bb     665
+4     scan_in[4] to    clk_bb     666
       scan_out[4]
 5     scan_in[5] to    clk_bb     667
       scan_out[5]
@@ -215,14 +232,107 @@ No chain crosses a domain, so there is no lockup latch, and none inverts.
 The tester drives and samples every data pin on the scan clock, with 8 ns
 of the 20 ns period outside the block each way.
 
-7 Views
+7 Speed Grades
+==============
+
+The two grades are one layout and differ only in the clock periods of
+functional mode (specification, Section 15). Every crossing is bounded to
+the shorter period of its two clocks, and every reset pin to the shortest
+of the three (Section 5), so these bounds follow the grade. Table 5 gives
+the periods and bounds of the functional and shift constraints at each
+grade.
+
+Table 5. Periods and bounds (ns)
+
+================================= ========= ==========
+Clock or path                     137.5 MHz 156.25 MHz
+================================= ========= ==========
+clk_bb                            7.2727    6.4
+clk_link, 300 ppm fast            7.2705    6.398
+clk_ring                          40.0      40.0
+clk_link and clk_bb crossings     7.2705    6.398
+clk_ring and clk_bb crossings     7.2727    6.4
+Reset pins, func                  7.2705    6.398
+scan_clk, shift                   20.0      20.0
+Reset pins, shift                 20.0      20.0
+================================= ========= ==========
+
+Table 6 gives the figures of run R28 that change with the grade. The
+worst setup path at the slow corner is the same at both grades, the read
+of an elastic buffer (``u_eb0.u_ram.u_macro/B_DOUT[15]`` to
+``u_eb0.rd_word[15]``), and the worst func setup slack at each corner is
+0.873 ns lower at 156.25 MHz, the difference of the periods, because
+uncertainty and derates are absolute. Power is taken at the typical
+corner over the same workload run at each grade's clocks, and the static
+drop with the chip grid of Section 4. Enable slack is the setup slack at
+each regional gate's enable pin at the slow corner, and reset slack the
+worst of the three reset pins under the func bound of Table 5.
+
+Table 6. Figures that depend on the grade (run R28)
+
+================================= ============= =============
+Figure                            137.5 MHz     156.25 MHz
+================================= ============= =============
+Setup slack, func, slow (ns)      +1.338        +0.465
+Setup slack, func, typical (ns)   +2.983        +2.110
+Setup slack, func, fast (ns)      +3.367        +2.494
+Pulse width slack, func (ns)      +2.902        +2.466
+Power, typical (mW)               78.0          92.2
+Clock power, typical (mW)         10.4          11.8
+Static drop, VDD and VSS (%)      0.082, 0.075  0.093, 0.086
+Enable slack, chan_i (ns)         +4.977        +4.104
+Enable slack, chan_q (ns)         +5.036        +4.163
+Enable slack, coef_a (ns)         +4.765        +3.892
+Enable slack, coef_b (ns)         +5.588        +4.716
+Enable slack, loop (ns)           +5.328        +4.456
+Reset slack, func, slow (ns)      +5.378        +4.505
+================================= ============= =============
+
+The clock trees, the netlist and the wires are the same at both grades,
+so nothing that depends only on them moves. Hold checks compare edges of
+one clock, and the crossings carry none, so hold does not depend on the
+period either. Table 7 gives what the chip sees alike at both grades.
+
+Table 7. Alike at both grades (run R28)
+
+================================= ==========================================
+Item                              Both grades
+================================= ==========================================
+Outline, pins, supply pins        Tables 1 and 3
+Port budgets, func                2.9 ns link inputs, 3.3 ns DAC outputs,
+                                  20 ns ring ports
+Port budgets, shift               8 ns each way
+Uncertainty and derates           0.22 ns setup, 0.05 ns hold, 5%
+clk_bb insertion, slow, OCV       2.073 to 2.621 ns (window 2.0 to 2.7 ns)
+clk_link insertion, slow, OCV     2.132 to 2.618 ns (at most 2.7 ns)
+Skew, nominal                     clk_bb 0.314 ns, clk_link 0.249 ns,
+                                  clk_ring 0.008 ns (at most 0.6 ns)
+Hold slack, fast                  +0.077 ns func, +0.075 ns shift
+Setup slack, shift, slow          +9.837 ns
+Gated share of clk_bb flops       90.0% (at least 85%)
+Netlists, LEF, GDS, parasitics    one set for both grades (Table 8)
+================================= ==========================================
+
+The constraints, the timing models and the per-region table come once
+for each grade (Section 8). The constraints carry the periods and bounds
+of Table 5, and the region table the enable slack at the grade's period.
+The models hold no period, so those of the two grades are the same
+(Section 8.1), and a chip times them with its grade's constraints.
+
+8 Views
 =======
 
 ``make handoff`` builds every view into one folder (``build/handoff``, or
 ``HANDOFF_DIR``) from the flow's final database, rebuilding the layout
-and the GDS first where their inputs changed. Table 5 lists the views.
+and the GDS first where their inputs changed. The layout, netlists and
+parasitics come once and serve both grades. The constraints, timing
+models and region table come once for each grade, named by its sign-off
+configuration (GRADE below): ``dimity_asrc`` for 137.5 MHz and
+``dimity_asrc_156m`` for 156.25 MHz, so that the slow functional model
+of the faster grade is ``dimity_asrc_156m_func_slow.lib``. Table 8 lists
+the views.
 
-Table 5. Hand-off views
+Table 8. Hand-off views
 
 ============================== ================================================ ================
 File                           Contents                                         Corner, mode
@@ -230,17 +340,17 @@ File                           Contents                                         
 dimity_asrc.gds                merged layout that sign-off checks
 dimity_asrc.lef                abstract: die, pins, TopMetal1 supply pins,
                                blockages on Metal1 to Metal5
-dimity_asrc_MODE_CORNER.lib    timing model, one session a corner               func, shift at
-                                                                                slow, typ, fast
 dimity_asrc.v                  scan-inserted netlist for simulation, without
                                fill, decap and antenna cells
 dimity_asrc_pwr.v              netlist with supplies and every physical cell,
                                for LVS
 dimity_asrc_CORNER.spef        parasitics                                       slow, typ, fast
-dimity_asrc_MODE.sdc           constraints, self-contained                      func, shift
 pin_table.rst                  Tables 1 and 3
-clock_regions.rst              per-region clk_bb table: insertion, skew and      slow, func
-                               enable slack at each regional gate
+GRADE_MODE.sdc                 constraints of one grade, self-contained         func, shift
+GRADE_MODE_CORNER.lib          timing model of one grade, one session a corner  func, shift at
+                                                                                slow, typ, fast
+GRADE_clock_regions.rst        per-region clk_bb table: insertion, skew and     slow, func
+                               enable slack at the grade's clk_bb period
 ============================== ================================================ ================
 
 The abstract blocks Metal1 to Metal5 over the whole die and leaves
@@ -252,7 +362,7 @@ The corners are slow (1.08 V, 125 C), typical (1.20 V, 25 C) and fast
 Liberty at all three is the flow platform's, which sign-off also times,
 and the memories' is the kit's.
 
-7.1 Timing models
+8.1 Timing models
 -----------------
 
 Each model is written in a session with only its own corner loaded, from
@@ -271,35 +381,45 @@ them.
 The reset pins are bounded as in Section 5, by a maximum delay from the
 pin that ignores clock latency, and have no hold check. The router writes
 their check arcs with the clock insertion delay inside, which would give
-a reset path 2.3 to 2.4 ns more time at slow (1.0 ns at fast) than the
+a reset path about 2.4 ns more time at slow (1.0 ns at fast) than the
 bound allows. Each model session therefore times the block's reset paths
-under the bound and sets every reset arc to the value that leaves exactly
-that slack, for each clock pin and edge that the model relates. Every row
-of such an arc takes the value of an ideal clock edge, because the bound
-does not depend on the clock, and no reset pin keeps a hold or removal
-arc. A chip that times a reset pin through the model with the bound of
-Section 5, the clock edge ideal at the block's clock pin as for every
-check of the model, reads the block's own slack less the delay of its own
-reset net. Table 6 gives that slack in the hand-off of release 1.3 (run
-R27). The models give it to within 2.0 ps. The new layout takes rst_link_n
-1.7 ns longer at slow than release 1.2 did, to its synchronizers in the
-other two domains, and every reset keeps over 5 ns of slack under its
-bound.
+under the bound of its own grade and mode and sets every reset arc to the
+value that leaves exactly that slack, for each clock pin and edge that
+the model relates. Every row of such an arc takes the value of an ideal
+clock edge, because the bound does not depend on the clock, and no reset
+pin keeps a hold or removal arc. A reset arc thus holds the block's own
+path and not the bound, and a model holds no clock period, so the two
+grades' models of one mode and corner are the same apart from their
+library names (the slow functional pair differs in one table row by
+0.01 ps). The grade enters where the chip applies its bound, and each
+functional reset slack is 0.8725 ns lower at 156.25 MHz, the difference
+of the bounds.
 
-Table 6. Reset slack under the bound of Section 5 (ns)
+A chip that times a reset pin through the model of its grade with that
+grade's bound (Table 5), the clock edge ideal at the block's clock pin as
+for every check of the model, reads the block's own slack less the delay
+of its own reset net. Table 9 gives that slack in the hand-off of run
+R28, with the functional rows at each grade and the shift rows once. The
+models give it to within 1.2 ps. Every reset keeps over 4.5 ns of slack
+under its bound.
 
-========== ===== ====== ====== ====== ======
-Pin        Mode  Bound  Slow   Typ    Fast
-========== ===== ====== ====== ====== ======
-rst_bb_n   func  7.2705 6.340  6.684  6.866
-rst_link_n func  7.2705 5.263  6.041  6.464
-rst_ring_n func  7.2705 6.795  6.980  7.077
-rst_bb_n   shift 20.0   14.846 16.836 17.937
-rst_link_n shift 20.0   15.970 17.528 18.391
-rst_ring_n shift 20.0   17.488 18.465 19.001
-========== ===== ====== ====== ====== ======
+Table 9. Reset slack under the bound of each grade (ns)
 
-7.2 Parasitics
+========== ===== ========== ====== ====== ====== ======
+Pin        Mode  Grade      Bound  Slow   Typ    Fast
+========== ===== ========== ====== ====== ====== ======
+rst_bb_n   func  137.5 MHz  7.2705 5.378  6.068  6.432
+rst_link_n func  137.5 MHz  7.2705 6.740  6.949  7.063
+rst_ring_n func  137.5 MHz  7.2705 6.414  6.730  6.895
+rst_bb_n   func  156.25 MHz 6.398  4.505  5.196  5.559
+rst_link_n func  156.25 MHz 6.398  5.867  6.076  6.191
+rst_ring_n func  156.25 MHz 6.398  5.542  5.858  6.022
+rst_bb_n   shift both       20.0   14.684 16.695 17.787
+rst_link_n shift both       20.0   17.612 18.540 19.058
+rst_ring_n shift both       20.0   17.916 18.660 19.104
+========== ===== ========== ====== ====== ====== ======
+
+8.2 Parasitics
 --------------
 
 The parasitics come from OpenROAD's extractor with the flow platform's
@@ -314,31 +434,54 @@ coupling and fringe values at minimum Metal2 spacing differ from the
 platform's by factors of about four. They were not used, because neither
 the flow nor sign-off times with them.
 
-7.3 Constraints
+8.3 Constraints
 ---------------
 
 The hand-off constraints are those of sign-off with three changes: the
 clocks are propagated, the sign-off procedures that find the reference
 registers are not sourced, and each port budget names its reference
-register (Table 2) by ``-reference_pin``. The registers are chosen as the flow chooses them
-after the clock tree, with the slow and fast corners loaded together and
-the routed parasitics. Clocks, case analysis, port budgets, crossings and
-every exception keep their reasons as comments. The files time the block
-alone with the netlist and parasitics. At the chip, the port budgets
-stand for the chip's own paths and give way to them.
+register (Table 2) by ``-reference_pin``. The registers are chosen as the
+flow chooses them after the clock tree, with the slow and fast corners
+loaded together and the routed parasitics. Clocks, case analysis, port
+budgets, crossings and every exception keep their reasons as comments.
+The files time the block alone with the netlist and parasitics. At the
+chip, the port budgets stand for the chip's own paths and give way to
+them.
 
-8 Checks of the Views
+Sign-off reads one functional source for both grades, in which the grade
+chooses the periods and every crossing and reset bound is derived from
+them (specification, Section 15.1). Each grade's functional file names
+only its own grade's three periods, in a section of its own at the top,
+and gives every period and bound as a number, so that any timer reads
+the file alone. The two functional files therefore differ only in the
+periods and the bounds of Table 5. The shift files of the two grades
+are the same constraints, with the 20 ns scan period and the reset bound
+set to it. Table 10 gives the file of each grade and mode.
+
+Table 10. Hand-off constraints
+
+========================== ========== ===== ========== ========== =============
+File                       Grade      Mode  clk_bb     clk_link   Reset bound
+========================== ========== ===== ========== ========== =============
+dimity_asrc_func.sdc       137.5 MHz  func  7.2727 ns  7.2705 ns  7.2705 ns
+dimity_asrc_156m_func.sdc  156.25 MHz func  6.4 ns     6.398 ns   6.398 ns
+dimity_asrc_shift.sdc      137.5 MHz  shift 20 ns      20 ns      20 ns
+dimity_asrc_156m_shift.sdc 156.25 MHz shift 20 ns      20 ns      20 ns
+========================== ========== ===== ========== ========== =============
+
+9 Checks of the Views
 =====================
 
-``make check-handoff`` runs a short script on each view, and
-``make check-handoff-fails`` shows each of them failing on a planted
-fault. Table 7 gives the checks, their tolerances, the result on the views
-of run R27 and the failing case.
+``make check-handoff`` runs a short script on each view, and on each
+grade's constraints, models and region table, and ``make
+check-handoff-fails`` shows each of them failing on a planted fault.
+Table 11 gives the checks, their tolerances, the result on the views of
+run R28's layout at both grades and the failing case.
 
-Table 7. Checks of the views
+Table 11. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R27)     Failing case
+View       Check                                    Result (R28)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -346,23 +489,29 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     38,874 cells and the LVS netlist given
-           same cells and ports in both, every      88,426 physical  for simulation
+Netlists   no physical cell for simulation, the     39,666 cells and the LVS netlist given
+           same cells and ports in both, every      89,592 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
            corner, slow and fast at 1.12 and 0.88   missing
            of typical capacitance (0.5%)
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
-           gives sign-off's slack of each kind at   ports up to      the source constraints, which read a
-           each mode and corner, 1 ps between       7.8 ps           file of the machine, and a copy without
-           registers and 20 ps on port paths; no                     its comments
+           gives the slack of each kind at each     ports up to      the source constraints, which read a
+           mode and corner that the grade's own     7.6 ps, both     file of the machine, a copy without its
+           sign-off run gives, 1 ps between         grades           comments, and the faster grade's
+           registers and 20 ps on port paths; no                     constraints against the block's sign-off
            file read, a reason at every exception
-Liberty    required time of every input, arrival    up to 6.4 ps,    model written from the constraints as
+Liberty    required time of every input, arrival    up to 5.7 ps,    model written from the constraints as
            of every output and slack of every       reset pins up to before the clock tree, the reset arcs as
-           reset pin under its bound, model         2.0 ps           the router writes them, and a hold arc
-           against block, 10 ps, each mode and                       on rst_link_n
-           corner, with no hold arc on a reset pin
+           reset pin under its grade's bound,       1.2 ps, both     the router writes them, and a hold arc
+           model against block, 10 ps, each grade,  grades           on rst_link_n
+           mode and corner, with no hold arc on a
+           reset pin
+Regions    each grade's per-region table as the     both match       one enable slack changed, and the faster
+           end of its copy in runs/                                  grade's table against the block's
+           (clock_regions.rst and
+           clock_regions_156m.rst)
 Notes      Tables 1 and 3 as the final DEF gives    holds            a copy of these notes with a DAC pin
            them                                                      moved
 LEF pins   size and every pin's shapes equal to     112 pins equal   the faulty abstract of the LEF row
@@ -373,14 +522,14 @@ LEF pins   size and every pin's shapes equal to     112 pins equal   the faulty 
 Port paths in the constraints check may differ from sign-off because
 sign-off picks its reference register with one corner loaded, and the
 hand-off constraints hold the register that the flow picks with two. The
-Liberty check judges each reset pin by its slack under the bound of
-Section 5, and a hold or removal arc on a reset pin fails it even where
+Liberty check judges each reset pin by its slack under its grade's bound
+(Table 5), and a hold or removal arc on a reset pin fails it even where
 the constraints leave that arc untimed. The models of release 1.0 (run
 R13), written before the reset arcs were set, fail it by 0.97 to 2.37 ns
 at the reset pins.
 
-9 Spare Cells
-=============
+10 Spare Cells
+==============
 
 The base layers hold 32 groups of spare cells for metal-only fixes, as
 Section 12 of the specification describes them. Each group has ten gates
@@ -392,81 +541,107 @@ reset like the registers around them and sit on the scan chains, so each
 clk_bb chain holds about ten more flops than in release 1.0, and chains 6
 and 7 two more each.
 
-Table 8 gives the groups as ``make check-spares`` writes them from the
-final layout of release 1.3. Region is
-the clock region of the 16
-registers nearest to a group (free stands for the ungated clk_bb
-registers). Flop clock gives the clocks of the group's two flops: the
-output of a regional gate, the ungated clk_bb (free), clk_link or
-clk_ring.
+Table 12 gives the groups as ``make check-spares`` writes them from the
+final layout of run R28. The groups sit where release 1.3 placed them,
+but the regions and flop clocks around them follow the new placement.
+Region is the clock region of the 16 registers nearest to a group (free
+stands for the ungated clk_bb registers). Flop clock gives the clocks of
+the group's two flops: the output of a regional gate, the ungated clk_bb
+(free), clk_link or clk_ring.
 
-Table 8. Spare groups
+Table 12. Spare groups
 
 ========= ====== ====== ======== ============================== =========================
 Group     X (um) Y (um) Region   Flop clock                     Mix
 ========= ====== ====== ======== ============================== =========================
 spare_g01 34.6   71.8   coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g02 145.4  223.0  coef_a   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g02 145.4  223.0  coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g03 145.4  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g04 422.9  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g05 422.9  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g06 700.3  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g07 700.3  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g08 835.7  601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g08 835.7  601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g09 977.8  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g10 977.8  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g11 1068.5 601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g12 1255.2 223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g12 1255.2 223.0  coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g13 1255.2 438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g14 1532.6 223.0  free     clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g15 1532.6 438.5  free     clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g16 1746.7 601.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
-spare_g17 1810.6 223.0  clk_ring clk_ring                       10 gates, 2 flops, 3 ties
+spare_g14 1532.6 223.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g15 1532.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g16 1746.7 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g17 1810.6 223.0  loop     clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g18 1810.6 438.5  free     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
-spare_g19 1997.3 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g19 1997.3 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g20 2088.0 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g21 2088.0 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g21 2088.0 438.5  chan_q   clk_ring                       10 gates, 2 flops, 3 ties
 spare_g22 2247.8 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g23 2365.4 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g24 2365.4 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g25 2498.4 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g25 2498.4 601.0  chan_q   clk_link                       10 gates, 2 flops, 3 ties
 spare_g26 2642.9 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g27 2642.9 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g28 2920.3 223.0  chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g28 2920.3 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g29 2920.3 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g30 3197.8 223.0  chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g30 3197.8 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g31 3197.8 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g32 3308.6 71.8   coef_b   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 ========= ====== ====== ======== ============================== =========================
 
-Release 1.3 uses none of them, so every group is whole. Release 1.2 used
-nine cells of spare_g14 and spare_g15 of release 1.1's layout, whose
-base layers release 1.3 replaces.
+Release 2.0 uses none of them, so every group is whole. Release 1.2 used
+nine cells of spare_g14 and spare_g15 of release 1.1's layout, whose base
+layers releases 1.3 and 2.0 replace.
 
-10 Open Items
+Every metal-only change on this layout is judged at both grades, because
+a rerouted net that passes at 7.2727 ns can still miss at 6.4 ns. The
+spare trial and each later change run two sign-off configurations, one
+for each grade, each with its own limits, design description, frozen
+layout and recorded row, followed by the layout checks at that grade.
+
+11 Open Items
 =============
 
 - The slow and fast parasitics are scaled from one extraction
-  (Section 7.2), so every slow and fast figure of the views is an estimate
+  (Section 8.2), so every slow and fast figure of the views is an estimate
   in its wire part.
 - The layout holds no metal fill, and sign-off's DRC does not run the
   kit's density rules. Fill and the density check are left to the chip.
-- The decap cells (71,871 cells, 2.43 nF) hold the droop of one clk_bb
-  cycle's charge to an estimated 68 mV (5.7%) by charge balance. No
-  dynamic drop analysis was run, and the chip's package and grid
-  decoupling are assumed.
-- The worst hold margin is +0.057 ns at the fast corner in func mode,
-  into the write data of an elastic buffer (u_eb1.u_ram.u_macro
-  A_DIN[31]), and +0.094 ns in shift mode on a spare flop's scan input.
-  A chip run that adds clock uncertainty at the block's pins takes it
-  from this margin.
-- The earliest clk_bb pin, the capture memory's clock, lies 93 ps above
-  the 2.0 ns floor of the insertion window at slow with OCV, and the
-  latest 92 ps below 2.7 ns. A chip that adds clock uncertainty at the
-  clk_bb pin takes it from these margins.
-- A metal-only change can use only the spares of Section 9. Its spare
+- The decap cells (71,455 cells, 2.41 nF) hold the droop of the charge
+  that the standard cells draw in one clk_bb cycle, 283 pC at 137.5 MHz
+  and 302 pC at 156.25 MHz on the workload of run R28 at the typical
+  corner. The specification (Section 9) estimates a droop of 68 mV (5.7%)
+  by charge balance for 298 pC a cycle, so the droop at either grade is
+  an estimate of about that size. No dynamic drop analysis was run, and
+  the chip's package and grid decoupling are assumed.
+- The worst hold margin is +0.077 ns at the fast corner in func mode and
+  +0.075 ns in shift mode, both from scan_in[3] into the scan input of a
+  capture register (u_coef.b_capture_lower[2]), at both grades. A chip run
+  that adds clock uncertainty at the block's pins takes it from this
+  margin.
+- The earliest clk_bb pin, an elastic buffer's read clock
+  (u_eb1.u_ram.u_macro/B_CLK), lies 73 ps above the 2.0 ns floor of the
+  insertion window at slow with OCV, and the latest 79 ps below 2.7 ns,
+  at both grades. A chip that adds clock uncertainty at the clk_bb pin
+  takes it from these margins.
+- The root of the clk_bb tree is trimmed to centre the window on the
+  arrivals of the global routes, which lie within about 40 ps of the
+  extracted layout (specification, Section 6.2). The extracted layout is
+  judged only afterwards, by the clock tree check, which found the
+  margins of 73 and 79 ps above in run R28, at both grades.
+- A metal-only change can use only the spares of Section 10. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
+- The 156.25 MHz grade's sign-off catches 26 of its 30 mutants (86.7%
+  against a bar of 85%), and the block's grade 27 of 30 (run R28).
+  Mutant 16, the chan_q gate's enable stuck at 1, survives at 6.4 ns.
+  track_minus, the one test that toggles both channels while tracking,
+  meets it only on the harmless parity of the NCO's word advance at that
+  period. This is a coincidence of phase, because the random schedule of
+  the locked bench depends on the period. At the ports the mutant gives
+  two early Q outputs when Q alone is enabled again, and no rule of the
+  bench checks that (specification, Section 15.3). The bench is locked,
+  so the grade keeps this weakness, and one more survivor at 6.4 ns would
+  fail its bar.
 - STATUS.lock_lost keeps a loss only until a STATUS read returns it. A
   ring reset that drops that read's response loses the record, as for
   reacquired (interface specification, Section 2.1).

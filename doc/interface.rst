@@ -7,8 +7,8 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 1.3, commit d5484eb (ports as in release 1.0, STATUS bits 0 and 8 as
-in release 1.2)
+Release 2.0, speed grades 137.5 MHz and 156.25 MHz (ports as in release
+1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports
 =======
@@ -18,14 +18,21 @@ or a packed vector, listed in Table 1 with its clock, its edge of the die
 and its budget in functional mode. Budgets count from the mean clock arrival
 at the port registers.
 
+The block is sold in two speed grades on one layout (specification,
+Section 15). clk_bb runs at 137.5 MHz (7.2727 ns) or at 156.25 MHz
+(6.4 ns), and clk_link at the rate of clk_bb within 300 ppm, constrained
+at 7.2705 ns and 6.398 ns. clk_ring and the budgets are the same at both
+grades. Every behaviour below is counted in clock edges and holds at both
+grades.
+
 Table 1. Ports
 
 =================== ===== ===== ========= ======= =====================
 Port                Dir   Width Clock     Edge    Budget (func)
 =================== ===== ===== ========= ======= =====================
-clk_bb              in    1     --        west    137.5 MHz
+clk_bb              in    1     --        west    137.5 or 156.25 MHz
 rst_bb_n            in    1     async     west    --
-clk_link            in    1     --        north   137.5 MHz +/-300 ppm
+clk_link            in    1     --        north   clk_bb +/-300 ppm
 rst_link_n          in    1     async     north   --
 link_valid          in    1     clk_link  north   input 2.9 ns
 link_marker         in    1     clk_link  north   input 2.9 ns
@@ -200,7 +207,7 @@ Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
 by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
 BAD_ADDRESS. A write to a read-only register answers REFUSED. Fields marked
 (1.2) are new or changed in release 1.2, and every other field is as in
-release 1.0. Release 1.3 changes no field.
+release 1.0. Releases 1.3 and 2.0 change no field.
 
 Table 4. Register map
 
@@ -266,7 +273,8 @@ the next read returns 1. lock_lost reads 0 after rst_bb_n, and bit 8 was
 reserved and read 0 in releases 1.0 and 1.1. rst_link_n and rst_ring_n do not clear it, though
 a link reset that stops the markers sets it through the silence limit. A
 loss and the relock that follows can both fall between two reads, since
-the monitor relocks after 8 used markers (about 1 us), so a host that
+the monitor relocks after 8 used markers (with markers 16 clk_link cycles
+apart, about 0.93 us at 137.5 MHz and 0.82 us at 156.25 MHz), so a host that
 polls STATUS learns of every loss only from this bit. link_active is 1 while clk_bb sees the link out of reset
 and the coarse pointer has stepped within the last 63 clk_bb cycles. The
 first pointer value synchronized after rst_bb_n is not a step, so
