@@ -21,10 +21,13 @@ block.
 One layout is sold in two speed grades: the block's grade with clk_bb at
 137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are signed
 off on the same final database, each against its own limits, and
-Section 7 gives what differs between them at the chip. The figures below
-are those of run R28, the recorded build of release 2.0, whose sign-off
-reports are ``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz)
-and ``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz).
+Section 7 gives what differs between them at the chip. Release 2.0 is
+commit 5998054. The figures below are those of run R28, the recorded
+build of release 2.0, whose sign-off reports are
+``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz) and
+``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz). The
+release run R30, from a clean checkout of that commit with the release
+bars, gave the same figures and the same final DEF byte for byte.
 
 Release 2.0 has new base layers, built with the faster grade's
 constraints (clk_bb at 6.4 ns) from synthesis to the ECO stage, with the
@@ -597,6 +600,7 @@ a rerouted net that passes at 7.2727 ns can still miss at 6.4 ns. The
 spare trial and each later change run two sign-off configurations, one
 for each grade, each with its own limits, design description, frozen
 layout and recorded row, followed by the layout checks at that grade.
+The spare trial of run R29 passed both, with every frozen item unchanged.
 
 11 Open Items
 =============

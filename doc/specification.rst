@@ -7,7 +7,8 @@
 Dimity-ASRC Specification
 =============================
 
-Release 1.3, commit d5484eb (Section 13)
+Release 2.0, commit 5998054 (Section 13), two speed grades on one layout
+(Section 15)
 
 1 Design
 ========
@@ -16,7 +17,9 @@ Dimity-ASRC is the JESD204B sample-rate tracker and polyphase resampler of
 a satellite DAC interface chip, in IHP SG13G2. It takes two lanes of 16-bit
 samples from the link layer on clk_link and delivers one I and one Q sample
 in every clk_bb cycle to the dual 16-bit DAC core. clk_link runs at
-137.5 MHz within 300 ppm of clk_bb and has no fixed phase to it.
+clk_bb's rate within 300 ppm and has no fixed phase to it. One layout is
+sold in two speed grades, with clk_bb at 137.5 MHz or at 156.25 MHz
+(Section 15).
 
 Each lane is written into an elastic buffer of 512 samples on clk_link and
 read on clk_bb by an 8-tap, 256-phase polyphase filter. A 32-bit numerically
@@ -61,18 +64,19 @@ u_regs             clk_bb, free     registers, gate enables, host access
 ----------
 
 The three functional clocks are asynchronous to each other. Table 2 gives
-the clocks that the constraints use.
+the clocks that the constraints use at each speed grade.
 
 Table 2. Clocks
 
-========= ========================== ========== ================================
-Clock     Port                       Period     Notes
-========= ========================== ========== ================================
-clk_bb    clk_bb                     7.2727 ns  main clock, jitter-cleaner PLL
-clk_link  clk_link                   7.2705 ns  137.5 MHz + 300 ppm, from the PHY
-clk_ring  clk_ring                   40 ns      register ring
-scan_clk  clk_bb, clk_link, clk_ring 20 ns      shift mode only
-========= ========================== ========== ================================
+========= ========================== =========== =========== ==============================
+Clock     Port                       137.5 MHz   156.25 MHz  Notes
+========= ========================== =========== =========== ==============================
+clk_bb    clk_bb                     7.2727 ns   6.4 ns      main clock, jitter-cleaner PLL
+clk_link  clk_link                   7.2705 ns   6.398 ns    clk_bb's rate + 300 ppm, from
+                                                             the PHY
+clk_ring  clk_ring                   40 ns       40 ns       register ring
+scan_clk  clk_bb, clk_link, clk_ring 20 ns       20 ns       shift mode only
+========= ========================== =========== =========== ==============================
 
 Every clock has 0.22 ns of setup and 0.05 ns of hold uncertainty in both
 modes, and timing uses 5% derates on cells and nets, early and late.
@@ -130,7 +134,8 @@ edge history takes the synchronized toggle's value whenever the foreign
 domain is seen in reset, so a cleared toggle never looks like a new request.
 
 The minimum length of each reset pulse is 160 ns (four clk_ring periods,
-22 clk_bb periods), alone or together with the others. It covers the
+22 clk_bb periods at 137.5 MHz and 25 at 156.25 MHz), alone or together
+with the others. It covers the
 two-stage synchronizer of the slowest clock that must see the reset, with
 one cycle of sampling uncertainty and one of margin. With test_mode at 1 the
 synchronizers are bypassed by a kit mux, so the resets follow the ports. All
@@ -410,27 +415,29 @@ The memories' clock pins lead their capture registers by 0.2 ns nominal.
 The lead helps both the read, whose access of 5.2 to 5.6 ns at the slow
 corner is the longest path of the block, and the hold of the macro
 inputs (about 1.05 ns at the slow corner), and it widens the span that
-must fit inside the window. It is sized from the read at 6.4 ns, the
-period of a faster grade, and from the hold repair and the window. At
-6.4 ns the buffer read keeps +0.44 ns with the 0.2 ns lead (run R23), so
-the read alone needs no lead. Table 7 gives the three leads that were
-built on the same RTL (run R24). A lead of 0.15 ns costs about 0.1 ns of
-read slack and the most hold cells, and one of 0.23 ns takes the latest
-pin to within 27 ps of 2.7 ns on the extracted layout, so 0.2 ns is kept.
+must fit inside the window. It is sized at 6.4 ns, the period of the
+faster grade, from the read, the hold repair and the window. Table 7
+gives the three leads that were built from the same RTL and constraints
+for release 2.0 (run R28). A lead of 0.15 ns costs 0.15 ns of read slack,
+and one of 0.25 ns gains nothing on the read, halves the hold slack at
+the fast corner and takes the latest pin to within 46 ps of 2.7 ns, so
+0.2 ns is kept. Release 1.3's builds at 0.15, 0.20 and 0.23 ns gave the
+same choice (run R24).
 
-Table 7. Memory lead (run R24)
+Table 7. Memory lead at 6.4 ns (run R28)
 
-========== ================= ============== ================== ==========
-Lead (ns)  Buffer read, 6.4  Hold cells     Margins (ps)       Window
-========== ================= ============== ================== ==========
-0.15       +0.345 ns         247            155 and 115        met
-0.20       +0.450 ns         219            93 and 92          met
-0.23       +0.472 ns         237            118 and 27         missed
-========== ================= ============== ================== ==========
+========== ================= ============ ============ ================== ==========
+Lead (ns)  Buffer read       Hold, fast   Hold cells   Margins (ps)       Window
+========== ================= ============ ============ ================== ==========
+0.15       +0.313 ns         +0.071 ns    229          155 and 119        met
+0.20       +0.460 ns         +0.095 ns    246          73 and 79          met
+0.25       +0.463 ns         +0.032 ns    172          82 and 46          missed
+========== ================= ============ ============ ================== ==========
 
-The read figures at 6.4 ns are the slack at 7.2727 ns less 0.873 ns,
-which is exact for a path inside one clock because the uncertainty and
-derates are absolute.
+The slacks are the flow's own, on its final extraction, with the 6.4 ns
+constraints. The margins are those of the clock tree check on the same
+extraction, and the hold cells those of the clock tree stage. Sign-off
+gives the 0.2 ns layout +0.465 ns on the buffer read at 6.4 ns.
 
 The clock tree stage adds root delay in whole buffers of about 0.12 ns
 and stops short of its aim. On the global routes the clk_bb arrivals are
@@ -523,6 +530,10 @@ is idle in a cycle holds 1.94 nF of its 2.19 nF of node capacitance, and
 the decap target is the remaining 3.0 nF. The cells give 35.5 fF and
 17.9 fF by the kit's transistor models at 1.2 V. The free rows hold about
 2.45 nF, less than the target, for an estimated droop of 68 mV (5.7%).
+At 156.25 MHz the cells take 56.7 mW of 92.2 mW on the workload (run
+R28), 302 pC a cycle, so the charge a cycle and the estimate hardly move.
+The static drop is 0.082% at 137.5 MHz and 0.093% at 156.25 MHz (run
+R28).
 
 10 Sizes
 ========
@@ -555,7 +566,8 @@ made since: STATUS.link_active counts coarse pointer steps only from the
 second cycle with the link seen out of reset, because the failing bench
 run test=starve showed it reading 1 after rst_bb_n with the link stopped.
 Release 1.3 adds the lock-loss record of Section 14, which release 1.2 had
-made in metal. The outline is frozen
+made in metal. Release 2.0 synthesizes the same RTL at 6.4 ns into 33,443
+cells, against 32,898 at 7.2727 ns. The outline is frozen
 with it at 6,937 sites by 176 rows, a core of 3,329.76 x 665.28 um and a
 die of 3,343.20 x 680.40 um (2,274,713 um2, against the specification's
 2,274,800 um2). The floorplan takes these numbers as given, so an RTL fix
@@ -731,8 +743,11 @@ reset and scan enable come with the clock tree and the scan_en tree, and
 are not to be added or rerouted in metal. A clock leaf already drives up to
 the kit's eight sinks, and a tap one level up arrives about one buffer
 early, near the 2.0 ns floor of the insertion window. Such a change is
-judged by a sign-off configuration of its own, with a frozen table that
-keeps the base layers, pins and outline.
+judged by a sign-off configuration of its own for each speed grade, with
+the grade's limits and design description and a frozen table that keeps
+the base layers, pins and outline, because a net rerouted on a path that
+keeps ample slack at 137.5 MHz can miss at 156.25 MHz. The spare trial
+of release 2.0 is judged so (run R29).
 
 12.5 Check
 ----------
@@ -744,7 +759,7 @@ output (through chain buffers), and a register farther than 200 um from a
 whole group. A metal-only change lists the spares that it uses in
 ``SPARES_USED``. The check then requires each listed gate to drive a load
 and each listed flop's D to have left its tie, and holds every other spare
-to the rules above. Releases 1.1 and 1.3 list none, and release 1.2
+to the rules above. Releases 1.1, 1.3 and 2.0 list none, and release 1.2
 listed the nine cells of its change (Section 13). The check writes the
 table of the groups that the integration notes carry. A spare input left undriven is found by
 sign-off's structure check.
@@ -772,20 +787,26 @@ Release Commit   Run   Changes
 1.3     d5484eb  R27   release 1.2's function in the RTL and new base
                        layers, the clk_bb window centred with 50 ps at
                        both edges (Section 6.2), a bench that runs at any
-                       clock (Section 15); pins and outline as before
+                       clock (Section 15.3); pins and outline as before
+2.0     5998054  R30   a 156.25 MHz grade beside the 137.5 MHz one, both
+                       signed off on one layout built at 6.4 ns
+                       (Section 15); RTL, bench, pins and outline as in
+                       release 1.3
 ======= ======== ===== ==================================================
 
 Each release is rebuilt from its own commit: ``make signoff`` there builds
 its layout from the RTL and runs its sign-off. Release 1.2's layout is
 release 1.1's with the change script of that commit (``make eco1`` at
-68977ab). Release 1.3 starts new base layers, so every spare group is free
-again for the next metal-only fix.
+68977ab). Release 1.3's layout, built for 137.5 MHz alone, is rebuilt
+from d5484eb. Release 2.0 starts new base layers, so every spare group
+is free again for the next metal-only fix, which is judged at both
+grades (Section 12.4).
 
-Open at release 1.3, and known to the chip: the slow and fast parasitics
+Open at release 2.0, and known to the chip: the slow and fast parasitics
 of the hand-off are scaled from one extraction, no metal fill is drawn,
-the decap droop is an estimate, and the faster grade of Section 15 is
-judged by the flow's own reports and not yet by sign-off. The integration
-notes (Section 10) give each with its figure.
+the decap droop is an estimate, the root trim is judged on the global
+routes, and mutant 16 is caught at 137.5 MHz but not at 156.25 MHz
+(Section 15.3). The integration notes give each with its figure.
 
 14 Lock-Loss Record
 ===================
@@ -816,43 +837,121 @@ RTL equal to release 1.2's patched copy, taken from the history of commit
 ``make equivalence-release-fails`` shows the proof failing on a planted
 difference (run R21).
 
-15 Other Clocks
+15 Speed Grades
 ===============
 
+One layout is sold in two speed grades, the block's 137.5 MHz grade and
+a 156.25 MHz grade for 3.125 Gbps lanes. Table 14 gives what differs.
+Every other target holds at both in absolute units: the uncertainty, the
+derates, the port budgets from the mean arrival, the clk_bb insertion
+window, the clk_link insertion limit, skew, gating, static drop,
+throughput and the marker-to-step latency in cycles. Outline, pins, pin
+order, floorplan, grid, trunk, regions and spare groups are one.
+
+Table 14. Speed grades
+
+============================== ============ ============
+Item                           137.5 MHz    156.25 MHz
+============================== ============ ============
+clk_bb period                  7.2727 ns    6.4 ns
+clk_link period (300 ppm fast) 7.2705 ns    6.398 ns
+clk_ring, scan_clk periods     40, 20 ns    40, 20 ns
+clk_link to or from clk_bb     7.2705 ns    6.398 ns
+clk_ring to or from clk_bb     7.2727 ns    6.4 ns
+Reset ports                    7.2705 ns    6.398 ns
+Minimum reset (160 ns)         22 clk_bb    25 clk_bb
+Marker to NCO step (10 cycles) 72.7 ns      64.0 ns
+Sign-off configuration         dimity_asrc  dimity_asrc_156m
+Design description             design.json  design_156m.json
+============================== ============ ============
+
+15.1 Constraints
+----------------
+
+Both grades read one functional constraint file. GRADE (137.5 or 156.25)
+chooses the three periods from its table, and every crossing and reset
+bound is derived from the periods of its two clocks (the shorter one),
+or for the reset ports from the shortest of the three, with no period
+written twice. Shift mode is one file for both grades. ``make
+check-grade-sdc`` writes each grade's functional constraints as the
+timer reads them and compares the two: they must hold the same commands
+in the same order and differ only in the periods, which must equal the
+grades' limits, and in the bounds, which must equal their derivation. It
+fails on a planted extra difference and on a bound left at the slower
+grade's period (``make check-grade-sdc-fails``).
+
+The grade's design description is design.json with the clocks of the
+grade's limits, written by ``signoff/grade_design.py`` (``make
+grade-design``), and ``make check-grade-design`` fails where the two
+have drifted apart. Both configurations share their modes, ports,
+macros, crossings, power settings and the four faults of Section 14.
+
+15.2 Layout
+-----------
+
+The layout is built from synthesis to the ECO stage with the faster
+grade's constraints, and the block's grade is timed beside it in the ECO
+and final stages, where it is repaired like the other modes should it
+miss. Within one clock a path loses exactly 0.873 ns at 6.4 ns, because
+the uncertainty and derates are absolute, so the faster grade binds
+setup everywhere, and hold does not depend on the period. Table 15 gives
+the worst slack by class at both grades, timed on the final DEF with
+sign-off's own extraction at each corner (``make path-classes``, run
+R28).
+
+Table 15. Worst slack by class (ns, run R28)
+
+============================== ========== ========== ========== ==========
+Class                          Setup,     Setup,     Hold,      Hold,
+                               137.5 MHz  156.25 MHz fast       slow
+============================== ========== ========== ========== ==========
+SRAM read, elastic buffer      +1.338     +0.465     +1.708     +4.792
+SRAM read, coefficients        +1.392     +0.519     +1.697     +4.762
+SRAM read, capture             +1.466     +0.593     +1.698     +4.721
+Phase detector                 +1.518     +0.645     +0.179     +0.508
+Loop filter                    +1.397     +0.524     +0.158     +0.464
+NCO loop                       +1.825     +0.952     +0.167     +0.480
+Multiplier stage               +1.490     +0.617     +0.148     +0.447
+Adder tree                     +1.606     +0.733     +0.217     +0.618
+Transit                        +1.985     +1.112     +0.133     +0.423
+Gate enables                   +4.635     +3.763     +0.431     +1.126
+Crossings                      +2.210     +1.337     cut        cut
+Input and output ports         +2.542     +1.669     +0.104     +0.413
+SRAM inputs                    +3.424     +2.551     +0.087     +0.208
+============================== ========== ========== ========== ==========
+
+The elastic buffer's read binds at both grades. Its data time is the
+memory's own access, so only the layout can help it, and the memory lead
+is bounded by the window of Section 6.2. No path comes within 0.46 ns of
+its limit at 6.4 ns, so the faster grade needs no added stage, and no
+cycle seen at the ports moves. The tree's buffers are upsized where
+their edge exceeds 0.16 ns at the placement estimates, because the loop
+region's first buffer reached 0.21 ns once routed when built for the
+faster grade.
+
+15.3 Bench
+----------
+
 The bench, the model and the cases are written in cycles and ppm. The
-bench takes clk_bb's period from +period_ns, runs clk_link at that period
+bench takes clk_bb's period from +period_ns, which sign-off gives from
+the design description of each grade, runs clk_link at that period
 offset by each test's ppm and clk_ring at 40 ns, and derives every time
-that follows from a period from the period that it runs at. The four-state
-run and the scan function run take the period the same way and size their
-runs in cycles. The whole bench and both runs pass at 7.2727 ns and at
-6.4 ns (run R22).
+that follows from a period from the period that it runs at. The
+four-state run and the scan function run take the period the same way.
 
-A faster grade at 156.25 MHz (6.4 ns, with clk_link at 6.3981 ns) keeps
-every other target in absolute units. The flow run at 6.4 ns from
-synthesis to the final views, with the uncertainty, derates, port budgets
-and outline unchanged, misses no path (run R23). Table 14 gives the worst
-setup slack by class on the flow's own extraction.
+At 6.4 ns sign-off's mutant draw catches 26 of 30, one fewer than at
+7.2727 ns. Mutant 16 holds the chan_q gate's enable at 1, so that Q sees
+one clock edge more than I after both channels are switched on together.
+That edge shows at the ports only where it falls on the edge of the
+NCO's word advance (every second cycle at lock), and then Q is valid
+two cycles before I. The one test that switches both channels while
+tracking (test=track_minus) draws its schedule from the random source
+that the link data also use, so the schedule moves with the period. At
+6.4 ns it switches both channels three times, each on the other parity,
+and the mutant passes, while at 7.2727 ns four of six such switches
+catch it. The mutant still changes two outputs at 6.4 ns, on a switch of
+Q alone, which no rule of the bench checks. Since the bench is frozen,
+this is a weakness of the faster grade's verification, not a fault of
+the design. A test would need switches on both parities, or a rule on
+when a channel switched on alone becomes valid.
 
-Table 14. Worst setup slack at 6.4 ns and at 7.2727 ns (run R23)
-
-============================== ========== ==========
-Class                          6.4 ns     7.2727 ns
-============================== ========== ==========
-SRAM read, elastic buffer      +0.440     +1.323
-SRAM read, coefficients        +0.546     +1.368
-SRAM read, capture             +0.552     +1.474
-Phase detector                 +0.674     +1.498
-Loop filter                    +0.613     +1.403
-NCO loop                       +0.779     +1.751
-Multiplier stage               +0.533     +1.357
-Adder tree                     +0.538     +1.423
-Transit                        +1.829     +2.593
-Gate enables                   +3.981     +4.821
-============================== ========== ==========
-
-The elastic buffer's read binds. Its data time is the memory's own
-access, so only the layout can help it, and the memory lead is bounded by
-the window of Section 6.2. No path comes within 0.42 ns of its limit, so
-the faster grade needs no added stage, and no cycle seen at the ports (the
-12 clk_bb edges from an NCO step to the DAC outputs, the marker-to-step
-latency) moves.
