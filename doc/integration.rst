@@ -28,6 +28,8 @@ build of release 2.0, whose sign-off reports are
 ``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz). The
 release run R30, from a clean checkout of that commit with the release
 bars, gave the same figures and the same final DEF byte for byte.
+Release 1.3's layout, built for 137.5 MHz alone, still rebuilds from its
+commit d5484eb with ``make signoff``. Section 11 lists what is open.
 
 Release 2.0 has new base layers, built with the faster grade's
 constraints (clk_bb at 6.4 ns) from synthesis to the ECO stage, with the

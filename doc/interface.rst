@@ -23,7 +23,10 @@ Section 15). clk_bb runs at 137.5 MHz (7.2727 ns) or at 156.25 MHz
 (6.4 ns), and clk_link at the rate of clk_bb within 300 ppm, constrained
 at 7.2705 ns and 6.398 ns. clk_ring and the budgets are the same at both
 grades. Every behaviour below is counted in clock edges and holds at both
-grades.
+grades. Release 2.0 changes no port, register or behaviour of release 1.3
+(commit d5484eb, which still rebuilds its own 137.5 MHz layout with ``make
+signoff``). What is closed and open in release 2.0 is listed in the
+specification, Section 13.
 
 Table 1. Ports
 
