@@ -648,6 +648,14 @@ The spare trial of run R29 passed both, with every frozen item unchanged.
   bench checks that (specification, Section 15.3). The bench is locked,
   so the grade keeps this weakness, and one more survivor at 6.4 ns would
   fail its bar.
+- Two faults of the frozen bench stand as rows of the project's own in
+  signoff/pending. test=track_minus reads STATUS a fixed 16 markers after
+  a silence that the ring times in ns, while the design relocks after 8
+  to 19 markers, so the run fails on the correct RTL at 6.10, 6.80, 6.85
+  and 7.40 ns. At both grades' periods 40 seeds pass, two of them by only
+  12 cycles at 7.2727 ns. With seed 7 at 7.20 and 7.25 ns the bench also
+  rejects a correct logged phase error. Neither shows at a grade's period
+  (run R28).
 - STATUS.lock_lost keeps a loss only until a STATUS read returns it. A
   ring reset that drops that read's response loses the record, as for
   reacquired (interface specification, Section 2.1).
