@@ -119,8 +119,10 @@ module dimity_asrc #(
   logic        gate_en_loop;
 
   logic        bank_sel;
+  logic        swap_busy;
   logic        read_en_a;
   logic        read_en_b;
+  logic        coef_access;
 
   logic        coef_host_req;
   logic        coef_host_write;
@@ -190,12 +192,12 @@ module dimity_asrc #(
     .link_active      (link_active),
     .gate_en_chan_i   (gate_en_chan_i),
     .gate_en_chan_q   (gate_en_chan_q),
-    .gate_en_coef_a   (gate_en_coef_a),
-    .gate_en_coef_b   (gate_en_coef_b),
     .gate_en_loop     (gate_en_loop),
     .bank_sel         (bank_sel),
+    .swap_busy        (swap_busy),
     .read_en_a        (read_en_a),
     .read_en_b        (read_en_b),
+    .coef_access      (coef_access),
     .coef_host_req    (coef_host_req),
     .coef_host_write  (coef_host_write),
     .coef_host_bank   (coef_host_bank),
@@ -331,6 +333,7 @@ module dimity_asrc #(
   logic [1:0]  out_carry;
   logic [7:0]  out_phase;
   logic        out_live;
+  logic        phase_moves;
   logic        marker_accept;
   logic [8:0]  marker_position;
   logic        used;
@@ -386,6 +389,7 @@ module dimity_asrc #(
     .out_carry        (out_carry),
     .out_phase        (out_phase),
     .out_live         (out_live),
+    .phase_moves      (phase_moves),
     .tracking         (tracking),
     .reacquired_pulse (reacquired_pulse),
     .fill             (fill),
@@ -426,24 +430,32 @@ module dimity_asrc #(
   coef_store #(
     .COEF_SEL_LATENCY (COEF_SEL_LATENCY)
   ) u_coef (
-    .clk_bb     (clk_bb),
-    .clk_coef_a (clk_coef_a),
-    .clk_coef_b (clk_coef_b),
-    .rst_n      (rst_bb_sync_n),
-    .scan_en    (scan_en),
-    .phase      (out_phase),
-    .bank_sel   (bank_sel),
-    .read_en_a  (read_en_a),
-    .read_en_b  (read_en_b),
-    .coef_word  (coef_word),
-    .host_req   (coef_host_req),
-    .host_write (coef_host_write),
-    .host_bank  (coef_host_bank),
-    .host_phase (coef_host_phase),
-    .host_tap   (coef_host_tap),
-    .host_wdata (coef_host_wdata),
-    .host_done  (coef_host_done),
-    .host_rdata (coef_host_rdata)
+    .clk_bb      (clk_bb),
+    .clk_coef_a  (clk_coef_a),
+    .clk_coef_b  (clk_coef_b),
+    .rst_n       (rst_bb_sync_n),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .phase       (out_phase),
+    .phase_moves (phase_moves),
+    .phase_live  (out_live),
+    .run         (run),
+    .bank_sel    (bank_sel),
+    .swap_busy   (swap_busy),
+    .read_en_a   (read_en_a),
+    .read_en_b   (read_en_b),
+    .gate_en_a   (gate_en_coef_a),
+    .gate_en_b   (gate_en_coef_b),
+    .coef_word   (coef_word),
+    .host_open   (coef_access),
+    .host_req    (coef_host_req),
+    .host_write  (coef_host_write),
+    .host_bank   (coef_host_bank),
+    .host_phase  (coef_host_phase),
+    .host_tap    (coef_host_tap),
+    .host_wdata  (coef_host_wdata),
+    .host_done   (coef_host_done),
+    .host_rdata  (coef_host_rdata)
   );
 
   channel #(

@@ -24,6 +24,7 @@ module nco (
   output logic [1:0]  out_carry,
   output logic [7:0]  out_phase,
   output logic        out_live,
+  output logic        phase_moves,
 
   output logic        tracking,
   output logic        reacquired_pulse,
@@ -246,6 +247,9 @@ module nco (
   end
 
   assign fraction = phase[31:24];
+
+  // out_phase takes a new value at the next edge
+  assign phase_moves = phase[31:24] != out_phase;
 
   // ==================================================================
   // Output registers toward the channels and coefficients

@@ -41,13 +41,13 @@ module reg_file #(
 
   output logic        gate_en_chan_i,
   output logic        gate_en_chan_q,
-  output logic        gate_en_coef_a,
-  output logic        gate_en_coef_b,
   output logic        gate_en_loop,
 
   output logic        bank_sel,
+  output logic        swap_busy,
   output logic        read_en_a,
   output logic        read_en_b,
+  output logic        coef_access,
 
   output logic        coef_host_req,
   output logic        coef_host_write,
@@ -125,7 +125,6 @@ module reg_file #(
   logic          lock_lost;
   logic          bank_a_valid;
   logic          bank_b_valid;
-  logic          swap_busy;
   logic [3:0]    swap_count;
   logic [7:0]    coef_phase;
   logic [2:0]    coef_tap;
@@ -137,9 +136,13 @@ module reg_file #(
 
   logic          chan_i_on;
   logic          chan_q_on;
-  logic          coef_access;
   logic          log_access;
   logic          coef_gate_open;
+
+  // The host access waits for these. The coefficient store drives the
+  // bank gates itself, from the same host and swap terms and its reads.
+  logic          gate_en_coef_a;
+  logic          gate_en_coef_b;
 
   // ==================================================================
   // Request decode
