@@ -3,14 +3,8 @@
 # Memory clock pins trimmed on the global routes
 # ------------------------------------------------------------------
 
-# Uses clock_sinks and corner_arrival of reports.tcl
-
-# Midway between the derated early and late arrivals at the slow
-# corner, which is the nominal one
-proc nominal_arrival {iterm} {
-    lassign [corner_arrival $iterm slow] early late
-    expr {($early + $late) / 2}
-}
+# Uses clock_sinks, nominal_arrival, bb_window and nominal_at of
+# reports.tcl
 
 # The placement estimates of the clock tree stage read the memories'
 # clock wires slower than the routes do. A memory that now leads its
@@ -65,35 +59,10 @@ for {set round 0} {$round < 3} {incr round} {
 # takes the delay that leaves equal margins at both edges: whole
 # buffers first, then the size of the root's last buffer, which drives
 # the trunk's first one and so gives steps of a few tens of ps.
-proc bb_window {} {
-    set early {}
-    set late {}
-    foreach iterms [dict values [clock_sinks clk_bb]] {
-        foreach iterm $iterms {
-            lassign [corner_arrival $iterm slow] low high
-            lappend early $low
-            lappend late $high
-        }
-    }
-    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
-}
-
-proc nominal_at {name} {
-    nominal_arrival [sta::sta_to_db_pin [get_pins $name]]
-}
-
 set block       [ord::get_db_block]
-set trunk_entry [[$block findInst clk_bb_trunk_buffer_0] findITerm A]
-set last_root   [[[$trunk_entry getNet] getFirstOutput] getInst]
-if {![string match clk_bb_root_buffer* [$last_root getName]]} {
-    error "the clk_bb trunk is driven by [$last_root getName], not by a root buffer"
-}
-set before_root [[[[$last_root findITerm A] getNet] getFirstOutput] getInst]
+lassign [root_buffers] last_root before_root
 set trunk_pin   clk_bb_trunk_buffer_0/X
 set root_port   [$block findBTerm clk_bb]
-if {![string match clk_bb_root_buffer* [$before_root getName]]} {
-    error "the clk_bb root has one buffer, too few to measure a step"
-}
 
 lassign $::env(CLOCK_WINDOW) window_low window_high
 lassign [bb_window] early late

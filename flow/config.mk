@@ -185,6 +185,10 @@ export FILL_CELLS     = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export ECO_SETUP_MARGIN ?= 0
 export ECO_HOLD_MARGIN  ?= 0
 
+# Least clk_bb window margin that the ECO leaves untrimmed, 10 ps over
+# the check's 0.05 ns
+export ECO_WINDOW_MARGIN = 0.06
+
 # ==================================================================
 # Final views
 # ==================================================================

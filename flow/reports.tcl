@@ -159,3 +159,49 @@ proc write_beside_summary {file} {
     close $summary
     report_checks -path_delay max -scene beside_slow -group_path_count 10 -digits 3 > [file dirname $file]/setup_beside.rpt
 }
+
+# ==================================================================
+# clk_bb window
+# ==================================================================
+
+# Midway between the derated early and late arrivals at the slow
+# corner, which is the nominal one
+proc nominal_arrival {iterm} {
+    lassign [corner_arrival $iterm slow] early late
+    expr {($early + $late) / 2}
+}
+
+# The window as the clock tree check judges it: slow corner, derates
+# on, every flop and memory clock pin
+proc bb_window {} {
+    set early {}
+    set late {}
+    foreach iterms [dict values [clock_sinks clk_bb]] {
+        foreach iterm $iterms {
+            lassign [corner_arrival $iterm slow] low high
+            lappend early $low
+            lappend late $high
+        }
+    }
+    list [tcl::mathfunc::min {*}$early] [tcl::mathfunc::max {*}$late]
+}
+
+proc nominal_at {name} {
+    nominal_arrival [sta::sta_to_db_pin [get_pins $name]]
+}
+
+# The last root buffer, which drives the trunk's first one, and the
+# root buffer before it
+proc root_buffers {} {
+    set block       [ord::get_db_block]
+    set trunk_entry [[$block findInst clk_bb_trunk_buffer_0] findITerm A]
+    set last_root   [[[$trunk_entry getNet] getFirstOutput] getInst]
+    if {![string match clk_bb_root_buffer* [$last_root getName]]} {
+        error "the clk_bb trunk is driven by [$last_root getName], not by a root buffer"
+    }
+    set before_root [[[[$last_root findITerm A] getNet] getFirstOutput] getInst]
+    if {![string match clk_bb_root_buffer* [$before_root getName]]} {
+        error "the clk_bb root has one buffer, too few to measure a step"
+    }
+    list $last_root $before_root
+}

@@ -134,12 +134,29 @@ dict set scenes beside {beside_slow beside_fast}
 set before [time_modes]
 write_eco_summary $out_dir/summary_before.txt {} $before
 
-if {[count_short $before] == 0} {
+# clk_bb window on the extracted routes
+proc window_line {} {
+    lassign $::env(CLOCK_WINDOW) low high
+    lassign [bb_window] early late
+    format "clk_bb window %.3f to %.3f ns, margins %.3f and %.3f" $early $late [expr {$early - $low}] [expr {$high - $late}]
+}
+
+proc window_shift {} {
+    lassign $::env(CLOCK_WINDOW) low high
+    lassign [bb_window] early late
+    list [expr {min($early - $low, $high - $late)}] [expr {($low + $high - $early - $late) / 2}]
+}
+
+lassign [window_shift] window_margin shift
+set window_short [expr {$window_margin < $::env(ECO_WINDOW_MARGIN)}]
+puts "ECO: [window_line]"
+
+if {[count_short $before] == 0 && !$window_short} {
     write_eco_summary $out_dir/summary.txt {eco_rounds 0} $before
     puts "ECO: nothing to fix, routed database kept as it was; [slack_line $before]"
     exit
 }
-puts "ECO: one round for [slack_line $before]"
+puts "ECO: one round for [slack_line $before], clk_bb window margin [format %.3f $window_margin] ns"
 
 # ==================================================================
 # Repair
@@ -183,6 +200,36 @@ foreach inst [$block getInsts] {
     incr spacers [is_spacer $inst]
 }
 remove_fillers
+
+# Root trim. The trim of the global-route stage reads the clock wires
+# a few tens of ps off the routes, so with a margin short here the
+# last two root buffers take the sizes that centre the window best on
+# the extracted routes. The repair below then sees the new clock.
+if {$window_short} {
+    lassign [root_buffers] last_root before_root
+    set trunk_pin   clk_bb_trunk_buffer_0/X
+    set base        [nominal_at $trunk_pin]
+    set last_was    [[$last_root getMaster] getName]
+    set before_was  [[$before_root getMaster] getName]
+    set best_miss   1e9
+    foreach before_master $::env(ROOT_TRIM_BUFFERS) {
+        replace_cell $before_root $before_master
+        foreach last_master $::env(ROOT_TRIM_BUFFERS) {
+            replace_cell $last_root $last_master
+            set delta [expr {[nominal_at $trunk_pin] - $base}]
+            if {abs($delta - $shift) < $best_miss} {
+                set best_miss [expr {abs($delta - $shift)}]
+                set best [list $before_master $last_master $delta]
+            }
+        }
+    }
+    lassign $best before_master last_master delta
+    replace_cell $before_root $before_master
+    replace_cell $last_root $last_master
+    puts [format "ECO: root buffers %s and %s from %s and %s, %+.3f ns for a shift of %+.3f ns" \
+        $before_master $last_master $before_was $last_was $delta $shift]
+    puts "ECO: estimated [window_line]"
+}
 
 # Each mode repairs only what still misses once the mode before it
 # is repaired
@@ -307,6 +354,11 @@ write_eco_summary $out_dir/summary.txt [list \
 write_paths $out_dir
 
 puts "ECO: after the round [slack_line $after]"
+puts "ECO: after the round [window_line]"
+lassign [window_shift] window_margin shift
+set summary [open $out_dir/summary.txt a]
+puts $summary [format "%-22s %10.3f" clock_window_margin_ns $window_margin]
+close $summary
 if {$violations || $antennas} {
     error "the round left $violations routing and $antennas antenna violations, see $out_dir/drc.rpt"
 }
