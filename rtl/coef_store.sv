@@ -330,6 +330,8 @@ module coef_store #(
   always_ff @(posedge clk_bb or negedge rst_n) begin
     if (!rst_n) begin
       checks_armed <= 1'b1;
+    end else begin
+      checks_armed <= checks_armed;
     end
   end
 

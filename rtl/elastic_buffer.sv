@@ -107,12 +107,16 @@ module elastic_buffer (
   always_ff @(posedge clk_rd or negedge rst_n) begin
     if (!rst_n) begin
       read_checks_armed <= 1'b1;
+    end else begin
+      read_checks_armed <= read_checks_armed;
     end
   end
 
   always_ff @(posedge clk_link or negedge rst_link_n) begin
     if (!rst_link_n) begin
       write_checks_armed <= 1'b1;
+    end else begin
+      write_checks_armed <= write_checks_armed;
     end
   end
 
