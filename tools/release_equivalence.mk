@@ -11,6 +11,17 @@ define synthesize_words
 	$(call logged,$(1)/synth.log,gatesyn tools/synth_words.tcl $(1) $(FUNC_SDC) $(2))
 endef
 
+# The RTL's words and the netlist of another synthesis with the points
+# of a cut list cut alike, in one folder with that netlist's stages
+# $(1) folder, $(2) synthesis of the RTL, $(3) synthesis of the netlist, $(4) cut list
+define cut_points
+	rm -rf $(1)
+	mkdir -p $(1)
+	python3 checks/cut_registers.py $(4) $(foreach lib,$(SLOW_LIB) $(MACRO_SLOW_LIBS),--lib $(lib)) \
+	    --new $(2)/words.v $(1)/words.v --old $(3)/$(DESIGN).v $(1)/$(DESIGN).v
+	cp -r $(3)/stages $(1)/stages
+endef
+
 # One RTL in words against the netlist of another synthesis, whose
 # stages guide the search. Registers pair by name, so the data, clock
 # and clear of every register, every output and the memories' pins
