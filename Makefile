@@ -159,10 +159,31 @@ RELEASE12_PATCH  = eco/lock_lost.patch
 RELEASE_DIR      = $(BUILD)/release_equivalence
 RELEASE12_SRC    = $(RELEASE_DIR)/release12
 
-# Planted difference: lock_lost set on any change of the reported bit
-PLANTED_SRC      = $(RELEASE_DIR)/planted
-PLANTED_EDIT     = s/if (locked_reported_last & ~locked_reported)/if (locked_reported_last ^ locked_reported)/
-PLANTED_REGISTER = u_regs.lock_lost
+# Release 2.1 changes the read enables of the coefficient banks and of
+# the elastic buffers on purpose. These are cut alike in both designs,
+# and the new registers that feed only them are left out.
+RELEASE21_CUTS = checks/release21_cuts.txt
+
+# Planted differences: lock_lost set on any change of the reported bit,
+# and bank A's address taken from the host for its whole access
+PLANTED_EDIT          = s/if (locked_reported_last & ~locked_reported)/if (locked_reported_last ^ locked_reported)/
+PLANTED_REGISTER      = u_regs.lock_lost
+ADDR_PLANTED_EDIT     = s/a_addr <= host_a ? host_phase : phase;/a_addr <= host_bank_open[0] ? host_phase : phase;/
+ADDR_PLANTED_REGISTER = u_coef.a_addr
+
+# A copy of the RTL with one edit, proved against release 1.2 with the
+# same cuts, where the difference must be found at the given register
+# $(1) folder, $(2) RTL file, $(3) edit, $(4) register
+define refute_planted
+	rm -rf $(1)
+	mkdir -p $(1)
+	cp -r rtl $(1)/
+	sed -i '$(3)' $(1)/$(2)
+	@if cmp -s $(2) $(1)/$(2); then echo "the planted edit of $(2) matched nothing"; exit 1; fi
+	$(call synthesize_words,$(1)/synth,$(addprefix $(1)/,$(RTL_FILES)))
+	$(call cut_points,$(1)/cut,$(1)/synth,$(RELEASE_DIR)/release12_synth,$(RELEASE21_CUTS))
+	$(call refute_paired,$(1)/proof,$(1)/cut,$(1)/cut,$(4))
+endef
 
 .PHONY: release12-synth equivalence-release equivalence-release-fails
 
@@ -178,22 +199,20 @@ release12-synth:
 	$(call synthesize_words,$(RELEASE_DIR)/release12_synth,$(addprefix $(RELEASE12_SRC)/,$(RTL_FILES)))
 
 # The patched copy against its own netlist, then the RTL against it
+# with the cuts in both
 equivalence-release: release12-synth
 	$(call synthesize_words,$(RELEASE_DIR)/rtl_synth,$(RTL_FILES))
 	$(call prove_paired,$(RELEASE_DIR)/release12_proof,$(RELEASE_DIR)/release12_synth,$(RELEASE_DIR)/release12_synth)
-	$(call prove_paired,$(RELEASE_DIR)/rtl_proof,$(RELEASE_DIR)/rtl_synth,$(RELEASE_DIR)/release12_synth)
-	@echo "equivalence-release: the RTL equals release 1.2's patched copy"
+	$(call cut_points,$(RELEASE_DIR)/rtl_cut,$(RELEASE_DIR)/rtl_synth,$(RELEASE_DIR)/release12_synth,$(RELEASE21_CUTS))
+	$(call prove_paired,$(RELEASE_DIR)/rtl_proof,$(RELEASE_DIR)/rtl_cut,$(RELEASE_DIR)/rtl_cut)
+	@echo "equivalence-release: the RTL equals release 1.2's patched copy but for the points of $(RELEASE21_CUTS)"
 
-# The same proof on a copy of the RTL with the planted difference
+# The same proof on copies of the RTL with a planted difference, one
+# in the lock-loss logic and one in a unit that holds cut points
 equivalence-release-fails: release12-synth
-	rm -rf $(PLANTED_SRC)
-	mkdir -p $(PLANTED_SRC)
-	cp -r rtl $(PLANTED_SRC)/
-	sed -i '$(PLANTED_EDIT)' $(PLANTED_SRC)/rtl/reg_file.sv
-	@if cmp -s rtl/reg_file.sv $(PLANTED_SRC)/rtl/reg_file.sv; then echo "the planted edit matched nothing"; exit 1; fi
-	$(call synthesize_words,$(RELEASE_DIR)/planted_synth,$(addprefix $(PLANTED_SRC)/,$(RTL_FILES)))
-	$(call refute_paired,$(RELEASE_DIR)/planted_proof,$(RELEASE_DIR)/planted_synth,$(RELEASE_DIR)/release12_synth,$(PLANTED_REGISTER))
-	@echo "equivalence-release-fails: the planted difference was found"
+	$(call refute_planted,$(RELEASE_DIR)/planted,rtl/reg_file.sv,$(PLANTED_EDIT),$(PLANTED_REGISTER))
+	$(call refute_planted,$(RELEASE_DIR)/planted_addr,rtl/coef_store.sv,$(ADDR_PLANTED_EDIT),$(ADDR_PLANTED_REGISTER))
+	@echo "equivalence-release-fails: both planted differences were found"
 
 # ==================================================================
 # Checks
