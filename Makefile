@@ -245,6 +245,38 @@ check-floorplan-fails: $(PLACE_DB)
 	@echo "check-floorplan-fails: every planted fault was found"
 
 # ==================================================================
+# Power-recovery assertions
+# ==================================================================
+
+include tools/assertion_faults.mk
+
+# Each block of the table plants one gating fault in a copy of rtl/,
+# and one bench run on that copy must fail on the block's assertion.
+# The control runs the table's plusargs on the RTL itself, and each
+# run must pass. The clk_bb period follows CHECK_CONFIG's grade.
+ASSERTION_DIR       = build/assertion_faults
+ASSERTION_TABLE     = tests/cases/assertion_faults.txt
+ASSERTION_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
+
+.PHONY: check-assertions check-assertions-fails
+
+$(ASSERTION_DIR)/models.f: FORCE
+	@mkdir -p $(@D)
+	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_SOURCES) > $@
+
+assertion_runs = python3 tests/assertion_faults.py $(ASSERTION_TABLE) --models $(ASSERTION_DIR)/models.f \
+    --run '$(ASSERTION_RUN)' --failed '$(ASSERTION_FAILED)' --ticks-per-us $(ASSERTION_TICKS_PER_US) \
+    --period-ns $(ASSERTION_PERIOD_NS) --jobs 4 --timeout 120 --out $(ASSERTION_DIR)
+
+check-assertions: $(ASSERTION_DIR)/models.f
+	$(if $(ASSERTION_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
+	$(assertion_runs) --control
+
+check-assertions-fails: $(ASSERTION_DIR)/models.f
+	$(if $(ASSERTION_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
+	$(assertion_runs)
+
+# ==================================================================
 # Speed grades
 # ==================================================================
 
