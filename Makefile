@@ -378,6 +378,15 @@ signoff: $(FINAL_GDS) $(NETLIST)
 record:
 	$(MAKE) signoff SIGNOFF_ARGS=--record
 
+# ==================================================================
+# Power-recovery events
+# ==================================================================
+
+# Release 2.0 and the RTL on one stimulus around each event, compared
+# at the ports, in tests/power_events/
+include tools/power_events.mk
+include tests/power_events/events.mk
+
 # Landing checks, as continuous integration runs them
 ci:
 	bash tests/ci.sh
