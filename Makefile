@@ -379,6 +379,52 @@ record:
 	$(MAKE) signoff SIGNOFF_ARGS=--record
 
 # ==================================================================
+# Power
+# ==================================================================
+
+# Each grade's sign-off power by kind, unit and macro access, from the
+# runs under SIGNOFF_RUNS, named POWER_TITLE in the tables
+SIGNOFF_RUNS ?= $(SIGNOFF_DIR)
+POWER_DIR     = build/power
+POWER_PREFIX ?= $(POWER_DIR)/
+POWER_TITLE  ?=
+POWER_FAULTS  = $(POWER_DIR)/fails
+POWER_RUN     = $(SIGNOFF_RUNS)/$(DESIGN)
+breakdown     = python3 flow/power_breakdown.py
+
+# $(1) configuration
+define power_grade
+	$(breakdown) $(SIGNOFF_RUNS)/$(1) -o $(POWER_PREFIX)$(1).rst$(if $(POWER_TITLE), --title "$(POWER_TITLE)")
+
+endef
+
+.PHONY: power-breakdown power-breakdown-fails
+
+power-breakdown:
+	@mkdir -p $(POWER_DIR)
+	$(foreach config,$(GRADE_CONFIGS),$(call power_grade,$(config)))
+
+# A duplicated row, a row of no placed instance, and a macro enable held
+# high while its clock stops must each fail
+power-breakdown-fails:
+	@mkdir -p $(POWER_FAULTS)
+	{ cat $(POWER_RUN)/power/instances.tsv; sed -n 2p $(POWER_RUN)/power/instances.tsv; } > $(POWER_FAULTS)/duplicated.tsv
+	$(call must_fail,$(POWER_FAULTS)/duplicated.log,$(breakdown) $(POWER_RUN) --instances $(POWER_FAULTS)/duplicated.tsv \
+	    -o $(POWER_FAULTS)/duplicated.rst,counted twice)
+	{ cat $(POWER_RUN)/power/instances.tsv; printf 'u_chan_i.planted\tsg13g2_nand2_1\t1e-6\t0.0\t0.0\t1e-6\n'; } \
+	    > $(POWER_FAULTS)/unplaced.tsv
+	$(call must_fail,$(POWER_FAULTS)/unplaced.log,$(breakdown) $(POWER_RUN) --instances $(POWER_FAULTS)/unplaced.tsv \
+	    -o $(POWER_FAULTS)/unplaced.rst,cannot be classified)
+	sed -e 's/^\(set "::so::activity(u_coef.u_coef_b0.u_macro.A_MEN)"\) .*/\1 {0 1}/' \
+	    -e 's/^\(set "::so::activity(u_coef.u_coef_b0.u_macro.A_CLK)"\) .*/\1 {0 0}/' \
+	    $(POWER_RUN)/activity/activity.tcl > $(POWER_FAULTS)/held_enable.tcl
+	@if cmp -s $(POWER_RUN)/activity/activity.tcl $(POWER_FAULTS)/held_enable.tcl; then \
+	    echo "the planted enable matched nothing"; exit 1; fi
+	$(call must_fail,$(POWER_FAULTS)/held_enable.log,$(breakdown) $(POWER_RUN) --activity $(POWER_FAULTS)/held_enable.tcl \
+	    -o $(POWER_FAULTS)/held_enable.rst,not a count of accesses)
+	@echo "power-breakdown-fails: every planted fault was found"
+
+# ==================================================================
 # Power-recovery events
 # ==================================================================
 
