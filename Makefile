@@ -351,8 +351,8 @@ include flow/classes.mk
 
 SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function \
-               equivalence-release
-GRADE_OWN_CHECKS = check-grade-design check-grade-sdc
+               equivalence-release check-assertions power-events
+GRADE_OWN_CHECKS = check-grade-design check-grade-sdc power-breakdown
 
 # $(1) configuration: the sign-off command on the final layout, then
 # the block's own checks at that grade. Each sub-make has a line of
