@@ -159,6 +159,10 @@ RELEASE12_PATCH  = eco/lock_lost.patch
 RELEASE_DIR      = $(BUILD)/release_equivalence
 RELEASE12_SRC    = $(RELEASE_DIR)/release12
 
+# The assertion modules that release 2.1 adds hold no logic that
+# synthesis keeps, and release 1.2 has none
+RELEASE12_FILES  = $(filter-out rtl/coef_checks.sv rtl/buffer_checks.sv,$(RTL_FILES))
+
 # Release 2.1 changes the read enables of the coefficient banks and of
 # the elastic buffers on purpose. These are cut alike in both designs,
 # and the new registers that feed only them are left out.
@@ -196,7 +200,7 @@ release12-synth:
 	git show $(RELEASE12_COMMIT):$(RELEASE12_PATCH) | awk '/^diff /{rtl = $$3 ~ /^a\/rtl\//} rtl' > $(RELEASE_DIR)/rtl.patch
 	@grep -q '^+++ b/rtl/' $(RELEASE_DIR)/rtl.patch || { echo "$(RELEASE12_PATCH) has no rtl/ hunk"; exit 1; }
 	patch -p1 -s --batch --no-backup-if-mismatch -d $(RELEASE12_SRC) < $(RELEASE_DIR)/rtl.patch
-	$(call synthesize_words,$(RELEASE_DIR)/release12_synth,$(addprefix $(RELEASE12_SRC)/,$(RTL_FILES)))
+	$(call synthesize_words,$(RELEASE_DIR)/release12_synth,$(addprefix $(RELEASE12_SRC)/,$(RELEASE12_FILES)))
 
 # The patched copy against its own netlist, then the RTL against it
 # with the cuts in both

@@ -8,11 +8,13 @@
     "rtl/sram_1p_256x64.sv",
     "rtl/sram_1p_256x32.sv",
     "rtl/link_rx.sv",
+    "rtl/buffer_checks.sv",
     "rtl/elastic_buffer.sv",
     "rtl/phase_det.sv",
     "rtl/loop_filter.sv",
     "rtl/nco.sv",
     "rtl/lock_monitor.sv",
+    "rtl/coef_checks.sv",
     "rtl/coef_store.sv",
     "rtl/channel.sv",
     "rtl/ring_node.sv",
