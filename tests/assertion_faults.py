@@ -17,6 +17,7 @@ import time
 from concurrent.futures import ThreadPoolExecutor
 
 KEYS = ["assertion", "fault", "file", "find", "replace", "plusargs"]
+OPTIONAL = ["case"]
 
 
 def give_up(text):
@@ -59,7 +60,7 @@ for number, line in enumerate(table_lines, start=1):
         continue
     key, _, value = line.partition(" ")
     value = value.strip()
-    if key not in KEYS or not value:
+    if key not in KEYS + OPTIONAL or not value:
         give_up(f"{options.table}:{number}: unparsed line")
     if key == "assertion":
         cases.append({"line": number})
@@ -71,9 +72,10 @@ for case in cases:
     missing = [key for key in KEYS if key not in case]
     if missing:
         give_up(f"{options.table}:{case['line']}: block lacks {', '.join(missing)}")
-names = [case["assertion"] for case in cases]
+# A second block for one assertion names its case, which is its folder
+names = [case.get("case", case["assertion"]) for case in cases]
 if not cases or len(set(names)) != len(names):
-    give_up(f"{options.table}: no blocks, or an assertion twice")
+    give_up(f"{options.table}: no blocks, or one case twice")
 
 try:
     with open(options.design) as handle:
@@ -154,7 +156,7 @@ def microseconds(ticks):
 
 # A planted fault must make exactly one change in its copy of rtl/
 def plant(case):
-    folder = os.path.join(options.out, case["assertion"])
+    folder = os.path.join(options.out, case.get("case", case["assertion"]))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     if not case["file"].startswith("rtl/"):
