@@ -3,36 +3,36 @@ dimity_asrc,bench_cycles,231904
 dimity_asrc,bench_outputs_per_kcycle,1000
 dimity_asrc,bench_window_end_ns,1.68589e+06
 dimity_asrc,bench_window_start_ns,1.64953e+06
-dimity_asrc,cell_area_um2,605179
+dimity_asrc,cell_area_um2,599224
 dimity_asrc,core_area_um2,2.21522e+06
 dimity_asrc,die_area_um2,2.27471e+06
-dimity_asrc,excepted_endpoints,1768
+dimity_asrc,excepted_endpoints,1792
 dimity_asrc,exceptions,16
-dimity_asrc,hold_slack_ns,0.074697
+dimity_asrc,hold_slack_ns,0.067436
 dimity_asrc,max_delays_ns,34.5432
 dimity_asrc,period_ns,7.2727
-dimity_asrc,power_mw,77.9973
-dimity_asrc,setup_slack_ns,1.33819
-dimity_asrc,synth_cells,33443
-dimity_asrc,timed_endpoints,19178
-dimity_asrc,wire_length_um,2.21044e+06
+dimity_asrc,power_mw,59.5932
+dimity_asrc,setup_slack_ns,1.32024
+dimity_asrc,synth_cells,33646
+dimity_asrc,timed_endpoints,19230
+dimity_asrc,wire_length_um,2.20838e+06
 dimity_asrc_156m,bench_cycles,250002
 dimity_asrc_156m,bench_outputs_per_kcycle,1000
 dimity_asrc_156m,bench_window_end_ns,1.59933e+06
 dimity_asrc_156m,bench_window_start_ns,1.56733e+06
-dimity_asrc_156m,cell_area_um2,605179
+dimity_asrc_156m,cell_area_um2,599224
 dimity_asrc_156m,core_area_um2,2.21522e+06
 dimity_asrc_156m,die_area_um2,2.27471e+06
-dimity_asrc_156m,excepted_endpoints,1768
+dimity_asrc_156m,excepted_endpoints,1792
 dimity_asrc_156m,exceptions,16
-dimity_asrc_156m,hold_slack_ns,0.074697
+dimity_asrc_156m,hold_slack_ns,0.067436
 dimity_asrc_156m,max_delays_ns,32.798
 dimity_asrc_156m,period_ns,6.4
-dimity_asrc_156m,power_mw,92.1885
-dimity_asrc_156m,setup_slack_ns,0.465491
-dimity_asrc_156m,synth_cells,33443
-dimity_asrc_156m,timed_endpoints,19178
-dimity_asrc_156m,wire_length_um,2.21044e+06
+dimity_asrc_156m,power_mw,71.5526
+dimity_asrc_156m,setup_slack_ns,0.447545
+dimity_asrc_156m,synth_cells,33646
+dimity_asrc_156m,timed_endpoints,19230
+dimity_asrc_156m,wire_length_um,2.20838e+06
 dimity_asrc_156m_spare_trial,bench_cycles,250002
 dimity_asrc_156m_spare_trial,bench_outputs_per_kcycle,1000
 dimity_asrc_156m_spare_trial,bench_window_end_ns,1.59933e+06
