@@ -20,10 +20,11 @@ rows RR-1 to RR-4 from the plan of release 1.1 (spare cells, clock trees
 without idle buffers, exact reset arcs), rows RR-5 to RR-8 from the
 plan of release 1.2 (the lock-loss flag by a metal-only change), rows
 RR-9 to RR-13 from the plan of release 1.3 and of a faster grade (the
-flag in the RTL, a bench for any clock, a 6.4 ns trial), and rows RR-14
-to RR-18 from the plan of release 2.0 (a 156.25 MHz grade signed off on
-the same layout), which were reviewed the same way against the released
-block.
+flag in the RTL, a bench for any clock, a 6.4 ns trial), rows RR-14 to
+RR-18 from the plan of release 2.0 (a 156.25 MHz grade signed off on
+the same layout), and rows RR-19 to RR-22 from the plan of release 2.1
+(power recovery at both grades), which were reviewed the same way
+against the released block.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -199,6 +200,26 @@ block.
      - minor
      - The grade's limits, design description and constraints use 6.398 ns.
      - The grade's limits and ``make check-grade-design``.
+   * - RR-19
+     - Sign-off's design check allows no system task, translate_off or tool ifdef in the RTL, assertions aside. A checker under a simulation guard fails that check if design.json lists it, and runs in no bench if it does not, while a proof cannot stand in because every remedy changes what the macros see at their pins.
+     - serious
+     - Unguarded concurrent assertions in two checker modules, coef_checks and buffer_checks, which the units instantiate. They work from tags (valid and phase or word address) of every macro output and capture register and fail in the cycle that a channel takes a word whose tag differs from the one it needs. Power intent assertions hold the coef_a and coef_b gate enables and the macro read enables to the edges that need them. Synthesis removes both modules.
+     - Every bench run at both grades (runs R31 and R33). Each assertion is seen failing on a planted gating fault (``make check-assertions-fails``, ten cases, sign-off's mutant 25 among them). Sign-off's gate-level and mutant runs simulate netlists, which carry no assertion, so the assertions do not run there (specification, Section 16.4).
+   * - RR-20
+     - At 0 ppm channel I is switched off and on again 512 cycles later on the same word address. A read made only on an address change is skipped, and the first valid outputs use samples one lap old.
+     - serious
+     - Each buffer's held word has a valid bit, cleared whenever rd_en is low (which it is for the four drain edges before the channel's gate closes), on rst_bb_n and while scan_en is 1. A read is made when the bit is clear, when the word address changes, or while scan_en is 1.
+     - eb_word_current and eb_held_word_kept in every bench run, and ``make power-events``, which sweeps the off time over 1 to 3 laps and -2 to +2 cycles for I, Q and both, and compares every output with release 2.0.
+   * - RR-21
+     - read_en_a, read_en_b and the coefficient gate enables are registers of reg_file, beside STATUS.locked and the sticky lock_lost. A proof limited to the units that do not change drops reg_file, and a proof against release 2.0 at the outputs fails on those enables by design.
+     - moderate
+     - The proof against release 1.2 stays register by register. The enables that change are cut alike in both designs, and the new registers that feed only them are left out, both listed by name in checks/release21_cuts.txt. The new enable logic sits in the units that own the macros, so reg_file keeps every register and gains two outputs.
+     - ``make equivalence-release`` (4,158 registers paired) and its two failing twins (runs R31 and R33).
+   * - RR-22
+     - The workload starts with the frequency word at 0, so for a part of its power window that depends on the seed and the period the phase index does not move, and the savings at the two grades are not strictly comparable.
+     - minor
+     - The saving is claimed for the workload alone, with the coefficient and buffer reads per 1,000 cycles beside each power figure. No claim is made for other drifts.
+     - The power tables of run R31 (``make power-breakdown``).
 
 2 Reset Coverage
 ================

@@ -51,10 +51,12 @@ u_phase_det        loop             held position, phase error
 u_loop_filter      loop             gains, integrator, clamps
 u_nco              loop             phase, index, carry, acquisition
 u_lock             loop             lock detection, 256x32 capture log
-u_coef             coef_a, coef_b   two banks of two 1P 256x64, readout
+u_coef             coef_a, coef_b   two banks of two 1P 256x64, readout, bank
+                                    gate enables
 u_chan_i, u_chan_q chan_i, chan_q   window, multipliers, adder tree
 u_ring             clk_ring         ring framing and request handshake
-u_regs             clk_bb, free     registers, gate enables, host access
+u_regs             clk_bb, free     registers, channel and loop gate enables,
+                                    host access
 ================== ================ ===========================================
 
 2 Clocks, Modes and Resets
@@ -198,6 +200,8 @@ A buffer word holds two samples: x[2w] in bits 15:0 and x[2w+1] in bits
 macro's bit mask, at address (W / 2) mod 256, where W is the write count.
 The read side reads at most one word per cycle, which supplies two samples,
 and refills its window ahead of the index so that the filter never waits.
+A word is read once and held at the macro output while the window stays
+on it (Section 16.2).
 The index and carry reach each channel through transit registers on the
 free clk_bb (no logic, a full cycle), so the path across half the strip
 has a whole period.
@@ -336,9 +340,11 @@ writes one coefficient at a time through the bit mask. The read access takes
 5.4 ns at the slow corner, so each macro output is captured by registers at
 its pins.
 
-The live bank is read in every cycle at the phase p of the NCO. The 128-bit
-word is selected by bank, carried by one transit register toward each
-channel, and registered in the channel before the multipliers.
+The live bank is read at the phase p of the NCO whenever p steps or the
+word at its capture registers may have changed, and holds its word
+otherwise (Section 16.1). The 128-bit word is selected by bank, carried by
+one transit register toward each channel, and registered in the channel
+before the multipliers.
 
 A swap opens the incoming bank's clock gate and starts it reading the same
 phase addresses. Three cycles later the bank select changes at the address
@@ -371,8 +377,8 @@ Region Gate        Contents                                             Enable
 chan_i u_cg_chan_i buffer read side, window, coefficient and filter      run and chan_i_en, with a drain of
                    registers, DAC I outputs                              4 cycles after either falls
 chan_q u_cg_chan_q the same for Q                                       run and chan_q_en, with the same drain
-coef_a u_cg_coef_a coef_a0, coef_a1 and their capture registers         bank A live and run, swap pending, or
-                                                                        host access to bank A
+coef_a u_cg_coef_a coef_a0, coef_a1 and their capture registers         the three edges of a fetch of bank A,
+                                                                        swap pending, or host access to bank A
 coef_b u_cg_coef_b coef_b0, coef_b1 and their capture registers         the same for bank B
 loop   u_cg_loop   phase detector, loop filter, NCO, lock monitor, log  run, or host access to the log
 ====== =========== ==================================================== ========================================
@@ -445,7 +451,13 @@ measured as the clock tree check judges them, and the root is trimmed to
 leave equal margins at both edges: whole root buffers first, then the
 size of the root's last buffer, which drives the trunk's first one and
 so moves every arrival by -34 to +50 ps. The extracted layout lands
-within about 40 ps of that estimate.
+within about 50 ps of that estimate. From release 2.1 the ECO stage
+measures the window again on the extracted routes, and where a margin
+is under 60 ps it sizes the last two root buffers for the best centred
+window and routes their nets again. On release 2.1's layout the global
+routes read margins of 66 and 57 ps, the extraction 113 and 29 ps, and
+the trim (a buf_8 and a buf_16 for a buf_4 and a buf_8) gave 85 and
+60 ps (run R31).
 
 The trees below the taps are built without the memories' clock pins.
 Each memory clock pin then joins its tree through a buffer of its own,
@@ -530,10 +542,16 @@ is idle in a cycle holds 1.94 nF of its 2.19 nF of node capacitance, and
 the decap target is the remaining 3.0 nF. The cells give 35.5 fF and
 17.9 fF by the kit's transistor models at 1.2 V. The free rows hold about
 2.45 nF, less than the target, for an estimated droop of 68 mV (5.7%).
-At 156.25 MHz the cells take 56.7 mW of 92.2 mW on the workload (run
-R28), 302 pC a cycle, so the charge a cycle and the estimate hardly move.
-The static drop is 0.082% at 137.5 MHz and 0.093% at 156.25 MHz (run
-R28).
+At 156.25 MHz the cells took 56.7 mW of 92.2 mW on the workload in
+release 2.0 (run R28), 302 pC a cycle. Release 2.1 reads the memories
+less (Section 16): the cells take 45.4 mW of 59.6 mW at 137.5 MHz and
+55.3 mW of 71.6 mW at 156.25 MHz (run R31), 275 pC and 295 pC a cycle,
+for estimated droops of 63 mV (5.2%) and 67 mV (5.6%) with the same
+capacitances. The static drop on VDD is 0.087% at 137.5 MHz and 0.099%
+at 156.25 MHz (run R31), against 0.082% and 0.093% in release 2.0.
+The total current fell, but the worst VDD point is now the clk_link
+root buffer at the north edge (1.04 mV at 137.5 MHz), where release
+2.0's lay inside the cell band. VSS fell to 0.055% and 0.062%.
 
 10 Sizes
 ========
@@ -800,13 +818,23 @@ release 1.1's with the change script of that commit (``make eco1`` at
 68977ab). Release 1.3's layout, built for 137.5 MHz alone, is rebuilt
 from d5484eb. Release 2.0 starts new base layers, so every spare group
 is free again for the next metal-only fix, which is judged at both
-grades (Section 12.4).
+grades (Section 12.4). Release 2.0's layout is rebuilt from 5998054,
+and release 2.1's layout, built by the same flow with the root trimmed
+again on the extracted routes (Section 6.2), keeps its spare groups
+whole.
 
 Open at release 2.0, and known to the chip: the slow and fast parasitics
 of the hand-off are scaled from one extraction, no metal fill is drawn,
 the decap droop is an estimate, the root trim is judged on the global
 routes, and mutant 16 is caught at 137.5 MHz but not at 156.25 MHz
 (Section 15.3). The integration notes give each with its figure.
+
+Open at release 2.1: the same, but for the root trim, which is now
+judged on the extracted routes, and the faster grade's mutant draw,
+which catches 25 of 30 in sign-off's count, below the bar of 26,
+because sign-off's mutant runs carry none of the assertions that catch
+mutant 25 (Section 16.4). The 137.5 MHz grade is signed off with the
+release bars, and the 156.25 MHz grade meets every other bar.
 
 14 Lock-Loss Record
 ===================
@@ -953,5 +981,172 @@ catch it. The mutant still changes two outputs at 6.4 ns, on a switch of
 Q alone, which no rule of the bench checks. Since the bench is frozen,
 this is a weakness of the faster grade's verification, not a fault of
 the design. A test would need switches on both parities, or a rule on
-when a channel switched on alone becomes valid.
+when a channel switched on alone becomes valid. In release 2.1 mutant
+25 survives at both grades as well, so the faster grade's draw catches
+25 of 30 (Section 16.4).
 
+16 Power Recovery
+=================
+
+Release 2.1 reads each memory only when the word that it would deliver
+may differ from the word already held at its output. Function, pipeline,
+latency and every output cycle are those of release 2.0, and outline,
+pins, floorplan, grid, trunk, regions and spare groups are unchanged.
+Table 16 gives the workload power of both releases at both grades.
+
+Table 16. Workload power at the typical corner (runs R30 and R31)
+
+================================== ========== ========== ========== ==========
+Kind (mW)                          2.0,       2.1,       2.0,       2.1,
+                                   137.5 MHz  137.5 MHz  156.25 MHz 156.25 MHz
+================================== ========== ========== ========== ==========
+Coefficient macros                 13.66      0.10       15.52      0.24
+Elastic buffer macros              17.46      13.94      19.84      15.84
+Flops, spare flops included        27.75      27.06      32.92      32.24
+Clock tree buffers and gates       10.40      9.79       11.82      11.18
+Other logic, log macro, leakage    8.73       8.70       12.09      12.05
+Total                              78.00      59.59      92.19      71.55
+Coefficient reads per 1,000 cycles 1,000      46.2       1,000      69.6
+Buffer reads per 1,000 cycles      1,000      500.1      1,000      500.2
+Buffer writes per 1,000 cycles     1,000.3    1,000.3    1,000.3    1,000.3
+================================== ========== ========== ========== ==========
+
+The power falls by 23.6% at 137.5 MHz and by 22.4% at 156.25 MHz. The
+coefficient reads save 14.9 and 16.7 mW, of which the macros give 13.6
+and 15.3 mW and the coef_a region's flops and tree the rest, and the
+buffer reads save 3.5 and 4.0 mW. ``make power-breakdown`` writes these
+groups from sign-off's per-instance power of each grade, with every
+macro, the flops and tree of each region and each unit apart
+(runs/power_r30_*.rst and runs/power_r31_*.rst).
+
+The coefficient reads and the buffer reads per 1,000 clk_bb cycles of
+the workload's power window are given beside each figure, because the
+workload starts its loop with the frequency word at 0 and the phase
+index stands still for a part of the window that depends on the seed
+and the period. The saving is claimed for this workload alone.
+
+16.1 Coefficient reads
+----------------------
+
+The live bank is read when its word_valid bit is clear. The bit is set
+by a fetch and cleared, in the cycle of the event, by a step of the
+phase index, a swap in progress, a host access to the bank, the bank's
+read enable low (run low or the bank not live), scan_en and test_mode,
+and by rst_bb_n. A step of the index is taken from the NCO's phase
+register, one edge ahead of out_phase (phase_moves), so the fetch loads
+the address stage at the same edge as release 2.0's read did, and the
+captured word reaches the channels in the same cycle. A swap reads both
+banks at every edge while it runs, as before.
+
+The coefficient store owns the coef_a and coef_b gate enables. A gate is
+open for a host access to its bank and during a swap, as before, and for
+the address, macro and capture edges of each fetch, and closed
+otherwise, so the capture registers and the region's tree stop with the
+macros. Each enable is a register of the free clock placed next to its
+gate by the trunk script. Its data path starts at the NCO's phase
+register in the loop region and keeps +3.78 ns of setup at 6.4 ns (run
+R31). The register file keeps its own registers of the same names,
+which still time the host access. A host access is refused on the live
+bank while run is 1, so no fetch and no host access meet on one bank.
+
+16.2 Buffer reads
+-----------------
+
+Each elastic buffer reads a word once and holds it at the macro output
+while the window stays on it. held_valid is set by rd_en and cleared
+whenever rd_en is low, which it is for the four drain edges before the
+channel's gate closes, by rst_bb_n, and while scan_en is 1. A read is
+made when held_valid is clear, when the word address changes and while
+scan_en is 1, so the first edge after a scan load reads as release 2.0
+did. A buffer address takes new samples only once in 512. The fill
+monitor keeps the read at least 32 samples from the write, and the held
+word lies at most 9 samples above the read position, so the writer stays
+at least 23 samples ahead of any held sample while the loop tracks (123
+to 128 words ahead on the bench), and no write lands in a held word.
+eb_held_word_kept checks this in every bench run.
+
+16.3 Remedies not taken
+-----------------------
+
+Paired buffer writes (one write of two samples in place of two writes
+of one) were not made. They would save about 2.6 mW a buffer, but they
+need a written proof that no read, at any fill and in starve, overflow,
+FILL and reset, reaches the held sample, with the write pointer, the
+Gray pointer at the marker and every level that the phase detector sees
+unchanged. With the two read remedies the target is met at both grades
+by more than 7 points, so the write path of the link domain was left as
+it is.
+
+The clock tree was left as built. At 156.25 MHz its buffers and gates
+take 11.18 mW against 32.24 mW of the flops behind them, mostly
+clock-pin power. Of the 564 leaf buffers, 352 are already the smallest
+size that the tree uses (sg13g2_buf_2, a mean edge of 0.118 ns against
+the 0.20 ns limit), and the larger inner buffers set the balance of the
+regions, whose window keeps 60 ps at its late edge. Smaller or fewer
+buffers would save about 1 mW and move the window and the skew.
+
+16.4 Checks
+-----------
+
+Every remedy changes what the macros see at their pins, so no changed
+unit is proved equal to release 2.0 by a proof that compares macros at
+their pins. The checks are therefore concurrent assertions in two
+checker modules, coef_checks and buffer_checks, which the units
+instantiate and synthesis removes. Table 17 lists them. Each works from
+a tag (valid and phase or word address) of every macro output and
+capture register and is armed by the first reset.
+
+Table 17. Assertions
+
+==================== ===================================================== =================================
+Assertion            Fails when                                            Planted fault that it catches
+==================== ===================================================== =================================
+coef_word_current    the word that the channels take has another phase tag word_valid survives a phase step
+                     than the one three edges after out_phase
+coef_gate_a_needed   gate A passes an edge that loads no fetch, reads no   gate held open by the read enable
+                     macro, captures no read and serves no host or swap
+coef_gate_b_needed   the same for gate B                                   the same, and sign-off's
+                                                                           mutant 25
+coef_fetch_a_needed  bank A fetches the word that its last fetch still     fetch ignores word_valid
+                     holds with nothing changed
+coef_fetch_b_needed  the same for bank B                                   the same
+coef_read_en_ahead   the read enable differs from the terms taken one      a swap term left out
+                     edge ahead for the gate
+eb_word_current      a buffer word is captured whose address tag differs   held word kept across an
+                     from the address requested two edges before           address change
+eb_read_needed       a steady read repeats the word held at the output     a read at every edge
+eb_held_word_kept    the writer writes the word that the read side holds   writer aimed at the held word
+==================== ===================================================== =================================
+
+The assertions run in every bench run of both grades. ``make
+check-assertions-fails`` plants each fault of Table 17 in a copy of the
+RTL and runs one test of the bench, which must fail on that assertion.
+Six of the ten faults pass the bench's own output checks. Sign-off's
+gate-level and mutant runs simulate netlists, which carry no assertion,
+so the assertions do not run there. A module of assertions alone cannot
+be kept as written in the mutant runs either, because sign-off finds no
+instance of a module without outputs. Sign-off's mutant 25 (bank B's
+fetch_next held at 0 in the gate enable) therefore survives at both
+grades, although coef_gate_b_needed and coef_word_current fail on it in
+test=bank_swap,seed=3. At 137.5 MHz the draw still catches 26 of 30; at
+156.25 MHz, where mutant 16 also survives (Section 15.3), it catches 25
+of 30 against the bar of 26, which stands open as a fault of the
+command.
+
+A second bench of the same top (``make power-events``) covers the events
+that the frozen bench may not reach: a channel switched off for 1 to 3
+whole buffer laps and for laps plus or minus two cycles at 0 ppm, bank
+swaps, rst_bb_n and link resets, scan_en held for 1 to 700 cycles on an
+unchanged phase, host reads of the live bank with run low followed by
+run rising, and a 300 ppm control. It runs each event on release 2.0's
+RTL and on this one with one stimulus, and compares every DAC and ring
+output at every edge. All nine events compare equal at both grades.
+
+The proof against release 1.2 stays register by register (``make
+equivalence-release``). The enables that this release changes are cut
+alike in both designs, and the new registers that feed only them are
+left out, each listed by name in checks/release21_cuts.txt: the two
+gate pins, the four coefficient macro enable registers, the two buffer
+read enable registers, and word_valid, fetch_last, gate_en and
+held_valid. Every other register, the lock-loss logic among them, every
+output and every other macro pin are compared.

@@ -47,6 +47,7 @@ R27   d5484eb   sign-off     +1.321    0         +0.057    0        0     600,96
 R28   46aff72   sign-off     +0.465    0         +0.075    0        0     605,179    2.0 build at 6.4 ns, recorded
 R29   bbd0ae0   sign-off     +0.465    0         +0.075    0        0     605,179    spare trial, both grades
 R30   5998054   sign-off     +0.465    0         +0.075    0        0     605,179    release 2.0, clean checkout
+R31   853029e   sign-off     +0.448    0         +0.067    0        0     599,224    2.1 build, recorded, 156 open
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
