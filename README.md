@@ -14,96 +14,123 @@ regional clock gates.
 
 ![Layout](doc/layout.png)
 
-## Release 2.0
+## Release 2.1
 
-**Both grades signed off.** Release 2.0 is commit 5998054. `make signoff
-SIGNOFF_ARGS=--release` from a clean checkout of it (run R30) gave SIGNOFF
-PASS for both sign-off configurations, dimity_asrc at 137.5 MHz and
-dimity_asrc_156m at 156.25 MHz, on the one final DEF and GDS, with every
-own check at each grade's clock, and `make handoff` and `make
-check-handoff` then built and checked every view of both grades. The
-figures were recorded first (run R28), and the spare trial passes at both
-grades (run R29). signoff/pending holds two rows of the project's own,
-both faults of the frozen bench that no run at either grade's period
-shows (Open and known weak, below). Later commits change documents and
-run records only.
+**137.5 MHz signed off; 156.25 MHz open on its mutant draw.** Release
+2.1 recovers workload power at both grades on one layout. The recorded
+build (run R31, commit 853029e) gave SIGNOFF PASS for dimity_asrc at
+137.5 MHz and SIGNOFF OPEN for dimity_asrc_156m at 156.25 MHz, with
+every own check passing at both grades. The faster grade is open only
+on sign-off's mutant draw, 25 of 30 against 26: mutant 25 is caught by
+the RTL's assertions, which sign-off's mutant runs do not carry, and
+mutant 16 by nothing that the frozen bench checks at that period
+(signoff/pending, specification Section 16.4).
 
-Release 2.0 adds the faster grade that the chip sells on 3.125 Gbps
-lanes, with clk_bb at 6.4 ns and clk_link at 6.398 ns (156.25 MHz plus
-300 ppm). Every other target holds at both grades in absolute units.
+Release 2.1 reads each memory only when the word it would deliver may
+differ from the word already held at its output. Ports, cycles,
+pipeline, latency, bench, outline, pins, floorplan, grid, trunk,
+regions and spare groups are those of release 2.0.
 
-- One functional constraint file serves both grades. GRADE chooses the
-  periods, and every crossing and reset bound is derived from the
-  periods of its two clocks. `make check-grade-sdc` compares the two
-  grades' constraints as the timer reads them and fails on any other
-  difference, or on a bound left at the slower period (specification,
-  Section 15.1).
-- The grade has its own configuration and design description
-  (design_156m.json, written from design.json and the grade's limits by
-  signoff/grade_design.py and checked by `make check-grade-design`), with
-  the modes, ports, macros, crossings, power settings and the four
-  lock-loss faults shared with the block's.
-- The layout is built at 6.4 ns with release 1.3's floorplan, outline,
-  pins, pin order, grid, trunk, regions and spare groups, and the block's
-  grade is timed beside it in the flow. The memory lead was built again
-  at 6.4 ns and stays 0.2 ns (specification, Table 7), and every clk_bb
-  pin lies at least 73 ps inside the insertion window.
-- `make signoff` runs both configurations on the same layout, each with
-  its own checks at its own clock, and the spare trial is judged by one
-  configuration per grade.
-- The hand-off gives constraints and timing models per grade, mode and
-  corner, and the per-region table at both clocks. The RTL, bench, pins
-  and pin order are those of release 1.3.
+- The live coefficient bank is read when the phase index steps, or
+  after a swap, a host access, run rising, a reset, scan_en or
+  test_mode, and its region's gate opens only for the address, macro
+  and capture edges of each read. The step is taken from the NCO's
+  phase register one edge ahead, so the word reaches the channels in
+  the same cycle as before. The gate enables now sit in the coefficient
+  store, registered next to their gates, with +3.78 ns of setup at
+  6.4 ns.
+- Each elastic buffer reads a two-sample word once and holds it, with a
+  valid bit that a pause in reads, rst_bb_n and scan_en clear (design
+  review RR-20).
+- Concurrent assertions in two checker modules compare the tag of
+  every held word with the word that the channels need, and hold the
+  gate and read enables to the edges that need them. Each is seen
+  failing on a planted gating fault (`make check-assertions-fails`).
+- A second bench of the same top (`make power-events`) runs channel
+  switches across whole buffer laps, swaps, resets, scan loads and host
+  reads on an unchanged phase on release 2.0's RTL and on this one, and
+  compares every output at every edge.
+- The proof against release 1.2 stays register by register, with the
+  changed enables cut alike in both designs and listed by name
+  (`make equivalence-release`, checks/release21_cuts.txt).
+- The ECO stage trims the clk_bb root on the extracted routes, which
+  moved the latest clk_bb pin from 29 to 60 ps under 2.7 ns.
+- `make power-breakdown` writes each grade's power by kind, unit and
+  macro access from sign-off's per-instance power.
 
-Release 1.3 (commit d5484eb, 137.5 MHz alone) rebuilds from that commit
-with `make signoff`, as release 1.0 does from a12e1e8, release 1.1 from
-368032a and release 1.2 from 68977ab.
+Release 2.0 (commit 5998054) rebuilds from that commit with `make
+signoff`, as releases 1.0 to 1.3 do from theirs (a12e1e8, 368032a,
+68977ab, d5484eb).
 
-Table 1 gives the specification's targets against the figures of run
-R30 at both grades, beside those of release 1.3 (run R27). Run records
-are in [runs/](runs/runs.rst), and excerpts of the release run's reports
-are in [runs/r30_release.rst](runs/r30_release.rst), with the worst paths
-of each mode at both grades, the path classes, the window margins, the
-region tables and power at both clocks.
+Table 1 gives the workload power by kind and the memory accesses of
+both releases (runs/power_r30_*.rst and runs/power_r31_*.rst). The
+saving is claimed for the workload alone, whose phase index stands
+still for a part of its power window (design review RR-22).
 
-| Target | Limit | 137.5 MHz (R30) | 156.25 MHz (R30) | Release 1.3 (R27) | Source |
+| Kind (mW) | 2.0, 137.5 MHz | 2.1, 137.5 MHz | 2.0, 156.25 MHz | 2.1, 156.25 MHz |
+|---|---|---|---|---|
+| Coefficient macros | 13.66 | 0.10 | 15.52 | 0.24 |
+| Elastic buffer macros | 17.46 | 13.94 | 19.84 | 15.84 |
+| Flops, spare flops included | 27.75 | 27.06 | 32.92 | 32.24 |
+| Clock tree buffers and gates | 10.40 | 9.79 | 11.82 | 11.18 |
+| Other logic, log macro, leakage | 8.73 | 8.70 | 12.09 | 12.05 |
+| **Total** (target 66.3 and 78.4 mW) | 78.00 | **59.59** | 92.19 | **71.55** |
+| Coefficient reads per 1,000 cycles | 1,000 | 46.2 | 1,000 | 69.6 |
+| Buffer reads per 1,000 cycles | 1,000 | 500.1 | 1,000 | 500.2 |
+
+Table 2 gives the specification's targets against the figures of run
+R31 at both grades, beside those of release 2.0 (run R30). Run records
+are in [runs/](runs/runs.rst), and the sign-off excerpts, worst paths
+and power of this build are in [runs/r31_record.rst](runs/r31_record.rst).
+
+| Target | Limit | 137.5 MHz (R31) | 156.25 MHz (R31) | Release 2.0 (R30) | Source |
 |---|---|---|---|---|---|
-| Setup, slow, OCV | clk_bb period, 0.22 ns uncertainty | +1.338 ns | +0.465 ns | +1.321 ns | sign-off slack |
-| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.075 ns (shift, fast) | +0.075 ns | +0.057 ns | sign-off slack |
+| Power on the workload | at most 66.3 and 78.4 mW (15% under release 2.0) | 59.59 mW, 46.2 coefficient and 500.1 buffer reads per kcycle | 71.55 mW, 69.6 and 500.2 | 78.00 and 92.19 mW, 1,000 and 1,000 | sign-off power, make power-breakdown |
+| Setup, slow, OCV | clk_bb period, 0.22 ns uncertainty | +1.320 ns | +0.448 ns | +1.338 and +0.465 ns | sign-off slack |
+| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.067 ns (shift, fast) | +0.067 ns | +0.075 ns | sign-off slack |
 | Modes | func and shift | both timed at slow, typical, fast | the same | the same | sign-off slack |
-| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.073 to 2.621 ns | the same | 2.093 to 2.608 ns | checks/clock_tree.tcl |
-| Margin to both edges of that window | at least 50 ps | 73 and 79 ps | the same | 93 and 92 ps | checks/clock_tree.tcl |
-| clk_link insertion | at most 2.7 ns | 2.618 ns | the same | 2.551 ns | checks/clock_tree.tcl |
-| Skew within each domain | at most 0.6 ns | clk_bb 0.314, clk_link 0.249, clk_ring 0.008 ns | the same | 0.280, 0.202, 0.039 ns | checks/clock_tree.tcl |
-| clk_bb flops behind regional gates | at least 85% | 90.0% (3,601 of 3,999) | the same | 90.0% | checks/clock_tree.tcl |
-| Gate enable setup | not negative | +4.765 ns worst (coef_a) | +3.892 ns | +4.822 ns | checks/clock_tree.tcl |
-| Clock tree buffers without a load | none | 0 of 757 | the same | 0 of 796 | checks/clock_tree.tcl |
-| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.144 ns slow, 0.085 ns fast, both modes | the same | 0.164, 0.116 ns | checks/clock_slew.tcl |
+| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.085 to 2.640 ns | the same | 2.073 to 2.621 ns | checks/clock_tree.tcl |
+| Margin to both edges of that window | at least 50 ps | 85 and 60 ps | the same | 73 and 79 ps | checks/clock_tree.tcl |
+| clk_link insertion | at most 2.7 ns | 2.611 ns | the same | 2.618 ns | checks/clock_tree.tcl |
+| Skew within each domain | at most 0.6 ns | clk_bb 0.319, clk_link 0.193, clk_ring 0.005 ns | the same | 0.314, 0.249, 0.008 ns | checks/clock_tree.tcl |
+| clk_bb flops behind regional gates | at least 85% | 89.9% (3,602 of 4,005) | the same | 90.0% | checks/clock_tree.tcl |
+| Gate enable setup | not negative | +4.657 ns worst (coef_a) | +3.784 ns | +4.765 and +3.892 ns | checks/clock_tree.tcl |
+| Clock tree buffers without a load | none | 0 of 806 | the same | 0 of 757 | checks/clock_tree.tcl |
+| Clock transition at every tree pin | 0.20 ns (specification, Section 11) | 0.164 ns slow, 0.103 ns fast, both modes | the same | 0.144, 0.085 ns | checks/clock_slew.tcl |
 | Lane and marker inputs | 2.9 ns | met | met | met | sign-off sdc, slack |
 | DAC outputs | 3.3 ns | met | met | met | sign-off sdc, slack |
 | Ring ports | 20 ns each way | met | met | met | sign-off sdc, slack |
-| Port registers near mean arrival | 300 ps (500 with macros) | 0.082 ns | the same | 0.078 ns | sign-off clocks |
-| Crossing and reset bounds | the shorter period of the two clocks | 7.2705 and 7.2727 ns | 6.398 and 6.4 ns | 7.2705 and 7.2727 ns | make check-grade-sdc |
-| Utilization at RTL freeze | 52% | 52.30% floorplan, 54.07% placed | the same | 52.05%, 53.87% | floorplan, checks/utilization.tcl |
+| Port registers near mean arrival | 300 ps (500 with macros) | 0.136 ns | the same | 0.082 ns | sign-off clocks |
+| Crossing and reset bounds | the shorter period of the two clocks | 7.2705 and 7.2727 ns | 6.398 and 6.4 ns | the same | make check-grade-sdc |
+| Utilization at RTL freeze | 52% | 52.30% floorplan, 54.13% placed | the same | 52.30%, 54.07% | floorplan, checks/utilization.tcl |
 | Outline | die at most 2,274,800 um2 | 3,343.20 x 680.40 um, 2,274,713 um2 | the same | the same | sign-off goals |
-| Static IR drop per rail | 3% | VDD 0.082%, VSS 0.075% | VDD 0.093%, VSS 0.086% | 0.064%, 0.059% | sign-off ir |
-| Spare groups | every register within 200 um of one (specification, Section 12) | 32 whole groups, worst 171.8 um, none used | the same | worst 173.2 um | checks/spares.tcl |
+| Static IR drop per rail | 3% | VDD 0.087%, VSS 0.055% | VDD 0.099%, VSS 0.062% | 0.082% and 0.093% on VDD | sign-off ir |
+| Spare groups | every register within 200 um of one (specification, Section 12) | 32 whole groups, worst 173.9 um, none used | the same | worst 171.8 um | checks/spares.tcl |
 | Throughput | 1000 outputs per kcycle | 1000 | 1000 | 1000 | bench test=workload |
 | Marker to NCO step | at most 12 cycles | 9 | 9 | 9 | bench test=latency |
-| Cells | about 33,000 | 33,443 after synthesis | the same | 32,898 | synthesis, sign-off size |
-| DRC, LVS, antennas | none | 0 (590 rules of the release bars; 0 of 862 in R28), pass, 0 | the same | 0, pass, 0 | sign-off drc, lvs, antenna |
-| Coverage | 90% lines and branches | 99.5% lines, 99.5% branches | 99.5%, 99.2% | 99.5%, 99.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | 26 of 30, 20 of 20 | 27 of 30, 20 of 20 | sign-off mutants |
-| Power on the workload | (figure only) | 78.00 mW at typical | 92.19 mW | 77.86 mW | sign-off power |
+| Cells | about 33,000 | 33,646 after synthesis | the same | 33,443 | synthesis, sign-off size |
+| DRC, LVS, antennas | none | 0 (862 rules), pass, 0 | the same | 0, pass, 0 | sign-off drc, lvs, antenna |
+| Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | 99.6%, 99.3% | 99.5%, 99.5% | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | **25 of 30** (open), 20 of 20 | 27 and 26 of 30 | sign-off mutants |
 
 The per-region clock tables (insertion delay, skew and enable slack at
 each regional gate, with the gated share) are hand-off items, one for
 each grade. `make handoff` writes them from the routed database, and the
-copies from run R28 are [runs/clock_regions.rst](runs/clock_regions.rst)
-and [runs/clock_regions_156m.rst](runs/clock_regions_156m.rst), which
+copies are [runs/clock_regions.rst](runs/clock_regions.rst) and
+[runs/clock_regions_156m.rst](runs/clock_regions_156m.rst), which
 `make check-handoff` compares with the rebuilt ones.
 
 ## Closed and open
+
+Closed in release 2.1:
+
+- Workload power 23.6% under release 2.0 at 137.5 MHz and 22.4% under
+  at 156.25 MHz, on one layout, with every output in the same cycle
+  (run R31, specification Section 16).
+- The clk_bb root is trimmed again on the extracted routes where a
+  window margin is under 60 ps (run R31).
+- The proof against release 1.2 keeps the lock-loss logic and every
+  other register, with the changed enables cut by name (RR-21).
 
 Closed in release 2.0:
 
@@ -186,10 +213,32 @@ Closed in release 1.0:
 
 Open and known weak:
 
+- The 156.25 MHz grade's mutant draw catches 25 of 30 against the bar of
+  26, so that grade is not signed off with the release bars. Mutant 25
+  (bank B's fetch_next held at 0 in the gate enable) makes bank B keep a
+  stale word across a phase step, which no output check of the frozen
+  bench meets. coef_gate_b_needed and coef_word_current fail on it in
+  test=bank_swap,seed=3, but sign-off's mutant runs simulate a netlist of
+  the mutated RTL without the assertions, and a checker module without
+  outputs cannot be kept as written there. The pending row starts with
+  'tool:', and the case signoff_mutant_25 of `make
+  check-assertions-fails` stands in (run R31). At 137.5 MHz the draw
+  catches 26 of 30.
+- The assertions run in every bench run but not in sign-off's gate-level
+  or mutant runs, which simulate netlists. Removing the scan clear of a
+  buffer's held word is seen only by the power-event bench's
+  comparison, and removing any one term of the coefficient clear list
+  changes no output, because another term covers each event.
+- The power-event bench runs one seed at each grade, and at RTL a scan
+  load shifts nothing, so the held words after a real scan load are
+  seen only by the functional run after scan on the netlist.
+- Paired buffer writes (about 2.6 mW a buffer) and a smaller clock tree
+  (about 1 mW) were not built (specification, Section 16.3).
+- The static drop on VDD rose to 0.087% and 0.099% at the clk_link root
+  buffer beside the north edge, while the current fell (run R31).
 - Mutant 16 (the chan_q gate's enable stuck at 1) is caught at 137.5 MHz
-  but survives at 156.25 MHz, so that grade's mutant score is 26 of 30,
-  at the bar. Q's one extra clock edge shows only where it meets the
-  NCO's word advance, and the one test that switches both channels while
+  but survives at 156.25 MHz. Q's one extra clock edge shows only where
+  it meets the NCO's word advance, and the one test that switches both channels while
   tracking draws its schedule from a random source that moves with the
   period. At 6.4 ns its three switches all fall on the harmless parity.
   The bench is frozen, so the better test (switches on both parities, or
@@ -202,9 +251,10 @@ Open and known weak:
   grades' periods with 40 seeds, by 12 cycles at the least. With seed 7
   at 7.20 and 7.25 ns it also rejects a correct logged phase error. Both
   were found by sweeping the period (run R28).
-- Three mutants survive, which the bar allows: 0 (u_coef.b_men_upper not
-  reset), 9 (u_nco.u_sync_coarse3 not reset) and 31 (chan_q gate held
-  open while Q is off). After reset the bank B gate is closed and a stale
+- Three mutants survive at both grades beside 25, which the bar allows:
+  0 (u_coef.b_men_upper not reset), 10 (u_nco.u_sync_coarse3 not reset)
+  and 32 (chan_q gate held open while Q is off), numbered 0, 9 and 31 in
+  release 2.0's draw. After reset the bank B gate is closed and a stale
   enable can start only a read that the next edge overwrites. After the
   link_active fix a pointer step counts only once the synchronizer holds
   its right value. The chan_q gate changes only power, and the bench may
@@ -229,8 +279,9 @@ Open and known weak:
   margin (572 cells for 65 endpoints in R12).
 - No metal fill is drawn and sign-off's DRC leaves the density rules out,
   so both are left to the chip.
-- The decap droop of 68 mV (5.7%) is a charge-balance estimate; no
-  dynamic drop analysis was run.
+- The decap droop of 63 mV (5.2%) at 137.5 MHz and 67 mV (5.6%) at
+  156.25 MHz is a charge-balance estimate; no dynamic drop analysis was
+  run.
 - The bench cannot sweep a stop edge by edge across a STATUS read, because
   a read follows the CONTROL write's response by tens of edges. The
   marker-driven loss and the ring reset are swept edge by edge. Bit 8 is
@@ -239,14 +290,9 @@ Open and known weak:
   hand-made mutants of it were all caught by the bench (run R17), and
   four of them are planted faults of the block's configuration; the other
   18 are not part of a sign-off run.
-- The clk_bb root is trimmed on the global routes, and the extracted
-  layout moved by -30 to +42 ps from that estimate in the builds of run
-  R24, which the 50 ps margin has to absorb.
 - The proof against release 1.2 pairs registers by name, and both copies
   are read by the same synthesis program, so a misreading common to both
   would not show (run R21).
-- The root trim is judged on the global routes, not on the extracted
-  database. The extracted margins of 73 and 79 ps needed no second trim.
 - The worst slack by class is timed on the final DEF with sign-off's
   extraction by the flow's own path classes, not read from sign-off's
   reports, which give only the worst path of each check.
