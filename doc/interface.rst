@@ -7,8 +7,8 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 2.0, commit 5998054, speed grades 137.5 MHz and 156.25 MHz (ports
-as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
+Release 2.1, speed grades 137.5 MHz and 156.25 MHz (ports as in release
+1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports
 =======
@@ -23,10 +23,13 @@ Section 15). clk_bb runs at 137.5 MHz (7.2727 ns) or at 156.25 MHz
 (6.4 ns), and clk_link at the rate of clk_bb within 300 ppm, constrained
 at 7.2705 ns and 6.398 ns. clk_ring and the budgets are the same at both
 grades. Every behaviour below is counted in clock edges and holds at both
-grades. Release 2.0 changes no port, register or behaviour of release 1.3
-(commit d5484eb, which still rebuilds its own 137.5 MHz layout with ``make
-signoff``). What is closed and open in release 2.0 is listed in the
-specification, Section 13.
+grades. Release 2.1 changes no port, register or behaviour of release 2.0
+(commit 5998054, which still rebuilds its own layout with ``make
+signoff``), nor any cycle in which an output or a register answer
+changes. It reads the memories less often inside the block
+(specification, Section 16). Release 2.0 changed nothing here against
+release 1.3 (commit d5484eb). What is closed and open in release 2.1 is
+listed in the specification, Section 13.
 
 Table 1. Ports
 
@@ -210,7 +213,7 @@ Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
 by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
 BAD_ADDRESS. A write to a read-only register answers REFUSED. Fields marked
 (1.2) are new or changed in release 1.2, and every other field is as in
-release 1.0. Releases 1.3 and 2.0 change no field.
+release 1.0. Releases 1.3, 2.0 and 2.1 change no field.
 
 Table 4. Register map
 
