@@ -48,6 +48,7 @@ R28   46aff72   sign-off     +0.465    0         +0.075    0        0     605,17
 R29   bbd0ae0   sign-off     +0.465    0         +0.075    0        0     605,179    spare trial, both grades
 R30   5998054   sign-off     +0.465    0         +0.075    0        0     605,179    release 2.0, clean checkout
 R31   853029e   sign-off     +0.448    0         +0.067    0        0     599,224    2.1 build, recorded, 156 open
+R32   dfcd18d   sign-off     +0.448    0         +0.067    0        0     599,224    spare trial, both grades
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
