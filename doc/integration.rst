@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 2.0
+Release 2.1
 
 1 Block
 =======
@@ -19,29 +19,43 @@ pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block.
 
 One layout is sold in two speed grades: the block's grade with clk_bb at
-137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are signed
-off on the same final database, each against its own limits, and
-Section 7 gives what differs between them at the chip. Release 2.0 is
-commit 5998054. The figures below are those of run R28, the recorded
-build of release 2.0, whose sign-off reports are
-``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz) and
-``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz). The
-release run R30, from a clean checkout of that commit with the release
-bars, gave the same figures and the same final DEF byte for byte.
-Release 1.3's layout, built for 137.5 MHz alone, still rebuilds from its
-commit d5484eb with ``make signoff``. Section 11 lists what is open.
+137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are taken
+through sign-off on the same final database, each against its own
+limits, and
+Section 7 gives what differs between them at the chip. The figures
+below are those of run R31, the recorded build of release 2.1, whose
+sign-off reports are ``build/signoff_full/dimity_asrc/report.json``
+(137.5 MHz) and ``build/signoff_full/dimity_asrc_156m/report.json``
+(156.25 MHz). The 137.5 MHz grade passed sign-off. The 156.25 MHz grade
+passed every check but its mutant draw, which stands open with the
+other items of Section 11. Release 2.0 (commit 5998054, run R30) and
+release 1.3's layout, built for 137.5 MHz alone, still rebuild from
+their commits with ``make signoff``.
 
-Release 2.0 has new base layers, built with the faster grade's
-constraints (clk_bb at 6.4 ns) from synthesis to the ECO stage, with the
-block's grade timed beside them in the ECO and final stages. The RTL
-and the register map are those of release 1.3, and so are the outline,
-pins, pin order, floorplan, supply grid, trunk, clock regions and spare
-groups, so the abstract's pins still equal release 1.2's. Synthesis gives
-33,443 cells against release 1.3's 32,898, the layout holds 39,665 placed
-cells against 38,871, and the utilization that sign-off reports is 55.07%
-against 54.88%. Release 1.3 (commit d5484eb, run R27) put release 1.2's
-change into the RTL: STATUS.locked reads the lock only while tracking, and
-STATUS bit 8 is the sticky lock_lost (interface specification, Section 3).
+Release 2.1 lowers the workload power by 23.6% at 137.5 MHz and by
+22.4% at 156.25 MHz against release 2.0 (Table 6). Each coefficient
+bank and each elastic buffer is read only when the word held at its
+output may differ from the word that the channels need, and the coef_a
+and coef_b gates close between reads (specification, Section 16). The
+ports see the same outputs in the same cycles as in release 2.0, and
+the register map, outline, pins, pin order, floorplan, supply grid,
+trunk, clock regions and spare groups are unchanged, so the abstract's
+pins still equal release 1.2's. The coef_a and coef_b gate enables are
+now registers of the coefficient store (u_coef.gate_en[0] and [1]),
+placed next to their gates. The register file keeps its registers
+u_regs.gate_en_coef_a and u_regs.gate_en_coef_b, which now time only
+the host access. The base layers are new and built as release 2.0's
+were, with the faster grade's constraints (clk_bb at 6.4 ns) from
+synthesis to the ECO stage and the block's grade timed beside them in
+the ECO and final stages. Synthesis gives 33,646 cells against release
+2.0's 33,443, the layout holds 39,328 placed cells against 39,665, and
+the utilization that sign-off reports is 54.80% against 55.07%.
+
+Release 2.0 added the 156.25 MHz grade on new base layers, with the
+RTL and register map of release 1.3. Release 1.3 (commit d5484eb, run
+R27) put release 1.2's change into the RTL: STATUS.locked reads the lock
+only while tracking, and STATUS bit 8 is the sticky lock_lost (interface
+specification, Section 3).
 Release 1.2 (commit 68977ab, run R20) was a metal-only change of release
 1.1 (commit 368032a, run R16), which differs from release 1.0 (commit
 a12e1e8, run R13) by the spare cells, clock trees with no idle buffer and
@@ -115,14 +129,14 @@ Table 2. Clock arrival at the registers (ns)
 ======== ================================================= ===== ===== ===========
 Clock    Reference register                                Slow  Fast  Slow, OCV
 ======== ================================================= ===== ===== ===========
-clk_bb   ``u_regs.gate_en_coef_a$_DFF_PN0_/CLK``           2.424 1.050 2.073-2.621
-clk_link ``u_link_rx.coarse_gray[4]$_DFF_PN0_/CLK``        2.479 1.058 2.132-2.618
-clk_ring ``u_ring.req_addr[5]$_DFFE_PP_/CLK``              2.392 1.016 2.268-2.516
+clk_bb   ``u_chan_q.product_high[7][0]$_DFF_P_/CLK``       2.423 1.054 2.085-2.640
+clk_link ``u_link_rx.write_count[1]$_DFFE_PN0P_/CLK``      2.476 1.057 2.179-2.611
+clk_ring ``u_ring.in_data[2]$_DFF_P_/CLK``                 2.371 1.005 2.250-2.492
 ======== ================================================= ===== ===== ===========
 
-The registers at the clk_bb pins, DAC outputs among them, sit within 78 ps
-of their own mean (2.509 ns at slow, 1.601 ns at typical, 1.103 ns at
-fast), and those at the clk_link pins within 19 ps.
+The registers at the clk_bb pins, DAC outputs among them, sit within 90 ps
+of their own mean (2.543 ns at slow, 1.635 ns at typical, 1.132 ns at
+fast), and those at the clk_link pins within 13 ps.
 
 3.2 DAC core tree
 -----------------
@@ -172,9 +186,13 @@ crossings, and the drop in the chip's grid above them is the chip's. The
 figures assume straps at a pitch of 160 um, a VDD and a VSS strap in each
 pitch, with the first VDD strap 60 um and the first VSS strap 100 um above
 the south edge. With these feeds the sign-off drop (typical corner,
-workload run) was 0.082% on VDD and 0.075% on VSS at 78.0 mW and
-137.5 MHz, and 0.093% and 0.086% at 92.2 mW and 156.25 MHz. A chip grid
-with a wider pitch or fewer crossings must be judged again.
+workload run) was 0.087% on VDD and 0.055% on VSS at 59.59 mW and
+137.5 MHz, and 0.099% and 0.062% at 71.55 mW and 156.25 MHz. The VDD
+drop rose against release 2.0's 0.082% and 0.093% although the current
+fell, because its worst point is now the clk_link root buffer beside
+the north edge (1.04 mV at 137.5 MHz), 122 um above the last row of VDD
+feeds. A chip grid with a wider pitch or fewer crossings must be judged
+again.
 
 The block draws nothing on TopMetal2, so only the chip's own straps meet
 the kit's rule TM2.bR over it: where a TopMetal2 line is wider than 5 um
@@ -207,7 +225,7 @@ so every scan flop takes its scan input, all regional clock gates are
 open, the reset synchronizers are bypassed and the SRAMs are held
 disabled. Both pins are static within a mode and have no arc in the
 timing models. Table 4 gives the eight scan chains of the hand-off
-netlist, as the scan shift check traces them (4,217 scan flops, 64 of
+netlist, as the scan shift check traces them (4,225 scan flops, 64 of
 them spare flops).
 
 Table 4. Scan chains
@@ -215,21 +233,21 @@ Table 4. Scan chains
 ===== ================ ========== ======
 Chain Ports            Clock      Flops
 ===== ================ ========== ======
-0     scan_in[0] to    clk_bb     666
+0     scan_in[0] to    clk_bb     667
       scan_out[0]
-1     scan_in[1] to    clk_bb     667
+1     scan_in[1] to    clk_bb     668
       scan_out[1]
-2     scan_in[2] to    clk_bb     666
+2     scan_in[2] to    clk_bb     667
       scan_out[2]
-3     scan_in[3] to    clk_bb     667
+3     scan_in[3] to    clk_bb     668
       scan_out[3]
-4     scan_in[4] to    clk_bb     666
+4     scan_in[4] to    clk_bb     667
       scan_out[4]
-5     scan_in[5] to    clk_bb     667
+5     scan_in[5] to    clk_bb     668
       scan_out[5]
 6     scan_in[6] to    clk_link   123
       scan_out[6]
-7     scan_in[7] to    clk_ring   95
+7     scan_in[7] to    clk_ring   97
       scan_out[7]
 ===== ================ ========== ======
 
@@ -262,35 +280,36 @@ scan_clk, shift                   20.0      20.0
 Reset pins, shift                 20.0      20.0
 ================================= ========= ==========
 
-Table 6 gives the figures of run R28 that change with the grade. The
+Table 6 gives the figures of run R31 that change with the grade. The
 worst setup path at the slow corner is the same at both grades, the read
-of an elastic buffer (``u_eb0.u_ram.u_macro/B_DOUT[15]`` to
-``u_eb0.rd_word[15]``), and the worst func setup slack at each corner is
+of an elastic buffer (``u_eb1.u_ram.u_macro/B_DOUT[16]`` to
+``u_eb1.rd_word[16]``), and the worst func setup slack at each corner is
 0.873 ns lower at 156.25 MHz, the difference of the periods, because
 uncertainty and derates are absolute. Power is taken at the typical
 corner over the same workload run at each grade's clocks, and the static
-drop with the chip grid of Section 4. Enable slack is the setup slack at
-each regional gate's enable pin at the slow corner, and reset slack the
+drop with the chip grid of Section 4. Release 2.0 drew 78.00 and
+92.19 mW on this workload. Enable slack is the setup slack at each
+regional gate's enable pin at the slow corner, and reset slack the
 worst of the three reset pins under the func bound of Table 5.
 
-Table 6. Figures that depend on the grade (run R28)
+Table 6. Figures that depend on the grade (run R31)
 
 ================================= ============= =============
 Figure                            137.5 MHz     156.25 MHz
 ================================= ============= =============
-Setup slack, func, slow (ns)      +1.338        +0.465
-Setup slack, func, typical (ns)   +2.983        +2.110
-Setup slack, func, fast (ns)      +3.367        +2.494
-Pulse width slack, func (ns)      +2.902        +2.466
-Power, typical (mW)               78.0          92.2
-Clock power, typical (mW)         10.4          11.8
-Static drop, VDD and VSS (%)      0.082, 0.075  0.093, 0.086
-Enable slack, chan_i (ns)         +4.977        +4.104
-Enable slack, chan_q (ns)         +5.036        +4.163
-Enable slack, coef_a (ns)         +4.765        +3.892
-Enable slack, coef_b (ns)         +5.588        +4.716
-Enable slack, loop (ns)           +5.328        +4.456
-Reset slack, func, slow (ns)      +5.378        +4.505
+Setup slack, func, slow (ns)      +1.320        +0.448
+Setup slack, func, typical (ns)   +2.831        +1.958
+Setup slack, func, fast (ns)      +3.330        +2.457
+Pulse width slack, func (ns)      +2.940        +2.504
+Power, typical (mW)               59.59         71.55
+Clock power, typical (mW)         9.80          11.18
+Static drop, VDD and VSS (%)      0.087, 0.055  0.099, 0.062
+Enable slack, chan_i (ns)         +5.031        +4.159
+Enable slack, chan_q (ns)         +4.850        +3.977
+Enable slack, coef_a (ns)         +4.657        +3.784
+Enable slack, coef_b (ns)         +4.871        +3.998
+Enable slack, loop (ns)           +5.308        +4.435
+Reset slack, func, slow (ns)      +6.407        +5.534
 ================================= ============= =============
 
 The clock trees, the netlist and the wires are the same at both grades,
@@ -298,7 +317,7 @@ so nothing that depends only on them moves. Hold checks compare edges of
 one clock, and the crossings carry none, so hold does not depend on the
 period either. Table 7 gives what the chip sees alike at both grades.
 
-Table 7. Alike at both grades (run R28)
+Table 7. Alike at both grades (run R31)
 
 ================================= ==========================================
 Item                              Both grades
@@ -308,13 +327,15 @@ Port budgets, func                2.9 ns link inputs, 3.3 ns DAC outputs,
                                   20 ns ring ports
 Port budgets, shift               8 ns each way
 Uncertainty and derates           0.22 ns setup, 0.05 ns hold, 5%
-clk_bb insertion, slow, OCV       2.073 to 2.621 ns (window 2.0 to 2.7 ns)
-clk_link insertion, slow, OCV     2.132 to 2.618 ns (at most 2.7 ns)
-Skew, nominal                     clk_bb 0.314 ns, clk_link 0.249 ns,
-                                  clk_ring 0.008 ns (at most 0.6 ns)
-Hold slack, fast                  +0.077 ns func, +0.075 ns shift
-Setup slack, shift, slow          +9.837 ns
-Gated share of clk_bb flops       90.0% (at least 85%)
+clk_bb insertion, slow, OCV       2.085 to 2.640 ns (window 2.0 to 2.7 ns)
+clk_link insertion, slow, OCV     2.179 to 2.611 ns (at most 2.7 ns)
+Skew, nominal                     clk_bb 0.319 ns, clk_link 0.193 ns,
+                                  clk_ring 0.005 ns (at most 0.6 ns)
+Clock transition, tree pins       0.164 ns slow, 0.103 ns fast (at most
+                                  0.20 ns)
+Hold slack, fast                  +0.083 ns func, +0.067 ns shift
+Setup slack, shift, slow          +9.509 ns
+Gated share of clk_bb flops       89.9%, 3,602 of 4,005 (at least 85%)
 Netlists, LEF, GDS, parasitics    one set for both grades (Table 8)
 ================================= ==========================================
 
@@ -404,8 +425,8 @@ A chip that times a reset pin through the model of its grade with that
 grade's bound (Table 5), the clock edge ideal at the block's clock pin as
 for every check of the model, reads the block's own slack less the delay
 of its own reset net. Table 9 gives that slack in the hand-off of run
-R28, with the functional rows at each grade and the shift rows once. The
-models give it to within 1.2 ps. Every reset keeps over 4.5 ns of slack
+R31, with the functional rows at each grade and the shift rows once. The
+models give it to within 0.9 ps. Every reset keeps over 5.5 ns of slack
 under its bound.
 
 Table 9. Reset slack under the bound of each grade (ns)
@@ -413,15 +434,15 @@ Table 9. Reset slack under the bound of each grade (ns)
 ========== ===== ========== ====== ====== ====== ======
 Pin        Mode  Grade      Bound  Slow   Typ    Fast
 ========== ===== ========== ====== ====== ====== ======
-rst_bb_n   func  137.5 MHz  7.2705 5.378  6.068  6.432
-rst_link_n func  137.5 MHz  7.2705 6.740  6.949  7.063
-rst_ring_n func  137.5 MHz  7.2705 6.414  6.730  6.895
-rst_bb_n   func  156.25 MHz 6.398  4.505  5.196  5.559
-rst_link_n func  156.25 MHz 6.398  5.867  6.076  6.191
-rst_ring_n func  156.25 MHz 6.398  5.542  5.858  6.022
-rst_bb_n   shift both       20.0   14.684 16.695 17.787
-rst_link_n shift both       20.0   17.612 18.540 19.058
-rst_ring_n shift both       20.0   17.916 18.660 19.104
+rst_bb_n   func  137.5 MHz  7.2705 6.407  6.735  6.910
+rst_link_n func  137.5 MHz  7.2705 6.756  6.960  7.069
+rst_ring_n func  137.5 MHz  7.2705 6.668  6.899  7.021
+rst_bb_n   func  156.25 MHz 6.398  5.534  5.863  6.037
+rst_link_n func  156.25 MHz 6.398  5.884  6.088  6.197
+rst_ring_n func  156.25 MHz 6.398  5.795  6.026  6.148
+rst_bb_n   shift both       20.0   15.621 17.338 18.302
+rst_link_n shift both       20.0   18.380 19.011 19.368
+rst_ring_n shift both       20.0   18.564 19.102 19.415
 ========== ===== ========== ====== ====== ====== ======
 
 8.2 Parasitics
@@ -481,12 +502,12 @@ dimity_asrc_156m_shift.sdc 156.25 MHz shift 20 ns      20 ns      20 ns
 grade's constraints, models and region table, and ``make
 check-handoff-fails`` shows each of them failing on a planted fault.
 Table 11 gives the checks, their tolerances, the result on the views of
-run R28's layout at both grades and the failing case.
+run R31's layout at both grades and the failing case.
 
 Table 11. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R28)     Failing case
+View       Check                                    Result (R31)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -494,8 +515,8 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     39,666 cells and the LVS netlist given
-           same cells and ports in both, every      89,592 physical  for simulation
+Netlists   no physical cell for simulation, the     39,331 cells and the LVS netlist given
+           same cells and ports in both, every      89,692 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
@@ -503,13 +524,13 @@ SPEF       every loaded net annotated at each       0 loaded nets    200 nets dr
            of typical capacitance (0.5%)
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
            gives the slack of each kind at each     ports up to      the source constraints, which read a
-           mode and corner that the grade's own     7.6 ps, both     file of the machine, a copy without its
+           mode and corner that the grade's own     13.2 ps, both    file of the machine, a copy without its
            sign-off run gives, 1 ps between         grades           comments, and the faster grade's
            registers and 20 ps on port paths; no                     constraints against the block's sign-off
            file read, a reason at every exception
-Liberty    required time of every input, arrival    up to 5.7 ps,    model written from the constraints as
+Liberty    required time of every input, arrival    up to 6.8 ps,    model written from the constraints as
            of every output and slack of every       reset pins up to before the clock tree, the reset arcs as
-           reset pin under its grade's bound,       1.2 ps, both     the router writes them, and a hold arc
+           reset pin under its grade's bound,       0.9 ps, both     the router writes them, and a hold arc
            model against block, 10 ps, each grade,  grades           on rst_link_n
            mode and corner, with no hold arc on a
            reset pin
@@ -543,11 +564,10 @@ a21oi_1 and o21ai_1), two sg13g2_sdfrbpq_1 flops and three sg13g2_tielo
 cells that hold the inputs low, and all its cells are named
 spare_gNN_KIND. The gate outputs are open. The flops are clocked and
 reset like the registers around them and sit on the scan chains, so each
-clk_bb chain holds about ten more flops than in release 1.0, and chains 6
-and 7 two more each.
+clk_bb chain holds about nine spare flops, and chains 6 and 7 four each.
 
 Table 12 gives the groups as ``make check-spares`` writes them from the
-final layout of run R28. The groups sit where release 1.3 placed them,
+final layout of run R31. The groups sit where release 1.3 placed them,
 but the regions and flop clocks around them follow the new placement.
 Region is the clock region of the 16 registers nearest to a group (free
 stands for the ungated clk_bb registers). Flop clock gives the clocks of
@@ -559,50 +579,55 @@ Table 12. Spare groups
 ========= ====== ====== ======== ============================== =========================
 Group     X (um) Y (um) Region   Flop clock                     Mix
 ========= ====== ====== ======== ============================== =========================
-spare_g01 34.6   71.8   coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g02 145.4  223.0  coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g01 34.6   71.8   chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g02 145.4  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g03 145.4  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g04 422.9  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g05 422.9  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g06 700.3  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g07 700.3  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g08 835.7  601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g09 977.8  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g08 835.7  601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g09 977.8  223.0  chan_i   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g10 977.8  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g11 1068.5 601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g12 1255.2 223.0  coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g12 1255.2 223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g13 1255.2 438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g14 1532.6 223.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g14 1532.6 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g15 1532.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
-spare_g16 1746.7 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
-spare_g17 1810.6 223.0  loop     clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g18 1810.6 438.5  free     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
-spare_g19 1997.3 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g20 2088.0 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g21 2088.0 438.5  chan_q   clk_ring                       10 gates, 2 flops, 3 ties
+spare_g16 1746.7 601.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g17 1810.6 223.0  free     clk_ring                       10 gates, 2 flops, 3 ties
+spare_g18 1810.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
+spare_g19 1997.3 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
+spare_g20 2088.0 223.0  clk_ring clk_ring                       10 gates, 2 flops, 3 ties
+spare_g21 2088.0 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g22 2247.8 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g23 2365.4 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g24 2365.4 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g25 2498.4 601.0  chan_q   clk_link                       10 gates, 2 flops, 3 ties
+spare_g25 2498.4 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g26 2642.9 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g27 2642.9 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g28 2920.3 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g29 2920.3 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g30 3197.8 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g31 3197.8 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g32 3308.6 71.8   coef_b   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g32 3308.6 71.8   chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 ========= ====== ====== ======== ============================== =========================
 
-Release 2.0 uses none of them, so every group is whole. Release 1.2 used
+Release 2.1 uses none of them, so every group is whole. Every register
+lies within 200 um of a whole group, the farthest
+(u_chan_i.product_high[4][14]) at 173.9 um. Release 1.2 used
 nine cells of spare_g14 and spare_g15 of release 1.1's layout, whose base
-layers releases 1.3 and 2.0 replace.
+layers releases 1.3, 2.0 and 2.1 replace.
 
 Every metal-only change on this layout is judged at both grades, because
 a rerouted net that passes at 7.2727 ns can still miss at 6.4 ns. The
 spare trial and each later change run two sign-off configurations, one
 for each grade, each with its own limits, design description, frozen
 layout and recorded row, followed by the layout checks at that grade.
-The spare trial of run R29 passed both, with every frozen item unchanged.
+The spare trial of run R29 passed both on release 2.0's layout, with
+every frozen item unchanged. On release 2.1's layout it passed at
+137.5 MHz, and at 156.25 MHz every check but the mutant draw, which is
+open as in Section 11, again with every frozen item unchanged.
 
 11 Open Items
 =============
@@ -612,42 +637,66 @@ The spare trial of run R29 passed both, with every frozen item unchanged.
   in its wire part.
 - The layout holds no metal fill, and sign-off's DRC does not run the
   kit's density rules. Fill and the density check are left to the chip.
-- The decap cells (71,455 cells, 2.41 nF) hold the droop of the charge
-  that the standard cells draw in one clk_bb cycle, 283 pC at 137.5 MHz
-  and 302 pC at 156.25 MHz on the workload of run R28 at the typical
-  corner. The specification (Section 9) estimates a droop of 68 mV (5.7%)
-  by charge balance for 298 pC a cycle, so the droop at either grade is
-  an estimate of about that size. No dynamic drop analysis was run, and
-  the chip's package and grid decoupling are assumed.
-- The worst hold margin is +0.077 ns at the fast corner in func mode and
-  +0.075 ns in shift mode, both from scan_in[3] into the scan input of a
-  capture register (u_coef.b_capture_lower[2]), at both grades. A chip run
-  that adds clock uncertainty at the block's pins takes it from this
-  margin.
+- The decap cells (72,024 cells, 2.43 nF) hold the droop of the charge
+  that the standard cells draw in one clk_bb cycle, 275 pC at 137.5 MHz
+  and 295 pC at 156.25 MHz on the workload of run R31 at the typical
+  corner. The specification (Section 9) estimates droops of 63 mV (5.2%)
+  and 67 mV (5.6%) by charge balance, against 68 mV in release 2.0. No
+  dynamic drop analysis was run, and the chip's package and grid
+  decoupling are assumed.
+- The worst hold margin at both grades is +0.083 ns at the fast corner
+  in func mode, into the scan input of a channel register
+  (u_lock.read_stage[0] to u_chan_q.coef_transit[107]), and +0.067 ns
+  in shift mode, from the link's coarse pointer into its clk_bb
+  synchronizer (u_link_rx.coarse_gray[1] to
+  u_nco.u_sync_coarse1.sync_stage[0]). The shift path runs from the
+  clk_link tree into the clk_bb tree, so a chip run that adds clock
+  uncertainty at the block's pins, or skew between the scan clock at
+  clk_link and at clk_bb, takes it from this margin.
 - The earliest clk_bb pin, an elastic buffer's read clock
-  (u_eb1.u_ram.u_macro/B_CLK), lies 73 ps above the 2.0 ns floor of the
-  insertion window at slow with OCV, and the latest 79 ps below 2.7 ns,
-  at both grades. A chip that adds clock uncertainty at the clk_bb pin
-  takes it from these margins.
-- The root of the clk_bb tree is trimmed to centre the window on the
-  arrivals of the global routes, which lie within about 40 ps of the
-  extracted layout (specification, Section 6.2). The extracted layout is
-  judged only afterwards, by the clock tree check, which found the
-  margins of 73 and 79 ps above in run R28, at both grades.
+  (u_eb0.u_ram.u_macro/B_CLK), lies 85 ps above the 2.0 ns floor of the
+  insertion window at slow with OCV, and the latest, a coef_a capture
+  register (u_coef.a_capture_upper[31]), 60 ps below 2.7 ns, at both
+  grades. A chip that adds clock uncertainty at the clk_bb pin takes it
+  from these margins. From release 2.1 the ECO stage measures the window
+  again on the extracted routes and trims the root where a margin is
+  under 60 ps (specification, Section 6.2). In run R31 the extraction
+  read 113 and 29 ps before that trim, and the clock tree check found
+  85 and 60 ps on the final layout at both grades.
 - A metal-only change can use only the spares of Section 10. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
-- The 156.25 MHz grade's sign-off catches 26 of its 30 mutants (86.7%
-  against a bar of 85%), and the block's grade 27 of 30 (run R28).
-  Mutant 16, the chan_q gate's enable stuck at 1, survives at 6.4 ns.
+- The block's grade catches 26 of its 30 mutants in sign-off (86.7%
+  against a bar of 85%), but the 156.25 MHz grade only 25 of 30 (83.3%),
+  so the faster grade is not signed off with the release bars and its
+  pending row starts with 'tool:' (run R31). Mutant 25, bank B's
+  fetch_next held at 0 in the gate enable, survives at both grades. It
+  leaves bank B with the word of the last phase across a phase step,
+  which no output check of the frozen bench meets. The assertions
+  coef_gate_b_needed and coef_word_current fail on it in
+  test=bank_swap,seed=3, but sign-off's mutant runs simulate a netlist,
+  which carries no assertion (specification, Section 16.4).
+- Mutant 16, the chan_q gate's enable stuck at 1, survives at 6.4 ns.
   track_minus, the one test that toggles both channels while tracking,
   meets it only on the harmless parity of the NCO's word advance at that
   period. This is a coincidence of phase, because the random schedule of
   the locked bench depends on the period. At the ports the mutant gives
   two early Q outputs when Q alone is enabled again, and no rule of the
   bench checks that (specification, Section 15.3). The bench is locked,
-  so the grade keeps this weakness, and one more survivor at 6.4 ns would
-  fail its bar.
+  so the grade keeps this weakness.
+- The assertions that hold the coefficient and buffer reads and the
+  coef_a and coef_b gates to the edges that need them run in every bench
+  run of both grades, but not in sign-off's gate-level and mutant runs.
+  The power-event bench, which compares every output with release 2.0
+  across channel switches, swaps, resets, scan loads and host reads,
+  runs one seed at each grade (specification, Section 16.4).
+- The power of Table 6 is that of the bench's workload, whose phase
+  index stands still for a part of the power window that depends on the
+  seed and the period. The coefficient banks are read 46.2 and 69.6
+  times per 1,000 cycles at the two grades, and the saving is claimed
+  for this workload alone. Paired buffer writes (about 2.6 mW a buffer)
+  and a smaller clock tree (about 1 mW) were not built (specification,
+  Section 16.3).
 - Two faults of the frozen bench stand as rows of the project's own in
   signoff/pending. test=track_minus reads STATUS a fixed 16 markers after
   a silence that the ring times in ns, while the design relocks after 8

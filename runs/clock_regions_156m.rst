@@ -7,13 +7,13 @@
 clk_bb Region Table, 156.25 MHz Grade
 ===============================================
 
-Release 2.0. This table was written by checks/clock_tree.tcl (make
+Release 2.1. This table was written by checks/clock_tree.tcl (make
 check-clock-tree with CHECK_CONFIG=dimity_asrc_156m, and make handoff)
-on the routed database of release 2.0, run R28, at the slow corner, and
+on the routed database of release 2.1, run R31, at the slow corner, and
 is copied here unchanged below this paragraph. Insertion, skew and the
-gated share (3,601 of 3,999 clk_bb flops, 90.0%) are those of the
+gated share (3,602 of 4,005 clk_bb flops, 89.9%) are those of the
 137.5 MHz grade's table, since the layout is one. Each enable loses
-exactly 0.873 ns against that table and keeps at least 3.89 ns of setup
+exactly 0.873 ns against that table and keeps at least 3.78 ns of setup
 slack at 6.4 ns.
 
 The table gives the clk_bb sinks of each region at the slow corner. Early
@@ -21,16 +21,16 @@ min and late max carry the 5% derates and are held to 2.0 and 2.7 ns.
 Mean and skew are nominal. Enable slack is the setup slack at the
 gate's GATE pin with clk_bb at 156.25 MHz (6.4 ns). All times are in ns.
 
-The earliest clk_bb pin lies 0.073 ns above 2.0 ns and the latest 0.079 ns
+The earliest clk_bb pin lies 0.085 ns above 2.0 ns and the latest 0.060 ns
 below 2.7 ns.
 
 ====== ================= ===== ====== ========= ======== ===== ===== ============
 Region Gate              Flops Macros Early min Late max Mean  Skew  Enable slack
 ====== ================= ===== ====== ========= ======== ===== ===== ============
-chan_i u_cg_chan_i.u_icg 1341  1      2.118     2.595    2.434 0.242 4.104
-chan_q u_cg_chan_q.u_icg 1342  1      2.073     2.538    2.399 0.235 4.163
-coef_a u_cg_coef_a.u_icg 162   2      2.193     2.621    2.481 0.188 3.892
-coef_b u_cg_coef_b.u_icg 161   2      2.183     2.608    2.469 0.186 4.716
-loop   u_cg_loop.u_icg   595   1      2.121     2.569    2.424 0.214 4.456
-free   none              398   0      2.292     2.575    2.428 0.040 -
+chan_i u_cg_chan_i.u_icg 1343  1      2.085     2.528    2.389 0.212 4.159
+chan_q u_cg_chan_q.u_icg 1344  1      2.141     2.589    2.444 0.212 3.977
+coef_a u_cg_coef_a.u_icg 160   2      2.190     2.640    2.506 0.209 3.784
+coef_b u_cg_coef_b.u_icg 160   2      2.170     2.586    2.452 0.179 3.998
+loop   u_cg_loop.u_icg   595   1      2.134     2.585    2.432 0.216 4.435
+free   none              403   0      2.222     2.535    2.403 0.075 -
 ====== ================= ===== ====== ========= ======== ===== ===== ============
