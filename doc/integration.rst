@@ -694,8 +694,8 @@ open as in Section 11, again with every frozen item unchanged.
   index stands still for a part of the power window that depends on the
   seed and the period. The coefficient banks are read 46.2 and 69.6
   times per 1,000 cycles at the two grades, and the saving is claimed
-  for this workload alone. Paired buffer writes (about 2.6 mW a buffer)
-  and a smaller clock tree (about 1 mW) were not built (specification,
+  for this workload alone. Paired buffer writes (an estimated 2.6 mW a buffer)
+  and a smaller clock tree (an estimated 1 mW) were not built (specification,
   Section 16.3).
 - Two faults of the frozen bench stand as rows of the project's own in
   signoff/pending. test=track_minus reads STATUS a fixed 16 markers after

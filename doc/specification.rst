@@ -1069,7 +1069,7 @@ eb_held_word_kept checks this in every bench run.
 -----------------------
 
 Paired buffer writes (one write of two samples in place of two writes
-of one) were not made. They would save about 2.6 mW a buffer, but they
+of one) were not made. They would save an estimated 2.6 mW a buffer, but they
 need a written proof that no read, at any fill and in starve, overflow,
 FILL and reset, reaches the held sample, with the write pointer, the
 Gray pointer at the marker and every level that the phase detector sees
@@ -1083,7 +1083,7 @@ clock-pin power. Of the 564 leaf buffers, 352 are already the smallest
 size that the tree uses (sg13g2_buf_2, a mean edge of 0.118 ns against
 the 0.20 ns limit), and the larger inner buffers set the balance of the
 regions, whose window keeps 60 ps at its late edge. Smaller or fewer
-buffers would save about 1 mW and move the window and the skew.
+buffers would save an estimated 1 mW and move the window and the skew.
 
 16.4 Checks
 -----------

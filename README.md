@@ -232,8 +232,8 @@ Open and known weak:
 - The power-event bench runs one seed at each grade, and at RTL a scan
   load shifts nothing, so the held words after a real scan load are
   seen only by the functional run after scan on the netlist.
-- Paired buffer writes (about 2.6 mW a buffer) and a smaller clock tree
-  (about 1 mW) were not built (specification, Section 16.3).
+- Paired buffer writes (an estimated 2.6 mW a buffer) and a smaller clock tree
+  (an estimated 1 mW) were not built (specification, Section 16.3).
 - The static drop on VDD rose to 0.087% and 0.099% at the clk_link root
   buffer beside the north edge, while the current fell (run R31).
 - Mutant 16 (the chan_q gate's enable stuck at 1) is caught at 137.5 MHz
