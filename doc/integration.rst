@@ -21,14 +21,16 @@ block.
 One layout is sold in two speed grades: the block's grade with clk_bb at
 137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are taken
 through sign-off on the same final database, each against its own
-limits, and
-Section 7 gives what differs between them at the chip. The figures
-below are those of run R31, the recorded build of release 2.1, whose
-sign-off reports are ``build/signoff_full/dimity_asrc/report.json``
-(137.5 MHz) and ``build/signoff_full/dimity_asrc_156m/report.json``
-(156.25 MHz). The 137.5 MHz grade passed sign-off. The 156.25 MHz grade
-passed every check but its mutant draw, which stands open with the
-other items of Section 11. Release 2.0 (commit 5998054, run R30) and
+limits, and Section 7 gives what differs between them at the chip.
+Release 2.1 is commit 8ef08bb. The figures below are those of run R31,
+the recorded build of release 2.1, whose sign-off reports are
+``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz) and
+``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz). The
+release run R33, from a clean checkout of that commit with the release
+bars, gave the same figures and the same final DEF byte for byte. The
+137.5 MHz grade passed sign-off with the release bars. The 156.25 MHz
+grade passed every check but its mutant draw, which stands open with
+the other items of Section 11. Release 2.0 (commit 5998054, run R30) and
 release 1.3's layout, built for 137.5 MHz alone, still rebuild from
 their commits with ``make signoff``.
 

@@ -7,8 +7,8 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 2.1, speed grades 137.5 MHz and 156.25 MHz (ports as in release
-1.0, STATUS bits 0 and 8 as in release 1.2)
+Release 2.1, commit 8ef08bb, speed grades 137.5 MHz and 156.25 MHz
+(ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports
 =======

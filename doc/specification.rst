@@ -786,7 +786,8 @@ sign-off's structure check.
 ===========
 
 Table 13 lists the releases of the block. Each is a commit from which a
-clean checkout rebuilds the layout and passes sign-off.
+clean checkout rebuilds the layout and passes sign-off, release 2.1 at
+137.5 MHz only (below).
 
 Table 13. Releases
 
@@ -810,6 +811,10 @@ Release Commit   Run   Changes
                        signed off on one layout built at 6.4 ns
                        (Section 15); RTL, bench, pins and outline as in
                        release 1.3
+2.1     8ef08bb  R33   power recovery at both grades: the coefficient
+                       banks and the elastic buffers read only when the
+                       held word may have changed (Section 16); ports,
+                       cycles, bench, pins and outline as in release 2.0
 ======= ======== ===== ==================================================
 
 Each release is rebuilt from its own commit: ``make signoff`` there builds
@@ -924,35 +929,40 @@ miss. Within one clock a path loses exactly 0.873 ns at 6.4 ns, because
 the uncertainty and derates are absolute, so the faster grade binds
 setup everywhere, and hold does not depend on the period. Table 15 gives
 the worst slack by class at both grades, timed on the final DEF with
-sign-off's own extraction at each corner (``make path-classes``, run
-R28).
+sign-off's own extraction at each corner (``make path-classes``, runs
+R28 of release 2.0 and R33 of release 2.1).
 
-Table 15. Worst slack by class (ns, run R28)
+Table 15. Worst slack by class (ns, run R33, release 2.0's run R28 in
+parentheses where the setup at 156.25 MHz differs)
 
 ============================== ========== ========== ========== ==========
 Class                          Setup,     Setup,     Hold,      Hold,
                                137.5 MHz  156.25 MHz fast       slow
 ============================== ========== ========== ========== ==========
-SRAM read, elastic buffer      +1.338     +0.465     +1.708     +4.792
-SRAM read, coefficients        +1.392     +0.519     +1.697     +4.762
-SRAM read, capture             +1.466     +0.593     +1.698     +4.721
-Phase detector                 +1.518     +0.645     +0.179     +0.508
-Loop filter                    +1.397     +0.524     +0.158     +0.464
-NCO loop                       +1.825     +0.952     +0.167     +0.480
-Multiplier stage               +1.490     +0.617     +0.148     +0.447
-Adder tree                     +1.606     +0.733     +0.217     +0.618
-Transit                        +1.985     +1.112     +0.133     +0.423
-Gate enables                   +4.635     +3.763     +0.431     +1.126
-Crossings                      +2.210     +1.337     cut        cut
-Input and output ports         +2.542     +1.669     +0.104     +0.413
-SRAM inputs                    +3.424     +2.551     +0.087     +0.208
+SRAM read, elastic buffer      +1.320     +0.447     +1.729     +4.827
+SRAM read, coefficients        +1.402     +0.530     +1.685     +4.732
+SRAM read, capture             +1.455     +0.582     +1.696     +4.701
+Phase detector                 +1.417     +0.544     +0.189     +0.546
+Loop filter                    +1.417     +0.544     +0.174     +0.501
+NCO loop                       +1.699     +0.826     +0.161     +0.463
+Multiplier stage               +1.322     +0.449     +0.156     +0.460
+                                          (+0.617)
+Adder tree                     +1.760     +0.887     +0.194     +0.555
+Transit                        +2.185     +1.312     +0.113     +0.392
+Gate enables                   +4.503     +3.631     +0.546     +1.411
+Crossings                      +2.413     +1.540     cut        cut
+Input and output ports         +2.708     +1.835     +0.083     +0.289
+SRAM inputs                    +3.416     +2.543     +0.086     +0.201
 ============================== ========== ========== ========== ==========
 
 The elastic buffer's read binds at both grades. Its data time is the
 memory's own access, so only the layout can help it, and the memory lead
-is bounded by the window of Section 6.2. No path comes within 0.46 ns of
+is bounded by the window of Section 6.2. No path comes within 0.44 ns of
 its limit at 6.4 ns, so the faster grade needs no added stage, and no
-cycle seen at the ports moves. The tree's buffers are upsized where
+cycle seen at the ports moves. On release 2.1's layout the multiplier
+stage comes within 2 ps of the buffer read, 0.17 ns closer than in
+release 2.0, and the gate enables, whose path now starts at the NCO's
+phase register, keep +3.63 ns. The tree's buffers are upsized where
 their edge exceeds 0.16 ns at the placement estimates, because the loop
 region's first buffer reached 0.21 ns once routed when built for the
 faster grade.

@@ -16,15 +16,20 @@ regional clock gates.
 
 ## Release 2.1
 
-**137.5 MHz signed off; 156.25 MHz open on its mutant draw.** Release
-2.1 recovers workload power at both grades on one layout. The recorded
-build (run R31, commit 853029e) gave SIGNOFF PASS for dimity_asrc at
-137.5 MHz and SIGNOFF OPEN for dimity_asrc_156m at 156.25 MHz, with
-every own check passing at both grades. The faster grade is open only
-on sign-off's mutant draw, 25 of 30 against 26: mutant 25 is caught by
-the RTL's assertions, which sign-off's mutant runs do not carry, and
-mutant 16 by nothing that the frozen bench checks at that period
-(signoff/pending, specification Section 16.4).
+**137.5 MHz signed off; 156.25 MHz not signed off, open on its mutant
+draw alone.** Release 2.1 is commit 8ef08bb and recovers workload power
+at both grades on one layout. `make signoff SIGNOFF_ARGS=--release` from
+a clean checkout of it (run R33) gave SIGNOFF PASS for dimity_asrc at
+137.5 MHz and SIGNOFF FAIL for dimity_asrc_156m at 156.25 MHz on its
+mutant draw alone, with every own check passing at both grades, and
+`make handoff`, `make check-handoff` and every failing twin then passed.
+The figures were recorded first (run R31, where the faster grade read
+SIGNOFF OPEN under its pending row), and the spare trial was judged at
+both grades (run R32). The faster grade's draw catches 25 of 30 against
+26: mutant 25 is caught by the RTL's assertions, which sign-off's mutant
+runs do not carry, and mutant 16 by nothing that the frozen bench checks
+at that period (signoff/pending, specification Section 16.4). Later
+commits change documents and run records only.
 
 Release 2.1 reads each memory only when the word it would deliver may
 differ from the word already held at its output. Ports, cycles,
@@ -79,9 +84,11 @@ still for a part of its power window (design review RR-22).
 | Buffer reads per 1,000 cycles | 1,000 | 500.1 | 1,000 | 500.2 |
 
 Table 2 gives the specification's targets against the figures of run
-R31 at both grades, beside those of release 2.0 (run R30). Run records
-are in [runs/](runs/runs.rst), and the sign-off excerpts, worst paths
-and power of this build are in [runs/r31_record.rst](runs/r31_record.rst).
+R31 at both grades, which run R33 repeated, beside those of release 2.0
+(run R30). Run records are in [runs/](runs/runs.rst). The sign-off
+excerpts, worst paths and power of this build are in
+[runs/r31_record.rst](runs/r31_record.rst), and the release run's in
+[runs/r33_release.rst](runs/r33_release.rst).
 
 | Target | Limit | 137.5 MHz (R31) | 156.25 MHz (R31) | Release 2.0 (R30) | Source |
 |---|---|---|---|---|---|
