@@ -72,14 +72,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=open_loop",
-      "+test=track_plus",
+      "+test=track_plus,switch",
       "+test=track_minus +seed=2",
-      "+test=latency",
+      "+test=latency,swap_track",
       "+test=bank_swap +seed=3",
       "+test=ring,stale_lock,missed_loss,lock_lost",
       "+test=resets +seed=4 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
-      "+test=k9",
+      "+test=k9,events",
       "+test=starve +seed=6",
       "+test=log +seed=7",
       "+test=workload"

@@ -119,6 +119,140 @@ package asrc_tb_pkg;
   endfunction
 
   // ------------------------------------------------------------------
+  // Used markers and the edges that may take them
+  // ------------------------------------------------------------------
+
+  // A used marker flips the toggle one clk_link edge after the marker is
+  // sampled. The two-stage synchronizer and the edge detector take the held
+  // position at the third clk_bb edge after the flip; where the flip falls
+  // within FLIP_CLOSE_NS of a clk_bb edge, the edge after that may take it.
+  localparam int  EDGE_TIMES    = 65536;
+  localparam real FLIP_CLOSE_NS = 0.05;
+
+  real    bb_time [EDGE_TIMES];
+  longint used_sample [MARKERS];
+  real    used_flip [MARKERS];
+  int     used_epoch [MARKERS];
+  int     used_markers = 0;
+
+  function automatic void record_bb_edge();
+    bb_time[int'(bb_edge % EDGE_TIMES)] = $realtime;
+  endfunction
+
+  function automatic void record_used(input longint sample);
+    int slot;
+    slot = used_markers % MARKERS;
+    used_sample[slot] = sample;
+    used_flip[slot] = -1.0;
+    used_epoch[slot] = epoch;
+    used_markers++;
+  endfunction
+
+  // first clk_bb edge after a time, and whether an edge lies close to it
+  function automatic longint edge_after(input real at_time, output bit close);
+    longint edge_count;
+    edge_count = bb_edge;
+    while (edge_count > 0 && edge_count > bb_edge - EDGE_TIMES + 1 &&
+           bb_time[int'((edge_count - 1) % EDGE_TIMES)] > at_time)
+      edge_count--;
+    if (bb_time[int'(edge_count % EDGE_TIMES)] <= at_time)
+      edge_count++;
+    close = 0;
+    if (edge_count - 1 >= 0 && at_time - bb_time[int'((edge_count - 1) % EDGE_TIMES)] < FLIP_CLOSE_NS)
+      close = 1;
+    if (edge_count <= bb_edge && bb_time[int'(edge_count % EDGE_TIMES)] - at_time < FLIP_CLOSE_NS)
+      close = 1;
+    return edge_count;
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Register values as the host wrote them
+  // ------------------------------------------------------------------
+
+  // Writes taken by the block, noted at clk_ring edge k + 2, where k
+  // samples the request's last byte, and taken at the fifth clk_bb edge
+  // after it. A write that is not answered OK is taken back.
+  typedef struct {
+    logic [7:0]  address;
+    logic [15:0] data;
+    real         handover;
+    int          number;
+    longint      taken;
+    bit          close;
+  } write_t;
+
+  write_t register_writes [$];
+  int     writes_noted = 0;
+
+  function automatic int note_write(input logic [7:0] address, input logic [15:0] data);
+    write_t entry;
+    entry.address = address;
+    entry.data = data;
+    entry.handover = $realtime;
+    entry.number = writes_noted;
+    entry.taken = -1;
+    entry.close = 0;
+    writes_noted++;
+    if (address == 8'h10 || address == 8'h11 || address == 8'h18)
+      return entry.number;
+    register_writes.push_back(entry);
+    if (register_writes.size() > 512)
+      void'(register_writes.pop_front());
+    return entry.number;
+  endfunction
+
+  function automatic void take_back(input int number);
+    for (int n = register_writes.size() - 1; n >= 0; n--)
+      if (register_writes[n].number == number) begin
+        register_writes.delete(n);
+        return;
+      end
+  endfunction
+
+  // kept once the edges on both sides of the handover have passed
+  function automatic longint taken_edge(input int n, output bit close);
+    longint first;
+    if (register_writes[n].taken >= 0) begin
+      close = register_writes[n].close;
+      return register_writes[n].taken;
+    end
+    first = edge_after(register_writes[n].handover, close);
+    if (first < bb_edge) begin
+      register_writes[n].taken = first + 4;
+      register_writes[n].close = close;
+    end
+    return first + 4;
+  endfunction
+
+  function automatic logic [15:0] register_at(input logic [7:0] address, input longint edge_count);
+    bit close;
+    for (int n = register_writes.size() - 1; n >= 0; n--)
+      if (register_writes[n].address == address && taken_edge(n, close) <= edge_count)
+        return register_writes[n].data;
+    case (address)
+      8'h07:   return 16'hFFE0;
+      8'h09:   return 16'h0020;
+      8'h0B:   return 16'h0100;
+      default: return 16'h0000;
+    endcase
+  endfunction
+
+  // the edge that took the last write to an address, and whether the next
+  // edge may have taken it instead
+  function automatic longint last_write_edge(input logic [7:0] address, output bit close);
+    close = 0;
+    for (int n = register_writes.size() - 1; n >= 0; n--)
+      if (register_writes[n].address == address)
+        return taken_edge(n, close);
+    return -1;
+  endfunction
+
+  // rst_bb_n returns every register to its reset value
+  function automatic void note_reset();
+    register_writes.delete();
+  endfunction
+
+  // ------------------------------------------------------------------
   // Coefficients
   // ------------------------------------------------------------------
 
@@ -126,7 +260,23 @@ package asrc_tb_pkg;
   localparam int SET_SINC    = 0;
   localparam int SET_LOWPASS = 1;
   localparam int SET_INTERP  = 2;
-  logic [15:0] coef_set [3][PHASES * TAPS];
+  localparam int SET_DISTINCT_A = 3;
+  localparam int SET_DISTINCT_B = 4;
+  logic [15:0] coef_set [5][PHASES * TAPS];
+
+  // Sets of the bench's own, by formula: tap k of phase p is a centre
+  // weight plus 16 * (p - 128) times a sign per tap, so that two phases
+  // one apart differ by 16 in every tap and give outputs that differ by
+  // about 26 LSB for full-scale random samples. The weights add up to
+  // 32768 at most, so nothing saturates.
+  function automatic void make_distinct_sets();
+    int centre [2][TAPS] = '{'{0, 0, 0, 10240, 6144, 0, 0, 0}, '{0, 0, 0, 6144, 10240, 0, 0, 0}};
+    int sign [2][TAPS] = '{'{1, -1, 1, -1, 1, -1, 1, -1}, '{-1, 1, 1, -1, -1, 1, 1, -1}};
+    for (int set = 0; set < 2; set++)
+      for (int p = 0; p < PHASES; p++)
+        for (int k = 0; k < TAPS; k++)
+          coef_set[SET_DISTINCT_A + set][p * TAPS + k] = 16'(centre[set][k] + 16 * sign[set][k] * (p - 128));
+  endfunction
 
   // what the bench believes banks A (0) and B (1) hold
   logic signed [15:0] bank_model [2][PHASES][TAPS];

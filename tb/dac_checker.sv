@@ -46,6 +46,7 @@ module dac_checker (
   longint compared     = 0;
   longint both_valid   = 0;
   longint anchors      = 0;
+  longint exact_anchors = 0;
   longint acquisitions = 0;
   bit     switched     = 1'b0;
 
@@ -64,6 +65,13 @@ module dac_checker (
   longint position_at [RECORD];
   int     output_i_at [RECORD];
 
+  // valid bits of each output edge, and the model's index after each edge
+  bit     valid_i_at [RECORD];
+  bit     valid_q_at [RECORD];
+  longint output_edge [RECORD];
+  longint index_at [RECORD];
+  longint index_edge [RECORD];
+
   longint link_reset_edge = -1000;
 
   always @(negedge rst_link_n)
@@ -72,10 +80,6 @@ module dac_checker (
   // ------------------------------------------------------------------
   // Candidate positions
   // ------------------------------------------------------------------
-
-  // closed loop: 256 * index + phase, absolute index
-  longint track [$];
-  longint last_step = 256;
 
   // open loop: full NCO state
   nco_t   exact_track [$];
@@ -158,28 +162,255 @@ module dac_checker (
   endfunction
 
   // ------------------------------------------------------------------
-  // Acquisition
+  // Closed loop: the NCO and loop filter from the acquisition on
   // ------------------------------------------------------------------
 
-  // The NCO starts at the write position of a marker less 256 samples, at
-  // phase 0, between 1 and 16 edges after the marker is sampled.
-  function automatic bit near_acquisition(input longint position, input longint nco_edge);
-    longint start;
-    longint elapsed;
-    int slot;
-    for (int m = markers - 1; m >= 0 && m >= markers - 64; m--) begin
-      slot = m % MARKERS;
-      if (marker_epoch[slot] != epoch)
-        continue;
-      elapsed = nco_edge - marker_bb_edge[slot];
-      if (elapsed < 1)
-        continue;
-      start = marker_sample[slot] - 256;
-      if (position >= 256 * (start + elapsed - 16 - 1) && position <= 256 * (start + elapsed + 1))
-        return 1;
-    end
-    return 0;
+  // Every NCO and loop state that fits the outputs is carried, one edge at
+  // a time, through every cycle, muted and idle outputs included. A state
+  // branches only where a used marker's toggle flips close to a clk_bb
+  // edge, and the outputs narrow the set.
+  localparam int     MAX_CANDIDATES = 64;
+  localparam int     ANCHOR_MARKERS = 64;
+  localparam longint FREQ_LIMIT     = 64'sd1 << 30;
+  localparam longint CORR_RANGE     = 64'sd1 << 23;
+  localparam longint CORR_HIGHEST   = 64'sd2147483647;
+
+  typedef struct {
+    longint      index;
+    logic [31:0] phase;
+    longint      step;
+    longint      freq;
+    longint      correction;
+    longint      freq_low;
+    longint      freq_high;
+    longint      update_edge;
+    int          error;
+    int          next_marker;
+    longint      take_edge;
+  } loop_t;
+
+  loop_t  candidates [$];
+  longint model_edge = -1;
+
+  // Restarts: acquisition, a link reset, rst_bb_n, a fill fault
+  // outputs at which the phases one either side give other outputs
+  bit     count_distinct = 1'b0;
+  longint distinct_judged = 0;
+  longint distinct_outputs = 0;
+
+  // after a mismatch nothing is judged until the next restart
+  bit     lost = 1'b0;
+  longint unjudged = 0;
+
+  bit     restart_pending = 1'b1;
+  bit     muted_since_restart = 1'b1;
+  real    restart_time = 0.0;
+  string  restart_reason = "start";
+  int     restart_count [string];
+  int     branches = 0;
+  int     most_candidates = 0;
+
+  function automatic void restart(input string reason);
+    lost = 0;
+    restart_pending = 1;
+    muted_since_restart = 0;
+    restart_time = $realtime;
+    restart_reason = reason;
   endfunction
+
+  always @(negedge rst_link_n)
+    restart("rst_link_n");
+
+  always @(negedge rst_bb_n)
+    restart("rst_bb_n");
+
+  always @(posedge expect_acquire)
+    restart("acquisition");
+
+  // e from the state before the edge that takes the held position
+  function automatic int marker_error(input loop_t state, input int marker);
+    longint distance;
+    distance = (used_sample[marker % MARKERS] - state.index) % DEPTH;
+    if (distance < 0)
+      distance += DEPTH;
+    return int'((distance - 256) * 256) - int'(state.phase[31:24]);
+  endfunction
+
+  function automatic void loop_update(inout loop_t state, input longint edge_count);
+    longint kp;
+    longint ki;
+    longint sum;
+    longint product;
+    kp = longint'(register_at(8'h03, edge_count));
+    ki = longint'(register_at(8'h04, edge_count));
+    sum = state.freq + longint'(state.error) * ki;
+    if (sum < state.freq_low)
+      sum = state.freq_low;
+    else if (sum > state.freq_high)
+      sum = state.freq_high;
+    state.freq = sum;
+    product = longint'(state.error) * kp;
+    if (product >= CORR_RANGE)
+      state.correction = CORR_HIGHEST;
+    else if (product <= -CORR_RANGE)
+      state.correction = -CORR_HIGHEST;
+    else
+      state.correction = product * 256;
+  endfunction
+
+  // edge that takes the next used marker, two where its flip is close
+  function automatic void plan_take(inout loop_t state, inout loop_t extra [$]);
+    int     slot;
+    int     side;
+    longint first;
+    loop_t  other;
+    while (state.take_edge < 0 && state.next_marker < used_markers) begin
+      slot = state.next_marker % MARKERS;
+      if (used_epoch[slot] != epoch) begin
+        state.next_marker++;
+        continue;
+      end
+      if (used_flip[slot] < 0.0)
+        return;
+      first = edge_after_side(used_flip[slot], side) + 2;
+      state.take_edge = first;
+      if (side != 0) begin
+        other = state;
+        other.take_edge = first + side;
+        extra.push_back(other);
+        branches++;
+      end
+    end
+  endfunction
+
+  // first clk_bb edge after a time, and the side of a close edge
+  function automatic longint edge_after_side(input real at_time, output int side);
+    longint first;
+    bit close;
+    first = edge_after(at_time, close);
+    side = 0;
+    if (close)
+      side = at_time - bb_time[int'((first - 1) % EDGE_TIMES)] < FLIP_CLOSE_NS ? -1 : 1;
+    return first;
+  endfunction
+
+  // state after edge_count from the state before it
+  function automatic void advance(inout loop_t state, input longint edge_count);
+    longint total;
+    longint next_step;
+    if (state.take_edge == edge_count) begin
+      state.error = marker_error(state, state.next_marker);
+      state.update_edge = edge_count + 4;
+      state.next_marker++;
+      state.take_edge = -1;
+    end
+    total = longint'(state.phase) + state.step;
+    state.phase = total[31:0];
+    state.index = state.index + 1 + (total >>> 32);
+    next_step = state.freq + state.correction;
+    if (state.update_edge == edge_count) begin
+      loop_update(state, edge_count);
+      state.update_edge = -1;
+    end else
+      state.correction = 0;
+    state.step = next_step;
+  endfunction
+
+  function automatic bit same_state(input loop_t a, input loop_t b);
+    return a.index == b.index && a.phase == b.phase && a.step == b.step && a.freq == b.freq &&
+           a.correction == b.correction && a.update_edge == b.update_edge &&
+           a.error == b.error && a.next_marker == b.next_marker && a.take_edge == b.take_edge &&
+           a.freq_low == b.freq_low && a.freq_high == b.freq_high;
+  endfunction
+
+  function automatic void step_set(ref loop_t set [$], input longint from_edge,
+                                   input longint to_edge);
+    loop_t extra [$];
+    loop_t merged [$];
+    bit    found;
+    for (longint edge_count = from_edge + 1; edge_count <= to_edge; edge_count++) begin
+      extra.delete();
+      foreach (set[n])
+        plan_take(set[n], extra);
+      foreach (extra[n])
+        set.push_back(extra[n]);
+      foreach (set[n])
+        advance(set[n], edge_count);
+      if (extra.size() != 0) begin
+        merged.delete();
+        foreach (set[n]) begin
+          found = 0;
+          foreach (merged[m])
+            if (same_state(set[n], merged[m]))
+              found = 1;
+          if (!found)
+            merged.push_back(set[n]);
+        end
+        set = merged;
+      end
+    end
+  endfunction
+
+  // Every used marker since the restart may be the one that acquires,
+  // standing for I = W_m - 256 and P = 0 before the edge that takes it
+  function automatic void anchor(input longint target);
+    loop_t  state;
+    loop_t  set [$];
+    int     first;
+    int     side;
+    int     slot;
+    longint take;
+    longint freq_init;
+    candidates.delete();
+    first = used_markers;
+    while (first > 0 && first > used_markers - MARKERS + 1) begin
+      slot = (first - 1) % MARKERS;
+      if (used_epoch[slot] != epoch || (used_flip[slot] >= 0.0 && used_flip[slot] < restart_time))
+        break;
+      first--;
+    end
+    for (int marker = first; marker < used_markers && marker < first + ANCHOR_MARKERS; marker++) begin
+      slot = marker % MARKERS;
+      if (used_flip[slot] < 0.0)
+        break;
+      take = edge_after_side(used_flip[slot], side) + 2;
+      for (int alternative = 0; alternative <= (side != 0 ? 1 : 0); alternative++) begin
+        if (alternative == 1)
+          take += side;
+        if (take > target)
+          continue;
+        freq_init = longint'($signed({register_at(8'h05, take), register_at(8'h06, take)}));
+        state.index = used_sample[slot] - 256;
+        state.phase = 32'h0;
+        state.step = freq_init;
+        state.freq = freq_init;
+        state.correction = 0;
+        state.freq_low = longint'($signed({register_at(8'h07, take), register_at(8'h08, take)}));
+        state.freq_high = longint'($signed({register_at(8'h09, take), register_at(8'h0A, take)}));
+        if (state.freq_low < -FREQ_LIMIT)
+          state.freq_low = -FREQ_LIMIT;
+        if (state.freq_high > FREQ_LIMIT)
+          state.freq_high = FREQ_LIMIT;
+        if (state.freq_high < state.freq_low)
+          state.freq_high = state.freq_low;
+        state.update_edge = -1;
+        state.error = 0;
+        state.next_marker = marker + 1;
+        state.take_edge = -1;
+        set.delete();
+        set.push_back(state);
+        step_set(set, take - 1, target);
+        foreach (set[n])
+          candidates.push_back(set[n]);
+      end
+    end
+    model_edge = target;
+    record_index(target);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Acquisition
+  // ------------------------------------------------------------------
 
   // open loop: NCO states from an acquisition that give this output
   function automatic void exact_anchor(input longint found [$], input longint nco_edge);
@@ -224,10 +455,15 @@ module dac_checker (
     int banks;
     int slot;
 
-    if (!enabled)
-      return;
     edge_now = bb_edge;
     nco_edge = edge_now - 12;
+
+    // the NCO runs on through muted cycles and through cycles that the
+    // bench does not judge
+    if (!exact && candidates.size() != 0)
+      step_to(nco_edge);
+    if (!enabled)
+      return;
     slot = int'(edge_now % RECORD);
     vi = dac_i_valid;
     vq = dac_q_valid;
@@ -235,6 +471,9 @@ module dac_checker (
     dq = int'($signed(dac_q_data));
     position_at[slot] = -1;
     output_i_at[slot] = di;
+    valid_i_at[slot] = vi;
+    valid_q_at[slot] = vq;
+    output_edge[slot] = edge_now;
 
     if (counting) begin
       counted_cycles++;
@@ -253,9 +492,17 @@ module dac_checker (
       fail($sformatf("dac_q_data 0x%04x while dac_q_valid is 0", dac_q_data));
     if (!rst_bb_n && (vi || vq))
       fail("DAC valid during rst_bb_n");
+
+    if (!exact && restart_pending && !vi && !vq) begin
+      muted_since_restart = 1;
+      candidates.delete();
+    end
     if (!vi && !vq) begin
-      track.delete();
       exact_track.delete();
+      return;
+    end
+    if (!exact && lost) begin
+      unjudged++;
       return;
     end
     if (vi && vq)
@@ -279,8 +526,11 @@ module dac_checker (
                          vi ? "" : "(invalid)", di, vq ? "" : "(invalid)", dq,
                          exact ? "predicted" : "reachable"));
       end
-      track.delete();
       exact_track.delete();
+      if (!exact) begin
+        candidates.delete();
+        lost = 1;
+      end
       return;
     end
     failures_in_row = 0;
@@ -300,61 +550,97 @@ module dac_checker (
     end
   endfunction
 
+  function automatic void step_to(input longint target);
+    while (model_edge < target) begin
+      step_set(candidates, model_edge, model_edge + 1);
+      model_edge++;
+      record_index(model_edge);
+    end
+    if (candidates.size() > most_candidates)
+      most_candidates = candidates.size();
+    if (candidates.size() > MAX_CANDIDATES) begin
+      fail($sformatf("[continuity] edge %0d: %0d NCO states carried, more than %0d", bb_edge,
+                     candidates.size(), MAX_CANDIDATES));
+      candidates.delete();
+      restart("too many states");
+    end
+  endfunction
+
   function automatic void closed_cycle(input bit vi, input int di, input bit vq, input int dq,
                                       input longint nco_edge, ref longint found [$], ref int banks);
-    bit good;
-    longint predicted;
-    int mask;
-    longint previous;
-
-    if (track.size() == 0) begin
-      full_search(vi, di, vq, dq, found, banks);
+    loop_t kept [$];
+    int    mask;
+    int    carried;
+    if (restart_pending && (muted_since_restart || candidates.size() == 0)) begin
+      anchor(nco_edge);
       anchors++;
-      if (found.size() != 0 && expect_acquire) begin
+      if (restart_count.exists(restart_reason))
+        restart_count[restart_reason]++;
+      else
+        restart_count[restart_reason] = 1;
+      restart_pending = 0;
+      if (expect_acquire) begin
         expect_acquire = 0;
         acquisitions++;
-        if (!near_acquisition(found[0], nco_edge))
-          fail($sformatf("first output after acquisition at index %0d is not 256 samples behind a marker",
-                         found[0] / 256));
-      end
-    end else begin
-      // near the last step first, then anywhere the NCO can reach
-      previous = track[0];
-      predicted = previous + last_step;
-      for (longint q = predicted - 4; q <= predicted + 4; q++) begin
-        if (q < previous || q > previous + 512 || !usable(q / 256))
-          continue;
-        mask = match(q / 256, int'(q % 256), vi, di, vq, dq);
-        if (mask != 0) begin
-          found.push_back(q);
-          banks |= mask;
-        end
-      end
-      if (found.size() == 0) begin
-        foreach (track[t]) begin
-          for (longint q = track[t]; q <= track[t] + 512; q++) begin
-            if (q % 256 == 0 || q == track[t])
-              good = usable(q / 256);
-            if (!good)
-              continue;
-            mask = match(q / 256, int'(q % 256), vi, di, vq, dq);
-            if (mask != 0) begin
-              found.push_back(q);
-              banks |= mask;
-            end
-          end
-        end
-      end
-      if (found.size() != 0) begin
-        last_step = found[0] - previous;
-        if (last_step < 192 || last_step > 320)
-          last_step = 256;
       end
     end
-    track.delete();
-    foreach (found[f])
-      if (track.size() < MAX_TRACK)
-        track.push_back(found[f]);
+    carried = candidates.size();
+    foreach (candidates[n]) begin
+      if (!usable(candidates[n].index))
+        continue;
+      mask = match(candidates[n].index, int'(candidates[n].phase[31:24]), vi, di, vq, dq);
+      if (mask != 0) begin
+        kept.push_back(candidates[n]);
+        found.push_back(256 * candidates[n].index + candidates[n].phase[31:24]);
+        banks |= mask;
+      end
+    end
+    if (found.size() == 0 && carried != 0 && failures_in_row < 3)
+      report_miss(vi, di, vq, dq);
+    if (count_distinct && vi && kept.size() != 0 && !swapping)
+      judge_distinct(kept[0], di);
+    candidates = kept;
+  endfunction
+
+  // index of every carried state after an edge, -1 where they differ
+  function automatic void record_index(input longint edge_count);
+    longint index;
+    index = candidates.size() != 0 ? candidates[0].index : -1;
+    foreach (candidates[n])
+      if (candidates[n].index != index)
+        index = -1;
+    index_at[int'(edge_count % RECORD)] = index;
+    index_edge[int'(edge_count % RECORD)] = edge_count;
+  endfunction
+
+  // index after an edge as the model has it, -1 if unknown
+  function automatic longint index_after(input longint edge_count);
+    if (edge_count < 0 || index_edge[int'(edge_count % RECORD)] != edge_count)
+      return -1;
+    return index_at[int'(edge_count % RECORD)];
+  endfunction
+
+  function automatic void judge_distinct(input loop_t state, input int di);
+    int phase;
+    phase = int'(state.phase[31:24]);
+    distinct_judged++;
+    if (filter_at(1'b0, state.index, (phase + 1) % PHASES, live_bank) != di &&
+        filter_at(1'b0, state.index, (phase + PHASES - 1) % PHASES, live_bank) != di)
+      distinct_outputs++;
+  endfunction
+
+  // where the output fits near the first state, for the log
+  function automatic void report_miss(input bit vi, input int di, input bit vq, input int dq);
+    longint position;
+    string  fits;
+    position = 256 * candidates[0].index + candidates[0].phase[31:24];
+    fits = "";
+    for (longint q = position - 512; q <= position + 512; q++)
+      if (usable(q / 256) && match(q / 256, int'(q % 256), vi, di, vq, dq) != 0 && fits.len() < 80)
+        fits = {fits, $sformatf(" %0d:%0d", q / 256, q % 256)};
+    fail($sformatf("[continuity] edge %0d: outputs fit none of %0d NCO states carried since the %0s restart; the first is at index %0d phase %0d, and the outputs fit%0s",
+                   bb_edge, candidates.size(), restart_reason, candidates[0].index,
+                   candidates[0].phase[31:24], fits.len() != 0 ? fits : " nothing within two samples"));
   endfunction
 
   function automatic void exact_cycle(input bit vi, input int di, input bit vq, input int dq,
@@ -367,6 +653,7 @@ module dac_checker (
     if (exact_track.size() == 0) begin
       full_search(vi, di, vq, dq, anchor, banks);
       anchors++;
+      exact_anchors++;
       if (anchor.size() == 0)
         return;
       exact_anchor(anchor, nco_edge);
@@ -392,6 +679,17 @@ module dac_checker (
       end
     end
     exact_track = next;
+  endfunction
+
+  function automatic void report();
+    string reasons;
+    reasons = "";
+    foreach (restart_count[reason])
+      reasons = {reasons, $sformatf(", %0d after %0s", restart_count[reason], reason)};
+    $display("closed loop: %0d restarts%0s; %0d branches at close flips, at most %0d NCO states at once",
+             anchors - exact_anchors, reasons, branches, most_candidates);
+    if (unjudged != 0)
+      $display("closed loop: %0d outputs not judged after a mismatch", unjudged);
   endfunction
 
 endmodule

@@ -41,6 +41,9 @@ module link_source (
   // ------------------------------------------------------------------
 
   int     edges_since_release = 0;
+  int     seen_since_used = 0;
+  int     holdoff = 0;
+  bit     flip_next = 1'b0;
   int     to_marker = 0;
   int     to_extra = 0;
   int     stall_left = 0;
@@ -54,8 +57,12 @@ module link_source (
   end
 
   // The write counter restarts with every link reset.
-  always @(negedge rst_link_n)
+  always @(negedge rst_link_n) begin
     start_epoch();
+    seen_since_used = 0;
+    holdoff = 0;
+    flip_next = 0;
+  end
 
   // ------------------------------------------------------------------
   // Rising edge: record what the block takes; falling edge: drive the next
@@ -69,12 +76,37 @@ module link_source (
     else
       edges_since_release++;
 
+    // the toggle of the marker sampled at the last edge flips now
+    if (flip_next)
+      used_flip[(used_markers - 1) % MARKERS] = $realtime;
+    flip_next = 0;
+    if (holdoff > 0)
+      holdoff--;
+
     if (edges_since_release >= 3 && link_valid === 1'b1) begin
       record_sample(link_lane0_data, link_lane1_data);
-      if (link_marker === 1'b1)
+      if (link_marker === 1'b1) begin
         record_marker();
+        note_used_marker();
+      end
     end
   end
+
+  // every (decim + 1)-th marker, and none within 15 cycles of a used one
+  function automatic void note_used_marker();
+    int decim;
+    decim = int'(register_at(8'h01, bb_edge) >> 5) & 7;
+    if (seen_since_used < decim) begin
+      seen_since_used++;
+      return;
+    end
+    if (holdoff > 0)
+      return;
+    seen_since_used = 0;
+    holdoff = 16;
+    flip_next = 1;
+    record_used(written - 1);
+  endfunction
 
   always @(negedge clk_link)
     drive_next();

@@ -69,6 +69,7 @@ module ring_host (
         building.bytes[building.length] = ring_out_data;
         building.length++;
         if (building.length == 5) begin
+          note_response(building);
           frames.push_back(building);
           building.length = 0;
         end
@@ -78,6 +79,47 @@ module ring_host (
       end
     end
   end
+
+  // A write is noted at clk_ring edge k + 2 and taken back unless it is
+  // answered OK, so that the bench's register values change at the edge
+  // that takes the write
+  bit          write_sent = 1'b0;
+  int          write_number = -1;
+  logic [7:0]  write_address;
+
+  function automatic void note_response(input frame_t frame);
+    if (!write_sent || frame.bytes[0] != NODE || frame.bytes[1][7:6] != 2'b11)
+      return;
+    write_sent = 0;
+    if (frame.bytes[1][3:0] != OK || frame.bytes[2] != write_address)
+      take_back(write_number);
+  endfunction
+
+  // A write cut by rst_ring_n before clk_ring edge k + 2 is not noted,
+  // and one that no response answers within the deadline is taken back.
+  int ring_resets = 0;
+  int frame_resets = 0;
+
+  always @(negedge rst_ring_n)
+    ring_resets++;
+
+  task automatic note_request(input logic [7:0] address, input logic [15:0] data,
+                              input int resets_before);
+    int number;
+    repeat (2) @(posedge clk_ring);
+    if (ring_resets != resets_before)
+      return;
+    number = note_write(address, data);
+    write_number = number;
+    write_address = address;
+    write_sent = 1;
+    for (int i = 0; i < timeout && write_sent && write_number == number; i++)
+      @(posedge clk_ring);
+    if (write_sent && write_number == number) begin
+      take_back(number);
+      write_sent = 0;
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // Commands
@@ -293,13 +335,19 @@ module ring_host (
         end
         ring_in_valid = 1'b1;
         ring_in_data = command_bytes[i];
-        if (i == 0)
+        if (i == 0) begin
           sent_first = cycle;
+          frame_resets = ring_resets;
+        end
         sent_last = cycle;
       end
       @(posedge clk_ring);
       sent_last_bb = bb_edge;
       sent_last_time = $realtime;
+      if (command_bytes.size() == 5 && command_bytes[0] == NODE && command_bytes[1] == 8'h80)
+        fork
+          note_request(command_bytes[2], {command_bytes[3], command_bytes[4]}, frame_resets);
+        join_none
       @(negedge clk_ring);
       ring_in_valid = 1'b0;
       ring_in_data = 8'h00;

@@ -95,6 +95,9 @@ module tb_dimity_asrc;
   bit  ring_clock_on = 1'b1;
   bit  clocks_started = 1'b0;
 
+  // one clk_ring cycle lengthened by this much, to aim a write at an edge
+  real ring_stretch = 0.0;
+
   initial begin : clock_bb_gen
     wait (clocks_started);
     next_rise_bb = 3.1;
@@ -139,12 +142,15 @@ module tb_dimity_asrc;
       clk_ring = 1'b1;
       #(period_ring / 2.0);
       clk_ring = 1'b0;
-      next_rise_ring = next_rise_ring + period_ring;
+      next_rise_ring = next_rise_ring + period_ring + ring_stretch;
+      ring_stretch = 0.0;
     end
   end
 
-  always @(posedge clk_bb)
+  always @(posedge clk_bb) begin
     bb_edge++;
+    record_bb_edge();
+  end
 
   // ------------------------------------------------------------------
   // Design
@@ -244,8 +250,10 @@ module tb_dimity_asrc;
   // outputs count once rst_bb_n has been asserted
   bit outputs_reset = 1'b0;
 
-  always @(negedge rst_bb_n)
+  always @(negedge rst_bb_n) begin
     outputs_reset = 1'b1;
+    note_reset();
+  end
 
   always @(negedge clk_bb) if (outputs_reset) begin
     if (i_must_idle && dac_i_valid === 1'b1)
@@ -664,6 +672,7 @@ module tb_dimity_asrc;
       foreach (words[i])
         coef_set[set][i] = words[i];
     end
+    make_distinct_sets();
     foreach (golden_cases[i])
       golden_cases[i] = {40{1'b1}};
     $readmemh("tests/cases/golden_buffer.hex", golden_buffer);
@@ -1111,12 +1120,7 @@ module tb_dimity_asrc;
     check_lock_lost(status, 1'b1, $sformatf("%s, silence", what));
     ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
     link.markers_on = 1;
-    wait_markers(12);
-    wait_bb(100);
-    read_status(status);
-    if (!status[S_LOCKED])
-      fail($sformatf("%s: no lock after markers returned, STATUS 0x%04x", what, status));
-    check_lock_lost(status, 1'b0, $sformatf("%s, markers back", what));
+    poll_relock(what);
     must_stream = 0;
 
     if (toggle_channels)
@@ -1125,6 +1129,30 @@ module tb_dimity_asrc;
     measure_marker_to_read(offset, what);
     check_lock_timeout(offset, what);
     check_integrator_clamp(ppm, what);
+  endtask
+
+  // After a silence STATUS reads locked from the eighth used marker after
+  // the markers return and by the RELOCK_MARKERS-th, polled from the
+  // silence on.
+  localparam int RELOCK_MARKERS = 24;
+
+  task automatic poll_relock(input string what);
+    logic [15:0] status;
+    int          first;
+    int          used;
+    first = used_markers;
+    do begin
+      read_status(status);
+      used = used_markers - first;
+      check_lock_lost(status, 1'b0, $sformatf("%s, markers back", what));
+      if (status[S_LOCKED] && used < 8)
+        fail($sformatf("[relock] %s: locked %0d used markers after the silence, before the eighth",
+                       what, used));
+    end while (!status[S_LOCKED] && used <= RELOCK_MARKERS);
+    if (!status[S_LOCKED])
+      fail($sformatf("[relock] %s: not locked %0d used markers after the silence, STATUS 0x%04x",
+                     what, used, status));
+    $display("%s: relocked, STATUS read locked %0d used markers after the silence", what, used);
   endtask
 
   // channels off for random times and on again, alone and together
@@ -1152,6 +1180,365 @@ module tb_dimity_asrc;
       q_must_stream = 0;
       paired = 0;
       wait_bb(random_range(20, 300));
+    end
+  endtask
+
+  // ------------------------------------------------------------------
+  // Channel switches against the NCO's word advance
+  // ------------------------------------------------------------------
+
+  // whether the index after an edge lies in another buffer word than the
+  // index after the edge before, words counted from the write counter's
+  // start; -1 where the model does not know
+  function automatic int enters_word(input longint edge_count);
+    longint now_index;
+    longint last_index;
+    now_index = scoreboard.index_after(edge_count);
+    last_index = scoreboard.index_after(edge_count - 1);
+    if (now_index < 0 || last_index < 0)
+      return -1;
+    return (buffer_index(now_index) >>> 1) != (buffer_index(last_index) >>> 1);
+  endfunction
+
+  // The first valid output of a channel switched on by a write taken at
+  // edge A leaves at edge j + 12, where j is the fourth edge at or after A
+  // whose index enters a new word.
+  function automatic longint first_valid_edge(input longint taken);
+    int advances;
+    int entered;
+    advances = 0;
+    for (longint j = taken; j < taken + 64; j++) begin
+      entered = enters_word(j);
+      if (entered < 0)
+        return -1;
+      advances += entered;
+      if (advances == 4)
+        return j + 12;
+    end
+    return -1;
+  endfunction
+
+  function automatic bit valid_at(input bit lane_q, input longint edge_count);
+    int slot;
+    slot = int'(edge_count % scoreboard.RECORD);
+    if (scoreboard.output_edge[slot] != edge_count)
+      return 1'bx;
+    return lane_q ? scoreboard.valid_q_at[slot] : scoreboard.valid_i_at[slot];
+  endfunction
+
+  // first edge from a start at which a channel is valid, -1 if none
+  function automatic longint first_valid_seen(input bit lane_q, input longint from_edge,
+                                              input longint to_edge);
+    for (longint e = from_edge; e <= to_edge; e++)
+      if (valid_at(lane_q, e) === 1'b1)
+        return e;
+    return -1;
+  endfunction
+
+  // A channel switched off by a write taken at edge A gives its last valid
+  // output at A and none from A + 1; switched on, its first valid output
+  // follows the rule above. The NCO's parity at A decides whether the edge
+  // before A enters a new word, and every selection of channels must meet
+  // both parities.
+  task automatic test_switch(input real ppm);
+    int          which;
+    int          kind;
+    int          switches;
+    int          parity_seen [3][2];
+    bit          lanes [2];
+    bit          close;
+    longint      taken;
+    longint      expected;
+    longint      other;
+    longint      seen;
+    logic [15:0] control;
+    string       what;
+    string       names [3];
+    names[0] = "I alone";
+    names[1] = "Q alone";
+    names[2] = "I and Q";
+
+    start_run(ppm, 32);
+    load_bank(0, SET_SINC);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(RUN | CHAN_I | CHAN_Q, "switch");
+    wait_bb(300);
+    foreach (parity_seen[w, k])
+      parity_seen[w][k] = 0;
+    switches = 0;
+    for (int n = 0; n < 60; n++) begin
+      which = n % 3;
+      if (parity_seen[which][0] >= 2 && parity_seen[which][1] >= 2)
+        continue;
+      lanes[0] = which != 1;
+      lanes[1] = which != 0;
+      what = $sformatf("switch %0d, %0s", n, names[which]);
+      control = RUN | (lanes[0] ? 16'h0000 : CHAN_I) | (lanes[1] ? 16'h0000 : CHAN_Q);
+
+      // off: the last valid output at A
+      i_must_stream = !lanes[0];
+      q_must_stream = !lanes[1];
+      ring.write(CONTROL, control);
+      taken = last_write_edge(CONTROL, close);
+      wait_bb(20);
+      for (int lane = 0; lane < 2; lane++)
+        if (lanes[lane]) begin
+          if (valid_at(lane, taken) !== 1'b1 && !(close && valid_at(lane, taken + 1) === 1'b1))
+            fail($sformatf("[switch] %s: %0s not valid at edge A = %0d of the write that switches it off",
+                           what, lane ? "Q" : "I", taken));
+          if (valid_at(lane, taken + 2) !== 1'b0 || (!close && valid_at(lane, taken + 1) !== 1'b0))
+            fail($sformatf("[switch] %s: %0s still valid after edge A = %0d of the write that switches it off",
+                           what, lane ? "Q" : "I", taken));
+        end
+      wait_bb(random_range(20, 150));
+
+      // on: the first valid output from the fourth word entered
+      ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
+      taken = last_write_edge(CONTROL, close);
+      wait_bb(80);
+      i_must_stream = 0;
+      q_must_stream = 0;
+      kind = enters_word(taken - 1);
+      expected = first_valid_edge(taken);
+      other = close ? first_valid_edge(taken + 1) : expected;
+      if (kind < 0 || expected < 0 || other < 0) begin
+        fail($sformatf("[switch] %s: the NCO's index near edge %0d is not known", what, taken));
+        continue;
+      end
+      for (int lane = 0; lane < 2; lane++)
+        if (lanes[lane]) begin
+          seen = first_valid_seen(lane, taken, taken + 79);
+          if (seen != expected && seen != other)
+            fail($sformatf("[switch] %s: first valid %0s output at edge A + %0d, expected A + %0d (edge before A %0s a new word)",
+                           what, lane ? "Q" : "I", seen < 0 ? -1 : seen - taken, expected - taken,
+                           kind ? "enters" : "stays in"));
+        end
+      parity_seen[which][kind]++;
+      switches++;
+      wait_bb(random_range(10, 60));
+    end
+    $display("switch at %0.0f ppm: %0d switches; edge before A entering a new word or not: I alone %0d and %0d, Q alone %0d and %0d, I and Q %0d and %0d",
+             ppm, switches, parity_seen[0][1], parity_seen[0][0], parity_seen[1][1],
+             parity_seen[1][0], parity_seen[2][1], parity_seen[2][0]);
+    foreach (parity_seen[w, k])
+      if (parity_seen[w][k] < 2)
+        fail($sformatf("[switch] %0s met the parity %0d only %0d times", names[w], k,
+                       parity_seen[w][k]));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Writes aimed at an edge
+  // ------------------------------------------------------------------
+
+  // time of a clk_bb edge, past or up to a few hundred edges ahead
+  function automatic real edge_time(input longint edge_count);
+    return bb_time[int'(bb_edge % EDGE_TIMES)] + real'(edge_count - bb_edge) * period_bb;
+  endfunction
+
+  // The write is taken at edge target. One clk_ring cycle is lengthened
+  // so that clk_ring edge k + 2 falls half a clk_bb period after edge
+  // target - 5, away from any doubt in the request's crossing.
+  task automatic write_at(input logic [7:0] address, input logic [15:0] data, input longint target);
+    real handover;
+    real first_byte;
+    real shift;
+    bit  close;
+    handover = edge_time(target - 5) + period_bb / 2.0;
+    first_byte = handover - 6.0 * period_ring;
+    @(posedge clk_ring);
+    shift = first_byte - ($realtime + period_ring);
+    shift -= period_ring * $floor(shift / period_ring);
+    if (first_byte - ($realtime + period_ring + shift) < 2.0 * period_ring - 0.5)
+      fail($sformatf("write at edge %0d asked for %0d edges ahead, too late", target, target - bb_edge));
+    ring_stretch = shift;
+    while ($realtime < first_byte - 2.0 * period_ring - 0.5)
+      @(posedge clk_ring);
+    ring.write(address, data);
+    if (last_write_edge(address, close) != target || close)
+      fail($sformatf("write aimed at edge %0d taken at %0d", target, last_write_edge(address, close)));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Swaps while tracking, with sets that tell phases apart
+  // ------------------------------------------------------------------
+
+  // one swap judged as test=bank_swap judges its swaps
+  task automatic swap_live(input string what);
+    logic [15:0] data;
+    logic [15:0] status;
+    longint crossed;
+    int from;
+    from = scoreboard.live_bank;
+    scoreboard.swap_from = from;
+    scoreboard.switched = 0;
+    scoreboard.swap_low = -1;
+    scoreboard.swap_high = -1;
+    scoreboard.swapping = 1;
+    fork
+      ring.write(BANK, 16'h0001);
+      begin
+        @(ring.sent_last_time);
+        #(ring.sent_last_time + 2.0 * period_ring - $realtime);
+        @(posedge clk_bb);
+        #0.1;
+        crossed = bb_edge;
+        scoreboard.swap_low = crossed + swap_may - 1;
+        scoreboard.swap_high = crossed + swap_must - 1;
+      end
+    join
+    ring.read(BANK, data);
+    if (data != (16'h0006 | 16'(1 - from)))
+      fail($sformatf("%s: BANK reads 0x%04x", what, data));
+    wait_bb(16);
+    scoreboard.live_bank = 1 - from;
+    scoreboard.swapping = 0;
+    if (!scoreboard.switched)
+      fail($sformatf("%s: no output from the incoming bank", what));
+    read_status(status);
+    if (status[S_LIVE_BANK] != 1 - from || status[S_SWAP_BUSY])
+      fail($sformatf("%s: STATUS 0x%04x", what, status));
+  endtask
+
+  // Tracking at +300 ppm and then at -300 ppm, each bank live across
+  // many phase steps, with both banks holding sets that tell neighbouring
+  // phases apart. The macros keep their words through rst_bb_n.
+  task automatic test_swap_track();
+    real ppm;
+    string what;
+    for (int pass = 0; pass < 2; pass++) begin
+      ppm = pass == 0 ? 300.0 : -300.0;
+      what = $sformatf("swap tracking at %0.0f ppm", ppm);
+      if (pass == 0) begin
+        link.ramp = 0;
+        start_run(ppm, 32);
+        load_bank(0, SET_DISTINCT_A);
+        load_bank(1, SET_DISTINCT_B);
+      end else begin
+        period_link = period_bb / (1.0 + ppm * 1e-6);
+        pulse_resets(1, 1, 0, RESET_MIN_NS);
+        after_bb_reset();
+        wait_ring(4);
+        ring.write(BANK, 16'h0006);
+      end
+      configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+      scoreboard.count_distinct = 1;
+      go_tracking(RUN | CHAN_I | CHAN_Q, what);
+      must_stream = 1;
+      for (int n = 0; n < 5; n++) begin
+        wait_bb(random_range(700, 1000));
+        swap_live($sformatf("%s, swap %0d", what, n));
+      end
+      wait_bb(700);
+      must_stream = 0;
+      scoreboard.count_distinct = 0;
+      ring.write(CONTROL, 16'h0000);
+      wait_bb(20);
+    end
+    $display("swap tracking: phases one apart give other outputs at %0d of %0d outputs",
+             scoreboard.distinct_outputs, scoreboard.distinct_judged);
+    if (scoreboard.distinct_judged < 8000 ||
+        scoreboard.distinct_outputs < scoreboard.distinct_judged * 95 / 100)
+      fail($sformatf("[distinct] phases one apart differ at %0d of %0d outputs only",
+                     scoreboard.distinct_outputs, scoreboard.distinct_judged));
+  endtask
+
+  // ------------------------------------------------------------------
+  // Power-recovery events judged at the outputs
+  // ------------------------------------------------------------------
+
+  // At 0 ppm the phase stands still, so the held coefficient and buffer
+  // words must be refreshed by the events alone: a channel off for whole
+  // laps of the buffer and back on the same word, swaps and rst_bb_n on
+  // an unchanged phase, and a host read of the live bank with run low
+  // before run rises again.
+  task automatic events_start(input string what);
+    configure_loop(loop_kp, loop_ki, 32'h0, 16'h0180);
+    go_tracking(RUN | CHAN_I | CHAN_Q, what);
+    wait_bb(300);
+  endtask
+
+  task automatic event_off_and_on(input int which, input longint off_cycles, input string what);
+    longint off_edge;
+    logic [15:0] kept;
+    kept = which == 0 ? CHAN_Q : which == 1 ? CHAN_I : 16'h0000;
+    i_must_stream = which == 1;
+    q_must_stream = which == 0;
+    paired = which == 2;
+    off_edge = bb_edge + 20 + longint'(12.0 * period_ring / period_bb);
+    write_at(CONTROL, RUN | kept, off_edge);
+    write_at(CONTROL, RUN | CHAN_I | CHAN_Q, off_edge + off_cycles);
+    wait_streaming(200, what);
+    wait_bb(40);
+    i_must_stream = 0;
+    q_must_stream = 0;
+    paired = 0;
+  endtask
+
+  task automatic host_read(input int bank, input int phase, input int first, input int last);
+    logic [15:0] data;
+    ring.write(COEF_ADDR, 16'(bank << 12) | 16'(first << 8) | 16'(phase));
+    for (int k = first; k <= last; k++) begin
+      ring.read(COEF_DATA, data);
+      if (data !== bank_model[bank][phase][k])
+        fail($sformatf("bank %s phase %0d tap %0d reads 0x%04x, loaded 0x%04x", bank ? "B" : "A",
+                       phase, k, data, bank_model[bank][phase][k]));
+    end
+  endtask
+
+  task automatic test_events();
+    string names [3];
+    int phase;
+    names[0] = "I";
+    names[1] = "Q";
+    names[2] = "I and Q";
+    link.ramp = 0;
+    start_run(0.0, 32);
+    load_bank(0, SET_DISTINCT_A);
+    load_bank(1, SET_DISTINCT_B);
+    events_start("events");
+
+    // whole laps, and a cycle either side
+    for (int which = 0; which < 3; which++)
+      for (int laps = 1; laps <= 2; laps++)
+        for (int offset = -1; offset <= 1; offset++)
+          event_off_and_on(which, laps * DEPTH + offset,
+                           $sformatf("%0s off %0d laps %0d", names[which], laps, offset));
+
+    // swaps on the one phase, after host reads of the standby bank
+    must_stream = 1;
+    for (int n = 0; n < 6; n++) begin
+      wait_bb(random_range(50, 200));
+      phase = scoreboard.position_at[int'((bb_edge - 1) % scoreboard.RECORD)] % 256;
+      if (n % 2 == 1)
+        host_read(1 - scoreboard.live_bank, phase < 0 ? 0 : phase, 0, 7);
+      swap_live($sformatf("events, swap %0d", n));
+    end
+    must_stream = 0;
+
+    // rst_bb_n on an unchanged phase, with either bank live
+    for (int n = 0; n < 2; n++) begin
+      wait_bb(random_range(50, 300));
+      pulse_bb(RESET_MIN_NS);
+      after_bb_reset();
+      wait_ring(4);
+      ring.write(BANK, 16'h0006);
+      events_start($sformatf("events, after rst_bb_n %0d", n));
+      if (n == 0) begin
+        must_stream = 1;
+        swap_live("events, swap before rst_bb_n");
+        must_stream = 0;
+      end
+    end
+
+    // host reads of the live bank with run low, then run rising
+    for (int n = 0; n < 2; n++) begin
+      ring.write(CONTROL, 16'h0000);
+      wait_bb(20);
+      host_read(scoreboard.live_bank, n == 0 ? 0 : 128, 0, 7);
+      scoreboard.expect_acquire = 1;
+      ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
+      wait_streaming(3000, $sformatf("events, run rising after a host read %0d", n));
+      wait_bb(300);
     end
   endtask
 
@@ -3054,15 +3441,26 @@ module tb_dimity_asrc;
   // A run is mostly ring accesses, whose length is set by clk_ring, and
   // waits counted in clk_bb cycles, so the limit is the longer of a count
   // of each. Each limit is 1.4 to 2 times the longest run of its kind.
+  function automatic real test_limit(input string name);
+    if (name == "bank_swap")
+      return 1375000.0 * period_bb > 250000.0 * period_ring ?
+             1375000.0 * period_bb : 250000.0 * period_ring;
+    return 825000.0 * period_bb > 150000.0 * period_ring ?
+           825000.0 * period_bb : 150000.0 * period_ring;
+  endfunction
+
+  // the limits of the tests that the entry names, added up
   initial begin : watchdog
     real limit_ns;
+    int  start;
     wait (clocks_started);
-    if (test_name == "bank_swap")
-      limit_ns = 1375000.0 * period_bb > 250000.0 * period_ring ?
-                 1375000.0 * period_bb : 250000.0 * period_ring;
-    else
-      limit_ns = 825000.0 * period_bb > 150000.0 * period_ring ?
-                 825000.0 * period_bb : 150000.0 * period_ring;
+    limit_ns = 0.0;
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++)
+      if (i == test_name.len() || test_name.substr(i, i) == ",") begin
+        limit_ns += test_limit(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
     #(limit_ns);
     fail($sformatf("watchdog at %0.0f us in test %s", limit_ns / 1000.0, test_name));
     $display("BENCH FAIL");
@@ -3074,6 +3472,9 @@ module tb_dimity_asrc;
       "open_loop":   test_open_loop();
       "track_plus":  test_track(300.0, 0);
       "track_minus": test_track(-300.0, 1);
+      "switch":      test_switch(300.0);
+      "swap_track":  test_swap_track();
+      "events":      test_events();
       "latency":     test_latency();
       "bank_swap":   test_bank_swap();
       "ring":        test_ring();
@@ -3112,6 +3513,7 @@ module tb_dimity_asrc;
       end
 
     ring.check_drained($sformatf("end of test %s", test_name));
+    scoreboard.report();
     $display("checked %0d output cycles, %0d with both channels, %0d acquisitions, %0d ring responses",
              scoreboard.compared, scoreboard.both_valid, scoreboard.acquisitions, ring.responses);
     $display("simulated %0.1f us, %0d clk_bb cycles", $realtime / 1000.0, bb_edge);

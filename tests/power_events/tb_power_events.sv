@@ -146,7 +146,11 @@ module tb_power_events;
   always @(posedge clk_bb) begin
     bb_edge++;
     bb_rise_time = $realtime;
+    record_bb_edge();
   end
+
+  always @(negedge rst_bb_n)
+    note_reset();
 
   always @(posedge clk_ring)
     ring_edge++;
@@ -848,7 +852,6 @@ module tb_power_events;
         count_window("Q on a lap after it went off", on_edge, RESUME_WINDOW, BOTH);
       end
       wait_until(start + DEPTH);
-      scoreboard.track.delete();
       scoreboard.exact_track.delete();
       scoreboard.enabled = 1;
       wait_bb(100);
