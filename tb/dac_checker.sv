@@ -171,6 +171,7 @@ module dac_checker (
   // edge, and the outputs narrow the set.
   localparam int     MAX_CANDIDATES = 64;
   localparam int     ANCHOR_MARKERS = 64;
+  localparam longint ANCHOR_SPAN    = 20000;
   localparam longint FREQ_LIMIT     = 64'sd1 << 30;
   localparam longint CORR_RANGE     = 64'sd1 << 23;
   localparam longint CORR_HIGHEST   = 64'sd2147483647;
@@ -205,6 +206,8 @@ module dac_checker (
   bit     restart_pending = 1'b1;
   bit     muted_since_restart = 1'b1;
   real    restart_time = 0.0;
+  real    mute_time = 0.0;
+  bit     outputs_valid = 1'b0;
   string  restart_reason = "start";
   int     restart_count [string];
   int     branches = 0;
@@ -236,13 +239,15 @@ module dac_checker (
     return int'((distance - 256) * 256) - int'(state.phase[31:24]);
   endfunction
 
-  function automatic void loop_update(inout loop_t state, input longint edge_count);
+  // the gains as the register file held them after gains_edge, the edge
+  // before the first product stage
+  function automatic void loop_update(inout loop_t state, input longint gains_edge);
     longint kp;
     longint ki;
     longint sum;
     longint product;
-    kp = longint'(register_at(8'h03, edge_count));
-    ki = longint'(register_at(8'h04, edge_count));
+    kp = longint'(register_at(8'h03, gains_edge));
+    ki = longint'(register_at(8'h04, gains_edge));
     sum = state.freq + longint'(state.error) * ki;
     if (sum < state.freq_low)
       sum = state.freq_low;
@@ -309,7 +314,7 @@ module dac_checker (
     state.index = state.index + 1 + (total >>> 32);
     next_step = state.freq + state.correction;
     if (state.update_edge == edge_count) begin
-      loop_update(state, edge_count);
+      loop_update(state, edge_count - 3);
       state.update_edge = -1;
     end else
       state.correction = 0;
@@ -351,8 +356,10 @@ module dac_checker (
     end
   endfunction
 
-  // Every used marker since the restart may be the one that acquires,
-  // standing for I = W_m - 256 and P = 0 before the edge that takes it
+  // Every used marker since the restart and since the outputs were last
+  // muted may be the one that acquires, standing for I = W_m - 256 and
+  // P = 0 before the edge that takes it. The first valid output follows
+  // the acquisition within ANCHOR_SPAN edges.
   function automatic void anchor(input longint target);
     loop_t  state;
     loop_t  set [$];
@@ -365,7 +372,8 @@ module dac_checker (
     first = used_markers;
     while (first > 0 && first > used_markers - MARKERS + 1) begin
       slot = (first - 1) % MARKERS;
-      if (used_epoch[slot] != epoch || (used_flip[slot] >= 0.0 && used_flip[slot] < restart_time))
+      if (used_epoch[slot] != epoch ||
+          (used_flip[slot] >= 0.0 && (used_flip[slot] < restart_time || used_flip[slot] < mute_time)))
         break;
       first--;
     end
@@ -377,7 +385,7 @@ module dac_checker (
       for (int alternative = 0; alternative <= (side != 0 ? 1 : 0); alternative++) begin
         if (alternative == 1)
           take += side;
-        if (take > target)
+        if (take > target || take < target - ANCHOR_SPAN)
           continue;
         freq_init = longint'($signed({register_at(8'h05, take), register_at(8'h06, take)}));
         state.index = used_sample[slot] - 256;
@@ -493,6 +501,9 @@ module dac_checker (
     if (!rst_bb_n && (vi || vq))
       fail("DAC valid during rst_bb_n");
 
+    if (outputs_valid && !vi && !vq)
+      mute_time = $realtime;
+    outputs_valid = vi || vq;
     if (!exact && restart_pending && !vi && !vq) begin
       muted_since_restart = 1;
       candidates.delete();

@@ -1134,7 +1134,7 @@ module tb_dimity_asrc;
   // After a silence STATUS reads locked from the eighth used marker after
   // the markers return and by the RELOCK_MARKERS-th, polled from the
   // silence on.
-  localparam int RELOCK_MARKERS = 24;
+  localparam int RELOCK_MARKERS = 26;
 
   task automatic poll_relock(input string what);
     logic [15:0] status;
@@ -3150,6 +3150,9 @@ module tb_dimity_asrc;
   localparam int LOSS_SET      = 2;
   localparam int LOSS_RETURNED = 3;
 
+  // aim of a pass less the distance that it gave
+  longint loss_aim_offset = 0;
+
   // one marker aimed at aim + 1 clk_bb edges before the sampling edge of a
   // STATUS read, and what the read returned
   task automatic loss_read(input real aim, input string what, output longint distance,
@@ -3159,6 +3162,9 @@ module tb_dimity_asrc;
     logic [15:0] next;
     logic [15:0] error;
     real         due;
+    longint      read_edge;
+    longint      marker_edge;
+    bit          close;
     relock($sformatf("%s, aim %0.1f", what, aim));
     read_status(status);
     check_lock_bits(status, 1'b1, 1'b0, $sformatf("%s, before marker %0.1f", what, aim));
@@ -3174,7 +3180,13 @@ module tb_dimity_asrc;
         link.marker_now = 1;
       end
     join
-    distance = ring.sent_last_bb - marker_bb_edge[(markers - 1) % MARKERS];
+    // from the edge that takes the marker to the edge that takes the read,
+    // both from the clocks' edge times, so that one distance is one
+    // outcome at every period
+    read_edge = edge_after(ring.sent_last_time + 2.0 * period_ring, close) + 4;
+    marker_edge = edge_after(used_flip[(used_markers - 1) % MARKERS], close) + 2;
+    distance = read_edge - marker_edge;
+    loss_aim_offset = ring.sent_last_bb - marker_bb_edge[(markers - 1) % MARKERS] - distance;
     read_status(next);
 
     // an error of exactly 0 is inside LOCK_THRESH 0
@@ -3267,12 +3279,13 @@ module tb_dimity_asrc;
           missing = d;
       if (missing == 1000)
         break;
-      loss_read(real'(missing - 1) + (again % 2 == 0 ? -0.5 : 0.5), what, distance, kind);
+      loss_read(real'(missing + loss_aim_offset - 1) + (again % 2 == 0 ? -0.5 : 0.5), what, distance,
+                kind);
       tally_loss(distance, kind);
       retried++;
     end
 
-    $display("%s: locked seen up to %0d clk_bb edges after the marker, lock_lost 0 with locked 0 at %0d, returned from %0d, %0d markers within LOCK_THRESH 0, %0d aimed again",
+    $display("%s: locked seen up to %0d clk_bb edges after the edge that takes the marker, lock_lost 0 with locked 0 at %0d, returned from %0d, %0d markers within LOCK_THRESH 0, %0d aimed again",
              what, loss_locked_last, loss_set_first, loss_returned_first, loss_skipped, retried);
     if (loss_set_first != loss_set_last || loss_locked_last >= loss_set_first ||
         loss_returned_first <= loss_set_last || loss_locked_last < -100 || loss_returned_first > 100)

@@ -39,6 +39,8 @@ step function signoff_step signoff/dimity_asrc.toml build/ci/function --only loc
 step grade-function signoff_step signoff/dimity_asrc_156m.toml build/ci/grade_function --only lock,design,bench
 step assertions make check-assertions
 step assertions-fails make check-assertions-fails
+step bench-checks make bench-checks
+step bench-checks-fails make bench-checks-fails
 step power-events make power-events
 step power-events-fails make power-events-fails
 step grade-design make check-grade-design
