@@ -280,6 +280,42 @@ check-assertions-fails: $(ASSERTION_DIR)/models.f
 	$(if $(ASSERTION_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(assertion_runs)
 
+# The same runner for the bench's own checks of the outputs: each block
+# plants one fault in a copy of rtl/ or of the bench, and the run must
+# fail with an error of the block's check, which the bench prints as
+# "ERROR <time> ns: [check] ...".
+BENCH_FAULT_DIR   = build/bench_faults
+BENCH_FAULT_TABLE = tests/cases/bench_faults.txt
+BENCH_FAILED      = ERROR (?P<time>[0-9.]+) ns: \[(?P<assertion>\w+)\]
+
+bench_fault_runs = python3 tests/assertion_faults.py $(BENCH_FAULT_TABLE) --key check --models $(ASSERTION_DIR)/models.f \
+    --run '$(ASSERTION_RUN)' --failed '$(BENCH_FAILED)' --ticks-per-us 1000 \
+    --period-ns $(ASSERTION_PERIOD_NS) --jobs 4 --timeout 300 --out $(BENCH_FAULT_DIR)/$(ASSERTION_PERIOD_NS)
+
+.PHONY: bench-checks bench-checks-fails bench-sweep
+
+# Every entry of the bench over the clk_bb periods of the grades' range
+# and several seeds, in place of each entry's own seed, on one build
+SWEEP_DIR     = build/bench_sweep
+SWEEP_PERIODS ?= 6.10,6.25,6.40,6.60,6.80,7.00,7.20,7.2727,7.40
+SWEEP_SEEDS   ?= 1,2,3,4
+
+bench-sweep: $(ASSERTION_DIR)/models.f
+	@mkdir -p $(SWEEP_DIR)
+	python3 tests/power_events/file_list.py design.json . $(SWEEP_DIR)/files.f --models $$(grep -v '^+' $(ASSERTION_DIR)/models.f) \
+	    --bench $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') --define FUNCTIONAL
+	$(call simulate_bench,$(SWEEP_DIR)/files.f,tb_dimity_asrc,$(SWEEP_DIR)/obj) > $(SWEEP_DIR)/build.log
+	python3 tests/bench_sweep.py --run '$(call simulate_bench,,,$(SWEEP_DIR)/obj,{plusargs})' --periods $(SWEEP_PERIODS) \
+	    --seeds $(SWEEP_SEEDS) --jobs $(THREADS) --out $(SWEEP_DIR)/runs
+
+bench-checks: $(ASSERTION_DIR)/models.f
+	$(if $(ASSERTION_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
+	$(bench_fault_runs) --control
+
+bench-checks-fails: $(ASSERTION_DIR)/models.f
+	$(if $(ASSERTION_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
+	$(bench_fault_runs)
+
 # ==================================================================
 # Speed grades
 # ==================================================================
@@ -355,7 +391,7 @@ include flow/classes.mk
 
 SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function \
-               equivalence-release check-assertions power-events
+               equivalence-release check-assertions power-events bench-checks bench-checks-fails
 GRADE_OWN_CHECKS = check-grade-design check-grade-sdc power-breakdown
 
 # $(1) configuration: the sign-off command on the final layout, then

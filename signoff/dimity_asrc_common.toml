@@ -173,3 +173,19 @@ fails = "bench"
 name  = "lock_lost_reset_high"
 build = "sed -i 's/lock_lost            <= 1.b0;/lock_lost            <= 1\\x27b1;/' rtl/reg_file.sv"
 fails = "bench"
+
+# ==================================================================
+# Faults that the bench's output checks must catch
+# ==================================================================
+
+# Sign-off's mutants 25 and 16 as written changes: a stale bank B word
+# across a phase step, and the chan_q gate open while Q is off
+[[fault]]
+name  = "mutant_25_fetch_next"
+patch = "tests/faults/mutant_25_fetch_next.patch"
+fails = "bench"
+
+[[fault]]
+name  = "mutant_16_chan_q_gate"
+patch = "tests/faults/mutant_16_chan_q_gate.patch"
+fails = "bench"

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ====================================================================
 # assertion_faults.py
-# Bench runs on planted gating faults and the control
+# Bench runs on planted faults and the control
 # ====================================================================
 
 import argparse
@@ -16,7 +16,6 @@ import sys
 import time
 from concurrent.futures import ThreadPoolExecutor
 
-KEYS = ["assertion", "fault", "file", "find", "replace", "plusargs"]
 OPTIONAL = ["case"]
 
 
@@ -24,10 +23,11 @@ def give_up(text):
     sys.exit(f"assertion_faults: FAIL {text}")
 
 
-parser = argparse.ArgumentParser(description="Planted gating faults against the assertions")
+parser = argparse.ArgumentParser(description="Planted faults against the assertions or the bench's checks")
 parser.add_argument("table", help="table of planted faults")
+parser.add_argument("--key", default="assertion", help="first key of a block, naming what must fail")
 parser.add_argument("--run", required=True, help="simulator command with {files}, {top} and {plusargs}")
-parser.add_argument("--failed", required=True, help="pattern of a failed assertion in a log")
+parser.add_argument("--failed", required=True, help="pattern of a failed check in a log")
 parser.add_argument("--models", required=True, help="file list of the kit's models, read first")
 parser.add_argument("--out", required=True, help="build folder")
 parser.add_argument("--design", default="design.json", help="design description")
@@ -37,13 +37,15 @@ parser.add_argument("--ticks-per-us", type=float, default=1e6, help="ticks of a 
 parser.add_argument("--jobs", type=int, default=4, help="runs at once")
 parser.add_argument("--timeout", type=float, default=120, help="seconds a run may take")
 options = parser.parse_args()
+KEY = options.key
+KEYS = [KEY, "fault", "file", "find", "replace", "plusargs"]
 
 try:
     failed_pattern = re.compile(options.failed)
 except re.error as error:
     give_up(f"pattern of a failed assertion: {error}")
 if not {"assertion", "time"} <= set(failed_pattern.groupindex):
-    give_up("the pattern of a failed assertion needs the groups assertion and time")
+    give_up("the pattern of a failed check needs the groups assertion and time")
 
 # ==================================================================
 # Table and design
@@ -62,7 +64,7 @@ for number, line in enumerate(table_lines, start=1):
     value = value.strip()
     if key not in KEYS + OPTIONAL or not value:
         give_up(f"{options.table}:{number}: unparsed line")
-    if key == "assertion":
+    if key == KEY:
         cases.append({"line": number})
     elif not cases or key in cases[-1]:
         give_up(f"{options.table}:{number}: {key} outside a block or given twice")
@@ -73,7 +75,7 @@ for case in cases:
     if missing:
         give_up(f"{options.table}:{case['line']}: block lacks {', '.join(missing)}")
 # A second block for one assertion names its case, which is its folder
-names = [case.get("case", case["assertion"]) for case in cases]
+names = [case.get("case", case[KEY]) for case in cases]
 if not cases or len(set(names)) != len(names):
     give_up(f"{options.table}: no blocks, or one case twice")
 
@@ -95,9 +97,9 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
-def file_list(folder, rtl_root):
-    sources = [os.path.abspath(os.path.join(rtl_root, path)) for path in rtl_files]
-    sources += [os.path.abspath(path) for path in bench["files"]]
+def file_list(folder, root):
+    sources = [os.path.abspath(os.path.join(root, path)) for path in rtl_files]
+    sources += [os.path.abspath(os.path.join(root, path)) for path in bench["files"]]
     path = os.path.join(folder, "files.f")
     with open(path, "w") as handle:
         handle.write("\n".join(models + sources) + "\n")
@@ -140,7 +142,7 @@ def failures(text):
     found = {}
     for match in failed_pattern.finditer(text):
         name = match["assertion"]
-        first, count = found.get(name, (int(match["time"]), 0))
+        first, count = found.get(name, (float(match["time"]), 0))
         found[name] = (first, count + 1)
     return found
 
@@ -154,14 +156,16 @@ def microseconds(ticks):
     return f"{ticks / options.ticks_per_us:.3f} us"
 
 
-# A planted fault must make exactly one change in its copy of rtl/
+# A planted fault must make exactly one change in its copy of rtl/ or
+# of the bench
 def plant(case):
-    folder = os.path.join(options.out, case.get("case", case["assertion"]))
+    folder = os.path.join(options.out, case.get("case", case[KEY]))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
-    if not case["file"].startswith("rtl/"):
-        return folder, f"{case['file']} is not under rtl/"
+    if not case["file"].startswith(("rtl/", "tb/")):
+        return folder, f"{case['file']} is neither under rtl/ nor under tb/"
     shutil.copytree("rtl", os.path.join(folder, "rtl"))
+    shutil.copytree("tb", os.path.join(folder, "tb"))
     path = os.path.join(folder, case["file"])
     try:
         source = open(path).read()
@@ -178,10 +182,10 @@ def plant(case):
     return folder, None
 
 
-# A planted run must reach the bench's verdict, exit non-zero and show
-# its own assertion failing. Others may fail beside it.
+# A planted run must reach the bench's verdict, fail, and show its own
+# check failing. Others may fail beside it.
 def judge_fault(case):
-    name = case["assertion"]
+    name = case[KEY]
     folder, problem = plant(case)
     if problem:
         return False, f"FAIL {name}: could not plant, {problem}"
@@ -191,11 +195,11 @@ def judge_fault(case):
         return False, f"FAIL {name}: timed out after {options.timeout:g} s ({where})"
     if status < 0 or verdict_line(text) is None:
         return False, f"FAIL {name}: the run did not reach the bench's verdict, exit {status} ({where})"
-    if status == 0:
+    if status == 0 and verdict_line(text) == "BENCH PASS":
         return False, f"FAIL {name}: the run passed the planted fault ({where})"
     found = failures(text)
     if name not in found:
-        others = ", ".join(sorted(found)) or "no assertion"
+        others = ", ".join(sorted(found)) or f"no {KEY}"
         return False, f"FAIL {name}: the run failed on {others} alone ({where})"
     first, count = found.pop(name)
     also = f"; also {', '.join(sorted(found))}" if found else ""
@@ -203,7 +207,7 @@ def judge_fault(case):
                   f"{count} in all{also}, bench says {verdict_line(text)} ({where})")
 
 
-# A control run must exit 0 with BENCH PASS and no failed assertion
+# A control run must exit 0 with BENCH PASS and no failed check
 def judge_control(plusargs):
     folder = os.path.join(options.out, "control", run_name(plusargs))
     shutil.rmtree(folder, ignore_errors=True)
@@ -246,6 +250,6 @@ if options.control:
     print(f"control: {len(work) - failed} of {len(work)} runs passed on the unplanted RTL "
           f"at clk_bb {options.period_ns:g} ns in {total:.0f} s")
 else:
-    print(f"planted faults: {len(work) - failed} of {len(work)} assertions failed on their own fault "
+    print(f"planted faults: {len(work) - failed} of {len(work)} {KEY}s failed on their own fault "
           f"at clk_bb {options.period_ns:g} ns in {total:.0f} s")
 sys.exit(1 if failed else 0)
