@@ -22,9 +22,11 @@ plan of release 1.2 (the lock-loss flag by a metal-only change), rows
 RR-9 to RR-13 from the plan of release 1.3 and of a faster grade (the
 flag in the RTL, a bench for any clock, a 6.4 ns trial), rows RR-14 to
 RR-18 from the plan of release 2.0 (a 156.25 MHz grade signed off on
-the same layout), and rows RR-19 to RR-22 from the plan of release 2.1
-(power recovery at both grades), which were reviewed the same way
-against the released block.
+the same layout), rows RR-19 to RR-22 from the plan of release 2.1
+(power recovery at both grades), and rows RR-23 to RR-28 from the plan
+of release 2.2 (output checks of the bench), which were reviewed the
+same way against the released block. Row RR-19 was corrected after
+release 2.1.
 
 .. list-table:: Table 1. Findings
    :header-rows: 1
@@ -204,7 +206,7 @@ against the released block.
      - Sign-off's design check allows no system task, translate_off or tool ifdef in the RTL, assertions aside. A checker under a simulation guard fails that check if design.json lists it, and runs in no bench if it does not, while a proof cannot stand in because every remedy changes what the macros see at their pins.
      - serious
      - Unguarded concurrent assertions in two checker modules, coef_checks and buffer_checks, which the units instantiate. They work from tags (valid and phase or word address) of every macro output and capture register and fail in the cycle that a channel takes a word whose tag differs from the one it needs. Power intent assertions hold the coef_a and coef_b gate enables and the macro read enables to the edges that need them. Synthesis removes both modules.
-     - Every bench run at both grades (runs R31 and R33). Each assertion is seen failing on a planted gating fault (``make check-assertions-fails``, ten cases, sign-off's mutant 25 among them). Sign-off's gate-level and mutant runs simulate netlists, which carry no assertion, so the assertions do not run there (specification, Section 16.4).
+     - Every bench run on the RTL at both grades (runs R31 and R33). Each assertion is seen failing on a planted gating fault (``make check-assertions-fails``, ten cases, sign-off's mutant 25 among them). Corrected after release 2.1: the fix held that the assertions would run in sign-off's mutant runs. Sign-off's mutants are drawn in the RTL as its reader takes it, without assertions, and count as caught only when a bench run fails, so mutant 25 survived at both grades. Survivors are answered by checks at the outputs (RR-23 to RR-28, specification Section 17).
    * - RR-20
      - At 0 ppm channel I is switched off and on again 512 cycles later on the same word address. A read made only on an address change is skipped, and the first valid outputs use samples one lap old.
      - serious
@@ -220,6 +222,36 @@ against the released block.
      - minor
      - The saving is claimed for the workload alone, with the coefficient and buffer reads per 1,000 cycles beside each power figure. No claim is made for other drifts.
      - The power tables of run R31 (``make power-breakdown``).
+   * - RR-23
+     - A continuity rule that lets the phase move only forward, one index at a time, rejects every proportional correction: at a marker slip the error moves by 256 and the phase by about 35 steps in one cycle, against the drift when the error has the other sign, and test=latency needs such steps.
+     - serious
+     - The scoreboard carries every NCO and loop state from the acquisition, each moving by its frequency word in an ordinary cycle and by its modelled correction in the cycle after an update, through muted and off cycles, and restarts only at an acquisition and rst_bb_n.
+     - Every closed-loop run of the bench at both grades and over the sweep of 6.10 to 7.40 ns (run R34), and four planted faults failing the check, mutant 25 among them (``make bench-checks-fails``).
+   * - RR-24
+     - The bench has twelve runs, the most that sign-off allows. A thirteenth fails the design check, and folding tests into test=bank_swap's entry renames it and drops its watchdog to the short limit.
+     - serious
+     - New tests join existing entries as comma-separated names (track_plus,switch; latency,swap_track; k9,events), test=workload stays alone, and the watchdog adds the limits of the tests that an entry names.
+     - Sign-off's design and bench checks at both grades (run R35).
+   * - RR-25
+     - A scan_en pulse in the main bench with test_mode low shifts every chain of the final netlist, so it passes on the RTL and fails in sign-off's gate-level runs.
+     - serious
+     - The scan_en event stays in the power-event bench. The main bench takes the other events (laps, swaps and rst_bb_n on an unchanged phase, a host read with run low).
+     - Sign-off's gate-level runs on both netlists at both grades (run R35).
+   * - RR-26
+     - After a silence the design relocks in 8 to 19 used markers, the silence grows in clk_bb cycles at shorter periods, and one STATUS read resolves up to three markers, so a poll bounded at the interface's 8 fails the released RTL.
+     - moderate
+     - The specification states a relock bound of 26 used markers after the markers return, from the sweep's worst read of 23, and 8 as the least. The bench polls STATUS from the return.
+     - The relock check over the sweep (9 to 23 used markers) and a planted lock after four markers failing it.
+   * - RR-27
+     - A channel's valid waits for four word advances, so its first valid output moves by one cycle with the parity of the word advance and by another where a carry falls inside the fill. A fixed count fails the correct design on the parity that a switch test needs.
+     - moderate
+     - The specification states the first valid output at j + 12, j the fourth edge at or after the write's edge A at which the index enters a new word, and the bench takes j from the narrowed index.
+     - test=switch at both parities for I, Q and both at both grades and over the sweep, and mutant 16 failing it at both grades.
+   * - RR-28
+     - One random generator draws everything, the link data included, so a coefficient set drawn from it changes the workload's link data, activity and power.
+     - minor
+     - The sets that tell phases apart come from a formula in the bench and draw nothing from the random source.
+     - test=workload's figures and power equal to release 2.1's (run R35).
 
 2 Reset Coverage
 ================

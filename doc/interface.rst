@@ -91,6 +91,14 @@ at that edge. Samples are 16-bit two's complement.
 At each rising clk_bb edge the block presents one I and one Q sample. While
 a channel's valid is 0 its data is 0. The data is 16-bit two's complement.
 
+A CONTROL write that switches a channel off while the NCO tracks, taken
+at clk_bb edge A (Section 2.2), leaves the channel's last valid output
+at edge A and none after it. A write that switches a channel on gives
+its first valid output at edge j + 12, where j is the fourth edge at or
+after A at which the NCO's index enters a new buffer word
+(specification, Section 3.6). Channels switched by one write become
+valid together.
+
 1.4 Resets
 ----------
 
@@ -281,7 +289,10 @@ a link reset that stops the markers sets it through the silence limit. A
 loss and the relock that follows can both fall between two reads, since
 the monitor relocks after 8 used markers (with markers 16 clk_link cycles
 apart, about 0.93 us at 137.5 MHz and 0.82 us at 156.25 MHz), so a host that
-polls STATUS learns of every loss only from this bit. link_active is 1 while clk_bb sees the link out of reset
+polls STATUS learns of every loss only from this bit. Eight used markers
+are the least. After a silence that drops the lock, at up to 300 ppm,
+a host that polls STATUS from the markers' return reads locked by the
+26th used marker (specification, Section 4.6). link_active is 1 while clk_bb sees the link out of reset
 and the coarse pointer has stepped within the last 63 clk_bb cycles. The
 first pointer value synchronized after rst_bb_n is not a step, so
 link_active stays 0 after rst_bb_n while the link is stopped. FILL is

@@ -7,8 +7,7 @@
 Dimity-ASRC Specification
 =============================
 
-Release 2.0, commit 5998054 (Section 13), two speed grades on one layout
-(Section 15)
+Release 2.2 (Section 13), two speed grades on one layout (Section 15)
 
 1 Design
 ========
@@ -206,6 +205,21 @@ The index and carry reach each channel through transit registers on the
 free clk_bb (no logic, a full cycle), so the path across half the strip
 has a whole period.
 
+3.6 Channel switches
+--------------------
+
+A channel is switched by a CONTROL write, taken at clk_bb edge A
+(interface specification, Section 2.2). Switched off, the channel gives
+its last valid output at edge A and none from edge A + 1. Switched on
+while the NCO tracks, its window refills from the words that the index
+enters from edge A on. Call j the fourth edge at or after A at which
+the index loaded into the NCO lies in another buffer word than the one
+loaded at the edge before (words counted from the write counter's
+start, so an index steps into a new word every second cycle at lock, in
+no cycle of a carry of -1 and in every cycle of a carry of +1). The
+channel's first valid output then leaves at edge j + 12, the latency of
+Section 3.4. Two channels switched by one write become valid together.
+
 4 Loop
 ======
 
@@ -221,14 +235,20 @@ clk_bb detects the toggle's edge after a two-stage synchronizer and takes the
 held position, which cannot change for 16 clk_link cycles. The first used
 marker after any reset is discarded.
 
+The toggle flips at the clk_link edge after the one that samples the
+marker. The held position is taken at the third clk_bb edge after the
+flip (two synchronizer stages and the edge detector), or at the fourth
+where the flip and a clk_bb edge fall so close that the first stage
+misses it.
+
 A multiframe of K frames at two octets per frame spaces markers by K clk_link
 cycles. K from 9 to 15 therefore needs decim 1 (every second marker).
 
 4.2 Phase error
 ---------------
 
-At the clk_bb cycle in which the held position is taken, with the NCO at
-index I and phase P::
+At the clk_bb edge that takes the held position, with the NCO at the index
+I and phase P loaded at the edge before::
 
     d = (W_m - I) mod 512
     e = (d - 256) * 256 - P[31:24]
@@ -250,7 +270,10 @@ With KP and KI read as unsigned integers::
     F' = clamp(F + e * KI, max(FMIN, -2^30), min(FMAX, 2^30))
 
 On entry to tracking F is FREQ_INIT. Each used marker in tracking with the
-loop closed updates F and applies C once.
+loop closed updates F and applies C once. Where the held position is
+taken at edge h, the products use KP and KI as they stand after edge
+h + 1, F' and C are loaded at edge h + 4, the step S = F' + C at edge
+h + 5, and S is added into P at edge h + 6 (Section 3.2).
 
 4.4 Marker-to-step latency
 --------------------------
@@ -315,6 +338,18 @@ tracking. Because a loss and its relock can both fall between two ring
 accesses, STATUS.lock_lost keeps a record of each fall of STATUS.locked
 until a STATUS read returns it (Section 14). The log and both
 bits are described in the interface specification.
+
+After a silence that drops the lock, the bit rises again at the eighth
+used marker after the markers return at the earliest. How much later
+depends on how far the writer drifted against the held frequency word
+during the silence and where that word stood in its slip cycle. At 300
+ppm, with markers 32 samples apart and a silence of a few thousand
+cycles, the bench's sweep over clk_bb periods of 6.10 to 7.40 ns and
+four seeds saw STATUS.locked read 1 between 9 and 23 used markers after
+the return, counted at the first STATUS read that showed it, so one
+read's resolution (up to three markers) is included. The relock bound
+is 26 used markers: a host that polls STATUS from the return reads
+locked by then.
 
 5 Memories
 ==========
@@ -993,7 +1028,8 @@ this is a weakness of the faster grade's verification, not a fault of
 the design. A test would need switches on both parities, or a rule on
 when a channel switched on alone becomes valid. In release 2.1 mutant
 25 survives at both grades as well, so the faster grade's draw catches
-25 of 30 (Section 16.4).
+25 of 30 (Section 16.4). Release 2.2's bench has both, and catches
+mutants 16 and 25 at both grades (Section 17).
 
 16 Power Recovery
 =================
@@ -1128,20 +1164,18 @@ eb_read_needed       a steady read repeats the word held at the output     a rea
 eb_held_word_kept    the writer writes the word that the read side holds   writer aimed at the held word
 ==================== ===================================================== =================================
 
-The assertions run in every bench run of both grades. ``make
+The assertions run in every bench run of both grades on the RTL. ``make
 check-assertions-fails`` plants each fault of Table 17 in a copy of the
 RTL and runs one test of the bench, which must fail on that assertion.
-Six of the ten faults pass the bench's own output checks. Sign-off's
-gate-level and mutant runs simulate netlists, which carry no assertion,
-so the assertions do not run there. A module of assertions alone cannot
-be kept as written in the mutant runs either, because sign-off finds no
-instance of a module without outputs. Sign-off's mutant 25 (bank B's
-fetch_next held at 0 in the gate enable) therefore survives at both
-grades, although coef_gate_b_needed and coef_word_current fail on it in
-test=bank_swap,seed=3. At 137.5 MHz the draw still catches 26 of 30; at
-156.25 MHz, where mutant 16 also survives (Section 15.3), it catches 25
-of 30 against the bar of 26, which stands open as a fault of the
-command.
+Six of the ten faults passed the output checks of release 2.1's bench.
+Sign-off's gate-level and mutant runs simulate netlists, which carry no
+assertion, and a mutant counts as caught only when a bench run fails or
+hangs, as sign-off's description of its mutants says. Release 2.1 was
+wrong to count on the assertions there: its mutant 25 (bank B's
+fetch_next held at 0 in the gate enable), a stale word at the outputs,
+survived at both grades, and the faster grade's draw caught 25 of 30.
+That was a weakness of the bench, not a fault of the command, and
+release 2.2 answers it with checks at the outputs (Section 17).
 
 A second bench of the same top (``make power-events``) covers the events
 that the frozen bench may not reach: a channel switched off for 1 to 3
@@ -1160,3 +1194,126 @@ gate pins, the four coefficient macro enable registers, the two buffer
 read enable registers, and word_valid, fetch_last, gate_en and
 held_valid. Every other register, the lock-loss logic among them, every
 output and every other macro pin are compared.
+
+17 Bench Output Checks
+======================
+
+Release 2.2 changes the bench alone. The RTL, constraints, flow and
+layout are release 2.1's, and the final DEF is the same file. Every
+earlier test and check of the bench stays, test=workload keeps its
+stimulus, length, window and checks, and the case files under
+tests/cases are unchanged. Table 18 lists the checks that the bench
+adds, with the entry of the design description that runs each.
+
+Table 18. Output checks of release 2.2
+
+============ ========================================================== ====================
+Check        Fails when                                                 Entry
+============ ========================================================== ====================
+continuity   no NCO and loop state carried from the acquisition fits   every closed-loop
+             a valid output                                             entry
+switch       a channel switched off is valid after edge A, or one      track_plus,switch
+             switched on is first valid at another edge than j + 12
+             (Section 3.6)
+relock       STATUS reads locked before the eighth used marker after   track_plus,
+             a silence, or not by the 26th (Section 4.6)               track_minus
+distinct     fewer than 95% of the outputs of test=swap_track change   latency,swap_track
+             when the phase is moved by one
+============ ========================================================== ====================
+
+17.1 Phase continuity
+---------------------
+
+In closed loop the scoreboard carries every state of the NCO and the
+loop filter (index, phase, step, frequency word, pending correction)
+that fits the outputs seen so far, one clk_bb edge at a time, through
+every cycle, the cycles in which a channel is muted or off included.
+In an ordinary cycle a state moves by its frequency word. A used marker
+is taken at the edge of Section 4.1, its error is formed from the state
+before that edge, and F' and C follow at the edges of Section 4.3, so
+the correction in the cycle after each update may be tens of phase
+steps and against the drift. Where a toggle flips in the same 1 ps
+step of the simulation as a clk_bb edge, the state branches into both
+takes. A valid output keeps
+the states whose index and phase give it through the filter of
+Section 3.3, with the bank that may be live, and the check fails when
+none is left. The set restarts only at an acquisition (run rising, a
+link reset, a fill fault) and at rst_bb_n. There every used marker of
+the epoch since the restart and since the last mute stands for
+I = W_m - 256 and P = 0 (Section 4.5), so the acquisition itself is
+checked to the phase step. Each run's log counts its restarts by
+cause.
+
+The register values that the states use (KP, KI, FREQ_INIT, FMIN,
+FMAX, decim) are those that the bench wrote, from the edge that takes
+each write. This replaces release 2.1's matching, which looked for
+each output among all positions up to two samples ahead of the last
+and so accepted an output of the phase before (mutant 25), and which
+kept the first of several fitting phases (the bench's fault
+bench_phase_match of release 2.0).
+
+17.2 Phases told apart
+----------------------
+
+test=swap_track loads both banks with sets of the bench's own formula:
+tap k of phase p is a centre weight plus 16 (p - 128) times a sign that
+alternates over the taps, so that one phase step moves every tap by 16
+and a full-scale random input moves the output by about 26 LSB. The
+sets are computed in the bench and take nothing from its random
+source, whose sequence, and with it test=workload's link data, is
+unchanged. The test tracks at +300 ppm and then at -300 ppm, five swaps
+each, every bank live for 700 to 1,000 cycles (more than 50 phase steps),
+and the outputs must change when the phase is moved by one at 95% of
+them at least (98.2% at 6.4 ns).
+
+17.3 Channel switches and relock
+--------------------------------
+
+test=switch switches I alone, Q alone and both while tracking at 300 ppm,
+until every selection has met both parities of the word advance at
+edge A - 1 twice, and judges the last valid output at A and the first
+at j + 12 (Section 3.6), taking j from the index that the continuity
+check has narrowed. The edge A is known exactly, because it is the
+fifth clk_bb edge after clk_ring edge k + 2. The relock after the
+silence of test=track_plus and test=track_minus is polled from the
+markers' return against the bound of Section 4.6, where release 2.1 read
+STATUS once 16 markers after it (the bench's fault bench_relock_wait).
+
+17.4 Events at the outputs
+--------------------------
+
+test=events runs at 0 ppm, where the phase stands still, with both
+banks holding the sets of Section 17.2: channel I, channel Q and both
+switched off for one and two whole buffer laps and one cycle either
+side and back on the same word, with the writes aimed at their edges;
+six swaps, three after a host read of the standby bank; rst_bb_n twice,
+once with bank B live; and a host read of the live bank with run low
+before run rises again. The scan_en load of the power-event bench is not
+among them, because on the final netlist it shifts every chain, which
+needs the three resets afterwards; it stays in ``make power-events``.
+
+17.5 Planted faults, sweep and mutants
+--------------------------------------
+
+``make bench-checks-fails`` plants eight faults in copies of the RTL or
+the bench (tests/cases/bench_faults.txt) and runs one entry on each;
+every run must fail with an error of its own check. ``make
+bench-checks`` runs the same entries on the RTL, which must pass. The
+sign-off configurations also plant mutants 25 and 16 as written faults
+(tests/faults), on which the bench must fail. ``make bench-sweep`` runs
+every entry at nine periods from 6.10 to 7.40 ns with four seeds in
+place of the entries' own.
+
+The lock-loss sweep of test=lock_lost counts its distances from the
+edge that takes the marker to the edge that takes the STATUS read.
+Counted from clk_ring edge k and the clk_link edge of the marker, as in
+release 2.1, the same distance could give either outcome at 6.10, 6.60,
+6.80 and 7.00 ns, where the check failed with every seed on release
+2.1's RTL and bench alike.
+
+Mutant 32 (the chan_q gate enable inverted while Q is on) is caught by
+no output. Its gate stays open while Q is off, and at the switch-on it
+closes for the one edge after A, so that the pipeline starts at the same
+edge as with the correct gate, and it differs from the correct design
+only in power.
+

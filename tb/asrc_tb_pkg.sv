@@ -124,10 +124,11 @@ package asrc_tb_pkg;
 
   // A used marker flips the toggle one clk_link edge after the marker is
   // sampled. The two-stage synchronizer and the edge detector take the held
-  // position at the third clk_bb edge after the flip; where the flip falls
-  // within FLIP_CLOSE_NS of a clk_bb edge, the edge after that may take it.
+  // position at the third clk_bb edge after the flip. Only a flip in the
+  // same time step as a clk_bb edge leaves the order to the simulator, so
+  // either neighbour may then take it.
   localparam int  EDGE_TIMES    = 65536;
-  localparam real FLIP_CLOSE_NS = 0.05;
+  localparam real FLIP_CLOSE_NS = 0.001;
 
   real    bb_time [EDGE_TIMES];
   longint used_sample [MARKERS];
