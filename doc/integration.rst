@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 2.1
+Release 2.2
 
 1 Block
 =======
@@ -22,6 +22,8 @@ One layout is sold in two speed grades: the block's grade with clk_bb at
 137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are taken
 through sign-off on the same final database, each against its own
 limits, and Section 7 gives what differs between them at the chip.
+Release 2.2 changes the bench alone, so its layout, views and figures
+are release 2.1's, and both grades are judged on the same final DEF.
 Release 2.1 is commit 8ef08bb. The figures below are those of run R31,
 the recorded build of release 2.1, whose sign-off reports are
 ``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz) and
@@ -629,7 +631,8 @@ layout and recorded row, followed by the layout checks at that grade.
 The spare trial of run R29 passed both on release 2.0's layout, with
 every frozen item unchanged. On release 2.1's layout it passed at
 137.5 MHz, and at 156.25 MHz every check but the mutant draw, which is
-open as in Section 11, again with every frozen item unchanged.
+open in release 2.1 (Section 11), again with every frozen item
+unchanged. Release 2.2 changes no layout and did not repeat the trial.
 
 11 Open Items
 =============
@@ -668,24 +671,12 @@ open as in Section 11, again with every frozen item unchanged.
 - A metal-only change can use only the spares of Section 10. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
-- The block's grade catches 26 of its 30 mutants in sign-off (86.7%
-  against a bar of 85%), but the 156.25 MHz grade only 25 of 30 (83.3%),
-  so the faster grade is not signed off with the release bars and its
-  pending row starts with 'tool:' (run R31). Mutant 25, bank B's
-  fetch_next held at 0 in the gate enable, survives at both grades. It
-  leaves bank B with the word of the last phase across a phase step,
-  which no output check of the frozen bench meets. The assertions
-  coef_gate_b_needed and coef_word_current fail on it in
-  test=bank_swap,seed=3, but sign-off's mutant runs simulate a netlist,
-  which carries no assertion (specification, Section 16.4).
-- Mutant 16, the chan_q gate's enable stuck at 1, survives at 6.4 ns.
-  track_minus, the one test that toggles both channels while tracking,
-  meets it only on the harmless parity of the NCO's word advance at that
-  period. This is a coincidence of phase, because the random schedule of
-  the locked bench depends on the period. At the ports the mutant gives
-  two early Q outputs when Q alone is enabled again, and no rule of the
-  bench checks that (specification, Section 15.3). The bench is locked,
-  so the grade keeps this weakness.
+- From release 2.2 both grades catch 27 of their 30 mutants in
+  sign-off, with 20 of 20 in control logic (run R34). Mutant 25 (bank
+  B's fetch_next held at 0 in the gate enable) and mutant 16 (the chan_q
+  gate's enable stuck at 1), which release 2.1's bench accepted, fail
+  the bench's output checks at both grades (specification, Section 17).
+  Mutant 32 changes only power and survives.
 - The assertions that hold the coefficient and buffer reads and the
   coef_a and coef_b gates to the edges that need them run in every bench
   run of both grades, but not in sign-off's gate-level and mutant runs.

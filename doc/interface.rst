@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 2.1, commit 8ef08bb, speed grades 137.5 MHz and 156.25 MHz
+Release 2.2, speed grades 137.5 MHz and 156.25 MHz
 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports
@@ -28,8 +28,11 @@ grades. Release 2.1 changes no port, register or behaviour of release 2.0
 signoff``), nor any cycle in which an output or a register answer
 changes. It reads the memories less often inside the block
 (specification, Section 16). Release 2.0 changed nothing here against
-release 1.3 (commit d5484eb). What is closed and open in release 2.1 is
-listed in the specification, Section 13.
+release 1.3 (commit d5484eb). Release 2.2 changes nothing of release
+2.1 (commit 8ef08bb). It states when the first valid output follows a
+channel switch (Section 1.3) and the relock bound after a silence
+(Section 3), which release 2.1's RTL already meets. What is closed and
+open in each release is listed in the specification, Section 13.
 
 Table 1. Ports
 

@@ -850,6 +850,9 @@ Release Commit   Run   Changes
                        banks and the elastic buffers read only when the
                        held word may have changed (Section 16); ports,
                        cycles, bench, pins and outline as in release 2.0
+2.2     --       R35   the bench's output checks (Section 17), both
+                       grades signed off again; RTL, constraints, flow
+                       and final DEF as in release 2.1
 ======= ======== ===== ==================================================
 
 Each release is rebuilt from its own commit: ``make signoff`` there builds
@@ -872,9 +875,14 @@ routes, and mutant 16 is caught at 137.5 MHz but not at 156.25 MHz
 Open at release 2.1: the same, but for the root trim, which is now
 judged on the extracted routes, and the faster grade's mutant draw,
 which catches 25 of 30 in sign-off's count, below the bar of 26,
-because sign-off's mutant runs carry none of the assertions that catch
-mutant 25 (Section 16.4). The 137.5 MHz grade is signed off with the
-release bars, and the 156.25 MHz grade meets every other bar.
+because the bench's output checks accepted mutant 25's stale word
+(Section 16.4). The 137.5 MHz grade is signed off with the release
+bars, and the 156.25 MHz grade meets every other bar.
+
+Release 2.2 changes the bench alone (Section 17), so its layout is
+release 2.1's and its release run judges the same final DEF. Open at
+release 2.2: the items of release 2.0 but the root trim, and mutant 32,
+which changes only power (Section 17.5).
 
 14 Lock-Loss Record
 ===================

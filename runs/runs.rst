@@ -50,6 +50,7 @@ R30   5998054   sign-off     +0.465    0         +0.075    0        0     605,17
 R31   853029e   sign-off     +0.448    0         +0.067    0        0     599,224    2.1 build, recorded, 156 open
 R32   dfcd18d   sign-off     +0.448    0         +0.067    0        0     599,224    spare trial, both grades
 R33   8ef08bb   sign-off     +0.448    0         +0.067    0        0     599,224    release 2.1, clean, 156 fail
+R34   ed4eec6   bench        --        --        --        --       --    --         output checks, 432-run sweep
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

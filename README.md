@@ -14,27 +14,52 @@ regional clock gates.
 
 ![Layout](doc/layout.png)
 
-## Release 2.1
+## Release 2.2
 
-**137.5 MHz signed off; 156.25 MHz not signed off, open on its mutant
-draw alone.** Release 2.1 is commit 8ef08bb and recovers workload power
-at both grades on one layout. `make signoff SIGNOFF_ARGS=--release` from
-a clean checkout of it (run R33) gave SIGNOFF PASS for dimity_asrc at
-137.5 MHz and SIGNOFF FAIL for dimity_asrc_156m at 156.25 MHz on its
-mutant draw alone, with every own check passing at both grades, and
-`make handoff`, `make check-handoff` and every failing twin then passed.
-The figures were recorded first (run R31, where the faster grade read
-SIGNOFF OPEN under its pending row), and the spare trial was judged at
-both grades (run R32). The faster grade's draw catches 25 of 30 against
-26: mutant 25 is caught by the RTL's assertions, which sign-off's mutant
-runs do not carry, and mutant 16 by nothing that the frozen bench checks
-at that period (signoff/pending, specification Section 16.4). Later
-commits change documents and run records only.
+**The bench mended for both grades.** Release 2.2 mends the bench so
+that the 156.25 MHz grade can sign off again with the release bars; the
+RTL, constraints, flow and layout are release 2.1's, and the final DEF
+is the same file (md5 20a5188c). Sign-off's function checks on this
+bench (run R34) catch 27 of 30 mutants at both grades, mutants 25 and
+16 among them, with 20 of 20 in control logic, and signoff/pending is
+empty. The release run from a clean checkout follows (run R35).
 
-Release 2.1 reads each memory only when the word it would deliver may
-differ from the word already held at its output. Ports, cycles,
-pipeline, latency, bench, outline, pins, floorplan, grid, trunk,
-regions and spare groups are those of release 2.0.
+- The scoreboard carries every state of the NCO and the loop filter
+  from the marker that acquires, edge by edge through muted and idle
+  cycles, and fails when no carried state fits an output. It replaces
+  release 2.1's search within two samples of the last position, which
+  accepted mutant 25's stale bank B word and once kept a wrong phase
+  (specification, Section 17.1).
+- test=switch judges the last valid output at the write's edge A and
+  the first at j + 12 after a channel is switched on, for I, Q and both
+  at both parities of the word advance, a rule that the specification
+  now states (Section 3.6). Mutant 16 fails it at both grades.
+- The relock after a silence is polled from the markers' return and
+  must read locked from the eighth used marker and by the 26th
+  (specification, Section 4.6). The lock-loss sweep counts its
+  distances from the edges that take the marker and the read, which the
+  period sweep showed necessary.
+- test=swap_track tracks at +300 and -300 ppm with five swaps each and
+  both banks holding sets of the bench's own formula in which one phase
+  step changes 98% of the outputs. test=events runs the power-event
+  bench's events that the outputs can judge (laps, swaps, rst_bb_n and
+  a host read on an unchanged phase at 0 ppm).
+- `make bench-checks-fails` plants eight faults, one or more for each
+  new check, and each must fail its own check; the sign-off
+  configurations plant mutants 25 and 16 as written faults. `make
+  bench-sweep` runs every entry at nine periods from 6.10 to 7.40 ns
+  with four seeds.
+
+Release 2.1 (commit 8ef08bb) recovered workload power at both grades
+and was signed off at 137.5 MHz only. Releases 2.0 and 2.1 rebuild from
+their commits with `make signoff`, as releases 1.0 to 1.3 do from
+theirs (a12e1e8, 368032a, 68977ab, d5484eb).
+
+Release 2.1, whose layout and power release 2.2 keeps, reads each
+memory only when the word it would deliver may differ from the word
+already held at its output. Ports, cycles, pipeline, latency, outline,
+pins, floorplan, grid, trunk, regions and spare groups are those of
+release 2.0.
 
 - The live coefficient bank is read when the phase index steps, or
   after a swap, a host access, run rising, a reset, scan_en or
@@ -63,10 +88,6 @@ regions and spare groups are those of release 2.0.
 - `make power-breakdown` writes each grade's power by kind, unit and
   macro access from sign-off's per-instance power.
 
-Release 2.0 (commit 5998054) rebuilds from that commit with `make
-signoff`, as releases 1.0 to 1.3 do from theirs (a12e1e8, 368032a,
-68977ab, d5484eb).
-
 Table 1 gives the workload power by kind and the memory accesses of
 both releases (runs/power_r30_*.rst and runs/power_r31_*.rst). The
 saving is claimed for the workload alone, whose phase index stands
@@ -84,11 +105,12 @@ still for a part of its power window (design review RR-22).
 | Buffer reads per 1,000 cycles | 1,000 | 500.1 | 1,000 | 500.2 |
 
 Table 2 gives the specification's targets against the figures of run
-R31 at both grades, which run R33 repeated, beside those of release 2.0
-(run R30). Run records are in [runs/](runs/runs.rst). The sign-off
-excerpts, worst paths and power of this build are in
-[runs/r31_record.rst](runs/r31_record.rst), and the release run's in
-[runs/r33_release.rst](runs/r33_release.rst).
+R31 at both grades, which run R33 repeated on the same final DEF,
+beside those of release 2.0 (run R30); the mutant figures are release
+2.2's (run R34). Run records are in
+[runs/](runs/runs.rst). The sign-off excerpts, worst paths and power of
+this build are in [runs/r31_record.rst](runs/r31_record.rst), the
+bench's checks in [runs/r34_bench_checks.rst](runs/r34_bench_checks.rst).
 
 | Target | Limit | 137.5 MHz (R31) | 156.25 MHz (R31) | Release 2.0 (R30) | Source |
 |---|---|---|---|---|---|
@@ -118,7 +140,7 @@ excerpts, worst paths and power of this build are in
 | Cells | about 33,000 | 33,646 after synthesis | the same | 33,443 | synthesis, sign-off size |
 | DRC, LVS, antennas | none | 0 (862 rules), pass, 0 | the same | 0, pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | 99.6%, 99.3% | 99.5%, 99.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 26 of 30, 20 of 20 | **25 of 30** (open), 20 of 20 | 27 and 26 of 30 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (R34) | 27 of 30, 20 of 20 (R34) | 27 and 26 of 30 | sign-off mutants |
 
 The per-region clock tables (insertion delay, skew and enable slack at
 each regional gate, with the gated share) are hand-off items, one for
@@ -128,6 +150,22 @@ copies are [runs/clock_regions.rst](runs/clock_regions.rst) and
 `make check-handoff` compares with the rebuilt ones.
 
 ## Closed and open
+
+Closed in release 2.2:
+
+- The 156.25 MHz grade's mutant draw: mutants 25 (a stale bank B word
+  across a phase step) and 16 (the chan_q gate held open) fail the
+  bench's output checks at both grades, and both draws catch 27 of 30
+  (run R34). The row that called the miss a fault of the command is
+  gone; the command does what it describes (design review RR-19, as
+  corrected).
+- The bench's faults bench_relock_wait and bench_phase_match, and the
+  lock-loss sweep's distance, which the period sweep found failing at
+  four periods: all 432 runs of the sweep over 6.10 to 7.40 ns with four
+  seeds pass (run R34).
+- The first valid output after a channel switch and the relock bound
+  are stated in the specification (Sections 3.6 and 4.6) and checked
+  (RR-26, RR-27).
 
 Closed in release 2.1:
 
@@ -220,22 +258,20 @@ Closed in release 1.0:
 
 Open and known weak:
 
-- The 156.25 MHz grade's mutant draw catches 25 of 30 against the bar of
-  26, so that grade is not signed off with the release bars. Mutant 25
-  (bank B's fetch_next held at 0 in the gate enable) makes bank B keep a
-  stale word across a phase step, which no output check of the frozen
-  bench meets. coef_gate_b_needed and coef_word_current fail on it in
-  test=bank_swap,seed=3, but sign-off's mutant runs simulate a netlist of
-  the mutated RTL without the assertions, and a checker module without
-  outputs cannot be kept as written there. The pending row starts with
-  'tool:', and the case signoff_mutant_25 of `make
-  check-assertions-fails` stands in (run R31). At 137.5 MHz the draw
-  catches 26 of 30.
-- The assertions run in every bench run but not in sign-off's gate-level
-  or mutant runs, which simulate netlists. Removing the scan clear of a
+- The assertions run in every bench run on the RTL but not in
+  sign-off's gate-level or mutant runs, which simulate netlists; the
+  bench's output checks answer the mutants. Removing the scan clear of a
   buffer's held word is seen only by the power-event bench's
   comparison, and removing any one term of the coefficient clear list
   changes no output, because another term covers each event.
+- The bench stands outside the specification's lock for this release,
+  and returns to it with its new tests before the next release that
+  pushes speed, power or area.
+- The bench's register values follow its own writes. A write that
+  clk_bb takes but whose answer rst_ring_n drops is taken back, which
+  would show as a false failure; no closed-loop test meets it. A used
+  marker's toggle flip branches the carried states only in the same
+  1 ps step as a clk_bb edge, as the simulator samples without delay.
 - The power-event bench runs one seed at each grade, and at RTL a scan
   load shifts nothing, so the held words after a real scan load are
   seen only by the functional run after scan on the netlist.
@@ -243,29 +279,15 @@ Open and known weak:
   (an estimated 1 mW) were not built (specification, Section 16.3).
 - The static drop on VDD rose to 0.087% and 0.099% at the clk_link root
   buffer beside the north edge, while the current fell (run R31).
-- Mutant 16 (the chan_q gate's enable stuck at 1) is caught at 137.5 MHz
-  but survives at 156.25 MHz. Q's one extra clock edge shows only where
-  it meets the NCO's word advance, and the one test that switches both channels while
-  tracking draws its schedule from a random source that moves with the
-  period. At 6.4 ns its three switches all fall on the harmless parity.
-  The bench is frozen, so the better test (switches on both parities, or
-  a rule on when a channel switched alone becomes valid) is not added
-  (specification, Section 15.3, run R28).
-- Two faults of the frozen bench stand in signoff/pending. test=track_minus
-  reads STATUS a fixed 16 markers after a silence that the ring times in
-  ns, while the design relocks after 8 to 19 markers, so the run fails
-  on the correct RTL at 6.10, 6.80, 6.85 and 7.40 ns and passes at both
-  grades' periods with 40 seeds, by 12 cycles at the least. With seed 7
-  at 7.20 and 7.25 ns it also rejects a correct logged phase error. Both
-  were found by sweeping the period (run R28).
-- Three mutants survive at both grades beside 25, which the bar allows:
-  0 (u_coef.b_men_upper not reset), 10 (u_nco.u_sync_coarse3 not reset)
-  and 32 (chan_q gate held open while Q is off), numbered 0, 9 and 31 in
-  release 2.0's draw. After reset the bank B gate is closed and a stale
-  enable can start only a read that the next edge overwrites. After the
-  link_active fix a pointer step counts only once the synchronizer holds
-  its right value. The chan_q gate changes only power, and the bench may
-  not look inside the block. These are judged from every run passing,
+- Three mutants survive at both grades, which the bar allows: 0
+  (u_coef.b_men_upper not reset), 9 (u_nco.u_sync_coarse3 not reset)
+  and 32 (the chan_q gate enable inverted while Q is on). After reset
+  the bank B gate is closed and a stale enable can start only a read
+  that the next edge overwrites. After the link_active fix a pointer
+  step counts only once the synchronizer holds its right value. Mutant
+  32 keeps the chan_q gate open while Q is off and closes it for the one
+  edge after the switch-on write, so the pipeline starts at the correct
+  edge and only power changes (run R34). These are judged from every run passing,
   not proved. Control mutant 94 (the log-done condition of the host
   status) survived in R15, R17 and R19, where the prover of R13, R16,
   R18 and R20 found it equivalent, on the same RTL and bench (run R15),
@@ -337,7 +359,8 @@ The test command, which continuous integration runs, is
 
 It runs sign-off's lock, design, bench, coverage and mutant checks of
 the block's configuration and the lock, design and bench checks of the
-156.25 MHz grade's, the check of the grade's design description, the
+156.25 MHz grade's, the bench's checks on the RTL and on their planted
+faults, the check of the grade's design description, the
 flow through placement, the floorplan check and its planted faults, the
 comparison of the two grades' constraints and its planted faults, the
 equivalence proof of the placed netlist against the RTL, and sign-off's
@@ -346,13 +369,15 @@ the layout from the RTL to the GDS and runs the whole sign-off of each
 grade with the block's own checks at that grade's clock (utilization,
 clock trees with the window margins and enable slack, clock slew,
 TopMetal2 spacing, spare cells, scan shift, no unknown output after
-reset, functional run after scan, and the proof against release 1.2,
-`make equivalence-release`), then the comparison of the grades'
+reset, functional run after scan, the proof against release 1.2,
+`make equivalence-release`, the assertions, the power-event bench and
+the bench's checks with their planted faults), then the comparison of the grades'
 constraints. `make record` writes the figures to runs/signoff.csv. `make
 handoff` and `make check-handoff` follow a sign-off run, whose reports the
 constraints check reads.
 
-Other targets: `make path-classes` gives the worst slack by class at
+Other targets: `make bench-sweep` runs every bench entry at nine
+periods from 6.10 to 7.40 ns with four seeds; `make path-classes` gives the worst slack by class at
 both grades on sign-off's extraction; `make bench-at` runs every bench
 run at the clock of CHECK_CONFIG's grade, or at BENCH_PERIOD_NS; `make
 grade-design` writes design_156m.json again; `make spare-trial` and `make
