@@ -149,9 +149,16 @@ package asrc_tb_pkg;
     used_markers++;
   endfunction
 
-  // first clk_bb edge after a time, and whether an edge lies close to it
-  function automatic longint edge_after(input real at_time, output bit close);
+  // A bench whose flop models have a clock-to-output delay sets it here,
+  // so that a launch is seen that much after its clock edge
+  real launch_ns = 0.0;
+
+  // first clk_bb edge after a launch at a time, and whether an edge lies
+  // close to it
+  function automatic longint edge_after(input real launch_time, output bit close);
     longint edge_count;
+    real    at_time;
+    at_time = launch_time + launch_ns;
     edge_count = bb_edge;
     while (edge_count > 0 && edge_count > bb_edge - EDGE_TIMES + 1 &&
            bb_time[int'((edge_count - 1) % EDGE_TIMES)] > at_time)

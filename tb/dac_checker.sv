@@ -295,7 +295,7 @@ module dac_checker (
     first = edge_after(at_time, close);
     side = 0;
     if (close)
-      side = at_time - bb_time[int'((first - 1) % EDGE_TIMES)] < FLIP_CLOSE_NS ? -1 : 1;
+      side = at_time + launch_ns - bb_time[int'((first - 1) % EDGE_TIMES)] < FLIP_CLOSE_NS ? -1 : 1;
     return first;
   endfunction
 

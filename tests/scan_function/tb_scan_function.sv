@@ -135,8 +135,10 @@ module tb_scan_function;
   end
 
   always @(posedge clk_bb)
-    if (functional)
+    if (functional) begin
       bb_edge++;
+      record_bb_edge();
+    end
 
   // ================================================================
   // Design
@@ -187,6 +189,13 @@ module tb_scan_function;
     .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
+
+  // the register values that the scoreboard uses return to reset
+  always @(negedge rst_bb_n)
+    note_reset();
+
+  // the flop models launch 100 ps after their clock edge (prepare.sh)
+  initial launch_ns = 0.1;
 
   // ================================================================
   // Bench units
