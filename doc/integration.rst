@@ -22,17 +22,19 @@ One layout is sold in two speed grades: the block's grade with clk_bb at
 137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are taken
 through sign-off on the same final database, each against its own
 limits, and Section 7 gives what differs between them at the chip.
-Release 2.2 changes the bench alone, so its layout, views and figures
-are release 2.1's, and both grades are judged on the same final DEF.
-Release 2.1 is commit 8ef08bb. The figures below are those of run R31,
+Release 2.2 is commit 6bd9772. It changes the bench alone, so its
+layout, views and figures are release 2.1's, and both grades are judged
+on the same final DEF. Its release run R35, from a clean checkout with
+the release bars, gave SIGNOFF PASS at both grades with every own check,
+so both grades are signed off. Release 2.1 is commit 8ef08bb. The figures below are those of run R31,
 the recorded build of release 2.1, whose sign-off reports are
 ``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz) and
 ``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz). The
 release run R33, from a clean checkout of that commit with the release
 bars, gave the same figures and the same final DEF byte for byte. The
 137.5 MHz grade passed sign-off with the release bars. The 156.25 MHz
-grade passed every check but its mutant draw, which stands open with
-the other items of Section 11. Release 2.0 (commit 5998054, run R30) and
+grade passed every check but its mutant draw, which release 2.2 closes.
+Releases 2.1 (commit 8ef08bb), 2.0 (commit 5998054, run R30) and
 release 1.3's layout, built for 137.5 MHz alone, still rebuild from
 their commits with ``make signoff``.
 
@@ -632,7 +634,8 @@ The spare trial of run R29 passed both on release 2.0's layout, with
 every frozen item unchanged. On release 2.1's layout it passed at
 137.5 MHz, and at 156.25 MHz every check but the mutant draw, which is
 open in release 2.1 (Section 11), again with every frozen item
-unchanged. Release 2.2 changes no layout and did not repeat the trial.
+unchanged. With release 2.2's bench both trial configurations passed
+(run R35).
 
 11 Open Items
 =============
@@ -672,7 +675,7 @@ unchanged. Release 2.2 changes no layout and did not repeat the trial.
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
 - From release 2.2 both grades catch 27 of their 30 mutants in
-  sign-off, with 20 of 20 in control logic (run R34). Mutant 25 (bank
+  sign-off, with 19 of 20 in control logic (run R35). Mutant 25 (bank
   B's fetch_next held at 0 in the gate enable) and mutant 16 (the chan_q
   gate's enable stuck at 1), which release 2.1's bench accepted, fail
   the bench's output checks at both grades (specification, Section 17).

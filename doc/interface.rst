@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 2.2, speed grades 137.5 MHz and 156.25 MHz
+Release 2.2, commit 6bd9772, speed grades 137.5 MHz and 156.25 MHz
 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports

@@ -7,7 +7,8 @@
 Dimity-ASRC Specification
 =============================
 
-Release 2.2 (Section 13), two speed grades on one layout (Section 15)
+Release 2.2, commit 6bd9772 (Section 13), two speed grades on one layout
+(Section 15)
 
 1 Design
 ========
@@ -850,7 +851,7 @@ Release Commit   Run   Changes
                        banks and the elastic buffers read only when the
                        held word may have changed (Section 16); ports,
                        cycles, bench, pins and outline as in release 2.0
-2.2     --       R35   the bench's output checks (Section 17), both
+2.2     6bd9772  R35   the bench's output checks (Section 17), both
                        grades signed off again; RTL, constraints, flow
                        and final DEF as in release 2.1
 ======= ======== ===== ==================================================
@@ -880,7 +881,9 @@ because the bench's output checks accepted mutant 25's stale word
 bars, and the 156.25 MHz grade meets every other bar.
 
 Release 2.2 changes the bench alone (Section 17), so its layout is
-release 2.1's and its release run judges the same final DEF. Open at
+release 2.1's and its release run judges the same final DEF. Both
+grades are signed off with the release bars (run R35). Release 2.1
+rebuilds from 8ef08bb and release 2.0 from 5998054. Open at
 release 2.2: the items of release 2.0 but the root trim, and mutant 32,
 which changes only power (Section 17.5).
 

@@ -51,6 +51,7 @@ R31   853029e   sign-off     +0.448    0         +0.067    0        0     599,22
 R32   dfcd18d   sign-off     +0.448    0         +0.067    0        0     599,224    spare trial, both grades
 R33   8ef08bb   sign-off     +0.448    0         +0.067    0        0     599,224    release 2.1, clean, 156 fail
 R34   ed4eec6   bench        --        --        --        --       --    --         output checks, 432-run sweep
+R35   6bd9772   sign-off     +0.448    0         +0.067    0        0     599,224    release 2.2, clean, both pass
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell

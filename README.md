@@ -16,13 +16,18 @@ regional clock gates.
 
 ## Release 2.2
 
-**The bench mended for both grades.** Release 2.2 mends the bench so
-that the 156.25 MHz grade can sign off again with the release bars; the
-RTL, constraints, flow and layout are release 2.1's, and the final DEF
-is the same file (md5 20a5188c). Sign-off's function checks on this
-bench (run R34) catch 27 of 30 mutants at both grades, mutants 25 and
-16 among them, with 20 of 20 in control logic, and signoff/pending is
-empty. The release run from a clean checkout follows (run R35).
+**Both grades signed off.** Release 2.2 is commit 6bd9772. It mends
+the bench so that the 156.25 MHz grade signs off again with the release
+bars; the RTL, constraints, flow and layout are release 2.1's, and the
+final DEF is the same file (md5 20a5188c). `make signoff
+SIGNOFF_ARGS=--release` from a clean checkout of that commit (run R35)
+gave SIGNOFF PASS for dimity_asrc at 137.5 MHz and for dimity_asrc_156m
+at 156.25 MHz, with every own check passing at both grades, and `make
+handoff`, `make check-handoff`, every failing twin, the period sweep
+and both spare trial configurations then passed. Both mutant draws
+catch 27 of 30, mutants 25 and 16 among them, and signoff/pending is
+empty. Later commits change documents and run
+records only.
 
 - The scoreboard carries every state of the NCO and the loop filter
   from the marker that acquires, edge by edge through muted and idle
@@ -105,12 +110,13 @@ still for a part of its power window (design review RR-22).
 | Buffer reads per 1,000 cycles | 1,000 | 500.1 | 1,000 | 500.2 |
 
 Table 2 gives the specification's targets against the figures of run
-R31 at both grades, which run R33 repeated on the same final DEF,
-beside those of release 2.0 (run R30); the mutant figures are release
-2.2's (run R34). Run records are in
+R31 at both grades, which runs R33 and R35 repeated on the same final
+DEF, beside those of release 2.0 (run R30); the mutant and coverage
+figures are release 2.2's (run R35). Run records are in
 [runs/](runs/runs.rst). The sign-off excerpts, worst paths and power of
 this build are in [runs/r31_record.rst](runs/r31_record.rst), the
-bench's checks in [runs/r34_bench_checks.rst](runs/r34_bench_checks.rst).
+bench's checks in [runs/r34_bench_checks.rst](runs/r34_bench_checks.rst)
+and the release run's in [runs/r35_release.rst](runs/r35_release.rst).
 
 | Target | Limit | 137.5 MHz (R31) | 156.25 MHz (R31) | Release 2.0 (R30) | Source |
 |---|---|---|---|---|---|
@@ -140,7 +146,7 @@ bench's checks in [runs/r34_bench_checks.rst](runs/r34_bench_checks.rst).
 | Cells | about 33,000 | 33,646 after synthesis | the same | 33,443 | synthesis, sign-off size |
 | DRC, LVS, antennas | none | 0 (862 rules), pass, 0 | the same | 0, pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | 99.6%, 99.3% | 99.5%, 99.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 (R34) | 27 of 30, 20 of 20 (R34) | 27 and 26 of 30 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 and 26 of 30 | sign-off mutants |
 
 The per-region clock tables (insertion delay, skew and enable slack at
 each regional gate, with the gated share) are hand-off items, one for
@@ -156,7 +162,7 @@ Closed in release 2.2:
 - The 156.25 MHz grade's mutant draw: mutants 25 (a stale bank B word
   across a phase step) and 16 (the chan_q gate held open) fail the
   bench's output checks at both grades, and both draws catch 27 of 30
-  (run R34). The row that called the miss a fault of the command is
+  (runs R34 and R35). The row that called the miss a fault of the command is
   gone; the command does what it describes (design review RR-19, as
   corrected).
 - The bench's faults bench_relock_wait and bench_phase_match, and the
