@@ -297,7 +297,8 @@ Open and known weak:
   not proved. Control mutant 94 (the log-done condition of the host
   status) survived in R15, R17 and R19, where the prover of R13, R16,
   R18 and R20 found it equivalent, on the same RTL and bench (run R15),
-  as did run R28 at both grades.
+  as did run R28 at both grades and run R34; in run R35 it survived at
+  both grades, so the control draws read 19 of 20 against the bar of 14.
 - A swap switch one edge later than the simulated one lies inside the
   window that the interface specification allows and is not seen.
 - The bench's random start exists only at time zero, and its sweeps move
