@@ -21,7 +21,9 @@
     "rtl/reg_file.sv",
     "rtl/dimity_asrc.sv"
   ],
-  "inc": [],
+  "inc": [
+    "rtl"
+  ],
   "clocks": [
     {
       "port": "clk_bb",

@@ -3,8 +3,9 @@
 # Flow settings by stage
 # ------------------------------------------------------------------
 
-export DESIGN  = dimity_asrc
-export THREADS = 8
+export DESIGN      = dimity_asrc
+export THREADS     = 8
+export RTL_DEFINES =
 
 # ==================================================================
 # Kit

@@ -3,7 +3,10 @@
 // Two coefficient banks, readout and host access
 // ====================================================================
 
+`include "dimity_asrc_part.svh"
+
 module coef_store #(
+  parameter int TAPS = 8,
   parameter int COEF_SEL_LATENCY
 ) (
   input  logic         clk_bb,
@@ -23,7 +26,7 @@ module coef_store #(
   input  logic         read_en_b,
   output logic         gate_en_a,
   output logic         gate_en_b,
-  output logic [127:0] coef_word,
+  output logic [16*TAPS-1:0] coef_word,
 
   input  logic         host_open,
   input  logic         host_req,
@@ -42,24 +45,32 @@ module coef_store #(
   // bank needs its clock for two edges after a change of bank_sel and its
   // read enable for none.
 
+  // Each macro of a bank holds half the taps of a phase, 16 bits a tap.
+  // The slot decodes below are written for three or four slots.
+  localparam int SLOTS = TAPS / 2;
+  localparam int WIDTH = 16 * SLOTS;
+
   // ==================================================================
   // Host request decode
   // ==================================================================
 
-  logic       host_upper;
-  logic [3:0] host_slot;
-  logic       host_a;
-  logic       host_b;
+  logic             host_upper;
+  logic [2:0]       host_index;
+  logic [SLOTS-1:0] host_slot;
+  logic             host_a;
+  logic             host_b;
 
-  // Taps 0-3 sit in the first macro of a bank, 4-7 in the second
-  assign host_upper = host_tap[2];
+  // A tap's macro is tap / SLOTS and its slot tap mod SLOTS. The
+  // register file refuses taps beyond TAPS - 1.
+  assign host_upper = host_tap >= 3'(SLOTS);
+  assign host_index = host_tap % 3'(SLOTS);
 
   always_comb begin
-    case (host_tap[1:0])
-      2'd0:    host_slot = 4'b0001;
-      2'd1:    host_slot = 4'b0010;
-      2'd2:    host_slot = 4'b0100;
-      default: host_slot = 4'b1000;
+    case (host_index)
+      3'd0:    host_slot = SLOTS'(1);
+      3'd1:    host_slot = SLOTS'(2);
+      3'd2:    host_slot = SLOTS'(4);
+      default: host_slot = SLOTS'(1) << (SLOTS - 1);
     endcase
   end
 
@@ -118,16 +129,17 @@ module coef_store #(
   // Bank A
   // ==================================================================
 
-  logic        a_men_lower;
-  logic        a_men_upper;
-  logic        a_wen;
-  logic [7:0]  a_addr;
-  logic [15:0] a_data;
-  logic [3:0]  a_slot;
-  logic [63:0] a_dout_lower;
-  logic [63:0] a_dout_upper;
-  logic [63:0] a_capture_lower;
-  logic [63:0] a_capture_upper;
+  logic             a_men_lower;
+  logic             a_men_upper;
+  logic             a_wen;
+  logic [7:0]       a_addr;
+  logic [15:0]      a_data;
+  logic [SLOTS-1:0] a_slot;
+  logic [WIDTH-1:0] a_mask;
+  logic [WIDTH-1:0] a_dout_lower;
+  logic [WIDTH-1:0] a_dout_upper;
+  logic [WIDTH-1:0] a_capture_lower;
+  logic [WIDTH-1:0] a_capture_upper;
 
   always_ff @(posedge clk_coef_a or negedge rst_n) begin
     if (!rst_n) begin
@@ -153,26 +165,32 @@ module coef_store #(
     end
   end
 
-  sram_1p_256x64 u_coef_a0 (
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      a_mask[16*k +: 16] = {16{a_slot[k]}};
+    end
+  end
+
+  `DIMITY_COEF_SRAM u_coef_a0 (
     .clk     (clk_coef_a),
     .men     (a_men_lower),
     .wen     (a_wen),
     .ren     (~a_wen),
     .addr    (a_addr),
-    .din     ({4{a_data}}),
-    .bm      ({{16{a_slot[3]}}, {16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
+    .din     ({SLOTS{a_data}}),
+    .bm      (a_mask),
     .dout    (a_dout_lower),
     .scan_en (scan_en)
   );
 
-  sram_1p_256x64 u_coef_a1 (
+  `DIMITY_COEF_SRAM u_coef_a1 (
     .clk     (clk_coef_a),
     .men     (a_men_upper),
     .wen     (a_wen),
     .ren     (~a_wen),
     .addr    (a_addr),
-    .din     ({4{a_data}}),
-    .bm      ({{16{a_slot[3]}}, {16{a_slot[2]}}, {16{a_slot[1]}}, {16{a_slot[0]}}}),
+    .din     ({SLOTS{a_data}}),
+    .bm      (a_mask),
     .dout    (a_dout_upper),
     .scan_en (scan_en)
   );
@@ -187,16 +205,17 @@ module coef_store #(
   // Bank B
   // ==================================================================
 
-  logic        b_men_lower;
-  logic        b_men_upper;
-  logic        b_wen;
-  logic [7:0]  b_addr;
-  logic [15:0] b_data;
-  logic [3:0]  b_slot;
-  logic [63:0] b_dout_lower;
-  logic [63:0] b_dout_upper;
-  logic [63:0] b_capture_lower;
-  logic [63:0] b_capture_upper;
+  logic             b_men_lower;
+  logic             b_men_upper;
+  logic             b_wen;
+  logic [7:0]       b_addr;
+  logic [15:0]      b_data;
+  logic [SLOTS-1:0] b_slot;
+  logic [WIDTH-1:0] b_mask;
+  logic [WIDTH-1:0] b_dout_lower;
+  logic [WIDTH-1:0] b_dout_upper;
+  logic [WIDTH-1:0] b_capture_lower;
+  logic [WIDTH-1:0] b_capture_upper;
 
   always_ff @(posedge clk_coef_b or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,26 +241,32 @@ module coef_store #(
     end
   end
 
-  sram_1p_256x64 u_coef_b0 (
+  always_comb begin
+    for (int k = 0; k < SLOTS; k++) begin
+      b_mask[16*k +: 16] = {16{b_slot[k]}};
+    end
+  end
+
+  `DIMITY_COEF_SRAM u_coef_b0 (
     .clk     (clk_coef_b),
     .men     (b_men_lower),
     .wen     (b_wen),
     .ren     (~b_wen),
     .addr    (b_addr),
-    .din     ({4{b_data}}),
-    .bm      ({{16{b_slot[3]}}, {16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
+    .din     ({SLOTS{b_data}}),
+    .bm      (b_mask),
     .dout    (b_dout_lower),
     .scan_en (scan_en)
   );
 
-  sram_1p_256x64 u_coef_b1 (
+  `DIMITY_COEF_SRAM u_coef_b1 (
     .clk     (clk_coef_b),
     .men     (b_men_upper),
     .wen     (b_wen),
     .ren     (~b_wen),
     .addr    (b_addr),
-    .din     ({4{b_data}}),
-    .bm      ({{16{b_slot[3]}}, {16{b_slot[2]}}, {16{b_slot[1]}}, {16{b_slot[0]}}}),
+    .din     ({SLOTS{b_data}}),
+    .bm      (b_mask),
     .dout    (b_dout_upper),
     .scan_en (scan_en)
   );
@@ -278,11 +303,11 @@ module coef_store #(
   // The request passes the address stage, the macro and the capture
   // registers, so it is done three edges later. The done pulse runs on
   // the free clock so that it always ends, whatever the gates do.
-  logic [2:0]  host_stage;
-  logic        host_read_bank;
-  logic        host_read_upper;
-  logic [3:0]  host_read_slot;
-  logic [63:0] host_read_word;
+  logic [2:0]       host_stage;
+  logic             host_read_bank;
+  logic             host_read_upper;
+  logic [SLOTS-1:0] host_read_slot;
+  logic [WIDTH-1:0] host_read_word;
 
   always_ff @(posedge clk_bb or negedge rst_n) begin
     if (!rst_n) begin
@@ -311,10 +336,10 @@ module coef_store #(
 
   always_comb begin
     case (host_read_slot)
-      4'b0001: host_rdata = host_read_word[15:0];
-      4'b0010: host_rdata = host_read_word[31:16];
-      4'b0100: host_rdata = host_read_word[47:32];
-      default: host_rdata = host_read_word[63:48];
+      SLOTS'(1): host_rdata = host_read_word[15:0];
+      SLOTS'(2): host_rdata = host_read_word[31:16];
+      SLOTS'(4): host_rdata = host_read_word[47:32];
+      default:   host_rdata = host_read_word[WIDTH-1 -: 16];
     endcase
   end
 

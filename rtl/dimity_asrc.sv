@@ -3,8 +3,10 @@
 // Top level of the sample-rate tracker and resampler
 // ====================================================================
 
-module dimity_asrc #(
-  parameter int TAPS = 8
+`include "dimity_asrc_part.svh"
+
+module `DIMITY_ASRC_TOP #(
+  parameter int TAPS = `DIMITY_ASRC_TAPS
 ) (
   input  logic        clk_bb,
   input  logic        rst_bb_n,
@@ -428,6 +430,7 @@ module dimity_asrc #(
   assign chan_q_on = run & chan_q_en;
 
   coef_store #(
+    .TAPS             (TAPS),
     .COEF_SEL_LATENCY (COEF_SEL_LATENCY)
   ) u_coef (
     .clk_bb      (clk_bb),

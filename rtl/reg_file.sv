@@ -94,7 +94,8 @@ module reg_file #(
   localparam logic [7:0] ADDR_LOG_DATA_LO  = 8'h1A;
   localparam logic [7:0] ADDR_LOG_WPTR     = 8'h1B;
 
-  localparam logic [15:0] BLOCK_ID = 16'hA5C0;
+  // Each part has its own ID, so that a loader can tell them apart
+  localparam logic [15:0] BLOCK_ID = (TAPS == 8) ? 16'hA5C0 : 16'hA5C6;
 
   localparam logic [1:0] STATUS_OK          = 2'd0;
   localparam logic [1:0] STATUS_REFUSED     = 2'd1;
