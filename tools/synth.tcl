@@ -6,7 +6,7 @@
 # Arguments: output folder, constraints, then the RTL files
 lassign $argv out_dir sdc_file
 set rtl_files [lrange $argv 2 end]
-set top dimity_asrc
+set top $::env(DESIGN)
 
 set_thread_count $::env(THREADS)
 
@@ -34,7 +34,12 @@ set_dont_use {
 # Design
 # ==================================================================
 
-read_rtl -top $top {*}$rtl_files
+# The part's define, if any, picks the top and its tap count
+set defines {}
+foreach name $::env(RTL_DEFINES) {
+    lappend defines -define $name
+}
+read_rtl -top $top -include rtl {*}$defines {*}$rtl_files
 
 # Keep every register of the RTL under its own name, constant and
 # equal ones too, so that the rtl check and the equivalence proof
