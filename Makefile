@@ -7,8 +7,9 @@ include flow/config.mk
 
 BUILD ?= build/flow
 
-# The RTL in the order that design.json gives, else every file
-RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null), \
+# The RTL in the order that the part's design description gives, else
+# every file
+RTL_FILES ?= $(or $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null), \
                   $(sort $(wildcard rtl/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv))))
 
 SYNTH_DIR     = $(BUILD)/synth
@@ -48,7 +49,7 @@ route:     $(ROUTED_DB)
 eco:       $(ECO_DB)
 final:     $(FINAL_DB)
 gds:       $(FINAL_GDS)
-picture:   doc/layout.png
+picture:   $(PICTURE)
 equivalence: $(EQUIV_DIR)/proved
 
 # ==================================================================
@@ -132,8 +133,8 @@ $(STAMP_DIR)/gds.sum: $(FINAL_DB) flow/merge_gds.py tools/flow.mk flow/config.mk
 $(FINAL_GDS): $(STAMP_DIR)/gds.sum
 	$(call merge_gds,$(FINAL_DIR)/$(DESIGN).def,$@)
 
-# Layout picture of the README, with the spare groups marked
-doc/layout.png: $(FINAL_GDS) flow/picture.py
+# Layout picture of the part, with the spare groups marked
+$(PICTURE): $(FINAL_GDS) flow/picture.py
 	$(PYTHON_EXE) flow/picture.py $(FINAL_GDS) $(FINAL_DIR)/$(DESIGN).def \
 	    $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp $@
 
@@ -223,10 +224,11 @@ equivalence-release-fails: release12-synth
 # ==================================================================
 
 # Sign-off's early checks of the constraints on the placed design, at
-# both grades
+# every grade of the part
 early: $(PLACE_DB)
-	signoff run signoff/$(DESIGN).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/early/$(DESIGN)
-	signoff run signoff/$(DESIGN)_156m.toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/early/$(DESIGN)_156m
+	$(foreach config,$(GRADE_CONFIGS),signoff run signoff/$(config).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) \
+	    --out build/early/$(config)
+	)
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)
@@ -393,26 +395,47 @@ SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function \
                equivalence-release check-assertions power-events bench-checks bench-checks-fails
 GRADE_OWN_CHECKS = check-grade-design check-grade-sdc power-breakdown
+POWER_SOURCES    = signoff/power_sources.toml
+SIGNOFF_FAILED   = $(SIGNOFF_DIR).$(DESIGN).failed
+
+# The derivative leaves out the checks that compare with an eight-tap
+# release (the proof against release 1.2 and the power-event
+# comparison with release 2.0) and those of the second grade
+ifeq ($(PART),t6)
+OWN_CHECKS      := $(filter-out equivalence-release power-events,$(OWN_CHECKS))
+GRADE_OWN_CHECKS = power-breakdown
+POWER_SOURCES    = signoff/power_sources_t6.toml
+endif
 
 # $(1) configuration: the sign-off command on the final layout, then
 # the block's own checks at that grade. Each sub-make has a line of
 # its own, because make -n runs every line that names it.
 define signoff_grade
 	signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -D flow=$(BUILD) -j $(THREADS) $(SIGNOFF_ARGS) \
-	    || touch $(SIGNOFF_DIR).failed
-	CHECK_CONFIG=$(1) $(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
+	    || touch $(SIGNOFF_FAILED)
+	CHECK_CONFIG=$(1) $(MAKE) -k $(OWN_CHECKS) || touch $(SIGNOFF_FAILED)
 
 endef
 
-# Both grades' configurations on the one final layout, then the
-# comparison of their constraints; every part runs, and any failure
-# fails the target
-signoff: $(FINAL_GDS) $(NETLIST)
-	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def signoff/power_sources.toml
-	@rm -f $(SIGNOFF_DIR).failed
+# The part's configurations on its one final layout, then the checks
+# across its grades; every part runs, and any failure fails the target
+.PHONY: signoff-part
+
+signoff-part: $(FINAL_GDS) $(NETLIST)
+	python3 signoff/power_sources.py $(FINAL_DIR)/$(DESIGN).def $(POWER_SOURCES)
+	@rm -f $(SIGNOFF_FAILED)
 	$(foreach config,$(GRADE_CONFIGS),$(call signoff_grade,$(config)))
-	$(MAKE) -k $(GRADE_OWN_CHECKS) || touch $(SIGNOFF_DIR).failed
-	@if [ -e $(SIGNOFF_DIR).failed ]; then echo "sign-off or an own check failed"; exit 1; fi
+	$(MAKE) -k $(GRADE_OWN_CHECKS) || touch $(SIGNOFF_FAILED)
+	@if [ -e $(SIGNOFF_FAILED) ]; then echo "sign-off or an own check of $(DESIGN) failed"; exit 1; fi
+
+# Both parts, the eight-tap block first; the derivative runs whatever
+# the block gave
+signoff:
+ifeq ($(PART),)
+	@status=0; $(MAKE) signoff-part || status=1; $(MAKE) PART=t6 signoff-part || status=1; exit $$status
+else
+	$(MAKE) signoff-part
+endif
 
 # Sign-off with its figures written to runs/signoff.csv
 record:

@@ -19,7 +19,7 @@ proc give_up {text} {
     exit 1
 }
 
-foreach name {CHECK_DB TECH_LEF SC_LEF MACRO_LEFS SPARE_TABLE} {
+foreach name {CHECK_DB TECH_LEF SC_LEF MACRO_LEFS SPARE_TABLE SPARE_GROUPS} {
     if {![info exists ::env($name)]} {
         give_up "$name is not set"
     }
@@ -29,9 +29,10 @@ foreach name {CHECK_DB TECH_LEF SC_LEF MACRO_LEFS SPARE_TABLE} {
 # Limits
 # ==================================================================
 
-# The specification's groups, their cells and their reach from the
-# centre of a register to the centre of a group's bounding box
-set stated_groups 32
+# The groups that the part's lattice gives, their cells and their
+# reach from the centre of a register to the centre of a group's
+# bounding box
+set stated_groups $::env(SPARE_GROUPS)
 set reach_limit   200.0
 set mix {
     sg13g2_inv_1 sg13g2_inv_4 sg13g2_buf_1 sg13g2_buf_4 sg13g2_nand2_1 sg13g2_nor2_1

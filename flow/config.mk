@@ -5,6 +5,12 @@
 
 export DESIGN      = dimity_asrc
 export THREADS     = 8
+
+# The part: the eight-tap block unless PART is t6, whose settings
+# follow at the end
+PART        ?=
+DESIGN_JSON  = design.json
+PICTURE      = doc/layout.png
 export RTL_DEFINES =
 
 # ==================================================================
@@ -23,8 +29,9 @@ export SC_LEF   = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export SLOW_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 export FAST_LIB = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
+export COEF_MACRO = RM_IHPSG13_1P_256x64_c2_bm_bist
 MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist \
-         RM_IHPSG13_1P_256x64_c2_bm_bist \
+         $(COEF_MACRO) \
          RM_IHPSG13_1P_256x32_c2_bm_bist
 
 export MACRO_LEFS      = $(foreach m,$(MACROS),$(SRAM_DIR)/lef/$(m).lef)
@@ -35,8 +42,9 @@ export MACRO_FAST_LIBS = $(foreach m,$(MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m
 # Synthesis
 # ==================================================================
 
-export FUNC_SDC  = constraints/$(DESIGN)_func.sdc
-export SHIFT_SDC = constraints/$(DESIGN)_shift.sdc
+# Both parts share the constraints, whose instance paths are the same
+export FUNC_SDC  = constraints/dimity_asrc_func.sdc
+export SHIFT_SDC = constraints/dimity_asrc_shift.sdc
 
 # One layout serves both speed grades (clk_bb in MHz). It is built
 # for the faster one, and the slower one is timed beside it in the
@@ -198,3 +206,11 @@ export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export GDS_MAP   = $(PLATFORM_DIR)/sg13g2.map
 export CELL_GDS  = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/gds/sg13g2_stdcell.gds
 export MACRO_GDS = $(foreach m,$(MACROS),$(SRAM_DIR)/gds/$(m).gds)
+
+# ==================================================================
+# Six-tap derivative
+# ==================================================================
+
+ifeq ($(PART),t6)
+include flow/config_t6.mk
+endif

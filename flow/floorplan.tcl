@@ -128,9 +128,9 @@ place_at $capture $capture_left [expr {$core_top - $capture_height}] R0 $site_wi
 
 # Coefficient banks in one row on the south edge, mirrored so that
 # their pins face north
-set coef [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_coef.*]
+set coef [macros_of $::env(COEF_MACRO) *u_coef.*]
 if {[llength $coef] != 4} {
-    error "expected four coefficient macros under u_coef, found [llength $coef]"
+    error "expected four $::env(COEF_MACRO) under u_coef, found [llength $coef]"
 }
 set coef_width [microns [[[lindex $coef 0] getMaster] getWidth]]
 set row_width  [expr {4 * $coef_width + 3 * $::env(COEF_MACRO_GAP)}]

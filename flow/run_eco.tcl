@@ -128,8 +128,10 @@ extract_and_read $out_dir/routed.spef
 read_constraints $::env(SHIFT_SDC) -mode shift
 
 # The slower grade is timed beside, and repaired like the other modes
-read_beside_grade $out_dir/routed.spef
-dict set scenes beside {beside_slow beside_fast}
+if {$::env(BESIDE_GRADE) ne ""} {
+    read_beside_grade $out_dir/routed.spef
+    dict set scenes beside {beside_slow beside_fast}
+}
 
 set before [time_modes]
 write_eco_summary $out_dir/summary_before.txt {} $before

@@ -70,5 +70,7 @@ write_paths $out_dir
 write_clock_report $out_dir/clocks.txt
 
 # The slower grade on the same parasitics
-read_beside_grade $out_dir/$design.spef
-write_beside_summary $out_dir/summary.txt
+if {$::env(BESIDE_GRADE) ne ""} {
+    read_beside_grade $out_dir/$design.spef
+    write_beside_summary $out_dir/summary.txt
+}

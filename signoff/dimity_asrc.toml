@@ -3,7 +3,8 @@
 # Sign-off configuration of the block
 # ------------------------------------------------------------------
 
-include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml"]
+include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml",
+           "signoff/dimity_asrc_coef.toml"]
 design  = "design.json"
 patience = 3
 

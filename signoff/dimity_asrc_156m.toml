@@ -3,7 +3,8 @@
 # Sign-off configuration of the 156.25 MHz grade
 # ------------------------------------------------------------------
 
-include = ["signoff/dimity_asrc_156m.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml"]
+include = ["signoff/dimity_asrc_156m.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml",
+           "signoff/dimity_asrc_coef.toml"]
 design  = "design_156m.json"
 patience = 3
 

@@ -103,7 +103,7 @@ proc pins_face {inst side} {
 set eb0     [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist *u_eb0.*]
 set eb1     [macros_of RM_IHPSG13_2P_256x32_c2_bm_bist *u_eb1.*]
 set capture [macros_of RM_IHPSG13_1P_256x32_c2_bm_bist *u_lock.u_capture.*]
-set coef    [macros_of RM_IHPSG13_1P_256x64_c2_bm_bist *u_coef.*]
+set coef    [macros_of $::env(COEF_MACRO) *u_coef.*]
 
 if {[llength $eb0] != 1 || [llength $eb1] != 1 || [llength $capture] != 1 || [llength $coef] != 4} {
     fault macros "expected eb0, eb1, capture and four coefficient macros"
