@@ -82,7 +82,7 @@ define prove_equivalence
 	mkdir -p $(EQUIV_DIR)/in
 	$(call logged,$(EQUIV_DIR)/reference.log,gatesyn ref --top $(DESIGN) --threads $(THREADS) --lib $(SLOW_LIB) \
 	    $(foreach lib,$(MACRO_SLOW_LIBS),--lib $(lib)) --remove-port scan_out \
-	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v $(RTL_FILES))
+	    --findings $(EQUIV_DIR)/in/findings.txt -o $(EQUIV_DIR)/in/reference.v -I rtl $(addprefix -D ,$(RTL_DEFINES)) $(RTL_FILES))
 	cp $(PLACE_DIR)/$(DESIGN)_equiv.v $(EQUIV_DIR)/in/netlist.v
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	printf '%s\n' \
