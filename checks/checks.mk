@@ -9,7 +9,7 @@
 # Speed grade of the checks, named by its sign-off configuration. Its
 # design description gives the clk_bb period of the simulations, and
 # its grade the periods of the functional constraints.
-CHECK_CONFIG ?= dimity_asrc
+CHECK_CONFIG ?= $(firstword $(GRADE_CONFIGS))
 CHECK_GRADE   = $(GRADE_$(CHECK_CONFIG))
 CHECK_DESIGN  = $(DESIGN_$(CHECK_CONFIG))
 ifeq ($(CHECK_GRADE),)

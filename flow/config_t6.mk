@@ -9,6 +9,7 @@ export DESIGN      = dimity_asrc_t6
 export RTL_DEFINES = DIMITY_ASRC_T6
 DESIGN_JSON        = design_t6.json
 PICTURE            = doc/layout_t6.png
+HANDOFF_DIR       ?= build/handoff_t6
 BUILD             ?= build/flow_t6
 
 # ==================================================================

@@ -53,6 +53,11 @@ HANDOFF_REGIONS = $(foreach grade,$(HANDOFF_GRADES),$(HANDOFF_DIR)/$(grade)_cloc
 # Committed region tables of the grades
 REGIONS_dimity_asrc      = runs/clock_regions.rst
 REGIONS_dimity_asrc_156m = runs/clock_regions_156m.rst
+REGIONS_dimity_asrc_t6   = runs/clock_regions_t6.rst
+
+# Constraints of each mode, which both parts share
+MODE_SDC_func  = $(FUNC_SDC)
+MODE_SDC_shift = $(SHIFT_SDC)
 
 HANDOFF_ENV = DESIGN=$(DESIGN) HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_THREADS=$(HANDOFF_THREADS) FINAL_DB=$(HANDOFF_DB)
 
@@ -83,7 +88,7 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_DB) flow/handoff_spef.tcl
 
 # $(1) grade, $(2) mode
 define sdc_rule
-$(HANDOFF_DIR)/$(1)_$(2).sdc: constraints/$(DESIGN)_$(2).sdc $(HANDOFF_DB) flow/handoff_sdc.tcl flow/corners.tcl
+$(HANDOFF_DIR)/$(1)_$(2).sdc: $(MODE_SDC_$(2)) $(HANDOFF_DB) flow/handoff_sdc.tcl flow/corners.tcl
 	$$(call handoff_session,$$(HANDOFF_ENV) GRADE=$$(GRADE_$(1)) FINAL_SPEF=$$(HANDOFF_PARASITICS) HANDOFF_MODE=$(2) \
 	    MODE_SDC=$$< HANDOFF_SDC=$$@,flow/handoff_sdc.tcl,$$(HANDOFF_LOGS)/sdc_$(1)_$(2).log)
 endef
@@ -137,12 +142,15 @@ HANDOFF_CASES = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES
 
 .PHONY: $(foreach case,$(HANDOFF_CASES),check-handoff-sdc-$(case) check-handoff-liberty-$(case))
 
+# The eight-tap block's abstract is also held to release 1.2's
+HANDOFF_PART_CHECKS = $(if $(PART),,check-handoff-release)
+
 check-handoff: check-handoff-lef check-handoff-netlist check-handoff-spef check-handoff-sdc check-handoff-liberty \
-               check-handoff-notes check-handoff-regions check-handoff-release
+               check-handoff-notes check-handoff-regions $(HANDOFF_PART_CHECKS)
 	@echo "check-handoff: every view passed"
 
 # Pins and size of release 1.2's abstract (run R20), which every
-# later release keeps
+# later release of the eight-tap block keeps
 HANDOFF_EARLIER = tests/cases/release12_lef_pins.txt
 
 check-handoff-release: $(HANDOFF).lef $(HANDOFF_EARLIER)
@@ -168,11 +176,12 @@ check-handoff-regions: $(HANDOFF_REGIONS)
 	$(foreach grade,$(HANDOFF_GRADES),$(call regions_grade_check,$(grade)))
 
 check-handoff-lef: $(HANDOFF).lef
-	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(HANDOFF_DEF) design.json doc/interface.rst)
+	$(call handoff_checked,$(HANDOFF_CHECKS)/lef.log,python3 tests/handoff/check_lef.py $< $(HANDOFF_DEF) $(DESIGN_JSON) \
+	    doc/interface.rst)
 
 check-handoff-netlist: $(HANDOFF).v $(HANDOFF)_pwr.v
 	$(call handoff_checked,$(HANDOFF_CHECKS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF).v $(HANDOFF)_pwr.v \
-	    $(SC_LEF) design.json)
+	    $(SC_LEF) $(DESIGN_JSON))
 
 # $(1) corner, $(2) parasitics file
 spef_check = CHECK_LIBS="$(LIBS_$(1))" CHECK_NETLIST=$(HANDOFF).v CHECK_SPEF=$(2) DESIGN=$(DESIGN) \
@@ -236,14 +245,16 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	@echo "abstract with a pin moved, a layer changed, a pin dropped and a TopMetal2 blockage"
 	python3 tests/handoff/plant_lef_faults.py $(HANDOFF).lef $(HANDOFF_FAULTS)/faulty.lef
 	$(call must_fail,$(HANDOFF_FAULTS)/lef.log,python3 tests/handoff/check_lef.py $(HANDOFF_FAULTS)/faulty.lef $(HANDOFF_DEF) \
-	    design.json doc/interface.rst,FAIL lef)
+	    $(DESIGN_JSON) doc/interface.rst,FAIL lef)
 	@for kind in sides layers pins supplies; do \
 	    grep -q "^FAIL lef $$kind:" $(HANDOFF_FAULTS)/lef.log || { echo "check_lef missed the planted $$kind fault"; exit 1; }; done
+ifeq ($(PART),)
 	$(call must_fail,$(HANDOFF_FAULTS)/lef_release.log,python3 tests/handoff/compare_lef_pins.py $(HANDOFF_FAULTS)/faulty.lef \
 	    $(HANDOFF_EARLIER),FAIL lef pins)
+endif
 	@echo "netlist for LVS given as the one for simulation"
 	$(call must_fail,$(HANDOFF_FAULTS)/netlist.log,python3 tests/handoff/check_netlist.py $(HANDOFF)_pwr.v $(HANDOFF)_pwr.v \
-	    $(SC_LEF) design.json,FAIL netlist physical)
+	    $(SC_LEF) $(DESIGN_JSON),FAIL netlist physical)
 	@echo "parasitics with 200 nets dropped, and slow and fast swapped"
 	awk '/^\*D_NET/ { count++; dropped = count <= 200 } !dropped { print } /^\*END/ { dropped = 0 }' \
 	    $(HANDOFF)_slow.spef > $(HANDOFF_FAULTS)/dropped_nets.spef
@@ -293,18 +304,20 @@ check-handoff-fails: $(HANDOFF_VIEWS) $(HANDOFF_EARLIER)
 	$(call must_fail,$(HANDOFF_FAULTS)/reset_hold.log,python3 tests/handoff/compare_ports.py func/slow $(HANDOFF)_func.sdc \
 	    $(HANDOFF_FAULTS)/resets/block.tsv $(HANDOFF_FAULTS)/reset_hold/model.tsv,FAIL liberty func/slow: rst_link_n untimed_hold)
 	@echo "integration notes with a DAC pin moved"
-	sed 's/^south dac_i_valid                output Metal2 x    9.60/south dac_i_valid                output Metal2 x    9.12/' \
-	    doc/integration.rst > $(HANDOFF_FAULTS)/integration.rst
+	sed 's/^\(south dac_i_valid  *output Metal2 x  *\)[0-9.]*$$/\10.48/' doc/integration.rst > $(HANDOFF_FAULTS)/integration.rst
+	@if cmp -s doc/integration.rst $(HANDOFF_FAULTS)/integration.rst; then echo "the planted pin matched nothing"; exit 1; fi
 	$(call must_fail,$(HANDOFF_FAULTS)/notes.log,python3 flow/pin_table.py $(HANDOFF_DEF) $(HANDOFF_FAULTS)/pin_table.rst \
 	    --check $(HANDOFF_FAULTS)/integration.rst,FAIL pin_table)
 	@echo "per-region table with one enable slack changed"
 	sed 's/^\(loop   u_cg_loop.u_icg .*\) [0-9.]*$$/\1 9.999/' \
-	    runs/clock_regions.rst > $(HANDOFF_FAULTS)/regions.rst
+	    $(REGIONS_$(DESIGN)) > $(HANDOFF_FAULTS)/regions.rst
 	$(call must_fail,$(HANDOFF_FAULTS)/regions.log,$(call regions_check,$(HANDOFF_DIR)/$(DESIGN)_clock_regions.rst,\
 	    $(HANDOFF_FAULTS)/regions.rst),FAIL regions)
+ifeq ($(PART),)
 	@echo "the faster grade's constraints against the block's sign-off, and its region table against the block's"
 	$(call must_fail,$(HANDOFF_FAULTS)/sdc_grade.log,\
 	    $(call sdc_check,$(DESIGN),func,slow,$(HANDOFF_DIR)/$(DESIGN)_156m_func.sdc),FAIL sdc func/slow/setup)
 	$(call must_fail,$(HANDOFF_FAULTS)/regions_grade.log,$(call regions_check,$(HANDOFF_DIR)/$(DESIGN)_156m_clock_regions.rst,\
 	    $(REGIONS_$(DESIGN))),FAIL regions)
+endif
 	@echo "check-handoff-fails: every planted fault was found"
