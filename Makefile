@@ -225,10 +225,14 @@ equivalence-release-fails: release12-synth
 
 # Sign-off's early checks of the constraints on the placed design, at
 # every grade of the part
+# $(1) configuration
+define early_grade
+	signoff run signoff/$(1).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) --out build/early/$(1)
+
+endef
+
 early: $(PLACE_DB)
-	$(foreach config,$(GRADE_CONFIGS),signoff run signoff/$(config).toml --early $(PLACE_DIR)/$(DESIGN).def -j $(THREADS) \
-	    --out build/early/$(config)
-	)
+	$(foreach config,$(GRADE_CONFIGS),$(call early_grade,$(config)))
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(PLACE_DB)

@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # ====================================================================
 # ci.sh
-# Landing checks: benches, mutants, placement, proofs
+# Landing checks of both parts: benches, mutants, placement, proofs
 # ====================================================================
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -52,6 +52,16 @@ step floorplan-check make check-floorplan
 step floorplan-check-fails make check-floorplan-fails
 step equivalence make equivalence
 step early make early
+
+# The six-tap part
+step t6-function signoff_step signoff/dimity_asrc_t6.toml build/ci/t6_function --only lock,design,bench,coverage,mutants
+step t6-bench-checks make PART=t6 bench-checks
+step t6-bench-checks-fails make PART=t6 bench-checks-fails
+step t6-placement make PART=t6 place
+step t6-floorplan-check make PART=t6 check-floorplan
+step t6-floorplan-check-fails make PART=t6 check-floorplan-fails
+step t6-equivalence make PART=t6 equivalence
+step t6-early make PART=t6 early
 
 echo "$passed passed, $failed failed"
 [ $failed -eq 0 ]
