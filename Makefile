@@ -264,7 +264,7 @@ include tools/assertion_faults.mk
 # and one bench run on that copy must fail on the block's assertion.
 # The control runs the table's plusargs on the RTL itself, and each
 # run must pass. The clk_bb period follows CHECK_CONFIG's grade.
-ASSERTION_DIR       = build/assertion_faults
+ASSERTION_DIR       = build/assertion_faults$(if $(PART),_$(PART))
 ASSERTION_TABLE     = tests/cases/assertion_faults.txt
 ASSERTION_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
 
@@ -274,7 +274,7 @@ $(ASSERTION_DIR)/models.f: FORCE
 	@mkdir -p $(@D)
 	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v $(SRAM_SOURCES) > $@
 
-assertion_runs = python3 tests/assertion_faults.py $(ASSERTION_TABLE) --models $(ASSERTION_DIR)/models.f \
+assertion_runs = python3 tests/assertion_faults.py $(ASSERTION_TABLE) --design $(DESIGN_JSON) --models $(ASSERTION_DIR)/models.f \
     --run '$(ASSERTION_RUN)' --failed '$(ASSERTION_FAILED)' --ticks-per-us $(ASSERTION_TICKS_PER_US) \
     --period-ns $(ASSERTION_PERIOD_NS) --jobs 4 --timeout 120 --out $(ASSERTION_DIR)
 
@@ -290,11 +290,12 @@ check-assertions-fails: $(ASSERTION_DIR)/models.f
 # plants one fault in a copy of rtl/ or of the bench, and the run must
 # fail with an error of the block's check, which the bench prints as
 # "ERROR <time> ns: [check] ...".
-BENCH_FAULT_DIR   = build/bench_faults
+BENCH_FAULT_DIR   = build/bench_faults$(if $(PART),_$(PART))
 BENCH_FAULT_TABLE = tests/cases/bench_faults.txt
 BENCH_FAILED      = ERROR (?P<time>[0-9.]+) ns: \[(?P<assertion>\w+)\]
 
-bench_fault_runs = python3 tests/assertion_faults.py $(BENCH_FAULT_TABLE) --key check --models $(ASSERTION_DIR)/models.f \
+bench_fault_runs = python3 tests/assertion_faults.py $(BENCH_FAULT_TABLE) --key check --design $(DESIGN_JSON) \
+    --models $(ASSERTION_DIR)/models.f \
     --run '$(ASSERTION_RUN)' --failed '$(BENCH_FAILED)' --ticks-per-us 1000 \
     --period-ns $(ASSERTION_PERIOD_NS) --jobs 4 --timeout 300 --out $(BENCH_FAULT_DIR)/$(ASSERTION_PERIOD_NS)
 
@@ -302,14 +303,14 @@ bench_fault_runs = python3 tests/assertion_faults.py $(BENCH_FAULT_TABLE) --key 
 
 # Every entry of the bench over the clk_bb periods of the grades' range
 # and several seeds, in place of each entry's own seed, on one build
-SWEEP_DIR     = build/bench_sweep
+SWEEP_DIR     = build/bench_sweep$(if $(PART),_$(PART))
 SWEEP_PERIODS ?= 6.10,6.25,6.40,6.60,6.80,7.00,7.20,7.2727,7.40
 SWEEP_SEEDS   ?= 1,2,3,4
 
 bench-sweep: $(ASSERTION_DIR)/models.f
 	@mkdir -p $(SWEEP_DIR)
-	python3 tests/power_events/file_list.py design.json . $(SWEEP_DIR)/files.f --models $$(grep -v '^+' $(ASSERTION_DIR)/models.f) \
-	    --bench $$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') --define FUNCTIONAL
+	python3 tests/power_events/file_list.py $(DESIGN_JSON) . $(SWEEP_DIR)/files.f --models $$(grep -v '^+' $(ASSERTION_DIR)/models.f) \
+	    --bench $$(python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["files"]))') --define FUNCTIONAL
 	$(call simulate_bench,$(SWEEP_DIR)/files.f,tb_dimity_asrc,$(SWEEP_DIR)/obj) > $(SWEEP_DIR)/build.log
 	python3 tests/bench_sweep.py --run '$(call simulate_bench,,,$(SWEEP_DIR)/obj,{plusargs})' --periods $(SWEEP_PERIODS) \
 	    --seeds $(SWEEP_SEEDS) --jobs $(THREADS) --out $(SWEEP_DIR)/runs

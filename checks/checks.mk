@@ -30,6 +30,10 @@ PLACE_DEF     ?= $(PLACE_DIR)/$(DESIGN).def
 LAYOUT_TCL ?= openroad -exit -no_splash
 PYTHON_EXE ?= python3
 
+# Options of every simulation of the part: its defines, and the
+# folder of the part's include file
+PART_OPTIONS = $(addprefix +define+,$(RTL_DEFINES)) +incdir+$(abspath rtl)
+
 SRAM_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM_SOURCES = $(SRAM_MODELS)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
@@ -223,7 +227,7 @@ CHECK_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
 
 $(XPROP_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	@printf '%s\n' +define+FUNCTIONAL $(PART_OPTIONS) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 	    $(SRAM_SOURCES) $(abspath $(XPROP_NETLIST)) $(abspath tests/xprop/tb_xprop.sv) > $@
 
 # simulate_four_state comes from tools/flow.mk: the command that runs
@@ -290,15 +294,15 @@ scan-function-fails:
 
 BENCH_DIR        = $(CHECKS_DIR)/bench
 BENCH_PERIOD_NS ?= $(DESIGN_PERIOD_NS)
-BENCH_TOP        = $(shell python3 -c 'import json; print(json.load(open("design.json"))["bench"]["top"])')
-BENCH_FILES      = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+BENCH_TOP        = $(shell python3 -c 'import json; print(json.load(open("$(DESIGN_JSON)"))["bench"]["top"])')
+BENCH_FILES      = $(shell python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["files"])')
 
 $(BENCH_DIR)/files.f: FORCE
 	@mkdir -p $(@D)
-	@printf '%s\n' +define+FUNCTIONAL $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
+	@printf '%s\n' +define+FUNCTIONAL $(PART_OPTIONS) $(CELL_MODELS)/sg13g2_udp.v $(CELL_MODELS)/sg13g2_stdcell.v \
 	    $(SRAM_SOURCES) $(abspath $(RTL_FILES) $(BENCH_FILES)) > $@
 
-# Every plusargs line of design.json's bench is a run of its own at
+# Every plusargs line of the design description's bench is a run of its own at
 # BENCH_PERIOD_NS, two at a time from one build. run_NN.log keeps each
 # run's output, run_NN.status its exit status and wall time. A run
 # passes as in sign-off: exit 0, BENCH PASS as the last line of its own,
@@ -307,7 +311,7 @@ bench-at: $(BENCH_DIR)/files.f
 	$(if $(value simulate_bench),,$(error simulate_bench is not defined))
 	$(if $(BENCH_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call checked,$(BENCH_DIR)/build.log,$(call simulate_bench,$(BENCH_DIR)/files.f,$(BENCH_TOP),$(BENCH_DIR)/obj))
-	@python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["plusargs"], sep="\n")' \
+	@python3 -c 'import json; print(*json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"], sep="\n")' \
 	    > $(BENCH_DIR)/runs.txt
 	@rm -f $(BENCH_DIR)/run_*
 	@number=0; while read -r plusargs; do \

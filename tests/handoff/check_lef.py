@@ -3,7 +3,9 @@
 # Abstract pins, sides, layers and blockages
 # ------------------------------------------------------------------
 
+import glob
 import json
+import os
 import re
 import sys
 
@@ -40,11 +42,20 @@ except OSError as error:
 # Ports of the RTL top
 # ==================================================================
 
+# The top's name may come from a macro of an include file, such as the
+# part's, where one of its definitions names the top
 top = design["top"]
-top_file = next((name for name in design["files"] if re.search(rf"module\s+{top}\b", open(name).read())), None)
+names = [top]
+for folder in design.get("inc") or []:
+    for header_file in sorted(glob.glob(os.path.join(folder, "*.svh"))):
+        for macro, value in re.findall(r"^`define\s+(\w+)\s+(\w+)\s*$", open(header_file).read(), re.M):
+            if value == top:
+                names.append("`" + macro)
+pattern = "|".join(re.escape(name) for name in names)
+top_file = next((name for name in design["files"] if re.search(rf"module\s+(?:{pattern})\b", open(name).read())), None)
 if top_file is None:
     give_up(f"no file of {design_file} holds module {top}")
-header = re.search(rf"module\s+{top}\b.*?\)\s*;", open(top_file).read(), re.S).group(0)
+header = re.search(rf"module\s+(?:{pattern})\b.*?\)\s*;", open(top_file).read(), re.S).group(0)
 ports = {}
 for direction, high, low, name in re.findall(
         r"\b(input|output)\s+logic\s*(?:\[(\d+):(\d+)\])?\s*(\w+)", header):
