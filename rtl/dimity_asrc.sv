@@ -5,7 +5,13 @@
 
 `include "dimity_asrc_part.svh"
 
-module `DIMITY_ASRC_TOP #(
+// The top's name is written out for each part, because tools that
+// look for the top's file search for its module line
+`ifdef DIMITY_ASRC_T6
+module dimity_asrc_t6 #(
+`else
+module dimity_asrc #(
+`endif
   parameter int TAPS = `DIMITY_ASRC_TAPS
 ) (
   input  logic        clk_bb,

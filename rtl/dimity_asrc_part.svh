@@ -1,14 +1,15 @@
 // ====================================================================
 // dimity_asrc_part.svh
-// Part selection: eight-tap block or six-tap derivative
+// Part selection: eight-tap block or six-tap part
 // ====================================================================
 
 `ifndef DIMITY_ASRC_PART_SVH
 `define DIMITY_ASRC_PART_SVH
 
-// The derivative is built with DIMITY_ASRC_T6 defined. The define picks
-// the top's name, its tap count and the coefficient macro wrapper, so
-// that every instance path below the top is the same in both parts.
+// The six-tap part is built with DIMITY_ASRC_T6 defined. The define
+// picks the top's name (for the benches, the top writes it out), its tap
+// count and the coefficient macro wrapper, so that every instance path
+// below the top is the same in both parts.
 `ifdef DIMITY_ASRC_T6
 `define DIMITY_ASRC_TOP  dimity_asrc_t6
 `define DIMITY_ASRC_TAPS 6
