@@ -191,7 +191,7 @@ SCAN_SEED    ?= 1
 scan-shift:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
 	$(call checked,$(SCAN_DIR)/prepare.log,tests/scan_shift/shift.sh $(SCAN_NETLIST) $(SCAN_DIR)/run)
-	$(call checked,$(SCAN_DIR)/run.log,$(call simulate_netlist,$(SCAN_DIR)/run/files.f,tb_scan_shift,+seed=$(SCAN_SEED)))
+	$(call checked,$(SCAN_DIR)/run.log,$(call simulate_netlist,$(SCAN_DIR)/run/files.f,tb_scan_shift,$(PART_OPTIONS) +seed=$(SCAN_SEED)))
 	@grep -q "^PASS scan shift:" $(SCAN_DIR)/run.log \
 	    || { echo "FAIL scan shift: no verdict in $(SCAN_DIR)/run.log"; exit 1; }
 
@@ -209,7 +209,7 @@ scan-shift-fails:
 	$(call checked,$(SCAN_DIR)/cut_prepare.log,tests/scan_shift/shift.sh --lengths $(SCAN_DIR)/intact/chains.svh \
 	    $(SCAN_DIR)/cut.v $(SCAN_DIR)/cut_shift)
 	$(call must_fail,$(SCAN_DIR)/cut_shift.log,$(call simulate_netlist,$(SCAN_DIR)/cut_shift/files.f,tb_scan_shift,\
-	    +seed=$(SCAN_SEED)),FAIL chain 3)
+	    $(PART_OPTIONS) +seed=$(SCAN_SEED)),FAIL chain 3)
 	$(call must_fail,$(SCAN_DIR)/unstitched.log,tests/scan_shift/shift.sh --trace-only $(NETLIST) $(SCAN_DIR)/unstitched,FAIL scan_chains)
 
 # ==================================================================
@@ -254,6 +254,9 @@ SCANFUNC_NETLIST ?= $(FINAL_NETLIST)
 SCANFUNC_SEED    ?= 1
 SCANFUNC_SOURCE  ?= tests/scan_function
 SCANFUNC_ARGS     = +seed=$(SCANFUNC_SEED) +period_ns=$(CHECK_PERIOD_NS)
+SCANFUNC_DEFINES  = $(addprefix --define ,$(RTL_DEFINES))
+# The part's own case files
+CASES_DIR         = tests/cases$(if $(PART),/$(PART))
 
 # Every chain loaded and unloaded, the three resets from that state,
 # then traffic set up through the ring and checked against the filter.
@@ -261,7 +264,7 @@ SCANFUNC_ARGS     = +seed=$(SCANFUNC_SEED) +period_ns=$(CHECK_PERIOD_NS)
 # simulate_four_state.
 scan-function:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
-	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
+	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_DEFINES) $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
 	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
 	$(call checked,$(SCANFUNC_DIR)/run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,$(SCANFUNC_ARGS)))
 	@grep -q "^PASS scan function:" $(SCANFUNC_DIR)/run.log \
@@ -272,15 +275,15 @@ scan-function:
 scan-function-fails:
 	$(if $(value simulate_netlist),,$(error simulate_netlist is not defined))
 	$(if $(CHECK_PERIOD_NS),,$(error no clk_bb period in $(CHECK_DESIGN)))
-	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
+	$(call checked,$(SCANFUNC_DIR)/prepare.log,$(SCANFUNC_SOURCE)/prepare.sh $(SCANFUNC_DEFINES) $(SCANFUNC_NETLIST) $(SCANFUNC_DIR)/run)
 	python3 tests/scan_shift/scan_chains.py $(SCANFUNC_DIR)/run/netlist.json --cut 3 \
 	    --netlist $(SCANFUNC_NETLIST) --copy $(SCANFUNC_DIR)/cut.v > $(SCANFUNC_DIR)/cut.log 2>&1
 	@grep -h "cut at" $(SCANFUNC_DIR)/cut.log
-	$(call checked,$(SCANFUNC_DIR)/cut_prepare.log,$(SCANFUNC_SOURCE)/prepare.sh --chains $(SCANFUNC_DIR)/run \
+	$(call checked,$(SCANFUNC_DIR)/cut_prepare.log,$(SCANFUNC_SOURCE)/prepare.sh --chains $(SCANFUNC_DIR)/run $(SCANFUNC_DEFINES) \
 	    $(SCANFUNC_DIR)/cut.v $(SCANFUNC_DIR)/cut)
 	$(call must_fail,$(SCANFUNC_DIR)/cut_run.log,$(call simulate_netlist,$(SCANFUNC_DIR)/cut/files.f,tb_scan_function,\
 	    $(SCANFUNC_ARGS)),FAIL chain 3)
-	python3 tests/scan_function/wrong_case.py tests/cases/coef_sinc.hex $(SCANFUNC_DIR)/wrong_sinc.hex
+	python3 tests/scan_function/wrong_case.py $(CASES_DIR)/coef_sinc.hex $(SCANFUNC_DIR)/wrong_sinc.hex
 	$(call must_fail,$(SCANFUNC_DIR)/wrong_case.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,\
 	    $(SCANFUNC_ARGS) +expect_coef=$(SCANFUNC_DIR)/wrong_sinc.hex),match no predicted position)
 	$(call must_fail,$(SCANFUNC_DIR)/no_bb_reset.log,$(call simulate_netlist,$(SCANFUNC_DIR)/run/files.f,tb_scan_function,\

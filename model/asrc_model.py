@@ -7,6 +7,8 @@
 import argparse
 import math
 
+# taps per phase of the eight-tap block; a coefficient row's length gives
+# the tap count of the filter below, so six-tap rows model the six-tap part
 TAPS = 8
 PHASES = 256
 DEPTH = 512
@@ -69,9 +71,10 @@ def nco_sequence(index, phase, step, count):
 # --------------------------------------------------------------------
 
 def filter_accumulate(buffer, index, phase_fraction, coefs):
-    """Exact 35-bit sum for the NCO phase (32-bit); buffer has 512 samples."""
+    """Exact sum for the NCO phase (32-bit) over the taps of the row;
+    buffer has 512 samples."""
     row = coefs[phase_fraction >> 24]
-    return sum(buffer[(index + k) % DEPTH] * row[k] for k in range(TAPS))
+    return sum(buffer[(index + k) % DEPTH] * c for k, c in enumerate(row))
 
 
 def filter_output(buffer, index, phase_fraction, coefs):
@@ -341,6 +344,45 @@ def summarise(ppm, kp, ki, cycles, spacing=32, decim=0, period_bb=PERIOD_NS, per
 
 
 # --------------------------------------------------------------------
+# Channel switches
+# --------------------------------------------------------------------
+
+# The DAC output at edge t + 12 is the filter output for the position
+# loaded into the NCO at edge t
+OUTPUT_LATENCY = 12
+
+
+def first_valid_after_switch(loaded, taken, taps=TAPS):
+    """Edge of the first valid output of a channel switched on by a CONTROL
+    write taken at edge A: j + 12, where j is the (taps/2)-th edge at or
+    after A whose loaded index lies in another buffer word than the one
+    loaded at the edge before. loaded[n] is the index loaded at edge n,
+    counted from the write counter's start."""
+    advances = 0
+    for edge in range(taken, len(loaded)):
+        if loaded[edge] // 2 != loaded[edge - 1] // 2:
+            advances += 1
+            if advances == taps // 2:
+                return edge + OUTPUT_LATENCY
+    return None
+
+
+def switch_cases(taps=TAPS, cycles=8000, period_bb=PERIOD_NS, period_link=None):
+    """First valid output after a switch-on at eight edges in a row once the
+    loop is locked at +300 ppm, with the word advance at the edge before."""
+    trace = LoopRun(300, period_bb=period_bb, period_link=period_link).run(cycles)
+    loaded = [index for index, _ in trace["positions"][1:]]
+    start = trace["lock_cycle"]
+    if start is None:
+        return []
+    cases = []
+    for taken in range(start, start + 8):
+        entered = loaded[taken - 1] // 2 != loaded[taken - 2] // 2
+        cases.append((taken, first_valid_after_switch(loaded, taken, taps), entered))
+    return cases
+
+
+# --------------------------------------------------------------------
 # STATUS lock bits
 # --------------------------------------------------------------------
 
@@ -388,6 +430,9 @@ def main():
     parser.add_argument("--sweep", action="store_true", help="try other gains too")
     parser.add_argument("--status", action="store_true",
                         help="STATUS locked and lock_lost in the testbench's cases")
+    parser.add_argument("--switch", action="store_true",
+                        help="first valid output after a channel switch, at the tap count")
+    parser.add_argument("--taps", type=int, choices=(6, 8), default=TAPS, help="taps per phase")
     parser.add_argument("--period-ns", type=float, default=PERIOD_NS, help="clk_bb period")
     parser.add_argument("--link-period-ns", type=float, default=None,
                         help="nominal clk_link period, offset by each run's ppm; default clk_bb's")
@@ -401,6 +446,14 @@ def main():
             print(f"{name}, edge {origin}")
             for edge, locked, lost in results:
                 print(f"  read at {edge - origin:+5d}: locked {locked} lock_lost {lost}")
+        return
+
+    if args.switch:
+        print(f"{args.taps} taps, switch-on after {args.taps // 2} word advances")
+        for taken, first, entered in switch_cases(args.taps, args.cycles, **periods):
+            where = "enters" if entered else "stays in"
+            print(f"  write taken at edge {taken}: first valid output at A + {first - taken} "
+                  f"(edge before A {where} a new word)")
         return
 
     gains = [(LOOP_KP, LOOP_KI)]

@@ -5,9 +5,12 @@
 
 `timescale 1ns/1ps
 
+`include "dimity_asrc_part.svh"
+
 package asrc_tb_pkg;
 
-  localparam int TAPS    = 8;
+  // The part, and with it the tap count, comes from DIMITY_ASRC_T6
+  localparam int TAPS    = `DIMITY_ASRC_TAPS;
   localparam int PHASES  = 256;
   localparam int DEPTH   = 512;
   localparam int HISTORY = 4096;
@@ -261,6 +264,26 @@ package asrc_tb_pkg;
   endfunction
 
   // ------------------------------------------------------------------
+  // Part
+  // ------------------------------------------------------------------
+
+  // ID register of each part, so that a loader can tell them apart
+  localparam logic [15:0] PART_ID  = TAPS == 8 ? 16'hA5C0 : 16'hA5C6;
+  localparam logic [15:0] OTHER_ID = TAPS == 8 ? 16'hA5C6 : 16'hA5C0;
+
+  // last tap of a phase, and the highest that the 3-bit tap field of
+  // COEF_ADDR can name; a part with fewer than eight taps refuses those
+  // between
+  localparam int LAST_TAP  = TAPS - 1;
+  localparam int FIELD_TAP = 7;
+
+  // case files of the eight-tap block in tests/cases, of another part in
+  // a folder of its own beside them
+  function automatic string case_folder();
+    return TAPS == 8 ? "tests/cases" : $sformatf("tests/cases/t%0d", TAPS);
+  endfunction
+
+  // ------------------------------------------------------------------
   // Coefficients
   // ------------------------------------------------------------------
 
@@ -275,11 +298,21 @@ package asrc_tb_pkg;
   // Sets of the bench's own, by formula: tap k of phase p is a centre
   // weight plus 16 * (p - 128) times a sign per tap, so that two phases
   // one apart differ by 16 in every tap and give outputs that differ by
-  // about 26 LSB for full-scale random samples. The weights add up to
-  // 32768 at most, so nothing saturates.
+  // about 26 LSB at eight taps (23 at six) for full-scale random
+  // samples. The weights add up to 32768 at most, so nothing saturates.
   function automatic void make_distinct_sets();
-    int centre [2][TAPS] = '{'{0, 0, 0, 10240, 6144, 0, 0, 0}, '{0, 0, 0, 6144, 10240, 0, 0, 0}};
-    int sign [2][TAPS] = '{'{1, -1, 1, -1, 1, -1, 1, -1}, '{-1, 1, 1, -1, -1, 1, 1, -1}};
+    int centre [2][TAPS];
+    int sign [2][TAPS];
+
+    // centre weights on the two middle taps, signs alternating in set A
+    // and in pairs in set B
+    for (int k = 0; k < TAPS; k++) begin
+      centre[0][k] = k == TAPS / 2 - 1 ? 10240 : k == TAPS / 2 ? 6144 : 0;
+      centre[1][k] = k == TAPS / 2 - 1 ? 6144 : k == TAPS / 2 ? 10240 : 0;
+      sign[0][k] = k % 2 == 0 ? 1 : -1;
+      sign[1][k] = k % 4 == 1 || k % 4 == 2 ? 1 : -1;
+    end
+
     for (int set = 0; set < 2; set++)
       for (int p = 0; p < PHASES; p++)
         for (int k = 0; k < TAPS; k++)
@@ -328,7 +361,7 @@ package asrc_tb_pkg;
     return round_and_saturate(acc);
   endfunction
 
-  // position usable if its six samples were written in the given epoch and
+  // position usable if its TAPS samples were written in the given epoch and
   // none has been overwritten since
   function automatic bit window_written(input longint position, input int in_epoch,
                                         input longint end_count);

@@ -305,6 +305,8 @@ module dac_checker (
     longint next_step;
     if (state.take_edge == edge_count) begin
       state.error = marker_error(state, state.next_marker);
+      if (noting)
+        note_error(state.next_marker, state.error, edge_count);
       state.update_edge = edge_count + 4;
       state.next_marker++;
       state.take_edge = -1;
@@ -414,6 +416,85 @@ module dac_checker (
     end
     model_edge = target;
     record_index(target);
+  endfunction
+
+  // ------------------------------------------------------------------
+  // Lock monitor from the carried errors
+  // ------------------------------------------------------------------
+
+  // The carried states note the phase error of each used marker as they
+  // take it. Where they differ, a marker may be within the threshold
+  // without surely being so, and its take edge is a range.
+  localparam int LOCK_MARKERS = 8;
+
+  bit     noting = 1'b0;
+  int     noted_marker [MARKERS];
+  bit     noted_within_any [MARKERS];
+  bit     noted_within_all [MARKERS];
+  longint noted_take_first [MARKERS];
+  longint noted_take_last [MARKERS];
+
+  initial
+    foreach (noted_marker[n])
+      noted_marker[n] = -1;
+
+  function automatic void note_error(input int marker, input int error, input longint edge_count);
+    int slot;
+    bit in_window;
+    slot = marker % MARKERS;
+    in_window = (error < 0 ? -error : error) <= int'(register_at(8'h0B, edge_count));
+    if (noted_marker[slot] != marker) begin
+      noted_marker[slot] = marker;
+      noted_within_any[slot] = in_window;
+      noted_within_all[slot] = in_window;
+      noted_take_first[slot] = edge_count;
+      noted_take_last[slot] = edge_count;
+      return;
+    end
+    noted_within_any[slot] |= in_window;
+    noted_within_all[slot] &= in_window;
+    if (edge_count < noted_take_first[slot])
+      noted_take_first[slot] = edge_count;
+    if (edge_count > noted_take_last[slot])
+      noted_take_last[slot] = edge_count;
+  endfunction
+
+  // Whether the monitor's bit may and must be set for a STATUS read taken
+  // at an edge, counting used markers from first, the first after the
+  // monitor was cleared. A read at edge A sees a marker taken at edge h
+  // from A = h + 3 (test=lock_lost); the bounds keep one edge of margin
+  // for may and two for must. A marker that no state took may be
+  // anything, taken within an edge of where its flip puts it.
+  function automatic void lock_rule(input int first, input longint read_edge, output bit may,
+                                    output bit must);
+    int     may_row;
+    int     must_row;
+    int     slot;
+    bit     known;
+    bit     close;
+    longint take_first;
+    longint take_last;
+    may_row = 0;
+    must_row = 0;
+    for (int marker = first; marker < used_markers; marker++) begin
+      slot = marker % MARKERS;
+      known = noted_marker[slot] == marker;
+      if (known) begin
+        take_first = noted_take_first[slot];
+        take_last = noted_take_last[slot];
+      end else if (used_flip[slot] < 0.0)
+        continue;
+      else begin
+        take_first = edge_after(used_flip[slot], close) + 1;
+        take_last = take_first + 2;
+      end
+      if (take_first <= read_edge - 2)
+        may_row = !known || noted_within_any[slot] ? may_row + 1 : 0;
+      if (take_last <= read_edge - 5)
+        must_row = known && noted_within_all[slot] ? must_row + 1 : 0;
+    end
+    may = may_row >= LOCK_MARKERS;
+    must = must_row >= LOCK_MARKERS;
   endfunction
 
   // ------------------------------------------------------------------
@@ -563,7 +644,9 @@ module dac_checker (
 
   function automatic void step_to(input longint target);
     while (model_edge < target) begin
+      noting = 1;
       step_set(candidates, model_edge, model_edge + 1);
+      noting = 0;
       model_edge++;
       record_index(model_edge);
     end

@@ -41,6 +41,8 @@ module link_source (
   // ------------------------------------------------------------------
 
   int     edges_since_release = 0;
+  real    last_edge_time = 0.0;
+  real    link_period = 0.0;
   int     seen_since_used = 0;
   int     holdoff = 0;
   bit     flip_next = 1'b0;
@@ -75,6 +77,8 @@ module link_source (
       edges_since_release = 0;
     else
       edges_since_release++;
+    link_period = $realtime - last_edge_time;
+    last_edge_time = $realtime;
 
     // the toggle of the marker sampled at the last edge flips now
     if (flip_next)
@@ -92,10 +96,31 @@ module link_source (
     end
   end
 
-  // every (decim + 1)-th marker, and none within 15 cycles of a used one
+  // clk_bb edges before the next clk_link edge, counted on from the last
+  // clk_bb edge at its own period. The wait after a stopped clock counts
+  // as two clk_bb periods at most.
+  function automatic longint bb_edges_before_next();
+    longint count;
+    real    last;
+    real    period;
+    real    ahead;
+    count = bb_edge;
+    if (count < 2)
+      return count;
+    last = bb_time[int'(count % EDGE_TIMES)];
+    period = last - bb_time[int'((count - 1) % EDGE_TIMES)];
+    ahead = link_period < 2.0 * period ? link_period : 2.0 * period;
+    while (last + period * real'(count + 1 - bb_edge) < $realtime + ahead)
+      count++;
+    return count;
+  endfunction
+
+  // Every (decim + 1)-th marker, and none within 15 cycles of a used one.
+  // The link side counts a marker one clk_link edge after the pin takes
+  // it, so decim is the register's value before that edge.
   function automatic void note_used_marker();
     int decim;
-    decim = int'(register_at(8'h01, bb_edge) >> 5) & 7;
+    decim = int'(register_at(8'h01, bb_edges_before_next()) >> 5) & 7;
     if (seen_since_used < decim) begin
       seen_since_used++;
       return;

@@ -176,7 +176,7 @@ module tb_dimity_asrc;
   logic [7:0]  scan_out;
   logic        test_mode = 1'b0;
 
-  dimity_asrc dut (
+  `DIMITY_ASRC_TOP dut (
     .clk_bb          (clk_bb),
     .rst_bb_n        (rst_bb_n),
     .clk_link        (clk_link),
@@ -503,10 +503,20 @@ module tb_dimity_asrc;
     q_must_idle = 1;
   endtask
 
+  // each part reads its own ID, never the other's
+  task automatic check_id();
+    logic [15:0] id;
+    ring.read(ID, id);
+    if (id == OTHER_ID)
+      fail($sformatf("ID 0x%04x is the other part's, 0x%04x expected at %0d taps", id, PART_ID, TAPS));
+    else if (id != PART_ID)
+      fail($sformatf("ID 0x%04x, expected 0x%04x at %0d taps", id, PART_ID, TAPS));
+  endtask
+
   task automatic check_reset_values();
     logic [15:0] status;
     logic [31:0] freq_now;
-    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    check_id();
     ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
     read_status(status);
     if (status[S_LOCK_LOST] || status[6:0] != 0)
@@ -662,9 +672,11 @@ module tb_dimity_asrc;
     logic [15:0] gains [2];
     logic [15:0] window [2];
     string files [3];
-    files[SET_SINC] = "tests/cases/coef_sinc.hex";
-    files[SET_LOWPASS] = "tests/cases/coef_lowpass.hex";
-    files[SET_INTERP] = "tests/cases/coef_interp.hex";
+    string cases;
+    cases = case_folder();
+    files[SET_SINC] = {cases, "/coef_sinc.hex"};
+    files[SET_LOWPASS] = {cases, "/coef_lowpass.hex"};
+    files[SET_INTERP] = {cases, "/coef_interp.hex"};
     for (int set = 0; set < 3; set++) begin
       foreach (words[i])
         words[i] = 16'hDEAD;
@@ -675,21 +687,21 @@ module tb_dimity_asrc;
     make_distinct_sets();
     foreach (golden_cases[i])
       golden_cases[i] = {40{1'b1}};
-    $readmemh("tests/cases/golden_buffer.hex", golden_buffer);
-    $readmemh("tests/cases/golden_cases.hex", golden_cases);
+    $readmemh({cases, "/golden_buffer.hex"}, golden_buffer);
+    $readmemh({cases, "/golden_cases.hex"}, golden_cases);
     gains[0] = 16'h0000;
     gains[1] = 16'h0000;
-    $readmemh("tests/cases/loop_gains.hex", gains);
+    $readmemh({cases, "/loop_gains.hex"}, gains);
     loop_kp = gains[0];
     loop_ki = gains[1];
     window[0] = 16'h0000;
     window[1] = 16'h0000;
-    $readmemh("tests/cases/swap_window.hex", window);
+    $readmemh({cases, "/swap_window.hex"}, window);
     swap_may = window[0];
     swap_must = window[1];
     if (loop_kp == 0 || loop_ki == 0 || coef_set[SET_INTERP][PHASES * TAPS - 1] == 16'hDEAD ||
         swap_may == 0 || swap_must < swap_may)
-      fail("test inputs in tests/cases missing or short");
+      fail($sformatf("test inputs in %s missing or short", cases));
   endtask
 
   // The scoreboard's own filter against the model's outputs, on both lanes
@@ -1133,13 +1145,20 @@ module tb_dimity_asrc;
 
   // After a silence STATUS reads locked from the eighth used marker after
   // the markers return and by the RELOCK_MARKERS-th, polled from the
-  // silence on.
+  // silence on. Each read must also agree with the monitor's rule over
+  // the errors that the scoreboard carries: locked only after eight used
+  // markers in a row within LOCK_THRESH, and then locked.
   localparam int RELOCK_MARKERS = 26;
 
   task automatic poll_relock(input string what);
     logic [15:0] status;
     int          first;
     int          used;
+    longint      read_edge;
+    bit          close;
+    bit          may;
+    bit          must;
+    bit          unused;
     first = used_markers;
     do begin
       read_status(status);
@@ -1148,6 +1167,15 @@ module tb_dimity_asrc;
       if (status[S_LOCKED] && used < 8)
         fail($sformatf("[relock] %s: locked %0d used markers after the silence, before the eighth",
                        what, used));
+      read_edge = edge_after(ring.sent_last_time + 2.0 * period_ring, close) + 4;
+      scoreboard.lock_rule(first, close ? read_edge + 1 : read_edge, may, unused);
+      scoreboard.lock_rule(first, read_edge, unused, must);
+      if (status[S_LOCKED] && !may)
+        fail($sformatf("[relock] %s: locked at edge %0d, %0d used markers after the silence, before eight in a row within LOCK_THRESH",
+                       what, read_edge, used));
+      if (!status[S_LOCKED] && must)
+        fail($sformatf("[relock] %s: not locked at edge %0d, %0d used markers after the silence, eight in a row within LOCK_THRESH before it",
+                       what, read_edge, used));
     end while (!status[S_LOCKED] && used <= RELOCK_MARKERS);
     if (!status[S_LOCKED])
       fail($sformatf("[relock] %s: not locked %0d used markers after the silence, STATUS 0x%04x",
@@ -1201,8 +1229,8 @@ module tb_dimity_asrc;
   endfunction
 
   // The first valid output of a channel switched on by a write taken at
-  // edge A leaves at edge j + 12, where j is the fourth edge at or after A
-  // whose index enters a new word.
+  // edge A leaves at edge j + 12, where j is the (TAPS / 2)-th edge at or
+  // after A whose index enters a new word.
   function automatic longint first_valid_edge(input longint taken);
     int advances;
     int entered;
@@ -1212,7 +1240,7 @@ module tb_dimity_asrc;
       if (entered < 0)
         return -1;
       advances += entered;
-      if (advances == 4)
+      if (advances == TAPS / 2)
         return j + 12;
     end
     return -1;
@@ -1292,7 +1320,7 @@ module tb_dimity_asrc;
         end
       wait_bb(random_range(20, 150));
 
-      // on: the first valid output from the fourth word entered
+      // on: the first valid output from the (TAPS / 2)-th word entered
       ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
       taken = last_write_edge(CONTROL, close);
       wait_bb(80);
@@ -1510,7 +1538,7 @@ module tb_dimity_asrc;
       wait_bb(random_range(50, 200));
       phase = scoreboard.position_at[int'((bb_edge - 1) % scoreboard.RECORD)] % 256;
       if (n % 2 == 1)
-        host_read(1 - scoreboard.live_bank, phase < 0 ? 0 : phase, 0, 7);
+        host_read(1 - scoreboard.live_bank, phase < 0 ? 0 : phase, 0, LAST_TAP);
       swap_live($sformatf("events, swap %0d", n));
     end
     must_stream = 0;
@@ -1534,7 +1562,7 @@ module tb_dimity_asrc;
     for (int n = 0; n < 2; n++) begin
       ring.write(CONTROL, 16'h0000);
       wait_bb(20);
-      host_read(scoreboard.live_bank, n == 0 ? 0 : 128, 0, 7);
+      host_read(scoreboard.live_bank, n == 0 ? 0 : 128, 0, LAST_TAP);
       scoreboard.expect_acquire = 1;
       ring.write(CONTROL, RUN | CHAN_I | CHAN_Q);
       wait_streaming(3000, $sformatf("events, run rising after a host read %0d", n));
@@ -1785,14 +1813,67 @@ module tb_dimity_asrc;
     ring.expect_quiet(20, what);
   endtask
 
+  // COEF_DATA with the tap field above the last tap answers REFUSED with
+  // read data 0, and leaves COEF_ADDR, the bank's valid bit and every
+  // word as they were. Phases 0x21 and 0x22 of both banks hold known
+  // words, which a write that was not refused would reach.
+  task automatic check_taps_refused();
+    logic [15:0] data;
+    logic [15:0] address;
+    logic [15:0] kept [2][TAPS + 2];
+    string       what;
+    for (int bank = 0; bank < 2; bank++) begin
+      ring.write(COEF_ADDR, 16'(bank << 12) | 16'h0021);
+      for (int k = 0; k < TAPS + 2; k++) begin
+        kept[bank][k] = 16'h5A00 | 16'(bank << 4) | 16'(k);
+        ring.write(COEF_DATA, kept[bank][k]);
+      end
+    end
+    ring.write(BANK, 16'h0006);
+
+    for (int bank = 0; bank < 2; bank++)
+      for (int tap = LAST_TAP + 1; tap <= FIELD_TAP; tap++) begin
+        what = $sformatf("bank %s tap %0d", bank ? "B" : "A", tap);
+        address = 16'(bank << 12) | 16'(tap << 8) | 16'h0021;
+        ring.write(COEF_ADDR, address);
+        ring.access_expect(1'b1, COEF_DATA, 16'hFFFF, REFUSED, data);
+        ring.read_expect(COEF_ADDR, address, 16'hFFFF);
+        ring.access_expect(1'b0, COEF_DATA, 16'h0000, REFUSED, data);
+        if (data != 16'h0000)
+          fail($sformatf("%s: refused COEF_DATA read returns 0x%04x", what, data));
+        ring.read_expect(COEF_ADDR, address, 16'hFFFF);
+      end
+    ring.read_expect(BANK, 16'h0006, 16'h000E);
+
+    // every word kept, and the last tap steps to the next phase
+    for (int bank = 0; bank < 2; bank++) begin
+      ring.write(COEF_ADDR, 16'(bank << 12) | 16'h0021);
+      for (int k = 0; k < TAPS + 2; k++) begin
+        ring.read(COEF_DATA, data);
+        if (data != kept[bank][k])
+          fail($sformatf("bank %s phase 0x%02x tap %0d reads 0x%04x after refused taps, written 0x%04x",
+                         bank ? "B" : "A", 8'h21 + 8'(k / TAPS), k % TAPS, data, kept[bank][k]));
+      end
+      ring.read_expect(COEF_ADDR, 16'(bank << 12) | 16'h0222, 16'hFFFF);
+    end
+    $display("taps %0d to %0d refused in both banks, nothing written", LAST_TAP + 1, FIELD_TAP);
+  endtask
+
   task automatic test_ring();
     logic [7:0]  read_only [9];
     logic [7:0]  unlisted [11];
     logic [7:0]  bytes [$];
     logic [15:0] data;
     logic [15:0] value;
+    logic [15:0] wrap_address;
+    logic [15:0] step_address;
     frame_t frame;
     bit got;
+
+    // bank B's last tap of phase 255, and bank A's tap before the last of
+    // phase 3
+    wrap_address = 16'h10FF | 16'(LAST_TAP << 8);
+    step_address = 16'h0003 | 16'((LAST_TAP - 1) << 8);
 
     start_run(300.0, 32);
     check_reset_values();
@@ -1802,7 +1883,7 @@ module tb_dimity_asrc;
                   LOG_DATA_LO, LOG_WPTR};
     foreach (read_only[i])
       ring.access_expect(1'b1, read_only[i], 16'hFFFF, REFUSED, data);
-    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    ring.read_expect(ID, PART_ID, 16'hFFFF);
     ring.read_expect(LOG_WPTR, 16'h0000, 16'hFFFF);
     ring.read_expect(FILL, 16'h0000, 16'hFFFF);
 
@@ -1829,19 +1910,19 @@ module tb_dimity_asrc;
     end
 
     // address steps tap by tap, phase 255 wraps to 0 and the bank is kept
-    ring.write(COEF_ADDR, 16'h17FF);
+    ring.write(COEF_ADDR, wrap_address);
     ring.write(COEF_DATA, 16'h8001);
     ring.read_expect(COEF_ADDR, 16'h1000, 16'hFFFF);
     ring.write(COEF_DATA, 16'h7FFE);
     ring.read_expect(COEF_ADDR, 16'h1100, 16'hFFFF);
-    ring.write(COEF_ADDR, 16'h0603);
+    ring.write(COEF_ADDR, step_address);
     ring.write(COEF_DATA, 16'h0BAD);
     ring.write(COEF_DATA, 16'h0CAB);
     ring.read_expect(COEF_ADDR, 16'h0004, 16'hFFFF);
-    ring.write(COEF_ADDR, 16'h17FF);
+    ring.write(COEF_ADDR, wrap_address);
     ring.read_expect(COEF_DATA, 16'h8001, 16'hFFFF);
     ring.read_expect(COEF_DATA, 16'h7FFE, 16'hFFFF);
-    ring.write(COEF_ADDR, 16'h0603);
+    ring.write(COEF_ADDR, step_address);
     ring.read_expect(COEF_DATA, 16'h0BAD, 16'hFFFF);
     ring.read_expect(COEF_DATA, 16'h0CAB, 16'hFFFF);
     ring.read_expect(COEF_ADDR, 16'h0004, 16'hFFFF);
@@ -1867,12 +1948,16 @@ module tb_dimity_asrc;
     ring.read_expect(COEF_ADDR, 16'h1010, 16'hFFFF);
     ring.write(BANK, 16'h0004);
     ring.read_expect(BANK, 16'h0007, 16'hFFFF);
-    ring.write(COEF_ADDR, 16'h0603);
+    ring.write(COEF_ADDR, step_address);
     ring.write(COEF_DATA, 16'h0BAD);
     ring.read_expect(BANK, 16'h0005, 16'hFFFF);
-    ring.write(COEF_ADDR, 16'h0603);
+    ring.write(COEF_ADDR, step_address);
     ring.read_expect(COEF_DATA, 16'h0BAD, 16'hFFFF);
     ring.write(CONTROL, 16'h0000);
+
+    // a part with fewer than eight taps refuses the taps above its last
+    if (LAST_TAP < FIELD_TAP)
+      check_taps_refused();
 
     // other nodes' frames and responses pass unchanged
     bytes = '{8'h11, 8'h80, 8'h01, 8'hBE, 8'hEF};
@@ -1886,7 +1971,7 @@ module tb_dimity_asrc;
     bytes = '{8'h2A, 8'h80, KP};
     ring.send_bytes(bytes);
     ring.expect_quiet(40, "three-byte request");
-    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    ring.read_expect(ID, PART_ID, 16'hFFFF);
 
     // a second request while the first is unanswered comes back unchanged
     bytes.delete();
@@ -1905,7 +1990,7 @@ module tb_dimity_asrc;
     else begin
       ring.sent_last = ring.sent_first + 4;
       ring.check_response(frame, 1'b0, ID, "first request");
-      if (frame.bytes[1][3:0] != OK || {frame.bytes[3], frame.bytes[4]} != 16'hA5C0)
+      if (frame.bytes[1][3:0] != OK || {frame.bytes[3], frame.bytes[4]} != PART_ID)
         fail("first request: wrong response");
     end
     ring.expect_quiet(40, "second request");
@@ -2126,7 +2211,7 @@ module tb_dimity_asrc;
 
     test_mode = 1'b0;
     wait_ring(4);
-    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    ring.read_expect(ID, PART_ID, 16'hFFFF);
     check_link_reset_stopped(1'b0);
   endtask
 

@@ -30,7 +30,8 @@ parser.add_argument("--run", required=True, help="simulator command with {files}
 parser.add_argument("--failed", required=True, help="pattern of a failed check in a log")
 parser.add_argument("--models", required=True, help="file list of the kit's models, read first")
 parser.add_argument("--out", required=True, help="build folder")
-parser.add_argument("--design", default="design.json", help="design description")
+parser.add_argument("--design", default="design.json",
+                    help="design description whose files, defines and include folders are used")
 parser.add_argument("--control", action="store_true", help="run the table's plusargs on the unplanted RTL")
 parser.add_argument("--period-ns", type=float, required=True, help="clk_bb period of every run")
 parser.add_argument("--ticks-per-us", type=float, default=1e6, help="ticks of a reported time in 1 us")
@@ -84,6 +85,8 @@ try:
         design = json.load(handle)
     rtl_files = design["files"]
     bench = design["bench"]
+    defines = list(dict.fromkeys((design.get("defines") or []) + (bench.get("defines") or [])))
+    include_folders = list(dict.fromkeys((design.get("inc") or []) + (bench.get("inc") or [])))
     with open(options.models) as handle:
         models = handle.read().split()
 except (OSError, ValueError, KeyError) as error:
@@ -97,12 +100,16 @@ def run_name(plusargs):
     return ",".join(word.lstrip("+") for word in plusargs.split())
 
 
+# The description's defines and include folders hold for the RTL and the
+# bench alike, and the folders are taken from the copy
 def file_list(folder, root):
+    switches = [f"+define+{name}" for name in defines]
+    switches += [f"+incdir+{os.path.abspath(os.path.join(root, path))}" for path in include_folders]
     sources = [os.path.abspath(os.path.join(root, path)) for path in rtl_files]
     sources += [os.path.abspath(os.path.join(root, path)) for path in bench["files"]]
     path = os.path.join(folder, "files.f")
     with open(path, "w") as handle:
-        handle.write("\n".join(models + sources) + "\n")
+        handle.write("\n".join(models + switches + sources) + "\n")
     return path
 
 

@@ -11,6 +11,10 @@ import json
 import os
 import sys
 
+# The bench files include the part's header from this checkout's rtl/,
+# whichever RTL copy they run against, since an older copy has none
+PART_HEADER_FOLDER = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "rtl")
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
@@ -23,11 +27,15 @@ def main():
     args = parser.parse_args()
 
     with open(args.design) as handle:
-        rtl = json.load(handle).get("files", [])
+        design = json.load(handle)
+    rtl = design.get("files", [])
     if not rtl:
         sys.exit(f"{args.design} lists no RTL files")
 
-    lines = [f"+define+{name}" for name in args.define]
+    lines = [f"+define+{name}" for name in args.define + (design.get("defines") or [])]
+    folders = [os.path.join(args.root, name) for name in design.get("inc") or []]
+    for folder in dict.fromkeys(os.path.abspath(path) for path in folders + [PART_HEADER_FOLDER]):
+        lines.append(f"+incdir+{folder}")
     sources = args.models + [os.path.join(args.root, name) for name in rtl] + args.bench
     for path in sources:
         if not os.path.isfile(path):

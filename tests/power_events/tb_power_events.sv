@@ -65,7 +65,7 @@ module tb_power_events;
 
   string event_name;
   string trace_path;
-  string cases = "tests/cases";
+  string cases = case_folder();
   int    seed = 1;
   real   period_bb = 7.2727;
   real   period_ring = 40.0;
@@ -186,7 +186,7 @@ module tb_power_events;
   logic [7:0]  scan_in = 8'h00;
   logic [7:0]  scan_out;
 
-  dimity_asrc dut (
+  `DIMITY_ASRC_TOP dut (
     .clk_bb          (clk_bb),
     .rst_bb_n        (rst_bb_n),
     .clk_link        (clk_link),
@@ -699,10 +699,13 @@ module tb_power_events;
       standby = 1 - scoreboard.live_bank;
       what = $sformatf("swap %0d", n);
       case (n)
-        4: begin what = {what, " after a read of standby phase 9"}; host_read(standby, 9, 0, 7); end
-        5: begin what = {what, " after a read of standby phase 0"}; host_read(standby, 0, 0, 7); end
+        4: begin what = {what, " after a read of standby phase 9"}; host_read(standby, 9, 0, LAST_TAP); end
+        5: begin what = {what, " after a read of standby phase 0"}; host_read(standby, 0, 0, LAST_TAP); end
         6: begin what = {what, " after phase 0 rewritten"}; rewrite_phase0(standby, SET_INTERP); end
-        7: begin what = {what, " after a read of standby phase 0, taps 4-7"}; host_read(standby, 0, 4, 7); end
+        7: begin
+          what = {what, $sformatf(" after a read of standby phase 0, taps %0d-%0d", TAPS / 2, LAST_TAP)};
+          host_read(standby, 0, TAPS / 2, LAST_TAP);
+        end
         8: begin what = {what, " after phase 0 rewritten"}; rewrite_phase0(standby, SET_SINC); end
         default: ;
       endcase
@@ -870,21 +873,27 @@ module tb_power_events;
       set_idle(BOTH, bb_edge + OFF_GUARD, NEVER);
       wait_bb(40);
       case (n)
-        0: begin what = "live A phase 0, all taps"; host_read(0, 0, 0, 7); end
-        1: begin what = "live A phase 0, taps 0-3"; host_read(0, 0, 0, 3); end
-        2: begin what = "live A phase 0, taps 4-7"; host_read(0, 0, 4, 7); end
-        3: begin what = "live A phase 1"; host_read(0, 1, 0, 7); end
-        4: begin what = "live A phase 255"; host_read(0, 255, 0, 7); end
-        5: begin what = "standby B phase 0"; host_read(1, 0, 0, 7); end
+        0: begin what = "live A phase 0, all taps"; host_read(0, 0, 0, LAST_TAP); end
+        1: begin
+          what = $sformatf("live A phase 0, taps 0-%0d", TAPS / 2 - 1);
+          host_read(0, 0, 0, TAPS / 2 - 1);
+        end
+        2: begin
+          what = $sformatf("live A phase 0, taps %0d-%0d", TAPS / 2, LAST_TAP);
+          host_read(0, 0, TAPS / 2, LAST_TAP);
+        end
+        3: begin what = "live A phase 1"; host_read(0, 1, 0, LAST_TAP); end
+        4: begin what = "live A phase 255"; host_read(0, 255, 0, LAST_TAP); end
+        5: begin what = "standby B phase 0"; host_read(1, 0, 0, LAST_TAP); end
         6: begin
           what = "swap to B, live B phase 0";
           swap("swap with run low", 16'h0000);
-          host_read(1, 0, 0, 7);
+          host_read(1, 0, 0, LAST_TAP);
         end
         7: begin
           what = "swap to A, standby B phase 0";
           swap("swap with run low", 16'h0000);
-          host_read(1, 0, 0, 7);
+          host_read(1, 0, 0, LAST_TAP);
         end
         default: what = "no read";
       endcase

@@ -9,12 +9,17 @@ trap 'echo "FAIL scan function: line $LINENO of prepare.sh stopped with status $
 here="$(cd "$(dirname "$0")" && pwd)"
 root="$(cd "$here/../.." && pwd)"
 chains=""
-if [[ $# -eq 4 && "$1" == "--chains" ]]; then
-    chains="$(realpath -m "$2")"
+defines=()
+while [[ $# -gt 2 ]]; do
+    case "$1" in
+        --chains) chains="$(realpath -m "$2")" ;;
+        --define) defines+=("$2") ;;
+        *) break ;;
+    esac
     shift 2
-fi
+done
 if [[ $# -ne 2 ]]; then
-    echo "FAIL scan function: usage prepare.sh [--chains FOLDER] NETLIST FOLDER"
+    echo "FAIL scan function: usage prepare.sh [--chains FOLDER] [--define NAME ...] NETLIST FOLDER"
     exit 1
 fi
 netlist="$(realpath -m "$1")"
@@ -60,11 +65,17 @@ if ! grep -q "assign #0.1 Q = IQ;" "$folder/cells.v"; then
     exit 1
 fi
 
-# File list
+# File list. The part's define, DIMITY_ASRC_T6 for the six-tap part,
+# names the netlist's top for the bench, which takes the part's header
+# from rtl/.
 sram="$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog"
 {
     echo "+define+FUNCTIONAL"
+    for name in "${defines[@]}"; do
+        echo "+define+$name"
+    done
     echo "+incdir+$folder"
+    echo "+incdir+$root/rtl"
     echo "$folder/cells.v"
     echo "$root/tests/scan_shift/clock_gate_cells.sv"
     echo "$sram/RM_IHPSG13_1P_core_behavioral_bm_bist.v"

@@ -165,7 +165,7 @@ module tb_scan_function;
   wire  [7:0]  ring_out_data;
   wire         ring_out_valid;
 
-  dimity_asrc dut (
+  `DIMITY_ASRC_TOP dut (
     .clk_bb          (clk_bb),
     .rst_bb_n        (rst_bb_n),
     .clk_link        (clk_link),
@@ -275,8 +275,9 @@ module tb_scan_function;
 
   // The bank is loaded from the case file and the scoreboard expects
   // the file that +expect_coef names, the same one unless a failing
-  // run is wanted.
-  string       coef_file     = "tests/cases/coef_sinc.hex";
+  // run is wanted. The part's case folder holds both by default.
+  string       cases         = case_folder();
+  string       coef_file     = "";
   string       expected_file = "";
   logic [15:0] golden_buffer [DEPTH];
   logic [39:0] golden_cases [2048];
@@ -294,15 +295,16 @@ module tb_scan_function;
     logic [15:0] words [PHASES * TAPS];
     logic [15:0] gains [2];
     string files [3];
-    files[SET_SINC]    = "tests/cases/coef_sinc.hex";
-    files[SET_LOWPASS] = "tests/cases/coef_lowpass.hex";
-    files[SET_INTERP]  = "tests/cases/coef_interp.hex";
+    files[SET_SINC]    = {cases, "/coef_sinc.hex"};
+    files[SET_LOWPASS] = {cases, "/coef_lowpass.hex"};
+    files[SET_INTERP]  = {cases, "/coef_interp.hex"};
     for (int set = 0; set < 3; set++) begin
       read_hex(files[set], words);
       foreach (words[i])
         coef_set[set][i] = words[i];
     end
-    void'($value$plusargs("coef=%s", coef_file));
+    if (!$value$plusargs("coef=%s", coef_file))
+      coef_file = files[SET_SINC];
     if (!$value$plusargs("expect_coef=%s", expected_file))
       expected_file = coef_file;
     read_hex(coef_file, words);
@@ -311,15 +313,15 @@ module tb_scan_function;
 
     foreach (golden_cases[i])
       golden_cases[i] = {40{1'b1}};
-    $readmemh("tests/cases/golden_buffer.hex", golden_buffer);
-    $readmemh("tests/cases/golden_cases.hex", golden_cases);
+    $readmemh({cases, "/golden_buffer.hex"}, golden_buffer);
+    $readmemh({cases, "/golden_cases.hex"}, golden_cases);
     gains[0] = 16'h0000;
     gains[1] = 16'h0000;
-    $readmemh("tests/cases/loop_gains.hex", gains);
+    $readmemh({cases, "/loop_gains.hex"}, gains);
     loop_kp = gains[0];
     loop_ki = gains[1];
     if (loop_kp == 0 || loop_ki == 0)
-      fail("loop gains in tests/cases missing");
+      fail($sformatf("loop gains in %s missing", cases));
   endtask
 
   // the scoreboard's filter against the model's own outputs
@@ -572,7 +574,7 @@ module tb_scan_function;
   task automatic check_reset_values();
     logic [15:0] status;
     logic [31:0] freq_now;
-    ring.read_expect(ID, 16'hA5C0, 16'hFFFF);
+    ring.read_expect(ID, PART_ID, 16'hFFFF);
     ring.read_expect(CONTROL, 16'h0000, 16'hFFFF);
     read_status(status);
     if (status[S_LOCK_LOST] || status[6:0] != 0)

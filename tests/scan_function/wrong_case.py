@@ -6,7 +6,7 @@
 import argparse
 import sys
 
-TAPS = 8
+PHASES = 256
 
 
 def main():
@@ -16,15 +16,18 @@ def main():
     parser.add_argument("--phase", type=int, default=77)
     parser.add_argument("--tap", type=int, default=2)
     parser.add_argument("--offset", type=lambda text: int(text, 0), default=0x0400)
+    parser.add_argument("--taps", type=int, help="taps per phase; default from the file's length")
     args = parser.parse_args()
 
     with open(args.source) as file:
         lines = file.read().splitlines()
     words = [number for number, line in enumerate(lines) if line.strip() and not line.startswith("//")]
-    target = args.phase * TAPS + args.tap
-    if target >= len(words):
-        print(f"FAIL wrong_case: {args.source} has {len(words)} words")
+    taps = args.taps or len(words) // PHASES
+    if len(words) != PHASES * taps or not 0 <= args.tap < taps:
+        print(f"FAIL wrong_case: {args.source} has {len(words)} words, not {PHASES} phases of "
+              f"{taps} taps with tap {args.tap}")
         return 1
+    target = args.phase * taps + args.tap
     line = words[target]
     old = int(lines[line], 16)
     new = (old + args.offset) & 0xFFFF

@@ -5,6 +5,8 @@
 
 `timescale 1ns / 1ps
 
+`include "dimity_asrc_part.svh"
+
 module tb_scan_shift;
 
   `include "chains.svh"
@@ -42,7 +44,7 @@ module tb_scan_shift;
   wire        ring_out_valid;
   wire [7:0]  ring_out_data;
 
-  dimity_asrc dut (
+  `DIMITY_ASRC_TOP dut (
     .clk_bb          (clock),
     .clk_link        (clock),
     .clk_ring        (clock),

@@ -5,6 +5,8 @@
 
 `timescale 1ns / 1ps
 
+`include "dimity_asrc_part.svh"
+
 module tb_xprop;
 
   localparam realtime PERIOD_RING = 40.0;
@@ -48,7 +50,7 @@ module tb_xprop;
   wire         ring_out_valid;
   wire  [7:0]  scan_out;
 
-  dimity_asrc dut (
+  `DIMITY_ASRC_TOP dut (
     .clk_bb          (clk_bb),
     .clk_link        (clk_link),
     .clk_ring        (clk_ring),
