@@ -23,9 +23,10 @@ RR-9 to RR-13 from the plan of release 1.3 and of a faster grade (the
 flag in the RTL, a bench for any clock, a 6.4 ns trial), rows RR-14 to
 RR-18 from the plan of release 2.0 (a 156.25 MHz grade signed off on
 the same layout), rows RR-19 to RR-22 from the plan of release 2.1
-(power recovery at both grades), and rows RR-23 to RR-28 from the plan
-of release 2.2 (output checks of the bench), which were reviewed the
-same way against the released block. Row RR-19 was corrected after
+(power recovery at both grades), rows RR-23 to RR-28 from the plan
+of release 2.2 (output checks of the bench), and rows RR-29 to RR-36
+from the plan of release 3.0 (the six-tap part), which were reviewed
+the same way against the released block. Row RR-19 was corrected after
 release 2.1.
 
 .. list-table:: Table 1. Findings
@@ -252,6 +253,46 @@ release 2.1.
      - minor
      - The sets that tell phases apart come from a formula in the bench and draw nothing from the random source.
      - test=workload's figures and power equal to release 2.1's (run R35).
+   * - RR-29
+     - The channel's window is full after TAPS/2 word advances (three at six taps, four at eight), while the specification put the first valid output after the fourth and the bench counted four, so every switch of test=track_plus,switch fails at six taps by one word advance.
+     - serious
+     - The specification and the interface state the first valid output at the (TAPS/2)-th word advance, and the bench derives its count from the tap count.
+     - test=track_plus,switch at six taps on both parities (run R36), and at eight taps with logs equal to release 2.2's (run R36).
+   * - RR-30
+     - The coefficient store fixed a 128-bit word, four 16-bit slots, a 64-bit mask and the 256x64 wrapper, and took the upper macro from tap bit 2, so at six taps a write to tap 3 went to a fourth slot of the lower macro, which a 48-bit macro does not have.
+     - serious
+     - Slot, mask and word widths follow TAPS/2, a tap's macro is tap / (TAPS/2) and its slot tap mod (TAPS/2), and the part's include file picks the wrapper. Every eight-tap instance path and the texts that the planted faults and the cut list match are kept.
+     - The host load and read-back tests at six taps (run R36). At eight taps synthesis gives release 2.2's netlist bit for bit and the flow its final DEF (md5 20a5188c, run R37), and the proof against release 1.2 passes with the same cuts.
+   * - RR-31
+     - The only top was dimity_asrc, named in the synthesis script and every bench, so a description with top dimity_asrc_t6 found no module, and keeping dimity_asrc would give six-tap views under the eight-tap name.
+     - serious
+     - The define DIMITY_ASRC_T6 names the top through the part's include file, which keeps every instance path, so constraints, crossings and faults are shared (specification, Section 18.2).
+     - Sign-off's design check of dimity_asrc_t6 and the hand-off checks of its views (runs R37 and R38).
+   * - RR-32
+     - Every simulator log ends with the finish location and run time, so any edit changes the eight-tap logs, and a bench with its phase bar loosened from 95% to 50% prints the same lines and passes.
+     - serious
+     - The rewrite is judged at eight taps by the planted faults failing as in run R35, both mutant draws catching at least what they caught there, logs equal with the closing lines dropped, and every changed check line listed. The bench and every case file return to the lock when release 3.0 lands, and CI gains the six-tap coverage and mutants.
+     - ``make bench-checks-fails`` at both tap counts, both eight-tap draws and the log comparison (run R36).
+   * - RR-33
+     - The spare placement stopped unless its lattice gave exactly 32 groups, and the spare check held 32, while the six-tap core gives fewer.
+     - serious
+     - The group count comes from the part's settings and the same lattice, in the flow and in the check (29 on the six-tap core), and the reach is measured again.
+     - The spare check of dimity_asrc_t6 (29 groups, worst reach 164.1 um, run R37) and its flow through placement in CI.
+   * - RR-34
+     - The floorplan and its check found the coefficient macros by the 256x64 master, the hand-off checks compared the abstract with release 1.2's and the pins with the eight-tap table, and only the 256x64 had the kit's Liberty.
+     - moderate
+     - The coefficient master, counts and figures come from the part's settings, the comparisons with release 1.2 stay with the eight-tap levels, the six-tap part has its own pin table, and the 256x48 gets the kit's Liberty.
+     - The floorplan check and the hand-off checks of dimity_asrc_t6 (runs R37 and R38).
+   * - RR-35
+     - Both parts read 0xA5C0 at ID, and an eight-tap loader writing 2,048 words by auto-advance into the six-tap part gets OK for every word while the seventh lands in phase 1 and the last 512 overwrite phases 0 to 85.
+     - moderate
+     - The six-tap part reads 0xA5C6, the eight-tap block keeps 0xA5C0, and the interface tells loaders to read ID first.
+     - The register test of the ID at each tap count (run R36).
+   * - RR-36
+     - The requirements hold one design at full size with no reduced stand-in or comparison, and the plan's purpose read as a trial of the flow's settings.
+     - moderate
+     - The six-tap part is the product at the requirements' planned tap count with their named macros, built from the same sources, and no figure is offered as a comparison.
+     - README and specification, Section 18.
 
 2 Reset Coverage
 ================

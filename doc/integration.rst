@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 2.2
+Release 3.0
 
 1 Block
 =======
@@ -22,6 +22,10 @@ One layout is sold in two speed grades: the block's grade with clk_bb at
 137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are taken
 through sign-off on the same final database, each against its own
 limits, and Section 7 gives what differs between them at the chip.
+Release 3.0 adds the six-tap part ``dimity_asrc_t6``, a block of its
+own for the same strip, built from the same sources (Section 11).
+Every section before Section 11 describes the eight-tap block, whose
+layout, views and figures release 3.0 keeps from release 2.2.
 Release 2.2 is commit 6bd9772. It changes the bench alone, so its
 layout, views and figures are release 2.1's, and both grades are judged
 on the same final DEF. Its release run R35, from a clean checkout with
@@ -637,7 +641,89 @@ open in release 2.1 (Section 11), again with every frozen item
 unchanged. With release 2.2's bench both trial configurations passed
 (run R35).
 
-11 Open Items
+11 Six-Tap Part
+===============
+
+The six-tap part, ``dimity_asrc_t6``, is a hard block of its own, built
+from the same RTL with six taps per phase and its own layout, for the same
+strip between the link layer and the DAC core. It is sold at 137.5 MHz
+alone. Its ports, port names, edges, pin order, registers (but ID and the
+coefficient tap field), clocks, modes, resets, supply straps, layers and
+every behaviour at the ports are those of the eight-tap block, and every
+section above holds for it with the figures of this section. A loader
+must read ID (0xA5C6 on this part) before it loads coefficients
+(interface specification, Section 3.1).
+
+The die is 3,066.24 um by 627.48 um. Table 13 lists its pins, made by
+``flow/pin_table.py`` from its final DEF, and Table 14 its supply straps.
+``make PART=t6 handoff`` writes both to ``pin_table.rst`` in its
+hand-off folder, and ``make PART=t6 check-handoff`` fails when this
+document no longer holds them. The DAC pins take the 10.08 um pitch of
+the other pins, because the part's shorter coefficient row leaves 303 um
+free at each end of the south edge.
+
+Table 13. Signal pins of the six-tap part
+
+===== ========================== ====== ====== ==== ================== ==========
+Edge  Pins, in order             Dir    Layer  Axis Centre (um)        Pitch (um)
+===== ========================== ====== ====== ==== ================== ==========
+west  rst_bb_n                   input  Metal3 y    294.42
+west  clk_bb                     input  Metal3 y    304.50
+north link_lane0_data[0] to [15] input  Metal2 x    729.60 to 880.80   10.08
+north rst_link_n                 input  Metal2 x    1518.24
+north clk_link                   input  Metal2 x    1528.32
+north link_valid                 input  Metal2 x    1538.40
+north link_marker                input  Metal2 x    1548.48
+north link_lane1_data[0] to [15] input  Metal2 x    2185.44 to 2336.64 10.08
+east  scan_in[0] to [7]          input  Metal3 y    53.76 to 124.32    10.08
+east  scan_out[0] to [7]         output Metal3 y    134.40 to 204.96   10.08
+east  scan_en                    input  Metal3 y    215.04
+east  test_mode                  input  Metal3 y    225.12
+east  rst_ring_n                 input  Metal3 y    235.20
+east  clk_ring                   input  Metal3 y    245.28
+east  ring_in_valid              input  Metal3 y    255.36
+east  ring_in_data[0] to [7]     input  Metal3 y    265.44 to 336.00   10.08
+east  ring_out_valid             output Metal3 y    346.08
+east  ring_out_data[0] to [7]    output Metal3 y    356.16 to 426.72   10.08
+south dac_i_valid                output Metal2 x    16.80
+south dac_i_data[15] to [0]      output Metal2 x    26.88 to 178.08    10.08
+south dac_q_valid                output Metal2 x    2888.16
+south dac_q_data[15] to [0]      output Metal2 x    2898.24 to 3049.44 10.08
+===== ========================== ====== ====== ==== ================== ==========
+
+Table 14. Supply straps of the six-tap part
+
+=== ========= ====== ========== ================ ==========
+Net Layer     Straps Width (um) Centre x (um)    Pitch (um)
+=== ========= ====== ========== ================ ==========
+VDD TopMetal1 60     2.20       44.52 to 3018.12 50.40
+VSS TopMetal1 61     2.20       19.32 to 3043.32 50.40
+=== ========= ====== ========== ================ ==========
+
+Table 15 gives the clock arrivals that the part's hand-off constraints
+name, at the slow and fast corners, and the window at slow with OCV.
+
+Table 15. Clock arrival at the registers of the six-tap part (ns)
+
+======== ================================================= ===== ===== ===========
+Clock    Reference register                                Slow  Fast  Slow, OCV
+======== ================================================= ===== ===== ===========
+clk_bb   ``u_chan_i.product_high[4][7]$_DFF_P_/CLK``       2.419 1.045 2.093-2.617
+clk_link ``u_eb1.write_addr[1]$_DFFE_PP_/CLK``             2.465 1.052 up to 2.602
+clk_ring ``u_ring.req_addr[2]$_DFFE_PP_/CLK``              2.494 1.057 --
+======== ================================================= ===== ===== ===========
+
+The views are those of Section 8 under the name dimity_asrc_t6, in
+``build/handoff_t6``, with one grade, named by its configuration
+``dimity_asrc_t6`` (so the slow functional model is
+``dimity_asrc_t6_func_slow.lib``). Its per-region table is
+runs/clock_regions_t6.rst. The checks of Section 9 run on them with
+``make PART=t6 check-handoff`` and ``make PART=t6 check-handoff-fails``,
+but for the comparison of the abstract with release 1.2's, which holds
+for the eight-tap block alone. The part has 29 spare groups
+(specification, Section 18.6).
+
+12 Open Items
 =============
 
 - The slow and fast parasitics are scaled from one extraction
@@ -674,12 +760,19 @@ unchanged. With release 2.2's bench both trial configurations passed
 - A metal-only change can use only the spares of Section 10. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
-- From release 2.2 both grades catch 27 of their 30 mutants in
-  sign-off, with 19 of 20 in control logic (run R35). Mutant 25 (bank
-  B's fetch_next held at 0 in the gate enable) and mutant 16 (the chan_q
-  gate's enable stuck at 1), which release 2.1's bench accepted, fail
-  the bench's output checks at both grades (specification, Section 17).
-  Mutant 32 changes only power and survives.
+- From release 3.0 both grades catch 28 of their 30 mutants in
+  sign-off, with 20 of 20 in control logic, and the six-tap part 27 of
+  30 and 20 of 20 (run R36); release 2.2 caught 27 and 19 (run R35).
+  Mutant 25 (bank B's fetch_next held at 0 in the gate enable) and
+  mutant 16 (the chan_q gate's enable stuck at 1), which release 2.1's
+  bench accepted, fail the bench's output checks at both grades
+  (specification, Section 17). Release 2.2's mutant 32 changes only
+  power. The eight-tap draws no longer pick it, and it survives at six
+  taps as mutant 33.
+- The six-tap part's worst hold is +0.027 ns at the fast corner in func
+  mode, from a host write register of bank B into the data pin of its
+  second macro (u_coef.b_data[9] to u_coef.u_coef_b1.u_macro/A_DIN[25]),
+  against +0.067 ns at eight taps (run R37).
 - The assertions that hold the coefficient and buffer reads and the
   coef_a and coef_b gates to the edges that need them run in every bench
   run of both grades, but not in sign-off's gate-level and mutant runs.

@@ -7,19 +7,26 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 2.2, commit 6bd9772, speed grades 137.5 MHz and 156.25 MHz
+Release 3.0, two parts: the eight-tap block ``dimity_asrc`` at 137.5 MHz
+and 156.25 MHz, and the six-tap part ``dimity_asrc_t6`` at 137.5 MHz
 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
 1 Ports
 =======
 
-Dimity-ASRC is one flat block, ``dimity_asrc``. Every port is a single bit
+Dimity-ASRC is one flat block, built in two parts from the same RTL: the
+eight-tap block ``dimity_asrc`` and the six-tap part ``dimity_asrc_t6``,
+with eight or six filter taps per phase. Both parts have the ports,
+registers and behaviour given here, and differ only where a section names
+the tap count (the ID value, the coefficient tap field, the first output
+after a channel switch and the DAC pin pitch). Every port is a single bit
 or a packed vector, listed in Table 1 with its clock, its edge of the die
 and its budget in functional mode. Budgets count from the mean clock arrival
 at the port registers.
 
-The block is sold in two speed grades on one layout (specification,
-Section 15). clk_bb runs at 137.5 MHz (7.2727 ns) or at 156.25 MHz
+The eight-tap block is sold in two speed grades on one layout
+(specification, Section 15), and the six-tap part in the first grade
+alone. clk_bb runs at 137.5 MHz (7.2727 ns) or at 156.25 MHz
 (6.4 ns), and clk_link at the rate of clk_bb within 300 ppm, constrained
 at 7.2705 ns and 6.398 ns. clk_ring and the budgets are the same at both
 grades. Every behaviour below is counted in clock edges and holds at both
@@ -31,7 +38,9 @@ changes. It reads the memories less often inside the block
 release 1.3 (commit d5484eb). Release 2.2 changes nothing of release
 2.1 (commit 8ef08bb). It states when the first valid output follows a
 channel switch (Section 1.3) and the relock bound after a silence
-(Section 3), which release 2.1's RTL already meets. What is closed and
+(Section 3), which release 2.1's RTL already meets. Release 3.0 adds the
+six-tap part and changes nothing of the eight-tap block (release 2.2,
+commit 6bd9772). What is closed and
 open in each release is listed in the specification, Section 13.
 
 Table 1. Ports
@@ -72,9 +81,11 @@ outside the block, 8 ns, in each direction.
 
 The DAC pins sit on the south edge in two groups, the I group at the west end
 and the Q group at the east end. Within each group the order from west to
-east is valid, then data bit 15 down to bit 0, on a 2.88 um pitch, because
-the coefficient row leaves only about 66 um free at each end of the south
-edge. Lane 0 pins sit on the north edge beside eb0 and lane 1 pins beside
+east is valid, then data bit 15 down to bit 0. The eight-tap block places
+them on a 2.88 um pitch, because its coefficient row leaves only about
+66 um free at each end of the south edge. The six-tap part's shorter row
+leaves 303 um, and its DAC pins take the 10.08 um pitch of the other
+pins. Lane 0 pins sit on the north edge beside eb0 and lane 1 pins beside
 eb1, bit 0 westmost, on a 10.08 um pitch, as are all other pins.
 link_valid, link_marker, clk_link and rst_link_n sit at the centre of the
 north edge. The ring, scan and test pins sit on the east edge, clk_bb and
@@ -97,9 +108,10 @@ a channel's valid is 0 its data is 0. The data is 16-bit two's complement.
 A CONTROL write that switches a channel off while the NCO tracks, taken
 at clk_bb edge A (Section 2.2), leaves the channel's last valid output
 at edge A and none after it. A write that switches a channel on gives
-its first valid output at edge j + 12, where j is the fourth edge at or
-after A at which the NCO's index enters a new buffer word
-(specification, Section 3.6). Channels switched by one write become
+its first valid output at edge j + 12, where j is the (TAPS/2)-th edge at
+or after A at which the NCO's index enters a new buffer word
+(specification, Section 3.6): the fourth such edge on the eight-tap block
+and the third on the six-tap part. Channels switched by one write become
 valid together.
 
 1.4 Resets
@@ -224,14 +236,15 @@ Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
 by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
 BAD_ADDRESS. A write to a read-only register answers REFUSED. Fields marked
 (1.2) are new or changed in release 1.2, and every other field is as in
-release 1.0. Releases 1.3, 2.0 and 2.1 change no field.
+release 1.0. Releases 1.3, 2.0, 2.1 and 2.2 change no field. Release 3.0
+gives the six-tap part its own ID value and tap range.
 
 Table 4. Register map
 
 ======= =============== ==== ========== =======================================
 Address Name            Type Reset      Fields
 ======= =============== ==== ========== =======================================
-0x00    ID              RO   0xA5C0     block identifier
+0x00    ID              RO   see below  part identifier
 0x01    CONTROL         RW   0x0000     0 run, 1 chan_i_en, 2 chan_q_en,
                                         3 loop_open, 4 log_freeze,
                                         7:5 decim (every decim+1 marker)
@@ -255,7 +268,8 @@ Address Name            Type Reset      Fields
 0x0D    FREQ_NOW_LO     RO   --         bits 15:0 held by the last HI read
 0x0E    PHASE_ERR       RO   --         last phase error e, saturated to 16 bits
 0x0F    FILL            RO   --         8:0 coarse buffer distance in samples
-0x10    COEF_ADDR       RW   0x0000     7:0 phase, 10:8 tap, 12 bank (1 = B)
+0x10    COEF_ADDR       RW   0x0000     7:0 phase, 10:8 tap (0 to TAPS - 1),
+                                        12 bank (1 = B)
 0x11    COEF_DATA       RW   --         coefficient at COEF_ADDR
 0x12    BANK            RW   0x0000     write: 0 swap, 1 set A valid,
                                         2 set B valid; read: 0 live bank,
@@ -268,6 +282,10 @@ Address Name            Type Reset      Fields
 0x1B    LOG_WPTR        RO   0x0000     7:0 next log write index,
                                         8 log has wrapped
 ======= =============== ==== ========== =======================================
+
+ID reads 0xA5C0 on the eight-tap block and 0xA5C6 on the six-tap part.
+A loader must read ID before it loads coefficients, because the two parts
+take a different number of words per phase (Section 3.1).
 
 Reading STATUS clears reacquired after it is returned. reacquired is set
 by a fill fault.
@@ -316,9 +334,17 @@ clk_link cycles. Reserved bits read as 0 and ignore writes.
 ----------------------
 
 COEF_DATA reads or writes the 16-bit two's complement coefficient of the tap
-and phase in COEF_ADDR, in the bank that bit 12 selects. After each accepted
-COEF_DATA access COEF_ADDR advances to the next tap, and after tap 7 to tap 0
-of the next phase (phase 255 wraps to 0, the bank bit is kept). A write clears the valid bit of its bank. A bank becomes
+and phase in COEF_ADDR, in the bank that bit 12 selects. A phase has TAPS
+taps: eight on the eight-tap block and six on the six-tap part. After each
+accepted COEF_DATA access COEF_ADDR advances to the next tap, and after the
+last tap (7, or 5 on the six-tap part) to tap 0 of the next phase (phase 255
+wraps to 0, the bank bit is kept). On the six-tap part a COEF_ADDR write may
+set the tap field to 6 or 7, but every COEF_DATA access then answers
+REFUSED, reads 0, writes nothing and keeps COEF_ADDR. A full bank is
+256 x TAPS words: 2,048 on the eight-tap block and 1,536 on the six-tap
+part. An eight-tap loader on the six-tap part gets OK for every word, but
+from the seventh word on each lands in another phase than meant, and the
+last 512 overwrite phases 0 to 85. A write clears the valid bit of its bank. A bank becomes
 valid only by a BANK write with its set-valid bit.
 
 3.2 Bank swap
@@ -349,6 +375,7 @@ Case                                                Outcome
 =================================================== =========================
 COEF_DATA to the live bank while run is 1           REFUSED, address kept
 COEF_DATA to either bank while swap_busy            REFUSED, address kept
+COEF_DATA with tap 6 or 7 (six-tap part only)       REFUSED, address kept
 BANK swap while swap_busy                           REFUSED
 BANK swap to a bank that is not valid               REFUSED
 BANK set-valid of the live bank while run is 1      done (no effect on data)

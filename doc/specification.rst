@@ -7,8 +7,8 @@
 Dimity-ASRC Specification
 =============================
 
-Release 2.2, commit 6bd9772 (Section 13), two speed grades on one layout
-(Section 15)
+Release 3.0 (Section 13): the eight-tap block in two speed grades on one
+layout (Section 15) and the six-tap part (Section 18)
 
 1 Design
 ========
@@ -22,7 +22,7 @@ sold in two speed grades, with clk_bb at 137.5 MHz or at 156.25 MHz
 (Section 15).
 
 Each lane is written into an elastic buffer of 512 samples on clk_link and
-read on clk_bb by an 8-tap, 256-phase polyphase filter. A 32-bit numerically
+read on clk_bb by a 256-phase polyphase filter of TAPS taps per phase. A 32-bit numerically
 controlled oscillator (NCO) sets the read position. A phase detector
 measures the distance between the write position at each multiframe marker
 and the read position, and a proportional-plus-integral loop filter steers
@@ -30,9 +30,14 @@ the NCO so that each buffer stays half full. Control and status ride the
 chip's register ring on clk_ring. Ports, frames and registers are given in
 the interface specification.
 
-The block is one flat level, ``dimity_asrc``, with seven SRAM macros. It is
-a 5:1 strip between the link layer to the north and the DAC core to the
-south.
+The design is built in two parts from the same RTL. The eight-tap block,
+``dimity_asrc``, has TAPS at 8 and is sold at both speed grades. The
+six-tap part, ``dimity_asrc_t6``, has TAPS at 6, the requirements'
+planned tap count with their 256x48 coefficient macros, and is sold at
+137.5 MHz (Section 18). Each part is one flat level with seven SRAM
+macros, a 5:1 strip between the link layer to the north and the DAC core
+to the south. Where this specification gives a figure of the layout
+without naming the part, it is the eight-tap block's.
 
 1.1 Units
 ---------
@@ -51,8 +56,8 @@ u_phase_det        loop             held position, phase error
 u_loop_filter      loop             gains, integrator, clamps
 u_nco              loop             phase, index, carry, acquisition
 u_lock             loop             lock detection, 256x32 capture log
-u_coef             coef_a, coef_b   two banks of two 1P 256x64, readout, bank
-                                    gate enables
+u_coef             coef_a, coef_b   two banks of two 1P 256x64 (256x48 at six
+                                    taps), readout, bank gate enables
 u_chan_i, u_chan_q chan_i, chan_q   window, multipliers, adder tree
 u_ring             clk_ring         ring framing and request handshake
 u_regs             clk_bb, free     registers, channel and loop gate enables,
@@ -177,7 +182,7 @@ loop (CONTROL.loop_open) S is FREQ_INIT in every cycle.
 The output for index I and phase P is, with p = P[31:24] and x[n] the n-th
 sample written to the lane's buffer::
 
-    acc = sum over k = 0..7 of x[(I + k) mod 512] * c[p][k]
+    acc = sum over k = 0..TAPS-1 of x[(I + k) mod 512] * c[p][k]
     y   = saturate16((acc + 2^14) >> 15)
 
 acc is exact (35 bits). The shift is arithmetic, so rounding is half up,
@@ -213,8 +218,9 @@ A channel is switched by a CONTROL write, taken at clk_bb edge A
 (interface specification, Section 2.2). Switched off, the channel gives
 its last valid output at edge A and none from edge A + 1. Switched on
 while the NCO tracks, its window refills from the words that the index
-enters from edge A on. Call j the fourth edge at or after A at which
-the index loaded into the NCO lies in another buffer word than the one
+enters from edge A on. Call j the (TAPS/2)-th edge at or after A (the
+fourth at eight taps, the third at six) at which the index loaded into
+the NCO lies in another buffer word than the one
 loaded at the edge before (words counted from the write counter's
 start, so an index steps into a new word every second cycle at lock, in
 no cycle of a carry of -1 and in every cycle of a carry of +1). The
@@ -347,15 +353,18 @@ during the silence and where that word stood in its slip cycle. At 300
 ppm, with markers 32 samples apart and a silence of a few thousand
 cycles, the bench's sweep over clk_bb periods of 6.10 to 7.40 ns and
 four seeds saw STATUS.locked read 1 between 9 and 23 used markers after
-the return, counted at the first STATUS read that showed it, so one
-read's resolution (up to three markers) is included. The relock bound
+the return at eight taps and between 9 and 22 at six (runs R34 and R36),
+counted at the first STATUS read that showed it, so one read's
+resolution (up to three markers) is included. The relock bound
 is 26 used markers: a host that polls STATUS from the return reads
 locked by then.
 
 5 Memories
 ==========
 
-Table 5 lists the memories at eight taps.
+Table 5 lists the memories of the eight-tap block. The six-tap part has
+RM_IHPSG13_1P_256x48_c2_bm_bist in place of each 256x64, holding taps
+0-2 and 3-5, with the kit's Liberty as at eight taps.
 
 Table 5. Memories
 
@@ -369,18 +378,19 @@ u_lock / u_capture            RM_IHPSG13_1P_256x32_c2_bm_bist   phase error log
 ============================= ================================= ======================
 
 Each macro sits behind a wrapper that ties A_DLY and B_DLY to 1, holds the
-BIST inputs inactive, and holds the macro disabled while scan_en is 1. Tap k
-of phase p lies in bits 16(k mod 4) + 15 .. 16(k mod 4) of word p of the
-first macro of its bank for k < 4 and of the second for k >= 4. The host
+BIST inputs inactive, and holds the macro disabled while scan_en is 1. With
+S = TAPS/2 taps in each macro, tap k of phase p lies in bits
+16(k mod S) + 15 .. 16(k mod S) of word p of the first macro of its bank
+for k < S and of the second for k >= S. The host
 writes one coefficient at a time through the bit mask. The read access takes
 5.4 ns at the slow corner, so each macro output is captured by registers at
 its pins.
 
 The live bank is read at the phase p of the NCO whenever p steps or the
 word at its capture registers may have changed, and holds its word
-otherwise (Section 16.1). The 128-bit word is selected by bank, carried by
-one transit register toward each channel, and registered in the channel
-before the multipliers.
+otherwise (Section 16.1). The word of 16 x TAPS bits (128 or 96) is
+selected by bank, carried by one transit register toward each channel,
+and registered in the channel before the multipliers.
 
 A swap opens the incoming bank's clock gate and starts it reading the same
 phase addresses. Three cycles later the bank select changes at the address
@@ -854,6 +864,9 @@ Release Commit   Run   Changes
 2.2     6bd9772  R35   the bench's output checks (Section 17), both
                        grades signed off again; RTL, constraints, flow
                        and final DEF as in release 2.1
+3.0     --       R38   the six-tap part dimity_asrc_t6 (Section 18) from
+                       the same RTL, bench and flow; the eight-tap
+                       block's netlist and final DEF as in release 2.2
 ======= ======== ===== ==================================================
 
 Each release is rebuilt from its own commit: ``make signoff`` there builds
@@ -886,6 +899,14 @@ grades are signed off with the release bars (run R35). Release 2.1
 rebuilds from 8ef08bb and release 2.0 from 5998054. Open at
 release 2.2: the items of release 2.0 but the root trim, and mutant 32,
 which changes only power (Section 17.5).
+
+Release 3.0 adds the six-tap part (Section 18), built by the same flow
+from the same sources into a layout of its own (run R37). The eight-tap
+block's synthesis gives release 2.2's netlist unchanged, so its layout
+and final DEF are release 2.2's, and only its bench changed (run R36).
+Release 2.2 rebuilds from 6bd9772. The open items of release 2.2 hold
+for both parts, with the six-tap part's own figures, and its survivor 33
+is release 2.2's mutant 32.
 
 14 Lock-Loss Record
 ===================
@@ -1289,6 +1310,12 @@ fifth clk_bb edge after clk_ring edge k + 2. The relock after the
 silence of test=track_plus and test=track_minus is polled from the
 markers' return against the bound of Section 4.6, where release 2.1 read
 STATUS once 16 markers after it (the bench's fault bench_relock_wait).
+From release 3.0 each of these reads is also held to the rule of
+Section 4.6 over the errors that the carried states give: locked only
+after eight used markers in a row within LOCK_THRESH, and locked once
+there are. The bound of eight after the return alone had let a monitor
+that locks after four errors pass at six taps, where the shorter bank
+load moves the silence (run R36).
 
 17.4 Events at the outputs
 --------------------------
@@ -1328,3 +1355,185 @@ closes for the one edge after A, so that the pipeline starts at the same
 edge as with the correct gate, and it differs from the correct design
 only in power.
 
+18 Six-Tap Part
+===============
+
+The six-tap part, ``dimity_asrc_t6``, is the block at the requirements'
+planned six taps per phase, with their two single-port 256x48 macros per
+coefficient bank. It is built from the same RTL with TAPS at 6, is a
+level of its own with its own layout, and is signed off at 137.5 MHz with
+every target of the specification. The eight-tap block and both of its
+grades are unchanged. Ports, port names, widths, edges, pin order,
+clocks, modes, resets, registers (but ID and the tap field), pipeline
+depth, marker-to-step latency, throughput, clock regions and their gates,
+and the scan chain count are those of the eight-tap block.
+
+18.1 What differs
+-----------------
+
+Table 19 lists every difference between the two parts.
+
+Table 19. Differences of the six-tap part
+
+=============================== ======================== ========================
+Item                            Eight-tap block          Six-tap part
+=============================== ======================== ========================
+Level and name in every view    dimity_asrc              dimity_asrc_t6
+Speed grades                    137.5 and 156.25 MHz     137.5 MHz
+ID register                     0xA5C0                   0xA5C6
+Coefficient macros              4 x 1P 256x64            4 x 1P 256x48
+Coefficient word, macro, slot   128 bits, tap / 4,       96 bits, tap / 3,
+                                tap mod 4                tap mod 3
+COEF_ADDR tap field             0 to 7                   0 to 5, 6 and 7 refused
+Multipliers per channel         8                        6
+Window words per channel        5                        4
+First valid output after a      4th word advance         3rd word advance
+switch (Section 3.6)
+Cells at first synthesis,       32,875                   26,693
+7.2727 ns
+Core                            3,329.76 x 665.28 um     3,052.80 x 612.36 um
+Die                             3,343.20 x 680.40 um     3,066.24 x 627.48 um
+DAC pin pitch                   2.88 um                  10.08 um
+Spare groups                    32                       29
+=============================== ======================== ========================
+
+18.2 One RTL for both parts
+---------------------------
+
+The part is chosen by one define, DIMITY_ASRC_T6, which the design
+description of the six-tap part sets for the RTL and the bench. An
+include file maps it to the top's name, the tap count that the top's
+TAPS parameter takes by default, and the coefficient macro wrapper.
+Without the define the RTL elaborates as the eight-tap block. The top's
+name is taken from the define, rather than from a thin top that sets
+TAPS, because every instance path is then the same in both parts: the
+constraints, crossing list, flow scripts, planted faults and the bench's
+tags serve both unchanged, where a thin top would prefix every path of
+the six-tap part.
+
+In the coefficient store each macro holds TAPS/2 taps of a phase, so
+the slot, mask and macro widths follow from TAPS, a tap's macro is
+tap / (TAPS/2) and its slot tap mod (TAPS/2). The slot decodes are
+written for three or four slots. At eight taps synthesis gives release
+2.2's netlist, bit for bit, so the eight-tap layout and its final DEF
+(md5 20a5188c) stand.
+
+18.3 Outline
+------------
+
+The outline is frozen with the part's first synthesis at 7.2727 ns:
+26,693 cells with 3,518 flops, 443,946 um2 of cells with each flop at
+its scan twin's area, and 525,421 um2 of macros. At 52% this gives a
+core of 1,864,167 um2, and at 5:1 a core of 6,360 sites by 162 rows,
+3,052.80 x 612.36 um, which holds 51.85%. With the margins of the
+eight-tap block the die is 3,066.24 x 627.48 um (1,924,004 um2).
+
+The floorplan follows Section 7 at this size: the elastic buffers in the
+north corners, the capture macro on the north edge west of centre, the
+four 256x48 macros in one row centred on the south edge, 20 um apart,
+I west, Q east, and the loop and coefficient readout in the centre. The
+coefficient row is 2,445.92 um long and leaves 303 um at each end of the
+south edge, so the DAC pins take the 10.08 um pitch of the other pins
+(interface specification, Section 1.1).
+
+Figure 1 shows the final layout of the six-tap part, with the supply
+straps hidden and the spare groups marked.
+
+.. figure:: layout_t6.png
+   :width: 100%
+
+   Figure 1. Final layout of the six-tap part (run R37)
+
+18.4 Clock structure
+--------------------
+
+The trunk of Section 6.2 is shorter by about 140 um at each end, and the
+root delays are set again by the same balancing to the same nominal
+arrival. Table 20 gives the figures of the final layout.
+
+Table 20. Clock figures of the six-tap part (run R37)
+
+================================ ===================== ===========
+Figure                           Value                 Limit
+================================ ===================== ===========
+clk_bb window                    2.093 to 2.617 ns     2.0 to 2.7
+Margins to the window            93 and 83 ps          50 ps
+clk_link latest                  2.602 ns              2.7
+Skew clk_bb, clk_link, clk_ring  0.289, 0.255, 0.005   0.6
+Gated clk_bb flops               2,959 of 3,360, 88.1% 85%
+Least enable slack               4.980 ns (chan_i)     0
+Clock slew, slow corner          0.147 ns              0.20
+================================ ===================== ===========
+
+The earliest pin is a coefficient macro's clock (u_coef_b0), whose
+branch leads the registers as at eight taps. The per-region table is
+runs/clock_regions_t6.rst.
+
+18.5 Power
+----------
+
+On the workload of the bench at 137.5 MHz the six-tap part draws
+52.43 mW at the typical corner, against 59.59 mW for the eight-tap
+block, with two multipliers fewer per channel and the narrower
+coefficient word. The static drop is 0.111% on VDD, at the clk_link root
+buffer as at eight taps, and 0.065% on VSS, with the same feed points on
+the TopMetal1 straps (runs R37 and R38).
+
+18.6 Spare groups
+-----------------
+
+The same lattice and reach rule (Section 12.2) give 29 groups on this
+core: 11 columns in each half of the band, five at the north edge
+between the macros, and one at each end of the coefficient row, which
+leaves 293 um free there. Every register has a whole group within
+164.1 um, against the 175 um that the lattice is built for and the
+check's 200 um.
+
+18.7 Bench and cases
+--------------------
+
+One bench serves both parts. It includes the part's include file, takes
+the top's name and TAPS from it and derives every count that follows
+the tap count: the sums and windows of the filter, the bank loads and
+read-backs, the last tap of COEF_ADDR, the word advances before the
+first valid output after a switch, and its own sets that tell phases
+apart. At six taps it reads the case files of tests/cases/t6, which the
+model writes beside the locked eight-tap files (``model/gen_cases.py
+--taps 6``), and its register test reads the part's ID and checks that
+a COEF_DATA access at tap 6 or 7 is refused and writes nothing. At
+eight taps the twelve runs give the same logs as release 2.2's bench
+but for the simulator's closing lines, and both grades' mutant draws
+catch 28 of 30. Table 21 gives the bench's figures at each tap count
+(run R36).
+
+Table 21. Bench figures (run R36)
+
+============================ ================= ================= =================
+Figure                       Eight, 137.5 MHz  Eight, 156.25 MHz Six, 137.5 MHz
+============================ ================= ================= =================
+Twelve runs, sign-off's sum  24.8 s            27.0 s            23.5 s
+Coverage, lines and branches 99.6%, 99.5%      99.6%, 99.3%      99.5%, 99.3%
+Mutants, all and control     28 of 30, 20/20   28 of 30, 20/20   27 of 30, 20/20
+Planted faults of the bench  8 of 8 fail       8 of 8 fail       8 of 8 fail
+Phases told apart            98.0%             98.2%             97.8%
+Relock over the sweep        9 to 23 markers   (same sweep)      9 to 22 markers
+============================ ================= ================= =================
+
+The six-tap survivors are mutants 0 and 10, registers without a reset
+as at eight taps, and 33, the chan_q gate enable inverted while Q is
+on, which changes power alone (Section 17.5).
+
+18.8 Sign-off and views
+-----------------------
+
+The configuration dimity_asrc_t6 holds the limits of the six-tap part
+and runs every check of sign-off at 137.5 MHz. The own checks that apply
+run beside it: utilization, clock trees with window margins and enable
+slack, clock slew, TopMetal2 spacing, spare groups, scan shift, the
+four-state run after reset, the functional run after scan, the bench's
+assertions, its output checks and their planted faults. The proof
+against release 1.2, the abstract against release 1.2's and the
+power-event comparison with release 2.0 compare with eight-tap releases
+and stay with the eight-tap configurations. ``make PART=t6 handoff``
+writes the views under dimity_asrc_t6 with the part's own pin table in
+the integration notes.

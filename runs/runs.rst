@@ -52,6 +52,8 @@ R32   dfcd18d   sign-off     +0.448    0         +0.067    0        0     599,22
 R33   8ef08bb   sign-off     +0.448    0         +0.067    0        0     599,224    release 2.1, clean, 156 fail
 R34   ed4eec6   bench        --        --        --        --       --    --         output checks, 432-run sweep
 R35   6bd9772   sign-off     +0.448    0         +0.067    0        0     599,224    release 2.2, clean, both pass
+R36   02d2bca   bench        --        --        --        --       --    --         one bench for six and eight taps
+R37   61e4e04   sign-off     +0.802    0         +0.027    0        0     495,110    six-tap part, first layout
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
@@ -59,3 +61,6 @@ area without the macros (614,744 um2). WNS and hold of R06 are sign-off's
 (hold at the fast corner in shift mode). R07 gives the final stage's own
 figures, with hold at the fast corner. R08 gives the final stage's slow
 corner figures, and only its DRC, LVS and antenna were judged by sign-off.
+From run R37 the six-tap part's rows give its own figures at 137.5 MHz,
+with area without its macros (525,421 um2); R37's sign-off left out the
+checks that need the six-tap bench.

@@ -1,20 +1,89 @@
 # Dimity-ASRC
 
 Dimity-ASRC is the JESD204B sample-rate tracker and polyphase resampler of
-a satellite DAC interface chip, in IHP SG13G2, sold in two speed grades
-on one layout: 137.5 MHz and 156.25 MHz. Two 16-bit lanes arrive on the
-recovered link clock and are written into two elastic buffers of 512
-samples. An 8-tap, 256-phase polyphase filter per channel
-reads them on the jitter-cleaned baseband clock, steered by a 32-bit NCO
-and a proportional-plus-integral loop that holds each buffer half full
-while the far end drifts by up to 300 ppm. One I and one Q sample leave in
-every baseband cycle. The block is one flat level of about 33,000 cells and
-seven SRAMs on a 3,343 x 680 um strip, with a planned clk_bb trunk and five
-regional clock gates.
+a satellite DAC interface chip, in IHP SG13G2. Two 16-bit lanes arrive on
+the recovered link clock and are written into two elastic buffers of 512
+samples. A 256-phase polyphase filter per channel reads them on the
+jitter-cleaned baseband clock, steered by a 32-bit NCO and a
+proportional-plus-integral loop that holds each buffer half full while
+the far end drifts by up to 300 ppm. One I and one Q sample leave in
+every baseband cycle, with a planned clk_bb trunk and five regional clock
+gates.
+
+The design is built in two parts from the same sources. The eight-tap
+block, `dimity_asrc`, is one flat level of about 33,000 cells and seven
+SRAMs on a 3,343 x 680 um strip, sold in two speed grades on one layout
+(137.5 MHz and 156.25 MHz). The six-tap part, `dimity_asrc_t6`, has the
+requirements' planned six taps per phase and their 256x48 coefficient
+memories, about 27,000 cells on a 3,066 x 627 um strip, and is sold at
+137.5 MHz. The picture shows the eight-tap block; the six-tap part's is
+[doc/layout_t6.png](doc/layout_t6.png).
 
 ![Layout](doc/layout.png)
 
-## Release 2.2
+## Release 3.0
+
+Release 3.0 adds the six-tap part. One define, `DIMITY_ASRC_T6`, picks
+the part in the RTL and the bench: the top's name, TAPS and the
+coefficient macro wrapper (specification, Section 18). Every instance
+path is the same in both parts, so the constraints, crossing list, flow
+scripts, planted faults and checks serve both, and `make PART=t6 ...`
+builds and judges the six-tap part beside the eight-tap block, whose
+netlist and final DEF are release 2.2's (md5 20a5188c). `make signoff`
+builds and judges all three configurations.
+
+- The coefficient store takes its slot, mask and word widths from TAPS
+  (a tap's macro at tap / (TAPS/2), its slot at tap mod (TAPS/2)), and
+  the eight-tap synthesis gives release 2.2's netlist bit for bit.
+- The six-tap part reads ID 0xA5C6 (the eight-tap block 0xA5C0), takes
+  taps 0 to 5 and refuses COEF_DATA at taps 6 and 7, and its first valid
+  output after a channel switch comes at the third word advance, against
+  the fourth at eight taps (interface specification, Sections 1.3, 3
+  and 3.1).
+- Its outline was frozen at 52% of its first synthesis at 7.2727 ns,
+  6,360 sites by 162 rows, with the floorplan of the eight-tap block at
+  its size; the DAC pins take the 10.08 um pitch of the other pins and
+  the same lattice gives 29 spare groups (run R37).
+- One bench serves both parts, and every count that follows the tap
+  count is derived. At eight taps its logs equal release 2.2's but for
+  the simulator's closing lines, every planted fault fails as before and
+  both draws catch 28 of 30; at six taps it catches 27 of 30 (run R36).
+
+Table 1 gives the specification's targets against the six-tap part's
+figures (runs R36 to R38). The eight-tap block's table follows in the
+next section.
+
+| Target | Limit | Six-tap part, 137.5 MHz | Source |
+|---|---|---|---|
+| Power on the workload | recorded (eight-tap block 59.59 mW) | 52.43 mW | sign-off power |
+| Setup, slow, OCV | clk_bb period, 0.22 ns uncertainty | +0.802 ns | sign-off slack |
+| Hold, slow and fast, both modes | 0.05 ns uncertainty | +0.027 ns (func, fast) | sign-off slack |
+| clk_bb insertion at every flop and SRAM pin | 2.0 to 2.7 ns with derates | 2.093 to 2.617 ns | checks/clock_tree.tcl |
+| Margin to both edges of that window | at least 50 ps | 93 and 83 ps | checks/clock_tree.tcl |
+| clk_link insertion | at most 2.7 ns | 2.602 ns | checks/clock_tree.tcl |
+| Skew within each domain | at most 0.6 ns | clk_bb 0.289, clk_link 0.255, clk_ring 0.005 ns | checks/clock_tree.tcl |
+| clk_bb flops behind regional gates | at least 85% | 88.1% (2,959 of 3,360) | checks/clock_tree.tcl |
+| Gate enable setup | not negative | +4.980 ns worst (chan_i) | checks/clock_tree.tcl |
+| Clock transition at every tree pin | 0.20 ns | 0.147 ns slow, 0.077 ns fast | checks/clock_slew.tcl |
+| Lane, marker, DAC and ring budgets | 2.9, 3.3 and 20 ns | met | sign-off sdc, slack |
+| Utilization at RTL freeze | 52% | 51.85% floorplan, 53.59% placed | floorplan, checks/utilization.tcl |
+| Outline | 5:1 at 52% of the frozen netlist | 3,066.24 x 627.48 um, 1,924,004 um2 | floorplan |
+| Static IR drop per rail | 3% | VDD 0.111%, VSS 0.065% | sign-off ir |
+| Spare groups | every register within 200 um of one | 29 whole groups, worst 164.1 um | checks/spares.tcl |
+| Throughput | 1000 outputs per kcycle | 1000 | bench test=workload |
+| Cells | about 27,200 (ceiling 54,400) | 26,693 after synthesis | synthesis, sign-off size |
+| DRC, LVS, antennas | none | 0, pass, 0 | sign-off drc, lvs, antenna |
+| Coverage | 90% lines and branches | 99.5% lines, 99.3% branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 20 of 20 | sign-off mutants |
+
+The six-tap part's per-region clock table is
+[runs/clock_regions_t6.rst](runs/clock_regions_t6.rst), its first
+layout's record [runs/r37_t6_layout.rst](runs/r37_t6_layout.rst), and
+the bench's record [runs/r36_bench_taps.rst](runs/r36_bench_taps.rst).
+The die-area goal of the six-tap part joins its limits after this
+release, from the outline above.
+
+## The eight-tap block, release 2.2
 
 **Both grades signed off.** Release 2.2 is commit 6bd9772. It mends
 the bench so that the 156.25 MHz grade signs off again with the release
@@ -93,7 +162,7 @@ release 2.0.
 - `make power-breakdown` writes each grade's power by kind, unit and
   macro access from sign-off's per-instance power.
 
-Table 1 gives the workload power by kind and the memory accesses of
+Table 2 gives the workload power by kind and the memory accesses of
 both releases (runs/power_r30_*.rst and runs/power_r31_*.rst). The
 saving is claimed for the workload alone, whose phase index stands
 still for a part of its power window (design review RR-22).
@@ -109,7 +178,7 @@ still for a part of its power window (design review RR-22).
 | Coefficient reads per 1,000 cycles | 1,000 | 46.2 | 1,000 | 69.6 |
 | Buffer reads per 1,000 cycles | 1,000 | 500.1 | 1,000 | 500.2 |
 
-Table 2 gives the specification's targets against the figures of run
+Table 3 gives the specification's targets against the figures of run
 R31 at both grades, which runs R33 and R35 repeated on the same final
 DEF, beside those of release 2.0 (run R30); the mutant and coverage
 figures are release 2.2's (run R35). Run records are in
@@ -156,6 +225,22 @@ copies are [runs/clock_regions.rst](runs/clock_regions.rst) and
 `make check-handoff` compares with the rebuilt ones.
 
 ## Closed and open
+
+Closed in release 3.0:
+
+- The six-tap part at the requirements' planned tap count, with its
+  256x48 coefficient memories, its own ID and tap range, layout, views,
+  pin table and region table, from the same RTL, bench and flow (design
+  review RR-29 to RR-36, runs R36 to R38).
+- The bench's relock read is held to the lock monitor's rule over the
+  carried errors, which a monitor that locks after four markers had
+  passed at six taps, and decim is taken at the clk_link edge where the
+  link counts the marker, a fault of release 2.2's bench that the
+  six-tap sweep found at 6.8 ns (run R36).
+- Sign-off's mutant and gate-level benches leave out the file that holds
+  the top's module line; the top now writes its name out for each part,
+  where a name held in a macro had let the first six-tap draw simulate
+  the unmutated RTL (0 of 30, run R36).
 
 Closed in release 2.2:
 
@@ -264,6 +349,15 @@ Closed in release 1.0:
 
 Open and known weak:
 
+- The six-tap part is sold at 137.5 MHz alone, and its spare trial of a
+  metal-only change was not built; the spare check holds its 29 groups.
+- The six-tap part's worst hold, +0.027 ns at the fast corner in func
+  mode into a coefficient macro's data pin, is 40 ps below the eight-tap
+  block's (run R37).
+- Own checks that compare with an eight-tap release (the proof against
+  release 1.2, the abstract against release 1.2's and the power-event
+  comparison with release 2.0) run for the eight-tap configurations
+  alone. The six-tap part's power is recorded, not held to a target.
 - The assertions run in every bench run on the RTL but not in
   sign-off's gate-level or mutant runs, which simulate netlists; the
   bench's output checks answer the mutants. Removing the scan clear of a
@@ -346,7 +440,11 @@ sign-off run of its grade, including the abstract's pins against release
 check-handoff-fails` shows each check failing on a planted fault). The
 views are listed in the [integration notes](doc/integration.rst),
 Section 8. GRADE is dimity_asrc for 137.5 MHz and dimity_asrc_156m for
-156.25 MHz.
+156.25 MHz. `make PART=t6 handoff` and `make PART=t6 check-handoff` do
+the same for the six-tap part, into `build/handoff_t6/` under the name
+dimity_asrc_t6, with its own pin table and region table and one grade,
+GRADE dimity_asrc_t6 (integration notes, Section 11); its abstract is
+not compared with release 1.2's.
 
 | View | Files |
 |---|---|
@@ -371,15 +469,20 @@ faults, the check of the grade's design description, the
 flow through placement, the floorplan check and its planted faults, the
 comparison of the two grades' constraints and its planted faults, the
 equivalence proof of the placed netlist against the RTL, and sign-off's
-early checks of both grades on the placed DEF. `make signoff` rebuilds
-the layout from the RTL to the GDS and runs the whole sign-off of each
+early checks of both grades on the placed DEF, and the same for the
+six-tap part: its lock, design, bench, coverage and mutant checks, the
+bench's checks and planted faults, its flow through placement, the
+floorplan check, the proof and the early check. `make signoff` rebuilds
+both parts' layouts from the RTL to the GDS and runs the whole sign-off of each
 grade with the block's own checks at that grade's clock (utilization,
 clock trees with the window margins and enable slack, clock slew,
 TopMetal2 spacing, spare cells, scan shift, no unknown output after
 reset, functional run after scan, the proof against release 1.2,
 `make equivalence-release`, the assertions, the power-event bench and
 the bench's checks with their planted faults), then the comparison of the grades'
-constraints. `make record` writes the figures to runs/signoff.csv. `make
+constraints. The six-tap part runs the same own checks but the proof
+against release 1.2 and the power-event comparison with release 2.0,
+which compare with eight-tap releases. `make record` writes the figures to runs/signoff.csv. `make
 handoff` and `make check-handoff` follow a sign-off run, whose reports the
 constraints check reads.
 
