@@ -96,3 +96,30 @@ run.
 
    SIGNOFF FAIL dimity_asrc_t6 (not signed off): 20 passed; failed: ir; not run: lock, design,
    bench, coverage, mutants, gatesim, frozen, power, rebuilt, levels, goals, faults, record
+
+6 Recorded sign-off
+===================
+
+Once the bench served both parts (run R36, commit 02d2bca), sign-off ran
+on the same final DEF with every check, first with the release bars and
+then with ``--record``, which wrote the six-tap part's rows of
+runs/signoff.csv. The release-bar run failed only its record check,
+because no row was there yet; the recorded run passed:
+
+::
+
+   PASS  bench        17 of 17 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  mutants      2 of 2 items passed      27 of 30, control 20 of 20
+   PASS  coverage     3 of 3 items passed      lines 99.49%, branches 99.28%
+   PASS  faults       6 of 6 items passed
+   PASS  power        5 of 5 items passed      52.43 mW on test=workload, typical corner
+   PASS  ir           2 of 2 items passed      VDD 0.111%, VSS 0.065%
+   PASS  drc          3 of 3 items passed      590 KLayout rules, no marker
+   SIGNOFF PASS dimity_asrc_t6: 30 passed; not applicable: frozen, rebuilt, levels, record
+
+The make targets of the own checks (utilization, clock trees, clock
+slew, TopMetal2 spacing, spares, scan shift, four-state run, functional
+run after scan, assertions, and each check's planted faults) passed on
+this layout, and ``make PART=t6 handoff``, ``check-handoff`` and
+``check-handoff-fails`` passed against the first sign-off run.

@@ -67,3 +67,20 @@ dimity_asrc_spare_trial,setup_slack_ns,1.32024
 dimity_asrc_spare_trial,synth_cells,33646
 dimity_asrc_spare_trial,timed_endpoints,19232
 dimity_asrc_spare_trial,wire_length_um,2.20844e+06
+dimity_asrc_t6,bench_cycles,175606
+dimity_asrc_t6,bench_outputs_per_kcycle,1000
+dimity_asrc_t6,bench_window_end_ns,1.27645e+06
+dimity_asrc_t6,bench_window_start_ns,1.24009e+06
+dimity_asrc_t6,cell_area_um2,495108
+dimity_asrc_t6,core_area_um2,1.86941e+06
+dimity_asrc_t6,die_area_um2,1.924e+06
+dimity_asrc_t6,excepted_endpoints,1798
+dimity_asrc_t6,exceptions,16
+dimity_asrc_t6,hold_slack_ns,0.026876
+dimity_asrc_t6,max_delays_ns,34.5432
+dimity_asrc_t6,period_ns,7.2727
+dimity_asrc_t6,power_mw,52.4288
+dimity_asrc_t6,setup_slack_ns,0.801796
+dimity_asrc_t6,synth_cells,26686
+dimity_asrc_t6,timed_endpoints,16524
+dimity_asrc_t6,wire_length_um,1.70651e+06
