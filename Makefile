@@ -147,6 +147,41 @@ $(EQUIV_DIR)/proved: $(STAMP_DIR)/equivalence.sum
 	$(prove_equivalence)
 	touch $@
 
+# The eight-tap block's placed netlist against release 2.2's RTL, read
+# from the history, which shows that the TAPS rewrite changed nothing of
+# the block. RELEASE22_EDIT, from the environment, plants an edit in the
+# copy for the failing twin.
+RELEASE22_COMMIT = 6bd9772
+RELEASE22_SRC    = $(BUILD)/release22$(if $(RELEASE22_EDIT),_planted)
+
+.PHONY: equivalence-release22 equivalence-release22-fails
+
+equivalence-release22: private RTL_FILES := $(addprefix $(RELEASE22_SRC)/,$(RTL_FILES))
+equivalence-release22: private EQUIV_DIR  = $(RELEASE22_SRC)_equivalence
+equivalence-release22: $(PLACE_DB)
+	$(if $(PART),$(error release 2.2 is the eight-tap block; run without PART))
+	@git cat-file -e $(RELEASE22_COMMIT)^{commit} 2>/dev/null || { echo "release 2.2's commit" \
+	    "$(RELEASE22_COMMIT) is not in this clone's history, as in a shallow clone: run git fetch --unshallow"; exit 1; }
+	rm -rf $(RELEASE22_SRC)
+	mkdir -p $(RELEASE22_SRC)
+	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RELEASE22_SRC)
+	$(if $(RELEASE22_EDIT),sed -i '$(RELEASE22_EDIT)' $(RELEASE22_SRC)/rtl/reg_file.sv)
+	$(prove_equivalence)
+	@echo "equivalence-release22: the placed netlist equals release 2.2's RTL"
+
+# The same proof against a copy of release 2.2's RTL with another ID
+# must fail
+RELEASE22_PLANTED = s/BLOCK_ID = 16.hA5C0;/BLOCK_ID = 16\x27hA5C1;/
+
+equivalence-release22-fails: $(PLACE_DB)
+	@mkdir -p $(BUILD)
+	@if RELEASE22_EDIT="$(RELEASE22_PLANTED)" $(MAKE) --no-print-directory equivalence-release22 \
+	    > $(BUILD)/release22_planted.log 2>&1; then echo "the proof passed a changed ID"; exit 1; fi
+	@grep -q "equivalence not proved" $(BUILD)/release22_planted.log \
+	    || { echo "the proof failed without a verdict, see $(BUILD)/release22_planted.log"; exit 1; }
+	@grep -q "A5C1" $(BUILD)/release22_planted/rtl/reg_file.sv || { echo "the planted ID matched nothing"; exit 1; }
+	@echo "equivalence-release22-fails: the changed ID was found"
+
 # ==================================================================
 # Equivalence with release 1.2
 # ==================================================================
@@ -398,16 +433,16 @@ include flow/classes.mk
 
 SIGNOFF_DIR ?= build/signoff_full
 OWN_CHECKS   = check-utilization check-clock-tree check-clock-slew check-tm2 check-spares scan-shift xprop scan-function \
-               equivalence-release check-assertions power-events bench-checks bench-checks-fails
+               equivalence-release equivalence-release22 check-assertions power-events bench-checks bench-checks-fails
 GRADE_OWN_CHECKS = check-grade-design check-grade-sdc power-breakdown
 POWER_SOURCES    = signoff/power_sources.toml
 SIGNOFF_FAILED   = $(SIGNOFF_DIR).$(DESIGN).failed
 
-# The derivative leaves out the checks that compare with an eight-tap
-# release (the proof against release 1.2 and the power-event
+# The six-tap part leaves out the checks that compare with an eight-tap
+# release (the proofs against releases 1.2 and 2.2 and the power-event
 # comparison with release 2.0) and those of the second grade
 ifeq ($(PART),t6)
-OWN_CHECKS      := $(filter-out equivalence-release power-events,$(OWN_CHECKS))
+OWN_CHECKS      := $(filter-out equivalence-release equivalence-release22 power-events,$(OWN_CHECKS))
 GRADE_OWN_CHECKS = power-breakdown
 POWER_SOURCES    = signoff/power_sources_t6.toml
 endif

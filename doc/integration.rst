@@ -652,7 +652,10 @@ coefficient tap field), clocks, modes, resets, supply straps, layers and
 every behaviour at the ports are those of the eight-tap block, and every
 section above holds for it with the figures of this section. A loader
 must read ID (0xA5C6 on this part) before it loads coefficients
-(interface specification, Section 3.1).
+(interface specification, Section 3.1). Its coefficient banks are two
+RM_IHPSG13_1P_256x48_c2_bm_bist each, timed with the kit's Liberty as
+the 256x64 is at eight taps, and hold a 96-bit word per phase, a tap's
+macro at tap / 3 and its slot at tap mod 3 (specification, Section 18).
 
 The die is 3,066.24 um by 627.48 um. Table 13 lists its pins, made by
 ``flow/pin_table.py`` from its final DEF, and Table 14 its supply straps.

@@ -1416,7 +1416,8 @@ the slot, mask and macro widths follow from TAPS, a tap's macro is
 tap / (TAPS/2) and its slot tap mod (TAPS/2). The slot decodes are
 written for three or four slots. At eight taps synthesis gives release
 2.2's netlist, bit for bit, so the eight-tap layout and its final DEF
-(md5 20a5188c) stand.
+(md5 20a5188c) stand, and ``make equivalence-release22`` proves the
+placed eight-tap netlist equal to release 2.2's RTL.
 
 18.3 Outline
 ------------

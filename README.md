@@ -34,7 +34,10 @@ builds and judges all three configurations.
 
 - The coefficient store takes its slot, mask and word widths from TAPS
   (a tap's macro at tap / (TAPS/2), its slot at tap mod (TAPS/2)), and
-  the eight-tap synthesis gives release 2.2's netlist bit for bit.
+  the eight-tap synthesis gives release 2.2's netlist bit for bit. `make
+  equivalence-release22` proves the placed eight-tap netlist equal to
+  release 2.2's RTL, read from the history, and its twin fails on a copy
+  with another ID.
 - The six-tap part reads ID 0xA5C6 (the eight-tap block 0xA5C0), takes
   taps 0 to 5 and refuses COEF_DATA at taps 6 and 7, and its first valid
   output after a channel switch comes at the third word advance, against
