@@ -5,7 +5,8 @@
 
 # The grade's configuration sets its own files and can't be included,
 # so the trial takes the shared settings and names its own files
-include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml"]
+include = ["signoff/dimity_asrc.limits.toml", "signoff/power_sources.toml", "signoff/dimity_asrc_common.toml",
+           "signoff/dimity_asrc_coef.toml"]
 design  = "design.json"
 patience = 3
 
