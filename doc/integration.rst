@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 3.0
+Release 3.0, commit a0d88f1
 
 1 Block
 =======
@@ -25,7 +25,10 @@ limits, and Section 7 gives what differs between them at the chip.
 Release 3.0 adds the six-tap part ``dimity_asrc_t6``, a block of its
 own for the same strip, built from the same sources (Section 11).
 Every section before Section 11 describes the eight-tap block, whose
-layout, views and figures release 3.0 keeps from release 2.2.
+layout, views and figures release 3.0 keeps from release 2.2. Release
+3.0 is commit a0d88f1. Its release run R38, from a clean checkout with
+the release bars, gave SIGNOFF PASS for both eight-tap grades and for
+the six-tap part with every own check, so all three are signed off.
 Release 2.2 is commit 6bd9772. It changes the bench alone, so its
 layout, views and figures are release 2.1's, and both grades are judged
 on the same final DEF. Its release run R35, from a clean checkout with

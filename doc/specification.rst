@@ -7,8 +7,8 @@
 Dimity-ASRC Specification
 =============================
 
-Release 3.0 (Section 13): the eight-tap block in two speed grades on one
-layout (Section 15) and the six-tap part (Section 18)
+Release 3.0, commit a0d88f1 (Section 13): the eight-tap block in two
+speed grades on one layout (Section 15) and the six-tap part (Section 18)
 
 1 Design
 ========
@@ -864,7 +864,7 @@ Release Commit   Run   Changes
 2.2     6bd9772  R35   the bench's output checks (Section 17), both
                        grades signed off again; RTL, constraints, flow
                        and final DEF as in release 2.1
-3.0     --       R38   the six-tap part dimity_asrc_t6 (Section 18) from
+3.0     a0d88f1  R38   the six-tap part dimity_asrc_t6 (Section 18) from
                        the same RTL, bench and flow; the eight-tap
                        block's netlist and final DEF as in release 2.2
 ======= ======== ===== ==================================================
@@ -906,7 +906,9 @@ block's synthesis gives release 2.2's netlist unchanged, so its layout
 and final DEF are release 2.2's, and only its bench changed (run R36).
 Release 2.2 rebuilds from 6bd9772. The open items of release 2.2 hold
 for both parts, with the six-tap part's own figures, and its survivor 33
-is release 2.2's mutant 32.
+is release 2.2's mutant 32. Release 3.0 is commit a0d88f1: from a clean
+checkout the three configurations gave SIGNOFF PASS with the release bars
+and every own check (run R38).
 
 14 Lock-Loss Record
 ===================

@@ -23,6 +23,19 @@ memories, about 27,000 cells on a 3,066 x 627 um strip, and is sold at
 
 ## Release 3.0
 
+**All three configurations signed off.** Release 3.0 is commit a0d88f1.
+`make signoff SIGNOFF_ARGS=--release` from a clean checkout of that
+commit (run R38) gave SIGNOFF PASS for dimity_asrc at 137.5 MHz,
+dimity_asrc_156m at 156.25 MHz and dimity_asrc_t6, each with every own
+check, and the hand-off, its checks and every failing twin then passed
+for both parts, as did the eight-tap spare trial once its configurations
+named the coefficient macro file (commit 4e71503). The eight-tap final
+DEF is release 2.2's (md5 20a5188c)
+and the six-tap final DEF equals run R37's (md5 3243466b).
+signoff/pending is empty. Later commits change documents and run
+records only. Release 2.2 rebuilds from 6bd9772, and earlier releases
+from their commits (below).
+
 Release 3.0 adds the six-tap part. One define, `DIMITY_ASRC_T6`, picks
 the part in the RTL and the bench: the top's name, TAPS and the
 coefficient macro wrapper (specification, Section 18). Every instance
@@ -53,7 +66,7 @@ builds and judges all three configurations.
   both draws catch 28 of 30; at six taps it catches 27 of 30 (run R36).
 
 Table 1 gives the specification's targets against the six-tap part's
-figures (runs R36 to R38). The eight-tap block's table follows in the
+figures (runs R36 to R38, all repeated in R38 on the same final DEF). The eight-tap block's table follows in the
 next section.
 
 | Target | Limit | Six-tap part, 137.5 MHz | Source |
@@ -82,7 +95,8 @@ next section.
 The six-tap part's per-region clock table is
 [runs/clock_regions_t6.rst](runs/clock_regions_t6.rst), its first
 layout's record [runs/r37_t6_layout.rst](runs/r37_t6_layout.rst), and
-the bench's record [runs/r36_bench_taps.rst](runs/r36_bench_taps.rst).
+the bench's record [runs/r36_bench_taps.rst](runs/r36_bench_taps.rst)
+and the release run's [runs/r38_release.rst](runs/r38_release.rst).
 The die-area goal of the six-tap part joins its limits after this
 release, from the outline above.
 
@@ -182,9 +196,9 @@ still for a part of its power window (design review RR-22).
 | Buffer reads per 1,000 cycles | 1,000 | 500.1 | 1,000 | 500.2 |
 
 Table 3 gives the specification's targets against the figures of run
-R31 at both grades, which runs R33 and R35 repeated on the same final
-DEF, beside those of release 2.0 (run R30); the mutant and coverage
-figures are release 2.2's (run R35). Run records are in
+R31 at both grades, which runs R33, R35 and R38 repeated on the same
+final DEF, beside those of release 2.0 (run R30); the mutant and
+coverage figures are release 3.0's (run R38). Run records are in
 [runs/](runs/runs.rst). The sign-off excerpts, worst paths and power of
 this build are in [runs/r31_record.rst](runs/r31_record.rst), the
 bench's checks in [runs/r34_bench_checks.rst](runs/r34_bench_checks.rst)
@@ -218,7 +232,7 @@ and the release run's in [runs/r35_release.rst](runs/r35_release.rst).
 | Cells | about 33,000 | 33,646 after synthesis | the same | 33,443 | synthesis, sign-off size |
 | DRC, LVS, antennas | none | 0 (862 rules), pass, 0 | the same | 0, pass, 0 | sign-off drc, lvs, antenna |
 | Coverage | 90% lines and branches | 99.6% lines, 99.5% branches | 99.6%, 99.3% | 99.5%, 99.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 control | 27 of 30, 19 of 20 | 27 of 30, 19 of 20 | 27 and 26 of 30 | sign-off mutants |
+| Mutants | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 and 26 of 30 | sign-off mutants |
 
 The per-region clock tables (insertion delay, skew and enable slack at
 each regional gate, with the gated share) are hand-off items, one for
@@ -382,9 +396,11 @@ Open and known weak:
   (an estimated 1 mW) were not built (specification, Section 16.3).
 - The static drop on VDD rose to 0.087% and 0.099% at the clk_link root
   buffer beside the north edge, while the current fell (run R31).
-- Three mutants survive at both grades, which the bar allows: 0
-  (u_coef.b_men_upper not reset), 9 (u_nco.u_sync_coarse3 not reset)
-  and 32 (the chan_q gate enable inverted while Q is on). After reset
+- In release 3.0 two mutants survive at both eight-tap grades and three
+  at six taps, which the bar allows: 0 (u_coef.b_men_upper not reset),
+  9 (u_nco.u_sync_coarse3 not reset, mutant 10 at six taps) and, at six
+  taps, 33, release 2.2's mutant 32 (the chan_q gate enable inverted
+  while Q is on), which the eight-tap draws no longer pick (run R38). After reset
   the bank B gate is closed and a stale enable can start only a read
   that the next edge overwrites. After the link_active fix a pointer
   step counts only once the synchronizer holds its right value. Mutant
@@ -396,6 +412,7 @@ Open and known weak:
   R18 and R20 found it equivalent, on the same RTL and bench (run R15),
   as did run R28 at both grades and run R34; in run R35 it survived at
   both grades, so the control draws read 19 of 20 against the bar of 14.
+  In run R38 every control draw caught 20 of 20.
 - A swap switch one edge later than the simulated one lies inside the
   window that the interface specification allows and is not seen.
 - The bench's random start exists only at time zero, and its sweeps move
