@@ -6,8 +6,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# ceiling at twice the planned 33,000 cells
-cells = 66000
+# the planned 33,000 cells, which sign-off reads as the plan and allows
+# 1.5 times after synthesis
+cells = 33000
 
 [limits]
 ir_drop_pct = 3.0

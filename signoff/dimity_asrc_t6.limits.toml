@@ -6,8 +6,9 @@
 kind = "block"
 kit  = "ihp-sg13g2"
 
-# ceiling at twice the planned 27,200 cells
-cells = 54400
+# the planned 27,200 cells, which sign-off reads as the plan and allows
+# 1.5 times after synthesis
+cells = 27200
 
 [limits]
 ir_drop_pct = 3.0
@@ -68,3 +69,9 @@ output_ns = [0.0, 20.0]
 [[goal]]
 figure = "bench_outputs_per_kcycle"
 min    = 1000
+
+# Outline at RTL freeze: 52% utilization of the frozen six-tap netlist,
+# 3,066.24 x 627.48 um
+[[goal]]
+figure = "die_area_um2"
+max    = 1924100
