@@ -352,6 +352,7 @@ module dimity_asrc #(
     .clk_bb          (clk_bb),
     .clk_loop        (clk_loop),
     .rst_n           (rst_bb_sync_n),
+    .run             (run),
     .link_up         (link_up),
     .marker_toggle   (marker_toggle),
     .marker_gray     (marker_gray),

@@ -7,6 +7,7 @@ module phase_det (
   input  logic        clk_bb,
   input  logic        clk_loop,
   input  logic        rst_n,
+  input  logic        run,
   input  logic        link_up,
 
   input  logic        marker_toggle,
@@ -73,6 +74,9 @@ module phase_det (
   // The position and the NCO are sampled at the same edge. A link reset
   // clears the toggle, and its synchronizer may show that one cycle before
   // link_up falls, so a take is checked against link_up once more.
+  // The loop clock stops one edge after run falls, so both stages clear at
+  // that edge. A take left set there would complete at the next edge of
+  // the loop clock, outside tracking.
   logic [8:0] distance;
   logic [7:0] fraction;
   logic       taken;
@@ -82,8 +86,8 @@ module phase_det (
       taken <= 1'b0;
       used  <= 1'b0;
     end else begin
-      taken <= marker_accept & tracking;
-      used  <= taken & link_up;
+      taken <= marker_accept & tracking & run;
+      used  <= taken & link_up & run;
     end
   end
 
