@@ -51,7 +51,7 @@ release 2.1.
    * - DR-3
      - Independent resets break the toggle handshakes: a finished request runs again, a request sent during a reset is answered but never runs, a stale marker fires.
      - serious
-     - Each reset reaches the other domains through a synchronizer and acts there as a synchronous clear, the edge history follows the synchronized toggle while the other side is in reset, the ring answers RESET while clk_bb is in reset, and the first marker after any reset is discarded.
+     - Each reset reaches the other domains through a synchronizer and acts there as a synchronous clear, the edge history follows the synchronized toggle while the other side is in reset, the ring answers RESET while clk_bb is in reset, and the first marker after rst_link_n is discarded.
      - Bench test=resets, test=reset_sweep, test=ring and test=starve, listed by reset in Table 2.
    * - DR-4
      - Disabling one channel stops its read position, so it returns hundreds of samples behind the other, and two enable writes start the channels 11 or more cycles apart.

@@ -112,7 +112,11 @@ its first valid output at edge j + 12, where j is the (TAPS/2)-th edge at
 or after A at which the NCO's index enters a new buffer word
 (specification, Section 3.6): the fourth such edge on the eight-tap block
 and the third on the six-tap part. Channels switched by one write become
-valid together.
+valid together. After acquisition at edge h (specification, Section 4.5)
+each enabled channel gives its first valid output at j + 12, with j
+counted as in Section 3.6 of the specification from edge h + 1. A channel
+switched on at the edge that takes the acquiring marker becomes valid as
+after acquisition.
 
 1.4 Resets
 ----------
@@ -151,7 +155,9 @@ first clk_link edge after rst_link_n rises is written.
 The ring carries one transaction at a time: the host sends a request frame
 and waits for its response before the next frame enters the ring. A frame is
 five bytes on ring_in_data with ring_in_valid at 1 on five consecutive
-clk_ring edges. Table 2 gives the fields.
+clk_ring edges. Frames are separated by at least one clk_ring edge with
+ring_in_valid at 0, and no frame is longer than five bytes. Table 2 gives
+the fields.
 
 Table 2. Frame format
 
@@ -173,7 +179,7 @@ of it is forwarded) and is answered by exactly one response frame, whose
 five bytes leave on consecutive clk_ring edges. The response starts once
 the access is done, at the earliest three clk_ring cycles after the last
 request byte. A request to 0x2A that ends after fewer than five bytes is
-dropped. A shorter fragment of another node's frame is forwarded as it
+dropped. A frame of one byte 0x2A is dropped. A shorter fragment of another node's frame is forwarded as it
 came, because forwarding starts before the frame ends. A frame whose first
 byte is sampled at the edge on which a response starts is dropped.
 
@@ -185,7 +191,8 @@ Table 3. Response status
 Code   Name        Meaning
 ====== =========== ==========================================================
 0      OK          access done
-1      REFUSED     access not allowed now (Section 3.3); nothing changed
+1      REFUSED     access not allowed now (Section 3.3); read data 0, nothing
+                   changed
 2      RESET       clk_bb logic in reset; nothing done (but see Section 2.1)
 3      BAD_ADDRESS no register at this address; read data 0, nothing changed
 ====== =========== ==========================================================
@@ -263,10 +270,10 @@ Address Name            Type Reset      Fields
 0x09    FMAX_HI         RW   0x0020     integrator maximum bits 31:16
 0x0A    FMAX_LO         RW   0x0000     integrator maximum bits 15:0
 0x0B    LOCK_THRESH     RW   0x0100     lock window on abs(e), 1/256 sample
-0x0C    FREQ_NOW_HI     RO   --         frequency word in use bits 31:16;
+0x0C    FREQ_NOW_HI     RO   0x0000     frequency word in use bits 31:16;
                                         a read holds bits 15:0
-0x0D    FREQ_NOW_LO     RO   --         bits 15:0 held by the last HI read
-0x0E    PHASE_ERR       RO   --         last phase error e, saturated to 16 bits
+0x0D    FREQ_NOW_LO     RO   0x0000     bits 15:0 held by the last HI read
+0x0E    PHASE_ERR       RO   0x0000     last phase error e, saturated to 16 bits
 0x0F    FILL            RO   --         8:0 coarse buffer distance in samples
 0x10    COEF_ADDR       RW   0x0000     7:0 phase, 10:8 tap (0 to TAPS - 1),
                                         12 bank (1 = B)
@@ -313,7 +320,8 @@ apart, about 0.93 us at 137.5 MHz and 0.82 us at 156.25 MHz), so a host that
 polls STATUS learns of every loss only from this bit. Eight used markers
 are the least. After a silence that drops the lock, at up to 300 ppm,
 a host that polls STATUS from the markers' return reads locked by the
-26th used marker (specification, Section 4.6). link_active is 1 while clk_bb sees the link out of reset
+26th used marker with KP 0x2345, KI 0x0467, LOCK_THRESH 0x180 and markers
+32 samples apart (specification, Section 4.6). Lower gains relock later. link_active is 1 while clk_bb sees the link out of reset
 and the coarse pointer has stepped within the last 63 clk_bb cycles. The
 first pointer value synchronized after rst_bb_n is not a step, so
 link_active stays 0 after rst_bb_n while the link is stopped. FILL is
@@ -379,6 +387,8 @@ COEF_DATA with tap 6 or 7 (six-tap part only)       REFUSED, address kept
 BANK swap while swap_busy                           REFUSED
 BANK swap to a bank that is not valid               REFUSED
 BANK set-valid of the live bank while run is 1      done (no effect on data)
+BANK write that sets the standby bank valid and     done
+asks for the swap
 write to a read-only register                       REFUSED
 LOG_DATA_HI read in the cycle a log entry is        entry written first, read
 written                                             one cycle later, OK
@@ -399,4 +409,6 @@ Each used marker in tracking writes one 32-bit word to the log at LOG_WPTR,
 unless log_freeze is 1, and LOG_WPTR advances, wrapping from 255 to 0. Bits
 31:24 hold the sequence number of the used marker (used markers in tracking
 since rst_bb_n, modulo 256) and bits 23:0 the phase error e, sign-extended.
-With log_freeze at 1 no word is written and LOG_WPTR holds.
+With log_freeze at 1 no word is written and LOG_WPTR holds. A marker taken
+at the edge A of a CONTROL write that clears run is used or ignored, which
+is free, and one taken after A is ignored.

@@ -70,8 +70,9 @@ u_regs             clk_bb, free     registers, channel and loop gate enables,
 2.1 Clocks
 ----------
 
-The three functional clocks are asynchronous to each other. Table 2 gives
-the clocks that the constraints use at each speed grade.
+The three functional clocks are asynchronous to each other. clk_bb must
+not stop while run is 1. Table 2 gives the clocks that the constraints
+use at each speed grade.
 
 Table 2. Clocks
 
@@ -117,7 +118,7 @@ rst_bb_n    All clk_bb logic returns to its reset state: registers as in the
             log empty, NCO cleared, outputs at valid 0 and data 0. The ring
             node answers RESET while it sees clk_bb in reset, and answers an
             outstanding request once. The link side keeps writing. The first
-            marker after release is discarded.
+            marker after release is discarded or used, which is free.
 rst_link_n  Writing stops and the write counter, marker decimation and coarse
             pointer clear. clk_bb sees the link in reset, mutes both outputs
             and returns to acquisition, which restarts its count of fresh
@@ -174,7 +175,8 @@ So the window moves by 0, 1 or 2 samples in each cycle. S is F, the
 frequency word, in every cycle but one: in the cycle after a loop update S
 is F + C, where C is the proportional correction, for that cycle alone. The
 clamps of Section 4.3 keep abs(S) below 2^32, so one carry suffices. In open
-loop (CONTROL.loop_open) S is FREQ_INIT in every cycle.
+loop (CONTROL.loop_open) S is FREQ_INIT in every cycle. In open loop F is
+FREQ_INIT, and closing the loop starts from it.
 
 3.3 Filter
 ----------
@@ -233,14 +235,17 @@ Section 3.4. Two channels switched by one write become valid together.
 4.1 Markers
 -----------
 
-link_rx counts markers and uses every (decim + 1)-th. A marker that would be
+link_rx counts markers and uses every (decim + 1)-th. After rst_link_n the
+(decim + 1)-th marker is the first used one. A marker that would be
 used but arrives within 15 clk_link cycles of the previous used marker is
 ignored and not counted, so used markers are at least 16 clk_link cycles
-apart. At a used marker the write position W_m (the buffer index of the
+apart. A marker that the 15-cycle rule ignores stays due, so the next
+marker is used. After a change of decim the phase is free. At a used marker the write position W_m (the buffer index of the
 sample written with the marker) is held in Gray code and a toggle flips.
 clk_bb detects the toggle's edge after a two-stage synchronizer and takes the
 held position, which cannot change for 16 clk_link cycles. The first used
-marker after any reset is discarded.
+marker after rst_link_n is discarded, and after rst_bb_n it may be.
+rst_ring_n discards none.
 
 The toggle flips at the clk_link edge after the one that samples the
 marker. The held position is taken at the third clk_bb edge after the
@@ -262,7 +267,8 @@ I and phase P loaded at the edge before::
 
 A positive e means that the writer is ahead and the read must speed up.
 The distance at lock is therefore 256 samples at the detector, and the
-true distance is a few samples less because of the crossing's latency.
+true distance is a few samples more, because the held position is older
+than the index that it meets.
 
 4.3 Loop filter
 ---------------
@@ -280,7 +286,10 @@ On entry to tracking F is FREQ_INIT. Each used marker in tracking with the
 loop closed updates F and applies C once. Where the held position is
 taken at edge h, the products use KP and KI as they stand after edge
 h + 1, F' and C are loaded at edge h + 4, the step S = F' + C at edge
-h + 5, and S is added into P at edge h + 6 (Section 3.2).
+h + 5, and S is added into P at edge h + 6 (Section 3.2). A loop_open
+write taken at edge h + 3 or earlier cancels the update of a marker taken
+at h, and one taken later leaves it whole. Where the lower limit exceeds
+the upper, F' is the lower limit.
 
 4.4 Marker-to-step latency
 --------------------------
@@ -321,10 +330,14 @@ and P = 0, F to FREQ_INIT, and the state to tracking. The marker that
 acquires is not used by the loop. In tracking each channel refills its
 window and flushes its pipeline with valid at 0, then raises valid.
 
-The acquiring marker stands for I = W_m - 256 and P = 0 at the edge on
-which the held position is taken, so the first position loaded into the
-NCO is one step later. F follows FREQ_INIT outside tracking. The NCO holds
-in idle and runs during acquisition.
+Where the acquiring marker's held position is taken at edge h, at edge h
+the NCO loads the position one step after I = W_m - 256, P = 0. After
+acquisition at edge h each enabled channel gives its first valid output at
+j + 12, with j counted as in Section 3.6 from edge h + 1. A channel
+switched on at the edge that takes the acquiring marker becomes valid as
+after acquisition. F follows FREQ_INIT at every edge of the loop clock
+outside tracking, so with run at 0 it changes only during a LOG_DATA_HI
+read. The NCO holds in idle and runs during acquisition.
 
 A fill fault is D < 32 or D > 464 in tracking. It mutes both outputs, sets
 STATUS.reacquired and restarts acquisition, so reads never reach a word that
@@ -355,9 +368,10 @@ cycles, the bench's sweep over clk_bb periods of 6.10 to 7.40 ns and
 four seeds saw STATUS.locked read 1 between 9 and 23 used markers after
 the return at eight taps and between 9 and 22 at six (runs R34 and R36),
 counted at the first STATUS read that showed it, so one read's
-resolution (up to three markers) is included. The relock bound
-is 26 used markers: a host that polls STATUS from the return reads
-locked by then.
+resolution (up to three markers) is included. With KP 0x2345, KI 0x0467,
+LOCK_THRESH 0x180 and markers 32 samples apart the relock bound is 26 used
+markers, so a host that polls STATUS from the return reads locked by then.
+Lower gains relock later.
 
 5 Memories
 ==========
