@@ -86,14 +86,14 @@ $(PLACE_DB): $(STAMP_DIR)/place.sum
 	$(call lay_out,flow/run_place.tcl,$(PLACE_DIR))
 
 $(STAMP_DIR)/cts.sum: $(PLACE_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
-    $(addprefix flow/,run_cts.tcl checks.tcl reports.tcl clock_trunk.tcl clock_balance.tcl) FORCE
+    $(addprefix flow/,run_cts.tcl checks.tcl reports.tcl corner_rc.tcl clock_trunk.tcl clock_balance.tcl) FORCE
 	$(content_stamp)
 
 $(CTS_DB): $(STAMP_DIR)/cts.sum
 	$(call lay_out,flow/run_cts.tcl,$(CTS_DIR))
 
 $(STAMP_DIR)/groute.sum: $(CTS_DB) $(FUNC_SDC) tools/flow.mk flow/config.mk \
-    $(addprefix flow/,run_groute.tcl checks.tcl reports.tcl corners.tcl clock_trim.tcl decap.tcl) FORCE
+    $(addprefix flow/,run_groute.tcl checks.tcl reports.tcl corners.tcl corner_rc.tcl clock_trim.tcl decap.tcl) FORCE
 	$(content_stamp)
 
 $(GROUTE_DB): $(STAMP_DIR)/groute.sum
@@ -110,7 +110,7 @@ $(ROUTED_DB): $(STAMP_DIR)/droute.sum
 # when nothing misses. The margins enter its stamp however they are
 # given, the environment included.
 $(STAMP_DIR)/eco.sum: $(ROUTED_DB) $(FUNC_SDC) $(SHIFT_SDC) tools/flow.mk flow/config.mk \
-    $(addprefix flow/,run_eco.tcl checks.tcl reports.tcl corners.tcl decap.tcl) FORCE
+    $(addprefix flow/,run_eco.tcl corner_spef.tcl corner_rc.tcl checks.tcl reports.tcl corners.tcl decap.tcl) FORCE
 $(STAMP_DIR)/eco.sum: private TOOL_VERSIONS += ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
 $(STAMP_DIR)/eco.sum:
 	$(content_stamp)
@@ -147,18 +147,19 @@ $(EQUIV_DIR)/proved: $(STAMP_DIR)/equivalence.sum
 	$(prove_equivalence)
 	touch $@
 
-# The eight-tap block's placed netlist against release 2.2's RTL, read
-# from the history, which shows that the TAPS rewrite changed nothing of
-# the block. RELEASE22_EDIT, from the environment, plants an edit in the
-# copy for the failing twin.
+# The eight-tap block's RTL against release 2.2's RTL, read from the
+# history, register by register. Only the stages of the cut list of
+# release 3.1 differ, and they are cut alike in both. RELEASE22_EDIT,
+# from the environment, plants an edit in the copy for the failing
+# twin.
 RELEASE22_COMMIT = 6bd9772
-RELEASE22_SRC    = $(BUILD)/release22$(if $(RELEASE22_EDIT),_planted)
+RELEASE22_DIR    = $(BUILD)/release22$(if $(RELEASE22_EDIT),_planted)
+RELEASE22_SRC    = $(RELEASE22_DIR)/release22
+RELEASE31_CUTS   = checks/release31_cuts.txt
 
 .PHONY: equivalence-release22 equivalence-release22-fails
 
-equivalence-release22: private RTL_FILES := $(addprefix $(RELEASE22_SRC)/,$(RTL_FILES))
-equivalence-release22: private EQUIV_DIR  = $(RELEASE22_SRC)_equivalence
-equivalence-release22: $(PLACE_DB)
+equivalence-release22:
 	$(if $(PART),$(error release 2.2 is the eight-tap block; run without PART))
 	@git cat-file -e $(RELEASE22_COMMIT)^{commit} 2>/dev/null || { echo "release 2.2's commit" \
 	    "$(RELEASE22_COMMIT) is not in this clone's history, as in a shallow clone: run git fetch --unshallow"; exit 1; }
@@ -166,20 +167,23 @@ equivalence-release22: $(PLACE_DB)
 	mkdir -p $(RELEASE22_SRC)
 	git archive $(RELEASE22_COMMIT) rtl | tar -x -C $(RELEASE22_SRC)
 	$(if $(RELEASE22_EDIT),sed -i '$(RELEASE22_EDIT)' $(RELEASE22_SRC)/rtl/reg_file.sv)
-	$(prove_equivalence)
-	@echo "equivalence-release22: the placed netlist equals release 2.2's RTL"
+	$(call synthesize_words,$(RELEASE22_DIR)/release22_synth,$(addprefix $(RELEASE22_SRC)/,$(RTL_FILES)))
+	$(call synthesize_words,$(RELEASE22_DIR)/rtl_synth,$(RTL_FILES))
+	$(call cut_points,$(RELEASE22_DIR)/rtl_cut,$(RELEASE22_DIR)/rtl_synth,$(RELEASE22_DIR)/release22_synth,$(RELEASE31_CUTS))
+	$(call prove_paired,$(RELEASE22_DIR)/rtl_proof,$(RELEASE22_DIR)/rtl_cut,$(RELEASE22_DIR)/rtl_cut)
+	@echo "equivalence-release22: the RTL equals release 2.2's but for the points of $(RELEASE31_CUTS)"
 
 # The same proof against a copy of release 2.2's RTL with another ID
 # must fail
 RELEASE22_PLANTED = s/BLOCK_ID = 16.hA5C0;/BLOCK_ID = 16\x27hA5C1;/
 
-equivalence-release22-fails: $(PLACE_DB)
+equivalence-release22-fails:
 	@mkdir -p $(BUILD)
 	@if RELEASE22_EDIT="$(RELEASE22_PLANTED)" $(MAKE) --no-print-directory equivalence-release22 \
 	    > $(BUILD)/release22_planted.log 2>&1; then echo "the proof passed a changed ID"; exit 1; fi
 	@grep -q "equivalence not proved" $(BUILD)/release22_planted.log \
 	    || { echo "the proof failed without a verdict, see $(BUILD)/release22_planted.log"; exit 1; }
-	@grep -q "A5C1" $(BUILD)/release22_planted/rtl/reg_file.sv || { echo "the planted ID matched nothing"; exit 1; }
+	@grep -q "A5C1" $(BUILD)/release22_planted/release22/rtl/reg_file.sv || { echo "the planted ID matched nothing"; exit 1; }
 	@echo "equivalence-release22-fails: the changed ID was found"
 
 # ==================================================================
@@ -200,9 +204,11 @@ RELEASE12_SRC    = $(RELEASE_DIR)/release12
 RELEASE12_FILES  = $(filter-out rtl/coef_checks.sv rtl/buffer_checks.sv,$(RTL_FILES))
 
 # Release 2.1 changes the read enables of the coefficient banks and of
-# the elastic buffers on purpose. These are cut alike in both designs,
-# and the new registers that feed only them are left out.
+# the elastic buffers on purpose, and release 3.1 two stages of the
+# phase detector. These are cut alike in both designs, and the new
+# registers that feed only them are left out.
 RELEASE21_CUTS = checks/release21_cuts.txt
+RELEASE_CUTS   = $(RELEASE_DIR)/cuts.txt
 
 # Planted differences: lock_lost set on any change of the reported bit,
 # and bank A's address taken from the host for its whole access
@@ -221,7 +227,7 @@ define refute_planted
 	sed -i '$(3)' $(1)/$(2)
 	@if cmp -s $(2) $(1)/$(2); then echo "the planted edit of $(2) matched nothing"; exit 1; fi
 	$(call synthesize_words,$(1)/synth,$(addprefix $(1)/,$(RTL_FILES)))
-	$(call cut_points,$(1)/cut,$(1)/synth,$(RELEASE_DIR)/release12_synth,$(RELEASE21_CUTS))
+	$(call cut_points,$(1)/cut,$(1)/synth,$(RELEASE_DIR)/release12_synth,$(RELEASE_CUTS))
 	$(call refute_paired,$(1)/proof,$(1)/cut,$(1)/cut,$(4))
 endef
 
@@ -237,15 +243,16 @@ release12-synth:
 	@grep -q '^+++ b/rtl/' $(RELEASE_DIR)/rtl.patch || { echo "$(RELEASE12_PATCH) has no rtl/ hunk"; exit 1; }
 	patch -p1 -s --batch --no-backup-if-mismatch -d $(RELEASE12_SRC) < $(RELEASE_DIR)/rtl.patch
 	$(call synthesize_words,$(RELEASE_DIR)/release12_synth,$(addprefix $(RELEASE12_SRC)/,$(RELEASE12_FILES)))
+	cat $(RELEASE21_CUTS) $(RELEASE31_CUTS) > $(RELEASE_CUTS)
 
 # The patched copy against its own netlist, then the RTL against it
 # with the cuts in both
 equivalence-release: release12-synth
 	$(call synthesize_words,$(RELEASE_DIR)/rtl_synth,$(RTL_FILES))
 	$(call prove_paired,$(RELEASE_DIR)/release12_proof,$(RELEASE_DIR)/release12_synth,$(RELEASE_DIR)/release12_synth)
-	$(call cut_points,$(RELEASE_DIR)/rtl_cut,$(RELEASE_DIR)/rtl_synth,$(RELEASE_DIR)/release12_synth,$(RELEASE21_CUTS))
+	$(call cut_points,$(RELEASE_DIR)/rtl_cut,$(RELEASE_DIR)/rtl_synth,$(RELEASE_DIR)/release12_synth,$(RELEASE_CUTS))
 	$(call prove_paired,$(RELEASE_DIR)/rtl_proof,$(RELEASE_DIR)/rtl_cut,$(RELEASE_DIR)/rtl_cut)
-	@echo "equivalence-release: the RTL equals release 1.2's patched copy but for the points of $(RELEASE21_CUTS)"
+	@echo "equivalence-release: the RTL equals release 1.2's patched copy but for the points of $(RELEASE21_CUTS) and $(RELEASE31_CUTS)"
 
 # The same proof on copies of the RTL with a planted difference, one
 # in the lock-loss logic and one in a unit that holds cut points

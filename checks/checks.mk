@@ -21,7 +21,10 @@ FINAL_DIR  ?= $(BUILD)/final
 
 FINAL_DEF     ?= $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS     ?= $(FINAL_DIR)/$(DESIGN).gds
-FINAL_SPEF    ?= $(FINAL_DIR)/$(DESIGN).spef
+# Sign-off's own extraction of each corner, from its run of the
+# configuration (max RC at slow, min RC at fast)
+CHECK_SLOW_SPEF ?= $(SIGNOFF_DIR)/$(CHECK_CONFIG)/parasitics/slow_1p08V_125C.spef
+CHECK_FAST_SPEF ?= $(SIGNOFF_DIR)/$(CHECK_CONFIG)/parasitics/fast_1p32V_m40C.spef
 FINAL_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 PLACE_DEF     ?= $(PLACE_DIR)/$(DESIGN).def
 
@@ -83,14 +86,15 @@ check-utilization-fails:
 CLOCK_TABLE ?= $(CHECKS_DIR)/clock_regions.rst
 
 check-clock-tree:
-	$(call checked,$(CHECKS_DIR)/clock_tree_func.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	$(call checked,$(CHECKS_DIR)/clock_tree_func.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SLOW_SPEF) \
 	    CLOCK_TABLE=$(CLOCK_TABLE) $(LAYOUT_TCL) checks/clock_tree.tcl)
-	$(call checked,$(CHECKS_DIR)/clock_tree_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
+	$(call checked,$(CHECKS_DIR)/clock_tree_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(CHECK_SLOW_SPEF) \
 	    $(LAYOUT_TCL) checks/clock_tree.tcl)
 	@echo "per-region table: $(CLOCK_TABLE)"
 
-# The placed design, whose clocks have no tree yet, and the final one
-# with a clock buffer that drives nothing
+# The placed design, whose clocks have no tree yet, the final one with
+# a clock buffer that drives nothing, and the final one with a slow
+# corner's extraction that is not there
 check-clock-tree-fails:
 	$(call must_fail,$(CHECKS_DIR)/faults/clock_tree.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
 	    CLOCK_TABLE=$(CHECKS_DIR)/faults/clock_regions.rst $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb)
@@ -98,6 +102,9 @@ check-clock-tree-fails:
 	    $(LAYOUT_TCL) tests/cases/idle_clock_buffer.tcl > $(CHECKS_DIR)/faults/idle_buffer_plant.log 2>&1
 	$(call must_fail,$(CHECKS_DIR)/faults/idle_buffer.log,CLOCK_MODE=shift CHECK_DB=$(CHECKS_DIR)/faults/idle_buffer.def \
 	    $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clk_bb buffers: .* 1 without a load)
+	$(call must_fail,$(CHECKS_DIR)/faults/missing_spef.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) \
+	    CHECK_SPEF=$(CHECKS_DIR)/faults/missing.spef CLOCK_TABLE=$(CHECKS_DIR)/faults/missing_regions.rst \
+	    $(LAYOUT_TCL) checks/clock_tree.tcl,FAIL clock_tree: cannot read the parasitics)
 
 # ==================================================================
 # Clock slew
@@ -106,16 +113,19 @@ check-clock-tree-fails:
 .PHONY: check-clock-slew check-clock-slew-fails
 
 check-clock-slew:
-	$(call checked,$(CHECKS_DIR)/clock_slew_func.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
-	    $(LAYOUT_TCL) checks/clock_slew.tcl)
-	$(call checked,$(CHECKS_DIR)/clock_slew_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) CHECK_SPEF=$(FINAL_SPEF) \
-	    $(LAYOUT_TCL) checks/clock_slew.tcl)
+	$(call checked,$(CHECKS_DIR)/clock_slew_func.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) \
+	    CHECK_SPEF_SLOW=$(CHECK_SLOW_SPEF) CHECK_SPEF_FAST=$(CHECK_FAST_SPEF) $(LAYOUT_TCL) checks/clock_slew.tcl)
+	$(call checked,$(CHECKS_DIR)/clock_slew_shift.log,CLOCK_MODE=shift CHECK_DB=$(FINAL_DEF) \
+	    CHECK_SPEF_SLOW=$(CHECK_SLOW_SPEF) CHECK_SPEF_FAST=$(CHECK_FAST_SPEF) $(LAYOUT_TCL) checks/clock_slew.tcl)
 
-# The placed design, whose clocks have no tree yet
+# The placed design, whose clocks have no tree yet, and the final one
+# with the fast corner's extraction left out
 check-clock-slew-fails:
 	$(call must_fail,$(CHECKS_DIR)/faults/clock_slew.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(PLACE_DEF) \
 	    $(LAYOUT_TCL) checks/clock_slew.tcl,FAIL clock_slew func slow)
 	@grep -h "^FAIL clock_slew" $(CHECKS_DIR)/faults/clock_slew.log
+	$(call must_fail,$(CHECKS_DIR)/faults/no_fast_spef.log,GRADE=$(CHECK_GRADE) CLOCK_MODE=func CHECK_DB=$(FINAL_DEF) \
+	    CHECK_SPEF_SLOW=$(CHECK_SLOW_SPEF) $(LAYOUT_TCL) checks/clock_slew.tcl,CHECK_SPEF_FAST is not set)
 
 # ==================================================================
 # Spare cells

@@ -91,11 +91,18 @@ foreach clock $mode_clocks {
     }
 }
 
-# A named SPEF must be read; without one the placed wires are
-# estimated, which only the failing case uses
-if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
-    read_spef [readable $::env(CHECK_SPEF)]
-    puts "parasitics: extracted, $::env(CHECK_SPEF)"
+# Each corner's own extraction must be read where one is named;
+# without them the placed wires are estimated, which only the failing
+# case uses
+if {[info exists ::env(CHECK_SPEF_SLOW)] || [info exists ::env(CHECK_SPEF_FAST)]} {
+    foreach corner $corners {
+        set name CHECK_SPEF_[string toupper $corner]
+        if {![info exists ::env($name)] || $::env($name) eq ""} {
+            give_up "$name is not set"
+        }
+        read_spef -corner $corner [readable $::env($name)]
+        puts "parasitics: $corner corner, $::env($name)"
+    }
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement

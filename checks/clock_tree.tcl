@@ -90,10 +90,16 @@ if {$mode eq "func"} {
 # Parasitics
 # ==================================================================
 
+# The slow corner's own extraction (max RC) must be named and read.
+# Without one the placed wires are estimated, which only the failing
+# case on the placed design uses.
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
-if {$spef ne "" && [file readable $spef]} {
+if {$spef ne ""} {
+    if {![file readable $spef]} {
+        give_up "cannot read the parasitics $spef"
+    }
     read_spef $spef
-    puts "parasitics: extracted, $spef"
+    puts "parasitics: slow corner, $spef"
 } else {
     source $::env(PLATFORM_DIR)/setRC.tcl
     estimate_parasitics -placement
@@ -217,10 +223,6 @@ proc mean {values} {
     expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-proc spread {values} {
-    expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}
-}
-
 # Indices of the sinks that match a region, a kind or both
 proc pick {sinks {region *} {kind *}} {
     set indices {}
@@ -300,25 +302,27 @@ foreach region $regions {
 }
 
 # ==================================================================
-# Shift mode, nominal
+# Shift mode
 # ==================================================================
 
 # One scan clock on all three ports, so the three trees are timed
-# against each other
+# against each other. Skew is the latest late arrival less the
+# earliest early one, with the derates.
 if {$mode eq "shift"} {
-    unset_timing_derate
-
-    set scan_values {}
+    set scan_late  {}
+    set scan_early {}
     foreach clock $clocks {
         set registers [pick $sinks($clock) * {[fm]*}]
-        set values [at [arrivals $sinks($clock) arrival_max_rise] $registers]
-        lappend scan_values {*}$values
-        puts [format "shift    %-9s min %.3f  max %.3f  mean %.3f ns" $clock \
-            [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] [mean $values]]
+        set late_values  [at [arrivals $sinks($clock) arrival_max_rise] $registers]
+        set early_values [at [arrivals $sinks($clock) arrival_min_rise] $registers]
+        lappend scan_late {*}$late_values
+        lappend scan_early {*}$early_values
+        puts [format "shift    %-9s early %.3f to late %.3f ns, late mean %.3f ns, derated" $clock \
+            [tcl::mathfunc::min {*}$early_values] [tcl::mathfunc::max {*}$late_values] [mean $late_values]]
     }
-    set skew [spread $scan_values]
+    set skew [expr {[tcl::mathfunc::max {*}$scan_late] - [tcl::mathfunc::min {*}$scan_early]}]
     verdict [expr {$skew <= $skew_limit}] "scan_clk skew" \
-        [format "%.3f ns nominal over the three trees, limit %.1f" $skew $skew_limit]
+        [format "%.3f ns derated over the three trees, limit %.1f" $skew $skew_limit]
     exit [expr {$failures > 0}]
 }
 
@@ -385,18 +389,18 @@ set share [expr {double($gated) / $all_flops}]
 verdict [expr {$share >= $gated_share}] "gated share" [format "%d of %d clk_bb flops (%.1f%%) behind the five gates, limit %.0f%%" \
     $gated $all_flops [expr {100 * $share}] [expr {100 * $gated_share}]]
 
-# ==================================================================
-# Functional mode, nominal
-# ==================================================================
+# Skew within each domain: the latest late arrival less the earliest
+# early one, with the derates
+proc derated_skew {clock indices} {
+    expr {[tcl::mathfunc::max {*}[at $::late($clock) $indices]] - [tcl::mathfunc::min {*}[at $::early($clock) $indices]]}
+}
 
-unset_timing_derate
 foreach clock $clocks {
-    set nominal($clock) [arrivals $sinks($clock) arrival_max_rise]
     set registers [pick $sinks($clock) * {[fm]*}]
-    set values [at $nominal($clock) $registers]
-    set skew [spread $values]
-    verdict [expr {$skew <= $skew_limit}] "$clock skew" [format "%.3f ns nominal, %.3f to %.3f ns, limit %.1f" \
-        $skew [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $skew_limit]
+    set skew [derated_skew $clock $registers]
+    verdict [expr {$skew <= $skew_limit}] "$clock skew" [format "%.3f ns derated, early %.3f to late %.3f ns, limit %.1f" \
+        $skew [tcl::mathfunc::min {*}[at $early($clock) $registers]] [tcl::mathfunc::max {*}[at $late($clock) $registers]] \
+        $skew_limit]
 }
 
 # ==================================================================
@@ -407,18 +411,18 @@ set rows {}
 foreach region [concat $regions free] {
     set indices [pick $bb_sinks $region {[fm]*}]
     if {![llength $indices]} continue
-    set values [at $nominal(clk_bb) $indices]
+    set values [at $late(clk_bb) $indices]
     set gate [expr {$region eq "free" ? "none" : [get_full_name [dict get $gate_of $region]]}]
     lappend rows [list $region $gate \
         [llength [pick $bb_sinks $region flop]] [llength [pick $bb_sinks $region macro]] \
         [format %.3f [tcl::mathfunc::min {*}[at $early(clk_bb) $indices]]] \
         [format %.3f [tcl::mathfunc::max {*}[at $late(clk_bb) $indices]]] \
         [format %.3f [mean $values]] \
-        [format %.3f [spread $values]] \
+        [format %.3f [derated_skew clk_bb $indices]] \
         [expr {$region eq "free" ? "-" : $enable_slack($region)}]]
 }
 
-set header {Region Gate Flops Macros {Early min} {Late max} Mean Skew {Enable slack}}
+set header {Region Gate Flops Macros {Early min} {Late max} {Late mean} Skew {Enable slack}}
 set widths [lmap title $header {string length $title}]
 foreach row $rows {
     set widths [lmap width $widths cell $row {expr {max($width, [string length $cell])}}]
@@ -429,10 +433,12 @@ proc table_line {widths cells} {
 }
 
 set table [open $::env(CLOCK_TABLE) w]
-puts $table "The table gives the clk_bb sinks of each region at the slow corner. Early"
-puts $table "min and late max carry the 5% derates and are held to 2.0 and 2.7 ns."
-puts $table "Mean and skew are nominal. Enable slack is the setup slack at the"
-puts $table [format "gate's GATE pin with clk_bb at %s MHz (%.4g ns). All times are in ns." $::env(GRADE) $bb_period]
+puts $table "The table gives the clk_bb sinks of each region at the slow corner, on"
+puts $table "that corner's own extraction and with the 5% derates. Early min and late"
+puts $table "max are held to 2.0 and 2.7 ns. Late mean is the mean late arrival, and"
+puts $table "skew is the latest late arrival less the earliest early one. Enable slack"
+puts $table "is the setup slack at the gate's GATE pin with clk_bb at"
+puts $table [format "%s MHz (%.4g ns). All times are in ns." $::env(GRADE) $bb_period]
 puts $table ""
 puts $table [format "The earliest clk_bb pin lies %.3f ns above 2.0 ns and the latest %.3f ns" $early_margin $late_margin]
 puts $table "below 2.7 ns."

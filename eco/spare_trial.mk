@@ -46,7 +46,7 @@ $(SPARE_FINAL_GDS): $(SPARE_FINAL_DB) flow/merge_gds.py
 # ==================================================================
 
 # The trial's configuration at each grade, then the block's layout
-# checks on the trial's DEF and parasitics at that grade; every part
+# checks on the trial's DEF and that run's parasitics; every part
 # runs, and any failure fails the target. Each sub-make has a line of
 # its own, because make -n runs every line that names it.
 # $(1) the grade's configuration
@@ -54,7 +54,7 @@ define signoff_spare_grade
 	signoff run signoff/$(1)_spare_trial.toml --out $(SPARE_SIGNOFF_DIR)/$(1) \
 	    -D base=$(BUILD) -D trial=$(SPARE_TRIAL_DIR) -j $(THREADS) $(SIGNOFF_ARGS) || touch $(SPARE_SIGNOFF_DIR).failed
 	CHECK_CONFIG=$(1) $(MAKE) -k check-clock-tree check-clock-slew check-spares CHECKS_DIR=$(SPARE_TRIAL_DIR)/checks/$(1) \
-	    FINAL_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def FINAL_SPEF=$(SPARE_FINAL_DIR)/$(DESIGN).spef \
+	    FINAL_DEF=$(SPARE_FINAL_DIR)/$(DESIGN).def SIGNOFF_DIR=$(SPARE_SIGNOFF_DIR) \
 	    SPARES_USED="$$(cat $(SPARE_EDIT_DIR)/used_spares.txt)" || touch $(SPARE_SIGNOFF_DIR).failed
 
 endef

@@ -1,10 +1,14 @@
 # ------------------------------------------------------------------
 # clock_trim.tcl
-# Memory clock pins trimmed on the global routes
+# Memory clock pins and roots trimmed on the global routes
 # ------------------------------------------------------------------
 
 # Uses clock_sinks, nominal_arrival, bb_window and nominal_at of
 # reports.tcl
+
+# ==================================================================
+# Memory clocks
+# ==================================================================
 
 # The placement estimates of the clock tree stage read the memories'
 # clock wires slower than the routes do. A memory that now leads its
@@ -59,10 +63,9 @@ for {set round 0} {$round < 3} {incr round} {
 # takes the delay that leaves equal margins at both edges: whole
 # buffers first, then the size of the root's last buffer, which drives
 # the trunk's first one and so gives steps of a few tens of ps.
-set block       [ord::get_db_block]
+set block [ord::get_db_block]
 lassign [root_buffers] last_root before_root
 set trunk_pin   clk_bb_trunk_buffer_0/X
-set root_port   [$block findBTerm clk_bb]
 
 lassign $::env(CLOCK_WINDOW) window_low window_high
 lassign [bb_window] early late
@@ -98,17 +101,25 @@ lassign $best count master
 puts [format "Clock: root trim of %d buffers of %.3f ns and a last %s (%+.3f ns), for %.3f ns" \
     $count $whole $master [dict get $sizes $master] $shift]
 
-# New root buffers go in at the port, as in the clock tree stage
-set pin_box [[lindex [$root_port getBPins] 0] getBBox]
-set core    [$block getCoreArea]
-set root_x  [ord::dbu_to_microns [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]]
-set root_y  [ord::dbu_to_microns [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+# New root buffers go in at the port, as in the clock tree stage.
+# clk_link and clk_ring take as many as clk_bb, so that the one scan
+# clock of shift mode still meets three trees of one insertion delay.
+proc port_location {port} {
+    set block [ord::get_db_block]
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set core    [$block getCoreArea]
+    list [ord::dbu_to_microns [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax])}]] \
+        [ord::dbu_to_microns [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax])}]]
+}
 
 global_route -start_incremental
 replace_cell $last_root $master
-for {set index 0} {$index < $count} {incr index} {
-    insert_buffer -buffer_cell $::env(ROOT_BUFFER) -net [get_nets [[$root_port getNet] getName]] \
-        -location [list $root_x $root_y] -buffer_name clk_bb_root_trim_buffer -net_name clk_bb_root_trim_net
+foreach port {clk_bb clk_link clk_ring} {
+    set port_net [[$block findBTerm $port] getNet]
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $::env(ROOT_BUFFER) -net [get_nets [$port_net getName]] \
+            -location [port_location $port] -buffer_name ${port}_root_trim_buffer -net_name ${port}_root_trim_net
+    }
 }
 detailed_placement
 global_route -end_incremental

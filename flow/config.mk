@@ -143,9 +143,11 @@ export PAD_BUFFER      = sg13g2_buf_2
 export ROOT_BUFFER     = sg13g2_buf_4
 # Nominal mean arrival at the registers at the slow corner, with the
 # memories' clock pins 0.2 ns ahead of them. Root delays come in steps
-# of about 0.12 ns and stop short of the aim, so it lies above the
-# middle of the 2.11 to 2.57 ns window.
-export CLOCK_TARGET    = 2.46
+# of about 0.12 ns and stop short of the aim. The routes come out later
+# than the placement estimates, and the root trim on the global routes
+# can only add delay, so the aim lies a buffer below the 2.44 ns that
+# centres the window.
+export CLOCK_TARGET    = 2.30
 export MACRO_LEAD      = 0.2
 export CLOCK_TOLERANCE = 0.03
 # On the global routes the clk_bb root is trimmed to centre its

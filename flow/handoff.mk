@@ -81,10 +81,10 @@ $(HANDOFF).lef $(HANDOFF).v $(HANDOFF)_pwr.v &: $(HANDOFF_DB) flow/handoff_views
 # The router's own extraction has no corner scaling and reads about
 # 3% more capacitance than the one that sign-off runs, so the
 # parasitics come from OpenROAD's extractor, on the final DEF
-$(HANDOFF_SPEFS) &: $(HANDOFF_DB) flow/handoff_spef.tcl
+$(HANDOFF_SPEFS) &: $(HANDOFF_DB) flow/corner_spef.tcl
 	@mkdir -p $(HANDOFF_LOGS)
-	$(call logged,$(HANDOFF_LOGS)/spef.log,$(HANDOFF_ENV) FINAL_DEF=$(HANDOFF_DEF) \
-	    openroad -threads $(HANDOFF_THREADS) -exit -no_splash flow/handoff_spef.tcl)
+	$(call logged,$(HANDOFF_LOGS)/spef.log,CORNER_DEF=$(HANDOFF_DEF) CORNER_PREFIX=$(HANDOFF) CORNER_THREADS=$(HANDOFF_THREADS) \
+	    openroad -threads $(HANDOFF_THREADS) -exit -no_splash flow/corner_spef.tcl)
 
 # $(1) grade, $(2) mode
 define sdc_rule
@@ -94,12 +94,13 @@ $(HANDOFF_DIR)/$(1)_$(2).sdc: $(MODE_SDC_$(2)) $(HANDOFF_DB) flow/handoff_sdc.tc
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(grade),$(mode)))))
 
-# Per-region clk_bb table from the routed database, at each grade
+# Per-region clk_bb table from the routed database, at each grade, on
+# the slow corner's extraction of that grade's sign-off run
 # $(1) grade
 define regions_rule
 $(HANDOFF_DIR)/$(1)_clock_regions.rst: $(HANDOFF_DB) checks/clock_tree.tcl $(FUNC_SDC)
 	$$(call checked,$$(HANDOFF_LOGS)/$(1)_clock_regions.log,GRADE=$$(GRADE_$(1)) CLOCK_MODE=func CHECK_DB=$$(HANDOFF_DEF) \
-	    CHECK_SPEF=$$(HANDOFF_PARASITICS) CLOCK_TABLE=$$@ $$(LAYOUT_TCL) checks/clock_tree.tcl)
+	    CHECK_SPEF=$$(HANDOFF_SIGNOFF)/$(1)/parasitics/slow_1p08V_125C.spef CLOCK_TABLE=$$@ $$(LAYOUT_TCL) checks/clock_tree.tcl)
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(eval $(call regions_rule,$(grade))))
 

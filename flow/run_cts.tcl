@@ -20,6 +20,8 @@ read_db $::env(PLACE_DB)
 read_constraints $::env(FUNC_SDC)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
+source $flow_dir/corner_rc.tcl
+set_corner_rc {slow fast}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 

@@ -27,9 +27,10 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
 define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
 set_mode func
+source $flow_dir/corner_rc.tcl
+set_corner_rc {slow fast shift_slow shift_fast}
 set scenes {func {slow fast} shift {shift_slow shift_fast}}
 
-# Written ahead of the extraction, which drops the router's patches.
 # It stands as the stage's result unless a round follows.
 write_db $out_dir/$design.odb
 
@@ -37,10 +38,23 @@ write_db $out_dir/$design.odb
 # Timing
 # ==================================================================
 
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
+# Sign-off times the slow and fast corners on OpenROAD's extraction with
+# every capacitance scaled by 1.12 and 0.88. The window, the trim and
+# the repairs take the same files, made by OpenROAD from the DEF, since
+# this session's own extraction has no corner scaling.
+proc extract_and_read {prefix} {
+    write_def $prefix.def
+    exec env CORNER_DEF=$prefix.def CORNER_PREFIX=$prefix CORNER_THREADS=$::env(THREADS) \
+        openroad -threads $::env(THREADS) -exit -no_splash $::flow_dir/corner_spef.tcl >& $prefix.log
+    read_corners $prefix
+}
+
+proc read_corners {prefix} {
+    dict for {mode pair} $::scenes {
+        lassign $pair slow fast
+        read_spef -corner $slow ${prefix}_slow.spef
+        read_spef -corner $fast ${prefix}_fast.spef
+    }
 }
 
 # Endpoints of one check under a slack, from the end-format report
@@ -121,22 +135,25 @@ proc write_eco_summary {file figures timing} {
     close $summary
 }
 
-extract_and_read $out_dir/routed.spef
+extract_and_read $out_dir/routed
 
 # The shift port delays follow the mean clock arrival when they are
 # read, so the shift constraints come after the parasitics
 read_constraints $::env(SHIFT_SDC) -mode shift
 
-# The slower grade is timed beside, and repaired like the other modes
+# The slower grade is timed beside, and repaired like the other modes.
+# Its scenes read the typical file first, then each its corner's.
 if {$::env(BESIDE_GRADE) ne ""} {
-    read_beside_grade $out_dir/routed.spef
+    read_beside_grade $out_dir/routed_typ.spef
     dict set scenes beside {beside_slow beside_fast}
+    set_corner_rc {beside_slow beside_fast}
+    read_corners $out_dir/routed
 }
 
 set before [time_modes]
 write_eco_summary $out_dir/summary_before.txt {} $before
 
-# clk_bb window on the extracted routes
+# clk_bb window on the slow corner's extraction
 proc window_line {} {
     lassign $::env(CLOCK_WINDOW) low high
     lassign [bb_window] early late
@@ -203,10 +220,129 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 
+# Regional taps. The clock tree stage gives every clk_bb region one
+# mean arrival on the placement estimates, and neither those nor the
+# global routes' estimates rank the regions as the extraction does. With
+# a margin short here, the latest region gives up a pad buffer at its
+# tap where it has one, and else the earliest takes one more, while the
+# means spread by over three quarters of a pad's delay. Each move counts
+# at the delay that the pads show on this extraction, and the window
+# that the root trim centres is predicted from the moves.
+proc tap_pin {region} {
+    set block [ord::get_db_block]
+    if {$region eq "clk_bb"} {
+        return [[$block findInst clk_bb_free_tap] findITerm A]
+    }
+    [$block findInst u_cg_${region}.u_icg] findITerm CLK
+}
+
+# Pad buffers in front of a tap, the one that drives it first
+proc tap_pads {region} {
+    set pads {}
+    set iterm [tap_pin $region]
+    while {1} {
+        set driver [[$iterm getNet] getFirstOutput]
+        if {$driver eq "NULL" || ![string match clk_bb_pad_* [[$driver getInst] getName]]} break
+        lappend pads [$driver getInst]
+        set iterm [[$driver getInst] findITerm A]
+    }
+    return $pads
+}
+
+proc pad_delay {pad} {
+    set name [$pad getName]
+    expr {[nominal_at $name/X] - [nominal_at $name/A]}
+}
+
+if {$window_short} {
+    set sinks [clock_sinks clk_bb]
+    set means {}
+    set edges {}
+    set delays {}
+    dict for {region iterms} $sinks {
+        set values {}
+        set low {}
+        set high {}
+        foreach iterm $iterms {
+            lassign [corner_arrival $iterm slow] early late
+            lappend low $early
+            lappend high $late
+            if {![[[$iterm getInst] getMaster] isBlock]} {
+                lappend values [expr {($early + $late) / 2}]
+            }
+        }
+        dict set means $region [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
+        dict set edges $region [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
+        foreach pad [tap_pads $region] {
+            lappend delays [pad_delay $pad]
+        }
+    }
+    set pad_step [expr {[llength $delays] ? [tcl::mathop::+ {*}$delays] / [llength $delays] : 0.09}]
+
+    set removals {}
+    set additions {}
+    set moved [dict map {region mean} $means {expr {0.0}}]
+    for {set move 0} {$move < 4} {incr move} {
+        set latest   [lindex [lsort -real -stride 2 -index 1 -decreasing $means] 0]
+        set earliest [lindex [lsort -real -stride 2 -index 1 $means] 0]
+        set spread [expr {[dict get $means $latest] - [dict get $means $earliest]}]
+        if {$spread < 0.75 * $pad_step} break
+        set left [lrange [tap_pads $latest] [llength [lsearch -all -exact $removals $latest]] end]
+        if {[llength $left]} {
+            set step [expr {-[pad_delay [lindex $left 0]]}]
+            lappend removals $latest
+            set region $latest
+        } elseif {$earliest ni $removals} {
+            set step $pad_step
+            lappend additions $earliest
+            set region $earliest
+        } else {
+            break
+        }
+        dict set means $region [expr {[dict get $means $region] + $step}]
+        dict set moved $region [expr {[dict get $moved $region] + $step}]
+    }
+
+    lassign $::env(CLOCK_WINDOW) low high
+    set early 1e9
+    set late -1e9
+    dict for {region pair} $edges {
+        lassign $pair region_early region_late
+        set early [expr {min($early, $region_early + 0.95 * [dict get $moved $region])}]
+        set late  [expr {max($late, $region_late + 1.05 * [dict get $moved $region])}]
+    }
+    set shift [expr {($low + $high - $early - $late) / 2}]
+    puts [format "ECO: taps with %d pads taken out (%s) and %d put in (%s), pad delay %.3f ns" \
+        [llength $removals] $removals [llength $additions] $additions $pad_step]
+    puts [format "ECO: predicted clk_bb window %.3f to %.3f ns before the root trim, shift %+.3f ns" $early $late $shift]
+
+    foreach region $removals {
+        set tap  [tap_pin $region]
+        set pad  [lindex [tap_pads $region] 0]
+        set pad_net [$tap getNet]
+        set feed [[$pad findITerm A] getNet]
+        if {[llength [$pad_net getITerms]] != 2} {
+            error "pad buffer [$pad getName] drives more than the tap of $region"
+        }
+        $tap disconnect
+        odb::dbInst_destroy $pad
+        odb::dbNet_destroy $pad_net
+        $tap connect $feed
+    }
+    foreach region $additions {
+        set tap [tap_pin $region]
+        lassign [$tap getAvgXY] found x y
+        set name clk_bb_pad_${region}_eco
+        insert_buffer -buffer_cell $::env(PAD_BUFFER) -load_pins [list [sta::db_to_sta_pin $tap]] \
+            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name ${name}_buffer -net_name ${name}_net
+    }
+}
+
 # Root trim. The trim of the global-route stage reads the clock wires
 # a few tens of ps off the routes, so with a margin short here the
 # last two root buffers take the sizes that centre the window best on
-# the extracted routes. The repair below then sees the new clock.
+# the slow corner's extraction. The repair below then sees the new
+# clock.
 if {$window_short} {
     lassign [root_buffers] last_root before_root
     set trunk_pin   clk_bb_trunk_buffer_0/X
@@ -230,7 +366,6 @@ if {$window_short} {
     replace_cell $last_root $last_master
     puts [format "ECO: root buffers %s and %s from %s and %s, %+.3f ns for a shift of %+.3f ns" \
         $before_master $last_master $before_was $last_was $delta $shift]
-    puts "ECO: estimated [window_line]"
 }
 
 # Each mode repairs only what still misses once the mode before it
@@ -345,7 +480,7 @@ puts "ECO: $violations violations left by the router"
 
 write_db $out_dir/$design.odb
 
-extract_and_read $out_dir/eco.spef
+extract_and_read $out_dir/eco
 set after [time_modes]
 set antennas [check_antennas -report_file $out_dir/antenna.rpt]
 write_eco_summary $out_dir/summary.txt [list \

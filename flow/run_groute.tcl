@@ -29,6 +29,8 @@ set_mode shift
 define_scene shift_slow -mode shift -liberty [list $::env(SLOW_LIB) {*}$::env(MACRO_SLOW_LIBS)]
 define_scene shift_fast -mode shift -liberty [list $::env(FAST_LIB) {*}$::env(MACRO_FAST_LIBS)]
 set_mode func
+source $flow_dir/corner_rc.tcl
+set_corner_rc {slow fast shift_slow shift_fast}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_CLOCK_LAYER)-$::env(MAX_ROUTING_LAYER)
 foreach {layer adjustment} $::env(ROUTE_ADJUSTMENTS) {

@@ -31,11 +31,67 @@ set_global_routing_layer_adjustment \
 # ==================================================================
 
 # A first placement gives the flops the places that order the chains.
-# scan_en keeps its loads until the chains' own tree is built.
+# scan_en keeps its loads until the chains' own tree is built, and the
+# tie-high net until it is split below.
+set block [ord::get_db_block]
 set scan_enable [get_nets -of_objects [get_ports scan_en]]
-set_dont_touch $scan_enable
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_tiehi"} {
+        lappend tie_nets [get_nets [[[$inst findITerm L_HI] getNet] getName]]
+    }
+}
+set_dont_touch [concat $scan_enable $tie_nets]
 global_placement -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
-unset_dont_touch $scan_enable
+unset_dont_touch [concat $scan_enable $tie_nets]
+
+# Every flop without a reset, and every memory's delay pins, hang on
+# one tie-high net of synthesis. Buffered for its fanout, that net grew
+# chains of small buffers whose slew the repair leaves alone, because
+# the net is constant, and that sign-off's slew check counts. The loads
+# therefore take tie cells of their own, one for each group of up to
+# eight loads in a square of 25 um, placed at the group's centre.
+set tie_bin   25.0
+set tie_loads 8
+set tie_count 0
+foreach tie [$block getInsts] {
+    if {[[$tie getMaster] getName] ne "sg13g2_tiehi"} continue
+    set tie_net [[$tie findITerm L_HI] getNet]
+    if {$tie_net eq "NULL"} continue
+    set bins {}
+    foreach iterm [$tie_net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+        set key [expr {int([ord::dbu_to_microns $x] / $tie_bin)}],[expr {int([ord::dbu_to_microns $y] / $tie_bin)}]
+        dict lappend bins $key [list $iterm $x $y]
+    }
+    dict for {key loads} $bins {
+        for {set first 0} {$first < [llength $loads]} {incr first $tie_loads} {
+            set group [lrange $loads $first [expr {$first + $tie_loads - 1}]]
+            set name tie_high_[incr tie_count]
+            set net [odb::dbNet_create $block ${name}_net]
+            set cell [odb::dbInst_create $block [$tie getMaster] $name]
+            [$cell findITerm L_HI] connect $net
+            set sum_x 0
+            set sum_y 0
+            foreach load $group {
+                lassign $load iterm x y
+                $iterm disconnect
+                $iterm connect $net
+                incr sum_x $x
+                incr sum_y $y
+            }
+            $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+            $cell setPlacementStatus PLACED
+        }
+    }
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+}
+puts "Place: $tie_count tie-high cells for the constant loads"
 
 # Spare groups go in before the chains and the trees, whose flops
 # they join
@@ -48,6 +104,8 @@ source $flow_dir/scan_stitch.tcl
 
 buffer_ports
 global_placement -incremental -timing_driven -density $::env(PLACE_DENSITY) -random_seed $::env(PLACE_SEED)
+
+
 estimate_parasitics -placement
 repair_design
 detailed_placement

@@ -1,17 +1,16 @@
 # ------------------------------------------------------------------
-# handoff_spef.tcl
-# Parasitics of the routed block at three corners
+# corner_spef.tcl
+# Parasitics of a routed DEF at three corners
 # ------------------------------------------------------------------
 
-set out_dir $::env(HANDOFF_DIR)
-set design  $::env(DESIGN)
+set prefix $::env(CORNER_PREFIX)
 
-set_thread_count $::env(HANDOFF_THREADS)
+set_thread_count $::env(CORNER_THREADS)
 
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEFS)] {
     read_lef $lef
 }
-read_def $::env(FINAL_DEF)
+read_def $::env(CORNER_DEF)
 
 # ==================================================================
 # Extraction
@@ -24,10 +23,10 @@ read_def $::env(FINAL_DEF)
 # the extracted values, not those of the one before.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $out_dir/${design}_typ.spef
+write_spef ${prefix}_typ.spef
 
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-write_spef $out_dir/${design}_slow.spef
+write_spef ${prefix}_slow.spef
 
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-write_spef $out_dir/${design}_fast.spef
+write_spef ${prefix}_fast.spef
