@@ -78,7 +78,7 @@
       "+test=track_minus +seed=2",
       "+test=latency,swap_track",
       "+test=bank_swap +seed=3",
-      "+test=ring,stale_lock,missed_loss,lock_lost",
+      "+test=ring,stale_lock,missed_loss,lock_lost,run_stop",
       "+test=resets +seed=4 +verilator+rand+reset+2",
       "+test=reset_sweep +seed=5 +verilator+rand+reset+2",
       "+test=k9,events",

@@ -3498,6 +3498,172 @@ module tb_dimity_asrc;
   endtask
 
   // ------------------------------------------------------------------
+  // Markers taken as run falls
+  // ------------------------------------------------------------------
+
+  localparam real FLIP_MARGIN_NS = 0.05;
+
+  // A marker sampled at one clk_link edge flips its toggle at the next,
+  // and the held position is taken at the third clk_bb edge after the
+  // flip. Gives the time to set marker_now for a take at edge take, or 0
+  // where the flip would fall within FLIP_MARGIN_NS of a clk_bb edge.
+  // Called just after a falling clk_link edge.
+  function automatic bit plan_take_at(input longint take, output real set_time);
+    real    earliest;
+    real    latest;
+    real    flip;
+    longint ahead;
+    earliest = edge_time(take - 3);
+    latest = edge_time(take - 2);
+    ahead = longint'($ceil((earliest - link.last_edge_time) / period_link));
+    flip = link.last_edge_time + real'(ahead) * period_link;
+    set_time = flip - 1.75 * period_link;
+    return flip - earliest >= FLIP_MARGIN_NS && latest - flip >= FLIP_MARGIN_NS &&
+           set_time > $realtime;
+  endfunction
+
+  function automatic string edge_name(input longint edge_count, input longint stop_edge);
+    if (edge_count == stop_edge)
+      return "A";
+    return $sformatf("A %0s %0d", edge_count < stop_edge ? "-" : "+",
+                     edge_count < stop_edge ? stop_edge - edge_count : edge_count - stop_edge);
+  endfunction
+
+  // One marker taken at edge A + offset, where A takes the CONTROL write
+  // that clears run, and then the loop clock reopened by a LOG_DATA_HI
+  // read with run at 0 or by run rising. A marker taken before A is
+  // logged at once and one taken after A never. Whatever LOG_WPTR and
+  // PHASE_ERR read in idle must hold through the reopening.
+  task automatic run_stop_round(input int offset, input bit by_restart);
+    logic [15:0] status;
+    logic [15:0] pointer_before;
+    logic [15:0] error_before;
+    logic [15:0] pointer_idle;
+    logic [15:0] error_idle;
+    logic [15:0] pointer_after;
+    logic [15:0] error_after;
+    logic [31:0] word;
+    longint      stop_edge;
+    longint      take_edge;
+    longint      lock_edge;
+    real         set_time;
+    real         flip;
+    bit          planned;
+    bit          close;
+    int          used_before;
+    int          newest;
+    string       what;
+
+    what = $sformatf("run stop, marker at %0s, %0s", edge_name(offset, 0),
+                     by_restart ? "restart" : "log read");
+
+    // locked, then no markers for 60 cycles. The link stalls for three
+    // samples meanwhile, so that the marker's error is about -768 and
+    // stands apart from the errors near 0 of the locked loop.
+    read_status(status);
+    if (!status[S_LOCKED] || !status[S_TRACKING])
+      fail($sformatf("[run_stop] %s: STATUS 0x%04x before the stop", what, status));
+    link.markers_on = 0;
+    link.stall_left = 3;
+    wait_bb(60);
+    ring.read(LOG_WPTR, pointer_before);
+    ring.read(PHASE_ERR, error_before);
+
+    // edge A, later where the flip would fall close to a clk_bb edge
+    @(negedge clk_link);
+    stop_edge = bb_edge + 120;
+    planned = plan_take_at(stop_edge + offset, set_time);
+    for (int tries = 0; tries < 20 && !planned; tries++) begin
+      stop_edge += 50;
+      planned = plan_take_at(stop_edge + offset, set_time);
+    end
+    if (!planned)
+      fail($sformatf("[run_stop] %s: no clk_link edge clear of the clk_bb edges near A", what));
+
+    used_before = used_markers;
+    fork
+      write_at(CONTROL, 16'h0000, stop_edge);
+      begin
+        #(set_time - $realtime);
+        link.marker_now = 1;
+      end
+    join
+
+    // the take edge from the flip, as the scoreboard plans it
+    flip = used_flip[(used_markers - 1) % MARKERS];
+    take_edge = edge_after(flip, close) + 2;
+    if (used_markers != used_before + 1 || flip < 0.0 || close || take_edge != stop_edge + offset)
+      fail($sformatf("[run_stop] %s: marker taken at %0s, %0d used markers since the plan%0s",
+                     what, edge_name(take_edge, stop_edge), used_markers - used_before,
+                     close ? ", flip close to an edge" : ""));
+
+    // idle
+    wait_bb(40);
+    ring.read(LOG_WPTR, pointer_idle);
+    ring.read(PHASE_ERR, error_idle);
+
+    // reopened
+    newest = (int'(pointer_before[7:0]) + 255) % 256;
+    if (by_restart) begin
+      ring.write(CONTROL, RUN);
+      wait_bb(100);
+      ring.read(LOG_WPTR, pointer_after);
+      ring.read(PHASE_ERR, error_after);
+      read_log(newest, 2);
+    end else begin
+      read_log(newest, 2);
+      ring.read(LOG_WPTR, pointer_after);
+      ring.read(PHASE_ERR, error_after);
+    end
+
+    // logged at once before A, never after it, either way at A
+    if (offset < 0 ? pointer_idle[7:0] != pointer_before[7:0] + 8'd1 :
+        offset > 0 ? pointer_idle[7:0] != pointer_before[7:0] :
+        8'(pointer_idle[7:0] - pointer_before[7:0]) > 8'd1)
+      fail($sformatf("[run_stop] %s: LOG_WPTR 0x%04x in idle, 0x%04x before the stop", what,
+                     pointer_idle, pointer_before));
+    if (pointer_idle[7:0] == pointer_before[7:0]) begin
+      if (error_idle != error_before)
+        fail($sformatf("[run_stop] %s: PHASE_ERR 0x%04x in idle with no entry logged, 0x%04x before the stop",
+                       what, error_idle, error_before));
+    end else begin
+      // the stall puts this marker at least a sample behind
+      word = log_words[(newest + 1) % 256];
+      if (word[31:24] != log_words[newest][31:24] + 8'd1 || log_error(word) > -256 ||
+          error_idle != 16'(saturate16(log_error(word))))
+        fail($sformatf("[run_stop] %s: log entry %0d 0x%08x after 0x%08x, PHASE_ERR 0x%04x in idle",
+                       what, (newest + 1) % 256, word, log_words[newest], error_idle));
+    end
+    if (pointer_after != pointer_idle || error_after != error_idle)
+      fail($sformatf("[run_stop] %s: LOG_WPTR 0x%04x and PHASE_ERR 0x%04x after the %0s, 0x%04x and 0x%04x in idle",
+                     what, pointer_after, error_after, by_restart ? "restart" : "log read",
+                     pointer_idle, error_idle));
+    $display("%s: taken at %0s, flip %0.3f ns after edge %0s; LOG_WPTR 0x%04x, 0x%04x in idle, 0x%04x after; PHASE_ERR 0x%04x, 0x%04x, 0x%04x",
+             what, edge_name(take_edge, stop_edge), flip - edge_time(take_edge - 3),
+             edge_name(take_edge - 3, stop_edge), pointer_before, pointer_idle, pointer_after,
+             error_before, error_idle, error_after);
+
+    // back to lock
+    if (!by_restart)
+      ring.write(CONTROL, RUN);
+    link.markers_on = 1;
+    wait_locked(6000, what, lock_edge);
+  endtask
+
+  // The channels and their banks have clocks of their own, so the loop
+  // runs alone and no bank is loaded.
+  task automatic test_run_stop();
+    longint lock_edge;
+    start_run(300.0, 32);
+    configure_loop(16'd16384, 16'd4096, 32'h0, 16'h0180);
+    ring.write(CONTROL, RUN);
+    wait_locked(6000, "run stop", lock_edge);
+    for (int by_restart = 0; by_restart < 2; by_restart++)
+      for (int offset = 1; offset >= -1; offset--)
+        run_stop_round(offset, by_restart);
+  endtask
+
+  // ------------------------------------------------------------------
   // Sustained workload
   // ------------------------------------------------------------------
 
@@ -3585,6 +3751,7 @@ module tb_dimity_asrc;
       "stale_lock":  test_stale_lock();
       "missed_loss": test_missed_loss();
       "lock_lost":   test_lock_lost();
+      "run_stop":    test_run_stop();
       default:       fail($sformatf("unknown test %s", name));
     endcase
   endtask
