@@ -58,10 +58,11 @@ equivalence: $(EQUIV_DIR)/proved
 
 # A stage runs again when the content of its inputs, the tools, the
 # command-line settings or the grade that it is built for change, not
-# their dates. Sign-off's own arguments build nothing.
+# their dates. Sign-off's own arguments, with every word of their
+# value, build nothing.
 define content_stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(filter-out SIGNOFF_ARGS=%,$(MAKEOVERRIDES)) GRADE=$(GRADE)'; } | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(TOOL_VERSIONS) $(filter-out SIGNOFF_ARGS=% -%,$(MAKEOVERRIDES)) GRADE=$(GRADE)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
