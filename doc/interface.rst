@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 3.0, commit a0d88f1, two parts: the eight-tap block ``dimity_asrc`` at 137.5 MHz
+Release 3.1, commit RELEASE31, two parts: the eight-tap block ``dimity_asrc`` at 137.5 MHz
 and 156.25 MHz, and the six-tap part ``dimity_asrc_t6`` at 137.5 MHz
 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
@@ -30,18 +30,11 @@ alone. clk_bb runs at 137.5 MHz (7.2727 ns) or at 156.25 MHz
 (6.4 ns), and clk_link at the rate of clk_bb within 300 ppm, constrained
 at 7.2705 ns and 6.398 ns. clk_ring and the budgets are the same at both
 grades. Every behaviour below is counted in clock edges and holds at both
-grades. Release 2.1 changes no port, register or behaviour of release 2.0
-(commit 5998054, which still rebuilds its own layout with ``make
-signoff``), nor any cycle in which an output or a register answer
-changes. It reads the memories less often inside the block
-(specification, Section 16). Release 2.0 changed nothing here against
-release 1.3 (commit d5484eb). Release 2.2 changes nothing of release
-2.1 (commit 8ef08bb). It states when the first valid output follows a
-channel switch (Section 1.3) and the relock bound after a silence
-(Section 3), which release 2.1's RTL already meets. Release 3.0 adds the
-six-tap part and changes nothing of the eight-tap block (release 2.2,
-commit 6bd9772). What is closed and
-open in each release is listed in the specification, Section 13.
+grades. Release 3.1 changes no port or register. Its phase detector
+ignores a marker taken after the CONTROL write that clears run, which
+release 3.0 logged at the next edge of the loop clock (Section 3.4).
+Each release and what it changed are listed in the specification,
+Section 13.
 
 Table 1. Ports
 
@@ -243,8 +236,8 @@ Registers are 16 bits wide at 8-bit addresses, clocked by clk_bb and cleared
 by rst_bb_n. Table 4 is the register map. Unlisted addresses answer
 BAD_ADDRESS. A write to a read-only register answers REFUSED. Fields marked
 (1.2) are new or changed in release 1.2, and every other field is as in
-release 1.0. Releases 1.3, 2.0, 2.1 and 2.2 change no field. Release 3.0
-gives the six-tap part its own ID value and tap range.
+release 1.0. Releases 1.3, 2.0, 2.1, 2.2 and 3.1 change no field.
+Release 3.0 gives the six-tap part its own ID value and tap range.
 
 Table 4. Register map
 

@@ -467,15 +467,18 @@ the channel taps are padded so that every gate's clock pin sees the same
 arrival.
 
 The insertion delay of clk_bb is 2.0 to 2.7 ns at every flop and macro
-clock pin, judged at the slow corner with the late derate against 2.7 ns
-and the early derate against 2.0 ns. From release 1.3 every pin keeps a
-margin of at least 50 ps to both edges, so that a later grade or an ECO
-can move the tree a little without leaving the window. With the derates
-applied to the whole insertion delay, a margin m bounds the nominal
-arrivals to (2.0 + m) / 0.95 through (2.7 - m) / 1.05, which is 2.158 to
-2.524 ns for 50 ps. The skew within each domain is at most 0.6 ns, and
-registers on port paths stay within 300 ps of their mean (500 ps with
-macros).
+clock pin, judged at the slow corner on that corner's own extraction
+(the platform's rules with every capacitance 1.12 times nominal, as
+sign-off takes it), with the late derate against 2.7 ns and the early
+derate against 2.0 ns. Every pin keeps a margin of at least 50 ps to
+both edges, so that a later grade or an ECO can move the tree a little
+without leaving the window. With the derates applied to the whole
+insertion delay, a margin m bounds the nominal arrivals to
+(2.0 + m) / 0.95 through (2.7 - m) / 1.05, which is 2.158 to 2.524 ns
+for 50 ps. The skew within each domain is the latest late arrival less
+the earliest early one on the same extraction, at most 0.6 ns, which the
+margins alone keep for clk_bb. Registers on port paths stay within
+300 ps of their mean (500 ps with macros).
 
 The memories' clock pins lead their capture registers by 0.2 ns nominal.
 The lead helps both the read, whose access of 5.2 to 5.6 ns at the slow
@@ -505,19 +508,27 @@ constraints. The margins are those of the clock tree check on the same
 extraction, and the hold cells those of the clock tree stage. Sign-off
 gives the 0.2 ns layout +0.465 ns on the buffer read at 6.4 ns.
 
-The clock tree stage adds root delay in whole buffers of about 0.12 ns
-and stops short of its aim. On the global routes the clk_bb arrivals are
-measured as the clock tree check judges them, and the root is trimmed to
-leave equal margins at both edges: whole root buffers first, then the
-size of the root's last buffer, which drives the trunk's first one and
-so moves every arrival by -34 to +50 ps. The extracted layout lands
-within about 50 ps of that estimate. From release 2.1 the ECO stage
-measures the window again on the extracted routes, and where a margin
-is under 60 ps it sizes the last two root buffers for the best centred
-window and routes their nets again. On release 2.1's layout the global
-routes read margins of 66 and 57 ps, the extraction 113 and 29 ps, and
-the trim (a buf_8 and a buf_16 for a buf_4 and a buf_8) gave 85 and
-60 ps (run R31).
+The clock tree stage estimates the wires of the slow corner with the
+same 1.12 on their capacitance. It pads the quicker regions' taps so
+that every region's registers share one mean arrival, and adds root
+delay in whole buffers of about 0.12 ns up to 2.30 ns, a buffer below
+the 2.44 ns mean that centres the window, since the routes come out
+later than the placement estimates. On the global routes the window is
+measured as the clock tree check judges it, and the root takes the
+delay that leaves equal margins at both edges: whole root buffers
+first, which clk_link and clk_ring take as well, then the size of the
+root's last buffer, which drives the trunk's first one.
+
+The ECO stage measures the window again on the slow corner's
+extraction, made by OpenROAD from the routed DEF as sign-off makes it.
+Where a margin is under 60 ps, the latest region gives up one pad buffer
+at its tap, and else the earliest region takes one, while the regions'
+means spread by more than three quarters of a pad's delay (about
+0.11 ns), because neither estimate ranks the regions as the extraction
+does. The last two root buffers then take the sizes that centre the
+window predicted from those moves, and the changed clock nets are
+routed again. The integration notes give the windows of the final
+layouts (Tables 7 and 15).
 
 The trees below the taps are built without the memories' clock pins.
 Each memory clock pin then joins its tree through a buffer of its own,
@@ -529,10 +540,10 @@ block drives nothing.
 
 clk_link enters at the centre of the north edge and its tree reaches both
 buffers' write sides. clk_ring enters at the east edge and clocks only the
-ring node. Both trees are built to the same nominal 2.3 ns as clk_bb,
-because in shift the three trees carry one clock and their paths and port
-registers are timed against each other. clk_link's insertion delay is at
-most 2.7 ns.
+ring node. Both trees are built to the same mean as clk_bb and take the
+same root buffers of the trim, because in shift the three trees carry
+one clock and their paths and port registers are timed against each
+other. clk_link's insertion delay is at most 2.7 ns.
 
 7 Floorplan
 ===========
@@ -639,10 +650,13 @@ The four 256x64 coefficient macros and their three gaps of 20 um take
 edge for the DAC pins, on the 2.88 um pitch that the interface gives.
 
 The RTL is frozen at commit 51e6725. A later RTL change needs a reason
-from a report, a review finding or a failing test. One change has been
-made since: STATUS.link_active counts coarse pointer steps only from the
+from a report, a review finding or a failing test. Two changes have been
+made since. STATUS.link_active counts coarse pointer steps only from the
 second cycle with the link seen out of reset, because the failing bench
 run test=starve showed it reading 1 after rst_bb_n with the link stopped.
+The phase detector's take and used stages clear with run (Section 17.6),
+because test=run_stop showed a marker taken as run fell logged at the
+next edge of the loop clock.
 Release 1.3 adds the lock-loss record of Section 14, which release 1.2 had
 made in metal. Release 2.0 synthesizes the same RTL at 6.4 ns into 33,443
 cells, against 32,898 at 7.2727 ns. The outline is frozen
@@ -659,8 +673,8 @@ slow and the fast corner and in both modes. This holds at the clock ports
 and their first buffers, along the clk_bb trunk, at the regional gates and
 every tree buffer, and at every flop and macro clock pin. Both SDC files
 set the limit with set_max_transition -clock_path on every clock of their
-mode, and the block's own check measures it on the final layout with its
-extracted parasitics.
+mode, and the block's own check measures it on the final layout with each
+corner's own extraction from the sign-off run.
 
 Table 10 gives the clock pins that the trees drive, as the kit's Liberty
 characterizes them at the slow corner.
@@ -881,6 +895,10 @@ Release Commit   Run   Changes
 3.0     a0d88f1  R38   the six-tap part dimity_asrc_t6 (Section 18) from
                        the same RTL, bench and flow; the eight-tap
                        block's netlist and final DEF as in release 2.2
+3.1     RELEASE31 R41  a marker taken after run falls is ignored
+                       (Section 17.6), the clock window judged on the
+                       slow corner's extraction (Section 6.2), new
+                       layouts of both parts; pins and outlines as before
 ======= ======== ===== ==================================================
 
 Each release is rebuilt from its own commit: ``make signoff`` there builds
@@ -923,6 +941,15 @@ for both parts, with the six-tap part's own figures, and its survivor 33
 is release 2.2's mutant 32. Release 3.0 is commit a0d88f1: from a clean
 checkout the three configurations gave SIGNOFF PASS with the release bars
 and every own check (run R38).
+
+Release 3.1 mends the phase detector (Section 17.6), judges the clock
+window, clk_link's bound, skew and the region tables on the slow
+corner's own extraction, and closes new layouts of both parts on it
+(Section 6.2, run R39). Ports, registers, pins, outlines, floorplans,
+grids, regions and spare lattices are those of release 3.0. Release
+3.0 rebuilds from a0d88f1. Release 3.1 is commit RELEASE31: from a clean
+checkout the three configurations gave SIGNOFF PASS with the release
+bars and every own check (run R41).
 
 14 Lock-Loss Record
 ===================
@@ -1371,6 +1398,23 @@ closes for the one edge after A, so that the pipeline starts at the same
 edge as with the correct gate, and it differs from the correct design
 only in power.
 
+17.6 Markers taken as run falls
+-------------------------------
+
+The phase detector clears its take and used stages at the edge that
+sees run low, the last edge of the loop clock (Section 6.1), so that no
+stage left set behind the closed gate completes at the next edge of that
+clock, which a LOG_DATA_HI read with run at 0 or run rising supplies,
+outside tracking (interface specification, Section 3.4). test=run_stop,
+the last test of the ring entry, locks the loop at 300 ppm and takes
+one marker at edge A + 1, A and A - 1 of the CONTROL write that clears
+run, with the reopening by a log read and by a restart for each. A
+marker after A must leave LOG_WPTR and PHASE_ERR as they were, one at
+A - 1 must be logged at once, and nothing may change at the reopening.
+It fails four of its six rounds on the RTL before the mend, at both tap
+counts and both periods, and the planted fault run_stop_used takes the
+mend of the used stage back.
+
 18 Six-Tap Part
 ===============
 
@@ -1430,10 +1474,10 @@ the six-tap part.
 In the coefficient store each macro holds TAPS/2 taps of a phase, so
 the slot, mask and macro widths follow from TAPS, a tap's macro is
 tap / (TAPS/2) and its slot tap mod (TAPS/2). The slot decodes are
-written for three or four slots. At eight taps synthesis gives release
-2.2's netlist, bit for bit, so the eight-tap layout and its final DEF
-(md5 20a5188c) stand, and ``make equivalence-release22`` proves the
-placed eight-tap netlist equal to release 2.2's RTL.
+written for three or four slots. At eight taps the RTL equals release
+2.2's but for the two phase-detector stages of Section 17.6, which ``make
+equivalence-release22`` proves register by register with those two cut
+alike in both (checks/release31_cuts.txt).
 
 18.3 Outline
 ------------
@@ -1459,7 +1503,7 @@ straps hidden and the spare groups marked.
 .. figure:: layout_t6.png
    :width: 100%
 
-   Figure 1. Final layout of the six-tap part (run R37)
+   Figure 1. Final layout of the six-tap part (run R39)
 
 18.4 Clock structure
 --------------------
@@ -1468,23 +1512,24 @@ The trunk of Section 6.2 is shorter by about 140 um at each end, and the
 root delays are set again by the same balancing to the same nominal
 arrival. Table 20 gives the figures of the final layout.
 
-Table 20. Clock figures of the six-tap part (run R37)
+Table 20. Clock figures of the six-tap part (run R40)
 
 ================================ ===================== ===========
 Figure                           Value                 Limit
 ================================ ===================== ===========
-clk_bb window                    2.093 to 2.617 ns     2.0 to 2.7
-Margins to the window            93 and 83 ps          50 ps
-clk_link latest                  2.602 ns              2.7
-Skew clk_bb, clk_link, clk_ring  0.289, 0.255, 0.005   0.6
-Gated clk_bb flops               2,959 of 3,360, 88.1% 85%
-Least enable slack               4.980 ns (chan_i)     0
-Clock slew, slow corner          0.147 ns              0.20
+clk_bb window                    2.081 to 2.621 ns     2.0 to 2.7
+Margins to the window            81 and 79 ps          50 ps
+clk_link latest                  2.609 ns              2.7
+Skew clk_bb, clk_link, clk_ring  0.541, 0.463, 0.240   0.6
+Gated clk_bb flops               2,958 of 3,358, 88.1% 85%
+Least enable slack               4.950 ns (chan_i)     0
+Clock slew, slow corner          0.169 ns              0.20
 ================================ ===================== ===========
 
-The earliest pin is a coefficient macro's clock (u_coef_b0), whose
-branch leads the registers as at eight taps. The per-region table is
-runs/clock_regions_t6.rst.
+The figures are taken on the slow corner's own extraction with the
+derates (Section 6.2). The earliest pin is a coefficient macro's clock
+(u_coef_a1), whose branch leads the registers as at eight taps. The
+per-region table is runs/clock_regions_t6.rst.
 
 18.5 Power
 ----------

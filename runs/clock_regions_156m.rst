@@ -3,34 +3,37 @@
 .. Per-region clk_bb table of the 156.25 MHz grade
 .. ====================================================================
 
-===============================================
+=====================================
 clk_bb Region Table, 156.25 MHz Grade
-===============================================
+=====================================
 
-Release 2.1. This table was written by checks/clock_tree.tcl (make
-check-clock-tree with CHECK_CONFIG=dimity_asrc_156m, and make handoff)
-on the routed database of release 2.1, run R31, at the slow corner, and
-is copied here unchanged below this paragraph. Insertion, skew and the
-gated share (3,602 of 4,005 clk_bb flops, 89.9%) are those of the
-137.5 MHz grade's table, since the layout is one. Each enable loses
-exactly 0.873 ns against that table and keeps at least 3.78 ns of setup
-slack at 6.4 ns.
+Release 3.1. This table was written by checks/clock_tree.tcl (make
+check-clock-tree with CHECK_CONFIG=dimity_asrc_156m, and make handoff) on the
+routed database of the eight-tap block, run R40, on sign-off's
+extraction of the slow corner, and is copied here unchanged below this
+paragraph. The 137.5 MHz grade's table (clock_regions.rst) differs only in the enable
+slack, by the 0.873 ns between the two periods. The five gates hold
+3,604 of the 4,009 clk_bb flops (89.9%, against the specification's
+85%), spare flops included. The coef_a and coef_b gates take their
+enables from the coefficient store (u_coef.gate_en[0] and [1]).
 
-The table gives the clk_bb sinks of each region at the slow corner. Early
-min and late max carry the 5% derates and are held to 2.0 and 2.7 ns.
-Mean and skew are nominal. Enable slack is the setup slack at the
-gate's GATE pin with clk_bb at 156.25 MHz (6.4 ns). All times are in ns.
+The table gives the clk_bb sinks of each region at the slow corner, on
+that corner's own extraction and with the 5% derates. Early min and late
+max are held to 2.0 and 2.7 ns. Late mean is the mean late arrival, and
+skew is the latest late arrival less the earliest early one. Enable slack
+is the setup slack at the gate's GATE pin with clk_bb at
+156.25 MHz (6.4 ns). All times are in ns.
 
-The earliest clk_bb pin lies 0.085 ns above 2.0 ns and the latest 0.060 ns
+The earliest clk_bb pin lies 0.080 ns above 2.0 ns and the latest 0.078 ns
 below 2.7 ns.
 
-====== ================= ===== ====== ========= ======== ===== ===== ============
-Region Gate              Flops Macros Early min Late max Mean  Skew  Enable slack
-====== ================= ===== ====== ========= ======== ===== ===== ============
-chan_i u_cg_chan_i.u_icg 1343  1      2.085     2.528    2.389 0.212 4.159
-chan_q u_cg_chan_q.u_icg 1344  1      2.141     2.589    2.444 0.212 3.977
-coef_a u_cg_coef_a.u_icg 160   2      2.190     2.640    2.506 0.209 3.784
-coef_b u_cg_coef_b.u_icg 160   2      2.170     2.586    2.452 0.179 3.998
-loop   u_cg_loop.u_icg   595   1      2.134     2.585    2.432 0.216 4.435
-free   none              403   0      2.222     2.535    2.403 0.075 -
-====== ================= ===== ====== ========= ======== ===== ===== ============
+====== ================= ===== ====== ========= ======== ========= ===== ============
+Region Gate              Flops Macros Early min Late max Late mean Skew  Enable slack
+====== ================= ===== ====== ========= ======== ========= ===== ============
+chan_i u_cg_chan_i.u_icg 1343  1      2.171     2.551    2.533     0.380 3.937
+chan_q u_cg_chan_q.u_icg 1344  1      2.199     2.587    2.563     0.388 4.031
+coef_a u_cg_coef_a.u_icg 161   2      2.080     2.525    2.514     0.445 4.014
+coef_b u_cg_coef_b.u_icg 161   2      2.089     2.540    2.521     0.452 3.8
+loop   u_cg_loop.u_icg   595   1      2.111     2.563    2.536     0.451 4.406
+free   none              405   0      2.304     2.622    2.584     0.318 -
+====== ================= ===== ====== ========= ======== ========= ===== ============

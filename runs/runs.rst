@@ -55,6 +55,8 @@ R35   6bd9772   sign-off     +0.448    0         +0.067    0        0     599,22
 R36   02d2bca   bench        --        --        --        --       --    --         one bench for six and eight taps
 R37   61e4e04   sign-off     +0.802    0         +0.027    0        0     495,108    six-tap part, first layout
 R38   a0d88f1   sign-off     +0.802    0         +0.027    0        0     495,108    release 3.0, clean, all pass
+R39   545dfb5   ECO          +0.369    0         +0.076    0        0     611,810    slow-extraction window
+R39   545dfb5   ECO          +1.152    0         +0.078    0        0     496,041    six-tap part, the same
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
