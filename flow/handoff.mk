@@ -21,7 +21,6 @@ HANDOFF_SIGNOFF ?= $(SIGNOFF_DIR)
 HANDOFF_DB       = $(HANDOFF_FROM)/$(DESIGN).odb
 HANDOFF_DEF      = $(HANDOFF_FROM)/$(DESIGN).def
 HANDOFF_GDS      = $(HANDOFF_FROM)/$(DESIGN).gds
-HANDOFF_PARASITICS = $(HANDOFF_FROM)/$(DESIGN).spef
 
 HANDOFF = $(HANDOFF_DIR)/$(DESIGN)
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
@@ -88,8 +87,10 @@ $(HANDOFF_SPEFS) &: $(HANDOFF_DB) flow/corner_spef.tcl
 
 # $(1) grade, $(2) mode
 define sdc_rule
-$(HANDOFF_DIR)/$(1)_$(2).sdc: $(MODE_SDC_$(2)) $(HANDOFF_DB) flow/handoff_sdc.tcl flow/corners.tcl
-	$$(call handoff_session,$$(HANDOFF_ENV) GRADE=$$(GRADE_$(1)) FINAL_SPEF=$$(HANDOFF_PARASITICS) HANDOFF_MODE=$(2) \
+$(HANDOFF_DIR)/$(1)_$(2).sdc: $(MODE_SDC_$(2)) $(HANDOFF_DB) $(HANDOFF)_slow.spef $(HANDOFF)_fast.spef flow/handoff_sdc.tcl \
+    flow/corners.tcl
+	$$(call handoff_session,$$(HANDOFF_ENV) GRADE=$$(GRADE_$(1)) HANDOFF_SPEF_SLOW=$$(HANDOFF)_slow.spef \
+	    HANDOFF_SPEF_FAST=$$(HANDOFF)_fast.spef HANDOFF_MODE=$(2) \
 	    MODE_SDC=$$< HANDOFF_SDC=$$@,flow/handoff_sdc.tcl,$$(HANDOFF_LOGS)/sdc_$(1)_$(2).log)
 endef
 $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,$(HANDOFF_MODES),$(eval $(call sdc_rule,$(grade),$(mode)))))

@@ -12,12 +12,13 @@ set design   $::env(DESIGN)
 set_thread_count $::env(HANDOFF_THREADS)
 
 # ==================================================================
-# Routed block at the flow's corners
+# Routed block on each corner's own extraction
 # ==================================================================
 
 source $flow_dir/corners.tcl
 read_db $::env(FINAL_DB)
-read_spef $::env(FINAL_SPEF)
+read_spef -corner slow $::env(HANDOFF_SPEF_SLOW)
+read_spef -corner fast $::env(HANDOFF_SPEF_FAST)
 set ::clock_tree_built 1
 read_sdc $source
 
