@@ -7,7 +7,7 @@
 Dimity-ASRC Integration Notes
 ===============================
 
-Release 3.0, commit a0d88f1
+Release 3.1, commit d0709d4
 
 1 Block
 =======
@@ -18,61 +18,29 @@ level with seven SRAMs inside. Signals use Metal1 to Metal5 and the supply
 pins are TopMetal1 straps. TopMetal2 is left to the chip over the whole
 block.
 
-One layout is sold in two speed grades: the block's grade with clk_bb at
+Release 3.1 holds two parts. The eight-tap block ``dimity_asrc`` is one
+layout sold in two speed grades, the block's grade with clk_bb at
 137.5 MHz and a faster grade with clk_bb at 156.25 MHz. Both are taken
 through sign-off on the same final database, each against its own
-limits, and Section 7 gives what differs between them at the chip.
-Release 3.0 adds the six-tap part ``dimity_asrc_t6``, a block of its
-own for the same strip, built from the same sources (Section 11).
-Every section before Section 11 describes the eight-tap block, whose
-layout, views and figures release 3.0 keeps from release 2.2. Release
-3.0 is commit a0d88f1. Its release run R38, from a clean checkout with
-the release bars, gave SIGNOFF PASS for both eight-tap grades and for
-the six-tap part with every own check, so all three are signed off.
-Release 2.2 is commit 6bd9772. It changes the bench alone, so its
-layout, views and figures are release 2.1's, and both grades are judged
-on the same final DEF. Its release run R35, from a clean checkout with
-the release bars, gave SIGNOFF PASS at both grades with every own check,
-so both grades are signed off. Release 2.1 is commit 8ef08bb. The figures below are those of run R31,
-the recorded build of release 2.1, whose sign-off reports are
-``build/signoff_full/dimity_asrc/report.json`` (137.5 MHz) and
-``build/signoff_full/dimity_asrc_156m/report.json`` (156.25 MHz). The
-release run R33, from a clean checkout of that commit with the release
-bars, gave the same figures and the same final DEF byte for byte. The
-137.5 MHz grade passed sign-off with the release bars. The 156.25 MHz
-grade passed every check but its mutant draw, which release 2.2 closes.
-Releases 2.1 (commit 8ef08bb), 2.0 (commit 5998054, run R30) and
-release 1.3's layout, built for 137.5 MHz alone, still rebuild from
-their commits with ``make signoff``.
+limits, and Section 7 gives what differs between them at the chip. The
+six-tap part ``dimity_asrc_t6`` is a block of its own for the same strip,
+built from the same sources (Section 11). Every section before
+Section 11 describes the eight-tap block. The release run R41, from a
+clean checkout with the release bars, gave SIGNOFF PASS for both grades
+and for the six-tap part with every own check, so all three are signed
+off. The figures below are those of run R40, the recorded sign-off of
+release 3.1, and of the hand-off made from it.
 
-Release 2.1 lowers the workload power by 23.6% at 137.5 MHz and by
-22.4% at 156.25 MHz against release 2.0 (Table 6). Each coefficient
-bank and each elastic buffer is read only when the word held at its
-output may differ from the word that the channels need, and the coef_a
-and coef_b gates close between reads (specification, Section 16). The
-ports see the same outputs in the same cycles as in release 2.0, and
-the register map, outline, pins, pin order, floorplan, supply grid,
-trunk, clock regions and spare groups are unchanged, so the abstract's
-pins still equal release 1.2's. The coef_a and coef_b gate enables are
-now registers of the coefficient store (u_coef.gate_en[0] and [1]),
-placed next to their gates. The register file keeps its registers
-u_regs.gate_en_coef_a and u_regs.gate_en_coef_b, which now time only
-the host access. The base layers are new and built as release 2.0's
-were, with the faster grade's constraints (clk_bb at 6.4 ns) from
-synthesis to the ECO stage and the block's grade timed beside them in
-the ECO and final stages. Synthesis gives 33,646 cells against release
-2.0's 33,443, the layout holds 39,328 placed cells against 39,665, and
-the utilization that sign-off reports is 54.80% against 55.07%.
-
-Release 2.0 added the 156.25 MHz grade on new base layers, with the
-RTL and register map of release 1.3. Release 1.3 (commit d5484eb, run
-R27) put release 1.2's change into the RTL: STATUS.locked reads the lock
-only while tracking, and STATUS bit 8 is the sticky lock_lost (interface
-specification, Section 3).
-Release 1.2 (commit 68977ab, run R20) was a metal-only change of release
-1.1 (commit 368032a, run R16), which differs from release 1.0 (commit
-a12e1e8, run R13) by the spare cells, clock trees with no idle buffer and
-the reset arcs of the timing models (Section 8.1).
+At the chip's side release 3.1 changes nothing at the pins, in the
+register map, the outline or the supply grid of either part, and the
+eight-tap block's pins still equal release 1.2's. Both layouts are new.
+A marker taken after the CONTROL write that clears run is now ignored
+(interface specification, Section 3.4). The clk_bb window, clk_link's
+bound and the skew are now judged at the slow corner on that corner's
+own extraction, the nominal extraction with every capacitance scaled by
+1.12 as sign-off takes it, and both layouts were closed on it
+(specification, Section 6.2). Earlier releases rebuild from their own
+commits with ``make signoff`` (specification, Table 13).
 
 2 Pins
 ======
@@ -130,35 +98,38 @@ from a register at its pin.
 Each clock enters at one pin of Table 1: clk_bb at the middle of the west
 edge, clk_link at the centre of the north edge and clk_ring on the east
 edge. Every port budget counts from a reference register of its clock, the
-register whose arrival lies nearest the mean of its tree. Table 2 gives the
-mean arrival at the registers, from the clock pin, and at the slow corner
-the earliest and latest arrival at any register or memory clock pin with
-the 5% derates. The reference registers and their arrivals are those that
-the hand-off constraints name in their comments, and they are the same at
-both speed grades, because the clock trees do not depend on the period.
+register whose arrival lies nearest the mean of its tree. Table 2 gives
+the mean arrival at the registers, from the clock pin, and at the slow
+corner the earliest and latest arrival at any register or memory clock pin
+with the 5% derates, on that corner's own extraction. The reference
+registers and their arrivals are those that the hand-off constraints name
+in their comments, and they are the same at both speed grades, because the
+clock trees do not depend on the period.
 
 Table 2. Clock arrival at the registers (ns)
 
 ======== ================================================= ===== ===== ===========
 Clock    Reference register                                Slow  Fast  Slow, OCV
 ======== ================================================= ===== ===== ===========
-clk_bb   ``u_chan_q.product_high[7][0]$_DFF_P_/CLK``       2.423 1.054 2.085-2.640
-clk_link ``u_link_rx.write_count[1]$_DFFE_PN0P_/CLK``      2.476 1.057 2.179-2.611
-clk_ring ``u_ring.in_data[2]$_DFF_P_/CLK``                 2.371 1.005 2.250-2.492
+clk_bb   ``u_chan_i.product_high[2][10]$_DFF_P_/CLK``      2.426 1.075 2.080-2.622
+clk_link ``u_link_rx.write_count[6]$_DFFE_PN0P_/CLK``      2.390 1.004 2.076-2.525
+clk_ring ``u_ring.req_wdata[5]$_DFFE_PP_/CLK``             2.377 1.013 2.252-2.500
 ======== ================================================= ===== ===== ===========
 
-The registers at the clk_bb pins, DAC outputs among them, sit within 90 ps
-of their own mean (2.543 ns at slow, 1.635 ns at typical, 1.132 ns at
-fast), and those at the clk_link pins within 13 ps.
+The means are taken on each corner's own extraction, as sign-off takes
+them. As sign-off times them, the registers at the clk_bb pins, DAC
+outputs among them, sit within 55 ps of their own mean (2.426 ns at
+slow, 1.554 ns at typical, 1.075 ns at fast), and those at the clk_link
+pins within 20 ps.
 
 3.2 DAC core tree
 -----------------
 
 The DAC output budget leaves 3.3 ns outside the block, counted from the
-clk_bb edge at the reference register. The DAC core's capture registers must therefore
-see clk_bb at the same insertion as the block's registers, measured from a
-common branch point at the block's clk_bb pin: 2.42 ns at slow and 1.05 ns
-at fast nominal, and inside the window of 2.0 to 2.7 ns at slow with OCV
+clk_bb edge at the reference register. The DAC core's capture registers
+must therefore see clk_bb at the same insertion as the block's registers, measured from a
+common branch point at the block's clk_bb pin: 2.43 ns at slow and 1.08 ns
+at fast in Table 2, and inside the window of 2.0 to 2.7 ns at slow with OCV
 that the block itself keeps. A DAC tree that arrives earlier by some amount
 takes it from the 3.3 ns, and one that arrives later takes it from the hold
 margin of the DAC interface. The two clock pins must be fed from the same
@@ -167,8 +138,8 @@ budget.
 
 The link budget of 2.9 ns counts the same way from the clk_link reference
 register, so the link layer's launch registers must see clk_link at the
-same insertion as the block's registers (2.48 ns at slow) from a common
-point of the PHY clock.
+same insertion as the block's registers (2.39 ns at slow in Table 2)
+from a common point of the PHY clock.
 
 3.3 Shift
 ---------
@@ -199,13 +170,9 @@ crossings, and the drop in the chip's grid above them is the chip's. The
 figures assume straps at a pitch of 160 um, a VDD and a VSS strap in each
 pitch, with the first VDD strap 60 um and the first VSS strap 100 um above
 the south edge. With these feeds the sign-off drop (typical corner,
-workload run) was 0.087% on VDD and 0.055% on VSS at 59.59 mW and
-137.5 MHz, and 0.099% and 0.062% at 71.55 mW and 156.25 MHz. The VDD
-drop rose against release 2.0's 0.082% and 0.093% although the current
-fell, because its worst point is now the clk_link root buffer beside
-the north edge (1.04 mV at 137.5 MHz), 122 um above the last row of VDD
-feeds. A chip grid with a wider pitch or fewer crossings must be judged
-again.
+workload run) was 0.071% on VDD and 0.080% on VSS at 60.25 mW and
+137.5 MHz, and 0.084% and 0.092% at 72.33 mW and 156.25 MHz. A chip grid
+with a wider pitch or fewer crossings must be judged again.
 
 The block draws nothing on TopMetal2, so only the chip's own straps meet
 the kit's rule TM2.bR over it: where a TopMetal2 line is wider than 5 um
@@ -237,30 +204,30 @@ In functional mode scan_en and test_mode must be 0. In shift both are 1,
 so every scan flop takes its scan input, all regional clock gates are
 open, the reset synchronizers are bypassed and the SRAMs are held
 disabled. Both pins are static within a mode and have no arc in the
-timing models. Table 4 gives the eight scan chains of the hand-off
-netlist, as the scan shift check traces them (4,225 scan flops, 64 of
-them spare flops).
+timing models. Table 4 gives the eight scan chains of the final
+netlist as scan insertion stitches them (4,225 scan flops, 64 of them
+spare flops).
 
 Table 4. Scan chains
 
 ===== ================ ========== ======
 Chain Ports            Clock      Flops
 ===== ================ ========== ======
-0     scan_in[0] to    clk_bb     667
+0     scan_in[0] to    clk_bb     668
       scan_out[0]
 1     scan_in[1] to    clk_bb     668
       scan_out[1]
-2     scan_in[2] to    clk_bb     667
+2     scan_in[2] to    clk_bb     668
       scan_out[2]
 3     scan_in[3] to    clk_bb     668
       scan_out[3]
-4     scan_in[4] to    clk_bb     667
+4     scan_in[4] to    clk_bb     668
       scan_out[4]
-5     scan_in[5] to    clk_bb     668
+5     scan_in[5] to    clk_bb     669
       scan_out[5]
-6     scan_in[6] to    clk_link   123
+6     scan_in[6] to    clk_link   121
       scan_out[6]
-7     scan_in[7] to    clk_ring   97
+7     scan_in[7] to    clk_ring   95
       scan_out[7]
 ===== ================ ========== ======
 
@@ -293,64 +260,66 @@ scan_clk, shift                   20.0      20.0
 Reset pins, shift                 20.0      20.0
 ================================= ========= ==========
 
-Table 6 gives the figures of run R31 that change with the grade. The
-worst setup path at the slow corner is the same at both grades, the read
-of an elastic buffer (``u_eb1.u_ram.u_macro/B_DOUT[16]`` to
+Table 6 gives the figures of run R40 that change with the grade. The worst
+setup path at the slow corner is the same at both grades, the read of an
+elastic buffer (``u_eb1.u_ram.u_macro/B_DOUT[16]`` to
 ``u_eb1.rd_word[16]``), and the worst func setup slack at each corner is
 0.873 ns lower at 156.25 MHz, the difference of the periods, because
-uncertainty and derates are absolute. Power is taken at the typical
-corner over the same workload run at each grade's clocks, and the static
-drop with the chip grid of Section 4. Release 2.0 drew 78.00 and
-92.19 mW on this workload. Enable slack is the setup slack at each
-regional gate's enable pin at the slow corner, and reset slack the
-worst of the three reset pins under the func bound of Table 5.
+uncertainty and derates are absolute. Power is taken at the typical corner
+over the same workload run at each grade's clocks, and the static drop
+with the chip grid of Section 4. Enable slack is the setup slack at each
+regional gate's enable pin at the slow corner, and reset slack the worst
+of the three reset pins under the func bound of Table 5.
 
-Table 6. Figures that depend on the grade (run R31)
+Table 6. Figures that depend on the grade (run R40)
 
 ================================= ============= =============
 Figure                            137.5 MHz     156.25 MHz
 ================================= ============= =============
-Setup slack, func, slow (ns)      +1.320        +0.448
-Setup slack, func, typical (ns)   +2.831        +1.958
-Setup slack, func, fast (ns)      +3.330        +2.457
-Pulse width slack, func (ns)      +2.940        +2.504
-Power, typical (mW)               59.59         71.55
-Clock power, typical (mW)         9.80          11.18
-Static drop, VDD and VSS (%)      0.087, 0.055  0.099, 0.062
-Enable slack, chan_i (ns)         +5.031        +4.159
-Enable slack, chan_q (ns)         +4.850        +3.977
-Enable slack, coef_a (ns)         +4.657        +3.784
-Enable slack, coef_b (ns)         +4.871        +3.998
-Enable slack, loop (ns)           +5.308        +4.435
-Reset slack, func, slow (ns)      +6.407        +5.534
+Setup slack, func, slow (ns)      +1.242        +0.369
+Setup slack, func, typical (ns)   +2.917        +2.044
+Setup slack, func, fast (ns)      +3.332        +2.459
+Pulse width slack, func (ns)      +2.963        +2.527
+Power, typical (mW)               60.25         72.33
+Clock power, typical (mW)         9.98          11.38
+Static drop, VDD and VSS (%)      0.071, 0.080  0.084, 0.092
+Enable slack, chan_i (ns)         +4.810        +3.937
+Enable slack, chan_q (ns)         +4.903        +4.031
+Enable slack, coef_a (ns)         +4.887        +4.014
+Enable slack, coef_b (ns)         +4.672        +3.800
+Enable slack, loop (ns)           +5.279        +4.406
+Reset slack, func, slow (ns)      +5.379        +4.506
 ================================= ============= =============
 
 The clock trees, the netlist and the wires are the same at both grades,
 so nothing that depends only on them moves. Hold checks compare edges of
 one clock, and the crossings carry none, so hold does not depend on the
-period either. Table 7 gives what the chip sees alike at both grades.
+period either. Skew is the latest late arrival of a tree less its
+earliest early one, at the slow corner with the derates. Table 7 gives
+what the chip sees alike at both grades.
 
-Table 7. Alike at both grades (run R31)
+Table 7. Alike at both grades (run R40)
 
-================================= ==========================================
-Item                              Both grades
-================================= ==========================================
-Outline, pins, supply pins        Tables 1 and 3
-Port budgets, func                2.9 ns link inputs, 3.3 ns DAC outputs,
-                                  20 ns ring ports
-Port budgets, shift               8 ns each way
-Uncertainty and derates           0.22 ns setup, 0.05 ns hold, 5%
-clk_bb insertion, slow, OCV       2.085 to 2.640 ns (window 2.0 to 2.7 ns)
-clk_link insertion, slow, OCV     2.179 to 2.611 ns (at most 2.7 ns)
-Skew, nominal                     clk_bb 0.319 ns, clk_link 0.193 ns,
-                                  clk_ring 0.005 ns (at most 0.6 ns)
-Clock transition, tree pins       0.164 ns slow, 0.103 ns fast (at most
-                                  0.20 ns)
-Hold slack, fast                  +0.083 ns func, +0.067 ns shift
-Setup slack, shift, slow          +9.509 ns
-Gated share of clk_bb flops       89.9%, 3,602 of 4,005 (at least 85%)
-Netlists, LEF, GDS, parasitics    one set for both grades (Table 8)
-================================= ==========================================
+======================================== ========================================
+Item                                     Both grades
+======================================== ========================================
+Outline, pins, supply pins               Tables 1 and 3
+Port budgets, func                       2.9 ns link inputs, 3.3 ns DAC outputs,
+                                         20 ns ring ports
+Port budgets, shift                      8 ns each way
+Uncertainty and derates                  0.22 ns setup, 0.05 ns hold, 5%
+clk_bb insertion, slow extraction, OCV   2.080 to 2.622 ns (window 2.0 to 2.7 ns)
+clk_link insertion, slow extraction, OCV 2.076 to 2.525 ns (at most 2.7 ns)
+Skew, slow, OCV                          clk_bb 0.542 ns, clk_link 0.449 ns,
+                                         clk_ring 0.248 ns, scan_clk 0.546 ns
+                                         (at most 0.6 ns)
+Clock transition, tree pins              0.199 ns slow, 0.132 ns fast (at most
+                                         0.20 ns)
+Hold slack, fast                         +0.076 ns func, +0.068 ns shift
+Setup slack, shift, slow                 +9.755 ns
+Gated share of clk_bb flops              89.9%, 3,604 of 4,009 (at least 85%)
+Netlists, LEF, GDS, parasitics           one set for both grades (Table 8)
+======================================== ========================================
 
 The constraints, the timing models and the per-region table come once
 for each grade (Section 8). The constraints carry the periods and bounds
@@ -420,7 +389,7 @@ them.
 The reset pins are bounded as in Section 5, by a maximum delay from the
 pin that ignores clock latency, and have no hold check. The router writes
 their check arcs with the clock insertion delay inside, which would give
-a reset path about 2.4 ns more time at slow (1.0 ns at fast) than the
+a reset path about 2.4 ns more time at slow (1.1 ns at fast) than the
 bound allows. Each model session therefore times the block's reset paths
 under the bound of its own grade and mode and sets every reset arc to the
 value that leaves exactly that slack, for each clock pin and edge that
@@ -429,7 +398,7 @@ clock edge, because the bound does not depend on the clock, and no reset
 pin keeps a hold or removal arc. A reset arc thus holds the block's own
 path and not the bound, and a model holds no clock period, so the two
 grades' models of one mode and corner are the same apart from their
-library names (the slow functional pair differs in one table row by
+library names (the fast functional pair differs in one table row by
 0.01 ps). The grade enters where the chip applies its bound, and each
 functional reset slack is 0.8725 ns lower at 156.25 MHz, the difference
 of the bounds.
@@ -437,25 +406,26 @@ of the bounds.
 A chip that times a reset pin through the model of its grade with that
 grade's bound (Table 5), the clock edge ideal at the block's clock pin as
 for every check of the model, reads the block's own slack less the delay
-of its own reset net. Table 9 gives that slack in the hand-off of run
-R31, with the functional rows at each grade and the shift rows once. The
-models give it to within 0.9 ps. Every reset keeps over 5.5 ns of slack
-under its bound.
+of its own reset net. Table 9 gives that slack in the hand-off made from
+run R40, with the functional rows at each grade and the shift rows once.
+The models give it to within 0.9 ps. Sign-off's own timing reads these
+slacks up to 0.10 ns lower at slow (Table 6). Every reset keeps over
+4.5 ns of slack under its bound.
 
 Table 9. Reset slack under the bound of each grade (ns)
 
 ========== ===== ========== ====== ====== ====== ======
 Pin        Mode  Grade      Bound  Slow   Typ    Fast
 ========== ===== ========== ====== ====== ====== ======
-rst_bb_n   func  137.5 MHz  7.2705 6.407  6.735  6.910
-rst_link_n func  137.5 MHz  7.2705 6.756  6.960  7.069
-rst_ring_n func  137.5 MHz  7.2705 6.668  6.899  7.021
-rst_bb_n   func  156.25 MHz 6.398  5.534  5.863  6.037
-rst_link_n func  156.25 MHz 6.398  5.884  6.088  6.197
-rst_ring_n func  156.25 MHz 6.398  5.795  6.026  6.148
-rst_bb_n   shift both       20.0   15.621 17.338 18.302
-rst_link_n shift both       20.0   18.380 19.011 19.368
-rst_ring_n shift both       20.0   18.564 19.102 19.415
+rst_bb_n   func  137.5 MHz  7.2705 5.477  6.163  6.535
+rst_link_n func  137.5 MHz  7.2705 6.764  6.963  7.070
+rst_ring_n func  137.5 MHz  7.2705 5.898  6.426  6.714
+rst_bb_n   func  156.25 MHz 6.398  4.604  5.290  5.662
+rst_link_n func  156.25 MHz 6.398  5.891  6.090  6.198
+rst_ring_n func  156.25 MHz 6.398  5.026  5.553  5.841
+rst_bb_n   shift both       20.0   15.173 17.011 18.048
+rst_link_n shift both       20.0   17.237 18.319 18.907
+rst_ring_n shift both       20.0   17.770 18.610 19.096
 ========== ===== ========== ====== ====== ====== ======
 
 8.2 Parasitics
@@ -515,12 +485,13 @@ dimity_asrc_156m_shift.sdc 156.25 MHz shift 20 ns      20 ns      20 ns
 grade's constraints, models and region table, and ``make
 check-handoff-fails`` shows each of them failing on a planted fault.
 Table 11 gives the checks, their tolerances, the result on the views of
-run R31's layout at both grades and the failing case.
+the layout of run R39 against run R40 at both grades and the failing
+case.
 
 Table 11. Checks of the views
 
 ========== ======================================== ================ ==========================================
-View       Check                                    Result (R31)     Failing case
+View       Check                                    Result (R40)     Failing case
 ========== ======================================== ================ ==========================================
 LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved to another edge, a pin on
            edge and layer (Table 1 of the                            Metal4, a pin dropped, VSS and a blockage
@@ -528,8 +499,8 @@ LEF        every RTL port bit has a pin on its      110 bits pass    a pin moved
            VDD and VSS on TopMetal1 only,
            blockages on Metal1 to Metal5, no
            TopMetal2, size of the die
-Netlists   no physical cell for simulation, the     39,331 cells and the LVS netlist given
-           same cells and ports in both, every      89,692 physical  for simulation
+Netlists   no physical cell for simulation, the     40,052 cells and the LVS netlist given
+           same cells and ports in both, every      88,156 physical  for simulation
            cell supplied for LVS, every flop a
            scan flop
 SPEF       every loaded net annotated at each       0 loaded nets    200 nets dropped, slow and fast swapped
@@ -537,11 +508,11 @@ SPEF       every loaded net annotated at each       0 loaded nets    200 nets dr
            of typical capacitance (0.5%)
 SDC        read alone with the netlist and SPEF,    internal 0.0 ps, constraints as before the clock tree,
            gives the slack of each kind at each     ports up to      the source constraints, which read a
-           mode and corner that the grade's own     13.2 ps, both    file of the machine, a copy without its
+           mode and corner that the grade's own     2.9 ps, both     file of the machine, a copy without its
            sign-off run gives, 1 ps between         grades           comments, and the faster grade's
            registers and 20 ps on port paths; no                     constraints against the block's sign-off
            file read, a reason at every exception
-Liberty    required time of every input, arrival    up to 6.8 ps,    model written from the constraints as
+Liberty    required time of every input, arrival    up to 5.6 ps,    model written from the constraints as
            of every output and slack of every       reset pins up to before the clock tree, the reset arcs as
            reset pin under its grade's bound,       0.9 ps, both     the router writes them, and a hold arc
            model against block, 10 ps, each grade,  grades           on rst_link_n
@@ -563,9 +534,7 @@ sign-off picks its reference register with one corner loaded, and the
 hand-off constraints hold the register that the flow picks with two. The
 Liberty check judges each reset pin by its slack under its grade's bound
 (Table 5), and a hold or removal arc on a reset pin fails it even where
-the constraints leave that arc untimed. The models of release 1.0 (run
-R13), written before the reset arcs were set, fail it by 0.97 to 2.37 ns
-at the reset pins.
+the constraints leave that arc untimed.
 
 10 Spare Cells
 ==============
@@ -580,8 +549,9 @@ reset like the registers around them and sit on the scan chains, so each
 clk_bb chain holds about nine spare flops, and chains 6 and 7 four each.
 
 Table 12 gives the groups as ``make check-spares`` writes them from the
-final layout of run R31. The groups sit where release 1.3 placed them,
-but the regions and flop clocks around them follow the new placement.
+final layout of run R39. The groups keep the places of the frozen
+lattice (specification, Section 12.2), and the regions and flop clocks
+around them follow each new placement.
 Region is the clock region of the 16 registers nearest to a group (free
 stands for the ungated clk_bb registers). Flop clock gives the clocks of
 the group's two flops: the output of a regional gate, the ungated clk_bb
@@ -592,15 +562,15 @@ Table 12. Spare groups
 ========= ====== ====== ======== ============================== =========================
 Group     X (um) Y (um) Region   Flop clock                     Mix
 ========= ====== ====== ======== ============================== =========================
-spare_g01 34.6   71.8   chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g02 145.4  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g01 34.6   71.8   coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g02 145.4  223.0  coef_a   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g03 145.4  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g04 422.9  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g05 422.9  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g06 700.3  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g07 700.3  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g08 835.7  601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
-spare_g09 977.8  223.0  chan_i   clk_bb (coef_a), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g08 835.7  601.0  clk_link clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g09 977.8  223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g10 977.8  438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g11 1068.5 601.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g12 1255.2 223.0  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flops, 3 ties
@@ -608,10 +578,10 @@ spare_g13 1255.2 438.5  chan_i   clk_bb (chan_i), clk_bb (free) 10 gates, 2 flop
 spare_g14 1532.6 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g15 1532.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
 spare_g16 1746.7 601.0  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
-spare_g17 1810.6 223.0  free     clk_ring                       10 gates, 2 flops, 3 ties
+spare_g17 1810.6 223.0  free     clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g18 1810.6 438.5  loop     clk_bb (free), clk_bb (loop)   10 gates, 2 flops, 3 ties
 spare_g19 1997.3 601.0  clk_link clk_link                       10 gates, 2 flops, 3 ties
-spare_g20 2088.0 223.0  clk_ring clk_ring                       10 gates, 2 flops, 3 ties
+spare_g20 2088.0 223.0  chan_q   clk_ring                       10 gates, 2 flops, 3 ties
 spare_g21 2088.0 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g22 2247.8 601.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g23 2365.4 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
@@ -621,28 +591,20 @@ spare_g26 2642.9 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flop
 spare_g27 2642.9 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g28 2920.3 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g29 2920.3 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g30 3197.8 223.0  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g30 3197.8 223.0  coef_b   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 spare_g31 3197.8 438.5  chan_q   clk_bb (chan_q), clk_bb (free) 10 gates, 2 flops, 3 ties
-spare_g32 3308.6 71.8   chan_q   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
+spare_g32 3308.6 71.8   coef_b   clk_bb (coef_b), clk_bb (free) 10 gates, 2 flops, 3 ties
 ========= ====== ====== ======== ============================== =========================
 
-Release 2.1 uses none of them, so every group is whole. Every register
+Release 3.1 uses none of them, so every group is whole. Every register
 lies within 200 um of a whole group, the farthest
-(u_chan_i.product_high[4][14]) at 173.9 um. Release 1.2 used
-nine cells of spare_g14 and spare_g15 of release 1.1's layout, whose base
-layers releases 1.3, 2.0 and 2.1 replace.
+(u_chan_q.tap_coef[6][1]) at 174.5 um (run R40).
 
 Every metal-only change on this layout is judged at both grades, because
 a rerouted net that passes at 7.2727 ns can still miss at 6.4 ns. The
 spare trial and each later change run two sign-off configurations, one
 for each grade, each with its own limits, design description, frozen
 layout and recorded row, followed by the layout checks at that grade.
-The spare trial of run R29 passed both on release 2.0's layout, with
-every frozen item unchanged. On release 2.1's layout it passed at
-137.5 MHz, and at 156.25 MHz every check but the mutant draw, which is
-open in release 2.1 (Section 11), again with every frozen item
-unchanged. With release 2.2's bench both trial configurations passed
-(run R35).
 
 11 Six-Tap Part
 ===============
@@ -660,7 +622,8 @@ RM_IHPSG13_1P_256x48_c2_bm_bist each, timed with the kit's Liberty as
 the 256x64 is at eight taps, and hold a 96-bit word per phase, a tap's
 macro at tap / 3 and its slot at tap mod 3 (specification, Section 18).
 
-The die is 3,066.24 um by 627.48 um. Table 13 lists its pins, made by
+The die is 3,066.24 um by 627.48 um (1,924,004 um2, within the part's
+die-area goal of 1,924,100 um2). Table 13 lists its pins, made by
 ``flow/pin_table.py`` from its final DEF, and Table 14 its supply straps.
 ``make PART=t6 handoff`` writes both to ``pin_table.rst`` in its
 hand-off folder, and ``make PART=t6 check-handoff`` fails when this
@@ -707,16 +670,17 @@ VSS TopMetal1 61     2.20       19.32 to 3043.32 50.40
 === ========= ====== ========== ================ ==========
 
 Table 15 gives the clock arrivals that the part's hand-off constraints
-name, at the slow and fast corners, and the window at slow with OCV.
+name, at the slow and fast corners, and the earliest and latest arrival
+at slow with OCV on that corner's own extraction.
 
 Table 15. Clock arrival at the registers of the six-tap part (ns)
 
 ======== ================================================= ===== ===== ===========
 Clock    Reference register                                Slow  Fast  Slow, OCV
 ======== ================================================= ===== ===== ===========
-clk_bb   ``u_chan_i.product_high[4][7]$_DFF_P_/CLK``       2.419 1.045 2.093-2.617
-clk_link ``u_eb1.write_addr[1]$_DFFE_PP_/CLK``             2.465 1.052 up to 2.602
-clk_ring ``u_ring.req_addr[2]$_DFFE_PP_/CLK``              2.494 1.057 --
+clk_bb   ``u_chan_i.coef_transit[72]$_DFF_P_/CLK``         2.439 1.066 2.081-2.621
+clk_link ``u_eb0.write_data[3]$_DFFE_PP_/CLK``             2.468 1.031 2.146-2.609
+clk_ring ``u_ring.answer_status[1]$_DFFE_PP_/CLK``         2.333 0.991 2.213-2.453
 ======== ================================================= ===== ===== ===========
 
 The views are those of Section 8 under the name dimity_asrc_t6, in
@@ -729,56 +693,90 @@ but for the comparison of the abstract with release 1.2's, which holds
 for the eight-tap block alone. The part has 29 spare groups
 (specification, Section 18.6).
 
+Table 16 gives the part's figures of run R40 that Tables 6 and 7 give
+for the eight-tap block, on the same terms.
+
+Table 16. Figures of the six-tap part (run R40)
+
+================================ =================================
+Figure                           137.5 MHz
+================================ =================================
+Setup slack, func, slow (ns)     +1.152
+Setup slack, func, typical (ns)  +2.847
+Setup slack, func, fast (ns)     +3.345
+Setup slack, shift, slow (ns)    +9.556
+Hold slack, fast (ns)            +0.078 func, +0.074 shift
+Pulse width slack, func (ns)     +2.908
+Power, typical (mW)              52.48
+Clock power, typical (mW)        8.00
+Static drop, VDD and VSS (%)     0.141, 0.075
+Enable slack, chan_i (ns)        +4.950
+Enable slack, chan_q (ns)        +5.024
+Enable slack, coef_a (ns)        +5.111
+Enable slack, coef_b (ns)        +4.985
+Enable slack, loop (ns)          +5.224
+Reset slack, func, slow (ns)     +5.625
+Skew, slow, OCV (ns)             clk_bb 0.541, clk_link 0.463,
+                                 clk_ring 0.240, scan_clk 0.541
+Clock transition, tree pins (ns) 0.169 slow, 0.099 fast
+Gated share of clk_bb flops      88.1%, 2,958 of 3,358
+Scan chains 0 to 7 (flops)       559, 560, 560, 559, 560, 560,
+                                 123, 95 (3,576, 58 of them spare)
+================================ =================================
+
 12 Open Items
 =============
 
-- The slow and fast parasitics are scaled from one extraction
-  (Section 8.2), so every slow and fast figure of the views is an estimate
-  in its wire part.
+- The slow and fast parasitics of the hand-off are the nominal
+  extraction with every capacitance scaled by 1.12 and 0.88
+  (Section 8.2), which is what sign-off does too. Every slow and fast
+  figure of the views and of sign-off, the window of Table 7 included,
+  is therefore an estimate in its wire part.
 - The layout holds no metal fill, and sign-off's DRC does not run the
   kit's density rules. Fill and the density check are left to the chip.
-- The decap cells (72,024 cells, 2.43 nF) hold the droop of the charge
-  that the standard cells draw in one clk_bb cycle, 275 pC at 137.5 MHz
-  and 295 pC at 156.25 MHz on the workload of run R31 at the typical
-  corner. The specification (Section 9) estimates droops of 63 mV (5.2%)
-  and 67 mV (5.6%) by charge balance, against 68 mV in release 2.0. No
-  dynamic drop analysis was run, and the chip's package and grid
-  decoupling are assumed.
-- The worst hold margin at both grades is +0.083 ns at the fast corner
-  in func mode, into the scan input of a channel register
-  (u_lock.read_stage[0] to u_chan_q.coef_transit[107]), and +0.067 ns
-  in shift mode, from the link's coarse pointer into its clk_bb
-  synchronizer (u_link_rx.coarse_gray[1] to
-  u_nco.u_sync_coarse1.sync_stage[0]). The shift path runs from the
+- The decap cells (71,022 cells, 2.40 nF) hold the droop of the charge
+  that the standard cells draw in one clk_bb cycle, 279 pC at 137.5 MHz
+  and 299 pC at 156.25 MHz on the workload of run R40 at the typical
+  corner. The charge balance of the specification (Section 9) gives
+  estimated droops of 64 mV (5.4%) and 69 mV (5.7%). No dynamic drop
+  analysis was run, and the chip's package and grid decoupling are
+  assumed.
+- The worst hold margin at both grades is +0.076 ns at the fast corner
+  in func mode, into a data pin of the lock monitor's capture memory
+  (u_lock.ram_din[28] to u_lock.u_capture.u_macro/A_DIN[28]), and
+  +0.068 ns in shift mode, from the link's marker toggle into its clk_bb
+  synchronizer (u_link_rx.marker_toggle to
+  u_phase_det.u_sync_marker.sync_stage[0]). The shift path runs from the
   clk_link tree into the clk_bb tree, so a chip run that adds clock
   uncertainty at the block's pins, or skew between the scan clock at
-  clk_link and at clk_bb, takes it from this margin.
-- The earliest clk_bb pin, an elastic buffer's read clock
-  (u_eb0.u_ram.u_macro/B_CLK), lies 85 ps above the 2.0 ns floor of the
-  insertion window at slow with OCV, and the latest, a coef_a capture
-  register (u_coef.a_capture_upper[31]), 60 ps below 2.7 ns, at both
-  grades. A chip that adds clock uncertainty at the clk_bb pin takes it
-  from these margins. From release 2.1 the ECO stage measures the window
-  again on the extracted routes and trims the root where a margin is
-  under 60 ps (specification, Section 6.2). In run R31 the extraction
-  read 113 and 29 ps before that trim, and the clock tree check found
-  85 and 60 ps on the final layout at both grades.
+  clk_link and at clk_bb, takes it from this margin. The six-tap part's
+  worst shift path (Table 16) is of the same kind
+  (u_link_rx.coarse_gray[0] to u_nco.u_sync_coarse0.sync_stage[0]).
+- The earliest clk_bb pin, a coefficient memory's clock
+  (u_coef.u_coef_a0.u_macro/A_CLK), lies 80 ps above the 2.0 ns floor of
+  the insertion window at slow with OCV, and the latest, a channel
+  register (u_chan_i.transit_index[5]), 78 ps below 2.7 ns, at both
+  grades. The six-tap part keeps 81 and 79 ps. A chip that adds clock
+  uncertainty at the clk_bb pin takes it from these margins. The ECO
+  stage measures the window on the slow corner's extraction and moves
+  pad buffers and trims the root where a margin is under 60 ps
+  (specification, Section 6.2). On the eight-tap layout the extraction
+  read 121 and 51 ps before that stage's moves, and the clock tree check
+  found 80 and 78 ps on the final layout.
+- The clock slew at the slow corner on the eight-tap block is 0.199 ns
+  against the limit of 0.20 ns, on the slow corner's extraction. It is
+  found at the first of the pad buffers in front of a clk_link memory
+  (clk_macro_clk_link_8_buffer5835, before u_eb1.u_ram.u_macro/A_CLK),
+  which its hang buffer beside the clk_link pin drives over more than
+  1.3 mm of wire. The six-tap part leaves 31 ps (Table 16).
 - A metal-only change can use only the spares of Section 10. Its spare
   flops come with their clock and reset, and a change that needs a flop
   on a clock that no nearby group offers needs the base layers again.
-- From release 3.0 both grades catch 28 of their 30 mutants in
-  sign-off, with 20 of 20 in control logic, and the six-tap part 27 of
-  30 and 20 of 20 (run R36); release 2.2 caught 27 and 19 (run R35).
-  Mutant 25 (bank B's fetch_next held at 0 in the gate enable) and
-  mutant 16 (the chan_q gate's enable stuck at 1), which release 2.1's
-  bench accepted, fail the bench's output checks at both grades
-  (specification, Section 17). Release 2.2's mutant 32 changes only
-  power. The eight-tap draws no longer pick it, and it survives at six
-  taps as mutant 33.
-- The six-tap part's worst hold is +0.027 ns at the fast corner in func
-  mode, from a host write register of bank B into the data pin of its
-  second macro (u_coef.b_data[9] to u_coef.u_coef_b1.u_macro/A_DIN[25]),
-  against +0.067 ns at eight taps (run R37).
+- Both grades catch 28 of their 30 mutants in sign-off, and 19 of 20 in
+  control logic, and the six-tap part 27 of 30 and 19 of 20 (run R41). The survivors are
+  registers without a reset whose stale value the next edge overwrites,
+  and control mutant 94, the inverted log-done condition of the host
+  access, which earlier runs proved equivalent.
 - The assertions that hold the coefficient and buffer reads and the
   coef_a and coef_b gates to the edges that need them run in every bench
   run of both grades, but not in sign-off's gate-level and mutant runs.
@@ -788,18 +786,10 @@ for the eight-tap block alone. The part has 29 spare groups
 - The power of Table 6 is that of the bench's workload, whose phase
   index stands still for a part of the power window that depends on the
   seed and the period. The coefficient banks are read 46.2 and 69.6
-  times per 1,000 cycles at the two grades, and the saving is claimed
-  for this workload alone. Paired buffer writes (an estimated 2.6 mW a buffer)
-  and a smaller clock tree (an estimated 1 mW) were not built (specification,
-  Section 16.3).
-- Two faults of the frozen bench stand as rows of the project's own in
-  signoff/pending. test=track_minus reads STATUS a fixed 16 markers after
-  a silence that the ring times in ns, while the design relocks after 8
-  to 19 markers, so the run fails on the correct RTL at 6.10, 6.80, 6.85
-  and 7.40 ns. At both grades' periods 40 seeds pass, two of them by only
-  12 cycles at 7.2727 ns. With seed 7 at 7.20 and 7.25 ns the bench also
-  rejects a correct logged phase error. Neither shows at a grade's period
-  (run R28).
+  times per 1,000 cycles at the two grades, and the power is claimed
+  for this workload alone. Paired buffer writes (an estimated 2.6 mW a
+  buffer) and a smaller clock tree (an estimated 1 mW) were not built
+  (specification, Section 16.3).
 - STATUS.lock_lost keeps a loss only until a STATUS read returns it. A
   ring reset that drops that read's response loses the record, as for
   reacquired (interface specification, Section 2.1).

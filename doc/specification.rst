@@ -618,11 +618,9 @@ release 2.0 (run R28), 302 pC a cycle. Release 2.1 reads the memories
 less (Section 16): the cells take 45.4 mW of 59.6 mW at 137.5 MHz and
 55.3 mW of 71.6 mW at 156.25 MHz (run R31), 275 pC and 295 pC a cycle,
 for estimated droops of 63 mV (5.2%) and 67 mV (5.6%) with the same
-capacitances. The static drop on VDD is 0.087% at 137.5 MHz and 0.099%
-at 156.25 MHz (run R31), against 0.082% and 0.093% in release 2.0.
-The total current fell, but the worst VDD point is now the clk_link
-root buffer at the north edge (1.04 mV at 137.5 MHz), where release
-2.0's lay inside the cell band. VSS fell to 0.055% and 0.062%.
+capacitances. The static drop is 0.071% on VDD and 0.080% on VSS at
+137.5 MHz, and 0.084% and 0.092% at 156.25 MHz, with the worst points
+inside the cell band (run R40).
 
 10 Sizes
 ========
@@ -895,7 +893,7 @@ Release Commit   Run   Changes
 3.0     a0d88f1  R38   the six-tap part dimity_asrc_t6 (Section 18) from
                        the same RTL, bench and flow; the eight-tap
                        block's netlist and final DEF as in release 2.2
-3.1     RELEASE31 R41  a marker taken after run falls is ignored
+3.1     d0709d4  R41   a marker taken after run falls is ignored
                        (Section 17.6), the clock window judged on the
                        slow corner's extraction (Section 6.2), new
                        layouts of both parts; pins and outlines as before
@@ -947,9 +945,10 @@ window, clk_link's bound, skew and the region tables on the slow
 corner's own extraction, and closes new layouts of both parts on it
 (Section 6.2, run R39). Ports, registers, pins, outlines, floorplans,
 grids, regions and spare lattices are those of release 3.0. Release
-3.0 rebuilds from a0d88f1. Release 3.1 is commit RELEASE31: from a clean
-checkout the three configurations gave SIGNOFF PASS with the release
-bars and every own check (run R41).
+3.0 rebuilds from a0d88f1. Release 3.1 is commit d0709d4. From a clean
+checkout of 4c9b1c7, whose sources d0709d4 keeps but for the choice of
+the hand-off constraints' reference registers, the three configurations
+gave SIGNOFF PASS with the release bars and every own check (run R41).
 
 14 Lock-Loss Record
 ===================
@@ -1535,11 +1534,11 @@ per-region table is runs/clock_regions_t6.rst.
 ----------
 
 On the workload of the bench at 137.5 MHz the six-tap part draws
-52.43 mW at the typical corner, against 59.59 mW for the eight-tap
+52.48 mW at the typical corner, against 60.25 mW for the eight-tap
 block, with two multipliers fewer per channel and the narrower
-coefficient word. The static drop is 0.111% on VDD, at the clk_link root
-buffer as at eight taps, and 0.065% on VSS, with the same feed points on
-the TopMetal1 straps (runs R37 and R38).
+coefficient word. The static drop is 0.141% on VDD, at a clock tree
+buffer, and 0.075% on VSS, with the same feed points on the TopMetal1
+straps (run R40).
 
 18.6 Spare groups
 -----------------
@@ -1548,8 +1547,8 @@ The same lattice and reach rule (Section 12.2) give 29 groups on this
 core: 11 columns in each half of the band, five at the north edge
 between the macros, and one at each end of the coefficient row, which
 leaves 293 um free there. Every register has a whole group within
-164.1 um, against the 175 um that the lattice is built for and the
-check's 200 um.
+164.2 um, against the 175 um that the lattice is built for and the
+check's 200 um (run R40).
 
 18.7 Bench and cases
 --------------------
@@ -1583,7 +1582,9 @@ Relock over the sweep        9 to 23 markers   (same sweep)      9 to 22 markers
 
 The six-tap survivors are mutants 0 and 10, registers without a reset
 as at eight taps, and 33, the chan_q gate enable inverted while Q is
-on, which changes power alone (Section 17.5).
+on, which changes power alone (Section 17.5). From release 3.1 the
+ring entry also runs test=run_stop, and the table of planted faults
+holds nine, all of which fail at both tap counts and both periods.
 
 18.8 Sign-off and views
 -----------------------

@@ -113,9 +113,9 @@ Step                           Eight-tap block      Six-tap part
 ============================== ==================== ====================
 Global routes, after the trim  2.091 to 2.623       2.094 to 2.605
 Extraction, before the ECO     2.121 to 2.649       2.101 to 2.644
-ECO moves                      coef_b and coef_a    none
-                               pads out, root
-                               buf_4 and buf_8
+ECO moves                      coef_b and coef_a    no pad, root
+                               pads out, root       buf_8 and buf_2
+                               buf_4 and buf_8      (-0.022 ns)
                                (-0.009 ns)
 Final layout                   2.080 to 2.622       2.081 to 2.621
 Margins (ps)                   80 and 78            81 and 79

@@ -57,6 +57,10 @@ R37   61e4e04   sign-off     +0.802    0         +0.027    0        0     495,10
 R38   a0d88f1   sign-off     +0.802    0         +0.027    0        0     495,108    release 3.0, clean, all pass
 R39   545dfb5   ECO          +0.369    0         +0.076    0        0     611,810    slow-extraction window
 R39   545dfb5   ECO          +1.152    0         +0.078    0        0     496,041    six-tap part, the same
+R40   0fa88c2   sign-off     +0.369    0         +0.068    0        --    611,810    recorded, 17 groups each
+R40   0fa88c2   sign-off     +1.152    0         +0.074    0        --    496,041    six-tap part, recorded
+R41   4c9b1c7   sign-off     +0.369    0         +0.068    0        0     611,810    release 3.1, clean, all pass
+R41   4c9b1c7   sign-off     +1.152    0         +0.074    0        0     496,041    six-tap part, the same
 ===== ========= ============ ========= ========= ========= ======== ===== ========== ===================
 
 Hold before the clock tree is with ideal clocks. Area is placed cell
@@ -66,4 +70,5 @@ figures, with hold at the fast corner. R08 gives the final stage's slow
 corner figures, and only its DRC, LVS and antenna were judged by sign-off.
 From run R37 the six-tap part's rows give its own figures at 137.5 MHz,
 with area without its macros (525,421 um2). R38's eight-tap figures
-equal R35's.
+equal R35's. R40 ran the groups of sign-off that give figures, and run
+R41 judged every check with the release bars.
