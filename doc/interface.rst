@@ -7,7 +7,7 @@
 Dimity-ASRC Interface Specification
 ======================================
 
-Release 3.1, commit RELEASE31, two parts: the eight-tap block ``dimity_asrc`` at 137.5 MHz
+Release 3.1, commit d0709d4, two parts: the eight-tap block ``dimity_asrc`` at 137.5 MHz
 and 156.25 MHz, and the six-tap part ``dimity_asrc_t6`` at 137.5 MHz
 (ports as in release 1.0, STATUS bits 0 and 8 as in release 1.2)
 
