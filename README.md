@@ -175,6 +175,9 @@ run in [runs/r41_release.rst](runs/r41_release.rst).
   edges rest on the bench's own model of the marker crossing, since the
   bench judges only the ports. Its sequence-number check would pass a
   stale word, so the logged word is told apart by its error.
+- tb/tb_dimity_asrc.sv stands outside the specification's lock, so that
+  test=run_stop could be added; the other bench files and the case
+  files are in it.
 - The ECO stage's tap moves are predicted at the pads' mean delay, and
   the window is known only after the changed nets are routed again and
   extracted. The global routes' estimate ranks the regions unlike the
