@@ -58,15 +58,26 @@ fast parasitics and gave the figures of run R40.
 3 After sign-off
 ================
 
-Table 1 gives the steps after sign-off.
+Table 1 gives the steps after sign-off in the clean checkout. Its
+hand-off used the scripts of 4c9b1c7 (Section 4). Its spare trial was
+stopped while it built the trial layout, to free the machine for the
+landing checks (Section 5).
 
 Table 1. Steps after sign-off
 
-==================================== ========================================
-Step                                 Result
-==================================== ========================================
-AFTERSTEPS
-==================================== ========================================
+===================================== ========================================
+Step                                  Result
+===================================== ========================================
+``make handoff``                      views of both grades, 109 s
+``make check-handoff``                pass, 406 s
+``make check-handoff-fails``          every planted fault found, 75 s
+``make PART=t6 handoff``              views of the six-tap part, 43 s
+``make PART=t6 check-handoff``        pass, 138 s
+``make PART=t6 check-handoff-fails``  every planted fault found, 83 s
+clock tree and slew twins, both parts pass, 88 s and 70 s
+release proofs' twins                 both differences found, 103 s
+``make path-classes``                 worst 0.369 ns at 6.4 ns (all)
+===================================== ========================================
 
 4 Hand-off of d0709d4
 =====================
