@@ -37,36 +37,36 @@ dimity_asrc_156m_spare_trial,bench_cycles,250002
 dimity_asrc_156m_spare_trial,bench_outputs_per_kcycle,1000
 dimity_asrc_156m_spare_trial,bench_window_end_ns,1.59933e+06
 dimity_asrc_156m_spare_trial,bench_window_start_ns,1.56733e+06
-dimity_asrc_156m_spare_trial,cell_area_um2,599224
+dimity_asrc_156m_spare_trial,cell_area_um2,611810
 dimity_asrc_156m_spare_trial,core_area_um2,2.21522e+06
 dimity_asrc_156m_spare_trial,die_area_um2,2.27471e+06
-dimity_asrc_156m_spare_trial,excepted_endpoints,1792
+dimity_asrc_156m_spare_trial,excepted_endpoints,1852
 dimity_asrc_156m_spare_trial,exceptions,16
-dimity_asrc_156m_spare_trial,hold_slack_ns,0.067436
+dimity_asrc_156m_spare_trial,hold_slack_ns,0.068011
 dimity_asrc_156m_spare_trial,max_delays_ns,32.798
 dimity_asrc_156m_spare_trial,period_ns,6.4
-dimity_asrc_156m_spare_trial,power_mw,71.5558
-dimity_asrc_156m_spare_trial,setup_slack_ns,0.447545
-dimity_asrc_156m_spare_trial,synth_cells,33646
-dimity_asrc_156m_spare_trial,timed_endpoints,19232
-dimity_asrc_156m_spare_trial,wire_length_um,2.20844e+06
+dimity_asrc_156m_spare_trial,power_mw,72.3364
+dimity_asrc_156m_spare_trial,setup_slack_ns,0.368974
+dimity_asrc_156m_spare_trial,synth_cells,33432
+dimity_asrc_156m_spare_trial,timed_endpoints,19292
+dimity_asrc_156m_spare_trial,wire_length_um,2.08329e+06
 dimity_asrc_spare_trial,bench_cycles,231904
 dimity_asrc_spare_trial,bench_outputs_per_kcycle,1000
 dimity_asrc_spare_trial,bench_window_end_ns,1.68589e+06
 dimity_asrc_spare_trial,bench_window_start_ns,1.64953e+06
-dimity_asrc_spare_trial,cell_area_um2,599224
+dimity_asrc_spare_trial,cell_area_um2,611810
 dimity_asrc_spare_trial,core_area_um2,2.21522e+06
 dimity_asrc_spare_trial,die_area_um2,2.27471e+06
-dimity_asrc_spare_trial,excepted_endpoints,1792
+dimity_asrc_spare_trial,excepted_endpoints,1852
 dimity_asrc_spare_trial,exceptions,16
-dimity_asrc_spare_trial,hold_slack_ns,0.067436
+dimity_asrc_spare_trial,hold_slack_ns,0.068011
 dimity_asrc_spare_trial,max_delays_ns,34.5432
 dimity_asrc_spare_trial,period_ns,7.2727
-dimity_asrc_spare_trial,power_mw,59.5946
-dimity_asrc_spare_trial,setup_slack_ns,1.32024
-dimity_asrc_spare_trial,synth_cells,33646
-dimity_asrc_spare_trial,timed_endpoints,19232
-dimity_asrc_spare_trial,wire_length_um,2.20844e+06
+dimity_asrc_spare_trial,power_mw,60.2535
+dimity_asrc_spare_trial,setup_slack_ns,1.24167
+dimity_asrc_spare_trial,synth_cells,33432
+dimity_asrc_spare_trial,timed_endpoints,19292
+dimity_asrc_spare_trial,wire_length_um,2.08329e+06
 dimity_asrc_t6,bench_cycles,175606
 dimity_asrc_t6,bench_outputs_per_kcycle,1000
 dimity_asrc_t6,bench_window_end_ns,1.27645e+06
